@@ -1,0 +1,295 @@
+==================================
+Judith-BSF clocking and resets
+==================================
+
+The block runs on one input clock, ``clk_f`` at 176 MHz from the chip PLL,
+which is also the serializer's word rate. It divides ``clk_f`` by 2 and by 4
+itself, and every ``clk_h`` and ``clk_q`` rising edge follows a ``clk_f``
+rising edge by the same tree delays. The APB side runs on its own ``pclk``.
+
+
+Clocks
+======
+
+=============  ====================  ===========  ===================  ===============
+Clock          Source                Period (ns)  Setup / hold         Insertion target
+                                                  uncertainty (ns)     at slow (ns)
+=============  ====================  ===========  ===================  ===============
+``clk_f``      port ``clk_f``        5.682        0.171 / 0.050        2.70
+``clk_h``      ``clk_f`` / 2         11.364       0.341 / 0.050        3.20
+``clk_q``      ``clk_f`` / 4         22.728       0.682 / 0.050        3.20
+``pclk``       port ``pclk``         20.000       0.600 / 0.050        none
+``scan_clk``   port ``scan_clk``     40.000       1.200 / 0.050        none
+=============  ====================  ===========  ===================  ===============
+
+Setup uncertainty is 3% of the period, rounded up to the picosecond, and on a
+path between two clocks the capture clock's value applies. ``scan_clk`` runs
+only in the shift mode.
+
+Insertion delay is the mean clock arrival over a domain's registers and SRAM
+clock pins, measured from the ``clk_f`` port at the slow corner. It must lie
+within 5% of the target. Skew is at most 0.6 ns over each domain, and at most
+0.6 ns between the launch and capture register of every crossing, at both
+corners. The two targets differ because the divided trees start a divider flop
+later than ``clk_f``, and they match the targets of the neighbouring blocks, so
+a port between two blocks on the same clock behaves like a path inside one
+tree.
+
+``clk_h``, ``clk_q`` and ``clk_f`` are timed by their synchronous relation.
+There is no false path or clock group between them. ``pclk`` is asynchronous
+to all three.
+
+
+Dividers
+========
+
+The root dividers are two ``clk_f`` flops in ``bsf_clock_gen``, hung on the
+clock root ahead of the ``clk_f`` tree so that the divided trees can reach
+3.2 ns. They drive nothing but the two clock muxes and are counted as
+clock-tree cells, so they are left out of the ``clk_f`` skew figure::
+
+    div_h <= run ? ~div_h : 0
+    div_q <= run ? (div_q ^ ~div_h) : 0
+
+From the reset state the pair steps through four states and repeats.
+
+==========================  =========  =========  ==========================
+``clk_f`` edge after start  ``div_h``  ``div_q``  Rising edges
+==========================  =========  =========  ==========================
+1                           1          1          ``clk_h`` and ``clk_q``
+2                           0          1
+3                           1          0          ``clk_h``
+4                           0          0
+==========================  =========  =========  ==========================
+
+``clk_h`` thus rises on every second ``clk_f`` edge and ``clk_q`` on every
+fourth, always together with ``clk_h``. Each divided clock passes a clock mux
+(``bsf_clock_mux``) on which ``scan_mode`` selects ``scan_clk``, and the
+generated clocks are declared on the mux outputs. ``clk_f`` and ``pclk`` pass
+the same kind of mux, so every flop runs on ``scan_clk`` in the shift mode.
+
+Logic on ``clk_f`` that needs the divided phase takes it from replica dividers
+on the ``clk_f`` tree, never from the root dividers, whose clock arrives about
+2.1 ns ahead of the ``clk_f`` leaves. The replicas are the same flops with the
+same reset and the same start, and they drive the phase outputs and the
+packer's capture enable. The phase output convention is given in *Judith-BSF
+interface*, section Clock phase.
+
+Start by phase_sync
+-------------------
+
+Formatters that share one stage metrology must run their ``clk_q`` on the same
+``clk_f`` edges. The ``run`` flop therefore stays 0 after the ``clk_f`` reset
+is released, and both the root and the replica dividers hold (``clk_h`` and
+``clk_q`` low, phase outputs low). ``run`` is set at the first ``clk_f`` edge
+at which ``phase_sync`` is sampled 1, and ``clk_h`` and ``clk_q`` first rise
+one ``clk_f`` cycle later. Later values of ``phase_sync`` are ignored until the
+next reset. ``phase_sync`` is a ``clk_f``-timed input and passes no
+synchronizer. A chip with one formatter ties it to 1.
+
+A simulation from reset shows every ``clk_h`` and ``clk_q`` rising edge on a
+``clk_f`` rising edge, for the root and the replica dividers alike.
+
+
+Resets
+======
+
+``rst_n`` resets the core, which is the ``clk_f``, ``clk_h`` and ``clk_q``
+domains together, and the ``pclk`` side of the commit handshake and of the
+status copies. ``presetn`` resets the rest of the ``pclk`` domain. Each of these
+has its own synchronizer (``bsf_reset_sync``, two flops on the clock of the
+logic it resets) with asynchronous assertion and synchronous release, so
+``rst_n`` has one on each of the four clocks. In ``scan_mode`` each
+synchronizer is bypassed by its port.
+
+Release order
+-------------
+
+After ``rst_n`` rises, the core leaves reset in this order.
+
+1. The ``clk_f`` synchronizer releases on the second ``clk_f`` rising edge.
+2. ``run`` is set at the first later ``clk_f`` edge that samples
+   ``phase_sync`` at 1, and the dividers start.
+3. The ``clk_h`` and ``clk_q`` synchronizers, which ``rst_n`` clears
+   asynchronously, release on the second rising edge of their own clock.
+
+While ``rst_n`` is low, ``run`` is 0, so ``clk_h`` and ``clk_q`` stop low, and
+so do the phase outputs.
+
+A core reset alone
+------------------
+
+A low ``rst_n`` with ``presetn`` high clears the datapath and the running
+configuration of every core domain, the commit handshake and the status
+copies, and it stops the divided clocks. The register file and the snapshot
+are kept, and APB transfers go on being served. On release each core domain
+asks for a load of the last committed snapshot through the usual commit
+handshake, and that load always sets the enable to 0. Streaming therefore
+restarts only on a new commit with the enable set, never by itself.
+
+An APB reset alone
+------------------
+
+A low ``presetn`` with ``rst_n`` high returns the register file to its reset
+values and holds ``apb_pready`` low. The snapshot, the running configuration
+and the core are untouched, so streaming goes on. Because the commit
+handshake belongs to the core reset, a ``presetn`` is never seen by the core
+as a commit, and a commit already under way completes.
+
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Crossing
+     - Width
+     - Design
+   * - ``clk_h`` to ``clk_f``, packer input
+     - 128 data bits and slot tags
+     - A ``clk_h`` staging register next to the packer feeds a ``clk_f``
+       register enabled in the middle of the ``clk_h`` period. The ``clk_f``
+       capture registers sit on a delayed branch of the ``clk_f`` tree.
+   * - ``clk_q`` to ``clk_h``, stage error
+     - integer row, fraction, stamp, flags
+     - Captured once into ``clk_h`` (``C``) beside the estimator, in the
+       middle of the ``clk_q`` cycle. No ``clk_q`` net fans out to the groups.
+   * - ``clk_h`` to ``clk_q``
+     - a few bits
+     - Frame boundary and start events for the stamp, the stripe start and the
+       configuration.
+   * - ``pclk`` to core
+     - configuration
+     - Snapshot and four-phase request to ``clk_h`` and to ``clk_q``, each
+       through ``bsf_sync2``.
+   * - core to ``pclk``
+     - acknowledges, status, counters
+     - Acknowledges, reload requests and status bits through ``bsf_sync2``,
+       counters Gray-coded, copies held on the ``pclk`` side.
+   * - ``rst_n``, ``presetn``
+     - resets
+     - One ``bsf_reset_sync`` per reset and clock.
+
+The ``pclk`` crossings are bounded by ``set_max_delay -ignore_clock_latency``
+at the shorter of the two clock periods (11.364 ns to and from ``clk_h``,
+20 ns to and from ``clk_q``) with ``set_false_path -hold``. The bound keeps
+every bit of a Gray-coded counter within one source period of the others, and
+the snapshot arrives well before the request has passed its synchronizer.
+
+
+Timing budgets
+==============
+
+Synchronous paths
+-----------------
+
+The budgets below are the time left for the data path after the capture
+clock's setup uncertainty, before the crossing skew and the capture setup time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Path
+     - Launch to capture
+     - Period (ns)
+     - Budget (ns)
+   * - Packer input, ``clk_h`` to ``clk_f``
+     - ``clk_h`` rising to the next ``clk_f`` rising
+     - 5.682
+     - 5.511
+   * - Stage error, ``clk_q`` to ``clk_h``
+     - ``clk_q`` rising to the next ``clk_h`` rising
+     - 11.364
+     - 11.023
+   * - Events, ``clk_h`` to ``clk_q``
+     - odd ``clk_h`` rising to the next ``clk_q`` rising
+     - 11.364
+     - 10.682
+   * - Address add, ``C`` to SRAM input registers
+     - ``clk_h`` rising to falling
+     - 5.682
+     - 5.341
+   * - SRAM inputs
+     - ``clk_h`` falling to the SRAM clock
+     - 5.682
+     - 5.341
+   * - SRAM read
+     - SRAM clock to the next ``clk_h`` rising
+     - 11.364
+     - 11.023
+   * - Estimator loop and error
+     - ``clk_q`` to ``clk_q``
+     - 22.728
+     - 22.046
+
+Hold is checked against the capture edge before the setup edge, with no
+multicycle exception anywhere.
+
+SRAM timing
+-----------
+
+The macro's clock-to-output is 6.62 ns at the slow corner, which leaves
+4.40 ns of the read budget for the wire, the capture setup time and the skew.
+The read data therefore goes straight into capture flops placed below the
+macro, with no logic in front of them.
+
+The macro's input hold time is about 1 ns at the slow corner (0.94 to
+1.01 ns) and 0.38 ns at the fast corner. A rising-edge register next to the
+macro would miss this by about 0.6 ns and need delay cells on some 250 nets in
+the channels. Every SRAM input (address, data, ``MEN``, ``WEN``, ``REN``) is
+instead launched by a falling-edge ``clk_h`` register beside its pin. Setup
+then has the 5.341 ns half period, which is plenty for a short wire, and hold
+has half a period in hand, so no hold repair is needed on these nets.
+
+Packer crossing
+---------------
+
+The ``clk_h`` staging register launches at about 3.2 ns after the ``clk_f``
+edge, while a ``clk_f`` register on the plain tree captures at about 2.7 ns.
+The 0.5 ns difference, plus the spread inside each tree, would break the
+0.6 ns crossing skew on 128 bits. The capture registers therefore hang on a
+delayed branch of the ``clk_f`` tree at about 3.0 ns. The late launch then
+costs only about 0.2 ns of the 5.511 ns setup budget at the slow corner, and
+because the launch still arrives after the capture, hold at the fast corner
+gains rather than loses. The branch delay is set so that three figures hold
+together: the crossing skew, the ``clk_f`` skew and the ``clk_f`` mean. As an
+example, with 45% of the ``clk_f`` sinks on the branch at 2.95 ns and the rest
+at 2.50 ns, the mean is 2.70 ns, the ``clk_f`` skew 0.45 ns and the crossing
+skew 0.25 ns.
+
+The fraction and the integer row take a similar path from ``C`` in the south
+band to the falling-edge address registers in the two channels. This is the
+longest wire in the block and has the 5.341 ns half period.
+
+Port paths
+----------
+
+Port delays count from the mean clock arrival at the registers, with minimum
+delays of zero. Inside the block each port has a register next to its pin.
+
+============================  =========  ===================  =============
+Ports                         Clock      External delay (ns)  Internal (ns)
+============================  =========  ===================  =============
+``bm_data``, ``bm_valid``     ``clk_h``  4.5                  6.523
+``bm_ready``                  ``clk_h``  4.5                  6.523
+``stg_pos``, ``stg_valid``    ``clk_q``  11.4                 10.646
+``dfl_track``, ``dfl_valid``  ``clk_q``  10.2                 11.846
+``lnk_*``, ``*_phase``        ``clk_f``  3.1                  2.411
+``phase_sync``                ``clk_f``  3.1                  2.411
+APB and ``irq``               ``pclk``   8.0                  11.400
+============================  =========  ===================  =============
+
+
+Test mode
+=========
+
+In the shift mode ``scan_mode`` and ``scan_en`` are held at 1, every clock is
+``scan_clk`` at 25 MHz and the dividers are bypassed. In the functional mode
+both are held at 0. There are eight scan chains, stitched by placement, with
+their ports (``scan_in[7:0]``, ``scan_out[7:0]``) declared in the RTL.
+Falling-edge flops are stitched at the head of their chains. A chain that
+passes from one clock tree to another gets a lockup latch, and no chain ends
+on the first stage of a synchronizer.

@@ -1,0 +1,227 @@
+==========================
+Judith-BSF design review
+==========================
+
+The plan was checked before design work by working concrete cases through it
+step by step and recomputing its budgets. Every fault below was shown with a
+failing case, and the plan was fixed before the RTL was written. The second
+table holds the faults found when the fixed plan was checked again, which
+changed the architecture in four places. Test names are runs of the
+top-level testbench.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The nominal position advanced one pitch per row sent, so it stood still
+       in the overhead slot while the stage moved on. At a lag of 7 slots,
+       row slots 1 to 7 of every frame were read 0.97 row off, and the
+       tracking word stepped by one pitch every frame.
+     - high
+     - Link rows are exposed at a uniform period of 257/256 ``clk_h`` cycles,
+       the nominal moves linearly in time from the stripe start, row ``j`` is
+       read at ``j + e + offset_g``, and the skew FIFOs shift once per link
+       row.
+     - ``+test=timebase``, a constant-velocity stage off its nominal across
+       four frame boundaries, every link word and ``dfl_track`` against the
+       model
+   * - DR-2
+     - Nothing anchored the stripe, and streaming began when the buffer had
+       filled. With offsets up to 384 the fill took 4.4 us, the stage moved
+       384 rows meanwhile, and every slot underran for the whole stripe.
+     - high
+     - A stripe start register sets the nominal, the buffer prefills, the
+       row slots start when the estimate reaches the start, and a late
+       prefill sets a sticky bit.
+     - ``+test=start_early`` and ``+test=start_late``, a stage ramp through
+       the start with the prefill done early and late
+   * - DR-3
+     - Only rows not yet written were flagged. Lowering an offset from 200 to
+       0 read rows written 1,024 rows later, a negative error at the start
+       read a never-written address, and a backward step with the writer at
+       its limit put a read and a write on one SRAM address.
+     - high
+     - Rows written are counted over the stripe, only rows in
+       ``W - 1024 + B <= r < W`` are read, a read below the window is
+       flagged stale, and the writer stops ``2B`` rows short of the lowest
+       row that offset 0 could need.
+     - ``+test=window`` with an offset lowered from 200 to 0, a negative
+       error after the start and backward steps at the writer limit, and gate
+       simulation from random memory contents
+   * - DR-4
+     - The lanes took the fraction from a register that had moved on, so at
+       each integer crossing of the error a column blended the wrong pair
+       (0 printed instead of 15). The integer row also wrapped beyond its
+       width.
+     - high
+     - The fraction and the row parity travel with their slot, and the error
+       saturates to the window range with a sticky bit and an interrupt.
+     - ``+test=fraction``, error crossing integers with doses 0 and 15 in
+       alternate rows, then a 300-row stage jump
+   * - DR-5
+     - With read data registered in the setup phase, a transfer that started
+       on the first ``pclk`` edge after ``presetn`` found the slave still in
+       reset, and returned the reset value or hung.
+     - high
+     - One wait state on every transfer, read data registered in the first
+       access cycle, ``apb_pready`` registered and low in reset.
+     - ``+test=apb_reset``, a read and a write from the first edge after the
+       release, for both synchronizer outcomes
+   * - DR-6
+     - The commit strobe held nothing. A write 40 ns after a commit was loaded
+       as committed, ``presetn`` after an odd number of commits looked like a
+       commit of the defaults, a write at the ``rst_n`` release could load a
+       mix of old and new bits, and a status read waited on a core whose
+       clocks had stopped.
+     - high
+     - A commit copies the registers into a snapshot without reset, a
+       four-phase handshake per core domain loads it, the next commit waits
+       for both acknowledges, the core reloads the snapshot the same way after
+       its reset, and status is read from ``pclk``-side copies.
+     - ``+test=registers`` with writes after a commit and the commit stall,
+       ``+test=core_reset`` with a write on the ``rst_n`` release edge and a
+       status read during ``rst_n``, and ``+test=apb_reset`` with ``presetn``
+       in mid-stream after an odd number of commits
+   * - DR-7
+     - A commit waited for a frame boundary that only streaming makes, so the
+       first enable never took effect. A disable dropped the last frame's CRC
+       or sent a header for a frame that never came.
+     - high
+     - A commit applies at once while stopped, the first overhead slot sends
+       no trailer, and a disable ends with the last trailer and an end
+       header.
+     - ``+test=enable_a`` and ``+test=enable_b``, an enable from reset, a
+       disable in mid-frame and a second enable without reset
+   * - DR-8
+     - The skew FIFOs kept the previous stripe's rows across a disable, so a
+       column with delay 7 printed seven old rows. Delays past
+       ``SKEW_DEPTH - 1`` could be written at depths 6 and 12 and selected
+       taps that do not exist.
+     - medium
+     - The FIFOs clear when streaming starts, and each delay field is clamped
+       and reads back clamped.
+     - ``+test=enable_b``, a second enable without reset at delays 7 and 15,
+       and ``+test=registers``, delays written as 15 and read back clamped at
+       the depth of the build
+   * - DR-9
+     - The group logic (352 flops with their reset ties, 512 SRAM tie cells,
+       the swap, 8:1 FIFO taps and eight lanes) filled 54 to 60% of a 120 um
+       channel before hold cells, clock leaves and repair, and 85 to 95% at
+       ``SKEW_DEPTH`` 12, while the block averaged 24%.
+     - high
+     - The skew FIFOs move to the east column beside the staging register,
+       and the floorplan states each region's planned density.
+     - Placement density map of the channels and the east column at the
+       chosen depth
+   * - DR-10
+     - SRAM input hold is 0.94 to 1.01 ns at the slow corner and 0.38 ns at
+       the fast corner, so a rising-edge address register beside the macro
+       missed hold by 0.63 ns, and about 250 nets needed delay cells in the
+       channels.
+     - medium
+     - Every SRAM input is launched by a falling-edge ``clk_h`` register
+       beside its pin.
+     - Hold at both corners on every SRAM input pin, with no delay cell on
+       those nets
+   * - DR-11
+     - With a copy of the error in each group and a rising-edge address
+       register, a sample reached the lanes six ``clk_q`` cycles after its
+       launch, one more than allowed.
+     - medium
+     - The copy is dropped, the address add follows the crossing capture and
+       the address is launched on the falling edge, which gives exactly five
+       cycles counted from the metrology's launch edge.
+     - ``+test=step``, a stage step in mid-frame whose first changed link
+       word gives the exact latency
+   * - DR-12
+     - The phase outputs copied the root dividers, whose clock arrives about
+       2.1 ns before the ``clk_f`` port registers. This broke the 0.6 ns skew
+       inside ``clk_f`` and needed hold delay on a net that also feeds a
+       clock mux.
+     - medium
+     - The phase outputs and the packer's capture enable come from replica
+       dividers on the ``clk_f`` tree.
+     - Skew and hold on the phase registers at both corners, and
+       ``+test=clocks`` with the phase outputs in the alignment check
+   * - DR-13
+     - A decompressor that launched bitmap data on ``clk_f`` would launch
+       about 0.5 ns before our ``clk_h`` capture, and timing from the
+       ``clk_h`` mean would overstate hold.
+     - medium
+     - None in the block. A neighbour on a divided clock derives it from
+       ``clk_f`` and our phase output and balances it to the same 3.2 ns,
+       which is what the balancing targets require, and the phase convention
+       is stated exactly.
+     - The interface specification (Clock phase) and the integration notes
+       (Neighbours on a divided clock)
+   * - DR-14
+     - Streaming started with no rows of margin, and a source at exactly 256
+       rows per 257 cycles never builds any, so a stage error that rose by one
+       row after the start underran every slot.
+     - medium
+     - Start and back margins are registers, derived in the specification
+       from the 511 rows that the widest offset spread leaves.
+     - ``+test=margin``, error rising by one row after the start with the
+       source at the exact rate
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The nominal step is the row pitch times 512/257, rounded to its LSB.
+       Added up on every ``clk_q`` cycle, the rounding grew into a read-row
+       error that kept rising over the stripe.
+     - high
+     - A ``ROW_PITCH`` register holds the exact pitch, and the nominal is
+       re-anchored every 257 ``clk_q`` cycles to exactly 512 pitches past the
+       previous anchor. The rounded step is used only in between.
+     - ``+test=timebase`` at a pitch of 100.37 counts, whose step rounds,
+       and ``+test=workload``, both over several anchor periods and against
+       the model
+   * - SR-2
+     - The bitmap port had no end of stripe. Once a stripe had all its rows,
+       the decompressor's first rows of the next stripe were taken into the
+       current one and lost.
+     - high
+     - A ``STRIPE_ROWS`` register. After that many rows ``bm_ready`` stays low
+       until the next enable.
+     - ``+test=flow``, a source that offers rows beyond ``STRIPE_ROWS``
+   * - SR-3
+     - Formatters that share one stage metrology started their dividers on
+       whichever ``clk_f`` edge their reset happened to release, so their
+       ``clk_q`` phases differed and the shared samples missed the timing of
+       some of them.
+     - high
+     - A ``phase_sync`` input, common to all formatters, starts the dividers
+       at the first ``clk_f`` edge that samples it high.
+     - ``+test=clocks``, the divided edges and phase outputs for every
+       release cycle, with ``phase_sync`` tied high and pulsed
+   * - SR-4
+     - After a core reset the block reloaded the last snapshot with the
+       enable set, and restarted streaming by itself on a stage and a source
+       that had not been set up again.
+     - medium
+     - The reload that follows a core reset always loads the enable as 0, so
+       only a new commit starts a stripe.
+     - ``+test=core_reset``, ``rst_n`` in mid-stream and an access in the
+       first cycle after the release

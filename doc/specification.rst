@@ -1,0 +1,567 @@
+=========================
+Judith-BSF specification
+=========================
+
+Judith-BSF is one beamlet stream formatter of the writer's data path chip. It
+takes bitmap rows of 32 four-bit doses from the decompressor and holds them in
+a stripe buffer of eight SRAMs. Each group of eight columns is read at its own
+row offset for the coarse stagger of the aperture plate, and the two adjacent
+rows are interpolated by the measured stage error. Each column is then delayed
+by its own fine skew, and the rows are packed into 256-row frames for the
+chip's serializer. The chip carries 16 of these blocks, each serving 32 beamlet
+columns.
+
+This document describes the design. The clocks, resets and timing budgets are
+in *Judith-BSF clocking and resets*, the placement of the units in
+*Judith-BSF floorplan*, and everything seen at the ports and registers in
+*Judith-BSF interface*.
+
+
+Data flow
+=========
+
+A bitmap row arrives as 128 bits on ``clk_h`` (column ``c`` in bits
+``4c+3`` to ``4c``) and is written into the stripe buffer. The buffer keeps the
+last 1,024 rows of the stripe. Meanwhile the stage-error estimator follows the
+interferometer position on ``clk_q`` and reports, for every ``clk_q`` cycle,
+how far the stage is ahead of or behind its nominal position, in rows with a
+6-bit fraction.
+
+The output runs in slots of one ``clk_h`` cycle. A frame is 257 slots, one
+overhead slot followed by 256 row slots. In the row slot for link row ``j``,
+group ``g`` reads rows ``r_g`` and ``r_g + 1`` with::
+
+    r_g = j + e_int + offset_g
+
+where ``e_int`` is the integer part of the stage error. The 32 interpolator
+lanes blend the two rows by the fraction, the skew FIFOs delay each column, and
+the link packer sends the row as two 64-bit words on ``clk_f``. The overhead
+slot carries the previous frame's trailer and the next frame's header. The
+link thus sends 514 words per frame on 514 ``clk_f`` cycles, which is exactly
+256 rows in 257 ``clk_h`` cycles and 11.264 Gb/s.
+
+::
+
+    bm_data --> bitmap in --> stripe buffer (8 SRAMs) --> 4 groups, 32 lanes
+                 (clk_h)       W rows written              |
+                                                           v
+    stg_pos --> estimator --> e_int, f, stamp ------> skew FIFOs --> packer --> lnk_data
+                 (clk_q)        (to clk_h)              (clk_h)      (clk_f)
+                    |
+                    +--> dfl_track
+
+The beamlet drivers downstream expose link row ``j`` at a uniform period of
+257/256 ``clk_h`` cycles, and the stage is driven at one row pitch per row
+period. The estimator's nominal position therefore moves linearly in time,
+without a step at the overhead slot. The stage error is then smooth, and a
+stage exactly on its nominal line reads row ``j + offset_g`` in link row ``j``.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 52
+
+   * - Instance
+     - Module
+     - Clock
+     - Job
+   * - ``u_clock``
+     - ``bsf_clock_gen``
+     - ``clk_f``
+     - Root and replica dividers, scan clock muxes, phase outputs, reset
+       synchronizers
+   * - ``u_bitmap``
+     - ``bsf_bitmap_in``
+     - ``clk_h``
+     - Valid/ready with a registered ready and a two-entry skid buffer, rows
+       taken against ``STRIPE_ROWS``
+   * - ``u_buffer``
+     - ``bsf_stripe_buffer``
+     - ``clk_h``
+     - Slot sequencer, capture register ``C``, rows written (``W``), read and
+       write addressing, readable window, writer limit, underrun, stale and
+       late-start detection
+   * - ``u_group0`` to ``u_group3``
+     - ``bsf_group``
+     - ``clk_h``
+     - Two SRAMs with their falling-edge input registers, read capture, even
+       and odd swap, eight interpolator lanes
+   * - ``u_skew``
+     - ``bsf_skew``
+     - ``clk_h``
+     - 32 column FIFOs of ``SKEW_DEPTH`` rows and their delay taps
+   * - ``u_estimator``
+     - ``bsf_estimator``
+     - ``clk_q``
+     - Tracking loop, nominal position, stage error in rows, tracking word,
+       stripe start
+   * - ``u_packer``
+     - ``bsf_link_packer``
+     - ``clk_h``, ``clk_f``
+     - Staging register, header, stamp, CRC-32, trailer, 128 to 64 bits
+   * - ``u_regs``
+     - ``bsf_apb_regs``
+     - ``pclk``
+     - APB3 register file, snapshot and commit, status copies, interrupt
+   * - ``u_config_h``, ``u_config_q``
+     - ``bsf_config_port``
+     - ``clk_h``, ``clk_q``
+     - Commit handshake of one core domain, pending and running configuration
+
+SRAMs, clock muxes and synchronizers are used only through their wrapper
+modules (``bsf_sram_2p512x32``, ``bsf_clock_mux``, ``bsf_sync2`` and
+``bsf_reset_sync``), which instantiate kit cells. The block has no clock
+gate.
+
+
+Stripe buffer
+=============
+
+Banking
+-------
+
+The buffer is eight two-port 512 x 32 SRAMs. SRAM ``[g][p]`` holds group ``g``
+(columns ``8g`` to ``8g+7``, column ``8g+i`` in bits ``4i+3`` to ``4i``) for
+the rows of parity ``p``, at address ``row[9:1]``. The buffer therefore holds
+1,024 rows, and rows ``r`` and ``r + 1024`` share an address. Port A writes and
+port B reads, both on ``clk_h``.
+
+An incoming row is written into the four SRAMs of its parity. In every row
+slot all eight SRAMs are read, so each group gets rows ``r_g`` and ``r_g + 1``
+together, 256 bits in all. For an even ``r_g`` both SRAMs read address
+``r_g >> 1``. For an odd ``r_g`` the odd SRAM reads ``r_g >> 1`` and the even
+SRAM reads ``(r_g + 1) >> 1``, and the two words are swapped so that ``a`` is
+always row ``r_g`` and ``b`` row ``r_g + 1``.
+
+Readable window
+---------------
+
+The buffer counts the rows written in the stripe (``W``, 24 bits, from 0 at the
+enable). A row is written when it leaves the skid buffer for the SRAMs. Row
+``r`` is readable only while::
+
+    W - 1024 + B <= r < W
+
+where ``B`` is the back margin. A slot of group ``g`` is checked for its pair
+of rows.
+
+* If ``r_g + 1 >= W``, the rows have not arrived. The group sends zero doses in
+  this slot, and the slot counts one underrun (once per slot, whichever groups
+  underran) and sets the sticky ``UNDERRUN`` bit.
+* Otherwise, if ``r_g`` is 0 or above but below the window, the rows may
+  already have been overwritten. The group sends zero doses and sets the
+  sticky ``STALE`` bit.
+* Rows below 0 lie before the stripe and read as zero doses, with no SRAM
+  read and no flag. Row -1 thus blends zero into row 0. This happens
+  routinely in the first slots, because the rounded ``STEP`` lets the nominal
+  run ahead of an exact stage by a fraction of a count, which makes
+  ``e_int = -1`` with ``f = 63``.
+
+A read outside the window is not issued at all (``B_MEN`` and ``B_REN`` low).
+The macro has no conflict handling, so this rule is what keeps a read and a
+write off one address in one cycle. The window uses ``W`` as held in the
+slot's address cycle, and the write that meets the slot's read at the SRAM
+clock is row ``W`` itself, which shares its address with row ``W - 1024``.
+``B`` must therefore be at least 1. A row written at one edge can be read by a
+slot whose address cycle begins at that edge.
+
+Writer limit
+------------
+
+The writer must never overwrite a row that a slot can still need. Let ``k`` be
+the link row of the slot in its address cycle and ``e_int`` the integer stage
+error held then. In an overhead slot ``k`` is the next row's index, and before
+the first row slot both are taken as 0. The oldest row in the skid buffer is
+written only while::
+
+    W + 1 <= k + e_int + 1024 - 2 B
+
+so the bottom of the window stays at least ``B`` rows below ``k + e_int``. The
+limit is taken with offset 0, the lowest row any group could need, so lowering
+an offset at a commit never finds its rows overwritten. When the limit holds
+the writer back, ``bm_ready`` falls once the skid buffer is full.
+
+Before streaming the writer can prefill up to ``1024 - 2B`` rows. With the
+writer at its limit, the read row can step back by up to ``B`` rows below that
+of an earlier slot and still find its rows. A larger step back is flagged
+stale. Such steps are rarer than they look, because ``k`` advances by one row
+in every row slot while ``e_int`` changes only every second slot, so a stage
+that merely slows down never steps back.
+
+Margins
+-------
+
+In one slot the four groups need rows ``k + e_int + offset_g`` and the row
+above, so at the widest offset spread (offsets 0 and 511) a slot spans 513
+rows. The other 511 rows of the buffer are all the slack there is, and they
+are shared as follows.
+
+* The back margin takes ``2B`` rows, ``B`` readable rows behind the read row
+  for a backward step and ``B`` rows that the window keeps away from the
+  overwrite point. ``B`` must be at least 1 (see `Readable window`_). Over the
+  reference trajectories of the model the read row steps back by at most one
+  row, so the reset value of 16 leaves room for disturbances beyond them.
+* The start margin is the number of rows, beyond those of the first slot, that
+  the buffer must hold when streaming starts. A source at exactly 256 rows per
+  257 cycles never builds any margin after the start, so the start margin is
+  all that covers a stage running ahead of its nominal line after the start,
+  and any stall of the source. Over the reference trajectories the integer
+  error rises by at most 24 rows after the start. The reset value of 32 covers
+  that and leaves 8 rows, about 90 ns, for stalls of the source.
+* The rest is headroom. A source faster than the row rate fills it, up to the
+  writer limit, and it then covers a stage running ahead by that many rows.
+
+The start check (see `States and stripe start`_) needs
+``W >= max_g(offset_g) + e_int + 2 + START_MARGIN`` while the writer limit
+allows at most ``1024 - 2B`` rows before streaming. Software must therefore
+keep the largest offset plus ``START_MARGIN`` plus twice ``BACK_MARGIN`` at or
+below 1,021 rows, which is 1,022 less the integer error of at most one row
+that the start itself leaves. The defaults use 64 of the 511 rows at the
+widest spread.
+
+End of stripe
+-------------
+
+``STRIPE_ROWS`` gives the number of rows in the stripe (0 means no limit). Once
+that many rows have been accepted, ``bm_ready`` stays low until the next
+enable, so the first rows of the following stripe stay in the decompressor. A
+slot that needs a row beyond the end underruns and sends zero doses.
+
+
+Stage-error estimator
+=====================
+
+Loop
+----
+
+The estimator is a second-order tracking loop on the 32-bit interferometer
+position (``stg_pos``, unsigned counts that wrap modulo 2\ :sup:`32`). It runs
+one update per ``clk_q`` cycle::
+
+    pred  = pos + vel
+    innov = sample - pred
+    pos   = pred + floor(Kp * innov)
+    vel   = vel + floor(Ki * innov)
+
+``pos`` is unsigned and wraps, so the stage may cross the counter's wrap
+point. ``innov`` is the difference taken modulo the position's range, read as
+a signed value and saturated to its width, and ``vel`` saturates too.
+``floor`` is an arithmetic right shift, so it rounds toward minus infinity.
+``Kp`` and ``Ki`` are the ``GAIN_P`` and ``GAIN_I`` registers. Without a valid
+sample the loop coasts (``pos = pred`` and ``vel`` is kept). The formats of
+every word are listed under `Word widths`_.
+
+Nominal position
+----------------
+
+While streaming, the nominal position advances by ``STEP`` counts on every
+``clk_q`` cycle. ``STEP`` is the row pitch times 512/257, rounded to the
+register's LSB. That rounding would add up over a stripe into a growing error
+in the read row, so the nominal is re-anchored every 257 ``clk_q`` cycles,
+which is exactly two frames or 512 rows. With ``n`` counting ``clk_q`` cycles
+from the start cycle::
+
+    nominal = A_m + (n - 257 m) * STEP      for 257 m <= n < 257 (m + 1)
+    A_0     = STRIPE_START
+    A_m+1   = A_m + 512 * ROW_PITCH
+
+Between anchors the nominal departs from the exact line by at most 128 LSBs
+of ``STEP`` (0.002 counts), and the departure never accumulates.
+``STRIPE_START`` is in whole counts, and ``STEP`` and ``ROW_PITCH`` share the
+position's fraction.
+
+Error, rows and tracking word
+-----------------------------
+
+A second ``clk_q`` stage forms ``e = pos - nominal`` (signed counts with a
+fraction) and its product with ``ROWS_PER_COUNT`` (unsigned, rows per count).
+The result ``e_rows`` gives the integer row and the 6-bit fraction::
+
+    e_int = floor(e_rows), saturated to -256 .. 255
+    f     = the 6 bits of e_rows below the binary point, rounded down
+
+When ``e_int`` saturates, ``f`` is set to 0 at -256 and to 63 at 255, and the
+sticky ``ERR_SAT`` bit is set. The tracking word ``dfl_track`` is ``e`` in
+whole counts (floor) saturated to 16 signed bits. The error register also
+carries the stamp, which is the integer part of ``pos``.
+
+States and stripe start
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Behaviour
+   * - ``IDLE``
+     - No stripe is open. ``pos``, ``vel`` and the error register are 0,
+       ``dfl_valid`` is 0 and ``dfl_track`` is 0.
+   * - ``ACQUIRE``
+     - Entered when a stripe opens, that is when an enable takes effect. The
+       first valid sample sets ``pos`` to the sample and ``vel`` to
+       ``STEP``.
+   * - ``TRACK``
+     - The loop runs and the nominal is held at ``STRIPE_START``. The buffer
+       prefills meanwhile.
+   * - ``STREAM``
+     - The nominal advances, ``dfl_valid`` is 1 and the slots run.
+
+The start cycle is the ``clk_q`` cycle in ``TRACK`` whose error update sees
+``pos - STRIPE_START >= 0`` (signed difference of the integer parts). The
+estimator is in ``STREAM`` from the next cycle, and a start flag travels with
+that error value into ``clk_h``. At the start the integer error is 0 or 1 row,
+because ``pos`` has passed ``STRIPE_START`` by less than one cycle's travel,
+which is just under two rows at nominal speed.
+
+If the buffer does not then hold rows 0 to ``max_g(offset_g + e_int) + 1 +
+START_MARGIN``, the sticky ``LATE_START`` bit is set. Streaming starts anyway
+at the right time, and slots whose rows are missing send zero doses and count
+as underruns until the rows arrive.
+
+
+Slots and frames
+================
+
+The ``clk_q`` edge ``n`` falls together with ``clk_h`` edge ``2n``. A capture
+register on ``clk_h`` (``C``) takes the integer error, fraction, stamp, start
+flag and saturation bit on every ``clk_h`` edge. Because the error register
+changes only on ``clk_q`` edges, ``C`` takes each new value at ``clk_h`` edge
+``2n + 1``, in the middle of the ``clk_q`` cycle. No ``clk_q`` net runs to the
+groups.
+
+The first cycle in which ``C`` holds the start flag is the first slot of the
+stripe. It is an overhead slot, which sends the header of frame 0 and no
+trailer. Then come 256 row slots for link rows 0 to 255, an overhead
+slot with the trailer of frame 0 and the header of frame 1, 256 row slots for
+rows 256 to 511, and so on. Each row slot uses the ``C`` value that is current
+in its address cycle, so two consecutive slots share one error value.
+
+A disable takes effect at the next overhead slot, which sends the last
+trailer and an end header and closes the stripe. The sequencer then goes
+idle, the estimator returns to ``IDLE``, and rows still in the skid buffer are
+dropped.
+
+
+Interpolator and skew FIFOs
+===========================
+
+Each group has eight lanes. With ``a`` from row ``r_g`` and ``b`` from row
+``r_g + 1``, a lane computes::
+
+    d = (64 a + (b - a) f + 32) >> 6
+
+which is exact and rounds half up to four bits. For example ``a = 0``,
+``b = 15`` gives ``d = 7`` at ``f = 31`` and ``d = 8`` at ``f = 32``. The
+fraction and the row parity travel with their slot through every stage, so a
+lane always blends the pair that was read for it.
+
+Every column has a FIFO of ``SKEW_DEPTH`` stages. Stage 0 takes the lane result
+once per row slot (never in an overhead slot), and the column sends stage
+``min(delay_c, SKEW_DEPTH - 1)``, where ``delay_c`` is the column's 4-bit
+delay. Column ``c`` of link row ``j`` therefore carries the lane result of row
+slot ``j - delay_c``. All stages are cleared to zero doses when streaming
+starts, so the first rows of a stripe carry zeros in delayed columns and
+nothing from the previous stripe. ``SKEW_DEPTH`` is a parameter, 8 by default
+and legal from 6 to 12, and changes no throughput.
+
+
+Link packer
+===========
+
+A staging register on ``clk_h`` next to the packer holds each slot's 128-bit
+row, or an overhead marker, with its tags. A ``clk_f`` register captures it in
+the middle of the ``clk_h`` period, enabled from the replica divider. The
+packer then sends the low word (columns 0 to 15) and the high word (columns 16
+to 31) on two ``clk_f`` cycles. In an overhead slot it sends the trailer, with
+the CRC-32 it has accumulated over the frame, and the next header. The word
+formats and the CRC are specified in *Judith-BSF interface*.
+
+
+Pipeline
+========
+
+Stage to lane
+-------------
+
+A stage sample must reach the interpolator within five ``clk_q`` cycles. We
+count from the ``clk_q`` edge at which the metrology launches the sample (edge
+0), and use ``clk_q`` edge numbers throughout, so ``clk_h`` edges fall on half
+numbers and falling ``clk_h`` edges on quarter numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Clock
+     - Register and the logic in front of it
+   * - 0
+     - metrology
+     - Sample launched by the stage interface
+   * - 1
+     - ``clk_q``
+     - Input register (``stg_valid``, ``stg_pos``)
+   * - 2
+     - ``clk_q``
+     - Loop state ``pos`` and ``vel`` (prediction, innovation, both gains)
+   * - 3
+     - ``clk_q``
+     - Error register (``e``, rows, integer, fraction, saturation, stamp,
+       tracking word)
+   * - 3.5
+     - ``clk_h`` rising
+     - Capture register ``C``
+   * - 3.75
+     - ``clk_h`` falling
+     - SRAM read address and enables (address add and window check in front)
+   * - 4
+     - ``clk_h`` rising
+     - SRAM clock
+   * - 4.5
+     - ``clk_h`` rising
+     - Read capture below the macro
+   * - 5
+     - ``clk_h`` rising
+     - Lane result (swap and interpolation in front)
+
+This is exactly five, so no stage can be added anywhere on the path. The
+tracking word leaves on ``dfl_track`` from the error register at edge 3.
+
+Slot pipeline
+-------------
+
+Every slot passes the same stages, one ``clk_h`` cycle each, so the pipeline
+takes a slot on every cycle and never stalls. With ``a`` the ``clk_h`` edge
+that begins the slot's address cycle:
+
+==========================  ==========================================================
+Edge                        Register
+==========================  ==========================================================
+``a``                       Slot state, row bases, window and writer limits, ``C``
+``a + 0.5`` (falling)       SRAM address and enables, write row and data
+``a + 1``                   SRAM clock (read, and the write of the row issued with it)
+``a + 2``                   Read capture
+``a + 3``                   Lane result
+``a + 4``                   Skew FIFO shift (row slots only)
+``a + 5``                   Staging register next to the packer
+``clk_f`` edge ``2a + 11``  Packer capture, in the middle of the ``clk_h`` period
+``clk_f`` edge ``2a + 12``  First link word (low half, or the trailer)
+``clk_f`` edge ``2a + 13``  Second link word (high half, or the header)
+==========================  ==========================================================
+
+The sequencer computes the next slot's row bases and limits from the running
+configuration one cycle ahead, which is why a configuration change is loaded
+in the last row slot of a frame and used from the overhead slot on.
+
+
+Configuration and commit
+========================
+
+The configuration covers the enable, the stripe start, the nominal step, the
+row pitch, rows per count, the loop gains, the start and back margins, the
+stripe length, the four group offsets (9 bits, 0 to 511) and the 32 column
+delays. Software writes it into the APB register file on ``pclk``, and a write
+to ``COMMIT`` makes it active.
+
+A commit copies every configuration register into a snapshot, which has no
+reset. It then raises a four-phase request to ``clk_h`` and, separately, to
+``clk_q``, each through ``bsf_sync2``. Each core domain has a configuration
+port (``u_config_h`` and ``u_config_q``, module ``bsf_config_port``) that loads
+the snapshot into a pending copy on its synchronized request edge and
+acknowledges. The snapshot is held still from the copy until both
+acknowledges have returned, so a domain always loads one whole configuration,
+and a further ``COMMIT`` waits (``apb_pready`` low) until then.
+
+The pending copy becomes the running configuration when the sequencer says
+so. While it is idle, which covers the time before an enable, the prefill and
+the wait for the stripe start, that is on every cycle. While streaming it is
+once per frame, so a configuration never changes inside a frame. The ``clk_q``
+domain follows a frame toggle from the sequencer, and both domains share one
+enable, the running enable of ``clk_h``, which the estimator follows for its
+idle state. The exact cycles are given in *Judith-BSF interface*, section
+Commit and snapshot.
+
+An enable that takes effect starts a new stripe from an empty buffer, and
+the interface specification lists everything it clears. Status flows the other way through synchronized
+copies held on the ``pclk`` side, so a status read never waits for the core.
+
+
+Word widths
+===========
+
+The estimator's words are sized by the format-fitting method of *Custom
+Floating-Point Formats* (section 5) and *New Number Formats for FFT IP Cores in
+Optical OFDM Transceivers* (sections III and V), applied in fixed point. The
+format-fitting study in ``model/`` profiles every internal value of an
+unquantized loop over seven reference trajectories (constant speed,
+acceleration, ramp, vibration, noise, missing samples and a counter wrap) at
+pitches of 8, 64, 100.37 and 256 counts per row, for 6,000 ``clk_q`` cycles
+each. Each word gets the integer bits for twice its largest value, unless the
+window or the interface needs more. Each then gets the fewest fraction bits
+that keep its own share of the row error under 1/1024 row, and all of them
+together under a quarter of the fraction's LSB (1/256 row).
+
+In the table, a format ``i.f`` has ``i`` integer bits, sign included where
+the word is signed, and ``f`` fraction bits. The position's unit is one
+interferometer count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 16 36
+
+   * - Word
+     - Format
+     - Largest value
+     - Reason
+   * - ``pos``, nominal, anchor
+     - unsigned 32.16, wrapping
+     -
+     - 14 fraction bits would do. 16 let ``pos``, ``STEP`` and ``ROW_PITCH``
+       share one format.
+   * - ``STEP``, ``ROW_PITCH``
+     - unsigned 16.16
+     -
+     - Register format, same fraction as ``pos``
+   * - ``vel``
+     - signed 12.16, saturating
+     - 520.4
+     - Profile
+   * - ``innov``
+     - signed 12.8, saturating
+     - 858.6
+     - Profile
+   * - ``GAIN_P``, ``GAIN_I``
+     - unsigned 0.16
+     -
+     - Register format
+   * - ``e``
+     - signed 18.8, saturating
+     - 6,587.7
+     - Window: 256 rows at a pitch of 256 counts
+   * - ``ROWS_PER_COUNT``
+     - unsigned 0.26
+     -
+     - Its rounding moves a row by at most 0.0005 at the window's edge
+   * - ``e_int``
+     - signed 9.0
+     - 25.8
+     - Window range, -256 to 255 rows
+   * - ``f``
+     - unsigned 0.6
+     -
+     - Interpolator
+   * - ``dfl_track``
+     - signed 16.0, saturating
+     - 6,587.7
+     - Interface. It saturates above 128 rows of error at a pitch of 256.
+
+The products of the gains and the innovation (largest values 375.7 and 53.7)
+are not stored. With these formats the largest row error against the
+unquantized loop is 0.0012 row over all 28 runs, against the budget of
+0.0039 row. Of 156,121 fractions, 832 differ by one LSB from the unquantized
+loop's, all at a rounding boundary. The supported row pitch is 8 to 256
+counts. The formats are parameters of the RTL package.
