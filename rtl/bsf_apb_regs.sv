@@ -1,0 +1,340 @@
+// APB3 register file, configuration commit and status on pclk.
+// Every transfer has one wait state, in which the first access cycle registers the read data or performs
+// the write and apb_pready follows in the second. A commit copies the registers into a snapshot without
+// reset and raises a four-phase request to clk_h and to clk_q, and after a core reset each domain is sent
+// the snapshot again marked as a reload. The handshake, the status copies and the interrupt edge detectors
+// belong to the core reset, which keeps a presetn from ever looking like a commit.
+
+module bsf_apb_regs
+  import bsf_pkg::*;
+(
+  input  logic         pclk,
+  input  logic         reset_n,
+  input  logic         core_reset_n,
+  input  logic [11:0]  apb_paddr,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+  output logic         irq,
+  output config_h_t    snapshot_h,
+  output config_q_t    snapshot_q,
+  output logic         request_h,
+  output logic         request_q,
+  output logic         reload_h,
+  output logic         reload_q,
+  input  logic         acknowledge_h,
+  input  logic         acknowledge_q,
+  input  logic         reload_done_h,
+  input  logic         reload_done_q,
+  input  core_status_t core_status,
+  input  logic [15:0]  underrun_count_gray,
+  input  logic [15:0]  frame_count_gray
+);
+
+  localparam logic [11:0] ADDRESS_CTRL = 12'h000;
+  localparam logic [11:0] ADDRESS_COMMIT = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDRESS_UNDERRUNS = 12'h014;
+  localparam logic [11:0] ADDRESS_FRAMES = 12'h018;
+  localparam logic [11:0] ADDRESS_ID = 12'h01C;
+  localparam logic [11:0] ADDRESS_PARAMS = 12'h020;
+  localparam logic [11:0] ADDRESS_STRIPE_START = 12'h040;
+  localparam logic [11:0] ADDRESS_STEP = 12'h044;
+  localparam logic [11:0] ADDRESS_ROW_PITCH = 12'h048;
+  localparam logic [11:0] ADDRESS_ROWS_PER_COUNT = 12'h04C;
+  localparam logic [11:0] ADDRESS_GAIN_P = 12'h050;
+  localparam logic [11:0] ADDRESS_GAIN_I = 12'h054;
+  localparam logic [11:0] ADDRESS_MARGINS = 12'h058;
+  localparam logic [11:0] ADDRESS_STRIPE_ROWS = 12'h05C;
+  localparam logic [11:0] ADDRESS_OFFSET01 = 12'h060;
+  localparam logic [11:0] ADDRESS_OFFSET23 = 12'h064;
+  localparam logic [11:0] ADDRESS_DELAY0 = 12'h070;
+  localparam logic [11:0] ADDRESS_DELAY1 = 12'h074;
+  localparam logic [11:0] ADDRESS_DELAY2 = 12'h078;
+  localparam logic [11:0] ADDRESS_DELAY3 = 12'h07C;
+  localparam logic [3:0] DELAY_LIMIT = 4'(SKEW_DEPTH - 1);
+
+  logic [11:0] word_address;
+  logic access_first;
+  logic commit_write;
+  logic commit_busy;
+  logic commit_start;
+  logic complete;
+  logic write_strobe;
+  logic mapped;
+  logic [31:0] read_value;
+
+  logic enable;
+  logic [4:1] irq_enable;
+  logic [4:1] irq_status;
+  logic [31:0] stripe_start;
+  logic [31:0] step;
+  logic [31:0] row_pitch;
+  logic [ROWS_PER_COUNT_WIDTH-1:0] rows_per_count;
+  logic [GAIN_WIDTH-1:0] gain_p;
+  logic [GAIN_WIDTH-1:0] gain_i;
+  logic [9:0] start_margin;
+  logic [9:0] back_margin;
+  logic [23:0] stripe_rows;
+  logic [3:0][8:0] offset;
+  logic [31:0][3:0] delay;
+
+  logic acknowledge_h_synced;
+  logic acknowledge_q_synced;
+  logic reload_done_h_synced;
+  logic reload_done_q_synced;
+  core_status_t status_synced;
+  logic [4:1] status_previous;
+  logic [15:0] underrun_gray_synced;
+  logic [15:0] frame_gray_synced;
+  logic [15:0] underrun_count;
+  logic [15:0] frame_count;
+
+  // Synchronizers from the core
+  bsf_sync2 u_sync_acknowledge_h (
+    .clk     (pclk),
+    .reset_n (core_reset_n),
+    .data_in (acknowledge_h),
+    .data_out(acknowledge_h_synced)
+  );
+
+  bsf_sync2 u_sync_acknowledge_q (
+    .clk     (pclk),
+    .reset_n (core_reset_n),
+    .data_in (acknowledge_q),
+    .data_out(acknowledge_q_synced)
+  );
+
+  // COMMIT reads busy from a core reset until both domains have reloaded
+  bsf_sync2 u_sync_reload_h (
+    .clk     (pclk),
+    .reset_n (core_reset_n),
+    .data_in (reload_done_h),
+    .data_out(reload_done_h_synced)
+  );
+
+  bsf_sync2 u_sync_reload_q (
+    .clk     (pclk),
+    .reset_n (core_reset_n),
+    .data_in (reload_done_q),
+    .data_out(reload_done_q_synced)
+  );
+
+  bsf_sync2 #(
+    .WIDTH($bits(core_status_t))
+  ) u_sync_status (
+    .clk     (pclk),
+    .reset_n (core_reset_n),
+    .data_in (core_status),
+    .data_out(status_synced)
+  );
+
+  bsf_sync2 #(
+    .WIDTH(16)
+  ) u_sync_underruns (
+    .clk     (pclk),
+    .reset_n (core_reset_n),
+    .data_in (underrun_count_gray),
+    .data_out(underrun_gray_synced)
+  );
+
+  bsf_sync2 #(
+    .WIDTH(16)
+  ) u_sync_frames (
+    .clk     (pclk),
+    .reset_n (core_reset_n),
+    .data_in (frame_count_gray),
+    .data_out(frame_gray_synced)
+  );
+
+  // Gray to binary
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      underrun_count[i] = ^(underrun_gray_synced >> i);
+      frame_count[i] = ^(frame_gray_synced >> i);
+    end
+  end
+
+  // Transfer control
+  assign word_address = {apb_paddr[11:2], 2'b00};
+  assign access_first = apb_psel && apb_penable && !apb_pready;
+  assign commit_write = apb_pwrite && word_address == ADDRESS_COMMIT && apb_pwdata[0];
+  assign commit_busy = !core_reset_n
+                    || request_h || acknowledge_h_synced || !reload_done_h_synced
+                    || request_q || acknowledge_q_synced || !reload_done_q_synced;
+  assign complete = access_first && !(commit_write && commit_busy);
+  assign write_strobe = complete && apb_pwrite;
+  assign commit_start = complete && commit_write;
+
+  always_comb begin
+    mapped = 1'b1;
+    read_value = '0;
+    case (word_address)
+      ADDRESS_CTRL: read_value[0] = enable;
+      ADDRESS_COMMIT: read_value[0] = commit_busy;
+      ADDRESS_STATUS: read_value[4:0] = status_synced;
+      ADDRESS_IRQ_STATUS: read_value[4:1] = irq_status;
+      ADDRESS_IRQ_ENABLE: read_value[4:1] = irq_enable;
+      ADDRESS_UNDERRUNS: read_value[15:0] = underrun_count;
+      ADDRESS_FRAMES: read_value[15:0] = frame_count;
+      ADDRESS_ID: read_value = BLOCK_ID;
+      ADDRESS_PARAMS: read_value[3:0] = 4'(SKEW_DEPTH);
+      ADDRESS_STRIPE_START: read_value = stripe_start;
+      ADDRESS_STEP: read_value = step;
+      ADDRESS_ROW_PITCH: read_value = row_pitch;
+      ADDRESS_ROWS_PER_COUNT: read_value[ROWS_PER_COUNT_WIDTH-1:0] = rows_per_count;
+      ADDRESS_GAIN_P: read_value[GAIN_WIDTH-1:0] = gain_p;
+      ADDRESS_GAIN_I: read_value[GAIN_WIDTH-1:0] = gain_i;
+      ADDRESS_MARGINS: read_value = {6'h0, back_margin, 6'h0, start_margin};
+      ADDRESS_STRIPE_ROWS: read_value[23:0] = stripe_rows;
+      ADDRESS_OFFSET01: read_value = {7'h0, offset[1], 7'h0, offset[0]};
+      ADDRESS_OFFSET23: read_value = {7'h0, offset[3], 7'h0, offset[2]};
+      ADDRESS_DELAY0: read_value = delay[7:0];
+      ADDRESS_DELAY1: read_value = delay[15:8];
+      ADDRESS_DELAY2: read_value = delay[23:16];
+      ADDRESS_DELAY3: read_value = delay[31:24];
+      default: mapped = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge pclk or negedge reset_n) begin
+    if (!reset_n) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      apb_pready <= complete;
+      apb_pslverr <= complete && !mapped;
+      apb_prdata <= (complete && !apb_pwrite) ? read_value : '0;
+    end
+  end
+
+  // Register file
+  always_ff @(posedge pclk or negedge reset_n) begin
+    if (!reset_n) begin
+      enable <= 1'b0;
+      irq_enable <= '0;
+      stripe_start <= '0;
+      step <= '0;
+      row_pitch <= '0;
+      rows_per_count <= '0;
+      gain_p <= '0;
+      gain_i <= '0;
+      start_margin <= START_MARGIN_DEFAULT;
+      back_margin <= BACK_MARGIN_DEFAULT;
+      stripe_rows <= '0;
+      offset <= '0;
+      delay <= '0;
+    end else if (write_strobe) begin
+      case (word_address)
+        ADDRESS_CTRL: enable <= apb_pwdata[0];
+        ADDRESS_IRQ_ENABLE: irq_enable <= apb_pwdata[4:1];
+        ADDRESS_STRIPE_START: stripe_start <= apb_pwdata;
+        ADDRESS_STEP: step <= apb_pwdata;
+        ADDRESS_ROW_PITCH: row_pitch <= apb_pwdata;
+        ADDRESS_ROWS_PER_COUNT: rows_per_count <= apb_pwdata[ROWS_PER_COUNT_WIDTH-1:0];
+        ADDRESS_GAIN_P: gain_p <= apb_pwdata[GAIN_WIDTH-1:0];
+        ADDRESS_GAIN_I: gain_i <= apb_pwdata[GAIN_WIDTH-1:0];
+        ADDRESS_MARGINS: begin
+          start_margin <= apb_pwdata[9:0];
+          back_margin <= apb_pwdata[25:16];
+        end
+        ADDRESS_STRIPE_ROWS: stripe_rows <= apb_pwdata[23:0];
+        ADDRESS_OFFSET01: begin
+          offset[0] <= apb_pwdata[8:0];
+          offset[1] <= apb_pwdata[24:16];
+        end
+        ADDRESS_OFFSET23: begin
+          offset[2] <= apb_pwdata[8:0];
+          offset[3] <= apb_pwdata[24:16];
+        end
+        ADDRESS_DELAY0, ADDRESS_DELAY1, ADDRESS_DELAY2, ADDRESS_DELAY3: begin
+          for (int k = 0; k < 8; k++) begin
+            delay[{apb_paddr[3:2], 3'(k)}] <= (apb_pwdata[4*k +: 4] > DELAY_LIMIT) ? DELAY_LIMIT : apb_pwdata[4*k +: 4];
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Interrupts on rising edges of the synchronized status bits
+  always_ff @(posedge pclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      status_previous <= '0;
+    end else begin
+      status_previous <= status_synced[4:1];
+    end
+  end
+
+  always_ff @(posedge pclk or negedge reset_n) begin
+    if (!reset_n) begin
+      irq_status <= '0;
+      irq <= 1'b0;
+    end else begin
+      if (write_strobe && word_address == ADDRESS_IRQ_STATUS) begin
+        irq_status <= (irq_status & ~apb_pwdata[4:1]) | (status_synced[4:1] & ~status_previous);
+      end else begin
+        irq_status <= irq_status | (status_synced[4:1] & ~status_previous);
+      end
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // The snapshot has no reset because a presetn must leave the committed configuration in place
+  always_ff @(posedge pclk) begin
+    if (commit_start) begin
+      snapshot_h.enable <= enable;
+      snapshot_h.offset <= offset;
+      snapshot_h.delay <= delay;
+      snapshot_h.start_margin <= start_margin;
+      snapshot_h.back_margin <= back_margin;
+      snapshot_h.stripe_rows <= stripe_rows;
+      snapshot_q.stripe_start <= stripe_start;
+      snapshot_q.step <= step;
+      snapshot_q.row_pitch <= row_pitch;
+      snapshot_q.rows_per_count <= rows_per_count;
+      snapshot_q.gain_p <= gain_p;
+      snapshot_q.gain_i <= gain_i;
+    end
+  end
+
+  // Four-phase request channels
+  always_ff @(posedge pclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      request_h <= 1'b0;
+      reload_h <= 1'b0;
+    end else if (commit_start) begin
+      request_h <= 1'b1;
+      reload_h <= 1'b0;
+    end else if (!request_h && !acknowledge_h_synced && !reload_done_h_synced) begin
+      request_h <= 1'b1;
+      reload_h <= 1'b1;
+    end else if (request_h && acknowledge_h_synced) begin
+      request_h <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      request_q <= 1'b0;
+      reload_q <= 1'b0;
+    end else if (commit_start) begin
+      request_q <= 1'b1;
+      reload_q <= 1'b0;
+    end else if (!request_q && !acknowledge_q_synced && !reload_done_q_synced) begin
+      request_q <= 1'b1;
+      reload_q <= 1'b1;
+    end else if (request_q && acknowledge_q_synced) begin
+      request_q <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,324 @@
+// Stripe buffer control: slot sequencer, read window and writer limit on clk_h.
+// The sequencer waits in prefill until the captured stage error carries the start flag, then issues one
+// overhead slot and 256 row slots per frame, one slot a cycle, until a disable ends the stripe at a frame
+// boundary. Rows written (W) and the row index (j) give the window of rows that a slot may read; the
+// group limits and row bases are registered a cycle ahead, and the slot tags follow each slot to the link.
+
+module bsf_stripe_buffer
+  import bsf_pkg::*;
+(
+  input  logic                  clk_h,
+  input  logic                  clk_h_reset_n,
+  input  stage_error_t          stage_error,
+  input  logic                  enable,
+  input  logic [3:0][8:0]       offset,
+  input  logic [9:0]            start_margin,
+  input  logic [9:0]            back_margin,
+  output logic                  config_apply_h,
+  output logic                  frame_toggle,
+  output core_status_t          status,
+  input  logic                  row_valid,
+  output logic                  write_go,
+  output logic [9:0]            write_row,
+  output logic                  stripe_open,
+  output logic                  slot_row,
+  output logic signed [8:0]     error_row,
+  output logic [5:0]            error_fraction,
+  output logic                  row_written,
+  output logic [3:0][9:0]       row_base,
+  output logic [3:0][9:0]       underrun_limit,
+  output logic [3:0][9:0]       stale_limit,
+  output logic [3:0][9:0]       negative_limit,
+  input  logic [3:0]            slot_underrun,
+  input  logic [3:0]            slot_stale,
+  output logic                  skew_shift,
+  output logic                  skew_load,
+  output logic                  skew_clear,
+  output link_slot_t            slot_tags
+);
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_PREFILL,
+    STATE_STREAM,
+    STATE_FINAL
+  } sequencer_state_t;
+
+  // Window limits are compared with the stage error, which lies in [-256, 255]
+  localparam logic signed [13:0] LIMIT_LOW = -14'sd257;
+  localparam logic signed [13:0] LIMIT_HIGH = 14'sd256;
+
+  function automatic logic [9:0] limit_range(input logic signed [13:0] value);
+    if (value < LIMIT_LOW) begin
+      return LIMIT_LOW[9:0];
+    end
+    if (value > LIMIT_HIGH) begin
+      return LIMIT_HIGH[9:0];
+    end
+    return value[9:0];
+  endfunction
+
+  logic error_saturated;
+  logic [31:0] error_stamp;
+  sequencer_state_t state;
+  sequencer_state_t state_next;
+  logic streaming;
+  logic slot_overhead;
+  logic [8:0] slot_index;
+  logic [8:0] slot_index_next;
+  logic stripe_first;
+  logic [23:0] row_index;
+  logic [23:0] row_index_next;
+  logic [23:0] rows_written;
+  logic signed [24:0] row_lead;
+  logic signed [24:0] row_lead_next;
+  logic signed [11:0] lead_floor;
+  logic signed [11:0] lead_near;
+  logic [10:0] row_near;
+  logic signed [9:0] writer_limit;
+  logic signed [8:0] writer_error;
+  logic writer_allowed;
+  logic [8:0] offset_max;
+  logic [8:0] offset_max_low;
+  logic [8:0] offset_max_high;
+  logic signed [12:0] start_need;
+  logic start_late;
+  logic late_start;
+  logic stale;
+  logic err_sat;
+  logic underrun;
+  logic header_first;
+  logic header_last;
+  logic [3:0] header_flags;
+  logic [31:0] header_stamp;
+  logic [4:1] tag_valid;
+  logic [4:1] tag_overhead;
+  logic [4:1] tag_underrun;
+
+  // Stage error capture
+  // Taken on every edge: the estimator's register changes on clk_q edges, so the capture changes only on
+  // the clk_h edges in the middle of a clk_q cycle, and holds each value for two slots.
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      error_row <= 9'sd0;
+      error_fraction <= 6'd0;
+      error_saturated <= 1'b0;
+      error_stamp <= 32'd0;
+    end else begin
+      error_row <= stage_error.row;
+      error_fraction <= stage_error.fraction;
+      error_saturated <= stage_error.saturated;
+      error_stamp <= stage_error.stamp;
+    end
+  end
+
+  // Slot sequencer
+  // The first overhead slot is the cycle in which the capture first holds the start flag, so the flag is
+  // taken from the estimator's register one cycle before the capture. The final overhead slot is chosen
+  // in the last row slot, where the running enable is already the one applied for the frame boundary.
+  always_comb begin
+    state_next = state;
+    slot_index_next = slot_index;
+    case (state)
+      STATE_IDLE: begin
+        if (enable) begin
+          state_next = STATE_PREFILL;
+        end
+      end
+      STATE_PREFILL: begin
+        if (!enable) begin
+          state_next = STATE_IDLE;
+        end else if (stage_error.start) begin
+          state_next = STATE_STREAM;
+          slot_index_next = 9'd0;
+        end
+      end
+      STATE_STREAM: begin
+        if (slot_index == 9'd256) begin
+          slot_index_next = 9'd0;
+          if (!enable) begin
+            state_next = STATE_FINAL;
+          end
+        end else begin
+          slot_index_next = slot_index + 9'd1;
+        end
+      end
+      STATE_FINAL: begin
+        state_next = STATE_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      state <= STATE_IDLE;
+      slot_index <= 9'd0;
+      streaming <= 1'b0;
+      stripe_open <= 1'b0;
+      slot_overhead <= 1'b0;
+      slot_row <= 1'b0;
+      stripe_first <= 1'b0;
+      frame_toggle <= 1'b0;
+      config_apply_h <= 1'b1;
+    end else begin
+      state <= state_next;
+      slot_index <= slot_index_next;
+      streaming <= (state_next == STATE_STREAM) | (state_next == STATE_FINAL);
+      stripe_open <= (state_next == STATE_PREFILL) | (state_next == STATE_STREAM);
+      slot_overhead <= ((state_next == STATE_STREAM) & (slot_index_next == 9'd0)) | (state_next == STATE_FINAL);
+      slot_row <= (state_next == STATE_STREAM) & (slot_index_next != 9'd0);
+      stripe_first <= state == STATE_PREFILL;
+      frame_toggle <= frame_toggle ^ (((state_next == STATE_STREAM) & (slot_index_next == 9'd0))
+                                      | (state_next == STATE_FINAL));
+      // The new configuration is registered two cycles before an overhead slot, so the limits computed
+      // from it in the last row slot take effect exactly in the overhead slot.
+      config_apply_h <= (state_next == STATE_IDLE)
+                      | (state_next == STATE_PREFILL)
+                      | ((state_next == STATE_STREAM) & (slot_index_next == 9'd255));
+    end
+  end
+
+  // Rows written and row index
+  // row_lead is W of the previous cycle minus j of this one, so W - j is row_lead + row_written.
+  assign row_index_next = streaming ? row_index + 24'(slot_row) : 24'd0;
+  assign row_lead_next = (state == STATE_IDLE) ? 25'sd0
+                       : row_lead + 25'(row_written) - 25'(slot_row);
+
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      row_index <= 24'd0;
+      rows_written <= 24'd0;
+      row_written <= 1'b0;
+      row_lead <= 25'sd0;
+    end else begin
+      row_index <= row_index_next;
+      row_lead <= row_lead_next;
+      if (state == STATE_IDLE) begin
+        rows_written <= 24'd0;
+        row_written <= 1'b0;
+      end else begin
+        rows_written <= rows_written + 24'(write_go);
+        row_written <= write_go;
+      end
+    end
+  end
+
+  assign write_row = rows_written[9:0];
+
+  // Writer limit
+  // The writer stays two back margins ahead of the window, so the error may step back by one back margin
+  // and still read. Until the first overhead slot it runs as if the stage error were zero.
+  assign writer_error = streaming ? error_row : 9'sd0;
+  assign writer_allowed = stripe_open & ~(&rows_written)
+                        & (row_written ? (10'(writer_error) > writer_limit) : (10'(writer_error) >= writer_limit));
+  assign write_go = row_valid & writer_allowed;
+
+  // Window limits for the next cycle
+  // W - j never exceeds 1280, and from -1024 down every limit is already at its low end, so twelve bits
+  // of the lead and eleven of the row index are enough. Both are formed from the registers rather than
+  // from the full-width next values to keep the long carry chains off this path.
+  assign lead_floor = (row_lead < -25'sd1025) ? -12'sd1025 : row_lead[11:0];
+  assign lead_near = (state == STATE_IDLE) ? 12'sd0
+                   : lead_floor + 12'(row_written) - 12'(slot_row);
+  assign row_near = ~streaming ? 11'd0
+                  : (|row_index[23:10]) ? 11'd1024
+                  : {1'b0, row_index[9:0]} + 11'(slot_row);
+
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      writer_limit <= 10'sd0;
+      row_base <= '0;
+      underrun_limit <= '0;
+      stale_limit <= '0;
+      negative_limit <= '0;
+    end else begin
+      writer_limit <= limit_range(14'(lead_near) + 14'({back_margin, 1'b0}) - 14'sd1023);
+      for (int group = 0; group < 4; group++) begin
+        row_base[group] <= row_index[9:0] + 10'(slot_row) + 10'(offset[group]);
+        underrun_limit[group] <= limit_range(14'(lead_near) - 14'sd1 - 14'(offset[group]));
+        stale_limit[group] <= limit_range(14'(lead_near) - 14'sd1024 + 14'(back_margin)
+                                          - 14'(offset[group]));
+        negative_limit[group] <= limit_range(-14'(row_near) - 14'(offset[group]));
+      end
+    end
+  end
+
+  // Late start check
+  assign offset_max_low = (offset[1] > offset[0]) ? offset[1] : offset[0];
+  assign offset_max_high = (offset[3] > offset[2]) ? offset[3] : offset[2];
+  assign offset_max = (offset_max_high > offset_max_low) ? offset_max_high : offset_max_low;
+  assign start_need = 13'(offset_max) + 13'(error_row) + 13'sd1 + 13'(start_margin);
+  assign start_late = ~start_need[12] & (rows_written <= 24'(start_need));
+
+  // Sticky status
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      late_start <= 1'b0;
+      stale <= 1'b0;
+      err_sat <= 1'b0;
+      underrun <= 1'b0;
+    end else if ((state == STATE_IDLE) & enable) begin
+      late_start <= 1'b0;
+      stale <= 1'b0;
+      err_sat <= 1'b0;
+      underrun <= 1'b0;
+    end else begin
+      late_start <= late_start | (slot_overhead & stripe_first & start_late);
+      stale <= stale | (|slot_stale);
+      err_sat <= err_sat | (slot_row & error_saturated);
+      underrun <= underrun | (|slot_underrun);
+    end
+  end
+
+  assign status.streaming = streaming;
+  assign status.late_start = late_start;
+  assign status.stale = stale;
+  assign status.err_sat = err_sat;
+  assign status.underrun = underrun;
+
+  // Header and trailer fields
+  // Taken in the overhead slot and held for the whole frame, so they are still valid when the slot
+  // reaches the link four cycles later.
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      header_first <= 1'b0;
+      header_last <= 1'b0;
+      header_flags <= 4'd0;
+      header_stamp <= 32'd0;
+    end else if (slot_overhead) begin
+      header_first <= stripe_first;
+      header_last <= state == STATE_FINAL;
+      header_flags <= {err_sat, stale, late_start, underrun};
+      header_stamp <= error_stamp;
+    end
+  end
+
+  // Slot tags, one stage per pipeline stage of the groups
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      tag_valid <= '0;
+      tag_overhead <= '0;
+      tag_underrun <= '0;
+    end else begin
+      tag_valid <= {tag_valid[3:1], streaming};
+      tag_overhead <= {tag_overhead[3:1], slot_overhead};
+      tag_underrun <= {tag_underrun[3:1], |slot_underrun};
+    end
+  end
+
+  assign skew_shift = tag_valid[3] & ~tag_overhead[3];
+  assign skew_load = tag_valid[3] & tag_overhead[3];
+  assign skew_clear = skew_load & header_first;
+
+  always_comb begin
+    slot_tags = '0;
+    slot_tags.valid = tag_valid[4];
+    slot_tags.overhead = tag_overhead[4];
+    slot_tags.first = header_first;
+    slot_tags.last = header_last;
+    slot_tags.underrun = tag_underrun[4];
+    slot_tags.flags = header_flags;
+    slot_tags.stamp = header_stamp;
+  end
+
+endmodule

@@ -1,0 +1,344 @@
+// Judith-BSF beamlet stream formatter, top level
+
+module judith_bsf
+  import bsf_pkg::*;
+(
+  input  logic         clk_f,
+  input  logic         rst_n,
+  input  logic         phase_sync,
+  input  logic         scan_clk,
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out,
+  input  logic [127:0] bm_data,
+  input  logic         bm_valid,
+  output logic         bm_ready,
+  output logic         bm_phase,
+  output logic [63:0]  lnk_data,
+  output logic         lnk_valid,
+  output logic         lnk_sof,
+  input  logic [31:0]  stg_pos,
+  input  logic         stg_valid,
+  output logic         stg_phase,
+  output logic [15:0]  dfl_track,
+  output logic         dfl_valid,
+  output logic         dfl_phase,
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic [11:0]  apb_paddr,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+  output logic         irq
+);
+
+  logic clk_f_tree;
+  logic clk_h;
+  logic clk_q;
+  logic pclk_tree;
+  logic clk_f_reset_n;
+  logic clk_h_reset_n;
+  logic clk_q_reset_n;
+  logic pclk_reset_n;
+  logic pclk_core_reset_n;
+  logic capture_phase;
+
+  config_h_t snapshot_h;
+  config_q_t snapshot_q;
+  config_h_t config_h;
+  config_q_t config_q;
+  logic request_h;
+  logic request_q;
+  logic reload_h;
+  logic reload_q;
+  logic acknowledge_h;
+  logic acknowledge_q;
+  logic reload_done_h;
+  logic reload_done_q;
+  logic config_apply_h;
+  logic config_apply_q;
+
+  stage_error_t stage_error;
+  logic stripe_open;
+  logic frame_toggle;
+  core_status_t core_status;
+  logic [15:0] underrun_count_gray;
+  logic [15:0] frame_count_gray;
+
+  logic row_valid;
+  logic [127:0] row_data;
+  logic write_go;
+  logic [9:0] write_row;
+  logic slot_row;
+  logic signed [8:0] error_row;
+  logic [5:0] error_fraction;
+  logic row_written;
+  logic [3:0][9:0] row_base;
+  logic [3:0][9:0] underrun_limit;
+  logic [3:0][9:0] stale_limit;
+  logic [3:0][9:0] negative_limit;
+  logic [3:0] slot_underrun;
+  logic [3:0] slot_stale;
+  logic [3:0][31:0] lane_dose;
+  logic skew_shift;
+  logic skew_load;
+  logic skew_clear;
+  link_slot_t slot_tags;
+  link_slot_t link_slot;
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+  bsf_clock_gen u_clock (
+    .clk_f            (clk_f),
+    .pclk             (pclk),
+    .scan_clk         (scan_clk),
+    .scan_mode        (scan_mode),
+    .rst_n            (rst_n),
+    .presetn          (presetn),
+    .phase_sync       (phase_sync),
+    .clk_f_tree       (clk_f_tree),
+    .clk_h            (clk_h),
+    .clk_q            (clk_q),
+    .pclk_tree        (pclk_tree),
+    .clk_f_reset_n    (clk_f_reset_n),
+    .clk_h_reset_n    (clk_h_reset_n),
+    .clk_q_reset_n    (clk_q_reset_n),
+    .pclk_reset_n     (pclk_reset_n),
+    .pclk_core_reset_n(pclk_core_reset_n),
+    .bm_phase         (bm_phase),
+    .stg_phase        (stg_phase),
+    .dfl_phase        (dfl_phase),
+    .capture_phase    (capture_phase)
+  );
+
+  // Register file and configuration commit
+  bsf_apb_regs u_regs (
+    .pclk               (pclk_tree),
+    .reset_n            (pclk_reset_n),
+    .core_reset_n       (pclk_core_reset_n),
+    .apb_paddr          (apb_paddr),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .irq                (irq),
+    .snapshot_h         (snapshot_h),
+    .snapshot_q         (snapshot_q),
+    .request_h          (request_h),
+    .request_q          (request_q),
+    .reload_h           (reload_h),
+    .reload_q           (reload_q),
+    .acknowledge_h      (acknowledge_h),
+    .acknowledge_q      (acknowledge_q),
+    .reload_done_h      (reload_done_h),
+    .reload_done_q      (reload_done_q),
+    .core_status        (core_status),
+    .underrun_count_gray(underrun_count_gray),
+    .frame_count_gray   (frame_count_gray)
+  );
+
+  bsf_config_port #(
+    .WIDTH      ($bits(config_h_t)),
+    .RESET_VALUE(CONFIG_H_DEFAULT),
+    .RELOAD_MASK(CONFIG_H_RELOAD_MASK)
+  ) u_config_h (
+    .clk           (clk_h),
+    .reset_n       (clk_h_reset_n),
+    .request       (request_h),
+    .reload        (reload_h),
+    .snapshot      (snapshot_h),
+    .apply         (config_apply_h),
+    .acknowledge   (acknowledge_h),
+    .reload_done   (reload_done_h),
+    .config_running(config_h)
+  );
+
+  bsf_config_port #(
+    .WIDTH      ($bits(config_q_t)),
+    .RESET_VALUE(CONFIG_Q_DEFAULT)
+  ) u_config_q (
+    .clk           (clk_q),
+    .reset_n       (clk_q_reset_n),
+    .request       (request_q),
+    .reload        (reload_q),
+    .snapshot      (snapshot_q),
+    .apply         (config_apply_q),
+    .acknowledge   (acknowledge_q),
+    .reload_done   (reload_done_q),
+    .config_running(config_q)
+  );
+
+  // Stage error
+  bsf_estimator u_estimator (
+    .clk_q       (clk_q),
+    .reset_n     (clk_q_reset_n),
+    .config_q    (config_q),
+    .stripe_open (stripe_open),
+    .frame_toggle(frame_toggle),
+    .config_apply(config_apply_q),
+    .stg_pos     (stg_pos),
+    .stg_valid   (stg_valid),
+    .stage_error (stage_error),
+    .dfl_track   (dfl_track),
+    .dfl_valid   (dfl_valid)
+  );
+
+  // Bitmap input and stripe buffer
+  bsf_bitmap_in u_bitmap (
+    .clk_h           (clk_h),
+    .clk_h_reset_n   (clk_h_reset_n),
+    .bm_data         (bm_data),
+    .bm_valid        (bm_valid),
+    .bm_ready        (bm_ready),
+    .stripe_open     (stripe_open),
+    .stripe_rows     (config_h.stripe_rows),
+    .write_go        (write_go),
+    .row_valid       (row_valid),
+    .row_data        (row_data)
+  );
+
+  bsf_stripe_buffer u_buffer (
+    .clk_h           (clk_h),
+    .clk_h_reset_n   (clk_h_reset_n),
+    .stage_error     (stage_error),
+    .enable          (config_h.enable),
+    .offset          (config_h.offset),
+    .start_margin    (config_h.start_margin),
+    .back_margin     (config_h.back_margin),
+    .config_apply_h  (config_apply_h),
+    .frame_toggle    (frame_toggle),
+    .status          (core_status),
+    .row_valid       (row_valid),
+    .write_go        (write_go),
+    .write_row       (write_row),
+    .stripe_open     (stripe_open),
+    .slot_row        (slot_row),
+    .error_row       (error_row),
+    .error_fraction  (error_fraction),
+    .row_written     (row_written),
+    .row_base        (row_base),
+    .underrun_limit  (underrun_limit),
+    .stale_limit     (stale_limit),
+    .negative_limit  (negative_limit),
+    .slot_underrun   (slot_underrun),
+    .slot_stale      (slot_stale),
+    .skew_shift      (skew_shift),
+    .skew_load       (skew_load),
+    .skew_clear      (skew_clear),
+    .slot_tags       (slot_tags)
+  );
+
+  // Groups of eight columns
+  bsf_group u_group0 (
+    .clk_h         (clk_h),
+    .clk_h_reset_n (clk_h_reset_n),
+    .slot_row      (slot_row),
+    .error_row     (error_row),
+    .error_fraction(error_fraction),
+    .row_written   (row_written),
+    .row_base      (row_base[0]),
+    .underrun_limit(underrun_limit[0]),
+    .stale_limit   (stale_limit[0]),
+    .negative_limit(negative_limit[0]),
+    .slot_underrun (slot_underrun[0]),
+    .slot_stale    (slot_stale[0]),
+    .write_go      (write_go),
+    .write_row     (write_row),
+    .write_data    (row_data[31:0]),
+    .lane_dose     (lane_dose[0])
+  );
+
+  bsf_group u_group1 (
+    .clk_h         (clk_h),
+    .clk_h_reset_n (clk_h_reset_n),
+    .slot_row      (slot_row),
+    .error_row     (error_row),
+    .error_fraction(error_fraction),
+    .row_written   (row_written),
+    .row_base      (row_base[1]),
+    .underrun_limit(underrun_limit[1]),
+    .stale_limit   (stale_limit[1]),
+    .negative_limit(negative_limit[1]),
+    .slot_underrun (slot_underrun[1]),
+    .slot_stale    (slot_stale[1]),
+    .write_go      (write_go),
+    .write_row     (write_row),
+    .write_data    (row_data[63:32]),
+    .lane_dose     (lane_dose[1])
+  );
+
+  bsf_group u_group2 (
+    .clk_h         (clk_h),
+    .clk_h_reset_n (clk_h_reset_n),
+    .slot_row      (slot_row),
+    .error_row     (error_row),
+    .error_fraction(error_fraction),
+    .row_written   (row_written),
+    .row_base      (row_base[2]),
+    .underrun_limit(underrun_limit[2]),
+    .stale_limit   (stale_limit[2]),
+    .negative_limit(negative_limit[2]),
+    .slot_underrun (slot_underrun[2]),
+    .slot_stale    (slot_stale[2]),
+    .write_go      (write_go),
+    .write_row     (write_row),
+    .write_data    (row_data[95:64]),
+    .lane_dose     (lane_dose[2])
+  );
+
+  bsf_group u_group3 (
+    .clk_h         (clk_h),
+    .clk_h_reset_n (clk_h_reset_n),
+    .slot_row      (slot_row),
+    .error_row     (error_row),
+    .error_fraction(error_fraction),
+    .row_written   (row_written),
+    .row_base      (row_base[3]),
+    .underrun_limit(underrun_limit[3]),
+    .stale_limit   (stale_limit[3]),
+    .negative_limit(negative_limit[3]),
+    .slot_underrun (slot_underrun[3]),
+    .slot_stale    (slot_stale[3]),
+    .write_go      (write_go),
+    .write_row     (write_row),
+    .write_data    (row_data[127:96]),
+    .lane_dose     (lane_dose[3])
+  );
+
+  bsf_skew u_skew (
+    .clk_h    (clk_h),
+    .shift    (skew_shift),
+    .load     (skew_load),
+    .clear    (skew_clear),
+    .delay    (config_h.delay),
+    .lane_dose(lane_dose),
+    .slot_in  (slot_tags),
+    .slot_out (link_slot)
+  );
+
+  // Link
+  bsf_link_packer u_packer (
+    .clk_h              (clk_h),
+    .clk_h_reset_n      (clk_h_reset_n),
+    .clk_f              (clk_f_tree),
+    .clk_f_reset_n      (clk_f_reset_n),
+    .slot               (link_slot),
+    .stripe_open        (stripe_open),
+    .capture_phase      (capture_phase),
+    .lnk_data           (lnk_data),
+    .lnk_valid          (lnk_valid),
+    .lnk_sof            (lnk_sof),
+    .underrun_count_gray(underrun_count_gray),
+    .frame_count_gray   (frame_count_gray)
+  );
+
+endmodule
