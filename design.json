@@ -41,7 +41,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=timebase", "+test=step", "+test=start", "+test=window",
+                 "+test=fraction", "+test=enable", "+test=flow", "+test=core_reset", "+test=apb_reset",
+                 "+test=registers", "+test=clocks"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bsf_model.py",

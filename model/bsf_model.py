@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 from estimator import Estimator, EstimatorConfig
 
-SKEW_DEPTH = 8
+SKEW_DEPTH = 6
 ROWS_HELD = 1024
 BLANK = [0] * 32
 COMMIT_WINDOW = 128
