@@ -1,0 +1,85 @@
+# Judith-BSF in OpenROAD-flow-scripts
+
+export BSF_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+export BSF_ROOT := $(abspath $(BSF_FLOW)/..)
+
+export DESIGN_NAME = judith_bsf
+export DESIGN_NICKNAME = judith_bsf
+export PLATFORM = ihp-sg13g2
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(BSF_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(BSF_FLOW)/judith_bsf.sdc
+# The flow drops SDC_FILE after synthesis, and the clock-tree hook reads the
+# constraints again under this name
+export BSF_SDC = $(SDC_FILE)
+
+# Stripe buffer SRAM
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Corners: the stock flow repairs one corner unless given both
+export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis
+# The area script maps for delay on this kit and gives faster logic than the
+# speed script
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 5682
+# Yosys's own generic ABC pass takes hours on the estimator's multipliers, and
+# the Liberty mapping that follows does the same work. Booth encoding makes
+# the estimator's three products 13% smaller.
+export SYNTH_ARGS = -noabc -booth
+# ABC's buffers are removed and placement repair buffers what it needs
+export REMOVE_ABC_BUFFERS = 1
+# Modules are kept, so that equal registers of different groups are not
+# merged and every cell keeps its unit's name
+export SYNTH_HIERARCHICAL = 1
+
+# Floorplan
+# Core of 56% utilization: scan-netlist cell area plus SRAM area over the
+# core area, in a 3:2 rectangle (derivation in the floorplan document)
+export CORE_WIDTH = 2272.32
+export CORE_HEIGHT = 1515.78
+export CORE_MARGIN_X = 10.08
+export CORE_MARGIN_Y = 11.34
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
+	$(shell echo "$(CORE_MARGIN_X) + $(CORE_WIDTH)" | bc) $(shell echo "$(CORE_MARGIN_Y) + $(CORE_HEIGHT)" | bc)
+export DIE_AREA = 0 0 \
+	$(shell echo "2 * $(CORE_MARGIN_X) + $(CORE_WIDTH)" | bc) $(shell echo "2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT)" | bc)
+export MAKE_TRACKS = $(BSF_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(BSF_FLOW)/fastroute.tcl
+export IO_CONSTRAINTS = $(BSF_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BSF_FLOW)/macro_place.tcl
+export PDN_TCL = $(BSF_FLOW)/pdn.tcl
+
+# Scan replacement, before the power grid
+export POST_FLOORPLAN_TCL = $(wildcard $(BSF_FLOW)/scan_replace.tcl)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(BSF_FLOW)/scan_stitch.tcl)
+
+# Placement
+# The placer's own congestion estimate overflows a quarter of its tiles, where
+# global routing of the same placement overflows none, so its routability
+# passes only cost time.
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BSF_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,116 @@
+# Judith-BSF functional-mode constraints
+
+# clk_f
+create_clock -name clk_f -period 5.682 [get_ports clk_f]
+set_clock_uncertainty -setup 0.171 [get_clocks clk_f]
+set_clock_uncertainty -hold 0.050 [get_clocks clk_f]
+
+# clk_h and clk_q on the clock-mux outputs
+set mux_h_out [get_pins -of_objects [get_cells -hierarchical *u_clock*u_mux_h*] -filter "direction == output"]
+set mux_q_out [get_pins -of_objects [get_cells -hierarchical *u_clock*u_mux_q*] -filter "direction == output"]
+# The divider flops toggle on clk_f, and each divided clock is declared on
+# its clock-mux output, where its tree starts
+create_generated_clock -name clk_h -source [get_ports clk_f] -divide_by 2 $mux_h_out
+# clk_q rises only together with clk_h
+create_generated_clock -name clk_q -source [get_ports clk_f] -divide_by 4 $mux_q_out
+set_clock_uncertainty -setup 0.341 [get_clocks clk_h]
+set_clock_uncertainty -hold 0.050 [get_clocks clk_h]
+set_clock_uncertainty -setup 0.682 [get_clocks clk_q]
+set_clock_uncertainty -hold 0.050 [get_clocks clk_q]
+
+# pclk
+create_clock -name pclk -period 20.000 [get_ports pclk]
+set_clock_uncertainty -setup 0.600 [get_clocks pclk]
+set_clock_uncertainty -hold 0.050 [get_clocks pclk]
+
+# Test mode off: every clock mux selects its functional clock and every
+# reset synchronizer drives its domain
+set_case_analysis 0 [get_ports scan_mode]
+
+# Scan enable low: the scan flops capture their functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [get_ports {bm_* pclk presetn apb_*}]
+set_load 0.020 [get_ports {clk_f rst_n phase_sync scan_* stg_* dfl_* lnk_* irq}]
+# bm_phase carries the load of the other phase outputs
+set_load 0.020 [get_ports bm_phase]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Bitmap
+set bitmap_in [get_ports {bm_data[*] bm_valid}]
+set_input_delay {*}[at_mean_arrival clk_h] -max 4.5 $bitmap_in
+set_input_delay {*}[at_mean_arrival clk_h] -min 0.0 $bitmap_in
+set_output_delay {*}[at_mean_arrival clk_h] -max 4.5 [get_ports bm_ready]
+set_output_delay {*}[at_mean_arrival clk_h] -min 0.0 [get_ports bm_ready]
+
+# Phase outputs and phase_sync
+set phase_out [get_ports {bm_phase stg_phase dfl_phase}]
+set_output_delay {*}[at_mean_arrival clk_f] -max 3.1 $phase_out
+set_output_delay {*}[at_mean_arrival clk_f] -min 0.0 $phase_out
+set_input_delay {*}[at_mean_arrival clk_f] -max 3.1 [get_ports phase_sync]
+set_input_delay {*}[at_mean_arrival clk_f] -min 0.0 [get_ports phase_sync]
+
+# Link
+set link_out [get_ports {lnk_data[*] lnk_valid lnk_sof}]
+set_output_delay {*}[at_mean_arrival clk_f] -max 3.1 $link_out
+set_output_delay {*}[at_mean_arrival clk_f] -min 0.0 $link_out
+
+# Stage and deflector
+set stage_in [get_ports {stg_pos[*] stg_valid}]
+set_input_delay {*}[at_mean_arrival clk_q] -max 11.4 $stage_in
+set_input_delay {*}[at_mean_arrival clk_q] -min 0.0 $stage_in
+set deflector_out [get_ports {dfl_track[*] dfl_valid}]
+set_output_delay {*}[at_mean_arrival clk_q] -max 10.2 $deflector_out
+set_output_delay {*}[at_mean_arrival clk_q] -min 0.0 $deflector_out
+
+# APB and interrupt
+set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay {*}[at_mean_arrival pclk] -max 8.0 $apb_in
+set_input_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_in
+set_output_delay {*}[at_mean_arrival pclk] -max 8.0 $apb_out
+set_output_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_out
+
+# Resets
+# rst_n reaches only the clear pins of reset synchronizers, so its assertion
+# is bounded by one clk_f period
+set_max_delay 5.682 -ignore_clock_latency -from [get_ports rst_n]
+# Release of rst_n is synchronized in each domain, so removal is not checked
+set_false_path -hold -from [get_ports rst_n]
+# presetn reaches only the clear pins of the pclk reset synchronizer, so its
+# assertion is bounded by one pclk period
+set_max_delay 20.000 -ignore_clock_latency -from [get_ports presetn]
+# Release of presetn is synchronized, so removal is not checked
+set_false_path -hold -from [get_ports presetn]
+
+# Configuration and status crossings
+# pclk is asynchronous to the core. Each crossing is a synchronized request
+# or acknowledge, a snapshot that holds still while the request passes two
+# synchronizer flops, or a Gray-coded count, so its bits need only arrive
+# within the shorter of the two periods and have no hold relation.
+# pclk to clk_h, within one clk_h period
+set_max_delay 11.364 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_h]
+# pclk to clk_h, no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_h]
+# clk_h to pclk, within one clk_h period
+set_max_delay 11.364 -ignore_clock_latency -from [get_clocks clk_h] -to [get_clocks pclk]
+# clk_h to pclk, no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_h] -to [get_clocks pclk]
+# pclk to clk_q, within one pclk period
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_q]
+# pclk to clk_q, no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_q]
+# clk_q to pclk, within one pclk period
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks clk_q] -to [get_clocks pclk]
+# clk_q to pclk, no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_q] -to [get_clocks pclk]
