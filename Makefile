@@ -12,12 +12,19 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS)
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
-.PHONY: test cases check-cases lint bench mutants early synth floorplan place ci-place \
-	check-floorplan route final signoff views clean
+.PHONY: test cases check-cases bench mutants xcheck clock-alignment ci-flow early \
+	synth floorplan place route final clean
 
 # Test command (CI)
-test: check-cases
+test: check-cases xcheck clock-alignment
 	signoff run $(CONFIG) --only lock,design,bench
+
+# Four-state simulation from reset and divided-clock alignment (RTL)
+xcheck:
+	tests/xcheck/run_xcheck.sh build/xcheck
+
+clock-alignment:
+	tests/clock_alignment/run_clock_alignment.sh build/clock_alignment
 
 # Model vectors
 cases:
@@ -31,6 +38,11 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants
+
+# Synthesis through placement, floorplan targets and early sign-off (CI)
+ci-flow:
+	THREADS=$(THREADS) FLOORPLAN_PENDING=chains scripts/ci_flow.sh
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb
 
 # Flow stages
 synth:

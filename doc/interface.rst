@@ -612,7 +612,7 @@ status bit rises in the same cycle as a write of 1 clears it in
 ``IRQ_STATUS``, the bit stays set.
 
 A delay field is stored clamped to ``SKEW_DEPTH - 1`` and reads back clamped.
-At depth 8, for example, a written 15 reads back as 7.
+At depth 6, for example, a written 15 reads back as 5.
 
 Programming
 -----------

@@ -365,8 +365,9 @@ once per row slot (never in an overhead slot), and the column sends stage
 delay. Column ``c`` of link row ``j`` therefore carries the lane result of row
 slot ``j - delay_c``. All stages are cleared to zero doses when streaming
 starts, so the first rows of a stripe carry zeros in delayed columns and
-nothing from the previous stripe. ``SKEW_DEPTH`` is a parameter, 8 by default
-and legal from 6 to 12, and changes no throughput.
+nothing from the previous stripe. ``SKEW_DEPTH`` is a parameter, legal from 6
+to 12, and changes no throughput. The block is built at depth 6, the end of the
+range nearest the planned cell count (see *Judith-BSF floorplan*).
 
 
 Link packer
