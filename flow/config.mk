@@ -75,11 +75,24 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 250
+export PRE_CTS_TCL = $(BSF_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BSF_FLOW)/post_cts.tcl
+# Mean insertion delay from the clk_f port at the slow corner, in ns. The
+# packer's capture branch sits between clk_f and clk_h.
+export CLK_F_INSERTION = 2.70
+export CLK_F_CAPTURE_INSERTION = 2.90
+export DIVIDED_INSERTION = 3.20
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Decap cells break the kit's Metal1 spacing rule next to some cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Reports
+# Once port delays refer to pins behind the clock muxes, the stage reports'
+# path searches do not end
+export SKIP_REPORT_METRICS = 1

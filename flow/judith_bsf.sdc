@@ -27,8 +27,12 @@ set_clock_uncertainty -hold 0.050 [get_clocks pclk]
 # reset synchronizer drives its domain
 set_case_analysis 0 [get_ports scan_mode]
 
-# Scan enable low: the scan flops capture their functional inputs
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable low: the scan flops capture their functional inputs. The flow
+# leaves it free, so that placement buffers its fanout and the scan paths keep
+# their hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -114,3 +118,16 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_q]
 set_max_delay 20.000 -ignore_clock_latency -from [get_clocks clk_q] -to [get_clocks pclk]
 # clk_q to pclk, no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_q] -to [get_clocks pclk]
+
+# Scan ports
+# Test control changes scan_in and scan_en and samples scan_out only while it
+# shifts, so in this mode they get a nominal 1 ns from the clk_h mean arrival,
+# where most chains start and end.
+set scan_data_in [get_ports {scan_in[*]}]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  lappend scan_data_in [get_ports scan_en]
+}
+set_input_delay {*}[at_mean_arrival clk_h] -max 1.0 $scan_data_in
+set_input_delay {*}[at_mean_arrival clk_h] -min 0.0 $scan_data_in
+set_output_delay {*}[at_mean_arrival clk_h] -max 1.0 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk_h] -min 0.0 [get_ports {scan_out[*]}]

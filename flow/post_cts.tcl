@@ -1,9 +1,14 @@
-# Timing repair against the built tree
+# Insertion padding and timing repair against the built tree
+
+set_propagated_clock [all_clocks]
+source $::env(BSF_FLOW)/clock_insertion.tcl
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before repair. SDC_FILE is not kept in this stage.
 set ::clock_tree_built 1
 source $::env(BSF_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

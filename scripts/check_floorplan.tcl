@@ -384,7 +384,66 @@ foreach net {VDD VSS} {
 report supplies $supplied [expr {$supplied ? "every supply pin on VDD or VSS, both grids connected" : [join $notes "; "]}]
 
 # Scan chains
-# Eight chains from scan_in to scan_out through the scan flops' SI pins.
+# Eight chains from scan_in to scan_out through the scan flops' SCD pins, with
+# repair buffers and lockup latches between them. Lengths differ by one flop
+# at most, falling-edge flops head their chains, a lockup latch open while the
+# launching clock is low joins two clock trees, and no chain ends on a
+# synchronizer's first stage.
+proc clock_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      return [list [$inst getName] $inverted]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" $inverted]
+}
+
+proc chain_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq_* $master])} {
+        lappend loads $iterm
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads $bterm
+      }
+    }
+  }
+  return $loads
+}
+
 set scan_flops {}
 foreach inst $cells {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -394,48 +453,83 @@ foreach inst $cells {
 if {![llength $scan_flops]} {
   report chains 0 "not yet stitched: no scan flops"
 } else {
-  set stitched 1
   set notes {}
   set visited [dict create]
   set lengths {}
+  set lockups 0
   for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set last ""
+    set last_tree ""
+    set latch_tree ""
+    set rising_seen 0
     while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-          set next [$iterm getInst]
-          break
+      set loads [chain_loads $net]
+      if {[llength $loads] != 1} {
+        lappend notes "chain $chain branches or stops after [llength $loads] loads at [$net getName]"
+        break
+      }
+      set load [lindex $loads 0]
+      if {[string match "*dbBTerm*" $load]} {
+        if {[$load getName] ne "scan_out\[$chain\]"} {
+          lappend notes "chain $chain ends at [$load getName]"
+        }
+        break
+      }
+      set inst [$load getInst]
+      if {[string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+        if {$latch_tree ne ""} {
+          lappend notes "chain $chain has two lockup latches in a row at [$inst getName]"
+        }
+        set latch_tree [clock_source [$inst findITerm GATE_N]]
+        incr lockups
+        set net [[$inst findITerm Q] getNet]
+        continue
+      }
+      if {[dict exists $visited [$inst getName]]} {
+        lappend notes "chain $chain loops at [$inst getName]"
+        break
+      }
+      dict set visited [$inst getName] 1
+      incr length
+      lassign [clock_source [$inst findITerm CLK]] tree falling
+      if {$tree eq ""} {
+        lappend notes "[$inst getName] has no traceable clock tree"
+      }
+      if {$falling && $rising_seen} {
+        lappend notes "falling-edge flop [$inst getName] follows a rising-edge flop on chain $chain"
+      }
+      set rising_seen [expr {$rising_seen || !$falling}]
+      if {$last ne ""} {
+        if {$tree ne [lindex $last_tree 0] && $latch_tree ne [list [lindex $last_tree 0] 0]} {
+          lappend notes "chain $chain passes from [lindex $last_tree 0] to $tree at [$inst getName] without a lockup latch on the launching clock"
+        }
+        if {$tree eq [lindex $last_tree 0] && $latch_tree ne ""} {
+          lappend notes "chain $chain has a lockup latch inside one tree at [$inst getName]"
+        }
+        if {$latch_tree ne "" && [lindex $last_tree 1]} {
+          lappend notes "chain $chain leaves a tree on a falling-edge flop at [$last getName]"
         }
       }
-      if {$next eq ""} {
-        break
-      }
-      if {[dict exists $visited [$next getName]]} {
-        set stitched 0
-        lappend notes "chain $chain loops at [$next getName]"
-        break
-      }
-      dict set visited [$next getName] 1
-      incr length
-      set net [[$next findITerm Q] getNet]
+      set latch_tree ""
+      set last $inst
+      set last_tree [list $tree $falling]
+      set net [[$inst findITerm Q] getNet]
     }
-    set outputs {}
-    foreach bterm [$net getBTerms] {
-      lappend outputs [$bterm getName]
-    }
-    if {"scan_out\[$chain\]" ni $outputs} {
-      set stitched 0
-      lappend notes "chain $chain does not reach scan_out\[$chain\]"
+    if {$last ne "" && [string match *u_stage1 [$last getName]]} {
+      lappend notes "chain $chain ends on synchronizer stage [$last getName]"
     }
     lappend lengths $length
   }
   if {[dict size $visited] != [llength $scan_flops]} {
-    set stitched 0
     lappend notes "[expr {[llength $scan_flops] - [dict size $visited]}] scan flops on no chain"
   }
-  report chains $stitched [expr {$stitched ? "lengths $lengths" : [join $notes "; "]}]
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    lappend notes "lengths $lengths differ by more than one"
+  }
+  set stitched [expr {[llength $notes] == 0}]
+  report chains $stitched [expr {$stitched ? "lengths $lengths, $lockups lockup latches" : [join [lrange $notes 0 5] "; "]}]
 }
 
 if {$failures} {

@@ -28,7 +28,11 @@ esac
 tests/xcheck/kit_models.sh "$out/kit"
 sed 's/^\([ \t]*buf\) (\(Q\|Q_N\), int_fwire_IQ/\1 #0.1 (\2, int_fwire_IQ/' "$out/kit/sg13g2_cells.v" > "$out/kit/sg13g2_cells_delayed.v"
 
-flops=$(grep -c '^ *sg13g2_sdf' "$netlist")
+flops=$(grep -c '^ *sg13g2_sdf' "$netlist" || true)
+if [ "$flops" -eq 0 ]; then
+  echo "SCAN FAIL: no scan flops in $netlist"
+  exit 1
+fi
 iverilog -g2012 -o "$out/scan.vvp" -s judith_bsf_scan_tb \
   "$netlist" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \

@@ -29,3 +29,33 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# test control holds the scan ports still in the functional mode; a nominal 1 ns keeps them timed
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches join chain pieces of different clock trees"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "one reset synchronizer per domain, asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan mode every reset synchronizer is bypassed by its port, and test control holds both resets inactive while it shifts"

@@ -1,0 +1,186 @@
+# Crossing skew, domain skew and insertion delay on the routed database, one corner a session
+#
+#   CLOCK_REPORT_ODB=6_final.odb CLOCK_REPORT_SPEF=slow.spef CLOCK_REPORT_CORNER=slow \
+#     openroad -exit -no_init scripts/clock_skew_report.tcl
+#
+# Targets can be given as CLOCK_REPORT_SKEW_LIMIT, CLOCK_REPORT_CLK_F_TARGET,
+# CLOCK_REPORT_DIVIDED_TARGET and CLOCK_REPORT_TOLERANCE_PCT, and every pair is
+# written to CLOCK_REPORT_PAIRS.
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set corner [setting CLOCK_REPORT_CORNER slow]
+set skew_limit [setting CLOCK_REPORT_SKEW_LIMIT 0.6]
+set targets [dict create clk_f [setting CLOCK_REPORT_CLK_F_TARGET 2.7] \
+  clk_h [setting CLOCK_REPORT_DIVIDED_TARGET 3.2] clk_q [setting CLOCK_REPORT_DIVIDED_TARGET 3.2]]
+set tolerance_pct [setting CLOCK_REPORT_TOLERANCE_PCT 5]
+set domains {clk_f clk_h clk_q}
+
+# Design at one corner
+set corner_libs [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}]
+if {![dict exists $corner_libs $corner]} {
+  puts "ERROR: CLOCK_REPORT_CORNER is $corner, not slow or fast"
+  exit 2
+}
+lassign [dict get $corner_libs $corner] cell_lib sram_lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$cell_lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$sram_lib
+read_db $::env(CLOCK_REPORT_ODB)
+set ::clock_tree_built 1
+read_sdc [setting CLOCK_REPORT_SDC $root/flow/judith_bsf.sdc]
+set_propagated_clock [all_clocks]
+# Without a SPEF the placement estimate serves, for a look before routing
+if {[setting CLOCK_REPORT_SPEF ""] ne ""} {
+  read_spef $::env(CLOCK_REPORT_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "note: no SPEF given, wire parasitics estimated from placement"
+}
+
+# Clock arrival at a register clock pin, from the clk_f port
+# Late arrivals are taken at both corners. A register behind a clock
+# inverter counts from the falling edge of its clock.
+proc latency {pin} {
+  sta::find_timing 0
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  set arrival [expr {[$path arrival] * 1e9}]
+  if {[regexp {\S+ (\S+) v } [$path tag] -> clock]} {
+    set arrival [expr {$arrival - [get_property [get_clocks $clock] period] / 2.0}]
+  }
+  return $arrival
+}
+
+proc register_of {pin} {
+  return [get_full_name [get_cells -of_objects $pin]]
+}
+
+set failures 0
+set clock_pin_of [dict create]
+
+# Domain skew and mean insertion
+# The root dividers are clock-tree cells and are left out of clk_f.
+puts "\nDomain skew and insertion at the $corner corner (ns)"
+puts [format "%-6s %6s %8s %8s %8s %7s %8s  %s" domain sinks min max skew mean target result]
+foreach domain $domains {
+  set latencies {}
+  foreach pin [all_registers -clock $domain -clock_pins] {
+    dict set clock_pin_of $domain [register_of $pin] [get_full_name $pin]
+    if {[string match u_clock/u_divider_* [register_of $pin]]} {
+      continue
+    }
+    set arrival [latency $pin]
+    lappend latencies $arrival
+  }
+  set sorted [lsort -real $latencies]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  set skew [expr {$high - $low}]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set target [dict get $targets $domain]
+  set result PASS
+  if {$skew > $skew_limit} {
+    set result "FAIL skew"
+  }
+  # Insertion targets are set at the slow corner only
+  if {$corner eq "slow" && abs($mean - $target) > $target * $tolerance_pct / 100.0} {
+    set result [expr {$result eq "PASS" ? "FAIL insertion" : "$result, insertion"}]
+  }
+  if {$result ne "PASS"} {
+    incr failures
+  }
+  set shown_target -
+  if {$corner eq "slow"} {
+    set shown_target [format %.3f $target]
+  }
+  puts [format "%-6s %6d %8.3f %8.3f %8.3f %7.3f %8s  %s" $domain [llength $latencies] $low $high $skew $mean \
+    $shown_target $result]
+}
+
+# Crossing register pairs
+puts "\nCrossing register pairs at the $corner corner (ns, capture minus launch, limit $skew_limit)"
+puts [format "%-6s %-6s %6s %9s %9s %9s %6s" launch capture pairs "min diff" "max diff" "worst" fails]
+set pair_lines {}
+foreach launch $domains {
+  foreach capture $domains {
+    if {$launch eq $capture} {
+      continue
+    }
+    set pairs [dict create]
+    set path_ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+    foreach path_end $path_ends {
+      set path [$path_end path]
+      set end_pin [$path pin]
+      set start_pin [[$path start_path] pin]
+      set start_register [register_of $start_pin]
+      set end_register [register_of $end_pin]
+      if {![dict exists $clock_pin_of $launch $start_register] || ![dict exists $clock_pin_of $capture $end_register]} {
+        continue
+      }
+      dict set pairs "[dict get $clock_pin_of $launch $start_register] [dict get $clock_pin_of $capture $end_register]" 1
+    }
+    set low ""
+    set high ""
+    set worst 0.0
+    set misses 0
+    foreach pair [dict keys $pairs] {
+      lassign $pair start_clock end_clock
+      set start_arrival [latency [get_pins $start_clock]]
+      set end_arrival [latency [get_pins $end_clock]]
+      set difference [expr {$end_arrival - $start_arrival}]
+      if {$low eq "" || $difference < $low} {
+        set low $difference
+      }
+      if {$high eq "" || $difference > $high} {
+        set high $difference
+      }
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+      }
+      set verdict ok
+      if {abs($difference) > $skew_limit} {
+        incr misses
+        set verdict FAIL
+      }
+      lappend pair_lines [format "%-5s %s %.3f -> %s %.3f  %+.3f" $verdict [register_of [get_pins $start_clock]] \
+        $start_arrival [register_of [get_pins $end_clock]] $end_arrival $difference]
+    }
+    if {![dict size $pairs]} {
+      puts [format "%-6s %-6s %6d" $launch $capture 0]
+      continue
+    }
+    puts [format "%-6s %-6s %6d %+9.3f %+9.3f %+9.3f %6d" $launch $capture [dict size $pairs] $low $high $worst $misses]
+    if {$misses} {
+      incr failures
+    }
+  }
+}
+
+# Every pair, for the record
+set pair_file [setting CLOCK_REPORT_PAIRS ""]
+if {$pair_file ne ""} {
+  set channel [open $pair_file w]
+  puts $channel [join $pair_lines \n]
+  close $channel
+  puts "\n[llength $pair_lines] pairs written to $pair_file"
+}
+
+if {$failures} {
+  puts "\nclock_skew_report: $failures FAIL at the $corner corner"
+  exit 1
+}
+puts "\nclock_skew_report: PASS at the $corner corner"
+exit 0
