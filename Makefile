@@ -41,7 +41,7 @@ mutants:
 
 # Synthesis through placement, floorplan targets and early sign-off (CI)
 ci-flow:
-	THREADS=$(THREADS) FLOORPLAN_PENDING=chains scripts/ci_flow.sh
+	THREADS=$(THREADS) scripts/ci_flow.sh
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb
 
 # Flow stages

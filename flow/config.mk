@@ -38,8 +38,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 5682
 # the Liberty mapping that follows does the same work. Booth encoding makes
 # the estimator's three products 13% smaller.
 export SYNTH_ARGS = -noabc -booth
-# ABC's buffers are removed and placement repair buffers what it needs
-export REMOVE_ABC_BUFFERS = 1
+# Without ABC there are no mapping buffers to remove, so the floorplan step
+# resizes and swaps gates for setup instead (r04: clk_h -0.905 ns placed)
+export REMOVE_ABC_BUFFERS = 0
 # Modules are kept, so that equal registers of different groups are not
 # merged and every cell keeps its unit's name
 export SYNTH_HIERARCHICAL = 1
@@ -63,7 +64,8 @@ export PDN_TCL = $(BSF_FLOW)/pdn.tcl
 
 # Scan replacement, before the power grid
 export POST_FLOORPLAN_TCL = $(wildcard $(BSF_FLOW)/scan_replace.tcl)
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(BSF_FLOW)/scan_stitch.tcl)
+# Chains are stitched on the final global placement, where the flops lie
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(BSF_FLOW)/scan_stitch.tcl)
 
 # Placement
 # The placer's own congestion estimate overflows a quarter of its tiles, where
@@ -75,6 +77,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
+# With a buffer every 100 um clk_h took fifteen levels and came out later
+# than its insertion target before any padding; 250 um gives eight or nine
 export CTS_BUF_DISTANCE = 250
 export PRE_CTS_TCL = $(BSF_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

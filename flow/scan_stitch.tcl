@@ -94,6 +94,16 @@ proc scan_route {units x y} {
   return $order
 }
 
+# Centre of a port's pin once the pins are placed, otherwise the given point
+proc scan_port_location {bterm x y} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return [list $x $y]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
@@ -208,7 +218,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Stitching
-# Each chain starts at the scan pins in the middle of the south edge. Within
+# Each chain starts at its scan_in pin, or the middle of the south edge while
+# the pins are not placed, and each port gets a buffer of its own. Within
 # a piece the falling-edge flops go first, each group in nearest-neighbour
 # order. A lockup latch, open while the launching clock is low, joins two
 # trees. Its reset is tied off.
@@ -219,8 +230,9 @@ set lockups 0
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order {}
-  set x [expr {([$core xMin] + [$core xMax]) / 2}]
-  set y [$core yMin]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  lassign [scan_port_location $scan_in [expr {([$core xMin] + [$core xMax]) / 2}] [$core yMin]] x y
+  set start [list $x $y]
   foreach {tree count} [lindex $pieces $chain] {
     set tree_units [dict get $units $tree]
     set taken [scan_take tree_units $count]
@@ -238,7 +250,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect [$scan_in getNet]
+  [$buffer findITerm X] connect $previous
+  $buffer setLocation {*}$start
+  $buffer setPlacementStatus PLACED
   set previous_flop ""
   foreach inst $order {
     if {$previous_flop ne "" && [dict get $tree_of $inst] ne [dict get $tree_of $previous_flop]} {
@@ -283,7 +300,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $port_net
-  $buffer setLocation {*}[$previous_flop getLocation]
+  $buffer setLocation {*}[scan_port_location [$block findBTerm "scan_out\[$chain\]"] {*}[$previous_flop getLocation]]
   $buffer setPlacementStatus PLACED
   lappend lengths [llength $order]
   utl::info FLW 9118 "scan chain $chain: [join [lindex $pieces $chain] { }]"
