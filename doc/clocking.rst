@@ -81,11 +81,16 @@ Start by phase_sync
 Formatters that share one stage metrology must run their ``clk_q`` on the same
 ``clk_f`` edges. The ``run`` flop therefore stays 0 after the ``clk_f`` reset
 is released, and both the root and the replica dividers hold (``clk_h`` and
-``clk_q`` low, phase outputs low). ``run`` is set at the first ``clk_f`` edge
-at which ``phase_sync`` is sampled 1, and ``clk_h`` and ``clk_q`` first rise
-one ``clk_f`` cycle later. Later values of ``phase_sync`` are ignored until the
-next reset. ``phase_sync`` is a ``clk_f``-timed input and passes no
-synchronizer. A chip with one formatter ties it to 1.
+``clk_q`` low, phase outputs low). ``phase_sync`` is a ``clk_f``-timed input
+and passes no synchronizer, but it is first captured in an ordinary flop on
+the ``clk_f`` tree, and both ``run`` flops take it from there. The root
+divider flops are clocked about 2.1 ns ahead of the ``clk_f`` leaves, so a
+port input going straight into them would have almost nothing left of its
+budget at the slow corner. ``run`` is therefore set one edge after the edge
+that samples ``phase_sync`` = 1 at the port, and ``clk_h`` and ``clk_q`` first
+rise two ``clk_f`` cycles after that sampling edge. Later values of
+``phase_sync`` are ignored until the next reset. A chip with one formatter
+ties it to 1.
 
 A simulation from reset shows every ``clk_h`` and ``clk_q`` rising edge on a
 ``clk_f`` rising edge, for the root and the replica dividers alike.
@@ -108,8 +113,8 @@ Release order
 After ``rst_n`` rises, the core leaves reset in this order.
 
 1. The ``clk_f`` synchronizer releases on the second ``clk_f`` rising edge.
-2. ``run`` is set at the first later ``clk_f`` edge that samples
-   ``phase_sync`` at 1, and the dividers start.
+2. The first later ``clk_f`` edge that samples ``phase_sync`` at 1 starts
+   the dividers, and ``clk_h`` and ``clk_q`` first rise two edges after it.
 3. The ``clk_h`` and ``clk_q`` synchronizers, which ``rst_n`` clears
    asynchronously, release on the second rising edge of their own clock.
 

@@ -6,8 +6,19 @@ The plan was checked before design work by working concrete cases through it
 step by step and recomputing its budgets. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. The second
 table holds the faults found when the fixed plan was checked again, which
-changed the architecture in four places. Test names are runs of the
-top-level testbench.
+changed the architecture in four places, and the third the two changes that
+followed later.
+
+Tests are runs of the top-level testbench, named by their ``+test`` plusarg.
+Most runs play one or more cases of the reference model and compare every
+cycle against it, and then a stripe of their own against the bench's own
+reference. Where a run is named with a case, the case is what covers the
+fault. Checks on the layout are named by their flow run.
+
+Every bench run passes except ``+test=clocks``. After a ``rst_n`` release on a
+falling ``clk_f`` edge, every later stripe sends its link words one ``clk_f``
+cycle early, and the cause has not been found. The run stays in the bench and
+on the sign-off pending list until it passes.
 
 
 First review
@@ -33,8 +44,9 @@ First review
        read at ``j + e + offset_g``, and the skew FIFOs shift once per link
        row.
      - ``+test=timebase``, a constant-velocity stage off its nominal across
-       four frame boundaries, every link word and ``dfl_track`` against the
-       model
+       four frame boundaries (case ``timebase`` and the run's own stripe),
+       with every link word and ``dfl_track`` compared and ``dfl_track``
+       checked for a step at the frame rate
    * - DR-2
      - Nothing anchored the stripe, and streaming began when the buffer had
        filled. With offsets up to 384 the fill took 4.4 us, the stage moved
@@ -43,8 +55,9 @@ First review
      - A stripe start register sets the nominal, the buffer prefills, the
        row slots start when the estimate reaches the start, and a late
        prefill sets a sticky bit.
-     - ``+test=start_early`` and ``+test=start_late``, a stage ramp through
-       the start with the prefill done early and late
+     - ``+test=start``, a stage ramp through the start with the prefill done
+       early and late (cases ``start_early`` and ``start_late``), and a source
+       that begins only after the start
    * - DR-3
      - Only rows not yet written were flagged. Lowering an offset from 200 to
        0 read rows written 1,024 rows later, a negative error at the start
@@ -53,11 +66,12 @@ First review
      - high
      - Rows written are counted over the stripe, only rows in
        ``W - 1024 + B <= r < W`` are read, a read below the window is
-       flagged stale, and the writer stops ``2B`` rows short of the lowest
-       row that offset 0 could need.
-     - ``+test=window`` with an offset lowered from 200 to 0, a negative
-       error after the start and backward steps at the writer limit, and gate
-       simulation from random memory contents
+       flagged stale, and the writer is limited against the lowest row that
+       offset 0 could need (its margin was corrected by AR-1).
+     - ``+test=window``, the writer at its limit with backward steps of the
+       error, one of them below row 0, and an offset lowered from 200 to 0
+       at a commit (case ``window`` and the run's own stripe). Gate
+       simulation from random memory contents has not been run yet.
    * - DR-4
      - The lanes took the fraction from a register that had moved on, so at
        each integer crossing of the error a column blended the wrong pair
@@ -67,7 +81,8 @@ First review
      - The fraction and the row parity travel with their slot, and the error
        saturates to the window range with a sticky bit and an interrupt.
      - ``+test=fraction``, error crossing integers with doses 0 and 15 in
-       alternate rows, then a 300-row stage jump
+       alternate rows, then a 300-row stage jump (case ``fraction`` and the
+       run's own stripe, which also checks the interrupt)
    * - DR-5
      - With read data registered in the setup phase, a transfer that started
        on the first ``pclk`` edge after ``presetn`` found the slave still in
@@ -100,8 +115,9 @@ First review
      - A commit applies at once while stopped, the first overhead slot sends
        no trailer, and a disable ends with the last trailer and an end
        header.
-     - ``+test=enable_a`` and ``+test=enable_b``, an enable from reset, a
-       disable in mid-frame and a second enable without reset
+     - ``+test=enable``, an enable from reset, a disable in mid-frame and a
+       second enable without reset (cases ``enable_a`` and ``enable_b`` and
+       the run's own stripes)
    * - DR-8
      - The skew FIFOs kept the previous stripe's rows across a disable, so a
        column with delay 7 printed seven old rows. Delays past
@@ -110,9 +126,10 @@ First review
      - medium
      - The FIFOs clear when streaming starts, and each delay field is clamped
        and reads back clamped.
-     - ``+test=enable_b``, a second enable without reset at delays 7 and 15,
-       and ``+test=registers``, delays written as 15 and read back clamped at
-       the depth of the build
+     - ``+test=enable``, a second enable without reset at delays 7 and 15
+       (case ``enable_b`` and the run's own second stripe), and
+       ``+test=registers``, delays written as 15 and read back clamped. Both
+       run at depth 6, the depth of the build, and depth 12 is not run.
    * - DR-9
      - The group logic (352 flops with their reset ties, 512 SRAM tie cells,
        the swap, 8:1 FIFO taps and eight lanes) filled 54 to 60% of a 120 um
@@ -121,8 +138,8 @@ First review
      - high
      - The skew FIFOs move to the east column beside the staging register,
        and the floorplan states each region's planned density.
-     - Placement density map of the channels and the east column at the
-       chosen depth
+     - Region densities of run r02 (first placement) at depth 8, in
+       *Judith-BSF floorplan*. Depth 6 is not measured yet.
    * - DR-10
      - SRAM input hold is 0.94 to 1.01 ns at the slow corner and 0.38 ns at
        the fast corner, so a rising-edge address register beside the macro
@@ -132,7 +149,7 @@ First review
      - Every SRAM input is launched by a falling-edge ``clk_h`` register
        beside its pin.
      - Hold at both corners on every SRAM input pin, with no delay cell on
-       those nets
+       those nets, in the routed database (not run yet)
    * - DR-11
      - With a copy of the error in each group and a rising-edge address
        register, a sample reached the lanes six ``clk_q`` cycles after its
@@ -142,7 +159,7 @@ First review
        the address is launched on the falling edge, which gives exactly five
        cycles counted from the metrology's launch edge.
      - ``+test=step``, a stage step in mid-frame whose first changed link
-       word gives the exact latency
+       word gives the exact latency (case ``step`` and the run's own stripe)
    * - DR-12
      - The phase outputs copied the root dividers, whose clock arrives about
        2.1 ns before the ``clk_f`` port registers. This broke the 0.6 ns skew
@@ -151,8 +168,10 @@ First review
      - medium
      - The phase outputs and the packer's capture enable come from replica
        dividers on the ``clk_f`` tree.
-     - Skew and hold on the phase registers at both corners, and
-       ``+test=clocks`` with the phase outputs in the alignment check
+     - Skew and hold on the phase registers at both corners after the clock
+       tree (not run yet), ``+test=clocks`` with the phase outputs in the
+       alignment check, and the clock alignment simulation of
+       ``bsf_clock_gen``
    * - DR-13
      - A decompressor that launched bitmap data on ``clk_f`` would launch
        about 0.5 ns before our ``clk_h`` capture, and timing from the
@@ -171,8 +190,8 @@ First review
      - medium
      - Start and back margins are registers, derived in the specification
        from the 511 rows that the widest offset spread leaves.
-     - ``+test=margin``, error rising by one row after the start with the
-       source at the exact rate
+     - ``+test=start``, error rising by one row after the start with the
+       source at the exact rate (case ``margin``)
 
 
 Second review
@@ -196,8 +215,8 @@ Second review
        re-anchored every 257 ``clk_q`` cycles to exactly 512 pitches past the
        previous anchor. The rounded step is used only in between.
      - ``+test=timebase`` at a pitch of 100.37 counts, whose step rounds,
-       and ``+test=workload``, both over several anchor periods and against
-       the model
+       and ``+test=workload``, both over several anchor periods (cases
+       ``timebase`` and ``workload``)
    * - SR-2
      - The bitmap port had no end of stripe. Once a stripe had all its rows,
        the decompressor's first rows of the next stripe were taken into the
@@ -205,7 +224,8 @@ Second review
      - high
      - A ``STRIPE_ROWS`` register. After that many rows ``bm_ready`` stays low
        until the next enable.
-     - ``+test=flow``, a source that offers rows beyond ``STRIPE_ROWS``
+     - ``+test=flow``, a source that offers rows beyond ``STRIPE_ROWS``, in
+       the run's own stripe
    * - SR-3
      - Formatters that share one stage metrology started their dividers on
        whichever ``clk_f`` edge their reset happened to release, so their
@@ -214,8 +234,9 @@ Second review
      - high
      - A ``phase_sync`` input, common to all formatters, starts the dividers
        at the first ``clk_f`` edge that samples it high.
-     - ``+test=clocks``, the divided edges and phase outputs for every
-       release cycle, with ``phase_sync`` tied high and pulsed
+     - ``+test=clocks``, the divided edges, the phase outputs and the link
+       timing for every release cycle, with ``phase_sync`` tied high and
+       pulsed, and the clock alignment simulation of ``bsf_clock_gen``
    * - SR-4
      - After a core reset the block reloaded the last snapshot with the
        enable set, and restarted streaming by itself on a stage and a source
@@ -223,5 +244,41 @@ Second review
      - medium
      - The reload that follows a core reset always loads the enable as 0, so
        only a new commit starts a stripe.
-     - ``+test=core_reset``, ``rst_n`` in mid-stream and an access in the
-       first cycle after the release
+     - ``+test=core_reset``, ``rst_n`` in mid-stream, an access in the first
+       cycle after the release, and no stripe until a new commit
+
+
+Changes from the reference model
+================================
+
+Running the reference model against the plan's rules found two more faults,
+and both fixes changed the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - The plan's writer limit, ``W < k + e_int + 1024 - B``, put the bottom
+       of the readable window exactly at the current read row once the writer
+       reached it. Any backward step of the error then read stale rows,
+       whatever ``BACK_MARGIN`` was.
+     - high
+     - The writer limit is ``W < k + e_int + 1024 - 2B``, so the window's
+       bottom stays ``B`` rows below the read row.
+     - ``+test=window``, where a 10-row backward step inside the margin reads
+       its rows and a 24-row step beyond it sets ``STALE`` (case ``window``)
+   * - AR-2
+     - At zero stage error the rounded ``STEP`` gives ``e_int = -1`` with
+       ``f = 63`` in the first slots. A group at offset 0 then read row -1
+       and set ``STALE`` on every clean start.
+     - high
+     - Rows below 0 read as zero doses and are not stale. Row 0 is still
+       checked against the window.
+     - ``+test=workload`` and ``+test=start``, clean starts that end with
+       ``STATUS`` 0 (cases ``workload`` and ``start_early``)

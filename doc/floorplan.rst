@@ -4,35 +4,70 @@ Judith-BSF floorplan
 
 The floorplan follows the data flow from west to east. Rows come in on the
 west edge, are written into the eight SRAMs, read into the lanes in the two
-channels between the SRAMs, and leave through the skew FIFOs and the packer on
-the east edge. The estimator and the clock root lie in a band along the south
-edge, and the APB registers in the south-east corner, each next to its pins.
+channels between the SRAMs, and leave through the skew FIFOs and the packer
+towards the link pins on the east edge. The estimator, the clock root, the
+packer and the APB registers lie in a band along the south edge, each next to
+its pins.
 
 ::
 
-   west                                                               east
-   +------------------------------------------------------------------+
-   |       |  [g0 even  R0     ]    [g1 even  R0     ]  |            |
-   | input |   channel A: g0 lanes     g1 lanes         | skew FIFOs |
-   | regs  |  [g0 odd   MX     ]    [g1 odd   MX     ]  | staging    |
-   |       |  [g2 even  R0     ]    [g3 even  R0     ]  | packer     |
-   | bm_*  |   channel B: g2 lanes     g3 lanes         | CRC        |
-   |  ->   |  [g2 odd   MX     ]    [g3 odd   MX     ]  |  -> lnk_*  |
-   |        estimator, C     clock root, dividers      | APB regs   |
-   +------------------------------------------------------------------+
-       south pins: stg_* dfl_*   clk_f rst_n phase_sync scan_*   apb_* irq
+   west                                                                  east
+   +---------------------------------------------------------------------+
+   | west    |  [g0 even  R0     ]    [g1 even  R0     ]  | east         |
+   | column  |   channel A: g0 lanes     g1 lanes         | column       |
+   |         |  [g0 odd   MX     ]    [g1 odd   MX     ]  |              |
+   | bitmap  |  [g2 even  R0     ]    [g3 even  R0     ]  | skew FIFOs   |
+   | input   |   channel B: g2 lanes, buffer control      | config port  |
+   | bm_* -> |  [g2 odd   MX     ]    [g3 odd   MX     ]  |              |
+   | south band: estimator      clock root         packer, APB registers | -> lnk_*
+   +---------------------------------------------------------------------+
+     south pins: stg_* dfl_*   scan_* phase_sync rst_n clk_f   pclk apb_* irq
+
+The macros, keep-outs, pins and power grid are placed by the flow's own
+floorplan scripts, which find the SRAMs by their master and take each one's
+group and row parity from its instance name. Everything else is placed freely
+by the placer.
 
 
 Outline
 =======
 
-The core is a 3:2 rectangle, wider than tall. It is sized for 56% utilization,
-counted as the standard-cell area of the scan netlist plus the macro area,
-over the core area. The eight macros take 1.205 mm\ :sup:`2` (685.49 x
-219.77 um each). With the planning estimate of about 0.4 mm\ :sup:`2` of cells
-the core comes to about 2,070 x 1,380 um. The exact outline is computed from
-the cell area of the first synthesis of the full design, and is then frozen
-with the RTL.
+The core is a 3:2 rectangle, wider than tall, sized for 56% utilization. The
+utilization counts the standard-cell area of the scan netlist plus the macro
+area, over the core area. The outline was derived from the first synthesis of
+the full design, with each flop counted at the area of its scan twin because
+scan replacement comes later in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Result
+   * - Standard cells of the synthesized netlist, with the synthesis buffers
+       removed and tie cells inserted
+     - 648,345 um\ :sup:`2`
+   * - The same with its 4,898 flops at their scan twins' area
+     - 723,940 um\ :sup:`2`
+   * - Eight SRAMs of 685.49 x 219.77 um
+     - 1,205,201 um\ :sup:`2`
+   * - Core area for 56%
+     - 3,444,895 um\ :sup:`2`
+   * - Core, 3:2, snapped to 4,734 sites of 0.48 um and 401 rows of 3.78 um
+     - 2,272.32 x 1,515.78 um, 56.0%
+   * - Die, with 10.08 um on each side and 11.34 um at the top and bottom
+     - 2,292.48 x 1,538.46 um
+
+The plan had assumed about 0.4 mm\ :sup:`2` of cells. The estimator's
+arithmetic and one tie cell per tied pin account for most of the difference.
+The outline is frozen with the RTL, which has not been declared frozen yet.
+Until then the outline stays as it is and the floorplan check accepts a
+utilization of 56 +/- 2%. The RTL of the first placement (*r02 first
+placement*) comes to 55.8% at the floorplan and 56.7% after placement.
+
+That placement holds 56,842 cells at ``SKEW_DEPTH`` 8, far above the 31,000 of
+the plan. ``SKEW_DEPTH`` is therefore 6, the end of its legal range nearest
+the planned count.
 
 
 Macros
@@ -41,89 +76,203 @@ Macros
 The SRAMs stand in two columns of two pairs. Each pair is one group, with its
 even SRAM in R0 above a channel and its odd SRAM mirrored about the x axis
 (MX) below it, so both face their pins into the channel. Because mirroring
-keeps x, bit ``i`` of both read ports lies at the same x, and each lane is
+keeps x, bit ``i`` of both read ports lies at the same x, and each lane can be
 placed under its own bits. Groups 0 and 1 share channel A, and groups 2 and 3
-share channel B. No SRAM is rotated.
+share channel B. No SRAM is rotated, and all eight are locked in place.
 
-From north to south the stack is a 40 um halo to the core edge, the even row of
-groups 0 and 1, channel A, their odd row, a 40 um gap between the macro backs,
-the even row of groups 2 and 3, channel B, their odd row, a 40 um halo, and
-the south band. A channel is 32 cell rows (121 um) high, and the gap between
-the backs carries only the power grid and is blocked for placement. From west
-to east the row is the input column (140 um), a 40 um halo, the column of
-groups 0 and 2, an 80 um gap, the column of groups 1 and 3, a 40 um halo, and
-the east column. Halos keep every cell at least 40 um from a macro side and
-from the core edge where there are no pins, and one cell row along each pin
-edge is left free for pin access.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Instance
+     - Orientation
+     - Lower left x (um)
+     - Lower left y (um)
+   * - ``u_group0/u_sram_even/u_macro``
+     - R0
+     - 250.08
+     - 1,266.30
+   * - ``u_group0/u_sram_odd/u_macro``
+     - MX
+     - 250.08
+     - 925.57
+   * - ``u_group1/u_sram_even/u_macro``
+     - R0
+     - 1,015.20
+     - 1,266.30
+   * - ``u_group1/u_sram_odd/u_macro``
+     - MX
+     - 1,015.20
+     - 925.57
+   * - ``u_group2/u_sram_even/u_macro``
+     - R0
+     - 250.08
+     - 665.28
+   * - ``u_group2/u_sram_odd/u_macro``
+     - MX
+     - 250.08
+     - 324.55
+   * - ``u_group3/u_sram_even/u_macro``
+     - R0
+     - 1,015.20
+     - 665.28
+   * - ``u_group3/u_sram_odd/u_macro``
+     - MX
+     - 1,015.20
+     - 324.55
+
+Coordinates are in the die. The script derives them from the core and the
+macro size. The west column of SRAMs starts 240 um from the core's west edge,
+which leaves a 200 um input column and a 40 um keep-out, and the east column
+of SRAMs follows after twice the keep-out. The top pair hangs 40 um below the
+core's north edge, each channel is 32 rows (120.96 um) high, and the lower
+pair follows after a 40 um gap between the macro backs. Each position is
+snapped down to the site and row grid, so some gaps come out a little wider.
+
+Keep-outs are hard placement blockages.
+
+* 40 um on both sides of every SRAM, over its height.
+* 40 um behind every SRAM back. This fills the gap between the two pairs, the
+  strip along the north core edge and the strip below the lowest pair.
+* One 3.78 um row along each SRAM's pin edge, over the SRAM's width, so the
+  router can reach the pins from the channel.
+
+Between the two columns of SRAMs the side keep-outs leave no room, except in
+the channels, which run unbroken from the west column to the east column.
 
 
 Regions
 =======
 
-The block as a whole is sparse, with the cells covering about a quarter of the
-area that the macros and their halos leave free. The channels are the dense
-part, because every SRAM input register and read capture flop has to sit
-beside its pin. The densities below are planned ceilings, from an estimate of
-each unit's cells, and the sizes follow from the planned outline. Both are
-checked on the placement density map of the first placed database, at the
-chosen ``SKEW_DEPTH``.
+The channels were planned as the densest part of the block, because every
+SRAM input register and read capture flop has to sit beside its pin. The
+planned densities were ceilings estimated per unit for the plan's smaller
+outline. The measured ones are standard-cell area over unblocked area in the
+first placement, which was built at ``SKEW_DEPTH`` 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 48 16
+   :widths: 16 17 39 14 14
 
    * - Region
      - Size (um)
-     - Contents
+     - Contents in the first placement
      - Planned density
+     - Measured density
    * - West column
-     - 140 x 1,240
-     - Bitmap input registers, skid buffer, row counters, write bus fan-out
+     - 200 x 1,243
+     - Bitmap input and skid buffer, part of group 2, and the spill of the
+       estimator
      - 30%
-   * - Channel A, channel B
-     - 1,450 x 121 each
-     - SRAM input registers (falling edge), read capture, swap, eight lanes
-       per group
+     - 20.8%
+   * - Channel A
+     - 1,451 x 121
+     - Groups 0 and 1 (SRAM input registers, read capture, swap, lanes)
      - 40%
+     - 36.3%
+   * - Channel B
+     - 1,451 x 121
+     - Groups 2 and 3, and most of the buffer control
+     - 40%
+     - 45.5%
    * - East column
-     - 400 x 1,380
-     - Skew FIFOs and taps, staging register, packer capture on the delayed
-       ``clk_f`` branch, CRC, link output registers, and at its foot the APB
-       registers, the snapshot and the ``clk_h`` configuration port
-     - 45% at depth 8, 50% at depth 12
+     - 542 x 1,243
+     - Skew FIFOs, the lane outputs of groups 1 and 3, the ``clk_h``
+       configuration port and part of the register file
+     - 45%
+     - 35.3%
    * - South band
-     - 1,670 x 140
-     - Estimator and its configuration port, capture register ``C``, buffer
-       control and address add, clock root and dividers, reset synchronizers
+     - 2,272 x 273
+     - Estimator and its configuration port, packer, the rest of the register
+       file, clock root and dividers
      - 55%
+     - 39.8%
 
-The skew FIFOs stay out of the channels. There they would push the channel
-density to 54 to 60% at depth 8 and 85 to 95% at depth 12, before hold cells
-and clock buffers. The estimator, with its three multipliers, is the largest
-unit of the south band. It sits at the west end next to the stage pins and
-may extend north into the foot of the west column, which has room to spare.
+The columns span the core from the south band to the north edge, and the
+south band spans the core's width below the keep-out under the lowest pair.
+Channel B is the one region above its planned density, because the placer put
+most of the stripe buffer's control there. Global routing of that placement
+has no overflow. At depth 6 the skew FIFOs lose about 260 flops and their tap
+multiplexers, which lowers the east column. This has not been measured yet.
+
+The skew FIFOs stay out of the channels, where they would crowd the SRAM
+input registers (see *Judith-BSF design review*, DR-9).
 
 
 Pins
 ====
 
-The bitmap port and ``bm_phase`` are on the west edge next to the input
-column. The link port is on the east edge next to the packer. Everything else is on the south edge: the stage and deflector
-ports at the west end near the estimator, the clock, reset, ``phase_sync`` and
-scan pins in the middle next to the clock root, and the APB port and ``irq`` at
-the east end near the register file.
+The die's width is split into thirds along the south edge, with 20 um left
+clear at each boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Ports
+     - Edge
+     - Range along the edge
+   * - ``bm_data``, ``bm_valid``, ``bm_ready``, ``bm_phase``
+     - west
+     - anywhere
+   * - ``lnk_data``, ``lnk_valid``, ``lnk_sof``
+     - east
+     - anywhere
+   * - ``stg_*``, ``dfl_*``
+     - south
+     - 0 to 744 um
+   * - ``rst_n``, ``phase_sync``, ``scan_*``
+     - south
+     - 784 to 1,508 um
+   * - ``clk_f``
+     - south
+     - within 10 um of the middle (1,146 um)
+   * - ``pclk``, ``presetn``, ``apb_*``, ``irq``
+     - south
+     - 1,548 to 2,292 um
+
+South pins are on Metal2 and west and east pins on Metal3. Within its range
+each pin is placed by the flow next to the logic it serves. In the first
+placement the link pins gathered at the foot of the east edge, next to the
+packer in the south band.
 
 
 Power grid and routing
 ======================
 
-Signals route on Metal2 to Metal5. The grid has Metal1 rails along the cell
-rows, Metal5 straps that cross the SRAMs' Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``), and TopMetal1 straps that carry the block's supply
-pins. TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail,
-measured from the TopMetal1 supply pins, and this is the block's share of the
-chip's budget.
+The block has one ``VDD`` and one ``VSS`` net and no ring. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` pins join ``VDD``, and ``VSS!`` joins ``VSS``.
 
-The 256-bit read from the eight SRAMs is the most crowded part of the routing,
-which is why each lane sits under its own bits and the read data runs only
-from the pin to the capture flop below it.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Layer
+     - Width (um)
+     - Use
+   * - Metal1
+     - 0.44
+     - Rails along the cell rows
+   * - Metal5
+     - 2.0
+     - Straps over each SRAM in ``VDD`` and ``VSS`` pairs 2 um apart, at a
+       16 um pitch, joined to the SRAM's Metal4 supply pins below and to
+       TopMetal1 above
+   * - TopMetal1
+     - 2.2
+     - Vertical straps at a 75.6 um pitch, joined to the rails by via
+       stacks. They are the block's supply pins.
+
+The SRAM's ``VDD!`` pin covers only the 47 um next to its pin edge, and the
+16 um pitch keeps at least two ``VDD`` straps across it in either
+orientation. TopMetal2 is left to the chip, whose straps on it connect down to
+the TopMetal1 pins. Static IR drop is at most 3% on each rail, measured from
+those pins, and this is the block's share of the chip's budget. It has not
+been measured yet.
+
+Signals route on Metal2 to Metal5. The routing tracks of Metal1 to Metal5 are
+laid on the cells' grid (0.48 um across and 0.42 um up), because the kit's
+default tracks miss the cell sites. The 256-bit read from the eight SRAMs is
+the most crowded part of the routing, which is why each lane sits under its
+own bits and the read data runs only from the pin to the capture flop below
+it.

@@ -68,8 +68,8 @@ ignores it afterwards. Two ways of driving it work.
   phase modulo four whenever it leaves reset, so one formatter can be reset
   alone without losing alignment. The same counter serves as the chip's phase
   reference for shared neighbours. With the pulse high in the cycle that ends
-  at edge ``s``, every formatter's ``clk_q`` rises at edges ``s + 1 + 4k``, and
-  its ``stg_phase`` is high in the two cycles after each pulse.
+  at edge ``s``, every formatter's ``clk_q`` rises at edges ``s + 2 + 4k``, and
+  its ``stg_phase`` is high in the second and third cycles after each pulse.
 
 A chip with a single formatter ties ``phase_sync`` to 1.
 
@@ -122,11 +122,11 @@ differ.
 Outline and pins
 ================
 
-The block is a 3:2 rectangle, wider than tall, whose exact size is fixed at
-the first synthesis and frozen with the RTL (about 2,070 x 1,380 um in the
-plan). The bitmap pins are on the west edge, the link pins on the east, and
-every other pin on the south edge, with ``clk_f`` in the middle of it.
-Signals inside the block use Metal2 to Metal5.
+The block is a 3:2 rectangle, wider than tall, derived from the first
+synthesis and frozen with the RTL. Its present size and the pin ranges are
+given in *Judith-BSF floorplan*. The bitmap pins are on the west edge, the
+link pins on the east, and every other pin on the south edge, with ``clk_f``
+in the middle of it. Signals inside the block use Metal2 to Metal5.
 
 
 Power

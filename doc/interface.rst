@@ -12,10 +12,13 @@ resets*.
 Ports
 =====
 
-Budgets are the external delays at the port, counted from the mean clock
-arrival at the block's registers, with minimum delays of zero. Port registers
-use the rising edge of their clock. The edge column gives the side of the
-block.
+Budgets are the external delays at the port in the functional mode, counted
+from the mean clock arrival at the block's registers, with minimum delays of
+zero. Port registers use the rising edge of their clock. The edge column gives
+the side of the block. In the shift mode every data input (``scan_in`` and
+``phase_sync`` included) and every output has a budget of 0 to 8 ns against
+``scan_clk`` instead, a fifth of the scan period, which is left to test
+control.
 
 .. list-table::
    :header-rows: 1
@@ -209,12 +212,12 @@ are as follows (divided clock levels at the divider output, before the tree).
 ===================  =========  ============  =========  ===========================
 ``clk_f`` cycle      ``clk_h``  ``bm_phase``  ``clk_q``  ``stg_phase``, ``dfl_phase``
 ===================  =========  ============  =========  ===========================
-before ``s``         0          0             0          0
-``s`` to ``s+1``     0          1             0          1
-``s+1`` to ``s+2``   1          0             1          1
-``s+2`` to ``s+3``   0          1             1          0
-``s+3`` to ``s+4``   1          0             0          0
-``s+4`` to ``s+5``   0          1             0          1
+before ``s+1``       0          0             0          0
+``s+1`` to ``s+2``   0          1             0          1
+``s+2`` to ``s+3``   1          0             1          1
+``s+3`` to ``s+4``   0          1             1          0
+``s+4`` to ``s+5``   1          0             0          0
+``s+5`` to ``s+6``   0          1             0          1
 ===================  =========  ============  =========  ===========================
 
 The pattern then repeats every four cycles. ``bm_phase`` is high in every
@@ -225,8 +228,9 @@ dividers.
 
 ``phase_sync`` is sampled on every ``clk_f`` rising edge once the ``clk_f``
 domain has left reset. The first edge that samples it at 1 starts the
-dividers, and ``clk_h`` and ``clk_q`` rise first at the next edge. Later values
-are ignored until the next ``rst_n``.
+dividers through a capture flop, so ``clk_h`` and ``clk_q`` rise first two
+edges later, at ``s + 2`` (see *Judith-BSF clocking and resets*, section
+Start by phase_sync). Later values are ignored until the next ``rst_n``.
 
 
 Resets

@@ -151,14 +151,17 @@ of rows.
 * If ``r_g + 1 >= W``, the rows have not arrived. The group sends zero doses in
   this slot, and the slot counts one underrun (once per slot, whichever groups
   underran) and sets the sticky ``UNDERRUN`` bit.
-* Otherwise, if ``r_g`` is 0 or above but below the window, the rows may
-  already have been overwritten. The group sends zero doses and sets the
-  sticky ``STALE`` bit.
-* Rows below 0 lie before the stripe and read as zero doses, with no SRAM
-  read and no flag. Row -1 thus blends zero into row 0. This happens
-  routinely in the first slots, because the rounded ``STEP`` lets the nominal
-  run ahead of an exact stage by a fraction of a count, which makes
-  ``e_int = -1`` with ``f = 63``.
+* Otherwise, if both rows lie below 0, the group sends zero doses with no
+  SRAM read and no flag.
+* Otherwise, if the lowest of the pair's rows at 0 or above is below the
+  window, the rows may already have been overwritten. The group sends zero
+  doses and sets the sticky ``STALE`` bit.
+
+Rows below 0 lie before the stripe and read as zero doses, with no SRAM read
+for them. Row -1 thus blends zero into row 0, and row 0 is still checked
+against the window. This happens routinely in the first slots, because the
+rounded ``STEP`` lets the nominal run ahead of an exact stage by a fraction of
+a count, which makes ``e_int = -1`` with ``f = 63``.
 
 A read outside the window is not issued at all (``B_MEN`` and ``B_REN`` low).
 The macro has no conflict handling, so this rule is what keeps a read and a

@@ -1,0 +1,71 @@
+=====================
+Judith-BSF flow runs
+=====================
+
+Every run that decided something has a record beside this table. Slack is at
+the slow corner with ideal clocks until the clock tree exists, and hold at the
+fast corner. Area is standard-cell area without the eight SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01 first synthesis
+     - before d9c977b
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 664,000
+     - :doc:`r01_first_synthesis`
+   * - r02 first placement
+     - before d9c977b
+     - detailed placement
+     - -0.31 (clk_h)
+     - not recorded
+     - +0.02
+     - 0 at global route
+     - not routed
+     - 679,226
+     - :doc:`r02_first_placement`
+   * - r03 clock tree trial
+     - before d9c977b
+     - clock tree
+     - -0.80 (clk_f)
+     - not recorded
+     - -2.45
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`r03_clock_tree_trial`
+   * - r04 CI flow with scan
+     - 67568f6
+     - detailed placement
+     - -0.905 (clk_h)
+     - not recorded
+     - +0.110
+     - not routed
+     - not routed
+     - 721,184
+     - :doc:`r04_ci_flow_with_scan`
+   * - r05 CI flow, setup repair at floorplan
+     - 510d940
+     - detailed placement
+     - +0.217 (clk_f)
+     - 0
+     - +0.099
+     - not routed
+     - not routed
+     - 722,224
+     - :doc:`r05_floorplan_repair`

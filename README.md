@@ -1,0 +1,78 @@
+# Judith-BSF
+
+Judith-BSF is the beamlet stream formatter of a multi-beam wafer writer's data path chip, one of sixteen on
+the chip, each serving 32 beamlet columns. Bitmap rows of 32 four-bit doses arrive on the west edge and are
+held in a stripe buffer of eight two-port 512x32 SRAMs. Every eight-column group reads its rows at its own
+offset, a 32-lane interpolator blends adjacent rows by the stage error that a second-order tracking loop
+estimates from the interferometer, per-column skew FIFOs add the fine delay, and a link packer sends 256-row
+frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The block runs on `clk_f` (176 MHz)
+with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
+with OpenROAD-flow-scripts.
+
+![Placed layout](doc/images/judith_bsf_placed.png)
+
+The picture is the placed database of the CI flow at commit 510d940: the eight SRAMs in two columns of
+pairs facing their channels, the input column on the west, the skew, packer and APB column on the east, and
+the estimator and clock root in the south band.
+
+## Targets and results
+
+The design is **not signed off**. It has been taken through placement. The clock trees, routing, GDS and the
+full `signoff` run are the next work, and every open item stands in `signoff/pending`.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
+| Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction; 26 `clk_f` cycles to the link | bench `+test=step` |
+| `clk_f` setup, slow corner | 5.682 ns period | +0.217 ns worst slack, placed, ideal clocks | run r05 |
+| `clk_h` setup, slow corner | 11.364 ns period | +0.551 ns worst slack, placed, ideal clocks | run r05 |
+| `clk_q` setup, slow corner | 22.728 ns period | +1.435 ns worst slack, placed, ideal clocks | run r05 |
+| Hold, fast corner | 0 ns after 50 ps uncertainty | +0.099 ns worst, placed, ideal clocks | run r05 |
+| Skew within and between domains | 0.6 ns | not measured yet | |
+| Insertion delay | 2.7 ns `clk_f`, 3.2 ns divided | not measured yet | |
+| Utilization | 56% in a 3:2 core | 56.0%, core 2,272.32 x 1,515.78 um | run r05 |
+| Cells | about 31,000 placed | 54,725 placed standard cells | run r05 |
+| Static IR drop | 3% per rail | not measured yet | |
+| Sign-off | SIGNOFF PASS in both modes at both corners | lock, design and the early checks pass; bench 11 of 12 runs | CI |
+
+The cell count is far above the plan's estimate. The estimator's loop and error arithmetic alone is about
+19,000 cells, and there is one tie cell for every tied pin. `SKEW_DEPTH` is set to 6, the end of its legal
+range nearest the planned count. The specification's locked planned size for the sign-off size check is
+62,000 cells.
+
+## What is open
+
+- The bench's `+test=clocks` fails after a `rst_n` release that lands exactly on a `clk_f` falling edge. The
+  same run passes when a passive probe changes the simulator's process order, which points to a race in the
+  bench. It stays in the pending list until it is understood.
+- Mutants and coverage are not in CI yet, because they need every bench run to pass first.
+- Clock trees built to the plan, routing, GDS, the full sign-off run, the per-crossing skew report on the
+  routed database, IR drop and the hand-off views.
+- RTL freeze has not been declared. The outline above follows the present netlist and is fixed at freeze.
+
+## Using it
+
+The tools the project needs are installed on the build machine: `signoff` (the project's sign-off command),
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
+the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with NumPy.
+
+The test command, which CI runs, is
+
+    make test
+
+It checks that the model's test cases regenerate unchanged, runs the four-state simulation and the clock
+alignment simulation in Icarus, and runs `signoff` on the lock, the design description and the bench. CI then
+runs `make ci-flow`, synthesis through placement with the floorplan and scan checks, and `signoff --early` on
+the placed database.
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `judith_bsf` |
+| `tb/` | self-checking top-level testbench |
+| `model/` | word sizing by format fitting, bit-exact reference model, case generator |
+| `tests/` | generated cases, four-state, clock alignment and scan shift benches |
+| `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan and clock-tree hooks |
+| `scripts/` | CI flow, floorplan check, layout picture, clock skew report |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `doc/` | specification, interface, clocking, floorplan, integration notes, design review |
+| `runs/` | table of flow runs and a record of each run that decided something |
