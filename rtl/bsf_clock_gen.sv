@@ -1,8 +1,9 @@
 // Clock generation, phase outputs and reset synchronizers.
-// Two root divider flops on clk_f make clk_h and clk_q, which rise only together with clk_f and start one
-// cycle after phase_sync is first sampled high after reset. Replica dividers on the clk_f tree run in
-// step with them and give the phase outputs and the packer's capture phase, and no clk_f logic ever reads
-// a root divider. Every clock passes a scan mux, and every reset has its own synchronizer.
+// Two root divider flops on clk_f make clk_h and clk_q, which rise only together with clk_f and first
+// rise two clk_f cycles after the edge that first samples phase_sync high after reset. Replica dividers on
+// the clk_f tree run in step with them and give the phase outputs and the packer's capture phase, and no
+// clk_f logic ever reads a root divider. Every clock passes a scan mux, and every reset has its own
+// synchronizer.
 
 module bsf_clock_gen (
   input  logic clk_f,
