@@ -172,6 +172,7 @@ module judith_bsf_tb;
 
   tb_link_monitor u_link (
     .clk_f(clk_f),
+    .clk_f_edges(u_ports.clk_f_edges),
     .lnk_data(lnk_data),
     .lnk_valid(lnk_valid),
     .lnk_sof(lnk_sof)
@@ -1580,12 +1581,21 @@ module judith_bsf_tb;
     sampled_edge = driven_after + 1;
   endtask
 
-  // rst_n rises a fraction of a period after a clk_f rising edge
+  // rst_n rises a fraction of a period after a clk_f rising edge. A release
+  // on the falling edge is made by that edge, after every process it wakes
+  // has sampled, because a delay that ends with the clock's own step can make
+  // the simulator drop the edge for some of those processes.
   task automatic release_core(input real fraction, output longint edge_number);
     @(posedge clk_f);
-    #(period_ns * fraction);
+    if (fraction == 0.5) begin
+      @(negedge clk_f);
+      rst_n <= 1;
+    end
+    else begin
+      #(period_ns * fraction);
+      rst_n = 1;
+    end
     edge_number = u_ports.clk_f_edges;
-    rst_n = 1;
   endtask
 
   task automatic assert_core_reset();

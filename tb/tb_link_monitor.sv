@@ -6,6 +6,7 @@ module tb_link_monitor #(
   parameter int MAX_FRAMES = 32
 ) (
   input  logic        clk_f,
+  input  longint      clk_f_edges,
   input  logic [63:0] lnk_data,
   input  logic        lnk_valid,
   input  logic        lnk_sof
@@ -50,6 +51,8 @@ module tb_link_monitor #(
   int words = 0;
   int crc_checked = 0;
   int max_frame_cycles = 0;
+
+  // Number of the clk_f rising edge that launched the word under the monitor
   longint cycle = 0;
 
   parse_state_t state = IDLE;
@@ -187,7 +190,9 @@ module tb_link_monitor #(
     valid = lnk_valid;
     sof = lnk_sof;
     data = lnk_data;
-    cycle++;
+    if (clk_f_edges != cycle + 1)
+      report($sformatf("clk_f rising edge %0d seen after rising edge %0d, so a sample was lost", clk_f_edges, cycle));
+    cycle = clk_f_edges;
 
     if (!valid && data != 0)
       report($sformatf("lnk_data %016h while lnk_valid is low", data));
