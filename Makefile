@@ -17,7 +17,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 # Four-state simulation from reset and divided-clock alignment (RTL)
 xcheck:

@@ -1,10 +1,13 @@
 include = "signoff/judith_bsf.limits.toml"
 design = "design.json"
 
+[vars]
+run = "build/flow/results/ihp-sg13g2/judith_bsf/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/judith_bsf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/judith_bsf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/judith_bsf/base/6_final.gds"
+synth = "$run/1_2_yosys.v"
+odb = "$run/6_final.odb"
+gds = "$run/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -416,6 +416,7 @@ module judith_bsf_tb;
     foreach (config_delay[c])
       config_delay[c] = 0;
     later_offset_frame = 1 << 30;
+    stale_from_row = 1 << 30;
     clear_steps();
   endtask
 
@@ -656,6 +657,10 @@ module judith_bsf_tb;
 
   int rows_available = MAX_ROWS;
   bit reference_late = 0;
+
+  // From this slot row on, every row of the stripe is written (W fixed at
+  // rows_available), so the reference can flag stale slots exactly
+  int stale_from_row = 1 << 30;
   int reference_underruns [0:63];
 
   function automatic int first_overhead_cycle();
@@ -685,12 +690,13 @@ module judith_bsf_tb;
     return int'(config_delay[column]) < skew_depth - 1 ? int'(config_delay[column]) : skew_depth - 1;
   endfunction
 
-  // Lane result of row slot j for one column, and whether its group underran.
-  // Rows below 0 are zero doses. The reference keeps every other row inside
-  // the window, so it has no stale slot.
-  function automatic logic [3:0] lane_dose(input int row, input int column, output bit underrun);
+  // Lane result of row slot j for one column, and whether its group underran
+  // or read below the window. Rows below 0 are zero doses. Before
+  // stale_from_row the reference keeps every row inside the window.
+  function automatic logic [3:0] lane_dose(input int row, input int column, output bit underrun, output bit stale);
     int edge_index;
     int read_row;
+    int lowest_row;
     int a;
     int b;
     int f;
@@ -698,8 +704,15 @@ module judith_bsf_tb;
     read_row = row + estimate_row[edge_index] + offset_of(column / 8, row);
     f = estimate_fraction[edge_index];
     underrun = read_row + 1 >= rows_available;
+    stale = 0;
     if (underrun)
       return 4'h0;
+    lowest_row = read_row < 0 ? 0 : read_row;
+    if (row >= stale_from_row && read_row + 1 >= 0
+        && lowest_row < rows_available - 1024 + int'(config_back_margin)) begin
+      stale = 1;
+      return 4'h0;
+    end
     a = read_row < 0 ? 0 : int'(u_source.rows[read_row][4*column +: 4]);
     b = read_row + 1 < 0 ? 0 : int'(u_source.rows[read_row + 1][4*column +: 4]);
     return 4'((64 * a + (b - a) * f + 32) >>> 6);
@@ -708,10 +721,11 @@ module judith_bsf_tb;
   function automatic logic [127:0] link_row(input int row);
     logic [127:0] word;
     bit underrun;
+    bit stale;
     word = 0;
     for (int c = 0; c < 32; c++)
       if (row - tap(c) >= 0)
-        word[4*c +: 4] = lane_dose(row - tap(c), c, underrun);
+        word[4*c +: 4] = lane_dose(row - tap(c), c, underrun, stale);
     return word;
   endfunction
 
@@ -723,9 +737,11 @@ module judith_bsf_tb;
   task automatic build_reference(input int frames);
     logic [31:0] crc;
     bit sticky_underrun;
+    bit sticky_stale;
     bit sticky_saturated;
     u_link.expected_count = 0;
     sticky_underrun = 0;
+    sticky_stale = 0;
     sticky_saturated = 0;
     for (int frame = 0; frame < frames; frame++) begin
       logic [63:0] header;
@@ -740,8 +756,10 @@ module judith_bsf_tb;
         slot_underrun = 0;
         for (int c = 0; c < 32; c++) begin
           bit underrun;
-          void'(lane_dose(j, c, underrun));
+          bit stale;
+          void'(lane_dose(j, c, underrun, stale));
           slot_underrun |= underrun;
+          sticky_stale |= stale;
         end
         if (slot_underrun)
           underruns++;
@@ -755,7 +773,7 @@ module judith_bsf_tb;
       end
       reference_underruns[frame % 64] = underruns;
       u_link.expect_word(0, {SYNC, 4'h3, 8'(underruns > 255 ? 255 : underruns),
-                             sticky_saturated, 1'b0, reference_late, sticky_underrun, 4'h0,
+                             sticky_saturated, sticky_stale, reference_late, sticky_underrun, 4'h0,
                              crc ^ 32'hFFFF_FFFF}, '1);
     end
   endtask
@@ -1048,7 +1066,7 @@ module judith_bsf_tb;
     u_apb.write(IRQ_STATUS, 32'h1E);
     rows_available = 0;
     reference_late = 1;
-    prepare_stripe(60, 3, 4);
+    prepare_stripe(60, 17, 4);
     write_configuration(1);
     commit_and_wait("interrupts");
     u_source.active = 0;
@@ -1089,9 +1107,10 @@ module judith_bsf_tb;
     check(!irq, "irq high after LATE_START cleared");
     u_apb.expect_read(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
 
-    wait_frames(3, "interrupts");
+    // 17 frames of underruns count past 4096
+    wait_frames(17, "interrupts");
     check_first_header_time("interrupts");
-    check_words_compared(3 * FRAME_WORDS, "interrupts");
+    check_words_compared(17 * FRAME_WORDS, "interrupts");
     disable_stripe("interrupts");
     wait_pclk(8);
     u_apb.expect_read(STATUS, 32'h12, "STATUS after the end of the stripe");
@@ -1160,6 +1179,11 @@ module judith_bsf_tb;
     rows_available = MAX_ROWS;
     u_source.stripe_rows = 0;
 
+    // the start check with the largest offset in either group of a pair
+    check_start_rows('{0, 10, 0, 0}, 60, 9, "start check, group 1 offset 10");
+    check_start_rows('{0, 40, 0, 0}, 60, 10, "start check, group 1 offset 40");
+    check_start_rows('{0, 0, 0, 40}, 60, 11, "start check, group 3 offset 40");
+
     // a slow source: every group of a row is the reference or zero
     foreach (config_delay[c])
       config_delay[c] = 0;
@@ -1173,6 +1197,42 @@ module judith_bsf_tb;
     check_underrun_rows(3, "slow source");
     disable_stripe("slow source");
     u_source.set_gaps(0, 0, 0);
+  endtask
+
+  // A stripe of a few rows, all written long before the start, so LATE_START
+  // follows the start check of the specification exactly
+  task automatic check_start_rows(input int offsets [4], input int rows, input int seed, input string what);
+    int largest;
+    int need;
+    foreach (config_offset[g]) begin
+      config_offset[g] = 9'(offsets[g]);
+      config_delay[8 * g] = 4'(g);
+    end
+    config_stripe_rows = 24'(rows);
+    rows_available = rows;
+    u_source.stripe_rows = rows;
+    reference_late = 0;
+    prepare_stripe(250, 1, seed);
+    largest = 0;
+    foreach (offsets[g])
+      if (offsets[g] > largest)
+        largest = offsets[g];
+    need = largest + estimate_row[start_edge] + 1 + int'(config_start_margin);
+    reference_late = rows <= need;
+    build_reference(3);
+    start_stripe(MAX_ROWS, what);
+    wait_frames(1, what);
+    check_words_compared(FRAME_WORDS, what);
+    check(u_link.frame_flags[0][1] == reference_late,
+          $sformatf("%s: LATE_START %0d with %0d rows written and %0d needed", what, u_link.frame_flags[0][1],
+                    rows, need + 1));
+    disable_stripe(what);
+    config_stripe_rows = 0;
+    rows_available = MAX_ROWS;
+    u_source.stripe_rows = 0;
+    reference_late = 0;
+    foreach (config_delay[c])
+      config_delay[c] = 0;
   endtask
 
   // Each group of each row matches the reference or was zeroed by an
@@ -1488,6 +1548,42 @@ module judith_bsf_tb;
     check(u_link.frame_flags[3] == 0, $sformatf("window: trailer flags %b after lowering offsets",
                                                  u_link.frame_flags[3]));
     disable_stripe("window");
+
+    // backward steps once the whole stripe is written: the read rows climb
+    // back through the bottom of the window one row per slot
+    window_bottom(150, 48);
+    window_bottom(151, 49);
+  endtask
+
+  // The writer limit lets the last of the 1,082 rows in by about row slot 65,
+  // so from row slot 100 on W stays at STRIPE_ROWS and the window's bottom at
+  // STRIPE_ROWS - 1024 + B
+  task automatic window_bottom(input int step_rows, input int seed);
+    string what;
+    int step_edge;
+    what = $sformatf("window bottom, step of -%0d rows", step_rows);
+    default_configuration();
+    fill_rows(seed);
+    config_back_margin = 1;
+    config_stripe_rows = 1082;
+    rows_available = 1082;
+    u_source.stripe_rows = 1082;
+    prepare_stripe(700, 2, seed);
+    step_edge = start_edge + 60;
+    trajectory_step_index[0] = step_edge - 3;
+    trajectory_step_size[0] = -64 * step_rows;
+    stale_from_row = 100;
+    prepare_stripe(700, 2, seed);
+    check(estimate_row[step_edge + 40] < -step_rows / 2, $sformatf("%s: the reference error does not step", what));
+    start_stripe(MAX_ROWS, what);
+    wait_frames(2, what);
+    check_words_compared(2 * FRAME_WORDS, what);
+    check(u_link.frame_flags[1][2], $sformatf("%s: STALE not in the second trailer", what));
+    disable_stripe(what);
+    config_stripe_rows = 0;
+    rows_available = MAX_ROWS;
+    u_source.stripe_rows = 0;
+    stale_from_row = 1 << 30;
   endtask
 
   // DR-4: fraction of the right slot at integer crossings, and saturation
@@ -1799,10 +1895,9 @@ module judith_bsf_tb;
   // presetn pulse with a transfer whose setup phase is on the first pclk edge
   // after the release. The release lands 1 ps before that edge, or 1 ps after
   // it for a synchronizer that resolves late.
-  task automatic apb_reset_with_access(input bit late, input bit write, input string what);
+  task automatic apb_reset_with_access(input bit late, input bit write, input string what, output int wait_states);
     logic [31:0] data;
     logic error;
-    int wait_states;
     u_apb.write(MARGINS, 32'h0005_0007);
     u_apb.write(IRQ_ENABLE, 32'h1E);
     @(posedge pclk);
@@ -1837,6 +1932,10 @@ module judith_bsf_tb;
 
   task automatic test_apb_reset();
     int wait_states;
+    int early_read;
+    int early_write;
+    int late_read;
+    int late_write;
     bring_up();
     read_params();
     fill_rows(3);
@@ -1867,13 +1966,16 @@ module judith_bsf_tb;
     launch_stripe(MAX_ROWS);
 
     wait_frames(1, "apb reset");
-    apb_reset_with_access(0, 0, "read, early release");
+    apb_reset_with_access(0, 0, "read, early release", early_read);
     wait_frames(2, "apb reset");
-    apb_reset_with_access(0, 1, "write, early release");
+    apb_reset_with_access(0, 1, "write, early release", early_write);
     wait_frames(3, "apb reset");
-    apb_reset_with_access(1, 0, "read, late release");
+    apb_reset_with_access(1, 0, "read, late release", late_read);
     wait_frames(4, "apb reset");
-    apb_reset_with_access(1, 1, "write, late release");
+    apb_reset_with_access(1, 1, "write, late release", late_write);
+    check(late_read == early_read + 1 && late_write == early_write + 1,
+          $sformatf("presetn released after the edge: %0d and %0d wait states, before it: %0d and %0d", late_read,
+                    late_write, early_read, early_write));
     wait_frames(6, "apb reset");
     check(!u_link.end_seen, "stripe ended by an APB reset");
     check_words_compared(6 * FRAME_WORDS, "apb reset");

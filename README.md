@@ -33,7 +33,7 @@ full `signoff` run are the next work, and every open item stands in `signoff/pen
 | Utilization | 56% in a 3:2 core | 56.0%, core 2,272.32 x 1,515.78 um | run r05 |
 | Cells | about 31,000 placed | 54,725 placed standard cells | run r05 |
 | Static IR drop | 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS in both modes at both corners | lock, design and the early checks pass; bench 11 of 12 runs | CI |
+| Sign-off | SIGNOFF PASS in both modes at both corners | lock, design, bench (12 of 12 runs), mutants (27 of 30, 20 of 20 control) and the early checks pass | CI |
 
 The cell count is far above the plan's estimate. The estimator's loop and error arithmetic alone is about
 19,000 cells, and there is one tie cell for every tied pin. `SKEW_DEPTH` is set to 6, the end of its legal
@@ -42,12 +42,13 @@ range nearest the planned count. The specification's locked planned size for the
 
 ## What is open
 
-- The bench's `+test=clocks` fails after a `rst_n` release that lands exactly on a `clk_f` falling edge. The
-  same run passes when a passive probe changes the simulator's process order, which points to a race in the
-  bench. It stays in the pending list until it is understood.
-- Mutants and coverage are not in CI yet, because they need every bench run to pass first.
+- Three of the thirty drawn mutants survive. Each is argued in the bench's notes to change no port, but the
+  tool's equivalence proof did not finish on any of them.
 - Clock trees built to the plan, routing, GDS, the full sign-off run, the per-crossing skew report on the
   routed database, IR drop and the hand-off views.
+- Synthesis runs without ABC, because ABC took over eight minutes on the estimator's products. A plain Yosys
+  mapping with ABC gives about 29,500 cells and 0.50 mm2 where the flow's netlist has 52,000 cells and
+  0.72 mm2, so the flow's synthesis script is the largest lever on the cell count and the outline.
 - RTL freeze has not been declared. The outline above follows the present netlist and is fixed at freeze.
 
 ## Using it
@@ -61,7 +62,7 @@ The test command, which CI runs, is
     make test
 
 It checks that the model's test cases regenerate unchanged, runs the four-state simulation and the clock
-alignment simulation in Icarus, and runs `signoff` on the lock, the design description and the bench. CI then
+alignment simulation in Icarus, and runs `signoff` on the lock, the design description, the bench and the mutants. CI then
 runs `make ci-flow`, synthesis through placement with the floorplan and scan checks, and `signoff --early` on
 the placed database.
 
