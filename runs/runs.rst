@@ -69,3 +69,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - not routed
      - 722,224
      - :doc:`r05_floorplan_repair`
+   * - r06 routed trial
+     - r02 era, no scan
+     - routed, sign-off
+     - -0.662 (clk_h)
+     - -1.76
+     - -1.322 (shift)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`r06_first_routed_trial`
