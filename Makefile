@@ -12,8 +12,9 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS)
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
-.PHONY: test cases check-cases bench mutants xcheck clock-alignment ci-flow early \
-	synth floorplan place route final clean
+.PHONY: test cases check-cases bench mutants xcheck clock-alignment ci-flow \
+	synth floorplan place cts route final eco signoff own-checks \
+	skew-slow skew-fast floorplan-final scan-shift clean
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment
@@ -54,11 +55,55 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
 route:
 	$(ORFS) route
 
 final:
 	$(ORFS) finish
+
+# ECO on the routed database: a functional round without routing, then a shift
+# round that routes both rounds' cells
+ECO := build/flow/results/ihp-sg13g2/judith_bsf/eco
+ECO_REPORTS := build/flow/reports/ihp-sg13g2/judith_bsf/eco
+FILL := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ECO_RUN = ECO_SPEF_SLOW=$(RESULTS)/6_final.spef ECO_SPEF_FAST=$(RESULTS)/6_final.spef \
+	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" \
+	openroad -threads $(THREADS) -exit -no_init flow/eco.tcl
+
+eco: final
+	mkdir -p $(ECO) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/judith_bsf/eco
+	ECO_MODE=func ECO_ROUTE=0 ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb \
+		ECO_CHANGED_OUT=$(ECO)/eco_func_cells.txt $(ECO_RUN)
+	ECO_MODE=shift ECO_ROUTE=1 ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb \
+		ECO_CHANGED_IN=$(ECO)/eco_func_cells.txt $(ECO_RUN)
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
+		FLOW_VARIANT=eco NUM_CORES=$(THREADS) do-6_report do-gds
+
+# Full sign-off of the ECO database, then the project's own checks
+signoff: eco
+	status=0; \
+	signoff run $(CONFIG) -D run=$(ECO) -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the signed-off database; each runs, and any miss fails
+PARASITICS := build/signoff/judith_bsf/parasitics
+own-checks: skew-slow skew-fast floorplan-final scan-shift xcheck clock-alignment
+
+skew-slow skew-fast: skew-%:
+	CLOCK_REPORT_ODB=$(ECO)/6_final.odb CLOCK_REPORT_CORNER=$* \
+		CLOCK_REPORT_SPEF=$(wildcard $(PARASITICS)/$*_*.spef) \
+		openroad -exit -no_init scripts/clock_skew_report.tcl
+
+floorplan-final:
+	FLOORPLAN_ODB=$(ECO)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+scan-shift:
+	scripts/scan_shift_sim.sh $(ECO)/6_final.v build/scan
 
 clean:
 	rm -rf build/flow build/signoff

@@ -86,12 +86,12 @@ proc ::leaf_clusters {pins} {
 }
 
 # Delays of a leaf buffer and of each delay cell ahead of it, measured on one cluster
-proc ::pad_delays {label pins loads} {
+proc ::pad_delays {label pins loads location} {
   set block [ord::get_db_block]
   set before [lindex [::latency_range $pins] 0]
   set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
   set leaf [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins [get_pins $loads] \
-    -buffer_name ${label}_leaf_pad]]
+    -location $location -buffer_name ${label}_leaf_pad]]
   estimate_parasitics -placement
   set with_leaf [lindex [::latency_range $pins] 0]
   set delays [list sg13g2_buf_4 [expr {$with_leaf - $before}]]
@@ -132,14 +132,23 @@ proc ::balance_leaves {label pins window} {
       continue
     }
     set loads [lsort -unique $::cluster_loads($driver)]
-    lassign [[$block findInst $driver] getLocation] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # The leaf buffer and its delay cells go to the middle of the registers,
+    # which can lie hundreds of microns from a driver that also feeds other
+    # leaves
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]] getLocation] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set center [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
     if {![llength $delays]} {
-      lassign [::pad_delays $label $cluster $loads] delays leaf
+      lassign [::pad_delays $label $cluster $loads $center] delays leaf
     } else {
       set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
       set leaf [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
-        -load_pins [get_pins $loads] -location $location -buffer_name ${label}_leaf_pad]]
+        -load_pins [get_pins $loads] -location $center -buffer_name ${label}_leaf_pad]]
     }
     set deficit [expr {$deficit - [dict get $delays sg13g2_buf_4]}]
     incr cells
@@ -156,7 +165,7 @@ proc ::balance_leaves {label pins window} {
         break
       }
       set buffer [insert_buffer -buffer_cell $chosen -net [get_full_name [get_nets -of_objects [get_pins $load_pin]]] \
-        -load_pins [get_pins $load_pin] -location $location -buffer_name ${label}_leaf_pad]
+        -load_pins [get_pins $load_pin] -location $center -buffer_name ${label}_leaf_pad]
       set load_pin [get_full_name $buffer]/A
       set deficit [expr {$deficit - [dict get $delays $chosen]}]
       incr cells
@@ -183,6 +192,7 @@ foreach pin [all_registers -clock clk_f -clock_pins] {
     lappend clk_f_leaf_pins $pin
   }
 }
+
 # The insertion target is the mean over the whole domain, so the leaf
 # branch makes up for the later capture branch
 set capture_target $::env(CLK_F_CAPTURE_INSERTION)
@@ -191,7 +201,8 @@ set leaf_target [expr {($::env(CLK_F_INSERTION) * ([llength $clk_f_leaf_pins] + 
 set branches [list clk_f_leaf $clk_f_leaf_pins $leaf_target \
   clk_f_capture $capture_pins $capture_target \
   clk_h [all_registers -clock clk_h -clock_pins] $::env(DIVIDED_INSERTION) \
-  clk_q [all_registers -clock clk_q -clock_pins] $::env(DIVIDED_INSERTION)]
+  clk_q [all_registers -clock clk_q -clock_pins] $::env(DIVIDED_INSERTION) \
+  pclk [all_registers -clock pclk -clock_pins] $::env(PCLK_INSERTION)]
 
 # Leaf balancing
 # Leaves far from the root, or behind a macro, come late. The earlier ones

@@ -60,13 +60,14 @@ foreach iterm [$root_net getITerms] {
 if {![llength $capture_pins]} {
   error "no packer capture registers on the clk_f root"
 }
+
 # Branch roots
 # Each tree starts at a strong buffer beside the clock root. The buffer and
 # net names get a number appended, so the nets are found again from the
 # buffers.
 set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y + 4 * $row_height) / $dbu}]]
 set branches [list clk_f_leaf [$root_net getName] $leaf_pins clk_f_capture [$root_net getName] $capture_pins]
-foreach {branch mux} {clk_h u_clock/u_mux_h/u_cell clk_q u_clock/u_mux_q/u_cell} {
+foreach {branch mux} {clk_h u_clock/u_mux_h/u_cell clk_q u_clock/u_mux_q/u_cell pclk u_clock/u_mux_p/u_cell} {
   set net [[[$block findInst $mux] findITerm X] getNet]
   lappend branches $branch [$net getName] [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
 }
@@ -79,7 +80,6 @@ foreach {branch net pins} $branches {
   [$block findInst [get_full_name $buffer]] setSourceType NETLIST
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
 }
-lappend tree_nets [[[[$block findInst u_clock/u_mux_p/u_cell] findITerm X] getNet] getName]
 puts "clock root: [llength $leaf_pins] clk_f leaves, [llength $capture_pins] capture registers"
 
 # The tree builder moves a tree's driver to its sinks, away from the root

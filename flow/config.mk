@@ -88,6 +88,9 @@ export POST_CTS_TCL = $(BSF_FLOW)/post_cts.tcl
 export CLK_F_INSERTION = 2.70
 export CLK_F_CAPTURE_INSERTION = 2.90
 export DIVIDED_INSERTION = 3.20
+# pclk has no target of its own, but in scan shift its registers share
+# scan_clk with the core, whose port registers must lie near one mean
+export PCLK_INSERTION = 2.70
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing

@@ -65,7 +65,8 @@ Sign-off
 
 ``signoff run`` in full on this database passed lock, design, size, equiv,
 placement, antenna, grid, parasitics, corners, routing (no marker, open or
-short), coverage, macros, lvs, exceptions, constrained and sdc. What failed:
+short), coverage, macros, drc (with the extra rules, 65 minutes on this
+3.5 mm2 die), lvs, exceptions, constrained and sdc. What failed:
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,10 @@ short), coverage, macros, lvs, exceptions, constrained and sdc. What failed:
 The shift-mode hold misses are the reason for the ECO stage (``flow/eco.tcl``):
 a hold repair with the shift constraints alone on the routed database, which
 places only the new cells and routes their nets incrementally.
+
+The first ECO round took shift hold from -1.322 ns to +0.003 ns in every mode,
+and routing stayed clean (a sign-off run of the routing, timing and electrical
+checks alone). Setup at the slow corner stayed at -0.668 ns, and standard-cell
+area grew from 747,450 to 766,330 um2. A second round, with functional repair
+of slew, capacitance and the leaf buffers left far from their registers, was
+still routing when this record was written.

@@ -28,7 +28,7 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - not routed
      - not routed
      - 664,000
-     - :doc:`r01_first_synthesis`
+     - r01 first synthesis
    * - r02 first placement
      - before d9c977b
      - detailed placement
@@ -38,7 +38,7 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0 at global route
      - not routed
      - 679,226
-     - :doc:`r02_first_placement`
+     - r02 first placement
    * - r03 clock tree trial
      - before d9c977b
      - clock tree
@@ -48,7 +48,7 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - not routed
      - not routed
      - not recorded
-     - :doc:`r03_clock_tree_trial`
+     - r03 clock tree trial
    * - r04 CI flow with scan
      - 67568f6
      - detailed placement
@@ -58,7 +58,7 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - not routed
      - not routed
      - 721,184
-     - :doc:`r04_ci_flow_with_scan`
+     - r04 CI flow with scan
    * - r05 CI flow, setup repair at floorplan
      - 510d940
      - detailed placement
@@ -68,7 +68,7 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - not routed
      - not routed
      - 722,224
-     - :doc:`r05_floorplan_repair`
+     - r05 setup repair at the floorplan
    * - r06 routed trial
      - r02 era, no scan
      - routed, sign-off
@@ -77,5 +77,15 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - -1.322 (shift)
      - 0
      - 0
-     - not recorded
-     - :doc:`r06_first_routed_trial`
+     - 747,450
+     - r06 clock trees, routing and a first sign-off
+   * - r06 ECO round 1
+     - r02 era, no scan
+     - ECO, sign-off of timing and routing
+     - -0.668 (clk_h)
+     - -1.80
+     - +0.003
+     - 0
+     - 0
+     - 766,330
+     - r06 clock trees, routing and a first sign-off

@@ -2,10 +2,6 @@
 #
 #   CLOCK_REPORT_ODB=6_final.odb CLOCK_REPORT_SPEF=slow.spef CLOCK_REPORT_CORNER=slow \
 #     openroad -exit -no_init scripts/clock_skew_report.tcl
-#
-# Targets can be given as CLOCK_REPORT_SKEW_LIMIT, CLOCK_REPORT_CLK_F_TARGET,
-# CLOCK_REPORT_DIVIDED_TARGET and CLOCK_REPORT_TOLERANCE_PCT, and every pair is
-# written to CLOCK_REPORT_PAIRS.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -37,6 +33,7 @@ read_db $::env(CLOCK_REPORT_ODB)
 set ::clock_tree_built 1
 read_sdc [setting CLOCK_REPORT_SDC $root/flow/judith_bsf.sdc]
 set_propagated_clock [all_clocks]
+
 # Without a SPEF the placement estimate serves, for a look before routing
 if {[setting CLOCK_REPORT_SPEF ""] ne ""} {
   read_spef $::env(CLOCK_REPORT_SPEF)

@@ -1,0 +1,177 @@
+# One ECO round on the routed database, in one mode's constraints
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# Design at both corners
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_lib_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_lib_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+read_db $::env(ECO_INPUT)
+source $platform_dir/setRC.tcl
+source $flow_dir/fastroute.tcl
+
+# Constraints of the round's mode
+# Functional repair never sees shift, where every register runs on scan_clk:
+# the divided trees then lack the dividers' delay, and the pclk crossings,
+# which have no hold check in func, have one. Setup in shift has tens of
+# nanoseconds to spare, and the functional paths that get delay in a shift
+# round are those crossings and the packer capture, with wide setup margins.
+set mode $::env(ECO_MODE)
+set sdc_files [dict create func judith_bsf.sdc shift judith_bsf_shift.sdc]
+set ::clock_tree_built 1
+read_sdc $flow_dir/[dict get $sdc_files $mode]
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+remove_fillers
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# Clock trim
+# ECO_CLOCK_TRIM pairs a branch with the delay that the project's clock
+# check found missing at the slow corner on the routed database. One cell
+# goes ahead of the branch root, the one whose delay comes closest; its
+# delay is the same in either mode.
+dict for {branch trim} [expr {[info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
+  set root_pin [get_pins -of_objects [get_cells -hierarchical *${branch}_root*] -filter "direction == input"]
+  set root_vertex [lindex [$root_pin vertices] 0]
+  sta::find_timing 0
+  set before [[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival]
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $root_pin]]] getLocation] x y
+  set trim_cell [insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name [get_nets -of_objects $root_pin]] \
+    -load_pins $root_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${branch}_trim]
+  set inst [$block findInst [get_full_name $trim_cell]]
+  set best_error 1.0
+  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    sta::find_timing 0
+    set delay [expr {([[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival] - $before) * 1e9}]
+    if {abs($delay - $trim) < $best_error} {
+      set best_error [expr {abs($delay - $trim)}]
+      set best_cell $cell
+      set best_delay $delay
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_cell]
+  puts [format "eco: %s trimmed by %.3f ns with %s (asked %.3f)" $branch $best_delay $best_cell $trim]
+}
+
+# Clock leaves far from their registers
+# A leaf buffer that was placed at its driver can sit hundreds of microns
+# from the registers it clocks, and their clock pins then see a slow edge.
+# It moves to the middle of its loads.
+foreach inst [$block getInsts] {
+  if {![string match *clk_*_leaf_pad* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $loads]}]
+  set center_y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  if {hypot($center_x - $x, $center_y - $y) > 100.0 * $dbu} {
+    $inst setLocation $center_x $center_y
+    puts "eco: [$inst getName] moved [format %.0f [expr {hypot($center_x - $x, $center_y - $y) / $dbu}]] um to its loads"
+  }
+}
+
+# Slew, capacitance, setup and hold
+# The flow's own SPEF is nominal, and sign-off's slow corner has 12% more
+# capacitance, so setup is repaired with a margin.
+if {$mode eq "func"} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0.15 -verbose
+}
+repair_timing -hold -hold_margin 0.05 -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# New, resized and moved cells are legalized, every other cell stays where it is
+set changed_cells {}
+set held_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_cells $inst
+  }
+}
+detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# A round without routing hands its cells to the next one
+if {[info exists ::env(ECO_CHANGED_IN)]} {
+  set channel [open $::env(ECO_CHANGED_IN)]
+  foreach name [read $channel] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $inst ni $changed_cells} {
+      lappend changed_cells $inst
+    }
+  }
+  close $channel
+}
+if {!$::env(ECO_ROUTE)} {
+  set channel [open $::env(ECO_CHANGED_OUT) w]
+  foreach inst $changed_cells {
+    puts $channel [list [$inst getName]]
+  }
+  close $channel
+  puts "eco: [llength $changed_cells] new, resized or moved cells, routed in the next round"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# Nets of those cells are routed again
+set changed_nets {}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed_cells] new, resized or moved cells, [dict size $changed_nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUTPUT)

@@ -17,8 +17,11 @@ the estimator and clock root in the south band.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement. The clock trees, routing, GDS and the
-full `signoff` run are the next work, and every open item stands in `signoff/pending`.
+The design is **not signed off**. The committed flow has been run through placement with scan (run r05). A
+routed trial of an earlier netlist without scan (run r06) went through the planned clock trees, routing, GDS,
+a first ECO and a full `signoff` run: routing, antenna, DRC, LVS and equivalence passed there, while setup
+missed by 0.668 ns on one half-cycle path and electrical, clock and crossing items stayed open. Every known
+miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -28,8 +31,8 @@ full `signoff` run are the next work, and every open item stands in `signoff/pen
 | `clk_h` setup, slow corner | 11.364 ns period | +0.551 ns worst slack, placed, ideal clocks | run r05 |
 | `clk_q` setup, slow corner | 22.728 ns period | +1.435 ns worst slack, placed, ideal clocks | run r05 |
 | Hold, fast corner | 0 ns after 50 ps uncertainty | +0.099 ns worst, placed, ideal clocks | run r05 |
-| Skew within and between domains | 0.6 ns | not measured yet | |
-| Insertion delay | 2.7 ns `clk_f`, 3.2 ns divided | not measured yet | |
+| Skew within and between domains | 0.6 ns | within 0.49 ns, worst crossing pair -0.42 ns (slow) | run r06, earlier netlist |
+| Insertion delay | 2.7 ns `clk_f`, 3.2 ns divided | 2.60 `clk_f`, 3.01 `clk_h`, 3.31 `clk_q` ns (slow) | run r06, earlier netlist |
 | Utilization | 56% in a 3:2 core | 56.0%, core 2,272.32 x 1,515.78 um | run r05 |
 | Cells | about 31,000 placed | 54,725 placed standard cells | run r05 |
 | Static IR drop | 3% per rail | not measured yet | |
@@ -44,8 +47,13 @@ range nearest the planned count. The specification's locked planned size for the
 
 - Three of the thirty drawn mutants survive. Each is argued in the bench's notes to change no port, but the
   tool's equivalence proof did not finish on any of them.
-- Clock trees built to the plan, routing, GDS, the full sign-off run, the per-crossing skew report on the
-  routed database, IR drop and the hand-off views.
+- The committed flow with scan has not yet been taken past placement, so no routed database, sign-off run,
+  skew report, IR drop figure or hand-off view exists for it. `make signoff` runs that whole chain.
+- Setup at the slow corner on the half-cycle read-address path (-0.668 ns in r06). Its logic is the
+  address add behind the crossing capture, and moving that add ahead of the capture register is the next
+  RTL change.
+- The `clk_h` insertion came out 6% short of 3.2 ns once extracted (r06), and the crossings of the
+  configuration and status have no `[[crossing]]` entries yet.
 - Synthesis runs without ABC, because ABC took over eight minutes on the estimator's products. A plain Yosys
   mapping with ABC gives about 29,500 cells and 0.50 mm2 where the flow's netlist has 52,000 cells and
   0.72 mm2, so the flow's synthesis script is the largest lever on the cell count and the outline.
