@@ -137,8 +137,9 @@ proc ::balance_leaves {label pins window} {
     # leaves
     set sum_x 0.0
     set sum_y 0.0
+    # Pin positions, not cell origins, since an SRAM's origin is its corner
     foreach load $loads {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]] getLocation] load_x load_y
+      lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found load_x load_y
       set sum_x [expr {$sum_x + $load_x}]
       set sum_y [expr {$sum_y + $load_y}]
     }

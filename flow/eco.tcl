@@ -80,12 +80,19 @@ foreach inst [$block getInsts] {
     continue
   }
   set loads [lsearch -all -inline -not [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]
+  # SRAM clock leaves stay: the keep-outs around the macros leave no room
+  # nearer their pins
+  set macro_loads 0
   set sum_x 0
   set sum_y 0
   foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
+    incr macro_loads [[[$iterm getInst] getMaster] isBlock]
+    lassign [$iterm getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
+  }
+  if {$macro_loads} {
+    continue
   }
   set center_x [expr {$sum_x / [llength $loads]}]
   set center_y [expr {$sum_y / [llength $loads]}]

@@ -102,9 +102,44 @@ The shift-mode hold misses are the reason for the ECO stage (``flow/eco.tcl``):
 a hold repair with the shift constraints alone on the routed database, which
 places only the new cells and routes their nets incrementally.
 
-The first ECO round took shift hold from -1.322 ns to +0.003 ns in every mode,
-and routing stayed clean (a sign-off run of the routing, timing and electrical
-checks alone). Setup at the slow corner stayed at -0.668 ns, and standard-cell
-area grew from 747,450 to 766,330 um2. A second round, with functional repair
-of slew, capacitance and the leaf buffers left far from their registers, was
-still routing when this record was written.
+The first ECO round added 1,155 hold buffers and 0.11 ns at the ``clk_h``
+root. Shift hold went from -1.322 ns to +0.003 ns in every mode, and routing
+stayed clean (sign-off of the timing, layout, equivalence and LVS checks, DRC
+left out for time). Setup at the slow corner stayed at -0.668 ns, standard-cell
+area grew from 747,450 to 766,330 um2, and one new miss appeared: in shift, a
+``pclk`` register lies 1.253 ns from the ``scan_clk`` mean (limit 1.2), since
+``pclk`` had no insertion target. The flow now pads ``pclk`` to 2.7 ns as well.
+The own clock check passes at both corners on the ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_f`` mean / skew
+     - ``clk_h`` mean / skew
+     - ``clk_q`` mean / skew
+     - Worst crossing pair
+   * - slow
+     - 2.609 / 0.300
+     - 3.161 / 0.485
+     - 3.314 / 0.205
+     - -0.517 (``clk_h`` to ``clk_f``)
+   * - fast
+     - 1.139 / 0.151
+     - 1.413 / 0.216
+     - 1.389 / 0.111
+     - -0.243 (``clk_h`` to ``clk_f``)
+
+A second round, with functional repair of slew, capacitance and the leaf
+buffers left far from their registers, stalled in detailed routing with 130
+violations, 126 of them Metal4 shorts. It had moved four buffers that clock the
+SRAMs to the mean of the SRAMs' corners, into the keep-outs. The ECO and the
+leaf balancing now leave SRAM clock leaves alone and place by pin positions,
+which has not been run yet.
+
+.. image:: images/r06_routed.png
+   :width: 600
+
+The routed base database: both channels and the east and south regions are
+densely routed, and the west column and the north-east corner hold mostly
+filler.
