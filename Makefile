@@ -5,11 +5,12 @@ PYTHON ?= python3
 THREADS ?= 8
 CONFIG := signoff/judith_bsf.toml
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow \
-	FLOW_VARIANT=base \
-	NUM_CORES=$(THREADS)
+	NUM_CORES=$(THREADS) \
+	FLOW_VARIANT
+ORFS = $(ORFS_VARIANT)=base
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: test cases check-cases bench mutants xcheck clock-alignment ci-flow \
@@ -42,7 +43,8 @@ mutants:
 
 # Synthesis through placement, floorplan targets and early sign-off (CI)
 ci-flow:
-	THREADS=$(THREADS) scripts/ci_flow.sh
+	$(ORFS) place
+	FLOORPLAN_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb
 
 # Flow stages
@@ -80,8 +82,7 @@ eco: final
 	ECO_MODE=shift ECO_ROUTE=1 ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb \
 		ECO_CHANGED_IN=$(ECO)/eco_func_cells.txt $(ECO_RUN)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
-		FLOW_VARIANT=eco NUM_CORES=$(THREADS) do-6_report do-gds
+	$(ORFS_VARIANT)=eco do-6_report do-gds
 
 # Full sign-off of the ECO database, then the project's own checks
 signoff: eco

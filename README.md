@@ -81,7 +81,7 @@ the placed database.
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
 | `tests/` | generated cases, four-state, clock alignment and scan shift benches |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan and clock-tree hooks |
-| `scripts/` | CI flow, floorplan check, layout picture, clock skew report |
+| `scripts/` | floorplan and scan check, scan shift simulation, layout picture, clock skew report |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, clocking, floorplan, integration notes, design review |
 | `runs/` | table of flow runs and a record of each run that decided something |
