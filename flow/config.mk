@@ -93,6 +93,12 @@ export DIVIDED_INSERTION = 3.20
 export PCLK_INSERTION = 2.70
 export HOLD_SLACK_MARGIN = 0.03
 
+# Repair margins
+# Extraction at sign-off reads longer nets than the flow's estimate (r06: 25
+# slew and 16 capacitance pins over the limits after routing)
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

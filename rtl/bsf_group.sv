@@ -1,6 +1,6 @@
 // One eight-column group of the stripe buffer: its even-row and odd-row SRAMs and eight interpolator lanes.
-// In a row slot the group adds the captured stage error to its row base, checks the read window against
-// limits that the stripe buffer computed a cycle ahead, and launches both reads on the falling edge.
+// In a row slot the group checks the captured stage error against read window limits that the stripe
+// buffer computed a cycle ahead, and launches both reads on the falling edge from addresses registered there.
 // The words are captured on the second rising edge, put in row order by the parity of the row, and
 // interpolated by the fraction of the same slot into the lane result register on the third. A word that
 // is not read (underrun, stale, or a row below zero) enters the lanes as zero doses.
@@ -12,7 +12,8 @@ module bsf_group (
   input  logic signed [8:0] error_row,
   input  logic [5:0]        error_fraction,
   input  logic              row_written,
-  input  logic [9:0]        row_base,
+  input  logic [9:0]        read_row,
+  input  logic [8:0]        even_address,
   input  logic signed [9:0] underrun_limit,
   input  logic signed [9:0] stale_limit,
   input  logic signed [9:0] negative_limit,
@@ -33,8 +34,6 @@ module bsf_group (
   logic below_window;
   logic read_first;
   logic read_second;
-  logic [9:0] read_row;
-  logic [8:0] even_address;
   logic launch_read_even;
   logic launch_read_odd;
   logic [8:0] launch_even_address;
@@ -69,11 +68,6 @@ module bsf_group (
   assign slot_stale = slot_row & ~beyond_written & below_window;
   assign read_first = slot_row & ~beyond_written & ~below_window & ~first_negative;
   assign read_second = slot_row & ~beyond_written & ~below_window & ~second_negative;
-
-  // Read addresses
-  // Row r + 1 of an odd r is the next even row, and of an even r it shares the even address of r.
-  assign read_row = row_base + 10'(error_row);
-  assign even_address = 9'((row_base + 10'(error_row) + 10'd1) >> 1);
 
   // SRAM inputs on the falling edge
   always_ff @(negedge clk_h or negedge clk_h_reset_n) begin

@@ -2,7 +2,7 @@
 // The sequencer waits in prefill until the captured stage error carries the start flag, then issues one
 // overhead slot and 256 row slots per frame, one slot a cycle, until a disable ends the stripe at a frame
 // boundary. Rows written (W) and the row index (j) give the window of rows that a slot may read; the
-// group limits and row bases are registered a cycle ahead, and the slot tags follow each slot to the link.
+// group limits and read addresses are registered a cycle ahead, and the slot tags follow each slot to the link.
 
 module bsf_stripe_buffer
   import bsf_pkg::*;
@@ -25,7 +25,8 @@ module bsf_stripe_buffer
   output logic signed [8:0]     error_row,
   output logic [5:0]            error_fraction,
   output logic                  row_written,
-  output logic [3:0][9:0]       row_base,
+  output logic [3:0][9:0]       read_row,
+  output logic [3:0][8:0]       even_address,
   output logic [3:0][9:0]       underrun_limit,
   output logic [3:0][9:0]       stale_limit,
   output logic [3:0][9:0]       negative_limit,
@@ -76,6 +77,7 @@ module bsf_stripe_buffer
   logic signed [11:0] lead_near;
   logic [10:0] row_near;
   logic signed [9:0] writer_limit;
+  logic [3:0][9:0] read_row_next;
   logic signed [8:0] writer_error;
   logic writer_allowed;
   logic [8:0] offset_max;
@@ -224,17 +226,29 @@ module bsf_stripe_buffer
                   : (|row_index[23:10]) ? 11'd1024
                   : {1'b0, row_index[9:0]} + 11'(slot_row);
 
+  // Read rows of the next slot
+  // The stage error that the capture register takes at this edge is added here already, so that the
+  // groups launch their read addresses on the falling edge straight from registers. Row r + 1 of an odd r
+  // is the next even row, and of an even r it shares the even address of r.
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      read_row_next[group] = row_index[9:0] + 10'(slot_row) + 10'(offset[group]) + 10'(stage_error.row);
+    end
+  end
+
   always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
     if (!clk_h_reset_n) begin
       writer_limit <= 10'sd0;
-      row_base <= '0;
+      read_row <= '0;
+      even_address <= '0;
       underrun_limit <= '0;
       stale_limit <= '0;
       negative_limit <= '0;
     end else begin
       writer_limit <= limit_range(14'(lead_near) + 14'({back_margin, 1'b0}) - 14'sd1023);
       for (int group = 0; group < 4; group++) begin
-        row_base[group] <= row_index[9:0] + 10'(slot_row) + 10'(offset[group]);
+        read_row[group] <= read_row_next[group];
+        even_address[group] <= 9'((read_row_next[group] + 10'd1) >> 1);
         underrun_limit[group] <= limit_range(14'(lead_near) - 14'sd1 - 14'(offset[group]));
         stale_limit[group] <= limit_range(14'(lead_near) - 14'sd1024 + 14'(back_margin)
                                           - 14'(offset[group]));

@@ -78,7 +78,8 @@ module judith_bsf
   logic signed [8:0] error_row;
   logic [5:0] error_fraction;
   logic row_written;
-  logic [3:0][9:0] row_base;
+  logic [3:0][9:0] read_row;
+  logic [3:0][8:0] even_address;
   logic [3:0][9:0] underrun_limit;
   logic [3:0][9:0] stale_limit;
   logic [3:0][9:0] negative_limit;
@@ -225,7 +226,8 @@ module judith_bsf
     .error_row       (error_row),
     .error_fraction  (error_fraction),
     .row_written     (row_written),
-    .row_base        (row_base),
+    .read_row        (read_row),
+    .even_address    (even_address),
     .underrun_limit  (underrun_limit),
     .stale_limit     (stale_limit),
     .negative_limit  (negative_limit),
@@ -245,7 +247,8 @@ module judith_bsf
     .error_row     (error_row),
     .error_fraction(error_fraction),
     .row_written   (row_written),
-    .row_base      (row_base[0]),
+    .read_row      (read_row[0]),
+    .even_address  (even_address[0]),
     .underrun_limit(underrun_limit[0]),
     .stale_limit   (stale_limit[0]),
     .negative_limit(negative_limit[0]),
@@ -264,7 +267,8 @@ module judith_bsf
     .error_row     (error_row),
     .error_fraction(error_fraction),
     .row_written   (row_written),
-    .row_base      (row_base[1]),
+    .read_row      (read_row[1]),
+    .even_address  (even_address[1]),
     .underrun_limit(underrun_limit[1]),
     .stale_limit   (stale_limit[1]),
     .negative_limit(negative_limit[1]),
@@ -283,7 +287,8 @@ module judith_bsf
     .error_row     (error_row),
     .error_fraction(error_fraction),
     .row_written   (row_written),
-    .row_base      (row_base[2]),
+    .read_row      (read_row[2]),
+    .even_address  (even_address[2]),
     .underrun_limit(underrun_limit[2]),
     .stale_limit   (stale_limit[2]),
     .negative_limit(negative_limit[2]),
@@ -302,7 +307,8 @@ module judith_bsf
     .error_row     (error_row),
     .error_fraction(error_fraction),
     .row_written   (row_written),
-    .row_base      (row_base[3]),
+    .read_row      (read_row[3]),
+    .even_address  (even_address[3]),
     .underrun_limit(underrun_limit[3]),
     .stale_limit   (stale_limit[3]),
     .negative_limit(negative_limit[3]),
