@@ -1,22 +1,21 @@
 // One eight-column group of the stripe buffer: its even-row and odd-row SRAMs and eight interpolator lanes.
-// In a row slot the group checks the captured stage error against read window limits that the stripe
-// buffer computed a cycle ahead, and launches both reads on the falling edge from addresses registered there.
+// In a row slot the group takes the read window and addresses that the stripe buffer registered a cycle
+// ahead, and launches both reads on the falling edge.
 // The words are captured on the second rising edge, put in row order by the parity of the row, and
 // interpolated by the fraction of the same slot into the lane result register on the third. A word that
 // is not read (underrun, stale, or a row below zero) enters the lanes as zero doses.
 
-module bsf_group (
+module bsf_group
+  import bsf_pkg::*;
+(
   input  logic              clk_h,
   input  logic              clk_h_reset_n,
   input  logic              slot_row,
-  input  logic signed [8:0] error_row,
   input  logic [5:0]        error_fraction,
   input  logic              row_written,
   input  logic [9:0]        read_row,
   input  logic [8:0]        even_address,
-  input  logic signed [9:0] underrun_limit,
-  input  logic signed [9:0] stale_limit,
-  input  logic signed [9:0] negative_limit,
+  input  read_window_t      read_window,
   output logic              slot_underrun,
   output logic              slot_stale,
   input  logic              write_go,
@@ -25,7 +24,6 @@ module bsf_group (
   output logic [31:0]       lane_dose
 );
 
-  logic signed [9:0] error_wide;
   logic beyond_written;
   logic first_negative;
   logic second_negative;
@@ -55,14 +53,13 @@ module bsf_group (
   logic [31:0] lane_result;
 
   // Read window
-  // A row written at the edge that began this cycle moves both window limits up by one. Rows below
-  // zero read as zero doses; for r = -1 the slot still reads row 0, which must lie in the window.
-  assign error_wide = 10'(error_row);
-  assign beyond_written = row_written ? (error_wide > underrun_limit) : (error_wide >= underrun_limit);
-  assign first_negative = error_wide < negative_limit;
-  assign second_negative = (error_wide + 10'sd1) < negative_limit;
-  assign first_stale = row_written ? (error_wide <= stale_limit) : (error_wide < stale_limit);
-  assign zero_stale = row_written ? (negative_limit <= stale_limit) : (negative_limit < stale_limit);
+  // Rows below zero read as zero doses; for r = -1 the slot still reads row 0, which must lie in the
+  // window.
+  assign beyond_written = row_written ? read_window.beyond_if_written : read_window.beyond_if_not_written;
+  assign first_negative = read_window.first_negative;
+  assign second_negative = read_window.second_negative;
+  assign first_stale = row_written ? read_window.stale_if_written : read_window.stale_if_not_written;
+  assign zero_stale = row_written ? read_window.zero_stale_if_written : read_window.zero_stale_if_not_written;
   assign below_window = ~second_negative & (first_negative ? zero_stale : first_stale);
   assign slot_underrun = slot_row & beyond_written;
   assign slot_stale = slot_row & ~beyond_written & below_window;

@@ -69,6 +69,18 @@ package bsf_pkg;
     logic [31:0] stamp;
   } stage_error_t;
 
+  // Read window of one group against the stage error, from a row written or not at the slot's edge
+  typedef struct packed {
+    logic beyond_if_written;
+    logic beyond_if_not_written;
+    logic stale_if_written;
+    logic stale_if_not_written;
+    logic zero_stale_if_written;
+    logic zero_stale_if_not_written;
+    logic first_negative;
+    logic second_negative;
+  } read_window_t;
+
   // One slot of the link stream, clk_h
   typedef struct packed {
     logic valid;

@@ -1,8 +1,9 @@
 // Stripe buffer control: slot sequencer, read window and writer limit on clk_h.
 // The sequencer waits in prefill until the captured stage error carries the start flag, then issues one
 // overhead slot and 256 row slots per frame, one slot a cycle, until a disable ends the stripe at a frame
-// boundary. Rows written (W) and the row index (j) give the window of rows that a slot may read; the
-// group limits and read addresses are registered a cycle ahead, and the slot tags follow each slot to the link.
+// boundary. Rows written (W) and the row index (j) give the window of rows that a slot may read; each
+// group's window comparisons and read addresses are registered a cycle ahead, and the slot tags follow each
+// slot to the link.
 
 module bsf_stripe_buffer
   import bsf_pkg::*;
@@ -22,14 +23,11 @@ module bsf_stripe_buffer
   output logic [9:0]            write_row,
   output logic                  stripe_open,
   output logic                  slot_row,
-  output logic signed [8:0]     error_row,
   output logic [5:0]            error_fraction,
   output logic                  row_written,
   output logic [3:0][9:0]       read_row,
   output logic [3:0][8:0]       even_address,
-  output logic [3:0][9:0]       underrun_limit,
-  output logic [3:0][9:0]       stale_limit,
-  output logic [3:0][9:0]       negative_limit,
+  output read_window_t [3:0]    read_window,
   input  logic [3:0]            slot_underrun,
   input  logic [3:0]            slot_stale,
   output logic                  skew_shift,
@@ -59,6 +57,7 @@ module bsf_stripe_buffer
     return value[9:0];
   endfunction
 
+  logic signed [8:0] error_row;
   logic error_saturated;
   logic [31:0] error_stamp;
   sequencer_state_t state;
@@ -78,6 +77,10 @@ module bsf_stripe_buffer
   logic [10:0] row_near;
   logic signed [9:0] writer_limit;
   logic [3:0][9:0] read_row_next;
+  logic signed [9:0] error_next;
+  logic signed [9:0] underrun_next [4];
+  logic signed [9:0] stale_next [4];
+  logic signed [9:0] negative_next [4];
   logic signed [8:0] writer_error;
   logic writer_allowed;
   logic [8:0] offset_max;
@@ -226,13 +229,19 @@ module bsf_stripe_buffer
                   : (|row_index[23:10]) ? 11'd1024
                   : {1'b0, row_index[9:0]} + 11'(slot_row);
 
-  // Read rows of the next slot
-  // The stage error that the capture register takes at this edge is added here already, so that the
-  // groups launch their read addresses on the falling edge straight from registers. Row r + 1 of an odd r
-  // is the next even row, and of an even r it shares the even address of r.
+  // Read rows and window of the next slot
+  // The stage error that the capture register takes at this edge is used here already, so that the
+  // groups launch their reads on the falling edge straight from registers. A row written at the edge that
+  // begins the slot moves the underrun and stale limits up by one, so both results are kept. Row r + 1 of
+  // an odd r is the next even row, and of an even r it shares the even address of r.
+  assign error_next = 10'(stage_error.row);
+
   always_comb begin
     for (int group = 0; group < 4; group++) begin
       read_row_next[group] = row_index[9:0] + 10'(slot_row) + 10'(offset[group]) + 10'(stage_error.row);
+      underrun_next[group] = limit_range(14'(lead_near) - 14'sd1 - 14'(offset[group]));
+      stale_next[group] = limit_range(14'(lead_near) - 14'sd1024 + 14'(back_margin) - 14'(offset[group]));
+      negative_next[group] = limit_range(-14'(row_near) - 14'(offset[group]));
     end
   end
 
@@ -241,18 +250,20 @@ module bsf_stripe_buffer
       writer_limit <= 10'sd0;
       read_row <= '0;
       even_address <= '0;
-      underrun_limit <= '0;
-      stale_limit <= '0;
-      negative_limit <= '0;
+      read_window <= '0;
     end else begin
       writer_limit <= limit_range(14'(lead_near) + 14'({back_margin, 1'b0}) - 14'sd1023);
       for (int group = 0; group < 4; group++) begin
         read_row[group] <= read_row_next[group];
         even_address[group] <= 9'((read_row_next[group] + 10'd1) >> 1);
-        underrun_limit[group] <= limit_range(14'(lead_near) - 14'sd1 - 14'(offset[group]));
-        stale_limit[group] <= limit_range(14'(lead_near) - 14'sd1024 + 14'(back_margin)
-                                          - 14'(offset[group]));
-        negative_limit[group] <= limit_range(-14'(row_near) - 14'(offset[group]));
+        read_window[group].beyond_if_written <= error_next > underrun_next[group];
+        read_window[group].beyond_if_not_written <= error_next >= underrun_next[group];
+        read_window[group].stale_if_written <= error_next <= stale_next[group];
+        read_window[group].stale_if_not_written <= error_next < stale_next[group];
+        read_window[group].zero_stale_if_written <= negative_next[group] <= stale_next[group];
+        read_window[group].zero_stale_if_not_written <= negative_next[group] < stale_next[group];
+        read_window[group].first_negative <= error_next < negative_next[group];
+        read_window[group].second_negative <= (error_next + 10'sd1) < negative_next[group];
       end
     end
   end

@@ -75,14 +75,11 @@ module judith_bsf
   logic write_go;
   logic [9:0] write_row;
   logic slot_row;
-  logic signed [8:0] error_row;
   logic [5:0] error_fraction;
   logic row_written;
   logic [3:0][9:0] read_row;
   logic [3:0][8:0] even_address;
-  logic [3:0][9:0] underrun_limit;
-  logic [3:0][9:0] stale_limit;
-  logic [3:0][9:0] negative_limit;
+  read_window_t [3:0] read_window;
   logic [3:0] slot_underrun;
   logic [3:0] slot_stale;
   logic [3:0][31:0] lane_dose;
@@ -223,14 +220,11 @@ module judith_bsf
     .write_row       (write_row),
     .stripe_open     (stripe_open),
     .slot_row        (slot_row),
-    .error_row       (error_row),
     .error_fraction  (error_fraction),
     .row_written     (row_written),
     .read_row        (read_row),
     .even_address    (even_address),
-    .underrun_limit  (underrun_limit),
-    .stale_limit     (stale_limit),
-    .negative_limit  (negative_limit),
+    .read_window     (read_window),
     .slot_underrun   (slot_underrun),
     .slot_stale      (slot_stale),
     .skew_shift      (skew_shift),
@@ -244,14 +238,11 @@ module judith_bsf
     .clk_h         (clk_h),
     .clk_h_reset_n (clk_h_reset_n),
     .slot_row      (slot_row),
-    .error_row     (error_row),
     .error_fraction(error_fraction),
     .row_written   (row_written),
     .read_row      (read_row[0]),
     .even_address  (even_address[0]),
-    .underrun_limit(underrun_limit[0]),
-    .stale_limit   (stale_limit[0]),
-    .negative_limit(negative_limit[0]),
+    .read_window   (read_window[0]),
     .slot_underrun (slot_underrun[0]),
     .slot_stale    (slot_stale[0]),
     .write_go      (write_go),
@@ -264,14 +255,11 @@ module judith_bsf
     .clk_h         (clk_h),
     .clk_h_reset_n (clk_h_reset_n),
     .slot_row      (slot_row),
-    .error_row     (error_row),
     .error_fraction(error_fraction),
     .row_written   (row_written),
     .read_row      (read_row[1]),
     .even_address  (even_address[1]),
-    .underrun_limit(underrun_limit[1]),
-    .stale_limit   (stale_limit[1]),
-    .negative_limit(negative_limit[1]),
+    .read_window   (read_window[1]),
     .slot_underrun (slot_underrun[1]),
     .slot_stale    (slot_stale[1]),
     .write_go      (write_go),
@@ -284,14 +272,11 @@ module judith_bsf
     .clk_h         (clk_h),
     .clk_h_reset_n (clk_h_reset_n),
     .slot_row      (slot_row),
-    .error_row     (error_row),
     .error_fraction(error_fraction),
     .row_written   (row_written),
     .read_row      (read_row[2]),
     .even_address  (even_address[2]),
-    .underrun_limit(underrun_limit[2]),
-    .stale_limit   (stale_limit[2]),
-    .negative_limit(negative_limit[2]),
+    .read_window   (read_window[2]),
     .slot_underrun (slot_underrun[2]),
     .slot_stale    (slot_stale[2]),
     .write_go      (write_go),
@@ -304,14 +289,11 @@ module judith_bsf
     .clk_h         (clk_h),
     .clk_h_reset_n (clk_h_reset_n),
     .slot_row      (slot_row),
-    .error_row     (error_row),
     .error_fraction(error_fraction),
     .row_written   (row_written),
     .read_row      (read_row[3]),
     .even_address  (even_address[3]),
-    .underrun_limit(underrun_limit[3]),
-    .stale_limit   (stale_limit[3]),
-    .negative_limit(negative_limit[3]),
+    .read_window   (read_window[3]),
     .slot_underrun (slot_underrun[3]),
     .slot_stale    (slot_stale[3]),
     .write_go      (write_go),
