@@ -72,15 +72,146 @@ foreach {branch mux} {clk_h u_clock/u_mux_h/u_cell clk_q u_clock/u_mux_q/u_cell 
   lappend branches $branch [$net getName] [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
 }
 set tree_nets {}
+set root_buffers [dict create]
 foreach {branch net pins} $branches {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $pins \
     -location $root_location -buffer_name ${branch}_root -net_name $branch]
   lappend root_cells [get_full_name $buffer]
   # The tree builder skips a net that an inserted buffer drives
   [$block findInst [get_full_name $buffer]] setSourceType NETLIST
-  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  dict set root_buffers $branch [get_full_name $buffer]
+  if {$branch ne "clk_h"} {
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  }
 }
 puts "clock root: [llength $leaf_pins] clk_f leaves, [llength $capture_pins] capture registers"
+
+# Loads by their nearest centre, leaving out centres that get none
+proc ::nearest_centres {loads centres} {
+  set members [lrepeat [llength $centres] {}]
+  foreach load $loads {
+    lassign $load name x y
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lset members $best [concat [lindex $members $best] [list $load]]
+  }
+  return [lsearch -all -inline -not -exact $members {}]
+}
+
+# Regions of a branch
+# Loads are grouped by k-means on their pin positions, from a grid of starting
+# centres, so the grouping repeats exactly. Each group gets a buffer at its
+# centre, fed from the branch root through a repeater every spacing microns.
+proc ::region_trees {branch root_buffer region_count spacing} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set root_inst [$block findInst $root_buffer]
+  lassign [$root_inst getLocation] root_x root_y
+  set root_x [expr {double($root_x) / $dbu}]
+  set root_y [expr {double($root_y) / $dbu}]
+  set root_net [get_full_name [get_nets -of_objects [get_pins $root_buffer/X]]]
+
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set x_low [lindex $xs 0]
+  set y_low [lindex $ys 0]
+  set width [expr {[lindex $xs end] - $x_low}]
+  set height [expr {[lindex $ys end] - $y_low}]
+
+  # Starting centres on a grid of two rows
+  set columns [expr {($region_count + 1) / 2}]
+  set centres {}
+  for {set row 0} {$row < 2} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend centres [list [expr {$x_low + ($column + 0.5) * $width / $columns}] \
+        [expr {$y_low + ($row + 0.5) * $height / 2}]]
+    }
+  }
+
+  # k-means
+  for {set iteration 0} {$iteration < 40} {incr iteration} {
+    set members [::nearest_centres $loads $centres]
+    set moved {}
+    foreach group $members {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      lappend moved [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  set members [::nearest_centres $loads $centres]
+
+  # Region buffers and their repeaters
+  set region_nets {}
+  set region_cells {}
+  set region 0
+  foreach group $members {
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach load $group {
+      set centre_x [expr {$centre_x + [lindex $load 1] / [llength $group]}]
+      set centre_y [expr {$centre_y + [lindex $load 2] / [llength $group]}]
+    }
+    set centre [list $centre_x $centre_y]
+    set pins [lmap load $group {lindex $load 0}]
+    set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net $root_net -load_pins $pins \
+      -location $centre -buffer_name ${branch}_region -net_name ${branch}_region]]
+    [$block findInst $buffer] setSourceType NETLIST
+    lappend region_cells $buffer
+    lappend region_nets [get_full_name [get_nets -of_objects [get_pins $buffer/X]]]
+    set distance [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+    set repeaters [expr {int(ceil($distance / $spacing)) - 1}]
+    set load_pin $buffer/A
+    for {set step $repeaters} {$step > 0} {incr step -1} {
+      set fraction [expr {double($step) / ($repeaters + 1)}]
+      set location [list [expr {$root_x + $fraction * ($centre_x - $root_x)}] \
+        [expr {$root_y + $fraction * ($centre_y - $root_y)}]]
+      set repeater [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net $root_net \
+        -load_pins [get_pins $load_pin] -location $location -buffer_name ${branch}_repeater]]
+      lappend region_cells $repeater
+      set load_pin $repeater/A
+    }
+    puts [format "clock region  %-8s %2d: %4d loads around %6.1f %6.1f um, %d repeaters" \
+      $branch $region [llength $group] $centre_x $centre_y $repeaters]
+    incr region
+  }
+  return [list $region_nets $region_cells]
+}
+
+# clk_h regions
+# One tree over the whole core put its branch points in the free row between
+# the SRAM pairs and reached the channels by leaf wires of 500 um and more
+# (leaves from 2.5 to 4.2 ns at slow). Each region of clk_h loads gets a tree
+# of its own.
+# The falling-edge registers share one clock inverter per unit until the tree
+# step clones it beside each register; cloned first, every load lies where its
+# register is.
+repair_clock_inverters
+lassign [::region_trees clk_h [dict get $root_buffers clk_h] $::env(CLK_H_REGIONS) \
+  $::env(CLOCK_REPEATER_SPACING)] region_nets region_cells
+lappend tree_nets {*}$region_nets
+lappend root_cells {*}$region_cells
 
 # The tree builder moves a tree's driver to its sinks, away from the root
 detailed_placement

@@ -81,6 +81,10 @@ export CTS_CLUSTER_SIZE = 8
 # than its insertion target before any padding; 250 um gives eight or nine
 export CTS_BUF_DISTANCE = 250
 export PRE_CTS_TCL = $(BSF_FLOW)/clock_tree.tcl
+# clk_h is split into regions, each with a tree of its own, fed from its root
+# buffer by repeaters. Eight keeps the root within the fanout limit.
+export CLK_H_REGIONS = 8
+export CLOCK_REPEATER_SPACING = 600
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BSF_FLOW)/post_cts.tcl
 # Mean insertion delay from the clk_f port at the slow corner, in ns. The

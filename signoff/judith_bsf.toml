@@ -62,3 +62,45 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in scan mode every reset synchronizer is bypassed by its port, and test control holds both resets inactive while it shifts"
+
+# configuration commit, pclk to clk_h and clk_q
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_h", "u_regs.request_q"]
+reason = "four-phase commit requests, each a pclk register level taken into its core domain by bsf_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_h", "u_regs.reload_h"]
+to = ["u_config_h.pending"]
+reason = "the snapshot and its reload mark change only at the pclk edge that raises request_h, and only while the handshake rests, so they stay still until the acknowledge returns. clk_h loads them on the synchronized request, at least two clk_h periods after they change, and the SDC bounds their delay to one clk_h period."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_q"]
+to = ["u_config_q.pending"]
+reason = "the snapshot changes only at the pclk edge that raises request_q, and only while the handshake rests, so it stays still until the acknowledge returns. clk_q loads it on the synchronized request, at least two clk_q periods after it changes, and the SDC bounds its delay to one pclk period."
+
+# acknowledges, status and counters, clk_h to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_h.acknowledge", "u_config_h.reload_done", "u_config_q.acknowledge", "u_config_q.reload_done"]
+reason = "handshake levels from clk_h and clk_q registers, each taken into pclk by bsf_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.streaming", "u_buffer.late_start", "u_buffer.stale", "u_buffer.err_sat", "u_buffer.underrun"]
+reason = "four sticky status bits and the streaming level from clk_h registers, each taken into pclk by bsf_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packer.underrun_count_gray", "u_packer.frame_count_gray", "u_packer.underrun_count[15]", "u_packer.frame_count[15]"]
+reason = "Gray-coded clk_h counters, one bsf_sync2 per bit. The top bit of each Gray count equals that of its binary count, so synthesis keeps one register for both."
+
+# scan outputs in the functional mode
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chains are stitched by placement, and those that end on a pclk register (in the register file or its reset synchronizers) drive scan_out, which the functional constraints give a nominal budget on clk_h. Test control samples scan_out only in the shift mode, when every register runs on scan_clk."
