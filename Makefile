@@ -14,7 +14,7 @@ ORFS = $(ORFS_VARIANT)=base
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: test cases check-cases bench mutants xcheck clock-alignment ci-flow \
-	synth floorplan place cts route final eco signoff own-checks \
+	synth floorplan place cts route final routed-timing eco signoff views own-checks \
 	skew-slow skew-fast floorplan-final scan-shift clean
 
 # Test command (CI)
@@ -67,15 +67,27 @@ final:
 	$(ORFS) finish
 
 # ECO on the routed database: a functional round without routing, then a shift
-# round that routes both rounds' cells
+# round that routes both rounds' cells. Both repair against sign-off's own
+# extraction and timing of the routed database, which come first.
 ECO := build/flow/results/ihp-sg13g2/judith_bsf/eco
 ECO_REPORTS := build/flow/reports/ihp-sg13g2/judith_bsf/eco
+ROUTED_SIGNOFF := build/signoff/routed
 FILL := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ECO_RUN = ECO_SPEF_SLOW=$(RESULTS)/6_final.spef ECO_SPEF_FAST=$(RESULTS)/6_final.spef \
-	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" \
+ECO_RUN = ECO_SPEF_SLOW=$(wildcard $(ROUTED_SIGNOFF)/parasitics/slow_*.spef) \
+	ECO_SPEF_FAST=$(wildcard $(ROUTED_SIGNOFF)/parasitics/fast_*.spef) \
+	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" ECO_CLOCK_TRIM="$(ECO_CLOCK_TRIM)" \
 	openroad -threads $(THREADS) -exit -no_init flow/eco.tcl
+# Delay ahead of a branch root, in ns, from the project's clock check on the
+# routed database (run r07)
+ECO_CLOCK_TRIM ?=
 
-eco: final
+# Its misses are what the ECO repairs, so only missing parasitics stop here
+routed-timing: final
+	signoff run $(CONFIG) --only parasitics,slack,clocks,electrical -D run=$(RESULTS) \
+		--out $(ROUTED_SIGNOFF) -j $(THREADS) || true
+	ls $(ROUTED_SIGNOFF)/parasitics/slow_*.spef $(ROUTED_SIGNOFF)/parasitics/fast_*.spef
+
+eco: routed-timing
 	mkdir -p $(ECO) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/judith_bsf/eco
 	ECO_MODE=func ECO_ROUTE=0 ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb \
 		ECO_CHANGED_OUT=$(ECO)/eco_func_cells.txt $(ECO_RUN)
@@ -90,6 +102,13 @@ signoff: eco
 	signoff run $(CONFIG) -D run=$(ECO) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# Hand-off views of the ECO database: GDS, LEF, netlists, SPEF for each
+# corner, and Liberty and SDC for each mode and corner
+VIEWS_RUN ?= $(ECO)
+VIEWS_OUT ?= build/views
+views:
+	THREADS=$(THREADS) scripts/write_views.sh $(VIEWS_RUN) $(VIEWS_OUT) $(PARASITICS)
 
 # The project's own checks on the signed-off database; each runs, and any miss fails
 PARASITICS := build/signoff/judith_bsf/parasitics

@@ -1,4 +1,4 @@
-include = "signoff/judith_bsf.limits.toml"
+include = ["signoff/judith_bsf.limits.toml", "signoff/judith_bsf.power.toml"]
 design = "design.json"
 
 [vars]
