@@ -15,11 +15,11 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: test cases check-cases bench mutants xcheck clock-alignment ci-flow \
 	synth floorplan place cts route final routed-timing eco signoff views own-checks \
-	skew-slow skew-fast floorplan-final scan-shift clean
+	own-checks-negative skew-slow skew-fast floorplan-final scan-shift clean
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Four-state simulation from reset and divided-clock alignment (RTL)
 xcheck:
@@ -113,6 +113,18 @@ views:
 # The project's own checks on the signed-off database; each runs, and any miss fails
 PARASITICS := build/signoff/judith_bsf/parasitics
 own-checks: skew-slow skew-fast floorplan-final scan-shift xcheck clock-alignment
+
+# Each own check on a bad input made at run time; any check that passes its
+# bad input fails this. Without a slow-corner SPEF the skew report estimates
+# wires from placement.
+NEGATIVE_OUT ?= build/negative
+NEGATIVE_PLACED ?= $(RESULTS)/3_place.odb
+NEGATIVE_CLOCKED ?= $(RESULTS)/6_final.odb
+NEGATIVE_NETLIST ?= $(RESULTS)/6_final.v
+NEGATIVE_SPEF ?=
+own-checks-negative:
+	tests/negative/run_negative.sh $(NEGATIVE_OUT) $(NEGATIVE_PLACED) $(NEGATIVE_CLOCKED) \
+		$(NEGATIVE_NETLIST) $(NEGATIVE_SPEF)
 
 skew-slow skew-fast: skew-%:
 	CLOCK_REPORT_ODB=$(ECO)/6_final.odb CLOCK_REPORT_CORNER=$* \

@@ -81,6 +81,7 @@ module bsf_stripe_buffer
   logic signed [9:0] underrun_next [4];
   logic signed [9:0] stale_next [4];
   logic signed [9:0] negative_next [4];
+  read_window_t window_next [4];
   logic signed [8:0] writer_error;
   logic writer_allowed;
   logic [8:0] offset_max;
@@ -238,10 +239,20 @@ module bsf_stripe_buffer
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
+      read_window_t window;
       read_row_next[group] = row_index[9:0] + 10'(slot_row) + 10'(offset[group]) + 10'(stage_error.row);
       underrun_next[group] = limit_range(14'(lead_near) - 14'sd1 - 14'(offset[group]));
       stale_next[group] = limit_range(14'(lead_near) - 14'sd1024 + 14'(back_margin) - 14'(offset[group]));
       negative_next[group] = limit_range(-14'(row_near) - 14'(offset[group]));
+      window.beyond_if_written = error_next > underrun_next[group];
+      window.beyond_if_not_written = error_next >= underrun_next[group];
+      window.stale_if_written = error_next <= stale_next[group];
+      window.stale_if_not_written = error_next < stale_next[group];
+      window.zero_stale_if_written = negative_next[group] <= stale_next[group];
+      window.zero_stale_if_not_written = negative_next[group] < stale_next[group];
+      window.first_negative = error_next < negative_next[group];
+      window.second_negative = (error_next + 10'sd1) < negative_next[group];
+      window_next[group] = window;
     end
   end
 
@@ -256,14 +267,7 @@ module bsf_stripe_buffer
       for (int group = 0; group < 4; group++) begin
         read_row[group] <= read_row_next[group];
         even_address[group] <= 9'((read_row_next[group] + 10'd1) >> 1);
-        read_window[group].beyond_if_written <= error_next > underrun_next[group];
-        read_window[group].beyond_if_not_written <= error_next >= underrun_next[group];
-        read_window[group].stale_if_written <= error_next <= stale_next[group];
-        read_window[group].stale_if_not_written <= error_next < stale_next[group];
-        read_window[group].zero_stale_if_written <= negative_next[group] <= stale_next[group];
-        read_window[group].zero_stale_if_not_written <= negative_next[group] < stale_next[group];
-        read_window[group].first_negative <= error_next < negative_next[group];
-        read_window[group].second_negative <= (error_next + 10'sd1) < negative_next[group];
+        read_window[group] <= window_next[group];
       end
     end
   end

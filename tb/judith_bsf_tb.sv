@@ -374,11 +374,16 @@ module judith_bsf_tb;
     wait_clk_f(8);
   endtask
 
+  // Both resets, then the block ready for a commit
+  task automatic restart_block(input string what);
+    reset_block(100.0);
+    wait_running(what);
+    wait_commit_idle(what);
+  endtask
+
   task automatic bring_up();
     #0.5;
-    reset_block(100.0);
-    wait_running("bring-up");
-    wait_commit_idle("bring-up");
+    restart_block("bring-up");
   endtask
 
   // ------------------------------------------------------------------
@@ -788,6 +793,21 @@ module judith_bsf_tb;
       end
   endtask
 
+  // One process computes the reference of every stripe. Called from each
+  // stripe instead, it was inlined at every call, which made the C++ of the
+  // coverage build too large for the compiler.
+  event reference_requested;
+  bit reference_busy = 0;
+  int reference_edges;
+  int reference_frames;
+
+  always @(reference_requested) begin
+    run_estimator(reference_edges);
+    build_reference(reference_frames);
+    build_deflector_reference();
+    reference_busy = 0;
+  end
+
   // ------------------------------------------------------------------
   // Own stripes: configure, commit, then sample 0 and the source together
 
@@ -805,24 +825,30 @@ module judith_bsf_tb;
     if (edges > MAX_EDGES)
       edges = MAX_EDGES;
     load_trajectory(edges);
-    run_estimator(edges);
-    check(start_edge > 0, "reference stripe never starts");
 
     // two more frames than checked, for a disable that lands late
-    build_reference(frames + 2);
-    build_deflector_reference();
+    reference_edges = edges;
+    reference_frames = frames + 2;
+    reference_busy = 1;
+    -> reference_requested;
+    wait (!reference_busy);
+    check(start_edge > 0, "reference stripe never starts");
   endtask
 
   int launch_stripes = 0;
 
-  task automatic launch_stripe(input int limit);
+  // Sample 0 on the next clk_q edge. With offer_rows the source restarts at
+  // row 0 on that edge; without it the source is left as it is.
+  task automatic launch_stripe(input bit offer_rows);
     u_link.clear_stripe();
     launch_stripes = u_link.stripes;
     align_before_clk_q();
     u_stage.start(sample_count);
-    u_source.credit_mode = 0;
-    u_source.active = 1;
-    u_source.restart(limit);
+    if (offer_rows) begin
+      u_source.credit_mode = 0;
+      u_source.active = 1;
+      u_source.restart(MAX_ROWS);
+    end
     u_link.compare = 1;
     u_deflector.compare = 1;
     @(posedge clk_q);
@@ -830,10 +856,10 @@ module judith_bsf_tb;
     edge_zero_time = $realtime;
   endtask
 
-  task automatic start_stripe(input int limit, input string what);
+  task automatic start_stripe(input string what);
     write_configuration(1);
     commit_and_wait(what);
-    launch_stripe(limit);
+    launch_stripe(1);
   endtask
 
   // The first header on the link after clk_f edge 2 a0 + 13
@@ -849,6 +875,18 @@ module judith_bsf_tb;
     check(u_link.received_count >= words,
           $sformatf("%s: %0d link words received, expected at least %0d", what, u_link.received_count, words));
     check(u_link.mismatches == 0, $sformatf("%s: %0d link words differ from the reference", what, u_link.mismatches));
+  endtask
+
+  // The first frames of the launched stripe, on time and equal to the reference
+  task automatic check_stripe(input int frames, input string what);
+    wait_frames(frames, what);
+    check_first_header_time(what);
+    check_words_compared(frames * FRAME_WORDS, what);
+  endtask
+
+  task automatic stream_stripe(input int frames, input string what);
+    start_stripe(what);
+    check_stripe(frames, what);
   endtask
 
   task automatic disable_stripe(input string what);
@@ -1070,15 +1108,7 @@ module judith_bsf_tb;
     write_configuration(1);
     commit_and_wait("interrupts");
     u_source.active = 0;
-    u_link.clear_stripe();
-    launch_stripes = u_link.stripes;
-    align_before_clk_q();
-    u_stage.start(sample_count);
-    u_link.compare = 1;
-    u_deflector.compare = 1;
-    @(posedge clk_q);
-    edge_zero = u_ports.clk_f_edges;
-    edge_zero_time = $realtime;
+    launch_stripe(0);
 
     wait_frames(1, "interrupts");
     while (u_link.received_count % FRAME_WORDS < 200)
@@ -1108,9 +1138,7 @@ module judith_bsf_tb;
     u_apb.expect_read(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
 
     // 17 frames of underruns count past 4096
-    wait_frames(17, "interrupts");
-    check_first_header_time("interrupts");
-    check_words_compared(17 * FRAME_WORDS, "interrupts");
+    check_stripe(17, "interrupts");
     disable_stripe("interrupts");
     wait_pclk(8);
     u_apb.expect_read(STATUS, 32'h12, "STATUS after the end of the stripe");
@@ -1125,10 +1153,8 @@ module judith_bsf_tb;
     reference_late = 0;
     u_source.active = 1;
     prepare_stripe(300, 1, 5);
-    start_stripe(MAX_ROWS, "interrupts, second stripe");
-    wait_frames(1, "interrupts, second stripe");
+    stream_stripe(1, "interrupts, second stripe");
     u_apb.expect_read(STATUS, 32'h01, "STATUS of a clean stripe");
-    check_words_compared(FRAME_WORDS, "interrupts, second stripe");
     disable_stripe("interrupts, second stripe");
   endtask
 
@@ -1149,9 +1175,7 @@ module judith_bsf_tb;
       config_delay[c] = 4'((c * 3) % 8);
     u_source.set_gaps(64, 1, 3);
     prepare_stripe(700, 4, 6);
-    start_stripe(MAX_ROWS, "backpressure");
-    wait_frames(4, "backpressure");
-    check_words_compared(4 * FRAME_WORDS, "backpressure");
+    stream_stripe(4, "backpressure");
     check(u_source.stalled_cycles > 0, "bm_ready never held back an offered row");
     disable_stripe("backpressure");
     u_source.set_gaps(0, 0, 0);
@@ -1161,9 +1185,7 @@ module judith_bsf_tb;
     rows_available = 700;
     u_source.stripe_rows = 700;
     prepare_stripe(200, 4, 7);
-    start_stripe(MAX_ROWS, "stripe rows");
-    wait_frames(4, "stripe rows");
-    check_words_compared(4 * FRAME_WORDS, "stripe rows");
+    stream_stripe(4, "stripe rows");
     check(u_source.accepted == 700, $sformatf("%0d rows accepted with STRIPE_ROWS 700", u_source.accepted));
     check(u_source.ready_after_limit == 0, "bm_ready high after STRIPE_ROWS rows");
     disable_stripe("stripe rows");
@@ -1189,9 +1211,7 @@ module judith_bsf_tb;
       config_delay[c] = 0;
     u_source.set_gaps(0, 0, 60);
     prepare_stripe(300, 3, 8);
-    write_configuration(1);
-    commit_and_wait("slow source");
-    launch_stripe(MAX_ROWS);
+    start_stripe("slow source");
     u_link.compare = 0;
     wait_frames(3, "slow source");
     check_underrun_rows(3, "slow source");
@@ -1220,9 +1240,7 @@ module judith_bsf_tb;
     need = largest + estimate_row[start_edge] + 1 + int'(config_start_margin);
     reference_late = rows <= need;
     build_reference(3);
-    start_stripe(MAX_ROWS, what);
-    wait_frames(1, what);
-    check_words_compared(FRAME_WORDS, what);
+    stream_stripe(1, what);
     check(u_link.frame_flags[0][1] == reference_late,
           $sformatf("%s: LATE_START %0d with %0d rows written and %0d needed", what, u_link.frame_flags[0][1],
                     rows, need + 1));
@@ -1284,11 +1302,8 @@ module judith_bsf_tb;
     u_case.load(name, complete);
     if (!complete)
       return;
-    if (u_case.meta[9] == 0) begin
-      reset_block(100.0);
-      wait_running(name);
-      wait_commit_idle(name);
-    end
+    if (u_case.meta[9] == 0)
+      restart_block(name);
 
     u_stage.stop();
     u_source.active = 0;
@@ -1400,9 +1415,7 @@ module judith_bsf_tb;
     play_case("timebase");
     check_no_frame_step(64, u_deflector.received_count, "timebase case");
 
-    reset_block(100.0);
-    wait_running("timebase");
-    wait_commit_idle("timebase");
+    restart_block("timebase");
     read_params();
     default_configuration();
     fill_rows(40);
@@ -1412,10 +1425,7 @@ module judith_bsf_tb;
     config_offset[3] = 2;
     trajectory_speed_offset = 4096;
     prepare_stripe(200, 4, 40);
-    start_stripe(MAX_ROWS, "timebase");
-    wait_frames(4, "timebase");
-    check_first_header_time("timebase");
-    check_words_compared(4 * FRAME_WORDS, "timebase");
+    stream_stripe(4, "timebase");
     check_no_frame_step(64, u_deflector.received_count, "timebase");
     disable_stripe("timebase");
   endtask
@@ -1434,9 +1444,7 @@ module judith_bsf_tb;
           $sformatf("step case: first changed link entry %0d for a step at sample %0d", u_case.meta[12],
                     u_case.meta[11]));
 
-    reset_block(100.0);
-    wait_running("step");
-    wait_commit_idle("step");
+    restart_block("step");
     read_params();
     default_configuration();
     fill_rows(41);
@@ -1461,10 +1469,7 @@ module judith_bsf_tb;
         first_track = i;
     check(first_word > 0 && first_track > 0, "step changes nothing in the reference");
 
-    start_stripe(MAX_ROWS, "step");
-    wait_frames(2, "step");
-    check_first_header_time("step");
-    check_words_compared(2 * FRAME_WORDS, "step");
+    stream_stripe(2, "step");
     check(u_link.received_cycle[first_word] - edge_zero == longint'(4 * step_sample + 26)
           || u_link.received_cycle[first_word] - edge_zero == longint'(4 * step_sample + 28),
           $sformatf("step launched at clk_f edge %0d first changes the link after edge %0d", 4 * step_sample,
@@ -1485,9 +1490,7 @@ module judith_bsf_tb;
     play_case("margin");
 
     // a source that starts only after the stripe start
-    reset_block(100.0);
-    wait_running("late start");
-    wait_commit_idle("late start");
+    restart_block("late start");
     read_params();
     default_configuration();
     fill_rows(42);
@@ -1500,8 +1503,8 @@ module judith_bsf_tb;
     write_configuration(1);
     commit_and_wait("late start");
     u_source.active = 0;
-    launch_stripe(MAX_ROWS);
-    u_source.active = 0;
+    u_source.restart(MAX_ROWS);
+    launch_stripe(0);
     u_link.compare = 0;
     repeat (start_edge + 4) @(posedge clk_q);
     u_source.active = 1;
@@ -1517,9 +1520,7 @@ module judith_bsf_tb;
     #0.5;
     play_case("window");
 
-    reset_block(100.0);
-    wait_running("window");
-    wait_commit_idle("window");
+    restart_block("window");
     read_params();
     default_configuration();
     fill_rows(43);
@@ -1535,7 +1536,7 @@ module judith_bsf_tb;
     later_offset[3] = 0;
     later_offset_frame = 2;
     prepare_stripe(700, 4, 43);
-    start_stripe(MAX_ROWS, "window");
+    start_stripe("window");
     wait_frames(1, "window");
     while (u_link.received_count < FRAME_WORDS + 20)
       @(posedge clk_f);
@@ -1553,6 +1554,27 @@ module judith_bsf_tb;
     // back through the bottom of the window one row per slot
     window_bottom(150, 48);
     window_bottom(151, 49);
+    window_ahead();
+  endtask
+
+  // A stage that runs ahead with B = 1 and a source that keeps up: the writer
+  // gains a row a frame on the slots, so the window's bottom rises above the
+  // slot row, and it must stay below every read row
+  task automatic window_ahead();
+    string what;
+    what = "window ahead of the slots";
+    default_configuration();
+    fill_rows(50);
+    config_back_margin = 1;
+    config_offset[0] = 0;
+    config_offset[1] = 1;
+    config_offset[2] = 0;
+    config_offset[3] = 5;
+    trajectory_speed_offset = 6 * 65536;
+    prepare_stripe(700, 6, 50);
+    stream_stripe(6, what);
+    check(u_link.frame_flags[5] == 0, $sformatf("%s: trailer flags %b", what, u_link.frame_flags[5]));
+    disable_stripe(what);
   endtask
 
   // The writer limit lets the last of the 1,082 rows in by about row slot 65,
@@ -1575,9 +1597,7 @@ module judith_bsf_tb;
     stale_from_row = 100;
     prepare_stripe(700, 2, seed);
     check(estimate_row[step_edge + 40] < -step_rows / 2, $sformatf("%s: the reference error does not step", what));
-    start_stripe(MAX_ROWS, what);
-    wait_frames(2, what);
-    check_words_compared(2 * FRAME_WORDS, what);
+    stream_stripe(2, what);
     check(u_link.frame_flags[1][2], $sformatf("%s: STALE not in the second trailer", what));
     disable_stripe(what);
     config_stripe_rows = 0;
@@ -1591,9 +1611,7 @@ module judith_bsf_tb;
     #0.5;
     play_case("fraction");
 
-    reset_block(100.0);
-    wait_running("fraction");
-    wait_commit_idle("fraction");
+    restart_block("fraction");
     read_params();
     default_configuration();
     for (int r = 0; r < MAX_ROWS; r++)
@@ -1609,29 +1627,29 @@ module judith_bsf_tb;
 
     // the buffer is full when the stripe starts, so the jump finds its rows
     prepare_stripe(560, 4, 44);
-    start_stripe(MAX_ROWS, "fraction");
-    wait_frames(4, "fraction");
-    check_words_compared(4 * FRAME_WORDS, "fraction");
+    stream_stripe(4, "fraction");
     check(u_link.frame_flags[3][3], "fraction: ERR_SAT not in the trailer after the jump");
     u_apb.expect_read(IRQ_STATUS, 32'h08, "fraction: IRQ_STATUS after the jump");
     check(irq, "fraction: irq low after ERR_SAT");
     disable_stripe("fraction");
   endtask
 
-  // DR-7 and DR-8: enable, disable in mid-frame, enable again at delay 7
+  // DR-7 and DR-8: enable, disable in mid-frame, enable again at delay 7,
+  // and a disable during the prefill
   task automatic test_enable();
+    int accepted;
+    int deflector_stripes;
+    int ready_cycles;
     #0.5;
     play_case("enable_a");
     play_case("enable_b");
 
-    reset_block(100.0);
-    wait_running("enable");
-    wait_commit_idle("enable");
+    restart_block("enable");
     read_params();
     default_configuration();
     fill_rows(45);
     prepare_stripe(100, 2, 45);
-    start_stripe(MAX_ROWS, "enable");
+    start_stripe("enable");
     wait_frames(1, "enable");
     while (u_link.received_count < FRAME_WORDS + 100)
       @(posedge clk_f);
@@ -1647,11 +1665,44 @@ module judith_bsf_tb;
     for (int i = 0; i < 4; i++)
       u_apb.expect_read(DELAY0 + 12'(4 * i), clamped_delays(delay_word(i)), "DELAY 15 read back");
     commit_and_wait("enable again");
-    launch_stripe(MAX_ROWS);
-    wait_frames(2, "enable again");
-    check_first_header_time("enable again");
-    check_words_compared(2 * FRAME_WORDS, "enable again");
+    launch_stripe(1);
+    check_stripe(2, "enable again");
     disable_stripe("enable again");
+
+    // a disable before the first overhead slot stops the prefill at once and
+    // sends nothing on the link, even past the stripe start
+    default_configuration();
+    fill_rows(47);
+    prepare_stripe(400, 1, 47);
+    deflector_stripes = u_deflector.stripes;
+    start_stripe("prefill disable");
+    repeat (100) @(posedge clk_q);
+    check(u_source.accepted > 0, "prefill disable: no row accepted in the prefill");
+    u_apb.write(CTRL, 32'h0);
+    commit_and_wait("prefill disable");
+    repeat (2) @(posedge clk_h);
+    accepted = u_source.accepted;
+    ready_cycles = 0;
+    repeat (2 * (start_edge + 200)) begin
+      @(posedge clk_h);
+      if (bm_ready)
+        ready_cycles++;
+    end
+    check(ready_cycles == 0 && u_source.accepted == accepted,
+          $sformatf("prefill disable: bm_ready high in %0d clk_h cycles, %0d rows accepted after the disable",
+                    ready_cycles, u_source.accepted - accepted));
+    check(u_link.stripes == launch_stripes && u_link.received_count == 0,
+          $sformatf("prefill disable: %0d link words after a disable in the prefill", u_link.received_count));
+    check(u_deflector.stripes == deflector_stripes, "prefill disable: dfl_valid after a disable in the prefill");
+    u_stage.stop();
+    u_source.active = 0;
+
+    // the next enable starts from an empty buffer: rows of the stopped
+    // prefill would show as rows of another seed
+    fill_rows(48);
+    prepare_stripe(100, 1, 48);
+    stream_stripe(1, "enable after a prefill disable");
+    disable_stripe("enable after a prefill disable");
   endtask
 
   // ------------------------------------------------------------------
@@ -1713,10 +1764,7 @@ module judith_bsf_tb;
     config_offset[2] = 3;
     config_offset[3] = 4;
     prepare_stripe(60, 1, seed);
-    start_stripe(MAX_ROWS, what);
-    wait_frames(1, what);
-    check_first_header_time(what);
-    check_words_compared(FRAME_WORDS, what);
+    stream_stripe(1, what);
     disable_stripe(what);
   endtask
 
@@ -1819,7 +1867,7 @@ module judith_bsf_tb;
     foreach (config_delay[c])
       config_delay[c] = 4'(c % 5);
     prepare_stripe(150, 8, 2);
-    start_stripe(MAX_ROWS, "core reset");
+    start_stripe("core reset");
     wait_frames(1, "core reset");
     while (u_link.received_count < FRAME_WORDS + 300)
       @(posedge clk_f);
@@ -1874,18 +1922,8 @@ module judith_bsf_tb;
     prepare_stripe(150, 2, 12);
     write_configuration(1);
     commit_and_wait("core reset, new stripe");
-    u_link.clear_stripe();
-    launch_stripes = u_link.stripes;
-    align_before_clk_q();
-    u_stage.start(sample_count);
-    u_link.compare = 1;
-    u_deflector.compare = 1;
-    @(posedge clk_q);
-    edge_zero = u_ports.clk_f_edges;
-    edge_zero_time = $realtime;
-    wait_frames(2, "core reset, new stripe");
-    check_first_header_time("core reset, new stripe");
-    check_words_compared(2 * FRAME_WORDS, "core reset, new stripe");
+    launch_stripe(0);
+    check_stripe(2, "core reset, new stripe");
     disable_stripe("core reset, new stripe");
   endtask
 
@@ -1963,7 +2001,7 @@ module judith_bsf_tb;
     u_apb.write(OFFSET01, 32'h0001_0001);
     u_apb.write(OFFSET23, 32'h0001_0001);
     wait_commit_idle("third commit");
-    launch_stripe(MAX_ROWS);
+    launch_stripe(1);
 
     wait_frames(1, "apb reset");
     apb_reset_with_access(0, 0, "read, early release", early_read);
