@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state check: no control output of judith_bsf is unknown once reset has acted
+// Four-state check: no control output of judith_bsf is unknown once reset has acted, held or released
 module judith_bsf_xcheck_tb;
 
   logic clk_f = 0;
@@ -159,12 +159,14 @@ module judith_bsf_xcheck_tb;
     #0.5;
     rst_n = 0;
     presetn = 0;
-    #200.0;
+    // Both resets assert asynchronously, so the outputs are checked while they are held too
+    #100.0;
+    checking = 1;
+    #100.0;
     presetn = 1;
     #30.0;
     rst_n = 1;
     #100.0;
-    checking = 1;
 
     // a short stripe
     apb_write(12'h040, 32'h0000_8000);
