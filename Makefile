@@ -78,8 +78,10 @@ ECO_RUN = ECO_SPEF_SLOW=$(wildcard $(ROUTED_SIGNOFF)/parasitics/slow_*.spef) \
 	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" ECO_CLOCK_TRIM="$(ECO_CLOCK_TRIM)" \
 	openroad -threads $(THREADS) -exit -no_init flow/eco.tcl
 # Delay ahead of a branch root, in ns, from the project's clock check on the
-# routed database (run r07)
-ECO_CLOCK_TRIM ?=
+# routed database (run r07: clk_f 2.560 ns against 2.7, and packer capture
+# pairs 0.626 ns early; the fanout split puts one buffer more on the capture
+# branch)
+ECO_CLOCK_TRIM ?= clk_f_leaf 0.14 clk_f_capture 0.05
 
 # Its misses are what the ECO repairs, so only missing parasitics stop here
 routed-timing: final

@@ -176,7 +176,7 @@ proc ::region_trees {branch root_buffer region_count spacing} {
     set centre [list $centre_x $centre_y]
     set pins [lmap load $group {lindex $load 0}]
     set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net $root_net -load_pins $pins \
-      -location $centre -buffer_name ${branch}_region -net_name ${branch}_region]]
+      -location $centre -buffer_name ${branch}_region -net_name ${branch}_region_net]]
     [$block findInst $buffer] setSourceType NETLIST
     lappend region_cells $buffer
     lappend region_nets [get_full_name [get_nets -of_objects [get_pins $buffer/X]]]

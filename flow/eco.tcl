@@ -103,6 +103,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock net names and fanout
+source $flow_dir/clock_repair.tcl
+::rename_clashing_nets
+if {$mode eq "func"} {
+  ::split_clock_fanout 8
+}
+
 # Slew, capacitance, setup and hold
 # The flow's own SPEF is nominal, and sign-off's slow corner has 12% more
 # capacitance, so setup is repaired with a margin.

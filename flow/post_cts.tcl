@@ -1,6 +1,9 @@
 # Insertion padding and timing repair against the built tree
 
 set_propagated_clock [all_clocks]
+source $::env(BSF_FLOW)/clock_repair.tcl
+::rename_clashing_nets
+::split_clock_fanout 8
 source $::env(BSF_FLOW)/clock_insertion.tcl
 
 # Port budgets count from the mean arrival of the built tree, so the
