@@ -15,7 +15,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: test cases check-cases bench mutants xcheck clock-alignment ci-flow \
 	synth floorplan place cts route final routed-timing eco signoff views own-checks \
-	own-checks-negative skew-slow skew-fast floorplan-final scan-shift clean
+	own-checks-negative skew-slow skew-fast floorplan-final scan-shift clock-alignment-routed clean
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment
@@ -75,7 +75,7 @@ ROUTED_SIGNOFF := build/signoff/routed
 FILL := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ECO_RUN = ECO_SPEF_SLOW=$(wildcard $(ROUTED_SIGNOFF)/parasitics/slow_*.spef) \
 	ECO_SPEF_FAST=$(wildcard $(ROUTED_SIGNOFF)/parasitics/fast_*.spef) \
-	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" ECO_CLOCK_TRIM="$(ECO_CLOCK_TRIM)" \
+	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" \
 	openroad -threads $(THREADS) -exit -no_init flow/eco.tcl
 # Delay ahead of a branch root, in ns, from the project's clock check on the
 # routed database (run r07: clk_f 2.560 ns against 2.7, and packer capture
@@ -91,7 +91,8 @@ routed-timing: final
 
 eco: routed-timing
 	mkdir -p $(ECO) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/judith_bsf/eco
-	ECO_MODE=func ECO_ROUTE=0 ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb \
+	ECO_MODE=func ECO_ROUTE=0 ECO_CLOCK_TRIM="$(ECO_CLOCK_TRIM)" \
+		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb \
 		ECO_CHANGED_OUT=$(ECO)/eco_func_cells.txt $(ECO_RUN)
 	ECO_MODE=shift ECO_ROUTE=1 ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb \
 		ECO_CHANGED_IN=$(ECO)/eco_func_cells.txt $(ECO_RUN)
@@ -114,7 +115,7 @@ views:
 
 # The project's own checks on the signed-off database; each runs, and any miss fails
 PARASITICS := build/signoff/judith_bsf/parasitics
-own-checks: skew-slow skew-fast floorplan-final scan-shift xcheck clock-alignment
+own-checks: skew-slow skew-fast floorplan-final scan-shift xcheck clock-alignment clock-alignment-routed
 
 # Each own check on a bad input made at run time; any check that passes its
 # bad input fails this. Without a slow-corner SPEF the skew report estimates
@@ -138,6 +139,16 @@ floorplan-final:
 
 scan-shift:
 	scripts/scan_shift_sim.sh $(ECO)/6_final.v build/scan
+
+# Divided clocks against clk_f at the register clock pins of the routed
+# netlist, with SDF delays of each corner; both corners run before a miss fails
+clock-alignment-routed:
+	status=0; \
+	tests/clock_alignment/run_routed_clock_alignment.sh --corner slow $(ECO)/6_final.v $(ECO)/6_final.odb \
+		"$(wildcard $(PARASITICS)/slow_*.spef)" build/clock_alignment_routed || status=1; \
+	tests/clock_alignment/run_routed_clock_alignment.sh --corner fast $(ECO)/6_final.v $(ECO)/6_final.odb \
+		"$(wildcard $(PARASITICS)/fast_*.spef)" build/clock_alignment_routed || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -60,10 +60,11 @@ scan replacement comes later in the flow.
 
 The plan had assumed about 0.4 mm\ :sup:`2` of cells. The estimator's
 arithmetic and one tie cell per tied pin account for most of the difference.
-The outline is frozen with the RTL, which has not been declared frozen yet.
-Until then the outline stays as it is and the floorplan check accepts a
-utilization of 56 +/- 2%. The RTL of the first placement (*r02 first
-placement*) comes to 55.8% at the floorplan and 56.7% after placement.
+The outline is fixed with the RTL freeze. The frozen RTL, placed with scan in
+run r07, holds 724,450 um\ :sup:`2` of standard cells, which with the SRAMs
+is 56.0% of this core, so the outline derived above stands: a core of
+2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um. The floorplan
+check accepts a utilization of 56 +/- 2%.
 
 That placement holds 56,842 cells at ``SKEW_DEPTH`` 8, far above the 31,000 of
 the plan. ``SKEW_DEPTH`` is therefore 6, the end of its legal range nearest

@@ -141,3 +141,32 @@ Static IR drop inside the block is at most 3% on each rail, measured from its
 TopMetal1 pins. Drops in the block and in the chip grid above it add, so this
 3% is the block's share of the chip's budget, and the chip grid must deliver
 the supply to the pins within what remains.
+
+The block's figure assumes that the chip's TopMetal2 straps run across the
+block at the pitch of its own TopMetal1 straps, 75.6 um, with ``VDD`` and
+``VSS`` half a pitch apart, and feed every TopMetal1 strap of the same net
+where they cross it. The feed points are generated from those figures, and
+the chip's real crossings replace them once its floorplan is known.
+
+
+Views
+=====
+
+``make views`` writes the hand-off views of the signed-off database: the GDS,
+an abstract LEF, the netlist with and without supply pins, SPEF at each corner,
+and a Liberty timing model and SDC for each mode and corner. Each Liberty model
+is written in a timing session of its own, with only that corner loaded, and
+from constraints without the input drivers, which the chip provides.
+
+The timing models have limits that the chip must allow for.
+
+* Arcs exist only for clocks declared on ports. ``clk_h`` and ``clk_q`` are
+  declared on the block's own clock-mux outputs, so the ports that they time
+  (the bitmap, stage and deflector ports, and ``scan_in`` and ``scan_out`` in
+  the functional mode) carry no arcs in the functional models. The chip times
+  those ports from the netlist and SPEF, flat, or by the port budgets above.
+* The models carry no on-chip variation. The chip applies the 5% early and
+  late derate of the block's constraints to the block's arcs itself.
+* The supply pins appear as plain input pins.
+* The LEF abstract carries no antenna values, so the chip's router cannot
+  judge the antenna ratio of a net that enters the block.
