@@ -35,9 +35,24 @@ report_tns -min
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 remove_fillers
+
+# Clock net names
+source $flow_dir/clock_repair.tcl
+::rename_clashing_nets
+
+# A cell counts as changed when its master, place or pin connections change;
+# timing repair swaps the pins of some gates without moving them
+proc ::cell_state {inst} {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend connections [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $connections]
+}
 set old_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set old_cells [$inst getName] [::cell_state $inst]
 }
 global_route -start_incremental
 
@@ -103,9 +118,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock net names and fanout
-source $flow_dir/clock_repair.tcl
-::rename_clashing_nets
+# Clock fanout
 if {$mode eq "func"} {
   ::split_clock_fanout 8
 }
@@ -127,7 +140,7 @@ set changed_cells {}
 set held_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [::cell_state $inst]} {
     lappend changed_cells $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
