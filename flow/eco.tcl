@@ -184,6 +184,19 @@ foreach inst $changed_cells {
     }
   }
 }
+# Nets made by an earlier round have no route yet, and incremental global
+# routing knows only the nets whose pins change in this session, so every
+# pin of a changed cell is connected again (r07: 67 nets of the functional
+# round were left unrouted)
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -195,6 +208,20 @@ detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 if {[check_antennas]} {
   repair_antennas
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+}
+
+# Every net with two or more pins has a route
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[$net getITermCount] + [$net getBTermCount] >= 2} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets without a route, [lrange $unrouted 0 9]"
 }
 
 # Fill and supplies

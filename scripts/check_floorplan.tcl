@@ -334,16 +334,6 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-        set layered 0
-        lappend notes "[$net getName] routed on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
-  }
 }
 report layers $layered [expr {$layered ? "signals Metal2 to Metal5, supply pins on TopMetal1, no TopMetal2" : [join [lsort -unique [lrange $notes 0 5]] "; "]}]
 

@@ -51,6 +51,11 @@ what = "latch"
 names = ["scan_lockup_latch_*"]
 reason = "lockup latches join chain pieces of different clock trees"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset within a word is not decoded"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
