@@ -127,6 +127,8 @@ if {$mode eq "func"} {
 # The flow's own SPEF is nominal, and sign-off's slow corner has 12% more
 # capacitance, so setup is repaired with a margin.
 if {$mode eq "func"} {
+  source $flow_dir/electrical.tcl
+  ::buffer_long_nets
   repair_design -verbose
   repair_timing -setup -setup_margin 0.15 -verbose
 }
