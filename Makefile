@@ -34,6 +34,9 @@ cases:
 
 check-cases:
 	$(PYTHON) model/gen_cases.py --check
+	mkdir -p build
+	$(PYTHON) scripts/power_sources.py build/judith_bsf.power.toml
+	cmp build/judith_bsf.power.toml signoff/judith_bsf.power.toml
 
 bench:
 	signoff run $(CONFIG) --only design,bench
@@ -66,9 +69,11 @@ route:
 final:
 	$(ORFS) finish
 
-# ECO on the routed database: a functional round without routing, then a shift
-# round that routes both rounds' cells. Both repair against sign-off's own
-# extraction and timing of the routed database, which come first.
+# ECO on the routed database: a functional round, then a shift round, each
+# routing its own cells. Incremental routing only routes nets made in its own
+# session, so a round cannot leave its cells to the next. Both repair against
+# sign-off's own extraction and timing of the routed database, which come
+# first.
 ECO := build/flow/results/ihp-sg13g2/judith_bsf/eco
 ECO_REPORTS := build/flow/reports/ihp-sg13g2/judith_bsf/eco
 ROUTED_SIGNOFF := build/signoff/routed
@@ -91,11 +96,9 @@ routed-timing: final
 
 eco: routed-timing
 	mkdir -p $(ECO) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/judith_bsf/eco
-	ECO_MODE=func ECO_ROUTE=0 ECO_CLOCK_TRIM="$(ECO_CLOCK_TRIM)" \
-		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb \
-		ECO_CHANGED_OUT=$(ECO)/eco_func_cells.txt $(ECO_RUN)
-	ECO_MODE=shift ECO_ROUTE=1 ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb \
-		ECO_CHANGED_IN=$(ECO)/eco_func_cells.txt $(ECO_RUN)
+	ECO_MODE=func ECO_CLOCK_TRIM="$(ECO_CLOCK_TRIM)" \
+		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb $(ECO_RUN)
+	ECO_MODE=shift ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb $(ECO_RUN)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
 	$(ORFS_VARIANT)=eco do-6_report do-gds
 

@@ -154,28 +154,6 @@ foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
 
-# A round without routing hands its cells to the next one
-if {[info exists ::env(ECO_CHANGED_IN)]} {
-  set channel [open $::env(ECO_CHANGED_IN)]
-  foreach name [read $channel] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && $inst ni $changed_cells} {
-      lappend changed_cells $inst
-    }
-  }
-  close $channel
-}
-if {!$::env(ECO_ROUTE)} {
-  set channel [open $::env(ECO_CHANGED_OUT) w]
-  foreach inst $changed_cells {
-    puts $channel [list [$inst getName]]
-  }
-  close $channel
-  puts "eco: [llength $changed_cells] new, resized or moved cells, routed in the next round"
-  write_db $::env(ECO_OUTPUT)
-  exit
-}
-
 # Nets of those cells are routed again
 set changed_nets {}
 foreach inst $changed_cells {
@@ -183,19 +161,6 @@ foreach inst $changed_cells {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set changed_nets [$net getName] $net
-    }
-  }
-}
-# Nets made by an earlier round have no route yet, and incremental global
-# routing knows only the nets whose pins change in this session, so every
-# pin of a changed cell is connected again (r07: 67 nets of the functional
-# round were left unrouted)
-foreach inst $changed_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      $iterm disconnect
-      $iterm connect $net
     }
   }
 }
