@@ -17,6 +17,17 @@ proc ::rename_clashing_nets {} {
   puts "clock repair: $renamed nets renamed apart from instances"
 }
 
+# Middle of a group of loads, each given as {pin x y}
+proc ::load_centre {group} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $group {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
 # Clock buffers over the fanout limit
 # The tree builder can give a small region's register tree a single level,
 # whose root then drives every leaf buffer of the region (32 in r07). The
@@ -60,14 +71,8 @@ proc ::split_clock_fanout {limit} {
     }
     set groups [::load_groups $loads [expr {$limit - 1}]]
     foreach group $groups {
-      set centre_x 0.0
-      set centre_y 0.0
-      foreach load $group {
-        set centre_x [expr {$centre_x + [lindex $load 1] / [llength $group]}]
-        set centre_y [expr {$centre_y + [lindex $load 2] / [llength $group]}]
-      }
       insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] \
-        -load_pins [lmap load $group {lindex $load 0}] -location [list $centre_x $centre_y] \
+        -load_pins [lmap load $group {lindex $load 0}] -location [::load_centre $group] \
         -buffer_name clock_split -net_name clock_split_net
       incr buffers
     }

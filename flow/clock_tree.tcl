@@ -86,6 +86,8 @@ foreach {branch net pins} $branches {
 }
 puts "clock root: [llength $leaf_pins] clk_f leaves, [llength $capture_pins] capture registers"
 
+source $::env(BSF_FLOW)/clock_repair.tcl
+
 # Loads by their nearest centre, leaving out centres that get none
 proc ::nearest_centres {loads centres} {
   set members [lrepeat [llength $centres] {}]
@@ -145,16 +147,7 @@ proc ::region_trees {branch root_buffer region_count spacing} {
   # k-means
   for {set iteration 0} {$iteration < 40} {incr iteration} {
     set members [::nearest_centres $loads $centres]
-    set moved {}
-    foreach group $members {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach load $group {
-        set sum_x [expr {$sum_x + [lindex $load 1]}]
-        set sum_y [expr {$sum_y + [lindex $load 2]}]
-      }
-      lappend moved [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    }
+    set moved [lmap group $members {::load_centre $group}]
     if {$moved eq $centres} {
       break
     }
@@ -167,13 +160,8 @@ proc ::region_trees {branch root_buffer region_count spacing} {
   set region_cells {}
   set region 0
   foreach group $members {
-    set centre_x 0.0
-    set centre_y 0.0
-    foreach load $group {
-      set centre_x [expr {$centre_x + [lindex $load 1] / [llength $group]}]
-      set centre_y [expr {$centre_y + [lindex $load 2] / [llength $group]}]
-    }
-    set centre [list $centre_x $centre_y]
+    set centre [::load_centre $group]
+    lassign $centre centre_x centre_y
     set pins [lmap load $group {lindex $load 0}]
     set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net $root_net -load_pins $pins \
       -location $centre -buffer_name ${branch}_region -net_name ${branch}_region_net]]

@@ -89,3 +89,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 766,330
      - r06 clock trees, routing and a first sign-off
+   * - r07 frozen RTL, routed
+     - 926675a
+     - routed, sign-off timing
+     - -0.971 (clk_h)
+     - -9.21
+     - -0.359 (shift)
+     - 0
+     - 0
+     - 790,852
+     - r07 frozen RTL through routing, ECO and full sign-off
