@@ -611,9 +611,12 @@ Bits not listed read 0 and ignore writes. ``STATUS``, ``UNDERRUNS`` and
 ``FRAMES`` are copies of the core's values, synchronized to ``pclk``, and lag
 them by a few ``pclk`` cycles. ``STREAMING`` is high from the first overhead
 slot of a stripe to its end slot. The other ``STATUS`` bits are sticky, and
-they, ``UNDERRUNS`` and ``FRAMES`` clear when an enable takes effect. If a
-status bit rises in the same cycle as a write of 1 clears it in
-``IRQ_STATUS``, the bit stays set.
+they, ``UNDERRUNS`` and ``FRAMES`` clear when an enable takes effect. The
+counters cross to ``pclk`` in Gray code, which changes one bit per count, but
+the clear changes several bits at once, so a read within about two ``pclk``
+cycles of the clear may return neither the old count nor 0. Software reads
+the counters after ``STREAMING`` has risen. If a status bit rises in the same
+cycle as a write of 1 clears it in ``IRQ_STATUS``, the bit stays set.
 
 A delay field is stored clamped to ``SKEW_DEPTH - 1`` and reads back clamped.
 At depth 6, for example, a written 15 reads back as 5.

@@ -172,9 +172,14 @@ dict for {name net} $changed_nets {
 puts "eco: [llength $changed_cells] new, resized or moved cells, [dict size $changed_nets] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
-if {[check_antennas]} {
+# Routing round the diodes can break the rule on another net (r07: one hold
+# buffer's input at a ratio of 1,013 after a single repair)
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+}
+if {[check_antennas]} {
+  error "eco: antenna violations remain after three repairs"
 }
 
 # Every net with two or more pins has a route

@@ -9,79 +9,102 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed layout](doc/images/judith_bsf_placed.png)
+![Routed layout](runs/images/r07_routed.png)
 
-The picture is the placed database of the CI flow at commit 510d940: the eight SRAMs in two columns of
-pairs facing their channels, the input column on the west, the skew, packer and APB column on the east, and
-the estimator and clock root in the south band.
+The picture is the routed database of run r07 after its ECO: the eight SRAMs in two columns of pairs facing
+their channels, the input column on the west, the skew, packer and APB column on the east, and the
+estimator and clock root in the south band. The `clk_h` trees by region are in `runs/images/r07_clk_h_tree.png`.
+
+## Status
+
+**RTL freeze** is declared at commit 6b66124. The routed run r07 used the RTL of 926675a, whose logic the
+frozen RTL keeps (6b66124 rewrote one process of the stripe buffer in a form that Icarus elaborates). Any
+later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+
+**Outline**, fixed at freeze: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, a 3:2
+rectangle in which the scan netlist of the frozen RTL and the eight SRAMs fill 56.0% of the core (derivation
+in *Judith-BSF floorplan*, Outline).
+
+@@SIGNOFF_STATUS@@
 
 ## Targets and results
 
-The design is **not signed off**. The committed flow has been run through placement with scan (run r05). A
-routed trial of an earlier netlist without scan (run r06) went through the planned clock trees, routing, GDS,
-a first ECO and a full `signoff` run: routing, antenna, DRC, LVS and equivalence passed there, while setup
-missed by 0.668 ns on one half-cycle path and electrical, clock and crossing items stayed open. Every known
-miss stands in `signoff/pending`.
+Figures come from run r07 (`runs/r07_frozen_rtl_routed.rst`), on the ECO database at commit @@COMMIT@@,
+unless the row says otherwise.
 
-| Target | Specification | Measured | Where |
-|---|---|---|---|
-| Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
-| Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction; 26 `clk_f` cycles to the link | bench `+test=step` |
-| `clk_f` setup, slow corner | 5.682 ns period | +0.217 ns worst slack, placed, ideal clocks | run r05 |
-| `clk_h` setup, slow corner | 11.364 ns period | +0.551 ns worst slack, placed, ideal clocks | run r05 |
-| `clk_q` setup, slow corner | 22.728 ns period | +1.435 ns worst slack, placed, ideal clocks | run r05 |
-| Hold, fast corner | 0 ns after 50 ps uncertainty | +0.099 ns worst, placed, ideal clocks | run r05 |
-| Skew within and between domains | 0.6 ns | domains within 0.49 ns, worst crossing pair -0.52 ns (slow) | run r06 after ECO, earlier netlist |
-| Insertion delay | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.61 `clk_f`, 3.16 `clk_h`, 3.31 `clk_q` ns (slow) | run r06 after ECO, earlier netlist |
-| Utilization | 56% in a 3:2 core | 56.0%, core 2,272.32 x 1,515.78 um | run r05 |
-| Cells | about 31,000 placed | 54,725 placed standard cells | run r05 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS in both modes at both corners | lock, design, bench (12 of 12 runs), mutants (27 of 30, 20 of 20 control) and the early checks pass | CI |
+@@TARGETS@@
 
-The cell count is far above the plan's estimate. The estimator's loop and error arithmetic alone is about
-19,000 cells, and there is one tie cell for every tied pin. `SKEW_DEPTH` is set to 6, the end of its legal
-range nearest the planned count. The specification's locked planned size for the sign-off size check is
-62,000 cells.
+The cell count is far above the requirements' estimate. The estimator's loop and error arithmetic alone is
+about 19,000 cells, and there is one tie cell for every tied pin. `SKEW_DEPTH` is 6, the end of its legal range
+nearest the planned count. The specification's planned size for the sign-off size check is 62,000 cells.
 
 ## What is open
 
-- Three of the thirty drawn mutants survive. Each is argued in the bench's notes to change no port, but the
-  tool's equivalence proof did not finish on any of them.
-- The committed flow with scan has not yet been taken past placement, so no routed database, sign-off run,
-  skew report, IR drop figure or hand-off view exists for it. `make signoff` runs that whole chain.
-- Setup at the slow corner on the half-cycle read-address path (-0.668 ns in r06). Its logic is the
-  address add behind the crossing capture, and moving that add ahead of the capture register is the next
-  RTL change.
-- Extraction gave 0.17 ns less `clk_h` insertion than the flow's estimate (r06), which the ECO trimmed, and
-  the crossings of the configuration and status have no `[[crossing]]` entries yet.
+Every failing sign-off item stands in `signoff/pending` with its figure. Beyond those:
+
+- The ECO's shift round, which repairs hold in the shift constraints, has not run on the signed-off database;
+  `make eco` now runs it after the functional round, each round routing its own cells, but that sequence has
+  not been run to the end.
+- A clean rebuild of the frozen RTL gives a netlist 44 cells different from r07's (the rewritten process of
+  6b66124 synthesizes slightly differently), so `make signoff` from a clean checkout builds a new layout that
+  has not been run yet. Its clock trims (`ECO_CLOCK_TRIM`) are r07's.
+- Three of the thirty drawn mutants survive. Each changes no port, but sign-off's equivalence proof did not
+  finish on them. The estimator's velocity saturation branch is the only RTL branch no bench run reaches.
+- The Liberty views carry no arcs for the ports timed by `clk_h` and `clk_q`, which are declared on the block's
+  own clock muxes, and no on-chip variation; the integration notes say how the chip times them.
+- The IR drop figure assumes a chip TopMetal2 grid at the block's own strap pitch over the block.
+- The routed clock alignment simulation annotates delays on the clock network and the registers only; other
+  gates and the SRAM read arcs run without delay.
 - Synthesis runs without ABC, because ABC took over eight minutes on the estimator's products. A plain Yosys
-  mapping with ABC gives about 29,500 cells and 0.50 mm2 where the flow's netlist has 52,000 cells and
-  0.72 mm2, so the flow's synthesis script is the largest lever on the cell count and the outline.
-- RTL freeze has not been declared. The outline above follows the present netlist and is fixed at freeze.
+  mapping with ABC gives about 29,500 cells where the flow's netlist has 49,000, so synthesis is the largest
+  lever on the cell count and the outline for a later revision.
+- A counter read within about two `pclk` cycles of a stripe start can mix old and cleared bits, since the
+  Gray-coded counters clear in one step. The interface document tells software to read them after
+  `STREAMING` has risen; the design does not prevent it.
+- DR-8 at `SKEW_DEPTH` 12 cannot be run, because the bench may not override parameters.
 
 ## Using it
 
 The tools the project needs are installed on the build machine: `signoff` (the project's sign-off command),
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
-the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with NumPy.
+Magic and Netgen (which `signoff` runs), the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with NumPy.
 
 The test command, which CI runs, is
 
     make test
 
-It checks that the model's test cases regenerate unchanged, runs the four-state simulation and the clock
-alignment simulation in Icarus, and runs `signoff` on the lock, the design description, the bench and the mutants. CI then
-runs `make ci-flow`, synthesis through placement with the floorplan and scan checks, and `signoff --early` on
-the placed database.
+It checks that the model's test cases and the IR drop feed points regenerate unchanged, runs the four-state
+simulation and the clock alignment simulation in Icarus, and runs `signoff` on the lock, the design
+description, the bench, coverage and the mutants. CI then runs `make ci-flow`, synthesis through placement
+with the floorplan and scan checks, and `signoff --early` on the placed database.
+
+| Target | What it does |
+|---|---|
+| `make signoff` | synthesis to GDS, sign-off's timing of the routed database, the ECO, the full `signoff run` and the project's own checks; its failures are the next work |
+| `make views` | hand-off views of the ECO database: GDS, LEF, netlists, SPEF for each corner, Liberty and SDC for each mode and corner |
+| `make own-checks` | the project's own checks on the signed-off database (below) |
+| `make own-checks-negative` | each own check on a bad input made at run time; fails unless every check fails |
+| `make place`, `cts`, `route`, `final`, `eco` | one stage of the flow and what it needs |
+
+`signoff` is the project's sign-off. The project's own checks cover what it does not measure:
+
+| Check | Target | What it checks |
+|---|---|---|
+| Clock skew and insertion | `skew-slow`, `skew-fast` | every crossing register pair within 0.6 ns, skew within each domain, mean insertion against 2.7 and 3.2 ns within 5% (slow corner) |
+| Clock alignment, RTL | `clock-alignment` | every `clk_h` and `clk_q` rising edge on a `clk_f` rising edge after reset, replica dividers and phase against `phase_sync` |
+| Clock alignment, routed | `clock-alignment-routed` | the same at every register clock pin of the routed netlist with SDF delays of each corner, within 1.1 ns of a `clk_f` register edge (0.5 ns between the targets plus a domain's 0.6 ns) and 0.6 ns on each crossing pair |
+| Four-state simulation | `xcheck` | no control output unknown while reset is held or after it |
+| Floorplan | `floorplan-check` | utilization of the scan netlist and SRAMs at 56 +/- 2%, the 3:2 outline, macros, keep-outs, pins, layers, supplies, chain lengths |
+| Scan shift | `scan-shift` | a pattern through every chain of the routed netlist to `scan_out` |
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `judith_bsf` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
-| `tests/` | generated cases, four-state, clock alignment and scan shift benches |
+| `tests/` | generated cases, four-state, clock alignment and scan shift benches, negative runs of the own checks |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan and clock-tree hooks |
-| `scripts/` | floorplan and scan check, scan shift simulation, layout picture, clock skew report |
+| `scripts/` | floorplan check, scan shift simulation, clock skew report, SDF and view writers, IR drop feed points, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, clocking, floorplan, integration notes, design review |
 | `runs/` | table of flow runs and a record of each run that decided something |
