@@ -265,9 +265,29 @@ example, with 45% of the ``clk_f`` sinks on the branch at 2.95 ns and the rest
 at 2.50 ns, the mean is 2.70 ns, the ``clk_f`` skew 0.45 ns and the crossing
 skew 0.25 ns.
 
-The fraction and the integer row take a similar path from ``C`` in the south
-band to the falling-edge address registers in the two channels. This is the
-longest wire in the block and has the 5.341 ns half period.
+The read rows, even-row addresses and window comparisons of each group are
+registered in the stripe buffer a cycle ahead, from the estimator's register,
+so the falling-edge address and enable registers in the two channels take
+them straight from registers over the longest wires in the block, within the
+5.341 ns half period. Only the slot flag and the row-written flag still pass
+a few gates on that path, before the enables' last gate.
+
+Clock trees
+-----------
+
+Each branch starts at a strong buffer beside the clock root: the ``clk_f``
+leaves, the packer's capture branch, ``clk_h``, ``clk_q`` and ``pclk``. One
+``clk_h`` tree over the whole core put its branch points in the free row
+between the SRAM pairs and reached the channels by leaf wires of 500 um and
+more, so ``clk_h`` is split into eight regions of loads, grouped by k-means on
+their positions after the falling-edge registers' clock inverters are cloned
+beside them. Each region has a tree of its own, fed from the branch root by a
+repeater every 600 um, which keeps the root within the fanout limit of 8.
+After the tree, a clock buffer that drives more than eight loads has them
+split behind buffers of its own, early leaves are delayed into a 0.45 ns
+window of the latest, and each branch root is padded to its target from the
+placement estimate. The ECO trims the ``clk_f`` branches by what the project's
+clock check measures on the routed database with extracted parasitics.
 
 Port paths
 ----------
