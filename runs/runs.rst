@@ -99,3 +99,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 790,852
      - r07 frozen RTL through routing, ECO and full sign-off
+   * - r07 ECO, functional round
+     - 926675a
+     - ECO, full sign-off
+     - -0.309 (clk_h)
+     - -0.58
+     - -0.345 (shift)
+     - 0
+     - 0
+     - 792,610
+     - r07 frozen RTL through routing, ECO and full sign-off

@@ -25,14 +25,36 @@ later RTL change needs a reason from a report, a review or a failing test, recor
 rectangle in which the scan netlist of the frozen RTL and the eight SRAMs fill 56.0% of the core (derivation
 in *Judith-BSF floorplan*, Outline).
 
-@@SIGNOFF_STATUS@@
+The design is **not signed off**. The full `signoff run` of run r07's ECO database passed 25 checks, DRC,
+LVS, routing, gate-level simulation, the RTL proof, crossings, power and IR drop among them, and failed three
+items: setup at the slow corner by 0.309 ns on two half-cycle endpoints, hold in the shift mode by 0.345 ns on
+the `pclk` synchronizers (the ECO's shift round was not run on that database), and one net over the antenna
+ratio at an ECO hold buffer. Each stands in `signoff/pending` with its figure and cause. The run printed
+SIGNOFF FAIL because the pending list still held rows of r06 that no longer failed; those rows are gone. The
+project's own checks all pass on the same database.
 
 ## Targets and results
 
-Figures come from run r07 (`runs/r07_frozen_rtl_routed.rst`), on the ECO database at commit @@COMMIT@@,
-unless the row says otherwise.
+Figures come from run r07 (`runs/r07_frozen_rtl_routed.rst`): the RTL of 926675a through the flow of
+9aaf5ac, one routed functional ECO round (the record names its script) and the sign-off configuration of
+e65da2d, unless the row says otherwise.
 
-@@TARGETS@@
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
+| Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction; 26 `clk_f` cycles to the link | bench `+test=step` |
+| Setup, functional mode | 0 ns at every corner | -0.309 ns at slow on 2 endpoints (half-cycle read enables behind `u_buffer/slot_row`); met at typical and fast | sign-off `slack` |
+| Hold, functional mode | 0 ns at every corner | met at every corner | sign-off `slack` |
+| Setup and hold, shift mode | 0 ns at every corner | setup met; hold -0.345 ns at slow on 62 endpoints (`pclk` synchronizers), shift round of the ECO not run | sign-off `slack` |
+| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.701 `clk_f`, 3.205 `clk_h`, 3.152 `clk_q` ns | own check `skew-slow` |
+| Skew within a domain | 0.6 ns at both corners | 0.109 / 0.541 / 0.271 ns slow, 0.044 / 0.294 / 0.151 ns fast (`clk_f` / `clk_h` / `clk_q`) | own checks `skew-slow`, `skew-fast` |
+| Skew at crossing registers | 0.6 ns at both corners | worst -0.599 ns slow, -0.246 ns fast (`clk_h` staging to the packer capture) | own checks `skew-slow`, `skew-fast` |
+| Divided edges on `clk_f` edges | every edge after reset | all edges of 254 cycles at every register clock pin, within 0.761 ns slow and 0.369 ns fast of a `clk_f` register edge | own check `clock-alignment-routed` |
+| Utilization | 56% in a 3:2 core | 56.0% placed (scan netlist), 58.0% with the tree, repair and ECO cells | own check `floorplan-check` |
+| Cells | about 31,000 placed; 62,000 planned for sign-off | 49,263 synthesized with the SRAMs, 57,635 standard cells final (792,610 um2) | sign-off `size` |
+| Static IR drop | 3% per rail | 0.12% `VDD`, 0.16% `VSS` | sign-off `ir` |
+| Power | | 70.9 mW on the workload, typical corner | sign-off `power` |
+| Sign-off | SIGNOFF PASS in both modes at both corners | 25 checks passed; slack and antenna fail (three pending rows) | sign-off, full run |
 
 The cell count is far above the requirements' estimate. The estimator's loop and error arithmetic alone is
 about 19,000 cells, and there is one tie cell for every tied pin. `SKEW_DEPTH` is 6, the end of its legal range
@@ -42,6 +64,9 @@ nearest the planned count. The specification's planned size for the sign-off siz
 
 Every failing sign-off item stands in `signoff/pending` with its figure. Beyond those:
 
+- The setup miss needs one more RTL change, which r07's sign-off report gives the reason for: register each
+  group's two read enables in the stripe buffer, for a row written at the slot's edge and not, as the window
+  comparisons already are, so that `slot_row` no longer fans out ahead of the falling-edge enables.
 - The ECO's shift round, which repairs hold in the shift constraints, has not run on the signed-off database;
   `make eco` now runs it after the functional round, each round routing its own cells, but that sequence has
   not been run to the end.
