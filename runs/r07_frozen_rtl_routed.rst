@@ -263,6 +263,12 @@ slew and port-register checks. The ``rtl`` check proves the final netlist,
 synthesized from 926675a, equal to the frozen RTL of 6b66124. Static drop is
 0.12% on ``VDD`` and 0.16% on ``VSS`` (1.38 and 1.95 mV).
 
+For DR-10, hold passes at every corner in the functional mode, and a query of
+the ECO database found no delay or hold cell ahead of any of the SRAMs' 2,496
+input pins. For DR-12, the replica and phase registers sit on the ``clk_f``
+leaf branch (2.536 to 2.539 ns in the routed alignment simulation at slow),
+and hold passes on them in both modes.
+
 The remaining setup miss is the half-cycle path that the read-enable change
 of 926675a shortened but did not remove: ``slot_row`` fans out to all four
 groups before the enables' last gates. The planned change registers each
