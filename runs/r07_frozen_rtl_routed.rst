@@ -267,7 +267,10 @@ For DR-10, hold passes at every corner in the functional mode, and a query of
 the ECO database found no delay or hold cell ahead of any of the SRAMs' 2,496
 input pins. For DR-12, the replica and phase registers sit on the ``clk_f``
 leaf branch (2.536 to 2.539 ns in the routed alignment simulation at slow),
-and hold passes on them in both modes.
+and hold passes on them in the functional mode at every corner. The shift
+mode's report gives only its worst paths, all into the ``pclk``
+synchronizers, so whether a phase register is among its 62 to 90 hold misses
+was not read.
 
 The remaining setup miss is the half-cycle path that the read-enable change
 of 926675a shortened but did not remove: ``slot_row`` fans out to all four
