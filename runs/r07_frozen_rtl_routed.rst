@@ -252,6 +252,14 @@ the rows under which nothing failed were reported for removal)::
    figures: bench_frame_cycles=257 synth_cells=49263 die_area_um2=3.5269e+06 core_area_um2=3.4443e+06 cell_area_um2=7.9261e+05 wire_length_um=2.6417e+06 power_mw=70.907 period_ns=5.682 setup_slack_ns=-0.30868 hold_slack_ns=-0.34482 timed_endpoints=23180
    SIGNOFF FAIL judith_bsf (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
+With the pending list updated, ``signoff run ... --only
+antenna,slack,clocks,electrical`` on the same database read::
+
+   OPEN  antenna      0 of 1 items passed, 87 s
+   PASS  electrical   19 of 19 items passed, 162 s
+   OPEN  slack        35 of 39 items passed, 162 s
+   PASS  clocks       19 of 19 items passed, 411 s
+
 DRC with the extra rules took 55 minutes and found nothing; LVS, gate-level
 simulation from three random starts and from all ones (24 runs), the RTL
 proof, equivalence, crossings, the power of the workload (70.9 mW) and the

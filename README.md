@@ -30,8 +30,9 @@ LVS, routing, gate-level simulation, the RTL proof, crossings, power and IR drop
 items: setup at the slow corner by 0.309 ns on two half-cycle endpoints, hold in the shift mode by 0.345 ns on
 the `pclk` synchronizers (the ECO's shift round was not run on that database), and one net over the antenna
 ratio at an ECO hold buffer. Each stands in `signoff/pending` with its figure and cause. The run printed
-SIGNOFF FAIL because the pending list still held rows of r06 that no longer failed; those rows are gone. The
-project's own checks all pass on the same database.
+SIGNOFF FAIL because the pending list still held rows of r06 that no longer failed; those rows are gone, and
+a rerun of the antenna, slack, clocks and electrical checks with the present list reads OPEN for antenna and
+slack and PASS for the other two. The project's own checks all pass on the same database.
 
 ## Targets and results
 
