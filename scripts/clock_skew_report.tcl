@@ -3,14 +3,8 @@
 #   CLOCK_REPORT_ODB=6_final.odb CLOCK_REPORT_SPEF=slow.spef CLOCK_REPORT_CORNER=slow \
 #     openroad -exit -no_init scripts/clock_skew_report.tcl
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/corner_design.tcl
 set corner [setting CLOCK_REPORT_CORNER slow]
 set skew_limit [setting CLOCK_REPORT_SKEW_LIMIT 0.6]
 set targets [dict create clk_f [setting CLOCK_REPORT_CLK_F_TARGET 2.7] \
@@ -19,16 +13,13 @@ set tolerance_pct [setting CLOCK_REPORT_TOLERANCE_PCT 5]
 set domains {clk_f clk_h clk_q}
 
 # Design at one corner
-set corner_libs [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}]
-if {![dict exists $corner_libs $corner]} {
+if {$corner ni {slow fast}} {
   puts "ERROR: CLOCK_REPORT_CORNER is $corner, not slow or fast"
   exit 2
 }
-lassign [dict get $corner_libs $corner] cell_lib sram_lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$cell_lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$sram_lib
+foreach library [corner_libraries $corner] {
+  read_liberty $library
+}
 read_db $::env(CLOCK_REPORT_ODB)
 set ::clock_tree_built 1
 read_sdc [setting CLOCK_REPORT_SDC $root/flow/judith_bsf.sdc]

@@ -3,21 +3,12 @@
 #   SDF_ODB=6_final.odb SDF_SPEF=slow.spef SDF_CORNER=slow SDF_OUTPUT=slow.sdf \
 #     openroad -exit -no_init scripts/write_sdf.tcl
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/corner_design.tcl
 set corner [setting SDF_CORNER slow]
 
 # Design at one corner
-set corner_libs [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}]
-if {![dict exists $corner_libs $corner]} {
+if {$corner ni {slow fast}} {
   puts "ERROR: SDF_CORNER is $corner, not slow or fast"
   exit 2
 }
@@ -27,9 +18,9 @@ foreach name {SDF_ODB SDF_SPEF SDF_OUTPUT} {
     exit 2
   }
 }
-lassign [dict get $corner_libs $corner] cell_lib sram_lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$cell_lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$sram_lib
+foreach library [corner_libraries $corner] {
+  read_liberty $library
+}
 read_db $::env(SDF_ODB)
 
 # Functional constraints as sign-off reads them, with scan_en held low.

@@ -9,14 +9,7 @@ set step $::env(VIEWS_STEP)
 set out $::env(VIEWS_OUT)
 set design judith_bsf
 
-# Libraries by corner
-set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sram RM_IHPSG13_2P_512x32_c2_bm_bist
-set corner_libs [dict create \
-  slow_1p08V_125C [list $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram}_slow_1p08V_125C.lib] \
-  typ_1p20V_25C [list $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram}_typ_1p20V_25C.lib] \
-  fast_1p32V_m40C [list $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram}_fast_1p32V_m55C.lib]]
+source $root/scripts/corner_design.tcl
 
 # The kit's extraction rules are nominal. The slow corner takes 12% more
 # wire capacitance and the fast corner 12% less, as the sign-off extraction
@@ -27,8 +20,8 @@ set mode_sdc [dict create func $root/flow/judith_bsf.sdc shift $root/flow/judith
 
 proc corner_setting {} {
   set corner $::env(VIEWS_CORNER)
-  if {![dict exists $::corner_libs $corner]} {
-    error "VIEWS_CORNER is $corner, not one of [dict keys $::corner_libs]"
+  if {![dict exists $::capacitance_scale $corner]} {
+    error "VIEWS_CORNER is $corner, not one of [dict keys $::capacitance_scale]"
   }
   return $corner
 }
@@ -81,7 +74,7 @@ switch $step {
     # Design at one corner
     # With several corners loaded, a divided clock takes the slow corner's
     # latency up to its divider, and the fast model would get slow delays.
-    foreach lib [dict get $corner_libs $corner] {
+    foreach lib [corner_libraries $corner] {
       read_liberty $lib
     }
     read_db $::env(VIEWS_ODB)
