@@ -1,6 +1,6 @@
 // One eight-column group of the stripe buffer: its even-row and odd-row SRAMs and eight interpolator lanes.
-// In a row slot the group takes the read window and addresses that the stripe buffer registered a cycle
-// ahead, and launches both reads on the falling edge.
+// In a row slot the group takes the read window, read enables and addresses that the stripe buffer
+// registered a cycle ahead, and launches both reads on the falling edge.
 // The words are captured on the second rising edge, put in row order by the parity of the row, and
 // interpolated by the fraction of the same slot into the lane result register on the third. A word that
 // is not read (underrun, stale, or a row below zero) enters the lanes as zero doses.
@@ -63,8 +63,11 @@ module bsf_group
   assign below_window = ~second_negative & (first_negative ? zero_stale : first_stale);
   assign slot_underrun = slot_row & beyond_written;
   assign slot_stale = slot_row & ~beyond_written & below_window;
-  assign read_first = slot_row & ~beyond_written & ~below_window & ~first_negative;
-  assign read_second = slot_row & ~beyond_written & ~below_window & ~second_negative;
+  // The enables were formed from the same window a cycle ahead, so the falling-edge launch sees only the
+  // row written at the slot's edge and the row parity behind its registers.
+  assign read_first = row_written ? read_window.read_first_if_written : read_window.read_first_if_not_written;
+  assign read_second = row_written ? read_window.read_second_if_written
+                                   : read_window.read_second_if_not_written;
 
   // SRAM inputs on the falling edge
   always_ff @(negedge clk_h or negedge clk_h_reset_n) begin

@@ -69,8 +69,13 @@ package bsf_pkg;
     logic [31:0] stamp;
   } stage_error_t;
 
-  // Read window of one group against the stage error, from a row written or not at the slot's edge
+  // Read window of one group against the stage error, from a row written or not at the slot's edge, and
+  // the read enables of the slot's first (row r) and second (row r + 1) word that follow from it
   typedef struct packed {
+    logic read_first_if_written;
+    logic read_first_if_not_written;
+    logic read_second_if_written;
+    logic read_second_if_not_written;
     logic beyond_if_written;
     logic beyond_if_not_written;
     logic stale_if_written;

@@ -2,8 +2,8 @@
 // The sequencer waits in prefill until the captured stage error carries the start flag, then issues one
 // overhead slot and 256 row slots per frame, one slot a cycle, until a disable ends the stripe at a frame
 // boundary. Rows written (W) and the row index (j) give the window of rows that a slot may read; each
-// group's window comparisons and read addresses are registered a cycle ahead, and the slot tags follow each
-// slot to the link.
+// group's window comparisons, read enables and read addresses are registered a cycle ahead, and the slot
+// tags follow each slot to the link.
 
 module bsf_stripe_buffer
   import bsf_pkg::*;
@@ -66,6 +66,7 @@ module bsf_stripe_buffer
   logic slot_overhead;
   logic [8:0] slot_index;
   logic [8:0] slot_index_next;
+  logic slot_row_next;
   logic stripe_first;
   logic [23:0] row_index;
   logic [23:0] row_index_next;
@@ -155,6 +156,8 @@ module bsf_stripe_buffer
     endcase
   end
 
+  assign slot_row_next = (state_next == STATE_STREAM) & (slot_index_next != 9'd0);
+
   always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
     if (!clk_h_reset_n) begin
       state <= STATE_IDLE;
@@ -172,7 +175,7 @@ module bsf_stripe_buffer
       streaming <= (state_next == STATE_STREAM) | (state_next == STATE_FINAL);
       stripe_open <= (state_next == STATE_PREFILL) | (state_next == STATE_STREAM);
       slot_overhead <= ((state_next == STATE_STREAM) & (slot_index_next == 9'd0)) | (state_next == STATE_FINAL);
-      slot_row <= (state_next == STATE_STREAM) & (slot_index_next != 9'd0);
+      slot_row <= slot_row_next;
       stripe_first <= state == STATE_PREFILL;
       frame_toggle <= frame_toggle ^ (((state_next == STATE_STREAM) & (slot_index_next == 9'd0))
                                       | (state_next == STATE_FINAL));
@@ -230,11 +233,13 @@ module bsf_stripe_buffer
                   : (|row_index[23:10]) ? 11'd1024
                   : {1'b0, row_index[9:0]} + 11'(slot_row);
 
-  // Read rows and window of the next slot
+  // Read rows, window and read enables of the next slot
   // The stage error that the capture register takes at this edge is used here already, so that the
   // groups launch their reads on the falling edge straight from registers. A row written at the edge that
-  // begins the slot moves the underrun and stale limits up by one, so both results are kept. Row r + 1 of
-  // an odd r is the next even row, and of an even r it shares the even address of r.
+  // begins the slot moves the underrun and stale limits up by one, so both results are kept. A slot reads
+  // a word only if it is a row slot, the row is written and not stale, and the row is not below zero; for
+  // the first word the stale limit is that of row r, for the second that of row 0 when r is -1. Row r + 1
+  // of an odd r is the next even row, and of an even r it shares the even address of r.
   assign error_next = 10'(stage_error.row);
 
   always_comb begin
@@ -252,6 +257,17 @@ module bsf_stripe_buffer
       window.zero_stale_if_not_written = negative_next[group] < stale_next[group];
       window.first_negative = error_next < negative_next[group];
       window.second_negative = (error_next + 10'sd1) < negative_next[group];
+      window.read_first_if_written = slot_row_next & ~window.beyond_if_written & ~window.first_negative
+                                   & ~window.stale_if_written;
+      window.read_first_if_not_written = slot_row_next & ~window.beyond_if_not_written & ~window.first_negative
+                                       & ~window.stale_if_not_written;
+      window.read_second_if_written = slot_row_next & ~window.beyond_if_written & ~window.second_negative
+                                    & ~(window.first_negative ? window.zero_stale_if_written
+                                                              : window.stale_if_written);
+      window.read_second_if_not_written = slot_row_next & ~window.beyond_if_not_written
+                                        & ~window.second_negative
+                                        & ~(window.first_negative ? window.zero_stale_if_not_written
+                                                                  : window.stale_if_not_written);
       window_next[group] = window;
     end
   end
