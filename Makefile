@@ -82,11 +82,11 @@ ECO_RUN = ECO_SPEF_SLOW=$(wildcard $(ROUTED_SIGNOFF)/parasitics/slow_*.spef) \
 	ECO_SPEF_FAST=$(wildcard $(ROUTED_SIGNOFF)/parasitics/fast_*.spef) \
 	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" \
 	openroad -threads $(THREADS) -exit -no_init flow/eco.tcl
-# Delay ahead of a branch root, in ns, from the project's clock check on the
-# routed database (run r07: clk_f 2.560 ns against 2.7, and packer capture
-# pairs 0.626 ns early; the fanout split puts one buffer more on the capture
-# branch)
-ECO_CLOCK_TRIM ?= clk_f_leaf 0.14 clk_f_capture 0.05
+# Delay ahead of a branch root, in ns: by default what the project's clock
+# check finds missing at the slow corner on the routed database, written to
+# ECO_TRIM; a value given here takes its place
+ECO_CLOCK_TRIM ?=
+ECO_TRIM := $(ROUTED_SIGNOFF)/clock_trim.txt
 
 # Its misses are what the ECO repairs, so only missing parasitics stop here
 routed-timing: final
@@ -96,7 +96,12 @@ routed-timing: final
 
 eco: routed-timing
 	mkdir -p $(ECO) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/judith_bsf/eco
-	ECO_MODE=func ECO_CLOCK_TRIM="$(ECO_CLOCK_TRIM)" \
+	rm -f $(ECO_TRIM)
+	CLOCK_REPORT_ODB=$(RESULTS)/6_final.odb CLOCK_REPORT_CORNER=slow CLOCK_REPORT_TRIM=$(ECO_TRIM) \
+		CLOCK_REPORT_SPEF=$(wildcard $(ROUTED_SIGNOFF)/parasitics/slow_*.spef) \
+		openroad -exit -no_init scripts/clock_skew_report.tcl > $(ROUTED_SIGNOFF)/clock_skew_slow.log 2>&1 || true
+	trim="$(ECO_CLOCK_TRIM)"; [ -n "$$trim" ] || trim="$$(cat $(ECO_TRIM))" && \
+		ECO_MODE=func ECO_CLOCK_TRIM="$$trim" \
 		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb $(ECO_RUN)
 	ECO_MODE=shift ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb $(ECO_RUN)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/

@@ -62,6 +62,10 @@ global_route -start_incremental
 # goes ahead of the branch root, the one whose delay comes closest; its
 # delay is the same in either mode.
 dict for {branch trim} [expr {[info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
+  if {$trim < 0.01} {
+    puts [format "eco: %s not trimmed (asked %.3f)" $branch $trim]
+    continue
+  }
   set root_pin [get_pins -of_objects [get_cells -hierarchical *${branch}_root*] -filter "direction == input"]
   set root_vertex [lindex [$root_pin vertices] 0]
   sta::find_timing 0

@@ -7,13 +7,20 @@ proc ::buffer_long_nets {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
   set nets [dict create]
+  # A violator line that does not parse, or names no pin or port, stops the ECO
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    if {![string match *VIOLATED* $line]} {
       continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      error "electrical: violator line not understood: $line"
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      continue
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "electrical: violator $name is neither a pin nor a port"
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {

@@ -55,8 +55,29 @@ proc register_of {pin} {
   return [get_full_name [get_cells -of_objects $pin]]
 }
 
+# Whether a clock pin hangs below a tree cell whose name matches, up through single-input cells
+proc behind_cell {pin pattern} {
+  for {set level 0} {$level < 40} {incr level} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match $pattern [get_full_name $cell]]} {
+      return 1
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set failures 0
 set clock_pin_of [dict create]
+set means [dict create]
+set capture_worst ""
 
 # Domain skew and mean insertion
 # The root dividers are clock-tree cells and are left out of clk_f.
@@ -77,6 +98,7 @@ foreach domain $domains {
   set high [lindex $sorted end]
   set skew [expr {$high - $low}]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  dict set means $domain $mean
   set target [dict get $targets $domain]
   set result PASS
   if {$skew > $skew_limit} {
@@ -138,6 +160,10 @@ foreach launch $domains {
       if {abs($difference) > abs($worst)} {
         set worst $difference
       }
+      if {$capture eq "clk_f" && ($capture_worst eq "" || $difference < $capture_worst)
+          && [behind_cell [get_pins $end_clock] *clk_f_capture_root*]} {
+        set capture_worst $difference
+      }
       set verdict ok
       if {abs($difference) > $skew_limit} {
         incr misses
@@ -164,6 +190,30 @@ if {$pair_file ne ""} {
   puts $channel [join $pair_lines \n]
   close $channel
   puts "\n[llength $pair_lines] pairs written to $pair_file"
+}
+
+# Clock trims for the ECO
+# The clk_f leaf branch is trimmed up to its insertion target, and the packer
+# capture branch until its earliest capture lies a margin inside the limit.
+# Branches that are late already get no trim.
+set trim_file [setting CLOCK_REPORT_TRIM ""]
+if {$trim_file ne ""} {
+  if {$corner ne "slow"} {
+    puts "ERROR: clock trims are taken at the slow corner only"
+    exit 2
+  }
+  if {$capture_worst eq ""} {
+    puts "ERROR: no crossing pair captures below the clk_f capture branch"
+    exit 2
+  }
+  set leaf_trim [expr {max(0.0, [dict get $targets clk_f] - [dict get $means clk_f])}]
+  set capture_floor [expr {[setting CLOCK_REPORT_TRIM_MARGIN 0.1] - $skew_limit}]
+  set capture_trim [expr {max(0.0, $capture_floor - $capture_worst)}]
+  set channel [open $trim_file w]
+  puts $channel [format "clk_f_leaf %.3f clk_f_capture %.3f" $leaf_trim $capture_trim]
+  close $channel
+  puts [format "\nclock trims: clk_f_leaf %.3f ns (mean %.3f), clk_f_capture %.3f ns (earliest capture %+.3f) in %s" \
+    $leaf_trim [dict get $means clk_f] $capture_trim $capture_worst $trim_file]
 }
 
 if {$failures} {
