@@ -33,7 +33,7 @@ if [ "$flops" -eq 0 ]; then
   echo "SCAN FAIL: no scan flops in $netlist"
   exit 1
 fi
-iverilog -g2012 -o "$out/scan.vvp" -s judith_bsf_scan_tb \
+iverilog -g2012 -I tests/common -o "$out/scan.vvp" -s judith_bsf_scan_tb \
   "$netlist" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

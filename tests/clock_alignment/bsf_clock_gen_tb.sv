@@ -49,35 +49,12 @@ module bsf_clock_gen_tb;
   logic previous_dfl_phase = 0;
 
   bsf_clock_gen dut (
-    .clk_f(clk_f),
-    .pclk(pclk),
     .scan_clk(1'b0),
     .scan_mode(1'b0),
-    .rst_n(rst_n),
-    .presetn(presetn),
-    .phase_sync(phase_sync),
-    .clk_f_tree(clk_f_tree),
-    .clk_h(clk_h),
-    .clk_q(clk_q),
-    .pclk_tree(pclk_tree),
-    .clk_f_reset_n(clk_f_reset_n),
-    .clk_h_reset_n(clk_h_reset_n),
-    .clk_q_reset_n(clk_q_reset_n),
-    .pclk_reset_n(pclk_reset_n),
-    .pclk_core_reset_n(pclk_core_reset_n),
-    .bm_phase(bm_phase),
-    .stg_phase(stg_phase),
-    .dfl_phase(dfl_phase),
-    .capture_phase(capture_phase)
+    .*
   );
 
-  initial
-    forever #(period_ns / 2.0) clk_f = ~clk_f;
-
-  initial begin
-    #3.3;
-    forever #10.0 pclk = ~pclk;
-  end
+  `include "bench_clocks.svh"
 
   task automatic report(input string message);
     errors++;

@@ -28,48 +28,13 @@ module judith_bsf_routed_clock_tb;
   real tolerance_ns = 0.020;
   string sdf_file;
 
-  logic clk_f = 0;
   logic rst_n = 0;
   logic presetn = 0;
   logic phase_sync = 1;
-  logic bm_phase;
-  logic stg_phase;
-  logic dfl_phase;
+  logic scan_mode = 0;
+  logic scan_en = 0;
 
-  judith_bsf dut (
-    .clk_f(clk_f),
-    .rst_n(rst_n),
-    .phase_sync(phase_sync),
-    .scan_clk(1'b0),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(8'h0),
-    .scan_out(),
-    .bm_data(128'h0),
-    .bm_valid(1'b0),
-    .bm_ready(),
-    .bm_phase(bm_phase),
-    .lnk_data(),
-    .lnk_valid(),
-    .lnk_sof(),
-    .stg_pos(32'h0),
-    .stg_valid(1'b0),
-    .stg_phase(stg_phase),
-    .dfl_track(),
-    .dfl_valid(),
-    .dfl_phase(dfl_phase),
-    .pclk(1'b0),
-    .presetn(presetn),
-    .apb_paddr(12'h0),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
-    .apb_pwrite(1'b0),
-    .apb_pwdata(32'h0),
-    .apb_prdata(),
-    .apb_pready(),
-    .apb_pslverr(),
-    .irq()
-  );
+  `include "judith_bsf_ports.svh"
 
   // Probe table
   domain_t probe_domain [PROBES];
@@ -371,6 +336,12 @@ module judith_bsf_routed_clock_tb;
     rst_n = 0;
   endtask
 
+  task automatic pulse_phase_sync();
+    phase_sync = 1;
+    wait_edges(1);
+    phase_sync = 0;
+  endtask
+
   initial begin
     if (!$value$plusargs("sdf=%s", sdf_file)) begin
       $display("ALIGNMENT FAIL: no +sdf given");
@@ -404,13 +375,9 @@ module judith_bsf_routed_clock_tb;
     wait_edges(6);
     rst_n = 1;
     wait_edges(13);
-    phase_sync = 1;
-    wait_edges(1);
-    phase_sync = 0;
+    pulse_phase_sync();
     wait_edges(61);
-    phase_sync = 1;
-    wait_edges(1);
-    phase_sync = 0;
+    pulse_phase_sync();
     wait_edges(60);
     @(posedge clk_f);
     #1;

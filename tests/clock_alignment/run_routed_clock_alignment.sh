@@ -94,7 +94,7 @@ sed 's/^`timescale 1ns\/10ps/`timescale 1ns\/1ps/' "$kit/sg13g2_stdcell/verilog/
 
 # Late delays (-Tmax) with wire delays (-ginterconnect). The bench comes
 # first, so that its timescale also holds for the netlist.
-iverilog -g2012 -gspecify -ginterconnect -Tmax -I "$out" -o "$out/routed_clock.vvp" -s judith_bsf_routed_clock_tb \
+iverilog -g2012 -gspecify -ginterconnect -Tmax -I "$out" -I tests/common -o "$out/routed_clock.vvp" -s judith_bsf_routed_clock_tb \
   tests/clock_alignment/judith_bsf_routed_clock_tb.sv \
   "$out/judith_bsf_icarus.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \

@@ -48,6 +48,32 @@ unmade() {
   } > "$dir/result.txt"
 }
 
+# Copy with a bad input, made by a command that names the change on a line
+# "negative: ..."
+bad_copy() {
+  dir=$1
+  copy=$2
+  description=$3
+  shift 3
+  if ! "$@" > "$dir/generate.log" 2>&1; then
+    echo "$description" > "$dir/bad_input.txt"
+    unmade "$dir"
+    return 1
+  fi
+  echo "$copy, $(sed -n 's/^negative: //p' "$dir/generate.log")" > "$dir/bad_input.txt"
+}
+
+# Copy of a database made by one of the OpenROAD scripts of this folder
+odb_copy() {
+  dir=$1
+  script=$2
+  input=$3
+  copy=$4
+  description=$5
+  bad_copy "$dir" "$copy" "$description" env NEGATIVE_INPUT="$input" NEGATIVE_OUTPUT="$copy" \
+    openroad -threads 1 -exit -no_init "tests/negative/$script"
+}
+
 # Copy of the sources with exactly one line changed
 # The check's runner is copied with them and runs unchanged in the copy,
 # because it reads rtl/ and design.json beside itself.
@@ -55,73 +81,60 @@ rtl_copy() {
   dir=$1
   file=$2
   script=$3
-  shift 3
+  description=$4
+  shift 4
+  echo "$description" > "$dir/bad_input.txt"
   mkdir -p "$dir/tree"
   tar -c design.json rtl "$@" | tar -x -C "$dir/tree"
   sed -i "$script" "$dir/tree/rtl/$file"
   diff "rtl/$file" "$dir/tree/rtl/$file" > "$dir/generate.log"
-  [ "$(grep -c '^<' "$dir/generate.log")" -eq 1 ]
+  if ! [ "$(grep -c '^<' "$dir/generate.log")" -eq 1 ]; then
+    unmade "$dir"
+    return 1
+  fi
+}
+
+# Empty folder of one check
+check_folder() {
+  dir=$out/$1
+  rm -rf "$dir"
+  mkdir -p "$dir"
 }
 
 # Four-state simulation
 xcheck() {
-  dir=$out/xcheck
-  rm -rf "$dir"
-  mkdir -p "$dir"
+  check_folder xcheck
   file=${xcheck_reset%%:*}
   register=${xcheck_reset##*:}
-  echo "RTL copy $dir/tree/rtl/$file without the reset of $register" > "$dir/bad_input.txt"
-  if ! rtl_copy "$dir" "$file" "0,/^ *$register <= [^;]*'[^;]*;$/{//d}" tests/xcheck; then
-    unmade "$dir"
-    return
-  fi
+  rtl_copy "$dir" "$file" "0,/^ *$register <= [^;]*'[^;]*;$/{//d}" \
+    "RTL copy $dir/tree/rtl/$file without the reset of $register" tests/xcheck tests/common || return
   "$dir/tree/tests/xcheck/run_xcheck.sh" "$dir/run" > "$dir/check.log" 2>&1
   finish "$dir" $? "^ERROR .* unknown|^XCHECK FAIL"
 }
 
 # Clock alignment of the RTL
 clock_alignment() {
-  dir=$out/clock_alignment
-  rm -rf "$dir"
-  mkdir -p "$dir"
-  echo "RTL copy $dir/tree/rtl/bsf_clock_gen.sv with $phase_reset reset to 1" > "$dir/bad_input.txt"
-  if ! rtl_copy "$dir" bsf_clock_gen.sv "s/^\( *$phase_reset <= \)1'b0;/\11'b1;/" tests/clock_alignment \
-      tests/xcheck/kit_models.sh; then
-    unmade "$dir"
-    return
-  fi
+  check_folder clock_alignment
+  rtl_copy "$dir" bsf_clock_gen.sv "s/^\( *$phase_reset <= \)1'b0;/\11'b1;/" \
+    "RTL copy $dir/tree/rtl/bsf_clock_gen.sv with $phase_reset reset to 1" tests/clock_alignment tests/common \
+    tests/xcheck/kit_models.sh || return
   "$dir/tree/tests/clock_alignment/run_clock_alignment.sh" "$dir/run" > "$dir/check.log" 2>&1
   finish "$dir" $? "^ERROR |^ALIGNMENT FAIL"
 }
 
 # Floorplan check
 floorplan() {
-  dir=$out/floorplan
-  rm -rf "$dir"
-  mkdir -p "$dir"
-  if ! NEGATIVE_INPUT=$placed NEGATIVE_OUTPUT=$dir/moved.odb \
-      openroad -threads 1 -exit -no_init tests/negative/move_sram.tcl > "$dir/generate.log" 2>&1; then
-    echo "copy of $placed with one SRAM moved" > "$dir/bad_input.txt"
-    unmade "$dir"
-    return
-  fi
-  echo "$dir/moved.odb, $(sed -n 's/^negative: //p' "$dir/generate.log")" > "$dir/bad_input.txt"
+  check_folder floorplan
+  odb_copy "$dir" move_sram.tcl "$placed" "$dir/moved.odb" "copy of $placed with one SRAM moved" || return
   FLOORPLAN_ODB=$dir/moved.odb openroad -threads 1 -exit -no_init scripts/check_floorplan.tcl > "$dir/check.log" 2>&1
   finish "$dir" $? "^FAIL +(legality|keep-outs) "
 }
 
 # Clock skew report at the slow corner
 clock_skew() {
-  dir=$out/clock_skew
-  rm -rf "$dir"
-  mkdir -p "$dir"
-  if ! NEGATIVE_INPUT=$clocked NEGATIVE_OUTPUT=$dir/delayed.odb \
-      openroad -threads 1 -exit -no_init tests/negative/delay_clock_leaf.tcl > "$dir/generate.log" 2>&1; then
-    echo "copy of $clocked with a delay cell ahead of a clk_h leaf buffer" > "$dir/bad_input.txt"
-    unmade "$dir"
-    return
-  fi
-  echo "$dir/delayed.odb, $(sed -n 's/^negative: //p' "$dir/generate.log")" > "$dir/bad_input.txt"
+  check_folder clock_skew
+  odb_copy "$dir" delay_clock_leaf.tcl "$clocked" "$dir/delayed.odb" \
+    "copy of $clocked with a delay cell ahead of a clk_h leaf buffer" || return
   CLOCK_REPORT_ODB=$dir/delayed.odb CLOCK_REPORT_CORNER=slow CLOCK_REPORT_SPEF=$spef \
     openroad -threads 1 -exit -no_init scripts/clock_skew_report.tcl > "$dir/check.log" 2>&1
   finish "$dir" $? "^clk_h +[0-9].*FAIL skew"
@@ -129,15 +142,9 @@ clock_skew() {
 
 # Scan shift simulation
 scan_shift() {
-  dir=$out/scan_shift
-  rm -rf "$dir"
-  mkdir -p "$dir"
-  if ! tests/negative/break_scan_chain.sh "$netlist" "$dir/broken.v" > "$dir/generate.log" 2>&1; then
-    echo "copy of $netlist with two scan inputs swapped" > "$dir/bad_input.txt"
-    unmade "$dir"
-    return
-  fi
-  echo "$dir/broken.v, $(sed -n 's/^negative: //p' "$dir/generate.log")" > "$dir/bad_input.txt"
+  check_folder scan_shift
+  bad_copy "$dir" "$dir/broken.v" "copy of $netlist with two scan inputs swapped" \
+    tests/negative/break_scan_chain.sh "$netlist" "$dir/broken.v" || return
   scripts/scan_shift_sim.sh "$dir/broken.v" "$dir/run" > "$dir/check.log" 2>&1
   finish "$dir" $? "^SCAN ERROR|^SCAN FAIL"
 }

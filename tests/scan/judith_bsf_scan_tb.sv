@@ -6,11 +6,13 @@ module judith_bsf_scan_tb;
   localparam int CHAINS = 8;
   localparam int MARGIN = 256;
 
-  logic scan_clk = 0;
   logic rst_n = 1;
   logic presetn = 1;
-  logic [7:0] scan_in = 0;
-  logic [7:0] scan_out;
+  logic phase_sync = 0;
+  logic scan_mode = 1;
+  logic scan_en = 1;
+
+  `include "judith_bsf_ports.svh"
 
   int flops;
   int longest;
@@ -20,41 +22,6 @@ module judith_bsf_scan_tb;
   int length;
   logic [CHAINS-1:0] driven [];
   logic [CHAINS-1:0] seen [];
-
-  judith_bsf dut (
-    .clk_f(1'b0),
-    .rst_n(rst_n),
-    .phase_sync(1'b0),
-    .scan_clk(scan_clk),
-    .scan_mode(1'b1),
-    .scan_en(1'b1),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .bm_data(128'h0),
-    .bm_valid(1'b0),
-    .bm_ready(),
-    .bm_phase(),
-    .lnk_data(),
-    .lnk_valid(),
-    .lnk_sof(),
-    .stg_pos(32'h0),
-    .stg_valid(1'b0),
-    .stg_phase(),
-    .dfl_track(),
-    .dfl_valid(),
-    .dfl_phase(),
-    .pclk(1'b0),
-    .presetn(presetn),
-    .apb_paddr(12'h0),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
-    .apb_pwrite(1'b0),
-    .apb_pwdata(32'h0),
-    .apb_prdata(),
-    .apb_pready(),
-    .apb_pslverr(),
-    .irq()
-  );
 
   // 25 MHz scan clock
   always #20 scan_clk = ~scan_clk;

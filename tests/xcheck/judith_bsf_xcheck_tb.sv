@@ -3,34 +3,14 @@
 // Four-state check: no control output of judith_bsf is unknown once reset has acted, held or released
 module judith_bsf_xcheck_tb;
 
-  logic clk_f = 0;
-  logic pclk = 0;
+  real period_ns = 5.682;
   logic rst_n = 1;
   logic presetn = 1;
-  logic [11:0] apb_paddr = 0;
-  logic apb_psel = 0;
-  logic apb_penable = 0;
-  logic apb_pwrite = 0;
-  logic [31:0] apb_pwdata = 0;
-  logic [127:0] bm_data = 0;
-  logic bm_valid = 0;
-  logic [31:0] stg_pos = 0;
-  logic stg_valid = 0;
+  logic phase_sync = 1;
+  logic scan_mode = 0;
+  logic scan_en = 0;
 
-  logic [7:0] scan_out;
-  logic bm_ready;
-  logic bm_phase;
-  logic [63:0] lnk_data;
-  logic lnk_valid;
-  logic lnk_sof;
-  logic stg_phase;
-  logic [15:0] dfl_track;
-  logic dfl_valid;
-  logic dfl_phase;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic irq;
+  `include "judith_bsf_ports.svh"
 
   int errors = 0;
   bit checking = 0;
@@ -43,42 +23,7 @@ module judith_bsf_xcheck_tb;
   logic clk_h = 0;
   logic clk_q = 0;
 
-  judith_bsf dut (
-    .clk_f(clk_f),
-    .rst_n(rst_n),
-    .phase_sync(1'b1),
-    .scan_clk(1'b0),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(8'h0),
-    .scan_out(scan_out),
-    .bm_data(bm_data),
-    .bm_valid(bm_valid),
-    .bm_ready(bm_ready),
-    .bm_phase(bm_phase),
-    .lnk_data(lnk_data),
-    .lnk_valid(lnk_valid),
-    .lnk_sof(lnk_sof),
-    .stg_pos(stg_pos),
-    .stg_valid(stg_valid),
-    .stg_phase(stg_phase),
-    .dfl_track(dfl_track),
-    .dfl_valid(dfl_valid),
-    .dfl_phase(dfl_phase),
-    .pclk(pclk),
-    .presetn(presetn),
-    .apb_paddr(apb_paddr),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .irq(irq)
-  );
-
-  always #2.841 clk_f = ~clk_f;
+  `include "bench_clocks.svh"
 
   always @(negedge clk_f) begin
     bm_phase_sampled <= bm_phase;
@@ -111,11 +56,6 @@ module judith_bsf_xcheck_tb;
   always @(negedge clk_f)
     if (lnk_valid === 1'b1)
       link_words++;
-
-  initial begin
-    #3.3;
-    forever #10.0 pclk = ~pclk;
-  end
 
   // Every output that qualifies or times a transfer
   always @(negedge clk_f)

@@ -7,7 +7,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 tests/xcheck/kit_models.sh "$out/kit"
 
-iverilog -g2012 -o "$out/xcheck.vvp" -s judith_bsf_xcheck_tb \
+iverilog -g2012 -I tests/common -o "$out/xcheck.vvp" -s judith_bsf_xcheck_tb \
   $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
