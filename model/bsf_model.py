@@ -142,7 +142,7 @@ class Stripe:
         status = sum(self.sticky[name] << i for i, name in enumerate(("late", "stale", "sat", "underrun")))
         self.out["summary"] = dict(status=status, underruns=min(self.underruns, 0xFFFF), frames=self.frames_sent,
                                    start_edge=self.start_edge, end_edge=self.end_edge,
-                                   rows_at_start=self.rows_at_start)
+                                   rows_at_start=self.rows_at_start, velocity_limited=self.est.velocity_limited)
         return self.out
 
     def staging(self, k):

@@ -57,6 +57,7 @@ class Estimator:
     def __init__(self, formats=None):
         self.fmt = formats or Formats()
         self.pos_mask = (1 << (32 + self.fmt.pos_frac)) - 1
+        self.velocity_limited = 0
         self.idle()
 
     def idle(self):
@@ -86,7 +87,9 @@ class Estimator:
         innov = saturate(innov >> (f.pos_frac - f.innov_frac), f.innov_int + f.innov_frac)
         shift = GAIN_FRAC + f.innov_frac - f.pos_frac
         pos = (pred + shift_right(self.cfg.gain_p * innov, shift)) & self.pos_mask
-        vel = saturate(self.vel + shift_right(self.cfg.gain_i * innov, shift), f.vel_int + f.pos_frac)
+        vel_sum = self.vel + shift_right(self.cfg.gain_i * innov, shift)
+        vel = saturate(vel_sum, f.vel_int + f.pos_frac)
+        self.velocity_limited += int(vel != vel_sum)
         return pos, vel
 
     def rows(self, nominal):

@@ -224,8 +224,21 @@ def case_flow():
     return [("flow", phase, writes, dict(expect=dict(status=8)))]
 
 
+def case_velocity():
+    # At the largest pitch the stage runs at 2,600 counts per clk_q for 12 cycles, faster than the 2,048 that
+    # the velocity word holds. The faster gains let the loop reach that limit before the error saturates.
+    start = 8_000_000
+    lead = 150
+    burst = range(lead + 100, lead + 112)
+    writes, velocity = setup(256.0, start, offsets=(0, 3, 9, 20), gains=(0xC000, 0x4000))
+    samples = stage(1000, start - lead * velocity, lambda i: 2600 if i in burst else velocity, noise=1, seed=16)
+    pattern = offer(2000, 2000)
+    phase, writes, _ = finish(writes, samples, pattern, random_rows(2000, 16), stop_frame=2)
+    return [("velocity", phase, writes, dict(expect=dict(status=0, underruns=0, frames=2), velocity_limited=True))]
+
+
 CASE_BUILDERS = (case_workload, case_timebase, case_start, case_window, case_fraction, case_enable, case_margin,
-                 case_step, case_flow)
+                 case_step, case_flow, case_velocity)
 
 
 # files
@@ -259,6 +272,8 @@ def check(name, out, extra):
     """The behaviour each case was built to show."""
     problems = [f"{key} {out['summary'][key]}, not {value}" for key, value in extra.get("expect", {}).items()
                 if out["summary"][key] != value]
+    if extra.get("velocity_limited") and not out["summary"]["velocity_limited"]:
+        problems.append("velocity never limited")
     if "latency" in extra and extra["latency"] != 26:
         problems.append(f"latency {extra['latency']} clk_f")
     tracks = [t for v, t in out["dfl"] if v]

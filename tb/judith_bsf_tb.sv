@@ -386,6 +386,13 @@ module judith_bsf_tb;
     restart_block("bring-up");
   endtask
 
+  // A restarted block for the bench's own stripes
+  task automatic restart_defaults(input string what);
+    restart_block(what);
+    read_params();
+    default_configuration();
+  endtask
+
   // ------------------------------------------------------------------
   // Configuration of the bench's own stripes
 
@@ -423,6 +430,14 @@ module judith_bsf_tb;
     later_offset_frame = 1 << 30;
     stale_from_row = 1 << 30;
     clear_steps();
+  endtask
+
+  // STRIPE_ROWS of the next stripes, in the block, the source and the
+  // reference alike; 0 for no limit
+  task automatic limit_rows(input int rows);
+    config_stripe_rows = 24'(rows);
+    rows_available = rows == 0 ? MAX_ROWS : rows;
+    u_source.stripe_rows = rows;
   endtask
 
   function automatic logic [31:0] delay_word(input int register_index);
@@ -1094,6 +1109,18 @@ module judith_bsf_tb;
     test_interrupts();
   endtask
 
+  // irq follows one pending bit while it is enabled, until a write of 1
+  // clears it
+  task automatic check_interrupt(input logic [31:0] bit_mask, input logic [31:0] remaining, input string name);
+    u_apb.write(IRQ_ENABLE, bit_mask);
+    wait_pclk(2);
+    check(irq, $sformatf("irq low with %s pending and enabled", name));
+    u_apb.write(IRQ_STATUS, bit_mask);
+    wait_pclk(2);
+    check(!irq, $sformatf("irq high after %s cleared", name));
+    u_apb.expect_read(IRQ_STATUS, remaining, $sformatf("IRQ_STATUS after clearing %s", name));
+  endtask
+
   // A stripe with no rows: late start and underruns raise the interrupt
   task automatic test_interrupts();
     logic [31:0] data;
@@ -1122,20 +1149,8 @@ module judith_bsf_tb;
           $sformatf("UNDERRUNS reads %0d in the second half of frame %0d", data, trailers));
     check(!irq, "irq high with IRQ_ENABLE 0");
 
-    u_apb.write(IRQ_ENABLE, 32'h10);
-    wait_pclk(2);
-    check(irq, "irq low with UNDERRUN pending and enabled");
-    u_apb.write(IRQ_STATUS, 32'h10);
-    wait_pclk(2);
-    check(!irq, "irq high after UNDERRUN cleared");
-    u_apb.expect_read(IRQ_STATUS, 32'h02, "IRQ_STATUS after clearing UNDERRUN");
-    u_apb.write(IRQ_ENABLE, 32'h02);
-    wait_pclk(2);
-    check(irq, "irq low with LATE_START pending and enabled");
-    u_apb.write(IRQ_STATUS, 32'h02);
-    wait_pclk(2);
-    check(!irq, "irq high after LATE_START cleared");
-    u_apb.expect_read(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    check_interrupt(32'h10, 32'h02, "UNDERRUN");
+    check_interrupt(32'h02, 32'h00, "LATE_START");
 
     // 17 frames of underruns count past 4096
     check_stripe(17, "interrupts");
@@ -1167,10 +1182,7 @@ module judith_bsf_tb;
     fill_rows(6);
 
     // a source with gaps that fills the buffer to the writer limit before the start
-    config_offset[0] = 40;
-    config_offset[1] = 0;
-    config_offset[2] = 130;
-    config_offset[3] = 7;
+    config_offset = '{40, 0, 130, 7};
     foreach (config_delay[c])
       config_delay[c] = 4'((c * 3) % 8);
     u_source.set_gaps(64, 1, 3);
@@ -1181,9 +1193,7 @@ module judith_bsf_tb;
     u_source.set_gaps(0, 0, 0);
 
     // STRIPE_ROWS ends the rows; later slots underrun
-    config_stripe_rows = 700;
-    rows_available = 700;
-    u_source.stripe_rows = 700;
+    limit_rows(700);
     prepare_stripe(200, 4, 7);
     stream_stripe(4, "stripe rows");
     check(u_source.accepted == 700, $sformatf("%0d rows accepted with STRIPE_ROWS 700", u_source.accepted));
@@ -1197,9 +1207,7 @@ module judith_bsf_tb;
     u_apb.read(STATUS, data);
     check(data[4:1] == 4'b1000, $sformatf("STATUS %02h after STRIPE_ROWS", data));
     u_apb.expect_read(FRAMES, 32'(u_link.trailers), "FRAMES after STRIPE_ROWS");
-    config_stripe_rows = 0;
-    rows_available = MAX_ROWS;
-    u_source.stripe_rows = 0;
+    limit_rows(0);
 
     // the start check with the largest offset in either group of a pair
     check_start_rows('{0, 10, 0, 0}, 60, 9, "start check, group 1 offset 10");
@@ -1228,9 +1236,7 @@ module judith_bsf_tb;
       config_offset[g] = 9'(offsets[g]);
       config_delay[8 * g] = 4'(g);
     end
-    config_stripe_rows = 24'(rows);
-    rows_available = rows;
-    u_source.stripe_rows = rows;
+    limit_rows(rows);
     reference_late = 0;
     prepare_stripe(250, 1, seed);
     largest = 0;
@@ -1245,9 +1251,7 @@ module judith_bsf_tb;
           $sformatf("%s: LATE_START %0d with %0d rows written and %0d needed", what, u_link.frame_flags[0][1],
                     rows, need + 1));
     disable_stripe(what);
-    config_stripe_rows = 0;
-    rows_available = MAX_ROWS;
-    u_source.stripe_rows = 0;
+    limit_rows(0);
     reference_late = 0;
     foreach (config_delay[c])
       config_delay[c] = 0;
@@ -1415,14 +1419,9 @@ module judith_bsf_tb;
     play_case("timebase");
     check_no_frame_step(64, u_deflector.received_count, "timebase case");
 
-    restart_block("timebase");
-    read_params();
-    default_configuration();
+    restart_defaults("timebase");
     fill_rows(40);
-    config_offset[0] = 9;
-    config_offset[1] = 0;
-    config_offset[2] = 31;
-    config_offset[3] = 2;
+    config_offset = '{9, 0, 31, 2};
     trajectory_speed_offset = 4096;
     prepare_stripe(200, 4, 40);
     stream_stripe(4, "timebase");
@@ -1444,9 +1443,7 @@ module judith_bsf_tb;
           $sformatf("step case: first changed link entry %0d for a step at sample %0d", u_case.meta[12],
                     u_case.meta[11]));
 
-    restart_block("step");
-    read_params();
-    default_configuration();
+    restart_defaults("step");
     fill_rows(41);
 
     // reference without the step, then with it
@@ -1490,14 +1487,9 @@ module judith_bsf_tb;
     play_case("margin");
 
     // a source that starts only after the stripe start
-    restart_block("late start");
-    read_params();
-    default_configuration();
+    restart_defaults("late start");
     fill_rows(42);
-    config_offset[0] = 20;
-    config_offset[1] = 0;
-    config_offset[2] = 5;
-    config_offset[3] = 60;
+    config_offset = '{20, 0, 5, 60};
     reference_late = 1;
     prepare_stripe(60, 2, 42);
     write_configuration(1);
@@ -1520,20 +1512,12 @@ module judith_bsf_tb;
     #0.5;
     play_case("window");
 
-    restart_block("window");
-    read_params();
-    default_configuration();
+    restart_defaults("window");
     fill_rows(43);
-    config_offset[0] = 200;
-    config_offset[1] = 17;
-    config_offset[2] = 300;
-    config_offset[3] = 0;
+    config_offset = '{200, 17, 300, 0};
     foreach (config_delay[c])
       config_delay[c] = 4'(c % 3);
-    later_offset[0] = 0;
-    later_offset[1] = 17;
-    later_offset[2] = 1;
-    later_offset[3] = 0;
+    later_offset = '{0, 17, 1, 0};
     later_offset_frame = 2;
     prepare_stripe(700, 4, 43);
     start_stripe("window");
@@ -1555,6 +1539,43 @@ module judith_bsf_tb;
     window_bottom(150, 48);
     window_bottom(151, 49);
     window_ahead();
+    window_row_zero();
+  endtask
+
+  // With W at 1024 and B = 1 only row 0 lies below the window. After a step
+  // back, group 3 climbs through row -1 and skips row 0 while the others read
+  // far above, so the slots at row -1 alone must set STALE.
+  task automatic window_row_zero();
+    string what;
+    int minus_one_slots;
+    what = "window bottom at row 1, group 3 at row -1";
+    default_configuration();
+    fill_rows(51);
+    config_back_margin = 1;
+    limit_rows(1024);
+    config_offset = '{300, 300, 300, 2};
+    prepare_stripe(700, 2, 51);
+    trajectory_step_index[0] = start_edge + 57;
+    trajectory_step_size[0] = -64 * 151;
+    stale_from_row = 20;
+    prepare_stripe(700, 2, 51);
+
+    // the reference reads row -1 and never row 0
+    minus_one_slots = 0;
+    for (int j = stale_from_row; j < 512; j++) begin
+      int read_row;
+      read_row = j + estimate_row[error_edge(row_cycle(j))] + int'(config_offset[3]);
+      check(read_row != 0, $sformatf("%s: the reference reads row 0 in row slot %0d", what, j));
+      if (read_row == -1)
+        minus_one_slots++;
+    end
+    check(minus_one_slots > 0, $sformatf("%s: the reference never reads row -1", what));
+
+    stream_stripe(2, what);
+    check(u_link.frame_flags[0] == 4'b0100, $sformatf("%s: first trailer flags %b", what, u_link.frame_flags[0]));
+    disable_stripe(what);
+    limit_rows(0);
+    stale_from_row = 1 << 30;
   endtask
 
   // A stage that runs ahead with B = 1 and a source that keeps up: the writer
@@ -1566,10 +1587,7 @@ module judith_bsf_tb;
     default_configuration();
     fill_rows(50);
     config_back_margin = 1;
-    config_offset[0] = 0;
-    config_offset[1] = 1;
-    config_offset[2] = 0;
-    config_offset[3] = 5;
+    config_offset = '{0, 1, 0, 5};
     trajectory_speed_offset = 6 * 65536;
     prepare_stripe(700, 6, 50);
     stream_stripe(6, what);
@@ -1587,9 +1605,7 @@ module judith_bsf_tb;
     default_configuration();
     fill_rows(seed);
     config_back_margin = 1;
-    config_stripe_rows = 1082;
-    rows_available = 1082;
-    u_source.stripe_rows = 1082;
+    limit_rows(1082);
     prepare_stripe(700, 2, seed);
     step_edge = start_edge + 60;
     trajectory_step_index[0] = step_edge - 3;
@@ -1600,26 +1616,21 @@ module judith_bsf_tb;
     stream_stripe(2, what);
     check(u_link.frame_flags[1][2], $sformatf("%s: STALE not in the second trailer", what));
     disable_stripe(what);
-    config_stripe_rows = 0;
-    rows_available = MAX_ROWS;
-    u_source.stripe_rows = 0;
+    limit_rows(0);
     stale_from_row = 1 << 30;
   endtask
 
-  // DR-4: fraction of the right slot at integer crossings, and saturation
+  // DR-4: fraction of the right slot at integer crossings, saturation of the
+  // error, and a stage faster than the velocity word holds
   task automatic test_fraction();
     #0.5;
     play_case("fraction");
+    play_case("velocity");
 
-    restart_block("fraction");
-    read_params();
-    default_configuration();
+    restart_defaults("fraction");
     for (int r = 0; r < MAX_ROWS; r++)
       u_source.rows[r] = r % 2 == 1 ? {32{4'hF}} : 128'h0;
-    config_offset[0] = 0;
-    config_offset[1] = 3;
-    config_offset[2] = 100;
-    config_offset[3] = 1;
+    config_offset = '{0, 3, 100, 1};
     trajectory_speed_offset = 16384;
     trajectory_step_index[0] = 960;
     trajectory_step_size[0] = 300 * 64;
@@ -1644,9 +1655,7 @@ module judith_bsf_tb;
     play_case("enable_a");
     play_case("enable_b");
 
-    restart_block("enable");
-    read_params();
-    default_configuration();
+    restart_defaults("enable");
     fill_rows(45);
     prepare_stripe(100, 2, 45);
     start_stripe("enable");
@@ -1759,10 +1768,7 @@ module judith_bsf_tb;
     wait_commit_idle(what);
     default_configuration();
     fill_rows(seed);
-    config_offset[0] = 1;
-    config_offset[1] = 2;
-    config_offset[2] = 3;
-    config_offset[3] = 4;
+    config_offset = '{1, 2, 3, 4};
     prepare_stripe(60, 1, seed);
     stream_stripe(1, what);
     disable_stripe(what);
@@ -1860,10 +1866,7 @@ module judith_bsf_tb;
     bring_up();
     read_params();
     fill_rows(2);
-    config_offset[0] = 5;
-    config_offset[1] = 60;
-    config_offset[2] = 0;
-    config_offset[3] = 33;
+    config_offset = '{5, 60, 0, 33};
     foreach (config_delay[c])
       config_delay[c] = 4'(c % 5);
     prepare_stripe(150, 8, 2);
@@ -1977,10 +1980,7 @@ module judith_bsf_tb;
     bring_up();
     read_params();
     fill_rows(3);
-    config_offset[0] = 7;
-    config_offset[1] = 200;
-    config_offset[2] = 90;
-    config_offset[3] = 384;
+    config_offset = '{7, 200, 90, 384};
     foreach (config_delay[c])
       config_delay[c] = 4'(7 - c % 8);
     prepare_stripe(300, 6, 3);
@@ -1990,10 +1990,7 @@ module judith_bsf_tb;
       config_offset[g] = 11;
     write_configuration(0);
     commit_and_wait("first commit");
-    config_offset[0] = 7;
-    config_offset[1] = 200;
-    config_offset[2] = 90;
-    config_offset[3] = 384;
+    config_offset = '{7, 200, 90, 384};
     write_configuration(0);
     commit_and_wait("second commit");
     u_apb.write(CTRL, 32'h1);
