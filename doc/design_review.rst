@@ -70,7 +70,9 @@ First review
        offset 0 could need (its margin was corrected by AR-1).
      - ``+test=window``, the writer at its limit with backward steps of the
        error, one of them below row 0, and an offset lowered from 200 to 0
-       at a commit (case ``window`` and the run's own stripe). Gate
+       at a commit (case ``window`` and the run's own stripe), and a stripe
+       in which one group reads row -1 while row 0 lies below the window,
+       which must raise the stale flag. Gate
        simulation from random memory contents has not been run yet.
    * - DR-4
      - The lanes took the fraction from a register that had moved on, so at
@@ -82,7 +84,8 @@ First review
        saturates to the window range with a sticky bit and an interrupt.
      - ``+test=fraction``, error crossing integers with doses 0 and 15 in
        alternate rows, then a 300-row stage jump (case ``fraction`` and the
-       run's own stripe, which also checks the interrupt)
+       run's own stripe, which also checks the interrupt), and a stage
+       faster than the velocity word holds (case ``velocity``)
    * - DR-5
      - With read data registered in the setup phase, a transfer that started
        on the first ``pclk`` edge after ``presetn`` found the slave still in
