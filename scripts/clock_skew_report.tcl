@@ -22,6 +22,7 @@ foreach library [corner_libraries $corner] {
 }
 read_db $::env(CLOCK_REPORT_ODB)
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 read_sdc [setting CLOCK_REPORT_SDC $root/flow/judith_bsf.sdc]
 set_propagated_clock [all_clocks]
 
@@ -55,29 +56,29 @@ proc register_of {pin} {
   return [get_full_name [get_cells -of_objects $pin]]
 }
 
-# Whether a clock pin hangs below a tree cell whose name matches, up through single-input cells
-proc behind_cell {pin pattern} {
+# Tree branch whose root buffer a clock pin hangs below, up through single-input cells
+proc branch_of {pin} {
   for {set level 0} {$level < 40} {incr level} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} {
-      return 0
+      return ""
     }
     set cell [get_cells -of_objects $driver]
-    if {[string match $pattern [get_full_name $cell]]} {
-      return 1
+    if {[regexp {(clk_f_leaf|clk_f_capture|clk_h|clk_q|pclk)_root[0-9]*$} [get_full_name $cell] -> branch]} {
+      return $branch
     }
     set pin [get_pins -of_objects $cell -filter "direction == input"]
     if {[llength $pin] != 1} {
-      return 0
+      return ""
     }
   }
-  return 0
+  return ""
 }
 
 set failures 0
 set clock_pin_of [dict create]
 set means [dict create]
-set capture_worst ""
+set pair_branches {}
 
 # Domain skew and mean insertion
 # The root dividers are clock-tree cells and are left out of clk_f.
@@ -122,6 +123,7 @@ foreach domain $domains {
 # Crossing register pairs
 puts "\nCrossing register pairs at the $corner corner (ns, capture minus launch, limit $skew_limit)"
 puts [format "%-6s %-6s %6s %9s %9s %9s %6s" launch capture pairs "min diff" "max diff" "worst" fails]
+# Paths into a scan input are shift paths, whose lockup latches join the trees, not crossings
 set pair_lines {}
 foreach launch $domains {
   foreach capture $domains {
@@ -134,6 +136,9 @@ foreach launch $domains {
     foreach path_end $path_ends {
       set path [$path_end path]
       set end_pin [$path pin]
+      if {[regexp {/(SCD|SCE)$} [get_full_name $end_pin]]} {
+        continue
+      }
       set start_pin [[$path start_path] pin]
       set start_register [register_of $start_pin]
       set end_register [register_of $end_pin]
@@ -160,10 +165,7 @@ foreach launch $domains {
       if {abs($difference) > abs($worst)} {
         set worst $difference
       }
-      if {$capture eq "clk_f" && ($capture_worst eq "" || $difference < $capture_worst)
-          && [behind_cell [get_pins $end_clock] *clk_f_capture_root*]} {
-        set capture_worst $difference
-      }
+      lappend pair_branches [list $difference [branch_of [get_pins $start_clock]] [branch_of [get_pins $end_clock]]]
       set verdict ok
       if {abs($difference) > $skew_limit} {
         incr misses
@@ -193,27 +195,56 @@ if {$pair_file ne ""} {
 }
 
 # Clock trims for the ECO
-# The clk_f leaf branch is trimmed up to its insertion target, and the packer
-# capture branch until its earliest capture lies a margin inside the limit.
-# Branches that are late already get no trim.
+# Each domain root is trimmed up to its insertion target, with the clk_f
+# target on the leaf branch. The packer capture branch is then trimmed until
+# its earliest capture, after the other trims, lies a margin inside the
+# limit. Branches that are late already get no trim.
 set trim_file [setting CLOCK_REPORT_TRIM ""]
 if {$trim_file ne ""} {
   if {$corner ne "slow"} {
     puts "ERROR: clock trims are taken at the slow corner only"
     exit 2
   }
+  set trims [dict create clk_f_leaf 0.0 clk_f_capture 0.0 clk_h 0.0 clk_q 0.0 pclk 0.0]
+  foreach {branch domain} {clk_f_leaf clk_f clk_h clk_h clk_q clk_q} {
+    dict set trims $branch [expr {max(0.0, [dict get $targets $domain] - [dict get $means $domain])}]
+  }
+  set capture_floor [expr {[setting CLOCK_REPORT_TRIM_MARGIN 0.1] - $skew_limit}]
+  set capture_worst ""
+  foreach pair $pair_branches {
+    lassign $pair difference launch_branch capture_branch
+    if {$launch_branch eq "" || $capture_branch eq ""} {
+      puts "ERROR: a crossing register hangs below no branch root"
+      exit 2
+    }
+    if {$capture_branch eq "clk_f_capture"} {
+      set shifted [expr {$difference - [dict get $trims $launch_branch]}]
+      if {$capture_worst eq "" || $shifted < $capture_worst} {
+        set capture_worst $shifted
+      }
+    }
+  }
   if {$capture_worst eq ""} {
     puts "ERROR: no crossing pair captures below the clk_f capture branch"
     exit 2
   }
-  set leaf_trim [expr {max(0.0, [dict get $targets clk_f] - [dict get $means clk_f])}]
-  set capture_floor [expr {[setting CLOCK_REPORT_TRIM_MARGIN 0.1] - $skew_limit}]
-  set capture_trim [expr {max(0.0, $capture_floor - $capture_worst)}]
+  dict set trims clk_f_capture [expr {max(0.0, $capture_floor - $capture_worst)}]
+  set expected 0.0
+  foreach pair $pair_branches {
+    lassign $pair difference launch_branch capture_branch
+    set shifted [expr {$difference + [dict get $trims $capture_branch] - [dict get $trims $launch_branch]}]
+    if {abs($shifted) > abs($expected)} {
+      set expected $shifted
+    }
+  }
+  set line {}
+  foreach branch {clk_f_leaf clk_f_capture clk_h clk_q} {
+    lappend line $branch [format %.3f [dict get $trims $branch]]
+  }
   set channel [open $trim_file w]
-  puts $channel [format "clk_f_leaf %.3f clk_f_capture %.3f" $leaf_trim $capture_trim]
+  puts $channel $line
   close $channel
-  puts [format "\nclock trims: clk_f_leaf %.3f ns (mean %.3f), clk_f_capture %.3f ns (earliest capture %+.3f) in %s" \
-    $leaf_trim [dict get $means clk_f] $capture_trim $capture_worst $trim_file]
+  puts "\nclock trims: $line in $trim_file, worst crossing pair after them [format %+.3f $expected] ns"
 }
 
 if {$failures} {
