@@ -122,6 +122,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register clock pins with a slow edge
+# A register hung on an upper tree level far from its driver sees the slope
+# of the whole wire (r08: 0.191 ns at the slow corner, 154 ps at typical
+# against the specification's 150). A buffer halfway along takes it over.
+if {$mode eq "func"} {
+  set slow_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.13} {
+      lappend slow_clock_pins $pin
+    }
+  }
+  foreach pin $slow_clock_pins {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $pin \
+      -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]] \
+      -buffer_name clock_edge
+    puts "eco: [get_full_name $pin] behind a clock buffer halfway from [get_full_name $driver]"
+  }
+}
+
 # Clock fanout
 if {$mode eq "func"} {
   ::split_clock_fanout 8
