@@ -69,17 +69,19 @@ route:
 final:
 	$(ORFS) finish
 
-# ECO on the routed database: a functional round, then a shift round, each
-# routing its own cells. Incremental routing only routes nets made in its own
-# session, so a round cannot leave its cells to the next. Both repair against
-# sign-off's own extraction and timing of the routed database, which come
-# first.
+# ECO on the routed database: a functional round, a shift round and a last
+# setup round, each routing its own cells. Incremental routing only routes
+# nets made in its own session, so a round cannot leave its cells to the next.
+# The first two repair against sign-off's own extraction and timing of the
+# routed database, which come first; the last against those of the shift
+# round's database.
 ECO := build/flow/results/ihp-sg13g2/judith_bsf/eco
+ECO_SHIFT := build/flow/results/ihp-sg13g2/judith_bsf/eco_shift
 ECO_REPORTS := build/flow/reports/ihp-sg13g2/judith_bsf/eco
 ROUTED_SIGNOFF := build/signoff/routed
+SHIFT_SIGNOFF := build/signoff/eco_shift
 FILL := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ECO_RUN = ECO_SPEF_SLOW=$(wildcard $(ROUTED_SIGNOFF)/parasitics/slow_*.spef) \
-	ECO_SPEF_FAST=$(wildcard $(ROUTED_SIGNOFF)/parasitics/fast_*.spef) \
+ECO_RUN = ECO_SPEF_SLOW=$$(ls $(1)/parasitics/slow_*.spef) ECO_SPEF_FAST=$$(ls $(1)/parasitics/fast_*.spef) \
 	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" \
 	openroad -threads $(THREADS) -exit -no_init flow/eco.tcl
 # Delay ahead of a branch root, in ns: by default what the project's clock
@@ -102,8 +104,13 @@ eco: routed-timing
 		openroad -exit -no_init scripts/clock_skew_report.tcl > $(ROUTED_SIGNOFF)/clock_skew_slow.log 2>&1 || true
 	trim="$(ECO_CLOCK_TRIM)"; [ -n "$$trim" ] || trim="$$(cat $(ECO_TRIM))" && \
 		ECO_MODE=func ECO_CLOCK_TRIM="$$trim" \
-		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb $(ECO_RUN)
-	ECO_MODE=shift ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb $(ECO_RUN)
+		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb $(call ECO_RUN,$(ROUTED_SIGNOFF))
+	ECO_MODE=shift ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/eco_shift.odb $(call ECO_RUN,$(ROUTED_SIGNOFF))
+	mkdir -p $(ECO_SHIFT)
+	cp $(ECO)/eco_shift.odb $(ECO_SHIFT)/6_final.odb
+	cp $(RESULTS)/1_2_yosys.v $(ECO_SHIFT)/
+	signoff run $(CONFIG) --only parasitics,slack -D run=$(ECO_SHIFT) --out $(SHIFT_SIGNOFF) -j $(THREADS) || true
+	ECO_MODE=setup ECO_INPUT=$(ECO)/eco_shift.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb $(call ECO_RUN,$(SHIFT_SIGNOFF))
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
 	$(ORFS_VARIANT)=eco do-6_report do-gds
 

@@ -21,8 +21,12 @@ source $flow_dir/fastroute.tcl
 # nanoseconds to spare, and the functional paths that get delay in a shift
 # round are those crossings and the packer capture, with wide setup margins.
 set mode $::env(ECO_MODE)
-set sdc_files [dict create func judith_bsf.sdc shift judith_bsf_shift.sdc]
+set sdc_files [dict create func judith_bsf.sdc shift judith_bsf_shift.sdc setup judith_bsf.sdc]
 set ::clock_tree_built 1
+# The last round sees scan_en held low, as sign-off does
+if {$mode eq "setup"} {
+  set ::env(SIGNOFF_MODE) func
+}
 read_sdc $flow_dir/[dict get $sdc_files $mode]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
@@ -158,6 +162,47 @@ if {$mode eq "func"} {
   ::buffer_long_nets
   repair_design -verbose
   repair_timing -setup -setup_margin 0.15 -verbose
+}
+# Hold buffers on setup misses
+# With both corners in one session a divided clock takes the slow corner's
+# latency up to its divider at the fast corner too, and the flow adds hold
+# delay that sign-off, one corner at a time, does not need (r08: 0.56 ns of
+# hold buffer in a path 0.084 ns short of setup, whose hold slack was 0.815 ns
+# at the fast corner alone). On a path that misses setup, a hold buffer goes
+# where every path through it keeps a margin above its delay.
+if {$mode eq "setup"} {
+  set hold_buffers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+        dict set hold_buffers [get_full_name $cell] [get_property $pin slack_min]
+      }
+    }
+  }
+  # Hold binds at the fast corner, where the buffer's delay is its least;
+  # the hold repair below puts back any delay that a path then lacks
+  set removed {}
+  dict for {name slack} $hold_buffers {
+    set delay 0.0
+    foreach edge [get_timing_edges -of_objects [get_cells $name]] {
+      set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+    }
+    if {$slack > $delay + 0.1} {
+      lappend removed $name
+      puts [format "eco: hold buffer %s removed, hold slack through it %.3f ns" $name $slack]
+    } else {
+      puts [format "eco: hold buffer %s kept, hold slack through it %.3f ns" $name $slack]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  repair_timing -setup -setup_margin 0.1 -verbose
 }
 repair_timing -hold -hold_margin 0.05 -verbose
 report_worst_slack -max
