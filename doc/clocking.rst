@@ -269,8 +269,9 @@ The read rows, even-row addresses and window comparisons of each group are
 registered in the stripe buffer a cycle ahead, from the estimator's register,
 so the falling-edge address and enable registers in the two channels take
 them straight from registers over the longest wires in the block, within the
-5.341 ns half period. Only the slot flag and the row-written flag still pass
-a few gates on that path, before the enables' last gate.
+5.341 ns half period. The read enables are registered the same way, for a
+row written at the slot's edge and not, so only the row-written flag passes
+a multiplexer on that path before the enables' last gate.
 
 Clock trees
 -----------
@@ -286,8 +287,13 @@ repeater every 600 um, which keeps the root within the fanout limit of 8.
 After the tree, a clock buffer that drives more than eight loads has them
 split behind buffers of its own, early leaves are delayed into a 0.45 ns
 window of the latest, and each branch root is padded to its target from the
-placement estimate. The ECO trims the ``clk_f`` branches by what the project's
-clock check measures on the routed database with extracted parasitics.
+placement estimate. The extracted clock wires of the routed database differ
+from that estimate, by 0.22 ns on the mean ``clk_h`` insertion in run r08,
+so the ECO trims the branch roots by what the project's clock check measures
+on the routed database: each domain root up to its insertion target, then the
+packer's capture branch until its earliest capture lies 0.1 ns inside the
+crossing limit. A trim is one cell ahead of the root, the buffer or delay
+cell whose delay comes closest.
 
 Port paths
 ----------
