@@ -109,3 +109,33 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 792,610
      - r07 frozen RTL through routing, ECO and full sign-off
+   * - r08 read enables, routed
+     - a4d8ab5
+     - routed, sign-off timing
+     - -0.940 (clk_h)
+     - -9.91
+     - -0.714 (shift)
+     - 0
+     - 0
+     - 778,820
+     - r08 registered read enables, clean rebuild, ECO and sign-off
+   * - r08 ECO, functional and shift rounds
+     - a4d8ab5
+     - ECO, sign-off without DRC
+     - -0.084 (clk_h)
+     - -0.08
+     - met
+     - 0
+     - 0
+     - 781,968
+     - r08 registered read enables, clean rebuild, ECO and sign-off
+   * - r08 ECO, setup round
+     - a4d8ab5
+     - ECO, full sign-off
+     - +0.214 (all)
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 782,017
+     - r08 registered read enables, clean rebuild, ECO and sign-off

@@ -9,53 +9,50 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/images/r07_routed.png)
+![Routed layout](runs/images/r08_routed.png)
 
-The picture is the routed database of run r07 after its ECO: the eight SRAMs in two columns of pairs facing
+The picture is the routed database of run r08 after its ECO: the eight SRAMs in two columns of pairs facing
 their channels, the input column on the west, the skew, packer and APB column on the east, and the
-estimator and clock root in the south band. The `clk_h` trees by region are in `runs/images/r07_clk_h_tree.png`.
+estimator and clock root in the south band. The `clk_h` trees by region, as run r07 built them, are in
+`runs/images/r07_clk_h_tree.png`.
 
 ## Status
 
-**RTL freeze** is declared at commit 6b66124. The routed run r07 used the RTL of 926675a, whose logic the
-frozen RTL keeps (6b66124 rewrote one process of the stripe buffer in a form that Icarus elaborates). Any
-later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+**RTL freeze** is declared at commit 6b66124. Any later RTL change needs a reason from a report, a review or
+a failing test, recorded in `runs/`. One such change followed: a4d8ab5 registers each group's read enables in
+the stripe buffer, for the setup miss of run r07 (reason and report lines in `runs/r08_read_enables.rst`).
+Run r08 used the RTL of a4d8ab5.
 
 **Outline**, fixed at freeze: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, a 3:2
 rectangle in which the scan netlist of the frozen RTL and the eight SRAMs fill 56.0% of the core (derivation
 in *Judith-BSF floorplan*, Outline).
 
-The design is **not signed off**. The full `signoff run` of run r07's ECO database passed 25 checks, DRC,
-LVS, routing, gate-level simulation, the RTL proof, crossings, power and IR drop among them, and failed three
-items: setup at the slow corner by 0.309 ns on two half-cycle endpoints, hold in the shift mode by 0.345 ns on
-the `pclk` synchronizers (the ECO's shift round was not run on that database), and one net over the antenna
-ratio at an ECO hold buffer. Each stands in `signoff/pending` with its figure and cause. The run printed
-SIGNOFF FAIL because the pending list still held rows of r06 that no longer failed; those rows are gone, and
-a rerun of the antenna, slack, clocks and electrical checks with the present list reads OPEN for antenna and
-slack and PASS for the other two. The project's own checks all pass on the same database.
+The design is **signed off**: the full `signoff run` of run r08's ECO database printed SIGNOFF PASS, with
+every check passed in both modes at every corner, DRC with the extra rules and LVS among them, and
+nothing of sign-off's in `signoff/pending`. The project's own checks on the same database pass but one: the
+`clk_h` skew at the slow corner is 0.616 ns against 0.6, which stands in `signoff/pending` under `skew-slow`.
 
 ## Targets and results
 
-Figures come from run r07 (`runs/r07_frozen_rtl_routed.rst`): the RTL of 926675a through the flow of
-9aaf5ac, one routed functional ECO round (the record names its script) and the sign-off configuration of
-e65da2d, unless the row says otherwise.
+Figures come from run r08 (`runs/r08_read_enables.rst`): the RTL of a4d8ab5 through the flow, ECO and
+sign-off configuration of a214752, unless the row says otherwise.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
 | Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction; 26 `clk_f` cycles to the link | bench `+test=step` |
-| Setup, functional mode | 0 ns at every corner | -0.309 ns at slow on 2 endpoints (half-cycle read enables behind `u_buffer/slot_row`); met at typical and fast | sign-off `slack` |
+| Setup, functional mode | 0 ns at every corner | +0.214 ns worst, met at every corner | sign-off `slack` |
 | Hold, functional mode | 0 ns at every corner | met at every corner | sign-off `slack` |
-| Setup and hold, shift mode | 0 ns at every corner | setup met; hold -0.345 ns at slow on 62 endpoints (`pclk` synchronizers), shift round of the ECO not run | sign-off `slack` |
-| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.701 `clk_f`, 3.205 `clk_h`, 3.152 `clk_q` ns | own check `skew-slow` |
-| Skew within a domain | 0.6 ns at both corners | 0.109 / 0.541 / 0.271 ns slow, 0.044 / 0.294 / 0.151 ns fast (`clk_f` / `clk_h` / `clk_q`) | own checks `skew-slow`, `skew-fast` |
-| Skew at crossing registers | 0.6 ns at both corners | worst -0.599 ns slow, -0.246 ns fast (`clk_h` staging to the packer capture) | own checks `skew-slow`, `skew-fast` |
-| Divided edges on `clk_f` edges | every edge after reset | all edges of 254 cycles at every register clock pin, within 0.761 ns slow and 0.369 ns fast of a `clk_f` register edge | own check `clock-alignment-routed` |
-| Utilization | 56% in a 3:2 core | 56.0% placed (scan netlist), 58.0% with the tree, repair and ECO cells | own check `floorplan-check` |
-| Cells | about 31,000 placed; 62,000 planned for sign-off | 49,263 synthesized with the SRAMs, 57,635 standard cells final (792,610 um2) | sign-off `size` |
-| Static IR drop | 3% per rail | 0.12% `VDD`, 0.16% `VSS` | sign-off `ir` |
-| Power | | 70.9 mW on the workload, typical corner | sign-off `power` |
-| Sign-off | SIGNOFF PASS in both modes at both corners | 25 checks passed; slack and antenna fail (three pending rows) | sign-off, full run |
+| Setup and hold, shift mode | 0 ns at every corner | met at every corner; +0.042 ns worst hold over both modes | sign-off `slack` |
+| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.722 `clk_f`, 3.210 `clk_h`, 3.214 `clk_q` ns | own check `skew-slow` |
+| Skew within a domain | 0.6 ns at both corners | 0.077 / **0.616** / 0.275 ns slow, 0.045 / 0.321 / 0.153 ns fast (`clk_f` / `clk_h` / `clk_q`); `clk_h` misses at slow | own checks `skew-slow`, `skew-fast` |
+| Skew at crossing registers | 0.6 ns at both corners | worst -0.526 ns slow, -0.229 ns fast (`clk_h` staging to the packer capture) | own checks `skew-slow`, `skew-fast` |
+| Divided edges on `clk_f` edges | every edge after reset | all edges of 254 cycles at every register clock pin, within 0.731 ns slow and 0.387 ns fast of a `clk_f` register edge | own check `clock-alignment-routed` |
+| Utilization | 56% in a 3:2 core | 55.9% placed (scan netlist), 57.7% with the tree, repair and ECO cells | own check `floorplan-check` |
+| Cells | about 31,000 placed; 62,000 planned for sign-off | 48,603 synthesized with the SRAMs, 56,917 standard cells final (782,017 um2) | sign-off `size` |
+| Static IR drop | 3% per rail | 0.11% `VDD`, 0.14% `VSS` | sign-off `ir` |
+| Power | | 67.9 mW on the workload, typical corner | sign-off `power` |
+| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed | sign-off, full run |
 
 The cell count is far above the requirements' estimate. The estimator's loop and error arithmetic alone is
 about 19,000 cells, and there is one tie cell for every tied pin. `SKEW_DEPTH` is 6, the end of its legal range
@@ -63,19 +60,22 @@ nearest the planned count. The specification's planned size for the sign-off siz
 
 ## What is open
 
-Every failing sign-off item stands in `signoff/pending` with its figure. Beyond those:
+`signoff/pending` holds the one miss of the project's own checks:
 
-- The setup miss needs one more RTL change, which r07's sign-off report gives the reason for: register each
-  group's two read enables in the stripe buffer, for a row written at the slot's edge and not, as the window
-  comparisons already are, so that `slot_row` no longer fans out ahead of the falling-edge enables.
-- The ECO's shift round, which repairs hold in the shift constraints, has not run on the signed-off database;
-  `make eco` now runs it after the functional round, each round routing its own cells, but that sequence has
-  not been run to the end.
-- A clean rebuild of the frozen RTL gives a netlist 44 cells different from r07's (the rewritten process of
-  6b66124 synthesizes slightly differently), so `make signoff` from a clean checkout builds a new layout that
-  has not been run yet. Its clock trims (`ECO_CLOCK_TRIM`) are r07's.
-- Three of the thirty drawn mutants survive. Each changes no port, but sign-off's equivalence proof did not
-  finish on them. The estimator's velocity saturation branch is the only RTL branch no bench run reaches.
+- `clk_h` skew at the slow corner is 0.616 ns against 0.6 (own check `skew-slow`). Group 1's falling-edge
+  launch registers are the latest pins (3.544 ns) and group 0's SRAM clock pins the earliest (2.928 ns); the
+  routed database read 0.572 ns before the ECO's rounds rerouted it.
+
+Beyond that:
+
+- `make signoff` has been run stage by stage in r08 (routed timing, the ECO, sign-off and the own checks,
+  with the ECO's last round run by hand before it joined `make eco`), not yet as one command from a clean
+  checkout.
+- Two of the thirty drawn mutants survive: `u_buffer.header_last` inverted and the reset of one `pclk`
+  synchronizer's first stage stuck at 1. By reasoning neither can reach a port, but that is not proven.
+- The flow times both corners in one session, where a divided clock takes the slow corner's latency up to its
+  divider at the fast corner too, so it adds hold buffers that sign-off does not need. The ECO's last round
+  removes them only on paths that miss setup.
 - The Liberty views carry no arcs for the ports timed by `clk_h` and `clk_q`, which are declared on the block's
   own clock muxes, and no on-chip variation; the integration notes say how the chip times them.
 - The IR drop figure assumes a chip TopMetal2 grid at the block's own strap pitch over the block.
@@ -116,7 +116,7 @@ with the floorplan and scan checks, and `signoff --early` on the placed database
 
 | Check | Target | What it checks |
 |---|---|---|
-| Clock skew and insertion | `skew-slow`, `skew-fast` | every crossing register pair within 0.6 ns, skew within each domain, mean insertion against 2.7 and 3.2 ns within 5% (slow corner) |
+| Clock skew and insertion | `skew-slow`, `skew-fast` | every functional crossing register pair within 0.6 ns (paths into scan pins are shift paths and are left out), skew within each domain, mean insertion against 2.7 and 3.2 ns within 5% (slow corner) |
 | Clock alignment, RTL | `clock-alignment` | every `clk_h` and `clk_q` rising edge on a `clk_f` rising edge after reset, replica dividers and phase against `phase_sync` |
 | Clock alignment, routed | `clock-alignment-routed` | the same at every register clock pin of the routed netlist with SDF delays of each corner, within 1.1 ns of a `clk_f` register edge (0.5 ns between the targets plus a domain's 0.6 ns) and 0.6 ns on each crossing pair |
 | Four-state simulation | `xcheck` | no control output unknown while reset is held or after it |
@@ -128,7 +128,7 @@ with the floorplan and scan checks, and `signoff --early` on the placed database
 | `rtl/` | SystemVerilog, one module per file, top `judith_bsf` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
-| `tests/` | generated cases, four-state, clock alignment and scan shift benches, negative runs of the own checks |
+| `tests/` | generated cases, four-state, clock alignment and scan shift benches with their shared port wiring and clocks, negative runs of the own checks |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan and clock-tree hooks |
 | `scripts/` | floorplan check, scan shift simulation, clock skew report, SDF and view writers, IR drop feed points, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending list |
