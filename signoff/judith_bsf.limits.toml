@@ -96,3 +96,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 257
+
+# outline fixed at RTL freeze: 56% utilization in a 3:2 core of 2,272.32 x 1,515.78 um,
+# in a die of 2,292.48 x 1,538.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 3526889
