@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
+# Hold margins, in ns: after the tree, one corner a session; in global
+# routing's two-corner repair, a margin below any slack, which repairs nothing
+CTS_HOLD_MARGIN ?= 0.05
+GRT_HOLD_MARGIN ?= -10
 CONFIG := signoff/judith_bsf.toml
 
 ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -60,13 +64,30 @@ floorplan:
 place:
 	$(ORFS) place
 
+# The tree stage repairs setup only. Hold is repaired on its database one
+# corner a session, slow then fast, where each divided clock carries its own
+# corner's latency; the stamp marks a tree database already repaired.
+CTS_HOLD_STAMP := $(RESULTS)/4_cts.hold_repaired
+HOLD_LOGS := build/flow/logs/ihp-sg13g2/judith_bsf/base
 cts:
 	$(ORFS) cts
+	if [ ! -e $(CTS_HOLD_STAMP) ] || [ $(RESULTS)/4_cts.odb -nt $(CTS_HOLD_STAMP) ]; then \
+		for corner in slow fast; do \
+			HOLD_CORNER=$$corner HOLD_INPUT=$(RESULTS)/4_cts.odb HOLD_OUTPUT=$(RESULTS)/4_cts.odb \
+			HOLD_SLACK_MARGIN=$(CTS_HOLD_MARGIN) \
+			openroad -threads $(THREADS) -exit -no_init flow/hold_repair.tcl \
+				> $(HOLD_LOGS)/4_2_hold_$$corner.log 2>&1 || exit 1; \
+		done; \
+		touch $(CTS_HOLD_STAMP); \
+	fi
 
-route:
-	$(ORFS) route
+# Global routing repairs slew, capacitance and setup with both corners loaded;
+# its hold margin lies below any slack, so that it adds no hold buffers, which
+# the ECO repairs one corner a session against sign-off's extraction
+route: cts
+	$(ORFS) route HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN)
 
-final:
+final: route
 	$(ORFS) finish
 
 # ECO on the routed database: a functional round, a shift round and a last
@@ -84,6 +105,10 @@ FILL := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ECO_RUN = ECO_SPEF_SLOW=$$(ls $(1)/parasitics/slow_*.spef) ECO_SPEF_FAST=$$(ls $(1)/parasitics/fast_*.spef) \
 	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" \
 	openroad -threads $(THREADS) -exit -no_init flow/eco.tcl
+# Hold slack of each endpoint at the fast corner alone, which an ECO round
+# with both corners loaded cannot see
+ECO_LOGS := build/flow/logs/ihp-sg13g2/judith_bsf/eco
+HOLD_LIST = ECO_SPEF_FAST=$$(ls $(1)/parasitics/fast_*.spef) openroad -exit -no_init flow/hold_endpoints.tcl
 # Delay ahead of a branch root, in ns: by default what the project's clock
 # check finds missing at the slow corner on the routed database, written to
 # ECO_TRIM; a value given here takes its place
@@ -97,20 +122,26 @@ routed-timing: final
 	ls $(ROUTED_SIGNOFF)/parasitics/slow_*.spef $(ROUTED_SIGNOFF)/parasitics/fast_*.spef
 
 eco: routed-timing
-	mkdir -p $(ECO) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/judith_bsf/eco
+	mkdir -p $(ECO) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_TRIM)
 	CLOCK_REPORT_ODB=$(RESULTS)/6_final.odb CLOCK_REPORT_CORNER=slow CLOCK_REPORT_TRIM=$(ECO_TRIM) \
 		CLOCK_REPORT_SPEF=$(wildcard $(ROUTED_SIGNOFF)/parasitics/slow_*.spef) \
 		openroad -exit -no_init scripts/clock_skew_report.tcl > $(ROUTED_SIGNOFF)/clock_skew_slow.log 2>&1 || true
+	ECO_MODE=func ECO_INPUT=$(RESULTS)/6_final.odb HOLD_ENDPOINTS=$(ECO)/hold_func.txt \
+		$(call HOLD_LIST,$(ROUTED_SIGNOFF)) > $(ECO_LOGS)/hold_func.log 2>&1
 	trim="$(ECO_CLOCK_TRIM)"; [ -n "$$trim" ] || trim="$$(cat $(ECO_TRIM))" && \
-		ECO_MODE=func ECO_CLOCK_TRIM="$$trim" \
+		ECO_MODE=func ECO_CLOCK_TRIM="$$trim" ECO_HOLD_ENDPOINTS=$(ECO)/hold_func.txt \
 		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb $(call ECO_RUN,$(ROUTED_SIGNOFF))
 	ECO_MODE=shift ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/eco_shift.odb $(call ECO_RUN,$(ROUTED_SIGNOFF))
 	mkdir -p $(ECO_SHIFT)
 	cp $(ECO)/eco_shift.odb $(ECO_SHIFT)/6_final.odb
 	cp $(RESULTS)/1_2_yosys.v $(ECO_SHIFT)/
 	signoff run $(CONFIG) --only parasitics,slack -D run=$(ECO_SHIFT) --out $(SHIFT_SIGNOFF) -j $(THREADS) || true
-	ECO_MODE=setup ECO_INPUT=$(ECO)/eco_shift.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb $(call ECO_RUN,$(SHIFT_SIGNOFF))
+	ls $(SHIFT_SIGNOFF)/parasitics/slow_*.spef $(SHIFT_SIGNOFF)/parasitics/fast_*.spef
+	ECO_MODE=setup ECO_INPUT=$(ECO)/eco_shift.odb HOLD_ENDPOINTS=$(ECO)/hold_setup.txt \
+		$(call HOLD_LIST,$(SHIFT_SIGNOFF)) > $(ECO_LOGS)/hold_setup.log 2>&1
+	ECO_MODE=setup ECO_HOLD_ENDPOINTS=$(ECO)/hold_setup.txt \
+		ECO_INPUT=$(ECO)/eco_shift.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb $(call ECO_RUN,$(SHIFT_SIGNOFF))
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
 	$(ORFS_VARIANT)=eco do-6_report do-gds
 

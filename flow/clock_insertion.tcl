@@ -128,7 +128,7 @@ proc ::balance_leaves {label pins window} {
   set delays {}
   dict for {driver cluster} $clusters {
     set deficit [expr {$floor + 0.05 - [dict get $least_of $driver]}]
-    if {$deficit < 0.15} {
+    if {$deficit < $::env(CLOCK_LEAF_MIN_PAD)} {
       continue
     }
     set loads [lsort -unique $::cluster_loads($driver)]
@@ -209,7 +209,7 @@ set branches [list clk_f_leaf $clk_f_leaf_pins $leaf_target \
 # Leaves far from the root, or behind a macro, come late. The earlier ones
 # get delay cells ahead of their leaf buffer, so the skew of a domain stays
 # within the window.
-set window 0.45
+set window $::env(CLOCK_LEAF_WINDOW)
 foreach {branch pins target} $branches {
   ::balance_leaves $branch $pins $window
 }

@@ -64,8 +64,12 @@ export PDN_TCL = $(BSF_FLOW)/pdn.tcl
 
 # Scan replacement, before the power grid
 export POST_FLOORPLAN_TCL = $(wildcard $(BSF_FLOW)/scan_replace.tcl)
-# Chains are stitched on the final global placement, where the flops lie
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(BSF_FLOW)/scan_stitch.tcl)
+# Chains are stitched on the final global placement, where the flops lie,
+# and tie cells are shared there among the pins of a bin of 20 um, at most
+# eight pins a cell (the Liberty fanout limit)
+export POST_GLOBAL_PLACE_TCL = $(BSF_FLOW)/post_global_place.tcl
+export TIE_SHARE_BIN = 20
+export TIE_SHARE_FANOUT = 8
 
 # Placement
 # The placer's own congestion estimate overflows a quarter of its tiles, where
@@ -95,6 +99,14 @@ export DIVIDED_INSERTION = 3.20
 # pclk has no target of its own, but in scan shift its registers share
 # scan_clk with the core, whose port registers must lie near one mean
 export PCLK_INSERTION = 2.70
+# Leaf balancing: a leaf whose earliest register lies more than the window
+# and the least pad below the domain's latest is delayed to 0.05 ns inside
+# the window, so a domain's skew at placement stays within window plus least
+# pad. r08 balanced to 0.45 plus 0.15 and its clk_h skew read 0.572 ns routed
+# and 0.616 after the ECO, against the 0.6 limit; 0.25 plus 0.10 keeps the
+# estimate 0.25 ns inside the limit.
+export CLOCK_LEAF_WINDOW = 0.25
+export CLOCK_LEAF_MIN_PAD = 0.10
 export HOLD_SLACK_MARGIN = 0.03
 
 # Repair margins

@@ -13,6 +13,8 @@ source $::env(BSF_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup only: hold is repaired after this stage one corner a session
+# (hold_repair.tcl), where each divided clock has its own corner's latency
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
