@@ -19,7 +19,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: test cases check-cases bench mutants xcheck clock-alignment ci-flow \
 	synth floorplan place cts route final routed-timing eco signoff views own-checks \
-	own-checks-negative skew-slow skew-fast floorplan-check scan-shift clock-alignment-routed clean
+	own-checks-negative skew-slow skew-fast floorplan-check scan-shift clock-alignment-routed floorplan-image crossing-report clean
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment
@@ -66,18 +66,19 @@ place:
 
 # The tree stage repairs setup only. Hold is repaired on its database one
 # corner a session, slow then fast, where each divided clock carries its own
-# corner's latency; the stamp marks a tree database already repaired.
+# corner's latency, in the functional and then the shift constraints; the
+# stamp marks a tree database already repaired.
 CTS_HOLD_STAMP := $(RESULTS)/4_cts.hold_repaired
 HOLD_LOGS := build/flow/logs/ihp-sg13g2/judith_bsf/base
 cts:
 	$(ORFS) cts
 	if [ ! -e $(CTS_HOLD_STAMP) ] || [ $(RESULTS)/4_cts.odb -nt $(CTS_HOLD_STAMP) ]; then \
-		for corner in slow fast; do \
-			HOLD_CORNER=$$corner HOLD_INPUT=$(RESULTS)/4_cts.odb HOLD_OUTPUT=$(RESULTS)/4_cts.odb \
+		for mode in func shift; do for corner in slow fast; do \
+			HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_INPUT=$(RESULTS)/4_cts.odb HOLD_OUTPUT=$(RESULTS)/4_cts.odb \
 			HOLD_SLACK_MARGIN=$(CTS_HOLD_MARGIN) \
 			openroad -threads $(THREADS) -exit -no_init flow/hold_repair.tcl \
-				> $(HOLD_LOGS)/4_2_hold_$$corner.log 2>&1 || exit 1; \
-		done; \
+				> $(HOLD_LOGS)/4_2_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
+		done; done; \
 		touch $(CTS_HOLD_STAMP); \
 	fi
 
@@ -153,15 +154,21 @@ signoff: eco
 	exit $$status
 
 # Hand-off views of the ECO database: GDS, LEF, netlists, SPEF for each
-# corner, and Liberty and SDC for each mode and corner
+# corner, and Liberty and SDC for each mode and corner, each read back
 VIEWS_RUN ?= $(ECO)
 VIEWS_OUT ?= build/views
 views:
 	THREADS=$(THREADS) scripts/write_views.sh $(VIEWS_RUN) $(VIEWS_OUT) $(PARASITICS)
 
+# Placed cells coloured by unit beside the SRAMs, without the power grid
+FLOORPLAN_IMAGE_DB ?= $(ECO)/6_final.odb
+FLOORPLAN_IMAGE ?= build/judith_bsf_floorplan.png
+floorplan-image:
+	openroad -python -exit scripts/floorplan_image.py $(FLOORPLAN_IMAGE_DB) $(FLOORPLAN_IMAGE)
+
 # The project's own checks on the signed-off database; each runs, and any miss fails
 PARASITICS := build/signoff/judith_bsf/parasitics
-own-checks: skew-slow skew-fast floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed
+own-checks: skew-slow skew-fast crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed
 
 # Each own check on a bad input made at run time; any check that passes its
 # bad input fails this. Without a slow-corner SPEF the skew report estimates
@@ -175,10 +182,35 @@ own-checks-negative:
 	tests/negative/run_negative.sh $(NEGATIVE_OUT) $(NEGATIVE_PLACED) $(NEGATIVE_CLOCKED) \
 		$(NEGATIVE_NETLIST) $(NEGATIVE_SPEF)
 
+# Without its corner's SPEF a skew check fails rather than estimate wires
 skew-slow skew-fast: skew-%:
-	CLOCK_REPORT_ODB=$(ECO)/6_final.odb CLOCK_REPORT_CORNER=$* \
-		CLOCK_REPORT_SPEF=$(wildcard $(PARASITICS)/$*_*.spef) \
+	spef=$$(ls $(PARASITICS)/$*_*.spef) && \
+	CLOCK_REPORT_ODB=$(ECO)/6_final.odb CLOCK_REPORT_CORNER=$* CLOCK_REPORT_SPEF=$$spef \
 		openroad -exit -no_init scripts/clock_skew_report.tcl
+
+# Per-crossing clock report of the signed-off database at both corners, with
+# sign-off's parasitics. Each corner's summary is printed; every pair and every
+# pair left out are in its report file.
+CROSSING_ODB ?= $(ECO)/6_final.odb
+CROSSING_PARASITICS ?= $(PARASITICS)
+CROSSING_OUT ?= build/signoff/crossings
+crossing-report:
+	mkdir -p $(CROSSING_OUT)
+	status=0; \
+	for corner in slow fast; do \
+		report=$(CROSSING_OUT)/crossings_$$corner.rpt; \
+		log=$(CROSSING_OUT)/crossings_$$corner.log; \
+		rm -f $$report $$log; \
+		spef=$$(ls $(CROSSING_PARASITICS)/$${corner}_*.spef 2>/dev/null); \
+		if [ "$$(echo $$spef | wc -w)" -ne 1 ]; then \
+			echo "crossing-report: FAIL, no single $$corner SPEF in $(CROSSING_PARASITICS)"; status=1; continue; \
+		fi; \
+		CLOCK_REPORT_ODB=$(CROSSING_ODB) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SPEF=$$spef \
+			CLOCK_REPORT_CROSSINGS=$$report \
+			openroad -threads $(THREADS) -exit -no_init scripts/clock_skew_report.tcl > $$log 2>&1 || status=1; \
+		if [ -f $$report ]; then sed -n 'p;/^crossing report:/q' $$report; else tail -n 5 $$log; status=1; fi; \
+	done; \
+	exit $$status
 
 # Utilization counts the scan netlist, so the check reads the placed database
 floorplan-check:

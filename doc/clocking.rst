@@ -93,7 +93,18 @@ rise two ``clk_f`` cycles after that sampling edge. Later values of
 ties it to 1.
 
 A simulation from reset shows every ``clk_h`` and ``clk_q`` rising edge on a
-``clk_f`` rising edge, for the root and the replica dividers alike.
+``clk_f`` rising edge, for the root and the replica dividers alike. It starts
+the dividers after the first reset, after each reset of ``rst_n`` alone and
+after a ``phase_sync`` pulse, and checks that later pulses and a reset of
+``presetn`` alone move no edge. The routed netlist runs the first reset, a
+reset of ``rst_n`` alone and two ``phase_sync`` pulses, of which the second
+must move no edge, at the slow and the fast corner with the late delays of
+the database's SDF on every cell and wire, the SRAM read arcs among them. Icarus cannot take four
+parts of that SDF, which are left out: the timing checks, the difference
+between the conditional arcs of a cell (each pair of pins gets its latest
+arc), the difference between the 32 bits of an SRAM read bus (each bus gets
+its latest bit, since the kit's model has one path for the whole bus), and the
+wires into the block's output ports.
 
 
 Resets
@@ -167,12 +178,15 @@ Crossings
        configuration.
    * - ``pclk`` to core
      - configuration
-     - Snapshot and four-phase request to ``clk_h`` and to ``clk_q``, each
-       through ``bsf_sync2``.
+     - Snapshot and one four-phase request into ``clk_q`` through
+       ``bsf_sync2``. Both parts load on ``clk_q`` and reach ``clk_h`` on the
+       synchronous relation.
    * - core to ``pclk``
      - acknowledges, status, counters
-     - Acknowledges, reload requests and status bits through ``bsf_sync2``,
-       counters Gray-coded, copies held on the ``pclk`` side.
+     - Acknowledge, reload request and status bits through ``bsf_sync2``,
+       free-running counts Gray-coded, with the count at the stripe start
+       taken over when its epoch bit has passed ``bsf_sync2``, copies held on
+       the ``pclk`` side.
    * - ``rst_n``, ``presetn``
      - resets
      - One ``bsf_reset_sync`` per reset and clock.

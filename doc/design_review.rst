@@ -103,9 +103,10 @@ First review
        clocks had stopped.
      - high
      - A commit copies the registers into a snapshot without reset, a
-       four-phase handshake per core domain loads it, the next commit waits
-       for both acknowledges, the core reloads the snapshot the same way after
-       its reset, and status is read from ``pclk``-side copies.
+       four-phase handshake per core domain loads it (one handshake for both
+       since SR-6), the next commit waits for both acknowledges, the core
+       reloads the snapshot the same way after its reset, and status is read
+       from ``pclk``-side copies.
      - ``+test=registers`` with writes after a commit and the commit stall,
        ``+test=core_reset`` with a write on the ``rst_n`` release edge and a
        status read during ``rst_n``, and ``+test=apb_reset`` with ``presetn``
@@ -132,7 +133,9 @@ First review
      - ``+test=enable``, a second enable without reset at delays 7 and 15
        (case ``enable_b`` and the run's own second stripe), and
        ``+test=registers``, delays written as 15 and read back clamped. Both
-       run at depth 6, the depth of the build, and depth 12 is not run.
+       run at depth 6, the depth of the build, and
+       ``tests/skew_depth/run_skew_depth.sh`` runs every bench run again at
+       depths 8 and 12 against the model's cases of each depth.
    * - DR-9
      - The group logic (352 flops with their reset ties, 512 SRAM tie cells,
        the swap, 8:1 FIFO taps and eight lanes) filled 54 to 60% of a 120 um
@@ -249,6 +252,58 @@ Second review
        only a new commit starts a stripe.
      - ``+test=core_reset``, ``rst_n`` in mid-stream, an access in the first
        cycle after the release, and no stripe until a new commit
+   * - SR-5
+     - The interpolator already moves the data by the integer row and the
+       fraction of the stage error, and ``dfl_track`` carried the whole
+       error, so a driver that applied it moved the beam back as well. With
+       the stage 3.25 rows ahead at offset 0, the beam was pulled back to
+       row ``j``, which received the dose of row ``j + 3.25``.
+     - high
+     - ``dfl_track`` is the error below the fraction's LSB that the
+       interpolator leaves, in counts with 8 fraction bits (0 to
+       ``ROW_PITCH / 64`` counts inside the window). It is formed in the same
+       cycle as the row and fraction and leaves with them.
+     - ``+test=fraction``: case ``track``, a stage stepped to 3.25 rows ahead
+       and then behind its nominal and drifting through the fraction's LSB
+       at pitch 100.37, and a stripe of the bench 3.25 rows ahead at pitch 64
+       whose every word must lie below the fraction's LSB and add up with the
+       applied rows to the error. Every case and stripe compares
+       ``dfl_track`` word by word.
+   * - SR-6
+     - ``clk_h`` and ``clk_q`` each synchronized their own commit request.
+       A request that reached ``clk_h`` in the fifth cycle before an
+       overhead slot that began between two ``clk_q`` edges was loaded in
+       time for the ``clk_h`` change of that boundary and too late for the
+       ``clk_q`` one, so the offsets changed one frame before the rows per
+       count. On the frozen RTL the sweep below found two such frames, both
+       at that phase.
+     - high
+     - One request, synchronized into ``clk_q`` alone, loads both parts. The
+       ``clk_h`` part runs from its pending copy at the ``clk_h`` apply, the
+       ``clk_q`` part is staged on ``clk_h`` at that same apply and runs from
+       the stage at the next ``clk_q`` apply, so both change at one overhead
+       slot. Latency and throughput are unchanged.
+     - ``+test=apb_reset``: commits requested at each ``clk_h`` cycle from 9
+       before to 1 after an overhead slot, on and between ``clk_q`` edges,
+       with each link row showing which part it was read with.
+       ``+test=core_reset``: ``presetn`` asserted 1 to 12 ``pclk`` cycles
+       into a commit, which still takes effect at one slot and commits no
+       reset value.
+   * - Counters
+     - ``UNDERRUNS`` and ``FRAMES`` cross in Gray code, but a stripe start
+       cleared them in one step, which changes several bits at once. A read
+       within about two ``pclk`` cycles of the start could take some bits
+       old and some cleared (``FRAMES`` 5, Gray ``0111``, could read 6 or 7,
+       which it never held, or an older count).
+     - medium
+     - The Gray counts run free and are never cleared. A stripe start takes
+       them as a base and toggles an epoch bit, and ``pclk`` takes the base
+       over when the synchronized epoch changes and subtracts it from the
+       synchronized count, delayed to stay in step.
+     - ``+test=registers``: reads of each counter on every ``pclk`` cycle
+       around a stripe start, each of which must be the old count or 0.
+       In zero-delay simulation every bit changes on the same edge, so the
+       run passed on the old RTL as well (run record r09).
 
 
 Changes from the reference model
@@ -285,3 +340,35 @@ and both fixes changed the architecture.
        checked against the window.
      - ``+test=workload`` and ``+test=start``, clean starts that end with
        ``STATUS`` 0 (cases ``workload`` and ``start_early``)
+
+
+Mutants that change no output
+=============================
+
+One mutant that the mutant run draws changes no output under any input.
+The run's own proof does not finish on the whole block, so the run counts
+it as a survivor, and it is listed here with a proof instead of a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Mutant
+     - Why no output changes
+     - Proof
+   * - ``u_buffer.header_last`` inverted
+     - The mutant reads the inverted register everywhere, its own hold path
+       included, so the register toggles in every cycle outside an overhead
+       slot and shows its loaded value again after an even number of cycles.
+       Its one reader, the packer's header word, takes it when the overhead
+       slot reaches the packer four cycles after the load, and no other
+       overhead slot comes in between. After the final slot the enable still
+       holds the value that ended the stripe, because ``config_apply_h`` stays
+       low from the last row slot until the sequencer is idle, so the next
+       stripe's first overhead slot comes four cycles after the final one at
+       the earliest.
+     - ``sby -f tests/formal/header_last_mutant.sby``. Task ``proof``,
+       k-induction on the stripe buffer with the enable loaded only on
+       ``config_apply_h``, passes. Task ``free_enable``, the same check
+       with the enable free in every cycle, must fail, and fails at step
+       265, where a stripe restarts three cycles after its final slot.

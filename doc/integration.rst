@@ -4,8 +4,63 @@ Judith-BSF integration notes
 
 Judith-BSF is delivered as a hardened block with its GDS, LEF, Liberty,
 netlist, SPEF and SDC. The chip carries 16 copies, one per 32 beamlet columns.
-These notes say what the chip must provide around each copy. The ports
-themselves are specified in *Judith-BSF interface*.
+These notes say what the chip must provide around each copy and how to time
+it. The ports themselves are specified in *Judith-BSF interface*, and the
+clocks and resets inside in *Judith-BSF clocking and resets*.
+
+Figures marked "(release run: TBD)" are measured on the signed-off database
+of the release run and are filled in from its record.
+
+
+Outline and pins
+================
+
+The block is a rectangle of 2,292.48 x 1,538.46 um, fixed with the RTL
+freeze, with its origin at the lower left corner. Every signal pin is a
+0.20 x 0.72 um rectangle that touches the die edge. South pins are on Metal2
+at a pitch of at least 0.96 um (two Metal2 tracks of 0.48 um), and west and
+east pins are on Metal3 at a pitch of at least 0.84 um (two Metal3 tracks of
+0.42 um). Within its range each pin is placed by the flow next to the logic
+it serves, so the exact positions are those of the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 38
+
+   * - Ports
+     - Edge
+     - Layer
+     - Range along the edge (um from the lower left corner)
+   * - ``bm_data``, ``bm_valid``, ``bm_ready``, ``bm_phase``
+     - west
+     - Metal3
+     - anywhere
+   * - ``lnk_data``, ``lnk_valid``, ``lnk_sof``
+     - east
+     - Metal3
+     - anywhere
+   * - ``stg_*``, ``dfl_*``
+     - south
+     - Metal2
+     - 0 to 744
+   * - ``rst_n``, ``phase_sync``, ``scan_*``
+     - south
+     - Metal2
+     - 784 to 1,508
+   * - ``clk_f``
+     - south
+     - Metal2
+     - within 10 um of 1,146
+   * - ``pclk``, ``presetn``, ``apb_*``, ``irq``
+     - south
+     - Metal2
+     - 1,548 to 2,292
+
+Inside the block, signals use Metal2 to Metal5 and the supply grid uses
+Metal1, Metal5 and TopMetal1. The LEF therefore blocks the whole outline on
+Metal1 to Metal5. TopMetal1 carries nothing but the block's supply straps,
+which are its supply pins, and the chip may route over the block on
+TopMetal1 between them and on TopMetal2 anywhere.
 
 
 Clocks
@@ -15,9 +70,37 @@ Clocks
 port of every formatter and of every neighbour that shares a port with one,
 with matched arrival. Inside, the block balances ``clk_f`` to 2.7 ns from its
 port and its own ``clk_h`` and ``clk_q`` to 3.2 ns, with at most 0.6 ns of
-skew. Its port budgets count from those mean arrivals. A neighbour that
-balances its own trees to the same targets therefore sees each port between
-the two blocks like a path inside one tree.
+skew, at the slow corner. Its port budgets count from those mean arrivals. A
+neighbour that balances its own trees to the same targets therefore sees each
+port between the two blocks like a path inside one tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Clock
+     - Target at slow (ns)
+     - Mean insertion at slow (ns)
+     - Mean insertion at fast (ns)
+   * - ``clk_f``
+     - 2.70
+     - (release run: TBD)
+     - (release run: TBD)
+   * - ``clk_h``
+     - 3.20
+     - (release run: TBD)
+     - (release run: TBD)
+   * - ``clk_q``
+     - 3.20
+     - (release run: TBD)
+     - (release run: TBD)
+
+Insertion counts from the ``clk_f`` port to the register and SRAM clock pins,
+and the divided clocks include their divider. Each Liberty model also gives
+the earliest and latest ``clk_f`` arrival at that corner (its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs). The earliest
+``clk_f`` sinks are the two root dividers, which hang on the clock root ahead
+of the tree and are no port registers.
 
 ``pclk`` is asynchronous to ``clk_f`` and needs no balancing against it.
 ``scan_clk`` drives every flop in the shift mode.
@@ -55,9 +138,13 @@ phase_sync
 ``phase_sync`` starts the dividers, and it is what keeps every formatter's
 ``clk_q`` on the same ``clk_f`` edges when they share one stage metrology. It
 is one net to all 16 formatters, launched by a ``clk_f`` register of the chip
-and timed like any ``clk_f`` input (3.1 ns budget). Each formatter starts at
-the first ``clk_f`` edge after its own reset release that samples it at 1, and
-ignores it afterwards. Two ways of driving it work.
+and timed like any ``clk_f`` input (3.1 ns budget, minimum delay zero). Inside,
+it goes to one ordinary flop on the ``clk_f`` tree, never straight into the
+root dividers. Each formatter starts at the first ``clk_f`` edge ``s`` after
+its own reset release that samples it at 1, and ignores it afterwards.
+``clk_h`` and ``clk_q`` then rise first at edge ``s + 2``, and ``clk_h`` rises
+again at every second edge and ``clk_q`` at every fourth. Two ways of driving
+it work.
 
 * Hold it low until every formatter's ``rst_n`` has been released for at least
   three ``clk_f`` cycles, raise it on one ``clk_f`` edge and keep it high.
@@ -72,6 +159,149 @@ ignores it afterwards. Two ways of driving it work.
   its ``stg_phase`` is high in the second and third cycles after each pulse.
 
 A chip with a single formatter ties ``phase_sync`` to 1.
+
+
+Port budgets and clocks
+=======================
+
+Each input is driven in sign-off by ``sg13g2_buf_4``, and each output drives
+the load below. The external delay is the time the chip and the neighbour may
+use, counted from the mean clock arrival of the port's clock, with a minimum
+of zero. A port on ``clk_h`` or ``clk_q`` belongs to the ``clk_f`` edges on
+which that clock rises, which the phase outputs mark. With ``s`` the edge that
+started the dividers, these are the edges ``s + 2 + 2k`` for ``clk_h``, which
+end a ``clk_f`` cycle in which ``bm_phase`` is high, and ``s + 2 + 4k`` for
+``clk_q``, which end the first of two cycles in which ``stg_phase`` is high.
+
+=================================  ==========  ====================  =========  ===========
+Ports                              Clock       ``clk_f`` edges       Load (fF)  External
+                                                                                delay (ns)
+=================================  ==========  ====================  =========  ===========
+``bm_data``, ``bm_valid`` (in)     ``clk_h``   ``s + 2 + 2k``                   4.5
+``bm_ready``                       ``clk_h``   ``s + 2 + 2k``        10         4.5
+``bm_phase``                       ``clk_f``   every                 20         3.1
+``lnk_data``, ``lnk_valid``,       ``clk_f``   every                 20         3.1
+``lnk_sof``
+``stg_pos``, ``stg_valid`` (in)    ``clk_q``   ``s + 2 + 4k``                   11.4
+``stg_phase``, ``dfl_phase``       ``clk_f``   every                 20         3.1
+``dfl_track``, ``dfl_valid``       ``clk_q``   ``s + 2 + 4k``        20         10.2
+``phase_sync`` (in)                ``clk_f``   every                            3.1
+APB outputs, ``irq``               ``pclk``                          10         8.0
+APB inputs                         ``pclk``                                     8.0
+=================================  ==========  ====================  =========  ===========
+
+``rst_n`` and ``presetn`` are asynchronous. They go only to reset
+synchronizers, which the block's constraints bound to one ``clk_f`` and one
+``pclk`` period from the pin, and their release needs no timing from the
+chip. The scan ports carry no budget in the functional mode.
+
+The bitmap port abuts the decompressor on the west edge. The link port faces
+the serializer, which is far, on the east edge, and the stage and deflector
+ports reach far blocks from the south edge, which is why their budgets
+differ.
+
+Timing the block in the chip
+----------------------------
+
+The chip can time a formatter flat, from its netlist, SPEF and SDC, which
+keeps every path and the generated clocks inside. It can also time it from
+the Liberty model of each corner. The model has an arc for every port that
+carries a signal, and the arcs of the ports on ``clk_h`` and ``clk_q`` refer
+to the block's ``clk_f`` pin, since no divided clock comes out of it.
+
+Each of those arcs counts from the ``clk_f`` edge on which the divided clock
+rises. Liberty cannot say which edge that is, so the chip's SDC must give
+these ports the same multicycle relation that its own divided clocks have.
+For a neighbour on a divided clock that is generated from ``clk_f`` in phase
+with ours, the setup check falls on the next divided edge and the hold check
+on the launching edge:
+
+.. code-block:: tcl
+
+   # Formatter u_bsf_0: ports on clk_h (2 clk_f cycles) and clk_q (4)
+   set bsf_h_in  [get_pins {u_bsf_0/bm_data[*] u_bsf_0/bm_valid}]
+   set bsf_h_out [get_pins u_bsf_0/bm_ready]
+   set bsf_q_in  [get_pins {u_bsf_0/stg_pos[*] u_bsf_0/stg_valid}]
+   set bsf_q_out [get_pins {u_bsf_0/dfl_track[*] u_bsf_0/dfl_valid}]
+   set_multicycle_path 2 -setup -end -to $bsf_h_in
+   set_multicycle_path 1 -hold -end -to $bsf_h_in
+   set_multicycle_path 2 -setup -start -through $bsf_h_out
+   set_multicycle_path 1 -hold -start -through $bsf_h_out
+   set_multicycle_path 4 -setup -end -to $bsf_q_in
+   set_multicycle_path 3 -hold -end -to $bsf_q_in
+   set_multicycle_path 4 -setup -start -through $bsf_q_out
+   set_multicycle_path 3 -hold -start -through $bsf_q_out
+
+An input's setup and hold values are the data delay from the pin to the
+register, less the capture clock's latency from the ``clk_f`` pin through its
+divider, plus the register's own check. An output's delay runs from the
+``clk_f`` pin through the divider and tree to the register and on to the pin.
+It is a table over the whole net's capacitance, in which the output pin's
+capacitance in the model stands for the wire and pins inside, as in the
+tables that ``write_timing_model`` writes for the ports on ``clk_f``. These
+numbers are measured the way that command measures its own, in the session
+that writes the model, with that corner alone loaded. A register on a falling
+edge of a divided clock is counted from the rising edge after it, so every
+arc refers to a rising edge. In the functional mode only the scan chain heads
+are such registers (``scan_in``).
+
+The arcs include the block's own clock tree, so the chip must time the block
+with a propagated clock at its ``clk_f`` pin. With an ideal clock there,
+OpenSTA takes the pin's latency as the registers' latency and subtracts the
+model's clock tree delay (``macro clock tree delay`` in its reports), which
+moves the checks of the block's ports by up to the whole ``clk_f`` insertion,
+about 2.7 ns at the slow corner.
+
+
+Power
+=====
+
+The block has two supply nets, ``VDD`` and ``VSS``, with the SRAM array supply
+tied to ``VDD`` inside. Its supply pins are the 30 ``VDD`` and 30 ``VSS``
+straps of its TopMetal1 grid, 2.2 um wide and upright, at a pitch of
+75.6 um. The ``VDD`` straps are centred at x = 61.48 + 75.6 i um and the
+``VSS`` straps at x = 23.68 + 75.6 i um (i = 0 to 29), and they run from
+y = 11.1 um to 1,527.75 um. They are joined to the cell rails by via stacks
+and to the Metal5 straps over the SRAMs. TopMetal2 is left entirely to the
+chip, whose straps on it connect down to those pins.
+
+The block's IR drop figure assumes a chip TopMetal2 grid of horizontal
+straps at the same 75.6 um pitch over the block, ``VDD`` centred at
+y = 62.74 + 75.6 k um and ``VSS`` at y = 24.94 + 75.6 k um (k = 0 to 19),
+with TopVia2 cuts wherever a chip strap crosses a block strap of the same
+net. Those 600 crossings of each net are the feed points of the sign-off
+drop analysis, and the chip's real crossings replace them once its floorplan
+is known. A chip grid at a coarser pitch, or with fewer vias, raises the
+drop inside the block.
+
+Static IR drop is at most 3% of the supply on each rail, counted from the
+chip's supply to any cell. The drop inside the block, measured from its
+TopMetal1 pins, and the drop of the chip's grid down to those pins add. The
+3% is therefore shared out. The block takes at most 1%, and the chip's bumps,
+package and grid get the other 2% at every block supply pin. The block's own
+figure is (release run: TBD) on ``VDD`` and (release run: TBD) on ``VSS``.
+The chip may use whatever part of the block's share the block leaves,
+provided the two drops together stay within 3% at every pin.
+
+
+SRAM test pins
+==============
+
+The eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros sit behind the wrapper
+``bsf_sram_2p512x32``, which ties their test and option pins. None of them
+reaches a block port, so the SRAMs have no built-in self-test access from the
+chip, and scan covers the logic around them but not the arrays.
+
+==================================================  ====================
+Macro pins, for port A and port B alike             Tied to
+==================================================  ====================
+``A_DLY``, ``B_DLY``                                1, as the datasheet
+                                                    requires
+``A_BM``, ``B_BM`` (bit masks)                      all ones
+``*_BIST_EN``, ``*_BIST_CLK``                       0
+``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``      0
+``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``      0
+==================================================  ====================
 
 
 Resets
@@ -90,83 +320,124 @@ commits an enable. An APB reset leaves a running stripe alone. In scan mode
 both resets pass straight from their ports.
 
 
-Port budgets and loads
-======================
+Software
+========
 
-Each input is driven in sign-off by ``sg13g2_buf_4``, and each output drives
-the load below. The external delay is the time the chip and the neighbour may
-use, counted from the mean clock arrival, with a minimum of zero.
+Software programs the block through its APB registers and makes the
+configuration active with a commit. The register map and the exact cycles
+are in *Judith-BSF interface*, sections Registers and Commit and snapshot.
 
-=================================  ==========  ==========  ===================
-Ports                              Clock       Load (fF)   External delay (ns)
-=================================  ==========  ==========  ===================
-``bm_data``, ``bm_valid`` (in)     ``clk_h``               4.5
-``bm_ready``                       ``clk_h``   10          4.5
-``bm_phase``                       ``clk_f``   20          3.1
-``lnk_data``, ``lnk_valid``,       ``clk_f``   20          3.1
-``lnk_sof``
-``stg_pos``, ``stg_valid`` (in)    ``clk_q``               11.4
-``stg_phase``, ``dfl_phase``       ``clk_f``   20          3.1
-``dfl_track``, ``dfl_valid``       ``clk_q``   20          10.2
-``phase_sync`` (in)                ``clk_f``               3.1
-APB outputs, ``irq``               ``pclk``    10          8.0
-APB inputs                         ``pclk``                8.0
-=================================  ==========  ==========  ===================
+Commit
+------
 
-The bitmap port abuts the decompressor on the west edge. The link port faces
-the serializer, which is far, on the east edge, and the stage and deflector
-ports reach far blocks from the south edge, which is why their budgets
-differ.
+A write of 1 to ``COMMIT`` copies every configuration register into a
+snapshot, and the core loads the whole snapshot over one handshake, which is
+synchronized into ``clk_q``. ``COMMIT`` reads 1 from that write until the
+handshake has returned to rest, a few ``clk_q`` cycles in all, and a further
+``COMMIT`` write waits with ``apb_pready`` low until then. Writes to other
+registers are served meanwhile and go into the next commit.
 
+While streaming, the ``clk_h`` and ``clk_q`` parts of one commit always change
+at the same overhead slot, so the offsets, delays, gains and enable of one
+commit take effect in one frame. A commit whose write ends at least 128
+``clk_h`` cycles before an overhead slot takes effect at that slot. One that
+ends later takes effect at that slot or the next, in both domains together.
+While the block is stopped, a commit takes effect as soon as it is loaded. Two commits within one frame leave only the later one
+in effect.
 
-Outline and pins
-================
+Counters
+--------
 
-The block is a 3:2 rectangle, wider than tall, derived from the first
-synthesis and frozen with the RTL. Its present size and the pin ranges are
-given in *Judith-BSF floorplan*. The bitmap pins are on the west edge, the
-link pins on the east, and every other pin on the south edge, with ``clk_f``
-in the middle of it. Signals inside the block use Metal2 to Metal5.
+``UNDERRUNS`` and ``FRAMES`` count from the start of the stripe, and every
+read returns a value that the count held, a few ``pclk`` cycles old. Software
+may therefore read them at any time, and needs no retry. For two or three
+``pclk`` cycles after a stripe starts, a read still returns the count of the
+previous stripe, and then 0. ``STATUS`` and the counters read 0 while
+``rst_n`` is low.
 
 
-Power
-=====
+Scan
+====
 
-The block has two supply nets, ``VDD`` and ``VSS``, with the SRAM array supply
-tied to ``VDD`` inside. Its supply pins are the TopMetal1 straps of its grid.
-TopMetal2 is left entirely to the chip, whose straps on it connect down to
-those pins.
+Scan has eight chains, stitched by placement, between ``scan_in[7:0]`` and
+``scan_out[7:0]``. In the shift mode ``scan_mode`` and ``scan_en`` are held at
+1 and every flop runs on ``scan_clk`` at 25 MHz, with the dividers and the
+reset synchronizers bypassed. In the functional mode both are held at 0.
+Falling-edge flops lead their chains. A chain that passes from one clock tree
+to another gets a lockup latch, and no chain ends on the first stage of a
+synchronizer. The chains are (release run: TBD) flops long, with
+(release run: TBD) lockup latches.
 
-Static IR drop inside the block is at most 3% on each rail, measured from its
-TopMetal1 pins. Drops in the block and in the chip grid above it add, so this
-3% is the block's share of the chip's budget, and the chip grid must deliver
-the supply to the pins within what remains.
-
-The block's figure assumes that the chip's TopMetal2 straps run across the
-block at the pitch of its own TopMetal1 straps, 75.6 um, with ``VDD`` and
-``VSS`` half a pitch apart, and feed every TopMetal1 strap of the same net
-where they cross it. The feed points are generated from those figures, and
-the chip's real crossings replace them once its floorplan is known.
+The shift mode has its own constraints and views. Test control drives every
+data input and samples every output on ``scan_clk`` with 0 to 8 ns outside
+the block, a fifth of the scan period, and holds ``rst_n`` and ``presetn``
+still while it shifts. There is no capture-mode constraint set. Capture with
+``scan_en`` at 0 runs on ``scan_clk`` at the same 25 MHz, and its timing is
+not checked separately.
 
 
 Views
 =====
 
-``make views`` writes the hand-off views of the signed-off database: the GDS,
-an abstract LEF, the netlist with and without supply pins, SPEF at each corner,
-and a Liberty timing model and SDC for each mode and corner. Each Liberty model
-is written in a timing session of its own, with only that corner loaded, and
-from constraints without the input drivers, which the chip provides.
+``make views`` writes the hand-off views of the signed-off database into
+``build/views`` and reads each one back. ``VIEWS_RUN``, ``VIEWS_OUT`` and
+``PARASITICS`` choose the database, the folder and the extraction to reuse,
+and a fresh extraction is made when the reused one is older than the
+database.
 
-The timing models have limits that the chip must allow for.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-* Arcs exist only for clocks declared on ports. ``clk_h`` and ``clk_q`` are
-  declared on the block's own clock-mux outputs, so the ports that they time
-  (the bitmap, stage and deflector ports, and ``scan_in`` and ``scan_out`` in
-  the functional mode) carry no arcs in the functional models. The chip times
-  those ports from the netlist and SPEF, flat, or by the port budgets above.
-* The models carry no on-chip variation. The chip applies the 5% early and
-  late derate of the block's constraints to the block's arcs itself.
-* The supply pins appear as plain input pins.
-* The LEF abstract carries no antenna values, so the chip's router cannot
-  judge the antenna ratio of a net that enters the block.
+   * - File
+     - Content
+   * - ``judith_bsf.gds``
+     - Layout with the cells and the SRAMs merged in
+   * - ``judith_bsf.lef``
+     - Abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` as
+       the TopMetal1 straps, obstructions over the outline on Metal1 to Metal5
+   * - ``judith_bsf.v``, ``judith_bsf_power.v``
+     - Netlist without filler cells, and the same with supply connections
+   * - ``judith_bsf_CORNER.spef``
+     - Parasitics at each corner
+   * - ``judith_bsf_MODE_CORNER.lib``
+     - Timing model of each mode at each corner, written in a session of its
+       own with only that corner loaded
+   * - ``judith_bsf_MODE_CORNER.sdc``
+     - The block's constraints of each mode, as the model was timed
+
+The modes are ``func`` and ``shift``, and the corners ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each view is read back before
+``make views`` passes. OpenROAD reads the LEF with the kit's technology LEF
+and checks the outline, the pin edges and layers, the supply pins and the
+obstructions. It reads every Liberty model, checks its ports against the LEF
+and checks that the ``clk_f`` (or ``scan_clk``) insertion falls from slow to
+fast. It links the netlist with the kit's libraries, reads the slow SPEF, in
+which only drivers of nothing may be left without wires, and each mode's SDC,
+and checks that the
+mode's models have an arc on every port except the ones the mode holds
+constant, its unused clock inputs and the inputs that drive nothing
+(``apb_paddr[1:0]``). KLayout reads the GDS and checks its outline against
+the LEF, that every cell placed in it has layout, and that every LEF pin has a
+pin shape and a label there.
+
+The views leave out the following, which the chip must allow for.
+
+* On-chip variation. The models carry no derate, and the chip applies the 5%
+  early and late derate of the block's SDC to the block's arcs.
+* The edge relation of the ports on ``clk_h`` and ``clk_q``, which the chip's
+  SDC gives with the multicycle paths above.
+* The effect of the input slew on setup and hold, and of anything but the
+  load on an output's delay. Setup and hold are single values, and the
+  output tables are taken at the slew that the block's own port driver sees.
+* Early delays. Each output arc has one delay, the latest, and each setup and
+  hold value is the worst of the port's registers. A hold check of the chip
+  against a block output is therefore optimistic by the block's spread
+  between its early and late clock paths, unless the chip's early derate
+  covers it. Flat timing has no such limit.
+* Power, noise and antenna data. The LEF has no antenna areas, so the chip's
+  antenna check cannot judge a net that enters the block. The chip should
+  place an antenna diode beside each block input and each gate that a block
+  output drives.
+* The SDC of each mode and corner names registers inside the block as the
+  reference of its port budgets, so it serves only flat timing.

@@ -107,7 +107,7 @@ control.
      - 16
      - ``clk_q``
      - south
-     - output 10.2, signed counts
+     - output 10.2, signed counts with 8 fraction bits
    * - ``dfl_valid``
      - out
      - 1
@@ -318,12 +318,45 @@ the estimator is idle or in reset.
 Deflector port
 ==============
 
-``dfl_track`` is the stage error in whole counts, rounded down and saturated to
-16 signed bits, and ``dfl_valid`` marks it. A new word comes on every ``clk_q``
-cycle from the start cycle's error value until the estimator returns to idle.
-Both are 0 at all other times. The word is registered together with the
-error that goes to the interpolator, three ``clk_q`` edges after the sample's
-launch.
+``dfl_track`` is the part of the stage error that the interpolator leaves,
+and ``dfl_valid`` marks it. The interpolator moves the data by the integer row
+and the 6-bit fraction of the error, so the deflector applies only the rest,
+which is less than one fraction LSB (``ROW_PITCH / 64`` counts). The driver
+moves the beam as it would for a stage error of that many counts. It must
+not add the integer row or the fraction again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Value
+   * - Format
+     - Signed two's complement, counts with 8 fraction bits (LSB 1/256
+       count, about 0.0039 count)
+   * - Sign
+     - That of the stage error ``e = pos - nominal``. Positive means that
+       the stage is ahead of (has a larger ``stg_pos`` than) the position for
+       which the rows and fraction were chosen.
+   * - Inside the window
+     - ``floor(256 * r * ROW_PITCH)``, where ``r`` is the error in rows below
+       the fraction's LSB, kept to 2\ :sup:`-20` row, and ``ROW_PITCH`` is
+       kept to 2\ :sup:`-6` count. The word lies from 0 to just under
+       ``ROW_PITCH / 64`` counts (0x0000 to 0x03FF at a pitch of 256) and is
+       never negative, because the fraction is rounded down.
+   * - Error saturated (``ERR_SAT``)
+     - 0x7FFF above the window, 0x8000 below it
+
+For example, at a pitch of 64 counts (``ROW_PITCH`` 0x0040_0000) a stage
+error of 208.398 counts gives row 3, fraction 16 and ``dfl_track`` 0x0066,
+that is 0.398 counts. An error of -160.301 counts gives row -3, fraction 31
+and 0x00B3. The exact arithmetic is given in *Judith-BSF specification*,
+section Error, rows and tracking word.
+
+A new word comes on every ``clk_q`` cycle from the start cycle's error value
+until the estimator returns to idle. Both are 0 at all other times. The word
+is registered together with the error that goes to the interpolator, three
+``clk_q`` edges after the sample's launch.
 
 
 Link port
@@ -611,11 +644,14 @@ Bits not listed read 0 and ignore writes. ``STATUS``, ``UNDERRUNS`` and
 ``FRAMES`` are copies of the core's values, synchronized to ``pclk``, and lag
 them by a few ``pclk`` cycles. ``STREAMING`` is high from the first overhead
 slot of a stripe to its end slot. The other ``STATUS`` bits are sticky, and
-they, ``UNDERRUNS`` and ``FRAMES`` clear when an enable takes effect. The
-counters cross to ``pclk`` in Gray code, which changes one bit per count, but
-the clear changes several bits at once, so a read within about two ``pclk``
-cycles of the clear may return neither the old count nor 0. Software reads
-the counters after ``STREAMING`` has risen. If a status bit rises in the same
+they, ``UNDERRUNS`` and ``FRAMES`` clear when an enable takes effect.
+``UNDERRUNS`` and ``FRAMES`` count from the stripe start, and every read
+returns a value that the count held. The core's counts run free and cross to
+``pclk`` in Gray code, one bit per count, and are never cleared except by
+``rst_n``. A stripe start takes them as a base, which ``pclk`` takes over when
+the start has passed its synchronizer, and a read returns the count less the
+base. For two or three ``pclk`` cycles after the start a read still returns
+the count of the previous stripe, then 0. If a status bit rises in the same
 cycle as a write of 1 clears it in ``IRQ_STATUS``, the bit stays set.
 
 A delay field is stored clamped to ``SKEW_DEPTH - 1`` and reads back clamped.
@@ -646,10 +682,9 @@ Commit and snapshot
 
 The register file is not the running configuration. A write of 1 to
 ``COMMIT`` copies every configuration register (``CTRL`` and 0x040 to 0x07C)
-into a snapshot, and the core loads the snapshot into the ``clk_h`` and the
-``clk_q`` domain over two separate handshakes. ``COMMIT`` reads 1 from that
-write until both domains have acknowledged and the handshakes have returned
-to rest, a few ``clk_q`` cycles in all.
+into a snapshot, and the core loads the whole snapshot over one handshake on
+``clk_q``. ``COMMIT`` reads 1 from that write until the core has acknowledged
+and the handshake has returned to rest, a few ``clk_q`` cycles in all.
 
 While the sequencer is idle, which covers the time before an enable, the
 prefill and the wait for the stripe start, a loaded configuration becomes the
@@ -659,6 +694,9 @@ frame. Offsets, margins and the enable apply from the following overhead slot,
 and delays from the first link row of the new frame. The ``clk_q``
 configuration changes at the first ``clk_q`` edge after the edge that begins
 the overhead slot, and values registered at that edge still use the old one.
+Both parts of one commit always change at the same overhead slot, whatever the
+phase of the commit. A commit loaded after the ``clk_h`` change of a boundary
+waits for the next boundary in both domains.
 
 A commit whose write ends at least 128 ``clk_h`` cycles before an overhead
 slot's address cycle takes effect in both domains at that slot.

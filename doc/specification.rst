@@ -106,10 +106,10 @@ Units
      - ``bsf_apb_regs``
      - ``pclk``
      - APB3 register file, snapshot and commit, status copies, interrupt
-   * - ``u_config_h``, ``u_config_q``
+   * - ``u_config``
      - ``bsf_config_port``
-     - ``clk_h``, ``clk_q``
-     - Commit handshake of one core domain, pending and running configuration
+     - ``clk_q``, ``clk_h``
+     - Commit handshake, pending, staged and running configuration of both core domains
 
 SRAMs, clock muxes and synchronizers are used only through their wrapper
 modules (``bsf_sram_2p512x32``, ``bsf_clock_mux``, ``bsf_sync2`` and
@@ -287,9 +287,33 @@ The result ``e_rows`` gives the integer row and the 6-bit fraction::
     f     = the 6 bits of e_rows below the binary point, rounded down
 
 When ``e_int`` saturates, ``f`` is set to 0 at -256 and to 63 at 255, and the
-sticky ``ERR_SAT`` bit is set. The tracking word ``dfl_track`` is ``e`` in
-whole counts (floor) saturated to 16 signed bits. The error register also
-carries the stamp, which is the integer part of ``pos``.
+sticky ``ERR_SAT`` bit is set. The error register also carries the stamp,
+which is the integer part of ``pos``.
+
+The interpolator already moves the data by ``e_int + f/64`` rows, so the
+deflector must apply only the error that is left. A driver that applied the
+whole error would pull the beam back as well, and the pattern would land off
+by the whole error. The tracking word ``dfl_track`` is therefore the rest of
+``e_rows`` below the fraction's LSB, turned back into counts::
+
+    r         = e_rows - e_int - f/64, kept to 2^-20 row
+    dfl_track = floor(256 * r * ROW_PITCH), ROW_PITCH kept to 2^-6 count
+
+The word is signed, in counts with 8 fraction bits. Because ``f`` is rounded
+down, ``r`` lies in [0, 1/64) row and the word runs from 0 to just under
+``ROW_PITCH / 64`` counts, that is 0.125 to 4 counts over the supported
+pitches. Whole counts would read 0 nearly all the time at small pitches, which
+is why the word keeps 8 fraction bits. The two truncations lose less than
+2\ :sup:`-11` count, so the word is the exact rest rounded down or one LSB
+below it. While ``e_int`` saturates the rest is not known, and the word is
+0x7FFF above the window and 0x8000 below it. The multiply by ``ROW_PITCH``
+follows the row product in the same cycle, so the word still leaves with the
+row and fraction.
+
+For example, at a pitch of 64 counts a stage 208.4 counts (3.256 rows) ahead
+of its nominal reads ``e = 208.398`` counts, so ``e_int = 3``, ``f = 16``, and
+``dfl_track`` is 0x0066 (0.398 counts). At -160.3 counts, ``e_int = -3``,
+``f = 31`` and the word is 0x00B3 (0.699 counts).
 
 States and stripe start
 -----------------------
@@ -472,21 +496,27 @@ delays. Software writes it into the APB register file on ``pclk``, and a write
 to ``COMMIT`` makes it active.
 
 A commit copies every configuration register into a snapshot, which has no
-reset. It then raises a four-phase request to ``clk_h`` and, separately, to
-``clk_q``, each through ``bsf_sync2``. Each core domain has a configuration
-port (``u_config_h`` and ``u_config_q``, module ``bsf_config_port``) that loads
-the snapshot into a pending copy on its synchronized request edge and
-acknowledges. The snapshot is held still from the copy until both
-acknowledges have returned, so a domain always loads one whole configuration,
-and a further ``COMMIT`` waits (``apb_pready`` low) until then.
+reset. It then raises one four-phase request, which ``bsf_sync2`` takes into
+``clk_q`` alone. The configuration port (``u_config``, module
+``bsf_config_port``) loads the whole snapshot, both domains' parts, into
+pending copies on ``clk_q`` at the synchronized request edge and acknowledges.
+The snapshot is held still from the copy until the acknowledge has returned,
+so the core always loads one whole configuration, and a further ``COMMIT``
+waits (``apb_pready`` low) until then.
 
-The pending copy becomes the running configuration when the sequencer says
+The pending copies become the running configuration when the sequencer says
 so. While it is idle, which covers the time before an enable, the prefill and
 the wait for the stripe start, that is on every cycle. While streaming it is
-once per frame, so a configuration never changes inside a frame. The ``clk_q``
-domain follows a frame toggle from the sequencer, and both domains share one
-enable, the running enable of ``clk_h``, which the estimator follows for its
-idle state. The exact cycles are given in *Judith-BSF interface*, section
+once per frame, so a configuration never changes inside a frame. The ``clk_h``
+part is taken from its pending copy at the sequencer's apply, and at that same
+edge the ``clk_q`` part is copied into a stage on ``clk_h``. The ``clk_q``
+domain follows a frame toggle from the sequencer and runs from the stage at
+its next apply. Both parts cross between ``clk_q`` and ``clk_h`` on their
+synchronous relation, so a load that lands between the ``clk_h`` apply and the
+``clk_q`` apply of one boundary waits for the next boundary in both domains,
+and the two parts always change at the same overhead slot (review case SR-6).
+Both domains share one enable, the running enable of ``clk_h``, which the
+estimator follows for its idle state. The exact cycles are given in *Judith-BSF interface*, section
 Commit and snapshot.
 
 An enable that takes effect starts a new stripe from an empty buffer, and
@@ -559,9 +589,10 @@ interferometer count.
      -
      - Interpolator
    * - ``dfl_track``
-     - signed 16.0, saturating
-     - 6,587.7
-     - Interface. It saturates above 128 rows of error at a pitch of 256.
+     - signed 8.8
+     - below 4
+     - Interface. At most one fraction LSB, ``ROW_PITCH / 64``, inside the
+       window. Eight fraction bits keep the word off 0 at a pitch of 8.
 
 The products of the gains and the innovation (largest values 375.7 and 53.7)
 are not stored. With these formats the largest row error against the

@@ -70,6 +70,7 @@ export POST_FLOORPLAN_TCL = $(wildcard $(BSF_FLOW)/scan_replace.tcl)
 export POST_GLOBAL_PLACE_TCL = $(BSF_FLOW)/post_global_place.tcl
 export TIE_SHARE_BIN = 20
 export TIE_SHARE_FANOUT = 8
+export TIE_SHARE_MACRO_FANOUT = 4
 
 # Placement
 # The placer's own congestion estimate overflows a quarter of its tiles, where
@@ -114,6 +115,8 @@ export HOLD_SLACK_MARGIN = 0.03
 # slew and 16 capacitance pins over the limits after routing)
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
+# Data transition limit of the flow's repairs, in ns (the constraints read it)
+export FLOW_MAX_SLEW = 1.0
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -36,6 +36,54 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
+# Hold misses that the fast corner alone finds met
+# With both corners in this session a divided clock takes the slow corner's
+# latency up to its divider at the fast corner too. ECO_HOLD_ENDPOINTS lists
+# the hold slack of each endpoint at the fast corner alone, on the round's
+# input with sign-off's extraction (hold_endpoints.tcl). A fast-corner miss
+# here whose endpoint there has 0.1 ns more than the margin, and that meets
+# hold at the slow corner here, is left out of the round's hold repair. Both
+# lists are read on the input, before any edit.
+set hold_margin 0.05
+if {[info exists ::env(ECO_HOLD_ENDPOINTS)] && $::env(ECO_HOLD_ENDPOINTS) ne ""} {
+  set fast_alone [dict create]
+  set file [open $::env(ECO_HOLD_ENDPOINTS)]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco: unreadable hold endpoint line '$line'"
+    }
+    dict set fast_alone [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  set slow_misses [dict create]
+  foreach path_end [find_timing_paths -path_delay min -scenes slow -slack_max $hold_margin \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set slow_misses [get_full_name [$path_end pin]] 1
+  }
+  # Names and slacks are taken first: a constraint set while the search's
+  # path ends are in use frees them
+  set fast_misses {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend fast_misses [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
+  }
+  set left_out 0
+  set kept 0
+  foreach miss $fast_misses {
+    lassign $miss name slack
+    # The list holds every endpoint under 0.5 ns
+    set alone [expr {[dict exists $fast_alone $name] ? [dict get $fast_alone $name] : 0.5}]
+    if {[dict exists $slow_misses $name] || $alone < $hold_margin + 0.1} {
+      incr kept
+      continue
+    }
+    set endpoint [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+    set_false_path -hold -to $endpoint
+    puts [format "eco: hold at %s left out, %.3f ns here, %.3f ns at the fast corner alone" $name $slack $alone]
+    incr left_out
+  }
+  puts "eco: $left_out fast-corner hold misses left out as met at the fast corner alone, $kept repaired"
+}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 remove_fillers
@@ -203,48 +251,6 @@ if {$mode eq "setup"} {
     remove_buffers {*}$removed
   }
   repair_timing -setup -setup_margin 0.1 -verbose
-}
-# Hold misses that the fast corner alone finds met
-# With both corners in this session a divided clock takes the slow corner's
-# latency up to its divider at the fast corner too. ECO_HOLD_ENDPOINTS lists
-# the hold slack of each endpoint at the fast corner alone, on the round's
-# input with sign-off's extraction (hold_endpoints.tcl). A fast-corner miss
-# here whose endpoint there has 0.1 ns more than the margin, and that meets
-# hold at the slow corner here, is left out of the repair.
-set hold_margin 0.05
-if {[info exists ::env(ECO_HOLD_ENDPOINTS)] && $::env(ECO_HOLD_ENDPOINTS) ne ""} {
-  set fast_alone [dict create]
-  set file [open $::env(ECO_HOLD_ENDPOINTS)]
-  while {[gets $file line] >= 0} {
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-      error "eco: unreadable hold endpoint line '$line'"
-    }
-    dict set fast_alone [lindex $line 0] [lindex $line 1]
-  }
-  close $file
-  set slow_misses [dict create]
-  foreach path_end [find_timing_paths -path_delay min -scenes slow -slack_max $hold_margin \
-    -group_path_count 1000000 -endpoint_path_count 1] {
-    dict set slow_misses [get_full_name [$path_end pin]] 1
-  }
-  set left_out 0
-  set kept 0
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
-    -group_path_count 1000000 -endpoint_path_count 1] {
-    set name [get_full_name [$path_end pin]]
-    # The list holds every endpoint under 0.5 ns
-    set alone [expr {[dict exists $fast_alone $name] ? [dict get $fast_alone $name] : 0.5}]
-    if {[dict exists $slow_misses $name] || $alone < $hold_margin + 0.1} {
-      incr kept
-      continue
-    }
-    set endpoint [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
-    set_false_path -hold -to $endpoint
-    puts [format "eco: hold at %s left out, %.3f ns here, %.3f ns at the fast corner alone" \
-      $name [expr {[$path_end slack] * 1e9}] $alone]
-    incr left_out
-  }
-  puts "eco: $left_out fast-corner hold misses left out as met at the fast corner alone, $kept repaired"
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_worst_slack -max

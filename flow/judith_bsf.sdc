@@ -41,6 +41,15 @@ set_load 0.020 [get_ports {clk_f rst_n phase_sync scan_* stg_* dfl_* lnk_* irq}]
 # bm_phase carries the load of the other phase outputs
 set_load 0.020 [get_ports bm_phase]
 
+# Flow sessions only: repair holds data transitions well inside the
+# Liberty limit (2.5 ns at the slow corner), less its slew margin. Trial
+# routing with the Liberty limit alone left long nets on weak buffers with
+# edges of 1.5 to 2.7 ns, and every setup miss after routing passed one
+# (worst -2.057 ns). Sign-off and the ECO rounds read the Liberty limit.
+if {[info exists ::env(FLOW_MAX_SLEW)] && ![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -3,15 +3,18 @@
 # The flow's tie repair gives every tied pin a tie cell of its own: most are
 # the reset pins of flops without a reset (every flop of the kit has one) and
 # the SRAMs' unused BIST pins. Here the pins of each tie kind are sorted into
-# square bins of TIE_SHARE_BIN um by their cell's place, and each bin's pins
-# are split into runs of at most TIE_SHARE_FANOUT along the row order. Each run
+# square bins of TIE_SHARE_BIN um by the pin's place, and each bin's pins are
+# split into runs of at most TIE_SHARE_FANOUT along the row order. Each run
 # keeps the tie cell nearest its middle and drives every pin of the run from
 # it; the other tie cells and their nets go. A pin is thus never further from
 # its tie cell than the bin's two sides (Manhattan), and no tie cell drives
-# more pins than the Liberty fanout limit. Ties that drive a port or more than
-# one pin are left as they are.
+# more pins than the Liberty fanout limit. SRAM pins, whose capacitance is
+# several times a gate's, share among at most TIE_SHARE_MACRO_FANOUT (trial
+# routing, with SRAM pins binned by the SRAM's middle and eight to a tie
+# cell: a BIST pin at 0.558 ns of slew against 0.476 at typical). Ties that
+# drive a port or more than one pin are left as they are.
 
-proc ::tie_share {bin_um max_fanout} {
+proc ::tie_share {bin_um max_fanout macro_fanout} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set bin [expr {round($bin_um * $dbu)}]
@@ -45,17 +48,25 @@ proc ::tie_share {bin_um max_fanout} {
         continue
       }
       set load [lindex $loads 0]
-      set box [[$load getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y $inst $load]
+      # The pin's own place: an SRAM's pins lie along its edge, far apart
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        set box [[$load getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      # SRAM pins are binned apart: their input capacitance is several times a
+      # gate's, so a tie cell drives fewer of them
+      set macro [[[$load getInst] getMaster] isBlock]
+      dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}] $macro] [list $x $y $inst $load]
     }
     foreach key [dict keys $bins] {
+      set fanout [expr {[lindex $key 2] ? $macro_fanout : $max_fanout}]
       # Row order inside the bin: by y, then x (lsort is a stable merge sort)
       set pins [lsort -integer -index 0 [dict get $bins $key]]
       set pins [lsort -integer -index 1 $pins]
-      for {set first 0} {$first < [llength $pins]} {incr first $max_fanout} {
-        set run [lrange $pins $first [expr {$first + $max_fanout - 1}]]
+      for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
+        set run [lrange $pins $first [expr {$first + $fanout - 1}]]
         set cx 0
         set cy 0
         foreach pin $run {
@@ -101,6 +112,6 @@ proc ::tie_share {bin_um max_fanout} {
       incr after
     }
   }
-  utl::info FLW 9301 [format "tie cells shared: %d before, %d after (bins of %g um, fanout at most %d)" \
-    $before $after $bin_um $max_fanout]
+  utl::info FLW 9301 [format "tie cells shared: %d before, %d after (bins of %g um, fanout at most %d, %d on SRAM pins)" \
+    $before $after $bin_um $max_fanout $macro_fanout]
 }

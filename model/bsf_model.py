@@ -124,7 +124,8 @@ class Stripe:
         self.frame_underruns = self.underruns = self.frames_sent = 0
         self.crc = 0
         cycles_q = len(phase.stage)
-        self.out = dict(link=[(0, 0, 0)] * (4 * cycles_q), dfl=[(0, 0)] * cycles_q, ready=[0] * (2 * cycles_q))
+        self.out = dict(link=[(0, 0, 0)] * (4 * cycles_q), dfl=[(0, 0)] * cycles_q, ready=[0] * (2 * cycles_q),
+                        rows=[(0, 0, 0)] * cycles_q)
         self.out["ready"][0] = self.ready
 
     def run(self):
@@ -213,6 +214,7 @@ class Stripe:
                 self.config_q_edge = None
             est.capture(*self.phase.stage[k // 2 - 1])
         self.out["dfl"][k // 2] = (est.track_valid, est.track)
+        self.out["rows"][k // 2] = (est.error["e_int"], est.error["frac"], est.rows_exact)
 
     def sequence(self, k):
         """Slot whose address cycle begins at edge k."""

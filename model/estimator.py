@@ -12,8 +12,14 @@ ERR_INT = 18
 ERR_FRAC = 8
 RPC_FRAC = 26
 TRACK_WIDTH = 16
+TRACK_FRAC = 8
 ROW_FRAC = 6
 ROW_INT = 9
+
+# residual product of the tracking word: rows to 2^-20, ROW_PITCH to 2^-6 count and 15 bits
+RESIDUAL_ROW_FRAC = 20
+PITCH_FRAC = 6
+PITCH_BITS = 15
 
 
 def wrap(value, bits):
@@ -98,10 +104,19 @@ class Estimator:
         error = saturate(error, f.err_int + f.err_frac)
         product = error * self.cfg.rows_per_count
         self.rows_exact = product
-        scaled = product >> (f.err_frac + f.rpc_frac - ROW_FRAC)
+        point = f.err_frac + f.rpc_frac
+        scaled = product >> (point - ROW_FRAC)
         limited = saturate(scaled, ROW_INT + ROW_FRAC)
-        track = saturate(error >> f.err_frac, TRACK_WIDTH)
-        return limited >> ROW_FRAC, limited & ((1 << ROW_FRAC) - 1), int(limited != scaled), track
+        return limited >> ROW_FRAC, limited & ((1 << ROW_FRAC) - 1), int(limited != scaled), \
+            self.residual(product, point, scaled, limited)
+
+    def residual(self, product, point, scaled, limited):
+        """Tracking word: the error below the fraction's LSB, in counts with 8 fraction bits."""
+        if limited != scaled:
+            return (1 << (TRACK_WIDTH - 1)) - 1 if scaled > 0 else -(1 << (TRACK_WIDTH - 1))
+        rows = (product & ((1 << (point - ROW_FRAC)) - 1)) >> (point - RESIDUAL_ROW_FRAC)
+        pitch = (self.cfg.row_pitch >> (self.fmt.pos_frac - PITCH_FRAC)) & ((1 << PITCH_BITS) - 1)
+        return (rows * pitch) >> (RESIDUAL_ROW_FRAC + PITCH_FRAC - TRACK_FRAC)
 
     def step(self):
         """Registers at one clk_q edge from the values held during the cycle before it."""

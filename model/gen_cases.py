@@ -10,7 +10,7 @@ import tempfile
 from fractions import Fraction
 from pathlib import Path
 
-from bsf_model import COMMIT_WINDOW, REGISTERS, Block, Phase
+from bsf_model import COMMIT_WINDOW, REGISTERS, SKEW_DEPTH, Block, Phase
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -36,6 +36,11 @@ def setup(pitch, start, offsets=(0, 0, 0, 0), delays=(0,) * 32, start_margin=32,
     writes = [(REGISTERS[name], value) for name, value in values.items()]
     writes += [(REGISTERS["CTRL"], 1), (REGISTERS["COMMIT"], 1)]
     return writes, Fraction(512 * row_pitch, 257 << 16)
+
+
+def pitch_of(writes):
+    """Exact row pitch in counts, as ROW_PITCH holds it."""
+    return Fraction(dict(writes)[REGISTERS["ROW_PITCH"]], 1 << 16)
 
 
 def registers_of(writes):
@@ -122,7 +127,8 @@ def case_timebase():
     samples = stage(1300, start - 180 * velocity + 230, lambda i: velocity, noise=2, seed=3)
     pattern = offer(2400, 2400, exact=True)
     phase, writes, _ = finish(writes, samples, pattern, random_rows(2400, 12), stop_frame=4)
-    return [("timebase", phase, writes, dict(expect=dict(status=0, underruns=0, frames=4), track_step=4))]
+    return [("timebase", phase, writes, dict(expect=dict(status=0, underruns=0, frames=4), track_step=4,
+                                             pitch=pitch_of(writes)))]
 
 
 def case_start():
@@ -237,8 +243,29 @@ def case_velocity():
     return [("velocity", phase, writes, dict(expect=dict(status=0, underruns=0, frames=2), velocity_limited=True))]
 
 
+def case_track():
+    # SR-5: the stage steps to 3.25 rows ahead of its nominal, then to 3.25 rows behind it, then drifts by one
+    # fraction LSB every 6 clk_q, at a pitch whose STEP and ROWS_PER_COUNT both round
+    start = 9_000_000
+    lead = 150
+    writes, velocity = setup(100.37, start, offsets=(0, 4, 8, 12))
+    pitch = pitch_of(writes)
+
+    def speed(i):
+        if i == lead + 10:
+            return velocity + Fraction(13, 4) * pitch
+        if i == lead + 140:
+            return velocity - Fraction(13, 2) * pitch
+        return velocity + (pitch / 384 if i >= lead + 260 else 0)
+
+    samples = stage(1000, start - lead * velocity, speed, seed=18)
+    pattern = offer(2000, 2000)
+    phase, writes, _ = finish(writes, samples, pattern, gradient_rows(2000), stop_frame=3)
+    return [("track", phase, writes, dict(expect=dict(status=0, underruns=0, frames=3), pitch=pitch, residual=True))]
+
+
 CASE_BUILDERS = (case_workload, case_timebase, case_start, case_window, case_fraction, case_enable, case_margin,
-                 case_step, case_flow, case_velocity)
+                 case_step, case_flow, case_velocity, case_track)
 
 
 # files
@@ -276,17 +303,36 @@ def check(name, out, extra):
         problems.append("velocity never limited")
     if "latency" in extra and extra["latency"] != 26:
         problems.append(f"latency {extra['latency']} clk_f")
-    tracks = [t for v, t in out["dfl"] if v]
-    if "track_step" in extra and max(abs(b - a) for a, b in zip(tracks, tracks[1:])) > extra["track_step"]:
-        problems.append("dfl_track steps")
+    if "pitch" in extra:
+        problems += check_track(out, extra)
     if problems:
         raise ValueError(f"case {name}: " + ", ".join(problems))
 
 
-def generate(target):
+def check_track(out, extra):
+    """The interpolator's error and dfl_track together give the whole error, and the word is what is left."""
+    problems = []
+    pitch = extra["pitch"]
+    quantum = pitch / 64
+    words = [(t, e_int, frac, exact) for (v, t), (e_int, frac, exact) in zip(out["dfl"], out["rows"]) if v]
+    totals = [(64 * e_int + frac) * quantum + Fraction(t, 256) for t, e_int, frac, _ in words]
+    if "track_step" in extra and max(abs(b - a) for a, b in zip(totals, totals[1:])) > extra["track_step"]:
+        problems.append("error steps")
+    if extra.get("residual"):
+        for (t, e_int, frac, exact), total in zip(words, totals):
+            error = Fraction(exact, 1 << 34) * pitch
+            if not 0 <= t < 256 * quantum or abs(total - error) > Fraction(1, 128):
+                problems.append(f"dfl_track {t} at error {float(error):.4f} counts, row {e_int} fraction {frac}")
+                break
+        if sum(t != 0 for t, _, _, _ in words) < 0.9 * len(words):
+            problems.append("dfl_track mostly zero")
+    return problems
+
+
+def generate(target, skew_depth=SKEW_DEPTH):
     report = []
     for builder in CASE_BUILDERS:
-        block = Block()
+        block = Block(skew_depth)
         for position, (name, phase, writes, extra) in enumerate(builder()):
             out = block.run(phase)
             check(name, out, extra)
@@ -298,9 +344,11 @@ def generate(target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--skew-depth", type=int, default=SKEW_DEPTH, help="SKEW_DEPTH of the build under test")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the cases")
     args = parser.parse_args()
     if not args.check:
-        for name, length, summary, extra in generate(CASES):
+        for name, length, summary, extra in generate(args.out, args.skew_depth):
             print(f"{name:<14}{length:>6} clk_q  {summary}  {extra}")
         return 0
     with tempfile.TemporaryDirectory() as scratch:

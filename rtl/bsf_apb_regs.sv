@@ -1,8 +1,8 @@
 // APB3 register file, configuration commit and status on pclk.
 // Every transfer has one wait state, in which the first access cycle registers the read data or performs
 // the write and apb_pready follows in the second. A commit copies the registers into a snapshot without
-// reset and raises a four-phase request to clk_h and to clk_q, and after a core reset each domain is sent
-// the snapshot again marked as a reload. The handshake, the status copies and the interrupt edge detectors
+// reset and raises one four-phase request to the core, and after a core reset the core is sent the snapshot
+// again marked as a reload. The handshake, the status and counter copies and the interrupt edge detectors
 // belong to the core reset, which keeps a presetn from ever looking like a commit.
 
 module bsf_apb_regs
@@ -22,17 +22,16 @@ module bsf_apb_regs
   output logic         irq,
   output config_h_t    snapshot_h,
   output config_q_t    snapshot_q,
-  output logic         request_h,
-  output logic         request_q,
-  output logic         reload_h,
-  output logic         reload_q,
-  input  logic         acknowledge_h,
-  input  logic         acknowledge_q,
-  input  logic         reload_done_h,
-  input  logic         reload_done_q,
+  output logic         request,
+  output logic         reload,
+  input  logic         acknowledge,
+  input  logic         reload_done,
   input  core_status_t core_status,
-  input  logic [15:0]  underrun_count_gray,
-  input  logic [15:0]  frame_count_gray
+  input  logic [15:0]  underrun_total_gray,
+  input  logic [15:0]  frame_total_gray,
+  input  logic         stripe_epoch,
+  input  logic [15:0]  underrun_base,
+  input  logic [15:0]  frame_base
 );
 
   localparam logic [11:0] ADDRESS_CTRL = 12'h000;
@@ -85,45 +84,37 @@ module bsf_apb_regs
   logic [3:0][8:0] offset;
   logic [31:0][3:0] delay;
 
-  logic acknowledge_h_synced;
-  logic acknowledge_q_synced;
-  logic reload_done_h_synced;
-  logic reload_done_q_synced;
+  logic acknowledge_synced;
+  logic reload_done_synced;
   core_status_t status_synced;
   logic [4:1] status_previous;
   logic [15:0] underrun_gray_synced;
   logic [15:0] frame_gray_synced;
+  logic epoch_synced;
+  logic epoch_seen;
+  logic [15:0] underrun_total;
+  logic [15:0] frame_total;
+  logic [15:0] underrun_total_held;
+  logic [15:0] frame_total_held;
+  logic [15:0] underrun_base_held;
+  logic [15:0] frame_base_held;
   logic [15:0] underrun_count;
   logic [15:0] frame_count;
 
   // Synchronizers from the core
-  bsf_sync2 u_sync_acknowledge_h (
+  bsf_sync2 u_sync_acknowledge (
     .clk     (pclk),
     .reset_n (core_reset_n),
-    .data_in (acknowledge_h),
-    .data_out(acknowledge_h_synced)
+    .data_in (acknowledge),
+    .data_out(acknowledge_synced)
   );
 
-  bsf_sync2 u_sync_acknowledge_q (
+  // COMMIT reads busy from a core reset until the core has reloaded
+  bsf_sync2 u_sync_reload (
     .clk     (pclk),
     .reset_n (core_reset_n),
-    .data_in (acknowledge_q),
-    .data_out(acknowledge_q_synced)
-  );
-
-  // COMMIT reads busy from a core reset until both domains have reloaded
-  bsf_sync2 u_sync_reload_h (
-    .clk     (pclk),
-    .reset_n (core_reset_n),
-    .data_in (reload_done_h),
-    .data_out(reload_done_h_synced)
-  );
-
-  bsf_sync2 u_sync_reload_q (
-    .clk     (pclk),
-    .reset_n (core_reset_n),
-    .data_in (reload_done_q),
-    .data_out(reload_done_q_synced)
+    .data_in (reload_done),
+    .data_out(reload_done_synced)
   );
 
   bsf_sync2 #(
@@ -140,7 +131,7 @@ module bsf_apb_regs
   ) u_sync_underruns (
     .clk     (pclk),
     .reset_n (core_reset_n),
-    .data_in (underrun_count_gray),
+    .data_in (underrun_total_gray),
     .data_out(underrun_gray_synced)
   );
 
@@ -149,25 +140,56 @@ module bsf_apb_regs
   ) u_sync_frames (
     .clk     (pclk),
     .reset_n (core_reset_n),
-    .data_in (frame_count_gray),
+    .data_in (frame_total_gray),
     .data_out(frame_gray_synced)
+  );
+
+  bsf_sync2 u_sync_epoch (
+    .clk     (pclk),
+    .reset_n (core_reset_n),
+    .data_in (stripe_epoch),
+    .data_out(epoch_synced)
   );
 
   // Gray to binary
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      underrun_count[i] = ^(underrun_gray_synced >> i);
-      frame_count[i] = ^(frame_gray_synced >> i);
+      underrun_total[i] = ^(underrun_gray_synced >> i);
+      frame_total[i] = ^(frame_gray_synced >> i);
     end
   end
+
+  // Counts since the stripe start
+  // The core's counts run free and a stripe start only takes them as a base and toggles the epoch. The
+  // bases change with the epoch and hold still until the next stripe start, so they are taken when the
+  // synchronized epoch changes. The totals wait one register to stay in step with the bases, so every
+  // read pairs a total and the base of the same stripe.
+  always_ff @(posedge pclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      epoch_seen <= 1'b0;
+      underrun_total_held <= '0;
+      frame_total_held <= '0;
+      underrun_base_held <= '0;
+      frame_base_held <= '0;
+    end else begin
+      epoch_seen <= epoch_synced;
+      underrun_total_held <= underrun_total;
+      frame_total_held <= frame_total;
+      if (epoch_synced != epoch_seen) begin
+        underrun_base_held <= underrun_base;
+        frame_base_held <= frame_base;
+      end
+    end
+  end
+
+  assign underrun_count = underrun_total_held - underrun_base_held;
+  assign frame_count = frame_total_held - frame_base_held;
 
   // Transfer control
   assign word_address = {apb_paddr[11:2], 2'b00};
   assign access_first = apb_psel && apb_penable && !apb_pready;
   assign commit_write = apb_pwrite && word_address == ADDRESS_COMMIT && apb_pwdata[0];
-  assign commit_busy = !core_reset_n
-                    || request_h || acknowledge_h_synced || !reload_done_h_synced
-                    || request_q || acknowledge_q_synced || !reload_done_q_synced;
+  assign commit_busy = !core_reset_n || request || acknowledge_synced || !reload_done_synced;
   assign complete = access_first && !(commit_write && commit_busy);
   assign write_strobe = complete && apb_pwrite;
   assign commit_start = complete && commit_write;
@@ -306,34 +328,19 @@ module bsf_apb_regs
     end
   end
 
-  // Four-phase request channels
+  // Four-phase request
   always_ff @(posedge pclk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      request_h <= 1'b0;
-      reload_h <= 1'b0;
+      request <= 1'b0;
+      reload <= 1'b0;
     end else if (commit_start) begin
-      request_h <= 1'b1;
-      reload_h <= 1'b0;
-    end else if (!request_h && !acknowledge_h_synced && !reload_done_h_synced) begin
-      request_h <= 1'b1;
-      reload_h <= 1'b1;
-    end else if (request_h && acknowledge_h_synced) begin
-      request_h <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge pclk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      request_q <= 1'b0;
-      reload_q <= 1'b0;
-    end else if (commit_start) begin
-      request_q <= 1'b1;
-      reload_q <= 1'b0;
-    end else if (!request_q && !acknowledge_q_synced && !reload_done_q_synced) begin
-      request_q <= 1'b1;
-      reload_q <= 1'b1;
-    end else if (request_q && acknowledge_q_synced) begin
-      request_q <= 1'b0;
+      request <= 1'b1;
+      reload <= 1'b0;
+    end else if (!request && !acknowledge_synced && !reload_done_synced) begin
+      request <= 1'b1;
+      reload <= 1'b1;
+    end else if (request && acknowledge_synced) begin
+      request <= 1'b0;
     end
   end
 

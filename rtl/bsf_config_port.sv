@@ -1,32 +1,39 @@
-// Configuration receiver of one core domain.
-// The four-phase request from pclk is synchronized, and its rising edge loads the snapshot into the
-// pending configuration and raises the acknowledge. The pending configuration becomes the running one
-// whenever the domain asks for it with apply. After a core reset reload_done stays low, which asks the
-// pclk side for a reload, until a load arrives. A load marked as a reload passes through the reload mask.
+// Configuration receiver of the core, one for both divided domains.
+// The four-phase request from pclk is synchronized into clk_q alone, and its rising edge loads the whole
+// snapshot into pending copies on clk_q and raises the acknowledge. The clk_h part runs from its pending
+// copy whenever the clk_h side applies, and the clk_q part is staged on clk_h at that same apply, then
+// runs from the stage at the next clk_q apply. A load between the two applies of one frame boundary
+// therefore waits for the next boundary in both domains. After a core reset reload_done stays low, which
+// asks the pclk side for a reload, until a load arrives, and a reload passes through the reload mask.
 
-module bsf_config_port #(
-  parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
-  parameter logic [WIDTH-1:0] RELOAD_MASK = '1
-) (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             request,
-  input  logic             reload,
-  input  logic [WIDTH-1:0] snapshot,
-  input  logic             apply,
-  output logic             acknowledge,
-  output logic             reload_done,
-  output logic [WIDTH-1:0] config_running
+module bsf_config_port
+  import bsf_pkg::*;
+(
+  input  logic      clk_h,
+  input  logic      clk_h_reset_n,
+  input  logic      clk_q,
+  input  logic      clk_q_reset_n,
+  input  logic      request,
+  input  logic      reload,
+  input  config_h_t snapshot_h,
+  input  config_q_t snapshot_q,
+  input  logic      apply_h,
+  input  logic      apply_q,
+  output logic      acknowledge,
+  output logic      reload_done,
+  output config_h_t config_h,
+  output config_q_t config_q
 );
 
   logic request_synced;
   logic load;
-  logic [WIDTH-1:0] pending;
+  config_h_t pending_h;
+  config_q_t pending_q;
+  config_q_t staged_q;
 
   bsf_sync2 u_sync_request (
-    .clk     (clk),
-    .reset_n (reset_n),
+    .clk     (clk_q),
+    .reset_n (clk_q_reset_n),
     .data_in (request),
     .data_out(request_synced)
   );
@@ -34,8 +41,8 @@ module bsf_config_port #(
   assign load = request_synced && !acknowledge;
 
   // Handshake
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk_q or negedge clk_q_reset_n) begin
+    if (!clk_q_reset_n) begin
       acknowledge <= 1'b0;
       reload_done <= 1'b0;
     end else begin
@@ -47,19 +54,32 @@ module bsf_config_port #(
   end
 
   // The snapshot is held stable by the handshake while the request is high
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      pending <= RESET_VALUE;
+  always_ff @(posedge clk_q or negedge clk_q_reset_n) begin
+    if (!clk_q_reset_n) begin
+      pending_h <= CONFIG_H_DEFAULT;
+      pending_q <= CONFIG_Q_DEFAULT;
     end else if (load) begin
-      pending <= reload ? (snapshot & RELOAD_MASK) : snapshot;
+      pending_h <= reload ? (snapshot_h & CONFIG_H_RELOAD_MASK) : snapshot_h;
+      pending_q <= snapshot_q;
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      config_running <= RESET_VALUE;
-    end else if (apply) begin
-      config_running <= pending;
+  // clk_h part, and the clk_q part taken at the same apply
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      config_h <= CONFIG_H_DEFAULT;
+      staged_q <= CONFIG_Q_DEFAULT;
+    end else if (apply_h) begin
+      config_h <= pending_h;
+      staged_q <= pending_q;
+    end
+  end
+
+  always_ff @(posedge clk_q or negedge clk_q_reset_n) begin
+    if (!clk_q_reset_n) begin
+      config_q <= CONFIG_Q_DEFAULT;
+    end else if (apply_q) begin
+      config_q <= staged_q;
     end
   end
 

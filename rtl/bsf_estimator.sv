@@ -2,8 +2,9 @@
 // A second-order tracking loop follows the interferometer samples with one update per clk_q cycle, and
 // coasts on its velocity when no sample is valid. Once the estimate reaches the stripe start, a nominal
 // position advances by the step every cycle and is re-anchored to 512 row pitches every 257 cycles. The
-// next cycle turns the error into a saturated integer row and 6-bit fraction for the clk_h side, and into
-// the deflector's tracking word.
+// next cycle turns the error into a saturated integer row and 6-bit fraction for the clk_h side. The
+// deflector's tracking word is the part of the error below the fraction's LSB, which the interpolator
+// leaves, in counts with 8 fraction bits.
 
 module bsf_estimator
   import bsf_pkg::*;
@@ -26,12 +27,21 @@ module bsf_estimator
   localparam int INTEGRAL_SHIFT = GAIN_WIDTH + INNOVATION_FRACTION - VELOCITY_FRACTION;
   localparam int VELOCITY_SUM_WIDTH = VELOCITY_WIDTH + 2;
   localparam int POSITION_SUM_WIDTH = POSITION_WIDTH + PROPORTIONAL_SHIFT;
-  localparam int COUNT_WIDTH = ERROR_WIDTH - ERROR_FRACTION;
   localparam int INNOVATION_SHIFT = POSITION_FRACTION - INNOVATION_FRACTION;
   localparam int ERROR_SHIFT = POSITION_FRACTION - ERROR_FRACTION;
   localparam int ROW_PRODUCT_WIDTH = ERROR_WIDTH + ROWS_PER_COUNT_WIDTH + 1;
   localparam int ROW_POINT = ERROR_FRACTION + ROWS_PER_COUNT_WIDTH;
   localparam logic [8:0] PERIOD_LAST = 9'd256;
+
+  // Tracking word: the rows below the fraction kept to 2^-20 row, times ROW_PITCH kept to 2^-6 count, which
+  // loses less than 2^-11 count against the exact product
+  localparam int RESIDUAL_FRACTION = 20;
+  localparam int RESIDUAL_WIDTH = RESIDUAL_FRACTION - FRACTION_WIDTH;
+  localparam int PITCH_LOW = POSITION_FRACTION - 6;
+  localparam int PITCH_HIGH = POSITION_FRACTION + 8;
+  localparam int TRACK_FRACTION = 8;
+  localparam int TRACK_PRODUCT_WIDTH = RESIDUAL_WIDTH + PITCH_HIGH - PITCH_LOW + 1;
+  localparam int TRACK_SHIFT = RESIDUAL_FRACTION + POSITION_FRACTION - PITCH_LOW - TRACK_FRACTION;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -81,8 +91,9 @@ module bsf_estimator
   logic row_in_range;
   logic signed [ROW_WIDTH-1:0] row;
   logic [FRACTION_WIDTH-1:0] fraction;
-  logic signed [COUNT_WIDTH-1:0] error_counts;
-  logic track_in_range;
+  logic [RESIDUAL_WIDTH-1:0] residual_rows;
+  logic [PITCH_HIGH-PITCH_LOW:0] pitch_narrow;
+  logic [TRACK_PRODUCT_WIDTH-1:0] residual_product;
   logic [15:0] track_word;
 
   // Sample register
@@ -243,10 +254,18 @@ module bsf_estimator
     end
   end
 
-  // Tracking word in whole counts
-  assign error_counts = error_narrow[ERROR_WIDTH-1:ERROR_FRACTION];
-  assign track_in_range = &error_counts[COUNT_WIDTH-1:15] | ~|error_counts[COUNT_WIDTH-1:15];
-  assign track_word = track_in_range ? error_counts[15:0] : {error_counts[COUNT_WIDTH-1], {15{~error_counts[COUNT_WIDTH-1]}}};
+  // Tracking word, the error that the row and fraction leave, at the rail of its sign while they saturate
+  assign residual_rows = row_product[ROW_POINT-FRACTION_WIDTH-1:ROW_POINT-RESIDUAL_FRACTION];
+  assign pitch_narrow = config_q.row_pitch[PITCH_HIGH:PITCH_LOW];
+  assign residual_product = residual_rows * pitch_narrow;
+
+  always_comb begin
+    if (row_in_range) begin
+      track_word = 16'(residual_product >> TRACK_SHIFT);
+    end else begin
+      track_word = {row_product[ROW_PRODUCT_WIDTH-1], {15{~row_product[ROW_PRODUCT_WIDTH-1]}}};
+    end
+  end
 
   // Error register, shared by the clk_h side and the deflector port
   always_ff @(posedge clk_q or negedge reset_n) begin

@@ -17,8 +17,11 @@ module bsf_link_packer
   output logic [63:0] lnk_data,
   output logic        lnk_valid,
   output logic        lnk_sof,
-  output logic [15:0] underrun_count_gray,
-  output logic [15:0] frame_count_gray
+  output logic [15:0] underrun_total_gray,
+  output logic [15:0] frame_total_gray,
+  output logic        stripe_epoch,
+  output logic [15:0] underrun_base,
+  output logic [15:0] frame_base
 );
 
   localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB8_8320;
@@ -63,9 +66,11 @@ module bsf_link_packer
   logic [15:0] header_number;
   logic [7:0] frame_underruns;
   logic [15:0] underrun_count;
-  logic [15:0] frame_count;
   logic [15:0] underrun_count_next;
-  logic [15:0] frame_count_next;
+  logic [15:0] underrun_total;
+  logic [15:0] frame_total;
+  logic [15:0] underrun_total_next;
+  logic [15:0] frame_total_next;
   logic stripe_seen;
   logic stripe_begin;
   logic [63:0] trailer_word;
@@ -128,19 +133,23 @@ module bsf_link_packer
     staged_payload <= slot.overhead ? {header_word, trailer_word} : slot.row;
   end
 
-  // Stripe counters, Gray coded for the pclk side
+  // Stripe counters for the pclk side
+  // The totals run free and are never cleared, so their Gray codes step by one bit at a time. A stripe
+  // start takes them as the bases that the pclk side subtracts and toggles the epoch that tells it so.
+  // The underrun count of the stripe stays, to stop the total where the register saturates.
   assign stripe_begin = stripe_open && !stripe_seen;
 
   always_comb begin
     underrun_count_next = underrun_count;
-    frame_count_next = frame_count;
+    underrun_total_next = underrun_total;
+    frame_total_next = frame_total;
     if (stripe_begin) begin
       underrun_count_next = '0;
-      frame_count_next = '0;
     end else if (slot.valid && slot.overhead && !slot.first) begin
-      frame_count_next = frame_count + 16'd1;
+      frame_total_next = frame_total + 16'd1;
     end else if (slot.valid && !slot.overhead && slot.underrun && underrun_count != 16'hFFFF) begin
       underrun_count_next = underrun_count + 16'd1;
+      underrun_total_next = underrun_total + 16'd1;
     end
   end
 
@@ -148,15 +157,29 @@ module bsf_link_packer
     if (!clk_h_reset_n) begin
       stripe_seen <= 1'b0;
       underrun_count <= '0;
-      frame_count <= '0;
-      underrun_count_gray <= '0;
-      frame_count_gray <= '0;
+      underrun_total <= '0;
+      frame_total <= '0;
+      underrun_total_gray <= '0;
+      frame_total_gray <= '0;
     end else begin
       stripe_seen <= stripe_open;
       underrun_count <= underrun_count_next;
-      frame_count <= frame_count_next;
-      underrun_count_gray <= underrun_count_next ^ (underrun_count_next >> 1);
-      frame_count_gray <= frame_count_next ^ (frame_count_next >> 1);
+      underrun_total <= underrun_total_next;
+      frame_total <= frame_total_next;
+      underrun_total_gray <= underrun_total_next ^ (underrun_total_next >> 1);
+      frame_total_gray <= frame_total_next ^ (frame_total_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      stripe_epoch <= 1'b0;
+      underrun_base <= '0;
+      frame_base <= '0;
+    end else if (stripe_begin) begin
+      stripe_epoch <= ~stripe_epoch;
+      underrun_base <= underrun_total;
+      frame_base <= frame_total;
     end
   end
 

@@ -52,14 +52,10 @@ module judith_bsf
   config_q_t snapshot_q;
   config_h_t config_h;
   config_q_t config_q;
-  logic request_h;
-  logic request_q;
-  logic reload_h;
-  logic reload_q;
-  logic acknowledge_h;
-  logic acknowledge_q;
-  logic reload_done_h;
-  logic reload_done_q;
+  logic config_request;
+  logic config_reload;
+  logic config_acknowledge;
+  logic config_reload_done;
   logic config_apply_h;
   logic config_apply_q;
 
@@ -67,8 +63,11 @@ module judith_bsf
   logic stripe_open;
   logic frame_toggle;
   core_status_t core_status;
-  logic [15:0] underrun_count_gray;
-  logic [15:0] frame_count_gray;
+  logic [15:0] underrun_total_gray;
+  logic [15:0] frame_total_gray;
+  logic stripe_epoch;
+  logic [15:0] underrun_base;
+  logic [15:0] frame_base;
 
   logic row_valid;
   logic [127:0] row_data;
@@ -131,48 +130,34 @@ module judith_bsf
     .irq                (irq),
     .snapshot_h         (snapshot_h),
     .snapshot_q         (snapshot_q),
-    .request_h          (request_h),
-    .request_q          (request_q),
-    .reload_h           (reload_h),
-    .reload_q           (reload_q),
-    .acknowledge_h      (acknowledge_h),
-    .acknowledge_q      (acknowledge_q),
-    .reload_done_h      (reload_done_h),
-    .reload_done_q      (reload_done_q),
+    .request            (config_request),
+    .reload             (config_reload),
+    .acknowledge        (config_acknowledge),
+    .reload_done        (config_reload_done),
     .core_status        (core_status),
-    .underrun_count_gray(underrun_count_gray),
-    .frame_count_gray   (frame_count_gray)
+    .underrun_total_gray(underrun_total_gray),
+    .frame_total_gray   (frame_total_gray),
+    .stripe_epoch       (stripe_epoch),
+    .underrun_base      (underrun_base),
+    .frame_base         (frame_base)
   );
 
-  bsf_config_port #(
-    .WIDTH      ($bits(config_h_t)),
-    .RESET_VALUE(CONFIG_H_DEFAULT),
-    .RELOAD_MASK(CONFIG_H_RELOAD_MASK)
-  ) u_config_h (
-    .clk           (clk_h),
-    .reset_n       (clk_h_reset_n),
-    .request       (request_h),
-    .reload        (reload_h),
-    .snapshot      (snapshot_h),
-    .apply         (config_apply_h),
-    .acknowledge   (acknowledge_h),
-    .reload_done   (reload_done_h),
-    .config_running(config_h)
-  );
-
-  bsf_config_port #(
-    .WIDTH      ($bits(config_q_t)),
-    .RESET_VALUE(CONFIG_Q_DEFAULT)
-  ) u_config_q (
-    .clk           (clk_q),
-    .reset_n       (clk_q_reset_n),
-    .request       (request_q),
-    .reload        (reload_q),
-    .snapshot      (snapshot_q),
-    .apply         (config_apply_q),
-    .acknowledge   (acknowledge_q),
-    .reload_done   (reload_done_q),
-    .config_running(config_q)
+  // One request for both domains, so both parts change at the same frame boundary
+  bsf_config_port u_config (
+    .clk_h        (clk_h),
+    .clk_h_reset_n(clk_h_reset_n),
+    .clk_q        (clk_q),
+    .clk_q_reset_n(clk_q_reset_n),
+    .request      (config_request),
+    .reload       (config_reload),
+    .snapshot_h   (snapshot_h),
+    .snapshot_q   (snapshot_q),
+    .apply_h      (config_apply_h),
+    .apply_q      (config_apply_q),
+    .acknowledge  (config_acknowledge),
+    .reload_done  (config_reload_done),
+    .config_h     (config_h),
+    .config_q     (config_q)
   );
 
   // Stage error
@@ -325,8 +310,11 @@ module judith_bsf
     .lnk_data           (lnk_data),
     .lnk_valid          (lnk_valid),
     .lnk_sof            (lnk_sof),
-    .underrun_count_gray(underrun_count_gray),
-    .frame_count_gray   (frame_count_gray)
+    .underrun_total_gray(underrun_total_gray),
+    .frame_total_gray   (frame_total_gray),
+    .stripe_epoch       (stripe_epoch),
+    .underrun_base      (underrun_base),
+    .frame_base         (frame_base)
   );
 
 endmodule

@@ -1,8 +1,10 @@
 include = ["signoff/judith_bsf.limits.toml", "signoff/judith_bsf.power.toml"]
 design = "design.json"
 
+# The signed-off database is the ECO's; the flow's own routed database is
+# judged with -D run=build/flow/results/ihp-sg13g2/judith_bsf/base
 [vars]
-run = "build/flow/results/ihp-sg13g2/judith_bsf/base"
+run = "build/flow/results/ihp-sg13g2/judith_bsf/eco"
 
 [files]
 synth = "$run/1_2_yosys.v"
@@ -68,29 +70,23 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in scan mode every reset synchronizer is bypassed by its port, and test control holds both resets inactive while it shifts"
 
-# configuration commit, pclk to clk_h and clk_q
+# configuration commit, pclk to clk_q
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request_h", "u_regs.request_q"]
-reason = "four-phase commit requests, each a pclk register level taken into its core domain by bsf_sync2"
+from = ["u_regs.request"]
+reason = "one four-phase commit request for both core domains, a pclk register level taken into clk_q by bsf_sync2"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.snapshot_h", "u_regs.reload_h"]
-to = ["u_config_h.pending"]
-reason = "the snapshot and its reload mark change only at the pclk edge that raises request_h, and only while the handshake rests, so they stay still until the acknowledge returns. clk_h loads them on the synchronized request, at least two clk_h periods after they change, and the SDC bounds their delay to one clk_h period."
+from = ["u_regs.snapshot_h", "u_regs.snapshot_q", "u_regs.reload"]
+to = ["u_config.pending_h", "u_config.pending_q"]
+reason = "the snapshot and its reload mark change only at the pclk edge that raises the request, and only while the handshake rests, so they stay still until the acknowledge returns. clk_q loads both parts on the synchronized request, at least two clk_q periods after they change, and the SDC bounds their delay to one pclk period. The parts then reach clk_h on the synchronous clk_q to clk_h relation."
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.snapshot_q"]
-to = ["u_config_q.pending"]
-reason = "the snapshot changes only at the pclk edge that raises request_q, and only while the handshake rests, so it stays still until the acknowledge returns. clk_q loads it on the synchronized request, at least two clk_q periods after it changes, and the SDC bounds its delay to one pclk period."
-
-# acknowledges, status and counters, clk_h to pclk
+# acknowledges, status and counters, clk_h and clk_q to pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_h.acknowledge", "u_config_h.reload_done", "u_config_q.acknowledge", "u_config_q.reload_done"]
-reason = "handshake levels from clk_h and clk_q registers, each taken into pclk by bsf_sync2"
+from = ["u_config.acknowledge", "u_config.reload_done"]
+reason = "handshake levels from clk_q registers, each taken into pclk by bsf_sync2"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,8 +95,14 @@ reason = "four sticky status bits and the streaming level from clk_h registers, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_packer.underrun_count_gray", "u_packer.frame_count_gray", "u_packer.underrun_count[15]", "u_packer.frame_count[15]"]
-reason = "Gray-coded clk_h counters, one bsf_sync2 per bit. The top bit of each Gray count equals that of its binary count, so synthesis keeps one register for both."
+from = ["u_packer.underrun_total_gray", "u_packer.frame_total_gray", "u_packer.underrun_total[15]", "u_packer.frame_total[15]", "u_packer.stripe_epoch"]
+reason = "free-running Gray-coded clk_h counts, never cleared, so each steps by one bit, and the epoch level that a stripe start toggles, one bsf_sync2 per bit. The top bit of each Gray count equals that of its binary count, so synthesis keeps one register for both."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packer.underrun_base", "u_packer.frame_base"]
+to = ["u_regs.underrun_base_held", "u_regs.frame_base_held"]
+reason = "the counts at the stripe start change only with the epoch toggle and hold still until the next stripe start, which is at least two commit handshakes later. pclk takes them when the synchronized epoch changes, two pclk edges after they change, and the SDC bounds their delay to one clk_h period."
 
 # scan outputs in the functional mode
 [[crossing]]

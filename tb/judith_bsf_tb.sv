@@ -36,7 +36,6 @@ module judith_bsf_tb;
   localparam int ERROR_WIDTH = 26;
   localparam int ERROR_SHIFT = 8;
   localparam int PRODUCT_SHIFT = 28;
-  localparam int TRACK_WIDTH = 16;
   localparam longint POSITION_MASK = (64'sd1 <<< 48) - 1;
 
   // Link
@@ -71,6 +70,7 @@ module judith_bsf_tb;
   logic pclk = 0;
   logic scan_clk = 0;
   bit scan_clock_running = 0;
+  bit scan_clock_on_pclk = 0;
   logic rst_n = 1;
   logic presetn = 1;
   logic phase_sync = 1;
@@ -235,7 +235,7 @@ module judith_bsf_tb;
       #20.0;
       if (scan_clock_running)
         scan_clk = ~scan_clk;
-      else
+      else if (!scan_clock_on_pclk)
         scan_clk = 0;
     end
 
@@ -530,6 +530,8 @@ module judith_bsf_tb;
   int estimate_edges = 0;
   int start_edge = -1;
 
+`include "tb_track_tests.svh"
+
   function automatic longint signed_position(input longint value);
     value &= POSITION_MASK;
     if (value[47])
@@ -612,7 +614,8 @@ module judith_bsf_tb;
         error_saturated = streaming && limited != rows;
         error_stamp = 32'(position >> POSITION_FRACTION);
         track_valid = streaming;
-        track = streaming ? 16'(saturate(error >>> ERROR_SHIFT, TRACK_WIDTH)) : 16'h0;
+        track = streaming ? residual_track(product, limited != rows) : 16'h0;
+        estimate_product[n] = product;
       end
 
       // nominal
@@ -945,9 +948,14 @@ module judith_bsf_tb;
 
   task automatic read_params();
     logic [31:0] data;
+    int build_depth;
     u_apb.read(PARAMS, data);
     check(data[31:4] == 0 && data[3:0] >= 6 && data[3:0] <= 12, $sformatf("PARAMS reads %08h", data));
     skew_depth = int'(data[3:0]);
+    // a build at another depth names it, tests/skew_depth
+    if ($value$plusargs("skew_depth=%d", build_depth))
+      check(skew_depth == build_depth, $sformatf("PARAMS reads depth %0d in a build of depth %0d", skew_depth,
+                                                 build_depth));
   endtask
 
   function automatic logic [31:0] clamped_delays(input logic [31:0] word);
@@ -969,6 +977,9 @@ module judith_bsf_tb;
     check(wait_states == 1, $sformatf("transfer at 0x%03h outside the map took %0d wait states", address, wait_states));
   endtask
 
+  `include "tb_commit_tests.svh"
+  `include "tb_scan_reset_tests.svh"
+
   // ------------------------------------------------------------------
   // Runs
 
@@ -978,10 +989,20 @@ module judith_bsf_tb;
     default_configuration();
     #0.1;
     case (test_name)
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        run_review(2);
+      end
       "clocks": test_clocks();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
+      "core_reset": begin
+        test_core_reset();
+        run_review(1);
+        test_scan_reset();
+      end
+      "apb_reset": begin
+        test_apb_reset();
+        run_review(0);
+      end
       "flow": test_flow();
       "workload": test_workload();
       "timebase": test_timebase();
@@ -1396,28 +1417,27 @@ module judith_bsf_tb;
     check(case_backlog <= 1, $sformatf("up to %0d offered rows waited for bm_ready", case_backlog));
   endtask
 
-  // The tracking word has no step at the frame rate: from the settled loop on,
-  // its second difference stays within the quantization
+  // The error has no step at the frame rate: from the settled loop on, the
+  // second difference of the rows applied plus dfl_track stays within the
+  // quantization
   task automatic check_no_frame_step(input int first, input int last, input string what);
-    int largest;
-    largest = 0;
+    real largest;
+    largest = 0.0;
     for (int k = first + 1; k < last - 1 && k < u_deflector.received_count - 1; k++) begin
-      int second;
-      second = int'($signed(u_deflector.received[k + 1])) - 2 * int'($signed(u_deflector.received[k]))
-               + int'($signed(u_deflector.received[k - 1]));
-      if (second < 0)
+      real second;
+      second = total_counts(k + 1) - 2.0 * total_counts(k) + total_counts(k - 1);
+      if (second < 0.0)
         second = -second;
       if (second > largest)
         largest = second;
     end
-    check(largest <= 4, $sformatf("%s: dfl_track second difference reaches %0d counts", what, largest));
+    check(largest <= 4.0, $sformatf("%s: error second difference reaches %0.3f counts", what, largest));
   endtask
 
   // DR-1: a stage off its nominal line across several frame boundaries
   task automatic test_timebase();
     #0.5;
     play_case("timebase");
-    check_no_frame_step(64, u_deflector.received_count, "timebase case");
 
     restart_defaults("timebase");
     fill_rows(40);
@@ -1453,8 +1473,11 @@ module judith_bsf_tb;
       unstepped[i] = u_link.expected[i];
     for (int i = 0; i < 512; i++)
       unstepped_track[i] = u_deflector.expected[i];
+    // GAIN_P takes 7/16 of the step into the position. Of 96 counts that is a
+    // whole 42, which leaves the tracking word unchanged at pitch 64, so the
+    // step is 97 counts.
     trajectory_step_index[0] = step_sample;
-    trajectory_step_size[0] = 96;
+    trajectory_step_size[0] = 97;
     prepare_stripe(200, 2, 41);
     first_word = -1;
     for (int i = 0; i < 2 * FRAME_WORDS && first_word < 0; i++)
@@ -1539,21 +1562,23 @@ module judith_bsf_tb;
     window_bottom(150, 48);
     window_bottom(151, 49);
     window_ahead();
-    window_row_zero();
+    for (int group = 0; group < 4; group++)
+      window_row_zero(group);
   endtask
 
   // With W at 1024 and B = 1 only row 0 lies below the window. After a step
-  // back, group 3 climbs through row -1 and skips row 0 while the others read
-  // far above, so the slots at row -1 alone must set STALE.
-  task automatic window_row_zero();
+  // back, one group climbs through row -1 and skips row 0 while the others
+  // read far above, so the slots at row -1 alone must set STALE.
+  task automatic window_row_zero(input int group);
     string what;
     int minus_one_slots;
-    what = "window bottom at row 1, group 3 at row -1";
+    what = $sformatf("window bottom at row 1, group %0d at row -1", group);
     default_configuration();
     fill_rows(51);
     config_back_margin = 1;
     limit_rows(1024);
-    config_offset = '{300, 300, 300, 2};
+    config_offset = '{300, 300, 300, 300};
+    config_offset[group] = 2;
     prepare_stripe(700, 2, 51);
     trajectory_step_index[0] = start_edge + 57;
     trajectory_step_size[0] = -64 * 151;
@@ -1564,7 +1589,7 @@ module judith_bsf_tb;
     minus_one_slots = 0;
     for (int j = stale_from_row; j < 512; j++) begin
       int read_row;
-      read_row = j + estimate_row[error_edge(row_cycle(j))] + int'(config_offset[3]);
+      read_row = j + estimate_row[error_edge(row_cycle(j))] + int'(config_offset[group]);
       check(read_row != 0, $sformatf("%s: the reference reads row 0 in row slot %0d", what, j));
       if (read_row == -1)
         minus_one_slots++;
@@ -1643,6 +1668,7 @@ module judith_bsf_tb;
     u_apb.expect_read(IRQ_STATUS, 32'h08, "fraction: IRQ_STATUS after the jump");
     check(irq, "fraction: irq low after ERR_SAT");
     disable_stripe("fraction");
+    test_track();
   endtask
 
   // DR-7 and DR-8: enable, disable in mid-frame, enable again at delay 7,

@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 // Clock alignment of bsf_clock_gen: every clk_h and clk_q rising edge on a
-// clk_f rising edge, and the replica dividers in step with the root dividers
+// clk_f rising edge after each reset and phase_sync pulse, and the replica
+// dividers in step with the root dividers
 module bsf_clock_gen_tb;
 
   // clk_f edges from the edge that samples phase_sync at 1 to the first
@@ -32,6 +33,12 @@ module bsf_clock_gen_tb;
   int errors = 0;
   int clk_h_rises = 0;
   int clk_q_rises = 0;
+  int replica_h_rises = 0;
+  int replica_q_rises = 0;
+  int core_resets = 0;
+  int pulsed_starts = 0;
+  int ignored_pulses = 0;
+  int apb_resets = 0;
   longint clk_f_edges = 0;
   realtime clk_f_rise_time = -1;
   longint last_clk_h_edge = -1;
@@ -96,6 +103,25 @@ module bsf_clock_gen_tb;
       clk_q_reset_edges++;
   end
 
+  // Replica dividers rise on the same clk_f edges as the root dividers
+  always @(posedge dut.replica_h) begin
+    #0;
+    replica_h_rises++;
+    if ($realtime != clk_f_rise_time)
+      report("replica_h rose off a clk_f rising edge");
+    if (last_clk_h_edge != clk_f_edges)
+      report("replica_h rose without clk_h");
+  end
+
+  always @(posedge dut.replica_q) begin
+    #0;
+    replica_q_rises++;
+    if ($realtime != clk_f_rise_time)
+      report("replica_q rose off a clk_f rising edge");
+    if (last_clk_q_edge != clk_f_edges)
+      report("replica_q rose without clk_q");
+  end
+
   always @(negedge rst_n)
     reset_asserted = 1;
 
@@ -112,6 +138,10 @@ module bsf_clock_gen_tb;
     end
     if (capture_phase !== clk_h)
       report($sformatf("capture_phase %b with clk_h %b", capture_phase, clk_h));
+    if (dut.replica_q !== clk_q)
+      report($sformatf("replica_q %b with clk_q %b", dut.replica_q, clk_q));
+    if (dut.replica_run !== dut.divider_run)
+      report($sformatf("replica_run %b with the root divider's run %b", dut.replica_run, dut.divider_run));
     if (!rst_n && (clk_h || clk_q || bm_phase || stg_phase || dfl_phase))
       report("divided clock or phase output high during rst_n");
     reset_asserted = !rst_n;
@@ -121,6 +151,56 @@ module bsf_clock_gen_tb;
     previous_clk_h_reset_n = clk_h_reset_n;
     previous_clk_q_reset_n = clk_q_reset_n;
   end
+
+  // Divided clocks keep their rate over a number of clk_f edges (a multiple of 4)
+  task automatic expect_running(input int count, input string after);
+    int h_before;
+    int q_before;
+    @(posedge clk_f);
+    #1.0;
+    h_before = clk_h_rises;
+    q_before = clk_q_rises;
+    repeat (count) @(posedge clk_f);
+    #1.0;
+    if (clk_h_rises - h_before != count / 2 || clk_q_rises - q_before != count / 4)
+      report($sformatf("%0d clk_h and %0d clk_q rises in %0d clk_f cycles %s", clk_h_rises - h_before,
+                       clk_q_rises - q_before, count, after));
+  endtask
+
+  // phase_sync pulses while the dividers run must move no edge
+  task automatic pulse_while_running(input real fraction, input int width);
+    #(period_ns * fraction);
+    phase_sync = 1;
+    repeat (width) @(posedge clk_f);
+    #(period_ns * fraction);
+    phase_sync = 0;
+    ignored_pulses++;
+    expect_running(16, "after a phase_sync pulse while running");
+  endtask
+
+  // presetn alone leaves the core domains and the divided clocks running
+  task automatic apb_reset(input real fraction);
+    @(posedge clk_f);
+    #(period_ns * fraction);
+    presetn = 0;
+    fork
+      expect_running(32, "across a presetn reset");
+      begin
+        #0.1;
+        if (pclk_reset_n !== 1'b0)
+          report("pclk_reset_n not asserted by presetn");
+        repeat (8) @(posedge clk_f);
+        #(period_ns * fraction);
+        presetn = 1;
+      end
+      repeat (32) @(negedge clk_f)
+        if (!clk_f_reset_n || !clk_h_reset_n || !clk_q_reset_n || !pclk_core_reset_n)
+          report("a core reset followed presetn");
+    join
+    if (pclk_reset_n !== 1'b1)
+      report("pclk_reset_n not released after presetn");
+    apb_resets++;
+  endtask
 
   // One reset: release a fraction of a period after a clk_f rising edge,
   // phase_sync tied to 1 or pulsed later
@@ -163,6 +243,9 @@ module bsf_clock_gen_tb;
     else
       sampled_edge = release_edge + 3;
     repeat (64) @(posedge clk_f);
+    core_resets++;
+    if (pulsed)
+      pulsed_starts++;
     if (first_clk_h_edge != sampled_edge + FIRST_RISE)
       report($sformatf("release after edge %0d: first clk_h rise at edge %0d, phase_sync sampled at edge %0d",
                        release_edge, first_clk_h_edge, sampled_edge));
@@ -171,6 +254,7 @@ module bsf_clock_gen_tb;
                        clk_h_reset_edges, clk_q_reset_edges));
     if (!clk_h_reset_n || !clk_q_reset_n)
       report("divided domains still in reset");
+    expect_running(16, "after the start");
   endtask
 
   initial begin
@@ -182,12 +266,20 @@ module bsf_clock_gen_tb;
     presetn = 1;
     rst_n = 1;
     repeat (20) @(posedge clk_f);
+    expect_running(16, "after the first reset");
     for (int k = 0; k < 10; k++) begin
       reset_and_start(0.1 * k, 0, k);
       reset_and_start(0.1 * k, 1, k);
+      pulse_while_running(0.1 * k, 1 + k % 3);
+      apb_reset(0.1 * k);
     end
     repeat (100) @(posedge clk_f);
-    $display("%0d clk_h and %0d clk_q rising edges checked, %0d errors", clk_h_rises, clk_q_rises, errors);
+    if (replica_h_rises != clk_h_rises || replica_q_rises != clk_q_rises)
+      report("replica dividers rose a different number of times than the root dividers");
+    $display("%0d rst_n resets (%0d started by a phase_sync pulse), %0d ignored phase_sync pulses, %0d presetn resets",
+             core_resets, pulsed_starts, ignored_pulses, apb_resets);
+    $display("%0d clk_h, %0d clk_q, %0d replica_h and %0d replica_q rising edges checked, %0d errors", clk_h_rises,
+             clk_q_rises, replica_h_rises, replica_q_rises, errors);
     if (errors == 0)
       $display("ALIGNMENT PASS");
     else

@@ -76,6 +76,8 @@ dict for {key count} $counts {
 }
 
 # Launch and capture registers of every crossing between the three clocks
+# Paths into a scan input are shift paths, whose lockup latches join the
+# trees, not crossings, as in the clock skew report.
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
@@ -87,51 +89,51 @@ foreach launch {clk_f clk_h clk_q} {
     if {$launch eq $capture} {
       continue
     }
+    set endpoint_paths [dict create]
     foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
                         -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
       set path [$path_end path]
-      if {[catch {get_cells -of_objects [[$path start_path] pin]} start_cell]
-          || [catch {get_cells -of_objects [$path pin]} end_cell]
-          || ![dict exists $registers [get_full_name $start_cell]]
-          || ![dict exists $registers [get_full_name $end_cell]]} {
+      dict lappend endpoint_paths [get_full_name [$path pin]] [[$path start_path] pin]
+    }
+
+    # An endpoint whose search stopped at its path limit may have more start
+    # registers, so each one in its fan-in is timed to it alone
+    set launch_registers [dict create]
+    foreach cell [all_registers -clock $launch -cells] {
+      dict set launch_registers [get_full_name $cell] 1
+    }
+    dict for {end_name starts} $endpoint_paths {
+      if {[llength $starts] < 1000 || [regexp {/(SCD|SCE)$} $end_name]} {
         continue
       }
-      set pair "[netlist_name [sta::sta_to_db_inst $start_cell]] [netlist_name [sta::sta_to_db_inst $end_cell]]"
-      if {![dict exists $pairs $pair]} {
-        dict set pairs $pair 1
-        puts $channel $pair
+      set end_pin [get_pins $end_name]
+      foreach start_pin [get_fanin -to $end_pin -startpoints_only -flat] {
+        if {[dict exists $launch_registers [get_full_name [get_cells -of_objects $start_pin]]]
+            && [llength [find_timing_paths -from $start_pin -to $end_pin -path_delay max]]} {
+          dict lappend endpoint_paths $end_name $start_pin
+        }
+      }
+    }
+
+    dict for {end_name starts} $endpoint_paths {
+      if {[regexp {/(SCD|SCE)$} $end_name]
+          || [catch {get_full_name [set end_cell [get_cells -of_objects [get_pins $end_name]]]} end_register]
+          || ![dict exists $registers $end_register]} {
+        continue
+      }
+      foreach start_pin $starts {
+        if {[catch {get_full_name [set start_cell [get_cells -of_objects $start_pin]]} start_register]
+            || ![dict exists $registers $start_register]} {
+          continue
+        }
+        set pair "[netlist_name [sta::sta_to_db_inst $start_cell]] [netlist_name [sta::sta_to_db_inst $end_cell]]"
+        if {![dict exists $pairs $pair]} {
+          dict set pairs $pair 1
+          puts $channel $pair
+        }
       }
     }
   }
 }
 close $channel
 puts "clock crossing pairs: [dict size $pairs]"
-
-# Pins of the clock networks, traced back from every register clock pin
-# through the tree cells and clock muxes. A register that drives a clock
-# net is a root divider, whose own clock pin is traced already.
-proc pin_name {pin} {
-  return "[netlist_name [sta::sta_to_db_inst [get_cells -of_objects $pin]]]/[get_property $pin lib_pin_name]"
-}
-
-set network [dict create]
-set queue [all_registers -clock_pins]
-for {set index 0} {$index < [llength $queue]} {incr index} {
-  set pin [lindex $queue $index]
-  set name [pin_name $pin]
-  if {[dict exists $network $name]} {
-    continue
-  }
-  dict set network $name 1
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    dict set network [pin_name $driver] 1
-    if {![dict exists $registers [get_full_name $cell]]} {
-      lappend queue {*}[get_pins -of_objects $cell -filter "direction == input"]
-    }
-  }
-}
-set channel [open $::env(CLOCK_NETWORK_OUTPUT) w]
-puts $channel [join [dict keys $network] \n]
-close $channel
-puts "clock network pins: [dict size $network]"

@@ -2,21 +2,35 @@
 # Clock alignment of a routed judith_bsf netlist in Icarus with SDF delays from its database
 #
 #   run_routed_clock_alignment.sh [--corner slow|fast] [--late-clock-buffer NS] NETLIST ODB SPEF OUT
+#   run_routed_clock_alignment.sh [--corner slow|fast] --estimate NETLIST ODB - OUT
+#
+# The whole netlist runs with the late delays of the corner: the delay arcs
+# of every cell, the SRAM read arcs among them, and the wire delay into every
+# cell pin. Left out, because Icarus cannot take them: the SDF timing checks,
+# which it does not read; the difference between the conditional arcs of a
+# cell, each pair of pins getting the latest of its arcs; the difference
+# between the 32 bits of an SRAM read bus, which get the latest bit's delay
+# because the kit's model has one path for the whole bus; and the wires into
+# top-level output ports. Tie cells have no delay arcs. With --estimate the
+# wires are estimated from placement, not extracted, so the run is an
+# estimate and never stands for the check.
 set -e
 cd "$(dirname "$0")/../.."
 
 corner=slow
 late_ns=0
+estimate=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --corner) corner=$2; shift 2 ;;
     --late-clock-buffer) late_ns=$2; shift 2 ;;
+    --estimate) estimate=1; shift ;;
     -*) echo "ALIGNMENT FAIL: unknown option $1"; exit 2 ;;
     *) break ;;
   esac
 done
 if [ $# -ne 4 ]; then
-  echo "usage: $0 [--corner slow|fast] [--late-clock-buffer NS] NETLIST ODB SPEF OUT"
+  echo "usage: $0 [--corner slow|fast] [--late-clock-buffer NS] [--estimate] NETLIST ODB SPEF|- OUT"
   exit 2
 fi
 netlist=$1
@@ -24,7 +38,17 @@ odb=$2
 spef=$3
 out=$4
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-for input in "$netlist" "$odb" "$spef"; do
+if [ "$estimate" -eq 1 ]; then
+  if [ "$spef" != - ]; then
+    echo "ALIGNMENT FAIL: --estimate takes - for the SPEF"
+    exit 2
+  fi
+  spef=
+elif [ ! -f "$spef" ]; then
+  echo "ALIGNMENT FAIL: input '$spef' not found"
+  exit 1
+fi
+for input in "$netlist" "$odb"; do
   if [ ! -f "$input" ]; then
     echo "ALIGNMENT FAIL: input '$input' not found"
     exit 1
@@ -33,23 +57,24 @@ done
 mkdir -p "$out"
 sdf=$out/judith_bsf_$corner.sdf
 pins=$out/clock_pins_$corner.txt
-network=$out/clock_network_$corner.txt
 pairs=$out/clock_pairs_$corner.txt
+cells=$out/cell_sdf_$corner
 log=$out/alignment_$corner.log
-rm -f "$sdf" "$pins" "$network" "$pairs" "$log" "$out/clock_probes.svh" "$out/routed_clock.vvp"
+rm -rf "$sdf" "$pins" "$pairs" "$cells" "$log" "$out/clock_probes.svh" "$out/cell_annotation.svh" \
+  "$out/routed_clock.vvp"
 
-# SDF, clock pins, crossing pairs and clock networks, in one session
+# SDF, clock pins and crossing pairs, in one session
 printf 'source scripts/write_sdf.tcl\nsource tests/clock_alignment/routed_clock_pins.tcl\n' > "$out/session.tcl"
-SDF_ODB=$odb SDF_SPEF=$spef SDF_CORNER=$corner SDF_OUTPUT=$sdf \
-  CLOCK_PINS_OUTPUT=$pins CLOCK_PAIRS_OUTPUT=$pairs CLOCK_NETWORK_OUTPUT=$network \
+SDF_ODB=$odb SDF_SPEF=$spef SDF_ESTIMATE=$estimate SDF_CORNER=$corner SDF_OUTPUT=$sdf \
+  CLOCK_PINS_OUTPUT=$pins CLOCK_PAIRS_OUTPUT=$pairs \
   openroad -exit -no_init -threads 2 "$out/session.tcl" > "$out/session_$corner.log" 2>&1 \
   || { tail -n 20 "$out/session_$corner.log"; echo "ALIGNMENT FAIL: no SDF or clock pin table"; exit 1; }
-grep "^clock" "$out/session_$corner.log"
+grep "^clock\|^note" "$out/session_$corner.log"
 
 # Netlist and SDF as Icarus reads them; the negative run makes the cell
 # that clocks the first clk_h register of the table late
-python3 tests/clock_alignment/icarus_sdf.py --late-ns "$late_ns" "$netlist" "$sdf" "$pins" "$network" \
-  "$out/judith_bsf_icarus.v" "$out/judith_bsf_icarus_$corner.sdf" || { echo "ALIGNMENT FAIL: no SDF for Icarus"; exit 1; }
+python3 tests/clock_alignment/icarus_sdf.py --late-ns "$late_ns" "$netlist" "$sdf" "$pins" \
+  "$out/judith_bsf_icarus.v" "$cells" "$out/cell_annotation.svh" || { echo "ALIGNMENT FAIL: no SDF for Icarus"; exit 1; }
 
 # Clock probes, with the same names as the Icarus netlist
 awk '
@@ -92,22 +117,25 @@ fi
 # Cell models with their timing, at 1 ps so that annotated delays are not rounded
 sed 's/^`timescale 1ns\/10ps/`timescale 1ns\/1ps/' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$out/sg13g2_cells_timed.v"
 
-# Late delays (-Tmax) with wire delays (-ginterconnect). The bench comes
-# first, so that its timescale also holds for the netlist.
-iverilog -g2012 -gspecify -ginterconnect -Tmax -I "$out" -I tests/common -o "$out/routed_clock.vvp" -s judith_bsf_routed_clock_tb \
+# Late delays (-Tmax). The bench comes first, so that its timescale also
+# holds for the netlist.
+iverilog -g2012 -gspecify -Tmax -I "$out" -I tests/common -o "$out/routed_clock.vvp" -s judith_bsf_routed_clock_tb \
   tests/clock_alignment/judith_bsf_routed_clock_tb.sv \
   "$out/judith_bsf_icarus.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$out/sg13g2_cells_timed.v" > "$out/compile_$corner.log" 2>&1 \
   || { grep -v "warning\|sorry" "$out/compile_$corner.log"; echo "ALIGNMENT FAIL: compile"; exit 1; }
-vvp -n "$out/routed_clock.vvp" +sdf="$out/judith_bsf_icarus_$corner.sdf" > "$log" 2>&1 || true
-grep -v "^SDF WARNING" "$log" | tail -40
+vvp -n "$out/routed_clock.vvp" > "$log" 2>&1 || true
+tail -40 "$log"
 
 # An SDF entry that did not annotate fails the run, as does any miss
-if grep -q "SDF ERROR" "$log"; then
-  grep "SDF ERROR" "$log" | head -5
+if grep -q "^SDF" "$log"; then
+  grep "^SDF" "$log" | head -5
   echo "ALIGNMENT FAIL: SDF not fully annotated"
   exit 1
+fi
+if [ "$estimate" -eq 1 ]; then
+  echo "note: wires estimated from placement, not extracted"
 fi
 grep -q "^ALIGNMENT PASS" "$log"

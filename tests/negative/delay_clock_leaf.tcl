@@ -1,6 +1,9 @@
 # Copy of a clock-tree database with a delay cell ahead of the largest clk_h leaf buffer
 #
-#   NEGATIVE_INPUT=4_cts.odb NEGATIVE_OUTPUT=copy.odb openroad -exit -no_init tests/negative/delay_clock_leaf.tcl
+#   NEGATIVE_INPUT=4_cts.odb NEGATIVE_OUTPUT=copy.odb [NEGATIVE_LEAF_LOADS=PATTERN] \
+#     openroad -exit -no_init tests/negative/delay_clock_leaf.tcl
+#
+# With NEGATIVE_LEAF_LOADS the leaf is the one with most loads whose names match the pattern.
 
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db $::env(NEGATIVE_INPUT)
@@ -12,6 +15,10 @@ proc tree_cell {inst} {
 
 # Leaf buffers below the clk_h mux
 # A leaf drives at least one load that is not a tree cell.
+set load_pattern *
+if {[info exists ::env(NEGATIVE_LEAF_LOADS)]} {
+  set load_pattern $::env(NEGATIVE_LEAF_LOADS)
+}
 set mux u_clock/u_mux_h/u_cell
 set root [$block findInst $mux]
 if {$root eq "NULL"} {
@@ -39,7 +46,7 @@ while {[llength $nets]} {
           lappend nets [$output getNet]
         }
       }
-    } elseif {$driver ne "" && [tree_cell $driver]} {
+    } elseif {$driver ne "" && [tree_cell $driver] && [string match $load_pattern [$inst getName]]} {
       dict incr sinks [$driver getName]
     }
   }
@@ -68,5 +75,5 @@ insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list "$leaf/A"] \
   -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name negative_delay
 set delay_inst [[[$leaf_input getNet] getFirstOutput] getInst]
 puts "negative: [$delay_inst getName] ([[$delay_inst getMaster] getName]) ahead of leaf buffer $leaf,\
-  which drives $most loads of clk_h"
+  which drives $most loads of clk_h[expr {$load_pattern eq "*" ? "" : " matching $load_pattern"}]"
 write_db $::env(NEGATIVE_OUTPUT)

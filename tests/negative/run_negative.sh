@@ -140,6 +140,18 @@ clock_skew() {
   finish "$dir" $? "^clk_h +[0-9].*FAIL skew"
 }
 
+# Per-crossing report at the slow corner, with the packer's staging register clocked late
+crossing_report() {
+  check_folder crossing_report
+  bad_copy "$dir" "$dir/delayed.odb" "copy of $clocked with a delay cell ahead of a staging register's clk_h leaf" \
+    env NEGATIVE_INPUT="$clocked" NEGATIVE_OUTPUT="$dir/delayed.odb" NEGATIVE_LEAF_LOADS='u_packer/staged_payload*' \
+    openroad -threads 1 -exit -no_init tests/negative/delay_clock_leaf.tcl || return
+  CLOCK_REPORT_ODB=$dir/delayed.odb CLOCK_REPORT_CORNER=slow CLOCK_REPORT_SPEF=$spef \
+    CLOCK_REPORT_CROSSINGS=$dir/crossings_slow.rpt \
+    openroad -threads 1 -exit -no_init scripts/clock_skew_report.tcl > "$dir/check.log" 2>&1
+  finish "$dir" $? "^FAIL +clk_h->clk_f "
+}
+
 # Scan shift simulation
 scan_shift() {
   check_folder scan_shift
@@ -150,14 +162,14 @@ scan_shift() {
 }
 
 # Two at a time, one thread each
-{ floorplan; xcheck; clock_alignment; } &
+{ floorplan; xcheck; clock_alignment; crossing_report; } &
 first=$!
 { clock_skew; scan_shift; } &
 second=$!
 wait $first $second
 
 failed=0
-for check in xcheck clock_alignment floorplan clock_skew scan_shift; do
+for check in xcheck clock_alignment floorplan clock_skew crossing_report scan_shift; do
   result=$out/$check/result.txt
   if [ ! -f "$result" ]; then
     mkdir -p "$out/$check"
@@ -172,7 +184,7 @@ for check in xcheck clock_alignment floorplan clock_skew scan_shift; do
 done
 echo
 if [ "$failed" -ne 0 ]; then
-  echo "own-checks-negative: $failed of 5 checks not seen to fail on their bad input"
+  echo "own-checks-negative: $failed of 6 checks not seen to fail on their bad input"
   exit 1
 fi
 echo "own-checks-negative: every check failed on its bad input"
