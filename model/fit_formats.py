@@ -204,18 +204,21 @@ def main():
         ("innovation", "innov", chosen.innov_int, "profile"),
         ("error", "error", chosen.err_int, f"window: 256 rows at pitch {max(PITCHES):g} = {window_counts:g} counts"),
         ("error in rows", "rows", 9, "window: [-256, 255] rows"),
-        ("tracking word", "error", 16, "interface: 16-bit dfl_track, whole counts"),
+        ("tracking word", max(PITCHES) / 64, 8,
+         "interface: 16-bit dfl_track, 8.8 counts; the error below the 6-bit fraction, under pitch/64"),
     )
     lines.append("Integer bits (signed, two's complement)")
     lines.append("")
     lines.append(f"{'word':<16}{'largest |x|':>14}{'bits for 2x':>13}{'chosen':>8}  reason")
     for word, key, bits, reason in integer_rows:
-        lines.append(f"{word:<16}{peaks[key]:>14.3f}{signed_bits(peaks[key]):>13}{bits:>8}  {reason}")
+        # A key names a profiled value; a number is a bound from the format itself
+        largest = peaks[key] if isinstance(key, str) else key
+        lines.append(f"{word:<16}{largest:>14.3f}{signed_bits(largest):>13}{bits:>8}  {reason}")
     lines.append(f"{'Kp * innov':<16}{peaks['correction_p']:>14.3f}{signed_bits(peaks['correction_p']):>13}"
                  f"{'':>8}  product, not stored")
     lines.append(f"{'Ki * innov':<16}{peaks['correction_i']:>14.3f}{signed_bits(peaks['correction_i']):>13}"
                  f"{'':>8}  product, not stored")
-    lines.append("The tracking word saturates above 128 rows of error at pitch 256.")
+    lines.append("The tracking word saturates only while the row does, at the rail of the error's sign.")
     lines.append("")
     lines.append("Fraction sweeps: largest |row error| with one word narrowed and the others at 40 fraction bits")
     lines.append("")
