@@ -15,10 +15,9 @@ cycle against it, and then a stripe of their own against the bench's own
 reference. Where a run is named with a case, the case is what covers the
 fault. Checks on the layout are named by their flow run.
 
-Every bench run passes except ``+test=clocks``. After a ``rst_n`` release on a
-falling ``clk_f`` edge, every later stripe sends its link words one ``clk_f``
-cycle early, and the cause has not been found. The run stays in the bench and
-on the sign-off pending list until it passes.
+Every bench run passes on the RTL of commit 342b0a0 (sign-off's bench, 12
+runs), ``+test=clocks`` among them, and so do the same runs built at
+``SKEW_DEPTH`` 8 and 12 (``make skew-depth``).
 
 
 First review
@@ -345,9 +344,10 @@ and both fixes changed the architecture.
 Mutants that change no output
 =============================
 
-One mutant that the mutant run draws changes no output under any input.
+Two mutants that the mutant run draws change no output under any input.
 The run's own proof does not finish on the whole block, so the run counts
-it as a survivor, and it is listed here with a proof instead of a test.
+them as survivors, and they are listed here with a proof or an argument
+instead of a test.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +372,16 @@ it as a survivor, and it is listed here with a proof instead of a test.
        ``config_apply_h``, passes. Task ``free_enable``, the same check
        with the enable free in every cycle, must fail, and fails at step
        265, where a stripe restarts three cycles after its final slot.
+   * - ``u_config.reload_done`` never reset (configuration port)
+     - ``reload_done`` feeds only the ``pclk`` synchronizer ``u_sync_reload``,
+       which ``rst_n`` clears together with the core. The mutant differs only
+       from a core reset until the first load after it, where the design
+       holds 0 and the mutant keeps 1. That load needs the ``pclk`` side's
+       request, which rises at the first ``pclk`` edge after that side leaves
+       reset, while the synchronized copy still reads 0 in both, and stays
+       high until the acknowledge of that same load returns. The copy is
+       read only beside the request: ``COMMIT`` reads busy while the request
+       is high, and a new reload request needs the request low. No read or
+       transfer can see the difference.
+     - The argument beside it, on the configuration port and register file
+       as they stand. No tool checks it.
