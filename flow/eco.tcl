@@ -44,7 +44,10 @@ report_tns -min
 # here whose endpoint there has 0.1 ns more than the margin, and that meets
 # hold at the slow corner here, is left out of the round's hold repair. Both
 # lists are read on the input, before any edit.
-set hold_margin 0.05
+# The shift round keeps more: the setup round after it sees only the
+# functional constraints, and its resizing took one shift hold path at the
+# fast corner from the margin to -0.002 ns (r10 trial 2)
+set hold_margin [expr {$mode eq "shift" ? 0.10 : 0.05}]
 if {[info exists ::env(ECO_HOLD_ENDPOINTS)] && $::env(ECO_HOLD_ENDPOINTS) ne ""} {
   set fast_alone [dict create]
   set file [open $::env(ECO_HOLD_ENDPOINTS)]
@@ -204,12 +207,17 @@ if {$mode eq "func"} {
 
 # Slew, capacitance, setup and hold
 # The flow's own SPEF is nominal, and sign-off's slow corner has 12% more
-# capacitance, so setup is repaired with a margin.
+# capacitance, so setup is repaired with a margin. Nets routed again after
+# the repair come out a little longer, so slew and capacitance keep 10%
+# (r10 trial 2: one pin at 305.5 fF against 300 after the rounds).
 if {$mode eq "func"} {
   source $flow_dir/electrical.tcl
   ::buffer_long_nets
-  repair_design -verbose
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 0.15 -verbose
+}
+if {$mode eq "setup"} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 # Hold buffers on setup misses
 # With both corners in one session a divided clock takes the slow corner's
