@@ -3,9 +3,10 @@
 #   CELLS_ODB=<db.odb> openroad -exit -no_init scripts/cells_by_unit.tcl
 #
 # A cell's unit is the first part of its hierarchical name (u_group0,
-# u_packer, ...); cells that the flow adds at the top (tie cells, clock,
-# hold and repair buffers, scan lockup latches) are counted by kind. Fill
-# cells and macros are left out. Prints one reStructuredText table row per
+# u_packer, ...). Cells that the flow adds (tie cells, clock-tree cells, hold
+# and repair buffers, scan lockup latches) are counted by kind, from their
+# master or the names the flow gives them, wherever the hierarchy put them.
+# Fill cells and macros are left out. Prints one reStructuredText table row per
 # unit, with the kinds after it, and fails on a database it cannot read.
 
 set odb $::env(CELLS_ODB)
@@ -29,18 +30,20 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set name [$inst getName]
-  if {[regexp {^(u_[A-Za-z_]+[0-9]*)[/.]} $name -> unit]} {
-    # Flops keep their unit's name; so do the gates of a unit
-  } elseif {[string match sg13g2_tie* $master_name]} {
+  set leaf [lindex [split $name /] end]
+  # Cells the flow adds are counted by kind, wherever the hierarchy put them
+  if {[string match sg13g2_tie* $master_name]} {
     set unit "(tie cells)"
-  } elseif {[regexp {^(clkbuf|clkload|clock_|cts_|split_clock|eco_clock)} $name]} {
-    set unit "(clock tree)"
-  } elseif {[regexp {^hold[0-9]+$} $name]} {
+  } elseif {[regexp {^hold[0-9]+$} $leaf]} {
     set unit "(hold buffers)"
-  } elseif {[string match scan_lockup_latch_* $name]} {
+  } elseif {[regexp {^(clkbuf|clkload|clock_edge|split_clock)|_(root|region|repeater|pad|leaf_pad|trim)[0-9]*$} $leaf]} {
+    set unit "(clock tree)"
+  } elseif {[string match scan_lockup_latch_* $leaf]} {
     set unit "(scan lockup latches)"
-  } elseif {[regexp {^(rebuffer|split|buffer|wire|input|output|place|gate_clone|clone|load_slew|max_cap|max_length|eco)[0-9_]} $name]} {
+  } elseif {[regexp {^(rebuffer|split|place|fanout|input|output|wire|max_cap|max_length|load_slew|gate_clone|clone|eco|electrical)[0-9_]} $leaf]} {
     set unit "(repair buffers)"
+  } elseif {[regexp {^(u_[A-Za-z_]+[0-9]*)/} $name -> unit]} {
+    # A unit's own logic keeps its unit's name
   } else {
     set unit "(other top-level cells)"
   }

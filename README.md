@@ -91,8 +91,9 @@ Beyond that:
 
 ## Using it
 
-The tools the project needs are installed on the build machine: `signoff` (the project's sign-off command),
-OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
+The tools the project needs are installed on the build machine: `signoff` (the project's sign-off command,
+which judges every result; only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts in
+`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout,
 Magic and Netgen (which `signoff` runs), the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with NumPy.
 
 The test command, which CI runs, is
@@ -100,16 +101,18 @@ The test command, which CI runs, is
     make test
 
 It checks that the model's test cases and the IR drop feed points regenerate unchanged, runs the four-state
-simulation and the clock alignment simulation in Icarus, and runs `signoff` on the lock, the design
-description, the bench, coverage and the mutants. CI then runs `make ci-flow`, synthesis through placement
-with the floorplan and scan checks, and `signoff --early` on the placed database.
+simulation and the clock alignment simulation in Icarus, runs the top-level bench built at `SKEW_DEPTH` 8 and
+12 (DR-8), proves that the `header_last` mutant changes no output, and runs `signoff` on the lock, the
+design description, the bench, coverage and the mutants. CI then runs `make ci-flow`, synthesis through
+placement with the floorplan and scan checks, and `signoff --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | synthesis to GDS, sign-off's timing of the routed database, the ECO, the full `signoff run` and the project's own checks; its failures are the next work |
-| `make views` | hand-off views of the ECO database: GDS, LEF, netlists, SPEF for each corner, Liberty and SDC for each mode and corner |
+| `make signoff` | synthesis to GDS, sign-off's timing of the routed database, the ECO, the full `signoff run` and the project's own checks, from an empty build folder in one command |
+| `make views` | hand-off views of the ECO database, each read back: GDS, LEF, netlists, SPEF for each corner, Liberty for each corner and SDC for each mode |
 | `make own-checks` | the project's own checks on the signed-off database (below) |
 | `make own-checks-negative` | each own check on a bad input made at run time; fails unless every check fails |
+| `make floorplan-image` | the picture of placed cells by unit beside the SRAMs |
 | `make place`, `cts`, `route`, `final`, `eco` | one stage of the flow and what it needs |
 
 `signoff` is the project's sign-off. The project's own checks cover what it does not measure:
@@ -117,20 +120,23 @@ with the floorplan and scan checks, and `signoff --early` on the placed database
 | Check | Target | What it checks |
 |---|---|---|
 | Clock skew and insertion | `skew-slow`, `skew-fast` | every functional crossing register pair within 0.6 ns (paths into scan pins are shift paths and are left out), skew within each domain, mean insertion against 2.7 and 3.2 ns within 5% (slow corner) |
-| Clock alignment, RTL | `clock-alignment` | every `clk_h` and `clk_q` rising edge on a `clk_f` rising edge after reset, replica dividers and phase against `phase_sync` |
-| Clock alignment, routed | `clock-alignment-routed` | the same at every register clock pin of the routed netlist with SDF delays of each corner, within 1.1 ns of a `clk_f` register edge (0.5 ns between the targets plus a domain's 0.6 ns) and 0.6 ns on each crossing pair |
+| Crossing report | `crossing-report` | the same at both corners as a report: every crossing register pair with its launch and capture arrivals, a summary by crossing class, the worst pairs, each domain's skew and insertion, and the pairs left out with the reason |
+| Clock alignment, RTL | `clock-alignment` | every `clk_h` and `clk_q` rising edge on a `clk_f` rising edge after reset, after each `phase_sync` pulse and after a reset of `rst_n` alone, for the replica and the root dividers |
+| Clock alignment, routed | `clock-alignment-routed` | the same at every register clock pin of the routed netlist, annotated whole with the SDF of each corner (the SDF's timing checks and each bus's per-bit delays are left out), within 1.1 ns of a `clk_f` register edge and 0.6 ns on each crossing pair |
 | Four-state simulation | `xcheck` | no control output unknown while reset is held or after it |
 | Floorplan | `floorplan-check` | utilization of the scan netlist and SRAMs at 56 +/- 2%, the 3:2 outline, macros, keep-outs, pins, layers, supplies, chain lengths |
 | Scan shift | `scan-shift` | a pattern through every chain of the routed netlist to `scan_out` |
+| Bench at other depths | `skew-depth` | the top-level bench at `SKEW_DEPTH` 8 and 12 |
+| Mutant proof | `mutant-proofs` | `header_last` inverted changes no output (k-induction), and the same check with the enable free fails |
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `judith_bsf` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
-| `tests/` | generated cases, four-state, clock alignment and scan shift benches with their shared port wiring and clocks, negative runs of the own checks |
-| `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan and clock-tree hooks |
-| `scripts/` | floorplan check, scan shift simulation, clock skew report, SDF and view writers, IR drop feed points, layout picture |
+| `tests/` | generated cases, four-state, clock alignment, scan shift and other-depth benches with their shared port wiring and clocks, the mutant proof, negative runs of the own checks |
+| `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan, tie-sharing, hold-repair and clock-tree hooks, ECO |
+| `scripts/` | floorplan check, scan shift simulation, clock skew and crossing report, SDF and view writers, IR drop feed points, cells by unit, layout pictures |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, clocking, floorplan, integration notes, design review |
 | `runs/` | table of flow runs and a record of each run that decided something |
