@@ -71,6 +71,162 @@ the plan. ``SKEW_DEPTH`` is therefore 6, the end of its legal range nearest
 the planned count.
 
 
+Cells by unit
+=============
+
+The requirements plan about 31,000 placed cells. The table counts standard
+cells and their area by unit in the release run r11 (commit 342b0a0): in its
+synthesized netlist, and in its signed-off database after the ECO, without
+fill cells and SRAMs (``scripts/cells_by_unit.tcl``). The cells that the flow
+adds are counted by kind wherever the hierarchy put them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit or kind
+     - Synthesis, cells
+     - Synthesis, um\ :sup:`2`
+     - Final, cells
+     - Final, um\ :sup:`2`
+   * - ``u_bitmap``
+     - 1,500
+     - 25,725
+     - 1,423
+     - 29,618
+   * - ``u_buffer``
+     - 5,001
+     - 58,458
+     - 4,578
+     - 58,999
+   * - ``u_group0``
+     - 2,690
+     - 31,077
+     - 2,679
+     - 32,881
+   * - ``u_group1``
+     - 2,690
+     - 31,077
+     - 2,679
+     - 32,839
+   * - ``u_group2``
+     - 2,690
+     - 31,077
+     - 2,679
+     - 32,839
+   * - ``u_group3``
+     - 2,690
+     - 31,077
+     - 2,679
+     - 32,870
+   * - ``u_skew``
+     - 5,433
+     - 86,567
+     - 5,051
+     - 90,468
+   * - ``u_packer``
+     - 3,262
+     - 53,735
+     - 3,032
+     - 59,120
+   * - ``u_estimator``
+     - 16,663
+     - 173,986
+     - 15,487
+     - 157,871
+   * - ``u_config``
+     - 3,582
+     - 71,745
+     - 3,121
+     - 72,545
+   * - ``u_regs``
+     - 3,692
+     - 72,264
+     - 3,370
+     - 79,418
+   * - ``u_clock``
+     - 47
+     - 1,272
+     - 46
+     - 1,549
+   * - Tie cells
+     - 31
+     - 225
+     - 2,149
+     - 15,597
+   * - Clock tree
+     - 0
+     - 0
+     - 1,882
+     - 60,516
+   * - Hold buffers
+     - 0
+     - 0
+     - 1,228
+     - 20,053
+   * - Repair buffers
+     - 0
+     - 0
+     - 5,178
+     - 43,039
+   * - Scan lockup latches
+     - 0
+     - 0
+     - 3
+     - 87
+   * - Other top-level cells
+     - 8
+     - 58
+     - 164
+     - 3,052
+   * - Total
+     - 49,979
+     - 668,343
+     - 57,428
+     - 823,360
+
+Synthesis alone gives 49,979 cells, 61% over the plan, and the estimator is a
+third of them: its loop, error and tracking arithmetic maps, without ABC, to
+16,663 cells. The flow then adds 7,449 cells net. Placement's repair buffers
+(5,178, of which 4,619 buffer the long and high-fanout nets found in global
+placement) and the clock tree (1,882, the leaf pads among them) are the
+largest part. The units' own counts fall by 3,116 between synthesis and the
+final database, where repair removes or replaces cells of theirs; the count
+by unit does not tell which.
+
+Two kinds of cell served no function, and their causes are removed:
+
+* Tie cells. The flow's tie repair gave every tied pin a tie cell of its
+  own, 4,469 of them, most on the reset pins of flops without a reset (every
+  flop of the kit has one) and on the SRAMs' unused BIST pins. After global
+  placement the pins of each tie kind now share a tie cell within a bin of
+  20 um, at most eight pins to a cell and four on SRAM pins
+  (``flow/tie_share.tcl``): 2,149 tie cells remain.
+* Hold buffers that sign-off does not need. With both corners in one
+  session a divided clock takes the slow corner's latency up to its divider
+  at the fast corner too. Hold is now repaired one corner a session after the
+  tree, global routing repairs no hold, and the ECO's functional rounds leave
+  out the fast-corner misses that the fast corner alone finds met
+  (``flow/hold_repair.tcl``, ``flow/hold_endpoints.tcl``; run r10). The
+  routed database of r11 holds 529 hold buffers, all from the tree stage's
+  one-corner sessions, and met hold at every corner before the ECO.
+
+The ECO still adds hold buffers that sign-off does not need. Its rounds keep
+both corners loaded for setup, and the list from the fast corner alone only
+leaves out misses with 0.15 ns of slack or more there; the rest are repaired
+to 0.05 ns in the two-corner view, which over-delays paths into the divided
+clocks. The functional round (with ``scan_en`` free, so shift paths are timed
+in the functional clocks too) added 378 hold buffers, and the last round 321,
+on a database whose sign-off timing already met hold at every corner
+(+0.055 ns). The README lists this as open.
+
+With 57,428 cells in the final database the design stays far above the
+plan, and ``SKEW_DEPTH`` stays at 6, the end of its legal range nearest
+31,000 placed cells. Utilization of the placed scan netlist with the SRAMs is
+56.4% (floorplan check of r11), inside 56 +/- 2%. No trial synthesis with
+other settings was run for this count.
+
+
 Macros
 ======
 

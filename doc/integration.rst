@@ -365,8 +365,8 @@ Scan has eight chains, stitched by placement, between ``scan_in[7:0]`` and
 reset synchronizers bypassed. In the functional mode both are held at 0.
 Falling-edge flops lead their chains. A chain that passes from one clock tree
 to another gets a lockup latch, and no chain ends on the first stage of a
-synchronizer. The chains are (release run: TBD) flops long, with
-(release run: TBD) lockup latches.
+synchronizer. In the release run r11 the chains are 594 or 595 flops long
+(4,754 flops), with 3 lockup latches.
 
 The shift mode has its own constraints and views. Test control drives every
 data input and samples every output on ``scan_clk`` with 0 to 8 ns outside
