@@ -8,8 +8,8 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Figures marked "(release run: TBD)" are measured on the signed-off database
-of the release run and are filled in from its record.
+Measured figures come from the signed-off database of the release run r11
+(commit 342b0a0).
 
 
 Outline and pins
@@ -84,16 +84,16 @@ port between the two blocks like a path inside one tree.
      - Mean insertion at fast (ns)
    * - ``clk_f``
      - 2.70
-     - (release run: TBD)
-     - (release run: TBD)
+     - 2.714
+     - 1.174
    * - ``clk_h``
      - 3.20
-     - (release run: TBD)
-     - (release run: TBD)
+     - 3.199
+     - 1.392
    * - ``clk_q``
      - 3.20
-     - (release run: TBD)
-     - (release run: TBD)
+     - 3.242
+     - 1.376
 
 Insertion counts from the ``clk_f`` port to the register and SRAM clock pins,
 and the divided clocks include their divider. Each Liberty model also gives
@@ -279,7 +279,7 @@ chip's supply to any cell. The drop inside the block, measured from its
 TopMetal1 pins, and the drop of the chip's grid down to those pins add. The
 3% is therefore shared out. The block takes at most 1%, and the chip's bumps,
 package and grid get the other 2% at every block supply pin. The block's own
-figure is (release run: TBD) on ``VDD`` and (release run: TBD) on ``VSS``.
+figure is 0.119% on ``VDD`` and 0.168% on ``VSS`` (release run r11).
 The chip may use whatever part of the block's share the block leaves,
 provided the two drops together stay within 3% at every pin.
 

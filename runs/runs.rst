@@ -139,3 +139,43 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 782,017
      - r08 registered read enables, clean rebuild, ECO and sign-off
+   * - r10 trial 2, routed
+     - r09 changes in progress
+     - routed, sign-off timing
+     - -2.057 (clk_h)
+     - -13.78
+     - -0.370 (shift)
+     - 0
+     - not recorded
+     - not recorded
+     - r10 flow trials: ties, hold and slews
+   * - r10 trial 2, ECO
+     - r09 changes in progress
+     - ECO, sign-off timing and electrical
+     - +0.111
+     - 0
+     - -0.002 (shift)
+     - 0
+     - not recorded
+     - not recorded
+     - r10 flow trials: ties, hold and slews
+   * - r11 release run, routed
+     - 342b0a0
+     - routed, sign-off timing
+     - +0.084
+     - 0
+     - +0.0001
+     - 0
+     - 0
+     - 811,287
+     - r11 release run
+   * - r11 release run, ECO
+     - 342b0a0
+     - ECO, full sign-off
+     - +0.160 (all)
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 823,360
+     - r11 release run

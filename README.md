@@ -9,85 +9,96 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/images/r08_routed.png)
+![Placed cells by unit](runs/images/r11_floorplan.png)
 
-The picture is the routed database of run r08 after its ECO: the eight SRAMs in two columns of pairs facing
-their channels, the input column on the west, the skew, packer and APB column on the east, and the
-estimator and clock root in the south band. The `clk_h` trees by region, as run r07 built them, are in
-`runs/images/r07_clk_h_tree.png`.
-
-## Status
-
-**RTL freeze** is declared at commit 6b66124. Any later RTL change needs a reason from a report, a review or
-a failing test, recorded in `runs/`. One such change followed: a4d8ab5 registers each group's read enables in
-the stripe buffer, for the setup miss of run r07 (reason and report lines in `runs/r08_read_enables.rst`).
-Run r08 used the RTL of a4d8ab5.
-
-**Outline**, fixed at freeze: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, a 3:2
-rectangle in which the scan netlist of the frozen RTL and the eight SRAMs fill 56.0% of the core (derivation
-in *Judith-BSF floorplan*, Outline).
-
-The design is **signed off**: the full `signoff run` of run r08's ECO database printed SIGNOFF PASS, with
-every check passed in both modes at every corner, DRC with the extra rules and LVS among them, and
-nothing of sign-off's in `signoff/pending`. The project's own checks on the same database pass but one: the
-`clk_h` skew at the slow corner is 0.616 ns against 0.6, which stands in `signoff/pending` under `skew-slow`.
+The picture is the signed-off database of the release run r11 (commit 342b0a0), drawn by
+`scripts/floorplan_image.py` (`make floorplan-image`): standard cells coloured by unit, without the power
+grid, beside the eight SRAMs in two columns of pairs facing their channels. The input column is on the west,
+the skew FIFOs, packer and APB registers on the east, and the estimator and clock root in the south band.
+The routed layout of the same database is `runs/images/r11_routed.png`.
 
 ## Targets and results
 
-Figures come from run r08 (`runs/r08_read_enables.rst`): the RTL of a4d8ab5 through the flow, ECO and
-sign-off configuration of a214752, unless the row says otherwise.
+Figures come from the release run r11 (`runs/r11_release.rst`): commit 342b0a0 from a clean checkout into an
+empty build folder, `make signoff` as one command at 8 threads, then `make views` and `signoff run --release`.
 
-| Target | Specification | Measured | Where |
+| Target | Specification | Measured in r11 | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
-| Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction; 26 `clk_f` cycles to the link | bench `+test=step` |
-| Setup, functional mode | 0 ns at every corner | +0.214 ns worst, met at every corner | sign-off `slack` |
-| Hold, functional mode | 0 ns at every corner | met at every corner | sign-off `slack` |
-| Setup and hold, shift mode | 0 ns at every corner | met at every corner; +0.042 ns worst hold over both modes | sign-off `slack` |
-| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.722 `clk_f`, 3.210 `clk_h`, 3.214 `clk_q` ns | own check `skew-slow` |
-| Skew within a domain | 0.6 ns at both corners | 0.077 / **0.616** / 0.275 ns slow, 0.045 / 0.321 / 0.153 ns fast (`clk_f` / `clk_h` / `clk_q`); `clk_h` misses at slow | own checks `skew-slow`, `skew-fast` |
-| Skew at crossing registers | 0.6 ns at both corners | worst -0.526 ns slow, -0.229 ns fast (`clk_h` staging to the packer capture) | own checks `skew-slow`, `skew-fast` |
-| Divided edges on `clk_f` edges | every edge after reset | all edges of 254 cycles at every register clock pin, within 0.731 ns slow and 0.387 ns fast of a `clk_f` register edge | own check `clock-alignment-routed` |
-| Utilization | 56% in a 3:2 core | 55.9% placed (scan netlist), 57.7% with the tree, repair and ECO cells | own check `floorplan-check` |
-| Cells | about 31,000 placed; 62,000 planned for sign-off | 48,603 synthesized with the SRAMs, 56,917 standard cells final (782,017 um2) | sign-off `size` |
-| Static IR drop | 3% per rail | 0.11% `VDD`, 0.14% `VSS` | sign-off `ir` |
-| Power | | 67.9 mW on the workload, typical corner | sign-off `power` |
-| Sign-off | SIGNOFF PASS in both modes at both corners | SIGNOFF PASS, 29 checks passed | sign-off, full run |
+| Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
+| Setup, both modes | 0 ns at every corner | +0.160 ns worst (functional, slow) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.055 ns worst (fast) | sign-off `slack` |
+| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.714 `clk_f`, 3.199 `clk_h`, 3.242 `clk_q` ns | own checks `skew-slow`, `crossing-report` |
+| Skew within a domain | 0.6 ns at both corners | 0.350 / 0.419 / 0.298 ns slow, 0.168 / 0.246 / 0.160 ns fast (`clk_f` / `clk_h` / `clk_q`) | own checks `skew-slow`, `skew-fast` |
+| Skew at crossing registers | 0.6 ns at both corners | 1,880 pairs; worst -0.523 ns slow, -0.253 ns fast (`clk_h` staging to the packer capture) | own check `crossing-report` |
+| Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | every edge of 254 `clk_f` cycles through reset, a reset of `rst_n` alone and two `phase_sync` pulses, within 0.456 ns (slow) and 0.251 ns (fast) of a `clk_f` register edge, on the whole routed netlist with SDF | own checks `clock-alignment`, `clock-alignment-routed` |
+| Utilization | 56% in a 3:2 core | 56.4% placed (scan netlist) | own check `floorplan-check` |
+| Cells | about 31,000 placed | 49,979 synthesized, 57,428 standard cells final (823,360 um2) | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
+| Static IR drop | 3% per rail | 0.119% `VDD`, 0.168% `VSS` | sign-off `ir` |
+| Power | | 72.7 mW on the workload, typical corner | sign-off `power` |
+| DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| Sign-off | SIGNOFF PASS in both modes at all corners | SIGNOFF FAIL: 27 passed, `rtl` and `record` failed (below) | sign-off, full run |
 
-The cell count is far above the requirements' estimate. The estimator's loop and error arithmetic alone is
-about 19,000 cells, and there is one tie cell for every tied pin. `SKEW_DEPTH` is 6, the end of its legal range
-nearest the planned count. The specification's planned size for the sign-off size check is 62,000 cells.
+## Release 1.0
+
+Release 1.0 is commit 342b0a0: the RTL, model, bench, flow, constraints and checks of run r11, and the
+hand-off views that `make views` builds from its signed-off database (GDS, LEF, Liberty at three corners,
+netlist, SPEF at three corners, SDC for each mode; *Judith-BSF integration notes* says how to use them).
+Its `make signoff` did not print SIGNOFF PASS, since `rtl` and `record` failed (below), so **release 1.0 is
+not signed off**.
+
+## Status
+
+**RTL freeze** is at commit 6b66124. Every later RTL change has its reason in `runs/`: a4d8ab5 registers the
+stripe buffer's read enables (`runs/r08_read_enables.rst`), and 342b0a0 answers the review cases SR-5 (the
+tracking word is the error the interpolator leaves), SR-6 (one commit request for both divided domains) and
+the counter case (counts that never jump) (`runs/r09_review_changes.rst`).
+
+**Outline**, fixed at freeze: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, a 3:2
+rectangle (derivation in *Judith-BSF floorplan*, Outline).
+
+**Sign-off.** The design is **not signed off**. In r11 every check of `signoff` passed in both modes at every
+corner but two. `rtl` fails on two synthesis merges that hold only in states reachable from reset, which
+`make merge-proofs` proves; it stands in `signoff/pending` as a `tool:` row, with that proof as the smallest
+own check standing in. `record` failed in `make signoff` because `runs/signoff.csv` still held r08's figures;
+the release step renews them with `--record`. Every own check passed: skew at both corners, the crossing report, the floorplan, scan shift, the four-state and both clock alignment simulations.
 
 ## What is open
 
-`signoff/pending` holds the one miss of the project's own checks:
+`signoff/pending` holds the two items of sign-off's `rtl` check, as `tool:` rows:
 
-- `clk_h` skew at the slow corner is 0.616 ns against 0.6 (own check `skew-slow`). Group 1's falling-edge
-  launch registers are the latest pins (3.544 ns) and group 0's SRAM clock pins the earliest (2.928 ns); the
-  routed database read 0.572 ns before the ECO's rounds rerouted it.
+- Outputs `dfl_track[11]` to `[13]` and the next states of `u_estimator.nominal[0..6,8]` "differ from the
+  RTL". Synthesis merged `u_estimator.dfl_track[14:11]` into one flop and `u_estimator.anchor[8:0]` into
+  another. Both merges hold in every state reachable from reset, which `make merge-proofs` proves by
+  k-induction; the check starts the RTL's bits apart. Gate-level simulation passes its 24 runs. An RTL that
+  stores the tracking word's top bits once and does not store `anchor[8:0]` would remove the items; that
+  needs a new run.
 
-Beyond that:
+Also open:
 
-- `make signoff` has been run stage by stage in r08 (routed timing, the ECO, sign-off and the own checks,
-  with the ECO's last round run by hand before it joined `make eco`), not yet as one command from a clean
-  checkout.
-- Two of the thirty drawn mutants survive: `u_buffer.header_last` inverted and the reset of one `pclk`
-  synchronizer's first stage stuck at 1. By reasoning neither can reach a port, but that is not proven.
-- The flow times both corners in one session, where a divided clock takes the slow corner's latency up to its
-  divider at the fast corner too, so it adds hold buffers that sign-off does not need. The ECO's last round
-  removes them only on paths that miss setup.
-- The Liberty views carry no arcs for the ports timed by `clk_h` and `clk_q`, which are declared on the block's
-  own clock muxes, and no on-chip variation; the integration notes say how the chip times them.
+- The ECO still adds hold buffers that sign-off does not need: 378 in its functional round and 321 in its
+  last round of r11, on a database whose sign-off timing met hold at every corner. Its rounds keep both
+  corners loaded for setup, and only misses with 0.15 ns or more at the fast corner alone are left out;
+  the functional round also times shift paths with `scan_en` free. The flow's own hold repair is one corner
+  a session and added none of these.
+- `make signoff` failed sign-off's `record` check because `runs/signoff.csv` held r08's figures; the
+  release step renews them with `--record`.
+- 57,428 cells against a plan of about 31,000. Synthesis without ABC gives 49,979, the estimator a third of
+  them; synthesis settings that would shrink it would also shrink the fixed outline and were not tried.
+- The counter test reads around a stripe start at every `pclk` phase but passed on the old RTL too, since
+  zero-delay simulation changes every bit on one edge; the fix removes the cause by design. The `presetn`
+  test of SR-6 passed on the old RTL as well.
+- One control mutant survives, `u_config.reload_done` never reset; the design review gives an argument
+  that no output can show it, which no tool checks. `header_last` inverted is proved to change no output.
+- The bench at `SKEW_DEPTH` 8 and 12 runs on a copy of the package with the depth changed and on small
+  models of three kit cells, since Verilator does not simulate the kit's flop models correctly.
+- The Liberty views carry no on-chip variation, the LEF no antenna areas, and there are no views of the
+  capture mode; the divided-clock port arcs against `clk_f` are measured, not written by the model writer
+  (*Judith-BSF integration notes*).
 - The IR drop figure assumes a chip TopMetal2 grid at the block's own strap pitch over the block.
-- The routed clock alignment simulation annotates delays on the clock network and the registers only; other
-  gates and the SRAM read arcs run without delay.
-- Synthesis runs without ABC, because ABC took over eight minutes on the estimator's products. A plain Yosys
-  mapping with ABC gives about 29,500 cells where the flow's netlist has 49,000, so synthesis is the largest
-  lever on the cell count and the outline for a later revision.
-- A counter read within about two `pclk` cycles of a stripe start can mix old and cleared bits, since the
-  Gray-coded counters clear in one step. The interface document tells software to read them after
-  `STREAMING` has risen; the design does not prevent it.
-- DR-8 at `SKEW_DEPTH` 12 cannot be run, because the bench may not override parameters.
+- The routed clock alignment leaves out the SDF timing checks, per-bit SRAM bus delays and the wires into
+  output ports; 95 cells of the database that its netlist does not hold were not looked into.
 
 ## Using it
 
