@@ -13,7 +13,8 @@ machine (15 cores), each step one command at 8 threads:
    project's own checks. Started 13:37, flow and ECO done 15:35, full
    sign-off 15:36 to 16:09, own checks from 16:09.
 2. ``make views THREADS=8`` on the ECO database.
-3. ``signoff run signoff/judith_bsf.toml --release --record -j 8``.
+3. ``signoff run signoff/judith_bsf.toml --release -j 8``, after a run of its
+   own that renewed the record (below).
 
 It is the first run of ``make signoff`` as one command. A second clone of
 commit ccedb5f (the same flow with 10% slew and capacitance margins and a
@@ -228,12 +229,57 @@ Before and after
    * - Full sign-off
      - SIGNOFF PASS, 29 passed
      - SIGNOFF FAIL, 27 passed; rtl and record failed
+   * - Release step (``--release``)
+     - not run
+     - SIGNOFF FAIL, 28 passed; rtl failed
 
-Views and release step
-======================
+Views
+=====
 
-``make views`` and ``signoff run --release --record`` followed at 16:19 on
-the same clone; their results are not in this record yet.
+``make views THREADS=8`` ran from 16:19 to 16:32 on the ECO database and
+sign-off's extraction, and passed its read-backs::
+
+    views: supply pins on TopMetal1, obstructions on Metal1 Metal2 Metal3 Metal4 Metal5
+    views: clk_f arcs for 168 inputs and 23 outputs on clk_h clk_q
+    views: timing_func_slow_1p08V_125C 190 s
+    views: no divided clock in the shift mode
+    views: LEF and Liberty read-back passed
+    views: judith_bsf_func_typ_1p20V_25C.lib arcs on every port but {apb_paddr[0]} {apb_paddr[1]} scan_clk scan_en scan_mode
+    views: judith_bsf_func_fast_1p32V_m40C.lib arcs on every port but {apb_paddr[0]} {apb_paddr[1]} scan_clk scan_en scan_mode
+    views: netlist and Liberty read-back passed
+    views: judith_bsf_shift_typ_1p20V_25C.lib arcs on every port but {apb_paddr[0]} {apb_paddr[1]} clk_f pclk scan_en scan_mode
+    views: GDS 2292.48 x 1538.46 um, 357 pins, 247 cells
+
+Each timing view was written in a session of its own corner. The ports left
+without arcs are the unread byte-offset address bits and, in each mode, the
+ports that the mode holds constant and its unused clock inputs.
+
+Release step
+============
+
+``signoff run --release --record`` stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The record was therefore renewed first in a run of its own on the same
+clone, ``signoff run --only size,placement,routing,power,constrained,exceptions,sdc,parasitics,slack --record``,
+which changes ``runs/signoff.csv`` and nothing else, and then
+``signoff run --release`` ran from 16:42 to 17:00::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  drc          3 of 3 items passed, 741 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    FAIL  rtl          4 of 6 items passed, 1045 s
+            fail outputs: 3 of 122 outputs differ from the RTL: dfl_track[11], dfl_track[12], dfl_track[13]
+            fail registers: 10 of 4758 registers' next states differ from the RTL: u_estimator.nominal[0], u_estimator.nominal[1], u_estimator.nominal[2], u_estimator.nominal[3], u_estimator.nominal[4] and 5 more
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL judith_bsf (not signed off): 28 passed; failed: rtl; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed as in ``make signoff``. The clone's pending list was
+that of commit 342b0a0, empty, so the two ``rtl`` items print as failures;
+with the rows now in ``signoff/pending`` a run of ``rtl`` alone on the same
+database prints ``open: rtl``. Release 1.0 is not signed off. The renewed
+``runs/signoff.csv`` is committed after this record.
 
 What failed or went unchecked
 =============================

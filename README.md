@@ -45,8 +45,9 @@ empty build folder, `make signoff` as one command at 8 threads, then `make views
 Release 1.0 is commit 342b0a0: the RTL, model, bench, flow, constraints and checks of run r11, and the
 hand-off views that `make views` builds from its signed-off database (GDS, LEF, Liberty at three corners,
 netlist, SPEF at three corners, SDC for each mode; *Judith-BSF integration notes* says how to use them).
-Its `make signoff` did not print SIGNOFF PASS, since `rtl` and `record` failed (below), so **release 1.0 is
-not signed off**.
+Its `make signoff` did not print SIGNOFF PASS, since `rtl` and `record` failed (below). The release step,
+after a run that renewed `runs/signoff.csv`, printed `SIGNOFF FAIL judith_bsf (not signed off): 28 passed;
+failed: rtl`, so **release 1.0 is not signed off**; the record is in `runs/r11_release.rst`.
 
 ## Status
 
@@ -62,7 +63,9 @@ rectangle (derivation in *Judith-BSF floorplan*, Outline).
 corner but two. `rtl` fails on two synthesis merges that hold only in states reachable from reset, which
 `make merge-proofs` proves; it stands in `signoff/pending` as a `tool:` row, with that proof as the smallest
 own check standing in. `record` failed in `make signoff` because `runs/signoff.csv` still held r08's figures;
-the release step renews them with `--record`. Every own check passed: skew at both corners, the crossing report, the floorplan, scan shift, the four-state and both clock alignment simulations.
+a run of its own renewed them, and the release step's `record` passed. Every own check passed: skew at both
+corners, the crossing report, the floorplan, scan shift, the four-state and both clock alignment
+simulations.
 
 ## What is open
 
@@ -82,8 +85,10 @@ Also open:
   corners loaded for setup, and only misses with 0.15 ns or more at the fast corner alone are left out;
   the functional round also times shift paths with `scan_en` free. The flow's own hold repair is one corner
   a session and added none of these.
-- `make signoff` failed sign-off's `record` check because `runs/signoff.csv` held r08's figures; the
-  release step renews them with `--record`.
+- `make signoff` failed sign-off's `record` check because `runs/signoff.csv` held r08's figures. The
+  release step cannot record (`SIGNOFF ERROR: CI and releases compare figures with the record`), so the
+  clone's record was renewed in a run of its own before it; that file is the one difference between the
+  release step's working copy and commit 342b0a0.
 - 57,428 cells against a plan of about 31,000. Synthesis without ABC gives 49,979, the estimator a third of
   them; synthesis settings that would shrink it would also shrink the fixed outline and were not tried.
 - The counter test reads around a stripe start at every `pclk` phase but passed on the old RTL too, since
