@@ -56,9 +56,10 @@ RTL::
      - 0 of 12
      - 10 of 12
 
-The two runs that still fail, ``+test=core_reset`` and ``+test=apb_reset``,
-fail on checks of the phase outputs and of the SR-6 commit sweep, and none of
-their errors involves ``dfl_track``.
+At that point the two runs that still failed, ``+test=core_reset`` and
+``+test=apb_reset``, failed on checks of the phase outputs and of the SR-6
+commit sweep, which was being written at the same time, and none of their
+errors involved ``dfl_track``. On commit 342b0a0 all 12 runs pass (below).
 
 Timing was estimated on the estimator alone, with Yosys (``synth -booth``,
 Liberty mapping) and OpenSTA at the slow corner, ideal clocks and no sizing or
@@ -215,5 +216,10 @@ four-state simulation passes (``XCHECK PASS``). The reference model already
 applies both parts of a commit at one frame boundary and keeps commits away
 from the boundaries, so it needed no change. Coverage, mutants, the clock
 alignment simulation (no clock logic changed) and the flow were not run on
-these changes, so timing and utilization with the 154 staged flops and the
-counter registers are not measured yet.
+these changes at that point.
+
+On commit 342b0a0, with the scan-mode reset test completed, the sign-off
+bench passed 17 of 17 items (12 runs), coverage was 100% of lines and
+branches, and mutants 29 of 30 and 19 of 20. The release run r11 took these
+changes through the flow: setup +0.160 ns and hold +0.055 ns at sign-off,
+utilization 56.4% (*r11 release run*).
