@@ -118,7 +118,8 @@ The test command, which CI runs, is
 
 It checks that the model's test cases and the IR drop feed points regenerate unchanged, runs the four-state
 simulation and the clock alignment simulation in Icarus, runs the top-level bench built at `SKEW_DEPTH` 8 and
-12 (DR-8), proves that the `header_last` mutant changes no output, and runs `signoff` on the lock, the
+12 (DR-8), proves that the `header_last` mutant changes no output and that the estimator's merged bits stay
+equal, and runs `signoff` on the lock, the
 design description, the bench, coverage and the mutants. CI then runs `make ci-flow`, synthesis through
 placement with the floorplan and scan checks, and `signoff --early` on the placed database.
 
@@ -144,6 +145,7 @@ placement with the floorplan and scan checks, and `signoff --early` on the place
 | Scan shift | `scan-shift` | a pattern through every chain of the routed netlist to `scan_out` |
 | Bench at other depths | `skew-depth` | the top-level bench at `SKEW_DEPTH` 8 and 12 |
 | Mutant proof | `mutant-proofs` | `header_last` inverted changes no output (k-induction), and the same check with the enable free fails |
+| Merge proof | `merge-proofs` | `u_estimator.anchor[8:0]` stay 0 and `dfl_track[14:11]` stay equal in every state reachable from reset (k-induction), which stands in for sign-off's two `rtl` items; each widened by one changing bit fails |
 
 | Folder | Contents |
 |---|---|
