@@ -91,6 +91,19 @@ set left_out [dict create]
 set truncated {}
 set completed {}
 
+# Least, greatest and largest-magnitude of a list of capture-minus-launch
+# differences; the first of equal magnitudes counts
+proc difference_range {differences} {
+  set sorted [lsort -real $differences]
+  set worst 0.0
+  foreach difference $differences {
+    if {abs($difference) > abs($worst)} {
+      set worst $difference
+    }
+  }
+  return [list [lindex $sorted 0] [lindex $sorted end] $worst]
+}
+
 # Domain skew and mean insertion
 # The root dividers are clock-tree cells and are left out of clk_f.
 puts "\nDomain skew and insertion at the $corner corner (ns)"
@@ -203,24 +216,14 @@ foreach launch $domains {
       }
       lappend completed [list "$launch to $capture" $end_name $added]
     }
-    set low ""
-    set high ""
-    set worst 0.0
+    set differences {}
     set misses 0
     foreach pair [dict keys $pairs] {
       lassign $pair start_clock end_clock
       set start_arrival [latency [get_pins $start_clock]]
       set end_arrival [latency [get_pins $end_clock]]
       set difference [expr {$end_arrival - $start_arrival}]
-      if {$low eq "" || $difference < $low} {
-        set low $difference
-      }
-      if {$high eq "" || $difference > $high} {
-        set high $difference
-      }
-      if {abs($difference) > abs($worst)} {
-        set worst $difference
-      }
+      lappend differences $difference
       set launch_branch [branch_of [get_pins $start_clock]]
       set capture_branch [branch_of [get_pins $end_clock]]
       lappend pair_branches [list $difference $launch_branch $capture_branch]
@@ -238,6 +241,7 @@ foreach launch $domains {
       puts [format "%-6s %-6s %6d" $launch $capture 0]
       continue
     }
+    lassign [difference_range $differences] low high worst
     puts [format "%-6s %-6s %6d %+9.3f %+9.3f %+9.3f %6d" $launch $capture [dict size $pairs] $low $high $worst $misses]
     if {$misses} {
       incr failures
@@ -350,27 +354,18 @@ if {$crossing_file ne ""} {
     }
     set launch_sum 0.0
     set capture_sum 0.0
-    set low ""
-    set high ""
-    set worst 0.0
+    set differences {}
     set fails 0
     foreach record $records {
       lassign $record - - - - start_arrival - end_arrival difference verdict
       set launch_sum [expr {$launch_sum + $start_arrival}]
       set capture_sum [expr {$capture_sum + $end_arrival}]
-      if {$low eq "" || $difference < $low} {
-        set low $difference
-      }
-      if {$high eq "" || $difference > $high} {
-        set high $difference
-      }
-      if {abs($difference) > abs($worst)} {
-        set worst $difference
-      }
+      lappend differences $difference
       if {$verdict ne "ok"} {
         incr fails
       }
     }
+    lassign [difference_range $differences] low high worst
     set count [llength $records]
     lappend class_lines [format "%-22s %-26s %5d %7.3f %7.3f %+8.3f %+8.3f %+8.3f %7.3f %5d" $label $units $count \
       [expr {$launch_sum / $count}] [expr {$capture_sum / $count}] $low $high $worst \
