@@ -180,9 +180,11 @@ FLOORPLAN_IMAGE ?= build/judith_bsf_floorplan.png
 floorplan-image:
 	openroad -python -exit scripts/floorplan_image.py $(FLOORPLAN_IMAGE_DB) $(FLOORPLAN_IMAGE)
 
-# The project's own checks on the signed-off database; each runs, and any miss fails
+# The project's own checks on the signed-off database; each runs, and any miss fails.
+# The crossing report runs the skew checks of both corners (skew-slow and
+# skew-fast) with the same rules, and more.
 PARASITICS := build/signoff/judith_bsf/parasitics
-own-checks: skew-slow skew-fast crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed merge-proofs
+own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed merge-proofs
 
 # Each own check on a bad input made at run time; any check that passes its
 # bad input fails this. Without a slow-corner SPEF the skew report estimates
