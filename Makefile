@@ -17,12 +17,12 @@ ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_VARIANT)=base
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
-.PHONY: test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs merge-proofs ci-flow \
+.PHONY: test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs ci-flow \
 	synth floorplan place cts route final routed-timing eco signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check scan-shift clock-alignment-routed floorplan-image crossing-report clean
 
 # Test command (CI)
-test: check-cases xcheck clock-alignment skew-depth mutant-proofs merge-proofs
+test: check-cases xcheck clock-alignment skew-depth mutant-proofs
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Top-level bench at SKEW_DEPTH 8 and 12 (DR-8); sign-off runs the build's depth
@@ -32,12 +32,6 @@ skew-depth:
 # Mutants that the design review lists as changing no output
 mutant-proofs:
 	sby -f tests/formal/header_last_mutant.sby --prefix build/formal/header_last_mutant
-
-# Estimator bits that synthesis merges (anchor[8:0] always 0, dfl_track[14:11]
-# always equal), which sign-off's rtl check cannot match from free start
-# states; it stands in for those two items of that check
-merge-proofs:
-	sby -j 2 -f tests/formal/estimator_merges.sby --prefix build/formal/estimator_merges
 
 # Four-state simulation from reset and divided-clock alignment (RTL)
 xcheck:
@@ -184,7 +178,7 @@ floorplan-image:
 # The crossing report runs the skew checks of both corners (skew-slow and
 # skew-fast) with the same rules, and more.
 PARASITICS := build/signoff/judith_bsf/parasitics
-own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed merge-proofs
+own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed
 
 # Each own check on a bad input made at run time; any check that passes its
 # bad input fails this. Without a slow-corner SPEF the skew report estimates

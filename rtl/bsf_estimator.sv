@@ -42,6 +42,14 @@ module bsf_estimator
   localparam int TRACK_FRACTION = 8;
   localparam int TRACK_PRODUCT_WIDTH = RESIDUAL_WIDTH + PITCH_HIGH - PITCH_LOW + 1;
   localparam int TRACK_SHIFT = RESIDUAL_FRACTION + POSITION_FRACTION - PITCH_LOW - TRACK_FRACTION;
+  // The product's bits above TRACK_VALUE_WIDTH are zero while the row is in range, and the word's bits from
+  // there up to its sign bit are one rail, so one register holds them
+  localparam int TRACK_VALUE_WIDTH = TRACK_PRODUCT_WIDTH - TRACK_SHIFT;
+
+  // The anchor moves by 512 row pitches from a start position of whole counts, so its nine low bits are
+  // zero and are not stored
+  localparam int ANCHOR_LOW = 9;
+  localparam int ANCHOR_WIDTH = POSITION_WIDTH - ANCHOR_LOW;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -58,7 +66,7 @@ module bsf_estimator
   logic [POSITION_WIDTH-1:0] position;
   logic signed [VELOCITY_WIDTH-1:0] velocity;
   logic [POSITION_WIDTH-1:0] nominal;
-  logic [POSITION_WIDTH-1:0] anchor;
+  logic [ANCHOR_WIDTH-1:0] anchor;
   logic [8:0] period_count;
   logic frame_seen;
 
@@ -78,7 +86,7 @@ module bsf_estimator
 
   logic [POSITION_WIDTH-1:0] start_position;
   logic [POSITION_WIDTH-1:0] step_extended;
-  logic [POSITION_WIDTH-1:0] anchor_next;
+  logic [ANCHOR_WIDTH-1:0] anchor_next;
   logic [31:0] start_distance;
   logic start_now;
   logic streaming_next;
@@ -95,6 +103,9 @@ module bsf_estimator
   logic [PITCH_HIGH-PITCH_LOW:0] pitch_narrow;
   logic [TRACK_PRODUCT_WIDTH-1:0] residual_product;
   logic [15:0] track_word;
+  logic track_sign;
+  logic track_rail;
+  logic [TRACK_VALUE_WIDTH-1:0] track_value;
 
   // Sample register
   always_ff @(posedge clk_q or negedge reset_n) begin
@@ -200,7 +211,7 @@ module bsf_estimator
   // Nominal position, re-anchored every 257 cycles against the drift of the rounded step
   assign start_position = {config_q.stripe_start, {POSITION_FRACTION{1'b0}}};
   assign step_extended = POSITION_WIDTH'(config_q.step);
-  assign anchor_next = anchor + (POSITION_WIDTH'(config_q.row_pitch) << 9);
+  assign anchor_next = anchor + ANCHOR_WIDTH'(config_q.row_pitch);
 
   always_ff @(posedge clk_q or negedge reset_n) begin
     if (!reset_n) begin
@@ -209,7 +220,7 @@ module bsf_estimator
       period_count <= '0;
     end else if (stripe_open && streaming_next) begin
       if (period_count == PERIOD_LAST) begin
-        nominal <= anchor_next;
+        nominal <= {anchor_next, {ANCHOR_LOW{1'b0}}};
         anchor <= anchor_next;
         period_count <= '0;
       end else begin
@@ -218,7 +229,7 @@ module bsf_estimator
       end
     end else begin
       nominal <= start_position;
-      anchor <= start_position;
+      anchor <= start_position[POSITION_WIDTH-1:ANCHOR_LOW];
       period_count <= '0;
     end
   end
@@ -271,11 +282,15 @@ module bsf_estimator
   always_ff @(posedge clk_q or negedge reset_n) begin
     if (!reset_n) begin
       stage_error <= '0;
-      dfl_track <= '0;
+      track_sign <= 1'b0;
+      track_rail <= 1'b0;
+      track_value <= '0;
       dfl_valid <= 1'b0;
     end else if (!stripe_open || state == IDLE) begin
       stage_error <= '0;
-      dfl_track <= '0;
+      track_sign <= 1'b0;
+      track_rail <= 1'b0;
+      track_value <= '0;
       dfl_valid <= 1'b0;
     end else begin
       stage_error.start <= start_now;
@@ -283,10 +298,14 @@ module bsf_estimator
       stage_error.row <= row;
       stage_error.fraction <= fraction;
       stage_error.stamp <= position[POSITION_WIDTH-1:POSITION_FRACTION];
-      dfl_track <= streaming_next ? track_word : '0;
+      track_sign <= streaming_next && track_word[15];
+      track_rail <= streaming_next && track_word[14];
+      track_value <= streaming_next ? track_word[TRACK_VALUE_WIDTH-1:0] : '0;
       dfl_valid <= streaming_next;
     end
   end
+
+  assign dfl_track = {track_sign, {(15 - TRACK_VALUE_WIDTH){track_rail}}, track_value};
 
   // Configuration applies at once while stopped and at each frame boundary while streaming
   always_ff @(posedge clk_q or negedge reset_n) begin
