@@ -17,12 +17,12 @@ ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_VARIANT)=base
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
-.PHONY: test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs ci-flow \
+.PHONY: test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	synth floorplan place cts route final routed-timing eco signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check scan-shift clock-alignment-routed floorplan-image crossing-report clean
 
 # Test command (CI)
-test: check-cases xcheck clock-alignment skew-depth mutant-proofs
+test: check-cases xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Top-level bench at SKEW_DEPTH 8 and 12 (DR-8); sign-off runs the build's depth
@@ -32,6 +32,10 @@ skew-depth:
 # Mutants that the design review lists as changing no output
 mutant-proofs:
 	sby -f tests/formal/header_last_mutant.sby --prefix build/formal/header_last_mutant
+
+# Estimator of release r11 against the current one, every output from reset
+estimator-equivalence:
+	sby -j 2 -f tests/formal/estimator_equivalence.sby --prefix build/formal/estimator_equivalence
 
 # Four-state simulation from reset and divided-clock alignment (RTL)
 xcheck:

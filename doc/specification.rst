@@ -562,7 +562,8 @@ interferometer count.
      - unsigned 32.16, wrapping
      -
      - 14 fraction bits would do. 16 let ``pos``, ``STEP`` and ``ROW_PITCH``
-       share one format.
+       share one format. The anchor starts at a whole count and moves by 512
+       pitches, so its nine lowest bits are always 0 and are not stored.
    * - ``STEP``, ``ROW_PITCH``
      - unsigned 16.16
      -

@@ -354,7 +354,8 @@ def main():
     with tempfile.TemporaryDirectory() as scratch:
         generate(Path(scratch))
         fresh = {p.relative_to(scratch): p.read_bytes() for p in Path(scratch).rglob("*") if p.is_file()}
-    committed = {p.relative_to(CASES): p.read_bytes() for p in CASES.rglob("*") if p.is_file()}
+    # The model's cases are the folders of tests/cases; files beside them are other test inputs
+    committed = {p.relative_to(CASES): p.read_bytes() for p in CASES.rglob("*") if p.is_file() and p.parent != CASES}
     differences = sorted(name for name in fresh.keys() | committed.keys() if fresh.get(name) != committed.get(name))
     for name in differences:
         print(f"differs: tests/cases/{name}")
