@@ -104,22 +104,31 @@ final: route
 	$(ORFS) finish
 
 # ECO on the routed database: a functional round, a shift round and a last
-# setup round, each routing its own cells. Incremental routing only routes
-# nets made in its own session, so a round cannot leave its cells to the next.
-# The first two repair against sign-off's own extraction and timing of the
-# routed database, which come first; the last against those of the shift
-# round's database.
+# setup round. A round's edits and its setup, slew and capacitance repair run
+# with both corners loaded. Its hold repair follows in one session a corner,
+# fast then slow (ECO_HOLD), where each divided clock carries its own corner's
+# latency, against sign-off's extraction of the edited database
+# (ECO_TIMING). Each session routes its own cells, since incremental routing
+# only routes nets made in its own session.
 ECO := build/flow/results/ihp-sg13g2/judith_bsf/eco
-ECO_SHIFT := build/flow/results/ihp-sg13g2/judith_bsf/eco_shift
+ECO_RUNS := build/flow/results/ihp-sg13g2/judith_bsf
 ECO_REPORTS := build/flow/reports/ihp-sg13g2/judith_bsf/eco
 ROUTED_SIGNOFF := build/signoff/routed
-SHIFT_SIGNOFF := build/signoff/eco_shift
 FILL := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ECO_RUN = ECO_SPEF_SLOW=$$(ls $(1)/parasitics/slow_*.spef) ECO_SPEF_FAST=$$(ls $(1)/parasitics/fast_*.spef) \
 	ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="$(FILL)" \
 	openroad -threads $(THREADS) -exit -no_init flow/eco.tcl
-# Hold slack of each endpoint at the fast corner alone, which an ECO round
-# with both corners loaded cannot see
+# Hold repair of round $(1) from $(2) to $(3), against the extraction in $(4)
+ECO_HOLD = ECO_MODE=$(1) ECO_CORNER=fast ECO_INPUT=$(2) ECO_OUTPUT=$(ECO)/$(1)_hold_fast.odb $(call ECO_RUN,$(4)) && \
+	ECO_MODE=$(1) ECO_CORNER=slow ECO_INPUT=$(ECO)/$(1)_hold_fast.odb ECO_OUTPUT=$(3) $(call ECO_RUN,$(4))
+# Sign-off's extraction and timing of the ECO database $(ECO)/$(1).odb, in
+# build/signoff/$(1); only missing parasitics stop here
+ECO_TIMING = mkdir -p $(ECO_RUNS)/$(1) && cp $(ECO)/$(1).odb $(ECO_RUNS)/$(1)/6_final.odb && \
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RUNS)/$(1)/ && \
+	{ signoff run $(CONFIG) --only parasitics,slack -D run=$(ECO_RUNS)/$(1) --out build/signoff/$(1) -j $(THREADS) || true; } && \
+	ls build/signoff/$(1)/parasitics/slow_*.spef build/signoff/$(1)/parasitics/fast_*.spef
+# Hold slack of each endpoint at the fast corner alone, which the last
+# round's edits with both corners loaded cannot see
 ECO_LOGS := build/flow/logs/ihp-sg13g2/judith_bsf/eco
 HOLD_LIST = ECO_SPEF_FAST=$$(ls $(1)/parasitics/fast_*.spef) openroad -exit -no_init flow/hold_endpoints.tcl
 # Delay ahead of a branch root, in ns: by default what the project's clock
@@ -140,21 +149,19 @@ eco: routed-timing
 	CLOCK_REPORT_ODB=$(RESULTS)/6_final.odb CLOCK_REPORT_CORNER=slow CLOCK_REPORT_TRIM=$(ECO_TRIM) \
 		CLOCK_REPORT_SPEF=$(wildcard $(ROUTED_SIGNOFF)/parasitics/slow_*.spef) \
 		openroad -exit -no_init scripts/clock_skew_report.tcl > $(ROUTED_SIGNOFF)/clock_skew_slow.log 2>&1 || true
-	ECO_MODE=func ECO_INPUT=$(RESULTS)/6_final.odb HOLD_ENDPOINTS=$(ECO)/hold_func.txt \
-		$(call HOLD_LIST,$(ROUTED_SIGNOFF)) > $(ECO_LOGS)/hold_func.log 2>&1
 	trim="$(ECO_CLOCK_TRIM)"; [ -n "$$trim" ] || trim="$$(cat $(ECO_TRIM))" && \
-		ECO_MODE=func ECO_CLOCK_TRIM="$$trim" ECO_HOLD_ENDPOINTS=$(ECO)/hold_func.txt \
-		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func.odb $(call ECO_RUN,$(ROUTED_SIGNOFF))
-	ECO_MODE=shift ECO_INPUT=$(ECO)/eco_func.odb ECO_OUTPUT=$(ECO)/eco_shift.odb $(call ECO_RUN,$(ROUTED_SIGNOFF))
-	mkdir -p $(ECO_SHIFT)
-	cp $(ECO)/eco_shift.odb $(ECO_SHIFT)/6_final.odb
-	cp $(RESULTS)/1_2_yosys.v $(ECO_SHIFT)/
-	signoff run $(CONFIG) --only parasitics,slack -D run=$(ECO_SHIFT) --out $(SHIFT_SIGNOFF) -j $(THREADS) || true
-	ls $(SHIFT_SIGNOFF)/parasitics/slow_*.spef $(SHIFT_SIGNOFF)/parasitics/fast_*.spef
+		ECO_MODE=func ECO_CLOCK_TRIM="$$trim" \
+		ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO)/eco_func_edit.odb $(call ECO_RUN,$(ROUTED_SIGNOFF))
+	$(call ECO_TIMING,eco_func_edit)
+	$(call ECO_HOLD,func,$(ECO)/eco_func_edit.odb,$(ECO)/eco_func.odb,build/signoff/eco_func_edit)
+	$(call ECO_HOLD,shift,$(ECO)/eco_func.odb,$(ECO)/eco_shift.odb,build/signoff/eco_func_edit)
+	$(call ECO_TIMING,eco_shift)
 	ECO_MODE=setup ECO_INPUT=$(ECO)/eco_shift.odb HOLD_ENDPOINTS=$(ECO)/hold_setup.txt \
-		$(call HOLD_LIST,$(SHIFT_SIGNOFF)) > $(ECO_LOGS)/hold_setup.log 2>&1
+		$(call HOLD_LIST,build/signoff/eco_shift) > $(ECO_LOGS)/hold_setup.log 2>&1
 	ECO_MODE=setup ECO_HOLD_ENDPOINTS=$(ECO)/hold_setup.txt \
-		ECO_INPUT=$(ECO)/eco_shift.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb $(call ECO_RUN,$(SHIFT_SIGNOFF))
+		ECO_INPUT=$(ECO)/eco_shift.odb ECO_OUTPUT=$(ECO)/eco_setup_edit.odb $(call ECO_RUN,build/signoff/eco_shift)
+	$(call ECO_TIMING,eco_setup_edit)
+	$(call ECO_HOLD,setup,$(ECO)/eco_setup_edit.odb,$(ECO)/6_1_fill.odb,build/signoff/eco_setup_edit)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
 	$(ORFS_VARIANT)=eco do-6_report do-gds
 

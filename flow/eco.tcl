@@ -1,18 +1,12 @@
-# One ECO round on the routed database, in one mode's constraints
+# One ECO session on the routed database, in one mode's constraints
+#
+# A round's edits and its setup, slew and capacitance repair run with both
+# corners loaded. Its hold repair runs afterwards in sessions of one corner
+# each (ECO_CORNER), fast then slow, where each divided clock carries its own
+# corner's latency. Every session routes the cells it adds.
 
 set flow_dir [file dirname [file normalize [info script]]]
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-
-# Design at both corners
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram_lib_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram_lib_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-read_db $::env(ECO_INPUT)
-source $platform_dir/setRC.tcl
-source $flow_dir/fastroute.tcl
+source $flow_dir/corner_session.tcl
 
 # Constraints of the round's mode
 # Functional repair never sees shift, where every register runs on scan_clk:
@@ -21,72 +15,38 @@ source $flow_dir/fastroute.tcl
 # nanoseconds to spare, and the functional paths that get delay in a shift
 # round are those crossings and the packer capture, with wide setup margins.
 set mode $::env(ECO_MODE)
-set sdc_files [dict create func judith_bsf.sdc shift judith_bsf_shift.sdc setup judith_bsf.sdc]
-set ::clock_tree_built 1
-# The last round sees scan_en held low, as sign-off does
-if {$mode eq "setup"} {
+set corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : ""}]
+if {$mode ni {func shift setup}} {
+  error "eco: unknown mode '$mode'"
+}
+if {$corner ni {"" slow fast}} {
+  error "eco: unknown corner '$corner'"
+}
+if {$corner eq "" && $mode eq "shift"} {
+  error "eco: the shift round only repairs hold, one corner a session"
+}
+# Hold repair and the last round see scan_en held low, as sign-off does, so
+# that no shift path gets delay under the functional clocks
+if {$mode eq "setup" || ($mode eq "func" && $corner ne "")} {
   set ::env(SIGNOFF_MODE) func
 }
-read_sdc $flow_dir/[dict get $sdc_files $mode]
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+set sdc_mode [expr {$mode eq "shift" ? "shift" : "func"}]
+set corners [expr {$corner eq "" ? {slow fast} : [list $corner]}]
+set spef_files [dict create]
+foreach spef_corner $corners {
+  dict set spef_files $spef_corner $::env(ECO_SPEF_[string toupper $spef_corner])
 }
+::read_corner_design $corners $::env(ECO_INPUT) $sdc_mode $spef_files
+source $flow_dir/fastroute.tcl
+puts "eco: $mode round, [expr {$corner eq "" ? "edits with both corners" : "hold repair at the $corner corner alone"}]"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# Hold misses that the fast corner alone finds met
-# With both corners in this session a divided clock takes the slow corner's
-# latency up to its divider at the fast corner too. ECO_HOLD_ENDPOINTS lists
-# the hold slack of each endpoint at the fast corner alone, on the round's
-# input with sign-off's extraction (hold_endpoints.tcl). A fast-corner miss
-# here whose endpoint there has 0.1 ns more than the margin, and that meets
-# hold at the slow corner here, is left out of the round's hold repair. Both
-# lists are read on the input, before any edit.
-# The shift round keeps more: the setup round after it sees only the
-# functional constraints, and its resizing took one shift hold path at the
-# fast corner from the margin to -0.002 ns (r10 trial 2)
+# The shift round keeps more hold margin: the last round's setup repair sees
+# only the functional constraints, and its resizing took one shift hold path
+# at the fast corner from the margin to -0.002 ns (r10 trial 2)
 set hold_margin [expr {$mode eq "shift" ? 0.10 : 0.05}]
-if {[info exists ::env(ECO_HOLD_ENDPOINTS)] && $::env(ECO_HOLD_ENDPOINTS) ne ""} {
-  set fast_alone [dict create]
-  set file [open $::env(ECO_HOLD_ENDPOINTS)]
-  while {[gets $file line] >= 0} {
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-      error "eco: unreadable hold endpoint line '$line'"
-    }
-    dict set fast_alone [lindex $line 0] [lindex $line 1]
-  }
-  close $file
-  set slow_misses [dict create]
-  foreach path_end [find_timing_paths -path_delay min -scenes slow -slack_max $hold_margin \
-    -group_path_count 1000000 -endpoint_path_count 1] {
-    dict set slow_misses [get_full_name [$path_end pin]] 1
-  }
-  # Names and slacks are taken first: a constraint set while the search's
-  # path ends are in use frees them
-  set fast_misses {}
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
-    -group_path_count 1000000 -endpoint_path_count 1] {
-    lappend fast_misses [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
-  }
-  set left_out 0
-  set kept 0
-  foreach miss $fast_misses {
-    lassign $miss name slack
-    # The list holds every endpoint under 0.5 ns
-    set alone [expr {[dict exists $fast_alone $name] ? [dict get $fast_alone $name] : 0.5}]
-    if {[dict exists $slow_misses $name] || $alone < $hold_margin + 0.1} {
-      incr kept
-      continue
-    }
-    set endpoint [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
-    set_false_path -hold -to $endpoint
-    puts [format "eco: hold at %s left out, %.3f ns here, %.3f ns at the fast corner alone" $name $slack $alone]
-    incr left_out
-  }
-  puts "eco: $left_out fast-corner hold misses left out as met at the fast corner alone, $kept repaired"
-}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 remove_fillers
@@ -116,7 +76,8 @@ global_route -start_incremental
 # check found missing at the slow corner on the routed database. One cell
 # goes ahead of the branch root, the one whose delay comes closest; its
 # delay is the same in either mode.
-dict for {branch trim} [expr {[info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
+set edits [expr {$corner eq ""}]
+dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
   if {$trim < 0.01} {
     puts [format "eco: %s not trimmed (asked %.3f)" $branch $trim]
     continue
@@ -149,7 +110,7 @@ dict for {branch trim} [expr {[info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_C
 # A leaf buffer that was placed at its driver can sit hundreds of microns
 # from the registers it clocks, and their clock pins then see a slow edge.
 # It moves to the middle of its loads.
-foreach inst [$block getInsts] {
+foreach inst [expr {$edits ? [$block getInsts] : {}}] {
   if {![string match *clk_*_leaf_pad* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
     continue
   }
@@ -181,7 +142,7 @@ foreach inst [$block getInsts] {
 # A register hung on an upper tree level far from its driver sees the slope
 # of the whole wire (r08: 0.191 ns at the slow corner, 154 ps at typical
 # against the specification's 150). A buffer halfway along takes it over.
-if {$mode eq "func"} {
+if {$edits && $mode eq "func"} {
   set slow_clock_pins {}
   foreach pin [all_registers -clock_pins] {
     if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.13} {
@@ -201,7 +162,7 @@ if {$mode eq "func"} {
 }
 
 # Clock fanout
-if {$mode eq "func"} {
+if {$edits && $mode eq "func"} {
   ::split_clock_fanout 8
 }
 
@@ -210,40 +171,60 @@ if {$mode eq "func"} {
 # capacitance, so setup is repaired with a margin. Nets routed again after
 # the repair come out a little longer, so slew and capacitance keep 10%
 # (r10 trial 2: one pin at 305.5 fF against 300 after the rounds).
-if {$mode eq "func"} {
+if {$edits && $mode eq "func"} {
   source $flow_dir/electrical.tcl
   ::buffer_long_nets
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 0.15 -verbose
 }
-if {$mode eq "setup"} {
+if {$edits && $mode eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 # Hold buffers on setup misses
-# With both corners in one session a divided clock takes the slow corner's
-# latency up to its divider at the fast corner too, and the flow adds hold
-# delay that sign-off, one corner at a time, does not need (r08: 0.56 ns of
-# hold buffer in a path 0.084 ns short of setup, whose hold slack was 0.815 ns
-# at the fast corner alone). On a path that misses setup, a hold buffer goes
-# where every path through it keeps a margin above its delay.
-if {$mode eq "setup"} {
-  set hold_buffers [dict create]
+# The two-corner view over-delays hold into the divided clocks at the fast
+# corner (r08: 0.56 ns of hold buffer in a path 0.084 ns short of setup,
+# whose hold slack was 0.815 ns at the fast corner alone). On a path that
+# misses setup, a hold buffer goes where every path through it keeps a
+# margin above its delay: at the slow corner as timed here, and at the fast
+# corner by the list of hold slack taken there alone (ECO_HOLD_ENDPOINTS,
+# hold_endpoints.tcl), for every endpoint behind the buffer.
+if {$edits && $mode eq "setup"} {
+  set fast_alone [dict create]
+  set file [open $::env(ECO_HOLD_ENDPOINTS)]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco: unreadable hold endpoint line '$line'"
+    }
+    dict set fast_alone [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  set hold_buffers {}
   foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       set name [get_full_name $pin]
       if {[string first / $name] < 0} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
-      if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
-        dict set hold_buffers [get_full_name $cell] [get_property $pin slack_min]
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[regexp {(^|/)hold[0-9]+$} $cell] && [get_property $pin direction] eq "output" && $cell ni $hold_buffers} {
+        lappend hold_buffers $cell
       }
     }
   }
   # Hold binds at the fast corner, where the buffer's delay is its least;
-  # the hold repair below puts back any delay that a path then lacks
+  # the hold sessions after this one put back any delay that a path then lacks
   set removed {}
-  dict for {name slack} $hold_buffers {
+  foreach name $hold_buffers {
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set slack 1.0
+    foreach path_end [find_timing_paths -through $output -path_delay min -scenes slow -group_path_count 1] {
+      set slack [expr {min($slack, [$path_end slack] * 1e9)}]
+    }
+    # The list holds every endpoint under 0.5 ns
+    foreach path_end [find_timing_paths -through $output -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [$path_end pin]]
+      set slack [expr {min($slack, [dict exists $fast_alone $endpoint] ? [dict get $fast_alone $endpoint] : 0.5)}]
+    }
     set delay 0.0
     foreach edge [get_timing_edges -of_objects [get_cells $name]] {
       set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
@@ -260,7 +241,16 @@ if {$mode eq "setup"} {
   }
   repair_timing -setup -setup_margin 0.1 -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold, at this session's corner alone
+# Hold delay added in the fast corner's session could not see setup at the
+# slow corner, so the slow corner's session repairs any setup miss first.
+if {!$edits} {
+  if {$corner eq "slow" && [sta::worst_slack -max] < 0.0} {
+    repair_timing -setup -setup_margin 0.0 -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -299,7 +289,9 @@ dict for {name net} $changed_nets {
 }
 puts "eco: [llength $changed_cells] new, resized or moved cells, [dict size $changed_nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+if {[llength $changed_cells]} {
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+}
 # Routing round the diodes can break the rule on another net (r07: one hold
 # buffer's input at a ratio of 1,013 after a single repair)
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -16,37 +16,13 @@
 # constraints repairs those before routing, rather than in the ECO.
 
 set flow_dir [file dirname [file normalize [info script]]]
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner $::env(HOLD_CORNER)
-set libs [dict create \
-  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $sram_lib_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib] \
-  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $sram_lib_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]]
-if {![dict exists $libs $corner]} {
-  error "hold_repair: unknown corner '$corner'"
-}
-define_corners $corner
-foreach lib [dict get $libs $corner] {
-  read_liberty -corner $corner $lib
-}
-read_db $::env(HOLD_INPUT)
-# The platform's cells that repair must not use
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-source $platform_dir/setRC.tcl
+source $flow_dir/corner_session.tcl
 
-# The flow's constraints of the mode, with the tree built; in func scan_en
-# stays free, so that the shift paths get their hold repair too
-set ::clock_tree_built 1
-set sdc_files [dict create func judith_bsf.sdc shift judith_bsf_shift.sdc]
+# The flow's constraints of the mode; in func scan_en stays free, so that the
+# shift paths get their hold repair too
 set mode $::env(HOLD_MODE)
-if {![dict exists $sdc_files $mode]} {
-  error "hold_repair: unknown mode '$mode'"
-}
-read_sdc $flow_dir/[dict get $sdc_files $mode]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set corner $::env(HOLD_CORNER)
+::read_corner_design [list $corner] $::env(HOLD_INPUT) $mode
 
 puts "hold_repair: $mode mode, corner $corner before"
 report_worst_slack -min
