@@ -205,20 +205,27 @@ Two kinds of cell served no function, and their causes are removed:
 * Hold buffers that sign-off does not need. With both corners in one
   session a divided clock takes the slow corner's latency up to its divider
   at the fast corner too. Hold is now repaired one corner a session after the
-  tree, global routing repairs no hold, and the ECO's functional rounds leave
-  out the fast-corner misses that the fast corner alone finds met
-  (``flow/hold_repair.tcl``, ``flow/hold_endpoints.tcl``; run r10). The
-  routed database of r11 holds 529 hold buffers, all from the tree stage's
-  one-corner sessions, and met hold at every corner before the ECO.
+  tree, global routing repairs no hold, and each ECO round repairs hold in
+  sessions of one corner each, fast then slow, against sign-off's extraction
+  of the round's edited database, with ``scan_en`` held low in the functional
+  constraints (``flow/hold_repair.tcl``, ``flow/eco.tcl``,
+  ``flow/corner_session.tcl``). The routed database of r11 holds 529 hold
+  buffers, all from the tree stage's one-corner sessions, and met hold at
+  every corner before the ECO.
 
-The ECO still adds hold buffers that sign-off does not need. Its rounds keep
-both corners loaded for setup, and the list from the fast corner alone only
-leaves out misses with 0.15 ns of slack or more there; the rest are repaired
-to 0.05 ns in the two-corner view, which over-delays paths into the divided
-clocks. The functional round (with ``scan_en`` free, so shift paths are timed
-in the functional clocks too) added 378 hold buffers, and the last round 321,
-on a database whose sign-off timing already met hold at every corner
-(+0.055 ns). The README lists this as open.
+The ECO of r11 and r12 still repaired hold with both corners loaded. In r11
+it added 378 hold buffers in its functional round and 321 in its last round.
+On r11's final database with sign-off's extraction, taking them away leaves
+22 hold misses, all on the ``stg_pos`` inputs into
+``u_estimator.sample_position`` (worst -0.020 ns in func at the fast corner,
+-0.050 ns in shift at the slow one), and 33 endpoints under the ECO's
+0.05 ns margin, all behind buffers of the functional round. None of the last
+round's buffers is needed; nearly all the others were misses of the
+two-corner view alone. The ECO of commit 2b8411d, tried on r11's routed
+database (r13 trial), added 30 hold buffers in its functional round, 50 in
+its shift round (its 0.10 ns margin on ``lnk_data``, which met hold by
+0.016 ns) and none in its last round, and sign-off's timing of its database
+met hold by 0.079 ns.
 
 With 57,428 cells in the final database the design stays far above the
 plan, and ``SKEW_DEPTH`` stays at 6, the end of its legal range nearest

@@ -179,3 +179,23 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 823,360
      - r11 release run
+   * - r12 record run, routed
+     - d72e266
+     - routed, sign-off timing
+     - -0.033
+     - -0.033
+     - -0.119 (shift)
+     - 0
+     - 0
+     - 816,781
+     - r12 record run
+   * - r12 record run, ECO
+     - d72e266
+     - ECO, full sign-off
+     - +0.054 (all)
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 825,456
+     - r12 record run

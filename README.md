@@ -9,36 +9,36 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r11_floorplan.png)
+![Placed cells by unit](runs/images/r12_floorplan.png)
 
-The picture is the signed-off database of the release run r11 (commit 342b0a0), drawn by
+The picture is the final database of the record run r12 (commit d72e266), drawn by
 `scripts/floorplan_image.py` (`make floorplan-image`): standard cells coloured by unit, without the power
 grid, beside the eight SRAMs in two columns of pairs facing their channels. The input column is on the west,
 the skew FIFOs, packer and APB registers on the east, and the estimator and clock root in the south band.
-The routed layout of the same database is `runs/images/r11_routed.png`.
+The routed layout of the same database is `runs/images/r12_routed.png`.
 
 ## Targets and results
 
-Figures come from the release run r11 (`runs/r11_release.rst`): commit 342b0a0 from a clean checkout into an
-empty build folder, `make signoff` as one command at 8 threads, then `make views` and `signoff run --release`.
+Figures come from the record run r12 (`runs/r12_record.rst`): commit d72e266 from a clean checkout into an
+empty build folder, `make signoff` as one command at 8 threads.
 
-| Target | Specification | Measured in r11 | Where |
+| Target | Specification | Measured in r12 | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
 | Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
-| Setup, both modes | 0 ns at every corner | +0.160 ns worst (functional, slow) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.055 ns worst (fast) | sign-off `slack` |
-| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.714 `clk_f`, 3.199 `clk_h`, 3.242 `clk_q` ns | own checks `skew-slow`, `crossing-report` |
-| Skew within a domain | 0.6 ns at both corners | 0.350 / 0.419 / 0.298 ns slow, 0.168 / 0.246 / 0.160 ns fast (`clk_f` / `clk_h` / `clk_q`) | own checks `skew-slow`, `skew-fast` |
-| Skew at crossing registers | 0.6 ns at both corners | 1,880 pairs; worst -0.523 ns slow, -0.253 ns fast (`clk_h` staging to the packer capture) | own check `crossing-report` |
-| Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | every edge of 254 `clk_f` cycles through reset, a reset of `rst_n` alone and two `phase_sync` pulses, within 0.456 ns (slow) and 0.251 ns (fast) of a `clk_f` register edge, on the whole routed netlist with SDF | own checks `clock-alignment`, `clock-alignment-routed` |
-| Utilization | 56% in a 3:2 core | 56.4% placed (scan netlist) | own check `floorplan-check` |
-| Cells | about 31,000 placed | 49,979 synthesized, 57,428 standard cells final (823,360 um2) | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
-| Static IR drop | 3% per rail | 0.119% `VDD`, 0.168% `VSS` | sign-off `ir` |
-| Power | | 72.7 mW on the workload, typical corner | sign-off `power` |
+| Setup, both modes | 0 ns at every corner | +0.054 ns worst (functional, slow) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.063 ns worst (fast) | sign-off `slack` |
+| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.688 `clk_f`, 3.180 `clk_h`, 3.194 `clk_q` ns | own check `crossing-report` |
+| Skew within a domain | 0.6 ns at both corners | **0.782 ns `clk_h` at slow (missed)**; 0.176 / 0.221 ns `clk_f` / `clk_q`; 0.125 / 0.333 / 0.115 ns fast | own check `crossing-report` |
+| Skew at crossing registers | 0.6 ns at both corners | 1,879 pairs; worst +0.526 ns slow, +0.256 ns fast (`clk_q` to `clk_h` in `u_config`) | own check `crossing-report` |
+| Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | passed on the RTL and on the whole routed netlist with SDF at both corners | own checks `clock-alignment`, `clock-alignment-routed` |
+| Utilization | 56% in a 3:2 core | 56.5% placed (scan netlist) | own check `floorplan-check` |
+| Cells | about 31,000 placed | 49,879 synthesized, 57,487 standard cells final (825,456 um2) | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
+| Static IR drop | 3% per rail | 0.12% `VDD`, 0.16% `VSS` | sign-off `ir` |
+| Power | | 72.4 mW on the workload, typical corner | sign-off `power` |
 | DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS in both modes at all corners | SIGNOFF FAIL: 27 passed, `rtl` and `record` failed (below) | sign-off, full run |
+| Sign-off | SIGNOFF PASS in both modes at all corners | SIGNOFF FAIL: 28 passed, `record` failed (renewed after the run); `rtl` passed | sign-off, full run |
 
 ## Release 1.0
 
@@ -52,44 +52,35 @@ failed: rtl`, so **release 1.0 is not signed off**; the record is in `runs/r11_r
 ## Status
 
 **RTL freeze** is at commit 6b66124. Every later RTL change has its reason in `runs/`: a4d8ab5 registers the
-stripe buffer's read enables (`runs/r08_read_enables.rst`), and 342b0a0 answers the review cases SR-5 (the
+stripe buffer's read enables (`runs/r08_read_enables.rst`), 342b0a0 answers the review cases SR-5 (the
 tracking word is the error the interpolator leaves), SR-6 (one commit request for both divided domains) and
-the counter case (counts that never jump) (`runs/r09_review_changes.rst`).
+the counter case (counts that never jump) (`runs/r09_review_changes.rst`), and d72e266 stores the estimator's
+anchor without its nine zero bits and the tracking word's rail bits once, which sign-off's `rtl` check
+called for (`runs/r12_record.rst`); `make estimator-equivalence` proves that this last change alters no
+output.
 
 **Outline**, fixed at freeze: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, a 3:2
 rectangle (derivation in *Judith-BSF floorplan*, Outline).
 
-**Sign-off.** The design is **not signed off**. In r11 every check of `signoff` passed in both modes at every
-corner but two. `rtl` fails on two synthesis merges that hold only in states reachable from reset, which
-`make merge-proofs` proves; it stands in `signoff/pending` as a `tool:` row, with that proof as the smallest
-own check standing in. `record` failed in `make signoff` because `runs/signoff.csv` still held r08's figures;
-a run of its own renewed them, and the release step's `record` passed. Every own check passed: skew at both
-corners, the crossing report, the floorplan, scan shift, the four-state and both clock alignment
-simulations.
+**Sign-off.** The design is **not signed off**. In r12 every check of `signoff` passed in both modes at every
+corner, `rtl` among them, but `record`: the change moved the count of excepted endpoints (6,942 against
+6,946), and the record was renewed from r12's database after the run. `signoff/pending` is empty. One own
+check failed: the crossing report at the slow corner, on skew within `clk_h` (0.782 ns against 0.6; below).
+The other own checks passed: the fast corner's crossing report, the floorplan, scan shift, the four-state
+simulation and both clock alignment simulations. So r12's `make signoff` did not pass as a whole.
 
 ## What is open
 
-`signoff/pending` holds the two items of sign-off's `rtl` check, as `tool:` rows:
-
-- Outputs `dfl_track[11]` to `[13]` and the next states of `u_estimator.nominal[0..6,8]` "differ from the
-  RTL". Synthesis merged `u_estimator.dfl_track[14:11]` into one flop and `u_estimator.anchor[8:0]` into
-  another. Both merges hold in every state reachable from reset, which `make merge-proofs` proves by
-  k-induction; the check starts the RTL's bits apart. Gate-level simulation passes its 24 runs. An RTL that
-  stores the tracking word's top bits once and does not store `anchor[8:0]` would remove the items; that
-  needs a new run.
-
-Also open:
-
-- The ECO still adds hold buffers that sign-off does not need: 378 in its functional round and 321 in its
-  last round of r11, on a database whose sign-off timing met hold at every corner. Its rounds keep both
-  corners loaded for setup, and only misses with 0.15 ns or more at the fast corner alone are left out;
-  the functional round also times shift paths with `scan_en` free. The flow's own hold repair is one corner
-  a session and added none of these.
-- `make signoff` failed sign-off's `record` check because `runs/signoff.csv` held r08's figures. The
-  release step cannot record (`SIGNOFF ERROR: CI and releases compare figures with the record`), so the
-  clone's record was renewed in a run of its own before it; that file is the one difference between the
-  release step's working copy and commit 342b0a0.
-- 57,428 cells against a plan of about 31,000. Synthesis without ABC gives 49,979, the estimator a third of
+- **Skew within `clk_h` at the slow corner**, 0.782 ns in r12 against the specification's 0.6 (r08 0.616,
+  r11 0.419). Every crossing pair stays within 0.6 ns. The tree is balanced at the tree stage against
+  placement-estimated parasitics, which overstate the delay along the long region trunks by up to 0.35 ns:
+  after routing, the two regions farthest from the root (878 and 554 sinks) come out earliest (2.855 ns)
+  and the region of `u_group3`'s falling-edge launch registers latest (3.554 ns), and the ECO's slow-edge
+  buffers take one register to 3.710 ns (`runs/r12_record.rst`, Own checks). Not mended.
+- The ECO of r11 and r12 repaired hold with both corners loaded and added hold buffers that sign-off does
+  not need (r11: 699, of which 22 were needed). Commit 2b8411d repairs hold one corner a session in every
+  ECO round; on r11's routed database it added 80 (`runs/r13_eco_hold.rst`). It is not part of r12.
+- 57,487 cells against a plan of about 31,000. Synthesis without ABC gives 49,879, the estimator a third of
   them; synthesis settings that would shrink it would also shrink the fixed outline and were not tried.
 - The counter test reads around a stripe start at every `pclk` phase but passed on the old RTL too, since
   zero-delay simulation changes every bit on one edge; the fix removes the cause by design. The `presetn`
@@ -100,7 +91,7 @@ Also open:
   models of three kit cells, since Verilator does not simulate the kit's flop models correctly.
 - The Liberty views carry no on-chip variation, the LEF no antenna areas, and there are no views of the
   capture mode; the divided-clock port arcs against `clk_f` are measured, not written by the model writer
-  (*Judith-BSF integration notes*).
+  (*Judith-BSF integration notes*). No views were written of r12.
 - The IR drop figure assumes a chip TopMetal2 grid at the block's own strap pitch over the block.
 - The routed clock alignment leaves out the SDF timing checks, per-bit SRAM bus delays and the wires into
   output ports; 95 cells of the database that its netlist does not hold were not looked into.
@@ -118,8 +109,8 @@ The test command, which CI runs, is
 
 It checks that the model's test cases and the IR drop feed points regenerate unchanged, runs the four-state
 simulation and the clock alignment simulation in Icarus, runs the top-level bench built at `SKEW_DEPTH` 8 and
-12 (DR-8), proves that the `header_last` mutant changes no output and that the estimator's merged bits stay
-equal, and runs `signoff` on the lock, the
+12 (DR-8), proves that the `header_last` mutant changes no output and that the estimator equals r11's at
+every output, and runs `signoff` on the lock, the
 design description, the bench, coverage and the mutants. CI then runs `make ci-flow`, synthesis through
 placement with the floorplan and scan checks, and `signoff --early` on the placed database.
 
@@ -145,7 +136,7 @@ placement with the floorplan and scan checks, and `signoff --early` on the place
 | Scan shift | `scan-shift` | a pattern through every chain of the routed netlist to `scan_out` |
 | Bench at other depths | `skew-depth` | the top-level bench at `SKEW_DEPTH` 8 and 12 |
 | Mutant proof | `mutant-proofs` | `header_last` inverted changes no output (k-induction), and the same check with the enable free fails |
-| Merge proof | `merge-proofs` | `u_estimator.anchor[8:0]` stay 0 and `dfl_track[14:11]` stay equal in every state reachable from reset (k-induction), which stands in for sign-off's two `rtl` items; each widened by one changing bit fails |
+| Estimator equivalence | `estimator-equivalence` | the estimator of r11 and the current one give the same outputs and register contents in every cycle from reset (in `make test`); the same check against a wrong partner bit fails |
 
 | Folder | Contents |
 |---|---|
