@@ -75,10 +75,10 @@ Cells by unit
 =============
 
 The requirements plan about 31,000 placed cells. The table counts standard
-cells and their area by unit in the release run r11 (commit 342b0a0): in its
-synthesized netlist, and in its signed-off database after the ECO, without
-fill cells and SRAMs (``scripts/cells_by_unit.tcl``). The cells that the flow
-adds are counted by kind wherever the hierarchy put them.
+cells and their area by unit in the record run r13 (commit 15ce892): in its
+synthesized netlist, and in its final database after the ECO, without fill
+cells and SRAMs (``scripts/cells_by_unit.tcl``). The cells that the flow adds
+are counted by kind wherever the hierarchy put them.
 
 .. list-table::
    :header-rows: 1
@@ -93,57 +93,57 @@ adds are counted by kind wherever the hierarchy put them.
      - 1,500
      - 25,725
      - 1,423
-     - 29,618
+     - 29,611
    * - ``u_buffer``
-     - 5,001
-     - 58,458
-     - 4,578
-     - 58,999
+     - 4,910
+     - 58,393
+     - 4,488
+     - 58,474
    * - ``u_group0``
      - 2,690
      - 31,077
      - 2,679
-     - 32,881
+     - 32,873
    * - ``u_group1``
      - 2,690
      - 31,077
      - 2,679
-     - 32,839
+     - 32,835
    * - ``u_group2``
      - 2,690
      - 31,077
      - 2,679
-     - 32,839
+     - 32,842
    * - ``u_group3``
      - 2,690
      - 31,077
      - 2,679
-     - 32,870
+     - 32,873
    * - ``u_skew``
      - 5,433
-     - 86,567
+     - 86,736
      - 5,051
-     - 90,468
+     - 90,486
    * - ``u_packer``
-     - 3,262
-     - 53,735
-     - 3,032
-     - 59,120
+     - 3,227
+     - 53,586
+     - 3,003
+     - 59,068
    * - ``u_estimator``
-     - 16,663
-     - 173,986
-     - 15,487
-     - 157,871
+     - 16,689
+     - 176,095
+     - 15,588
+     - 160,335
    * - ``u_config``
      - 3,582
      - 71,745
      - 3,121
-     - 72,545
+     - 72,607
    * - ``u_regs``
      - 3,692
      - 72,264
      - 3,370
-     - 79,418
+     - 79,422
    * - ``u_clock``
      - 47
      - 1,272
@@ -152,23 +152,23 @@ adds are counted by kind wherever the hierarchy put them.
    * - Tie cells
      - 31
      - 225
-     - 2,149
-     - 15,597
+     - 2,189
+     - 15,887
    * - Clock tree
      - 0
      - 0
-     - 1,882
-     - 60,516
+     - 1,921
+     - 60,556
    * - Hold buffers
      - 0
      - 0
-     - 1,228
-     - 20,053
+     - 868
+     - 14,174
    * - Repair buffers
      - 0
      - 0
-     - 5,178
-     - 43,039
+     - 5,147
+     - 42,602
    * - Scan lockup latches
      - 0
      - 0
@@ -177,22 +177,23 @@ adds are counted by kind wherever the hierarchy put them.
    * - Other top-level cells
      - 8
      - 58
-     - 164
-     - 3,052
+     - 144
+     - 2,624
    * - Total
-     - 49,979
-     - 668,343
-     - 57,428
-     - 823,360
+     - 49,879
+     - 670,406
+     - 57,078
+     - 818,906
 
-Synthesis alone gives 49,979 cells, 61% over the plan, and the estimator is a
+Synthesis alone gives 49,879 cells, 61% over the plan, and the estimator is a
 third of them: its loop, error and tracking arithmetic maps, without ABC, to
-16,663 cells. The flow then adds 7,449 cells net. Placement's repair buffers
-(5,178, of which 4,619 buffer the long and high-fanout nets found in global
-placement) and the clock tree (1,882, the leaf pads among them) are the
-largest part. The units' own counts fall by 3,116 between synthesis and the
-final database, where repair removes or replaces cells of theirs; the count
-by unit does not tell which.
+16,689 cells. The flow then adds 7,199 cells net. Placement's repair buffers
+(5,147) and the clock tree (1,921, the leaf pads among them) are the largest
+part. The units' own counts fall by 3,034 between synthesis and the final
+database, where repair removes or replaces cells of theirs; the count by unit
+does not tell which. Release run r11 (commit 342b0a0) had 49,979 cells at
+synthesis and 57,428 (823,360 um\ :sup:`2`) in its final database, 1,228 of
+them hold buffers.
 
 Two kinds of cell served no function, and their causes are removed:
 
@@ -201,7 +202,7 @@ Two kinds of cell served no function, and their causes are removed:
   flop of the kit has one) and on the SRAMs' unused BIST pins. After global
   placement the pins of each tie kind now share a tie cell within a bin of
   20 um, at most eight pins to a cell and four on SRAM pins
-  (``flow/tie_share.tcl``): 2,149 tie cells remain.
+  (``flow/tie_share.tcl``): 2,149 tie cells remained in r11, 2,189 in r13.
 * Hold buffers that sign-off does not need. With both corners in one
   session a divided clock takes the slow corner's latency up to its divider
   at the fast corner too. Hold is now repaired one corner a session after the
@@ -225,12 +226,15 @@ two-corner view alone. The ECO of commit 2b8411d, tried on r11's routed
 database (r13 trial), added 30 hold buffers in its functional round, 50 in
 its shift round (its 0.10 ns margin on ``lnk_data``, which met hold by
 0.016 ns) and none in its last round, and sign-off's timing of its database
-met hold by 0.079 ns.
+met hold by 0.079 ns. In the record run r13, from r12's routed database
+(772 hold buffers, all from the tree stage), the ECO added 9, 87 and 0 in
+its three rounds, where r12's added 365, 63 and 66; r13's final database
+holds 868 and meets hold by 0.079 ns.
 
-With 57,428 cells in the final database the design stays far above the
-plan, and ``SKEW_DEPTH`` stays at 6, the end of its legal range nearest
+With 57,078 cells in the final database (r13) the design stays far above
+the plan, and ``SKEW_DEPTH`` stays at 6, the end of its legal range nearest
 31,000 placed cells. Utilization of the placed scan netlist with the SRAMs is
-56.4% (floorplan check of r11), inside 56 +/- 2%. No trial synthesis with
+56.5% (floorplan check of r13), inside 56 +/- 2%. No trial synthesis with
 other settings was run for this count.
 
 

@@ -199,3 +199,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 825,456
      - r12 record run
+   * - r13 record run, ECO
+     - d72e266 (flow 15ce892)
+     - ECO, full sign-off
+     - +0.171 (all)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 818,906
+     - r13 ECO hold one corner a session

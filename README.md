@@ -9,36 +9,37 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r12_floorplan.png)
+![Placed cells by unit](runs/images/r13_floorplan.png)
 
-The picture is the final database of the record run r12 (commit d72e266), drawn by
+The picture is the final database of the record run r13 (commit 15ce892), drawn by
 `scripts/floorplan_image.py` (`make floorplan-image`): standard cells coloured by unit, without the power
 grid, beside the eight SRAMs in two columns of pairs facing their channels. The input column is on the west,
 the skew FIFOs, packer and APB registers on the east, and the estimator and clock root in the south band.
-The routed layout of the same database is `runs/images/r12_routed.png`.
+The routed layout of the same database is `runs/images/r13_routed.png`.
 
 ## Targets and results
 
-Figures come from the record run r12 (`runs/r12_record.rst`): commit d72e266 from a clean checkout into an
-empty build folder, `make signoff` as one command at 8 threads.
+Figures come from the record run r13 (`runs/r13_eco_hold.rst`): commit 15ce892 from a clean checkout into an
+empty build folder, `make signoff` as one command at 8 threads. Its routed database is byte-identical to that
+of r12 (`runs/r12_record.rst`, commit d72e266); only the ECO differs.
 
 | Target | Specification | Measured in r12 | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
 | Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
-| Setup, both modes | 0 ns at every corner | +0.054 ns worst (functional, slow) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.063 ns worst (fast) | sign-off `slack` |
-| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.688 `clk_f`, 3.180 `clk_h`, 3.194 `clk_q` ns | own check `crossing-report` |
-| Skew within a domain | 0.6 ns at both corners | **0.782 ns `clk_h` at slow (missed)**; 0.176 / 0.221 ns `clk_f` / `clk_q`; 0.125 / 0.333 / 0.115 ns fast | own check `crossing-report` |
-| Skew at crossing registers | 0.6 ns at both corners | 1,879 pairs; worst +0.526 ns slow, +0.256 ns fast (`clk_q` to `clk_h` in `u_config`) | own check `crossing-report` |
+| Setup, both modes | 0 ns at every corner | +0.171 ns worst (functional, slow) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.079 ns worst (fast) | sign-off `slack` |
+| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.675 `clk_f`, 3.175 `clk_h`, 3.203 `clk_q` ns | own check `crossing-report` |
+| Skew within a domain | 0.6 ns at both corners | **0.775 ns `clk_h` at slow (missed)**; 0.168 / 0.225 ns `clk_f` / `clk_q`; 0.121 / 0.329 / 0.117 ns fast | own check `crossing-report` |
+| Skew at crossing registers | 0.6 ns at both corners | 1,879 pairs; worst +0.510 ns slow, +0.250 ns fast (`clk_q` to `clk_h` in `u_config`) | own check `crossing-report` |
 | Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | passed on the RTL and on the whole routed netlist with SDF at both corners | own checks `clock-alignment`, `clock-alignment-routed` |
 | Utilization | 56% in a 3:2 core | 56.5% placed (scan netlist) | own check `floorplan-check` |
-| Cells | about 31,000 placed | 49,879 synthesized, 57,487 standard cells final (825,456 um2) | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
+| Cells | about 31,000 placed | 49,879 synthesized, 57,078 standard cells final (818,906 um2), 868 of them hold buffers | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
 | Static IR drop | 3% per rail | 0.12% `VDD`, 0.16% `VSS` | sign-off `ir` |
 | Power | | 72.4 mW on the workload, typical corner | sign-off `power` |
 | DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS in both modes at all corners | SIGNOFF FAIL: 28 passed, `record` failed (renewed after the run); `rtl` passed | sign-off, full run |
+| Sign-off | SIGNOFF PASS in both modes at all corners | SIGNOFF FAIL: 28 passed, `record` failed on setup slack 0.116 ns better than r12's (renewed after the run); `rtl` passed | sign-off, full run |
 
 ## Release 1.0
 
@@ -62,25 +63,31 @@ output.
 **Outline**, fixed at freeze: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, a 3:2
 rectangle (derivation in *Judith-BSF floorplan*, Outline).
 
-**Sign-off.** The design is **not signed off**. In r12 every check of `signoff` passed in both modes at every
-corner, `rtl` among them, but `record`: the change moved the count of excepted endpoints (6,942 against
-6,946), and the record was renewed from r12's database after the run. `signoff/pending` is empty. One own
-check failed: the crossing report at the slow corner, on skew within `clk_h` (0.782 ns against 0.6; below).
-The other own checks passed: the fast corner's crossing report, the floorplan, scan shift, the four-state
-simulation and both clock alignment simulations. So r12's `make signoff` did not pass as a whole.
+**Sign-off.** The design is **not signed off**. r12 and r13 each ran `make signoff` as one command from a
+clean checkout. In both, every check of `signoff` passed in both modes at every corner, `rtl` among them,
+with `signoff/pending` empty, except `record`: in r12 the storage change moved the count of excepted
+endpoints (6,942 against 6,946), and in r13 the ECO's hold change moved setup slack by 0.116 ns, 2 ps beyond
+the record's 2% of the period. The record was renewed from each database after its run. One own check
+failed in both: the crossing report at the slow corner, on skew within `clk_h` (0.775 ns in r13 against
+0.6; below). The other own checks passed: the fast corner's crossing report, the floorplan, scan shift, the
+four-state simulation and both clock alignment simulations.
 
 ## What is open
 
-- **Skew within `clk_h` at the slow corner**, 0.782 ns in r12 against the specification's 0.6 (r08 0.616,
-  r11 0.419). Every crossing pair stays within 0.6 ns. The tree is balanced at the tree stage against
-  placement-estimated parasitics, which overstate the delay along the long region trunks by up to 0.35 ns:
+- **Skew within `clk_h` at the slow corner**, 0.782 ns in r12 and 0.775 ns in r13 against the
+  specification's 0.6 (r08 0.616, r11 0.419). Every crossing pair stays within 0.6 ns. The tree is
+  balanced at the tree stage against placement-estimated parasitics, which overstate the delay along the
+  long region trunks by up to 0.35 ns:
   after routing, the two regions farthest from the root (878 and 554 sinks) come out earliest (2.855 ns)
   and the region of `u_group3`'s falling-edge launch registers latest (3.554 ns), and the ECO's slow-edge
   buffers take one register to 3.710 ns (`runs/r12_record.rst`, Own checks). Not mended.
-- The ECO of r11 and r12 repaired hold with both corners loaded and added hold buffers that sign-off does
-  not need (r11: 699, of which 22 were needed). Commit 2b8411d repairs hold one corner a session in every
-  ECO round; on r11's routed database it added 80 (`runs/r13_eco_hold.rst`). It is not part of r12.
-- 57,487 cells against a plan of about 31,000. Synthesis without ABC gives 49,879, the estimator a third of
+- `make signoff` has not yet passed as one command: `record` fails after every change that moves a main
+  figure, until the record is renewed, and the `clk_h` skew above fails the crossing report.
+- The ECO now repairs hold one corner a session (commit 2b8411d). In r13 it added 96 hold buffers where
+  r12's ECO, from the same routed database, added 494, and r11's 699 of which 22 were needed. 87 of the 96
+  come from the shift round's 0.10 ns margin. The functional round's edits left -0.451 ns of setup, which
+  the slow corner's session mended to +0.011 ns with no margin before the last round took it to +0.171 ns.
+- 57,078 cells against a plan of about 31,000. Synthesis without ABC gives 49,879, the estimator a third of
   them; synthesis settings that would shrink it would also shrink the fixed outline and were not tried.
 - The counter test reads around a stripe start at every `pclk` phase but passed on the old RTL too, since
   zero-delay simulation changes every bit on one edge; the fix removes the cause by design. The `presetn`
@@ -91,7 +98,7 @@ simulation and both clock alignment simulations. So r12's `make signoff` did not
   models of three kit cells, since Verilator does not simulate the kit's flop models correctly.
 - The Liberty views carry no on-chip variation, the LEF no antenna areas, and there are no views of the
   capture mode; the divided-clock port arcs against `clk_f` are measured, not written by the model writer
-  (*Judith-BSF integration notes*). No views were written of r12.
+  (*Judith-BSF integration notes*).
 - The IR drop figure assumes a chip TopMetal2 grid at the block's own strap pitch over the block.
 - The routed clock alignment leaves out the SDF timing checks, per-bit SRAM bus delays and the wires into
   output ports; 95 cells of the database that its netlist does not hold were not looked into.
