@@ -8,8 +8,10 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Measured figures come from the signed-off database of the release run r11
-(commit 342b0a0).
+Measured figures come from the database of the release run r11 (commit
+342b0a0, release 1.0). The views of release 1.1 (run r13, commit 15ce892)
+were written by the same ``make views`` and read back, but the figures below
+were not measured again on them.
 
 
 Outline and pins

@@ -303,3 +303,21 @@ What failed or went unchecked
   removal of hold buffers on setup misses did not run, as nothing missed
   setup there.
 - ``lock`` is not applicable outside the workplace.
+
+Record, views and release step
+------------------------------
+
+After ``make signoff``, in the same clone: ``signoff run --only
+size,placement,routing,power,constrained,exceptions,sdc,parasitics,slack,bench,design
+--record -j 4`` renewed ``runs/signoff.csv`` from r13's database (committed as
+64e0ebc), ``make views THREADS=8`` wrote and read back every view (9 min),
+and ``signoff run --release -j 8`` (10 min) printed::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_frame_cycles=257 synth_cells=49879 die_area_um2=3.5269e+06 core_area_um2=3.4443e+06 cell_area_um2=8.1891e+05 wire_length_um=2.7618e+06 power_mw=72.386 period_ns=5.682 setup_slack_ns=0.17054 hold_slack_ns=0.079175 timed_endpoints=24818 exceptions=20 excepted_endpoints=6942 max_delays_ns=77.046
+    SIGNOFF PASS judith_bsf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check printed PASS as in the full run. The release step leaves
+out the kit's extra DRC rules at this size; the full run passed DRC with
+them. This is release 1.1: signed off by ``signoff``, with ``clk_h`` skew at
+the slow corner outside the specification, as the own crossing report shows.
