@@ -257,6 +257,10 @@ Before and after
 The cell counts come from ``scripts/cells_by_unit.tcl``. The shorter wall
 time is this session's machine, not the flow.
 
+Pictures of the final database: ``images/r12_floorplan.png`` (cells by
+unit, ``make floorplan-image``) and ``images/r12_routed.png``
+(``scripts/layout_image.py`` with signal routing).
+
 What failed or went unchecked
 =============================
 

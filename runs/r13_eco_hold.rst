@@ -292,6 +292,10 @@ Before and after
      - 2,767,100
      - 2,761,800
 
+Pictures of the final database: ``images/r13_floorplan.png`` (cells by
+unit, ``make floorplan-image``) and ``images/r13_routed.png``
+(``scripts/layout_image.py`` with signal routing).
+
 What failed or went unchecked
 -----------------------------
 
