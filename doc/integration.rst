@@ -8,10 +8,9 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Measured figures come from the database of the release run r11 (commit
-342b0a0, release 1.0). The views of release 1.1 (run r13, commit 15ce892)
-were written by the same ``make views`` and read back, but the figures below
-were not measured again on them.
+Measured figures come from release 1.1, which is run r13 (commit 15ce892).
+They were taken from its final database, from the views that ``make views``
+wrote from that database and from its sign-off results.
 
 
 Outline and pins
@@ -86,16 +85,16 @@ port between the two blocks like a path inside one tree.
      - Mean insertion at fast (ns)
    * - ``clk_f``
      - 2.70
-     - 2.714
-     - 1.174
+     - 2.675
+     - 1.162
    * - ``clk_h``
      - 3.20
-     - 3.199
-     - 1.392
+     - 3.175
+     - 1.375
    * - ``clk_q``
      - 3.20
-     - 3.242
-     - 1.376
+     - 3.203
+     - 1.350
 
 Insertion counts from the ``clk_f`` port to the register and SRAM clock pins,
 and the divided clocks include their divider. Each Liberty model also gives
@@ -188,7 +187,8 @@ Ports                              Clock       ``clk_f`` edges       Load (fF)  
 ``stg_phase``, ``dfl_phase``       ``clk_f``   every                 20         3.1
 ``dfl_track``, ``dfl_valid``       ``clk_q``   ``s + 2 + 4k``        20         10.2
 ``phase_sync`` (in)                ``clk_f``   every                            3.1
-APB outputs, ``irq``               ``pclk``                          10         8.0
+APB outputs                        ``pclk``                          10         8.0
+``irq``                            ``pclk``                          20         8.0
 APB inputs                         ``pclk``                                     8.0
 =================================  ==========  ====================  =========  ===========
 
@@ -262,8 +262,9 @@ The block has two supply nets, ``VDD`` and ``VSS``, with the SRAM array supply
 tied to ``VDD`` inside. Its supply pins are the 30 ``VDD`` and 30 ``VSS``
 straps of its TopMetal1 grid, 2.2 um wide and upright, at a pitch of
 75.6 um. The ``VDD`` straps are centred at x = 61.48 + 75.6 i um and the
-``VSS`` straps at x = 23.68 + 75.6 i um (i = 0 to 29), and they run from
-y = 11.1 um to 1,527.75 um. They are joined to the cell rails by via stacks
+``VSS`` straps at x = 23.68 + 75.6 i um (i = 0 to 29). The ``VDD`` straps run
+from y = 11.1 um to 1,527.75 um and the ``VSS`` straps from y = 10.71 um to
+1,527.34 um. They are joined to the cell rails by via stacks
 and to the Metal5 straps over the SRAMs. TopMetal2 is left entirely to the
 chip, whose straps on it connect down to those pins.
 
@@ -281,7 +282,7 @@ chip's supply to any cell. The drop inside the block, measured from its
 TopMetal1 pins, and the drop of the chip's grid down to those pins add. The
 3% is therefore shared out. The block takes at most 1%, and the chip's bumps,
 package and grid get the other 2% at every block supply pin. The block's own
-figure is 0.119% on ``VDD`` and 0.168% on ``VSS`` (release run r11).
+figure is 0.122% on ``VDD`` and 0.157% on ``VSS`` (release run r13).
 The chip may use whatever part of the block's share the block leaves,
 provided the two drops together stay within 3% at every pin.
 
@@ -367,8 +368,8 @@ Scan has eight chains, stitched by placement, between ``scan_in[7:0]`` and
 reset synchronizers bypassed. In the functional mode both are held at 0.
 Falling-edge flops lead their chains. A chain that passes from one clock tree
 to another gets a lockup latch, and no chain ends on the first stage of a
-synchronizer. In the release run r11 the chains are 594 or 595 flops long
-(4,754 flops), with 3 lockup latches.
+synchronizer. In the release run r13 the chains are 594 or 595 flops long
+(4,753 flops), with 3 lockup latches.
 
 The shift mode has its own constraints and views. Test control drives every
 data input and samples every output on ``scan_clk`` with 0 to 8 ns outside
