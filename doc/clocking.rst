@@ -297,14 +297,26 @@ between the SRAM pairs and reached the channels by leaf wires of 500 um and
 more, so ``clk_h`` is split into eight regions of loads, grouped by k-means on
 their positions after the falling-edge registers' clock inverters are cloned
 beside them. Each region has a tree of its own, fed from the branch root by a
-repeater every 600 um, which keeps the root within the fanout limit of 8.
+repeater beside the root and one every 600 um after it, which keeps the root
+within the fanout limit of 8 and makes each trunk a chain of two-pin nets.
 After the tree, a clock buffer that drives more than eight loads has them
-split behind buffers of its own, early leaves are delayed into a 0.45 ns
-window of the latest, and each branch root is padded to its target from the
-placement estimate. The extracted clock wires of the routed database differ
-from that estimate, by 0.22 ns on the mean ``clk_h`` insertion in run r08,
-so the ECO trims the branch roots by what the project's clock check measures
-on the routed database: each domain root up to its insertion target, then the
+split behind buffers of its own, early leaves are delayed into a window of
+0.25 ns below the latest (leaves short by less than 0.10 ns are left), and
+each branch root is padded to its target from the placement estimate.
+
+That estimate takes clock wires at 0.75 ohm/um and 0.175 fF/um, the values
+that sign-off's slow extraction reads on the routed ``clk_h`` trunk of run
+r12, which the router takes up to Metal3 to Metal5; the platform's 2.49 ohm/um
+is about Metal2. The trunk's nets are marked as clock nets, since the buffers
+that the flow inserts make signal nets, which the estimate took at the signal
+values. Without both, r12's tree stage overstated the trunks by up to
+0.34 ns, its two regions farthest from the root came out earliest after
+routing, and skew within ``clk_h`` at the slow corner was 0.702 ns on the
+routed database; the tree build with them gave 0.477 ns on a trial from
+r12's placement (*r14 clock trunk trial*). The extracted clock wires still
+differ from the estimate, so the ECO trims the branch roots by what the
+project's clock check measures on the routed database: each domain root up
+to its insertion target, then the
 packer's capture branch until its earliest capture lies 0.1 ns inside the
 crossing limit. A trim is one cell ahead of the root, the buffer or delay
 cell whose delay comes closest.

@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [expr {round(3.78 * $dbu)}]
 
+# The tree builder and the balancing after it estimate clock wires alike
+source $::env(BSF_FLOW)/clock_rc.tcl
+
 # Clock root
 set root_mux [$block findInst u_clock/u_mux_f/u_cell]
 lassign [$root_mux getLocation] root_x root_y
@@ -171,7 +174,11 @@ proc ::region_trees {branch root_buffer region_count spacing} {
     set distance [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
     set repeaters [expr {int(ceil($distance / $spacing)) - 1}]
     set load_pin $buffer/A
-    for {set step $repeaters} {$step > 0} {incr step -1} {
+    # The first repeater stands beside the root, so the root drives only
+    # short wires and each trunk is a chain of two-pin nets. As one net of
+    # eight long branches, r12's routed trunk took a topology of its own and
+    # its branch delays differed from the estimate by up to 0.08 ns.
+    for {set step $repeaters} {$step >= 0} {incr step -1} {
       set fraction [expr {double($step) / ($repeaters + 1)}]
       set location [list [expr {$root_x + $fraction * ($centre_x - $root_x)}] \
         [expr {$root_y + $fraction * ($centre_y - $root_y)}]]
@@ -181,7 +188,7 @@ proc ::region_trees {branch root_buffer region_count spacing} {
       set load_pin $repeater/A
     }
     puts [format "clock region  %-8s %2d: %4d loads around %6.1f %6.1f um, %d repeaters" \
-      $branch $region [llength $group] $centre_x $centre_y $repeaters]
+      $branch $region [llength $group] $centre_x $centre_y [expr {$repeaters + 1}]]
     incr region
   }
   return [list $region_nets $region_cells]
@@ -200,6 +207,19 @@ lassign [::region_trees clk_h [dict get $root_buffers clk_h] $::env(CLK_H_REGION
   $::env(CLOCK_REPEATER_SPACING)] region_nets region_cells
 lappend tree_nets {*}$region_nets
 lappend root_cells {*}$region_cells
+
+# Trunk nets
+# insert_buffer makes signal nets, so the clk_h trunk from its root to the
+# region buffers was estimated with the signal wire parasitics. The nets of
+# the branch roots, repeaters and region buffers are marked as clock nets.
+foreach name [concat [dict values $root_buffers] $region_cells] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      $net setSigType CLOCK
+    }
+  }
+}
 
 # The tree builder moves a tree's driver to its sinks, away from the root
 detailed_placement

@@ -37,6 +37,7 @@ proc ::read_corner_design {corners database mode {spef_files {}}} {
   # The platform's cells that repair must not use
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   source $platform_dir/setRC.tcl
+  source $::corner_session_dir/clock_rc.tcl
 
   # Constraints with the tree built
   # Port delays count from the mean clock arrival that the SDC takes as it

@@ -209,3 +209,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 818,906
      - r13 ECO hold one corner a session
+   * - r14 clock trunk trial A, routed
+     - d72e266 (flow after 30a019b)
+     - routed, crossing report (no ECO)
+     - not timed by sign-off
+     - not timed by sign-off
+     - not timed by sign-off
+     - 0
+     - not checked (one antenna violation)
+     - not recorded
+     - r14 clock trunk trial

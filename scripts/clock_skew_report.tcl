@@ -31,6 +31,7 @@ if {[setting CLOCK_REPORT_SPEF ""] ne ""} {
   read_spef $::env(CLOCK_REPORT_SPEF)
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $root/flow/clock_rc.tcl
   estimate_parasitics -placement
   puts "note: no SPEF given, wire parasitics estimated from placement"
 }
