@@ -71,7 +71,8 @@ output.
 rectangle (derivation in *Judith-BSF floorplan*, Outline).
 
 **Sign-off.** r13's database is signed off by the release step (above); `make signoff` itself has not
-passed as one command. r12 and r13 each ran `make signoff` as one command from a clean checkout. In both, every check of `signoff` passed in both modes at every corner, `rtl` among them,
+passed as one command. The flow after r13 has one more change, the clock tree's trunk estimate (commit
+e6c107f), tried to routing only (What is open). r12 and r13 each ran `make signoff` as one command from a clean checkout. In both, every check of `signoff` passed in both modes at every corner, `rtl` among them,
 with `signoff/pending` empty, except `record`: in r12 the storage change moved the count of excepted
 endpoints (6,942 against 6,946), and in r13 the ECO's hold change moved setup slack by 0.116 ns, 2 ps beyond
 the record's 2% of the period. The record was renewed from each database after its run. One own check
@@ -82,12 +83,14 @@ four-state simulation and both clock alignment simulations.
 ## What is open
 
 - **Skew within `clk_h` at the slow corner**, 0.782 ns in r12 and 0.775 ns in r13 against the
-  specification's 0.6 (r08 0.616, r11 0.419). Every crossing pair stays within 0.6 ns. The tree is
-  balanced at the tree stage against placement-estimated parasitics, which overstate the delay along the
-  long region trunks by up to 0.35 ns:
-  after routing, the two regions farthest from the root (878 and 554 sinks) come out earliest (2.855 ns)
-  and the region of `u_group3`'s falling-edge launch registers latest (3.554 ns), and the ECO's slow-edge
-  buffers take one register to 3.710 ns (`runs/r12_record.rst`, Own checks). Not mended.
+  specification's 0.6 (r08 0.616, r11 0.419). Every crossing pair stays within 0.6 ns. Cause: the tree
+  stage balanced against a placement estimate that overstated the `clk_h` trunk by up to 0.34 ns, since the
+  trunk's nets were signal nets, the platform's clock wire value is about Metal2 where the router takes the
+  trunk to Metal3-5, and one root net fed all eight trunks. Commit e6c107f marks the trunk as clock nets,
+  sets the estimate's clock wires to the routed trunk's values and puts a buffer beside the root for each
+  region. From r12's placement, trial A of `runs/r14_clock_trunk_trial.rst` routed with 0.477 ns and every
+  domain and crossing within limits at both corners, before any ECO. No ECO, full sign-off or record run
+  has been made with it, and the trial left one antenna violation on a data net that was not looked into.
 - `make signoff` has not yet passed as one command: `record` fails after every change that moves a main
   figure, until the record is renewed, and the `clk_h` skew above fails the crossing report.
 - The ECO now repairs hold one corner a session (commit 2b8411d). In r13 it added 96 hold buffers where
