@@ -219,3 +219,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - not checked (one antenna violation)
      - not recorded
      - r14 clock trunk trial
+   * - r15 record run, ECO
+     - d72e266 (flow d6ef371)
+     - ECO, full sign-off
+     - +0.229 (all)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 811,173
+     - r15 record run

@@ -9,53 +9,53 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r13_floorplan.png)
+![Placed cells by unit](runs/images/r15_floorplan.png)
 
-The picture is the final database of the record run r13 (commit 15ce892), drawn by
+The picture is the final database of the record run r15 (commit d6ef371), drawn by
 `scripts/floorplan_image.py` (`make floorplan-image`): standard cells coloured by unit, without the power
 grid, beside the eight SRAMs in two columns of pairs facing their channels. The input column is on the west,
 the skew FIFOs, packer and APB registers on the east, and the estimator and clock root in the south band.
-The routed layout of the same database is `runs/images/r13_routed.png`.
+The routed layout of the same database is `runs/images/r15_routed.png`.
 
 ## Targets and results
 
-Figures come from the record run r13 (`runs/r13_eco_hold.rst`): commit 15ce892 from a clean checkout into an
-empty build folder, `make signoff` as one command at 8 threads. Its routed database is byte-identical to that
-of r12 (`runs/r12_record.rst`, commit d72e266); only the ECO differs.
+Figures come from the record run r15 (`runs/r15_record.rst`): commit d6ef371 from a clean checkout into an
+empty build folder, `make signoff` as one command at 8 threads.
 
-| Target | Specification | Measured in r12 | Where |
+| Target | Specification | Measured in r15 | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
 | Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
-| Setup, both modes | 0 ns at every corner | +0.171 ns worst (functional, slow) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.079 ns worst (fast) | sign-off `slack` |
-| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.675 `clk_f`, 3.175 `clk_h`, 3.203 `clk_q` ns | own check `crossing-report` |
-| Skew within a domain | 0.6 ns at both corners | **0.775 ns `clk_h` at slow (missed)**; 0.168 / 0.225 ns `clk_f` / `clk_q`; 0.121 / 0.329 / 0.117 ns fast | own check `crossing-report` |
-| Skew at crossing registers | 0.6 ns at both corners | 1,879 pairs; worst +0.510 ns slow, +0.250 ns fast (`clk_q` to `clk_h` in `u_config`) | own check `crossing-report` |
+| Setup, both modes | 0 ns at every corner | +0.229 ns worst (functional, slow) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.090 ns worst (fast) | sign-off `slack` |
+| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.716 `clk_f`, 3.270 `clk_h`, 3.210 `clk_q` ns | own check `crossing-report` |
+| Skew within a domain | 0.6 ns at both corners | 0.317 / 0.543 / 0.224 ns slow, 0.197 / 0.230 / 0.116 ns fast (`clk_f` / `clk_h` / `clk_q`) | own check `crossing-report` |
+| Skew at crossing registers | 0.6 ns at both corners | 1,879 pairs; worst -0.423 ns slow, -0.205 ns fast (`clk_h` to `clk_q`) | own check `crossing-report` |
 | Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | passed on the RTL and on the whole routed netlist with SDF at both corners | own checks `clock-alignment`, `clock-alignment-routed` |
 | Utilization | 56% in a 3:2 core | 56.5% placed (scan netlist) | own check `floorplan-check` |
-| Cells | about 31,000 placed | 49,879 synthesized, 57,078 standard cells final (818,906 um2), 868 of them hold buffers | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
-| Static IR drop | 3% per rail | 0.12% `VDD`, 0.16% `VSS` | sign-off `ir` |
-| Power | | 72.4 mW on the workload, typical corner | sign-off `power` |
+| Cells | about 31,000 placed | 49,879 synthesized, 56,644 standard cells final (811,173 um2), 383 of them hold buffers | sign-off `size`; *Judith-BSF floorplan*, Cells by unit (r13) |
+| Static IR drop | 3% per rail | 0.10% `VDD`, 0.16% `VSS` | sign-off `ir` |
+| Power | | 72.2 mW on the workload, typical corner | sign-off `power` |
 | DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS in both modes at all corners | SIGNOFF FAIL: 28 passed, `record` failed on setup slack 0.116 ns better than r12's (renewed after the run); `rtl` passed | sign-off, full run |
+| Sign-off | SIGNOFF PASS in both modes at all corners | SIGNOFF FAIL: 28 passed, `record` failed on excepted endpoints (6,946 against 6,942; renewed after the run); every own check passed | sign-off, full run; own checks |
 
 ## Releases
 
-**Release 1.1** is commit 15ce892 with the record of commit 64e0ebc: the RTL, model, bench, flow,
-constraints and checks of run r13, and the hand-off views that `make views` built from its final database
-(GDS, LEF, Liberty at three corners for each mode, netlists, SPEF at three corners, SDC for each mode, each
-read back; *Judith-BSF integration notes* says how to use them). After `make signoff` (which failed `record`
-and the crossing report, below) and a run that renewed `runs/signoff.csv` from r13's database, the release
-step `signoff run --release` printed `SIGNOFF PASS judith_bsf: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults`. **Release 1.1 is signed off by `signoff`, with one known exception to the
-specification**: skew within `clk_h` at the slow corner is 0.775 ns against 0.6, which the project's own
-crossing report fails (What is open). The release step leaves out the kit's extra DRC rules at this size;
-r13's full run in `make signoff` passed DRC with them. The record is in `runs/r13_eco_hold.rst`.
+**Release 1.2** is commit d6ef371 with the record of the commit that follows it: the RTL, model, bench,
+flow, constraints and checks of run r15, and the hand-off views that `make views` built from its final
+database (GDS, LEF, Liberty at three corners for each mode, netlists, SPEF at three corners, SDC for each
+mode, each read back; *Judith-BSF integration notes* says how to use them; its figures are r13's). r15's
+`make signoff` passed every check of `signoff` but `record`, and every own check. After a run that renewed
+`runs/signoff.csv` from r15's database, the release step `signoff run --release` printed
+`SIGNOFF PASS judith_bsf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`.
+**Release 1.2 is signed off**, and meets every target of the table above but the planned cell count.
+The release step leaves out the kit's extra DRC rules at this size; r15's full run in `make signoff` passed
+DRC with them. The record is in `runs/r15_record.rst`.
 
-Release 1.0 was commit 342b0a0 (run r11, `runs/r11_release.rst`); its release step printed `SIGNOFF FAIL
-judith_bsf (not signed off): 28 passed; failed: rtl`, so it was not signed off.
+Release 1.1 was commit 15ce892 (run r13, `runs/r13_eco_hold.rst`): its release step printed SIGNOFF PASS,
+but skew within `clk_h` at the slow corner was 0.775 ns against the specification's 0.6. Release 1.0 was
+commit 342b0a0 (run r11), whose release step failed `rtl`.
 
 ## Status
 
@@ -70,34 +70,29 @@ output.
 **Outline**, fixed at freeze: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, a 3:2
 rectangle (derivation in *Judith-BSF floorplan*, Outline).
 
-**Sign-off.** r13's database is signed off by the release step (above); `make signoff` itself has not
-passed as one command. The flow after r13 has one more change, the clock tree's trunk estimate (commit
-e6c107f), tried to routing only (What is open). r12 and r13 each ran `make signoff` as one command from a clean checkout. In both, every check of `signoff` passed in both modes at every corner, `rtl` among them,
-with `signoff/pending` empty, except `record`: in r12 the storage change moved the count of excepted
-endpoints (6,942 against 6,946), and in r13 the ECO's hold change moved setup slack by 0.116 ns, 2 ps beyond
-the record's 2% of the period. The record was renewed from each database after its run. One own check
-failed in both: the crossing report at the slow corner, on skew within `clk_h` (0.775 ns in r13 against
-0.6; below). The other own checks passed: the fast corner's crossing report, the floorplan, scan shift, the
-four-state simulation and both clock alignment simulations.
+**Sign-off.** r12, r13 and r15 each ran `make signoff` as one command from a clean checkout. In each, every
+check of `signoff` passed in both modes at every corner, `rtl` among them, with `signoff/pending` empty,
+except `record`, which compares the main figures with the last run's and failed each time on a figure the
+run's own change had moved (r12 and r15 the count of excepted endpoints, r13 setup slack). The record was
+renewed from each database after its run. r15 (the clock trunk change, `runs/r14_clock_trunk_trial.rst`)
+is the first in which every own check passed: skew within `clk_h` at the slow corner is 0.543 ns (r13
+0.775). A `make signoff` that passes as one command, `record` included, needs a run of a commit whose
+record already holds its own figures; the flow repeats exactly at 8 threads (r12 and r13 routed
+byte-identical databases), but that run has not been made.
 
 ## What is open
 
-- **Skew within `clk_h` at the slow corner**, 0.782 ns in r12 and 0.775 ns in r13 against the
-  specification's 0.6 (r08 0.616, r11 0.419). Every crossing pair stays within 0.6 ns. Cause: the tree
-  stage balanced against a placement estimate that overstated the `clk_h` trunk by up to 0.34 ns, since the
-  trunk's nets were signal nets, the platform's clock wire value is about Metal2 where the router takes the
-  trunk to Metal3-5, and one root net fed all eight trunks. Commit e6c107f marks the trunk as clock nets,
-  sets the estimate's clock wires to the routed trunk's values and puts a buffer beside the root for each
-  region. From r12's placement, trial A of `runs/r14_clock_trunk_trial.rst` routed with 0.477 ns and every
-  domain and crossing within limits at both corners, before any ECO. No ECO, full sign-off or record run
-  has been made with it, and the trial left one antenna violation on a data net that was not looked into.
-- `make signoff` has not yet passed as one command: `record` fails after every change that moves a main
-  figure, until the record is renewed, and the `clk_h` skew above fails the crossing report.
-- The ECO now repairs hold one corner a session (commit 2b8411d). In r13 it added 96 hold buffers where
-  r12's ECO, from the same routed database, added 494, and r11's 699 of which 22 were needed. 87 of the 96
-  come from the shift round's 0.10 ns margin. The functional round's edits left -0.451 ns of setup, which
-  the slow corner's session mended to +0.011 ns with no margin before the last round took it to +0.171 ns.
-- 57,078 cells against a plan of about 31,000. Synthesis without ABC gives 49,879, the estimator a third of
+- `make signoff` has not passed as one command: `record` fails in the first run after any change that moves
+  a main figure, until the record is renewed. r15's own run of its recorded commit has not been made.
+- The ECO repairs hold one corner a session (commit 2b8411d): 76 hold buffers in r15, 96 in r13, where
+  r12's ECO added 494 and r11's 699 (of which 22 were needed). The functional round's edits can leave a
+  setup miss (-0.451 ns in r13, -0.316 ns in r15) that the slow corner's session mends with no margin
+  before the last round adds it.
+- r15's detailed routing left one antenna violation (`u_buffer/net16986`, ratio 466 against 200), which the
+  flow's repair did not mend and the ECO mended with 8 diodes; not looked into.
+- The tree stage's last latency reading lies 0.05 to 0.09 ns below a new session's on the same database,
+  and its hold repair moves `clk_q`'s source latency 0.14 ns earlier (`runs/r14_clock_trunk_trial.rst`).
+- 56,644 cells (r15) against a plan of about 31,000. Synthesis without ABC gives 49,879, the estimator a third of
   them; synthesis settings that would shrink it would also shrink the fixed outline and were not tried.
 - The counter test reads around a stripe start at every `pclk` phase but passed on the old RTL too, since
   zero-delay simulation changes every bit on one edge; the fix removes the cause by design. The `presetn`
