@@ -42,7 +42,7 @@ empty build folder, `make signoff` as one command at 8 threads.
 
 ## Releases
 
-**Release 1.2** is commit d6ef371 with the record of the commit that follows it: the RTL, model, bench,
+**Release 1.2** is commit d6ef371 with the record of commit aea3b52: the RTL, model, bench,
 flow, constraints and checks of run r15, and the hand-off views that `make views` built from its final
 database (GDS, LEF, Liberty at three corners for each mode, netlists, SPEF at three corners, SDC for each
 mode, each read back; *Judith-BSF integration notes* says how to use them; its figures are r13's). r15's
