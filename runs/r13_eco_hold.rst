@@ -130,6 +130,10 @@ buffers and took hold from 0.04 to 0.05 ns.
 Record run
 ==========
 
+A first clone of commit 2b8411d was started at 19:48 and stopped in its
+placement four minutes later, once r12's record check had shown that it would
+compare with r11's record; nothing of it is used.
+
 Commit 15ce892 (the change, and the record renewed from r12), cloned into a
 new folder with no build folder, ``make signoff THREADS=8`` as one command.
 Started 20:13; placement 20:20, tree 20:27, detailed routing 20:44,
