@@ -17,7 +17,7 @@ ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_VARIANT)=base
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
-.PHONY: test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
+.PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check scan-shift clock-alignment-routed floorplan-image crossing-report clean
 
@@ -54,6 +54,12 @@ xcheck:
 
 clock-alignment:
 	tests/clock_alignment/run_clock_alignment.sh build/clock_alignment
+
+# Synthesis variants side by side, each counted by unit and timed before
+# placement (run r18); the generic ABC pass takes about an hour
+SYNTH_DIAGNOSIS_OUT ?= build/synth_diagnosis
+synth-diagnosis:
+	scripts/synth_diagnosis.sh $(SYNTH_DIAGNOSIS_OUT) $(SYNTH_DIAGNOSIS_VARIANTS)
 
 # Model vectors
 cases:

@@ -153,8 +153,10 @@ First review
      - medium
      - Every SRAM input is launched by a falling-edge ``clk_h`` register
        beside its pin.
-     - Hold at both corners on every SRAM input pin, with no delay cell on
-       those nets, in the routed database (not run yet)
+     - Hold at both corners on every SRAM input pin: sign-off's timing of
+       run r17 at both corners and in both modes, every endpoint with hold
+       slack of +0.090 ns or more, SRAM input pins among them. That no delay
+       cell lies on those nets is not checked by any run yet.
    * - DR-11
      - With a copy of the error in each group and a rising-edge address
        register, a sample reached the lanes six ``clk_q`` cycles after its
@@ -173,10 +175,13 @@ First review
      - medium
      - The phase outputs and the packer's capture enable come from replica
        dividers on the ``clk_f`` tree.
-     - Skew and hold on the phase registers at both corners after the clock
-       tree (not run yet), ``+test=clocks`` with the phase outputs in the
-       alignment check, and the clock alignment simulation of
-       ``bsf_clock_gen``
+     - Skew on the phase registers at both corners: the ``clk_f`` domain of
+       run r17's crossing report (every ``clk_f`` register but the root
+       dividers; 0.317 ns at the slow corner and 0.197 ns at the fast corner,
+       in the run's report excerpts). Hold on them at both corners: sign-off's timing of
+       r17. Both read the routed database after the ECO, not the tree stage.
+       Also ``+test=clocks`` with the phase outputs in the alignment check,
+       and the clock alignment simulation of ``bsf_clock_gen``.
    * - DR-13
      - A decompressor that launched bitmap data on ``clk_f`` would launch
        about 0.5 ns before the block's ``clk_h`` capture, and timing from the

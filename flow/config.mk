@@ -30,13 +30,16 @@ export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis
-# The area script maps for delay on this kit and gives faster logic than the
-# speed script
+# The area script: in r18 the speed script gave 4% more area and less slack
+# in the estimator, the groups, the bitmap input and the buffer (variant D
+# against A), though it maps the multiplexers of u_config and u_skew smaller
 export ABC_AREA = 1
+# Neither of the flow's ABC scripts reads this target (r18, variant B)
 export ABC_CLOCK_PERIOD_IN_PS = 5682
-# Yosys's own generic ABC pass takes hours on the estimator's multipliers, and
-# the Liberty mapping that follows does the same work. Booth encoding makes
-# the estimator's three products 13% smaller.
+# Without Yosys's generic ABC pass. In r18 that pass took synthesis from
+# 118 s to 3,868 s and removed 16% of the cells (variant C against A), and it
+# merges 64 registers of u_regs, which is not yet proved safe. Booth encoding
+# makes the estimator's three products 13% smaller.
 export SYNTH_ARGS = -noabc -booth
 # Without ABC there are no mapping buffers to remove, so the floorplan step
 # resizes and swaps gates for setup instead (r04: clk_h -0.905 ns placed)

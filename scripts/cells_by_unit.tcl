@@ -6,8 +6,9 @@
 # u_packer, ...). Cells that the flow adds (tie cells, clock-tree cells, hold
 # and repair buffers, scan lockup latches) are counted by kind, from their
 # master or the names the flow gives them, wherever the hierarchy put them.
-# Fill cells and macros are left out. Prints one reStructuredText table row per
-# unit, with the kinds after it, and fails on a database it cannot read.
+# Fill cells and macros are left out. Prints one row per unit, with the kinds
+# after it: cells, area and flip-flops and latches, and fails on a database it
+# cannot read.
 
 set odb $::env(CELLS_ODB)
 if {![file exists $odb]} {
@@ -19,6 +20,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set units [dict create]
+set flops_of [dict create]
 set area_of [dict create]
 set total_count 0
 set total_area 0.0
@@ -48,14 +50,21 @@ foreach inst [$block getInsts] {
     set unit "(other top-level cells)"
   }
   dict incr units $unit
+  # Flip-flops and latches: the kit's sequential cells, scan twins included
+  if {[regexp {^sg13g2_(dfrbp|dfrbpq|sdfbbp|sdfrbp|sdfrbpq|dlh|dll)} $master_name]} {
+    dict incr flops_of $unit
+  }
   dict set area_of $unit [expr {[dict exists $area_of $unit] ? [dict get $area_of $unit] + $area : $area}]
   incr total_count
   set total_area [expr {$total_area + $area}]
 }
 
 puts [format "cells_by_unit: %s" $odb]
-puts [format "%-26s %8s %12s" unit cells "area (um2)"]
+puts [format "%-26s %8s %12s %8s" unit cells "area (um2)" flops]
+set total_flops 0
 foreach unit [lsort [dict keys $units]] {
-  puts [format "%-26s %8d %12.0f" $unit [dict get $units $unit] [dict get $area_of $unit]]
+  set flops [expr {[dict exists $flops_of $unit] ? [dict get $flops_of $unit] : 0}]
+  incr total_flops $flops
+  puts [format "%-26s %8d %12.0f %8d" $unit [dict get $units $unit] [dict get $area_of $unit] $flops]
 }
-puts [format "%-26s %8d %12.0f" total $total_count $total_area]
+puts [format "%-26s %8d %12.0f %8d" total $total_count $total_area $total_flops]
