@@ -67,6 +67,13 @@ commit 342b0a0 (run r11), whose release step failed `rtl`.
 
 ## Status
 
+**Area recovery (release 2.0)** is open; release 1.4 (run r17) stays the signed-off design. Only the
+synthesis diagnosis has landed (`runs/r18_synthesis_diagnosis.rst`, `make synth-diagnosis`): the flow's ABC
+scripts ignore the delay target, so per-unit targets alone change nothing; Yosys's generic ABC pass removes
+16% of the synthesized cells in about an hour of synthesis, and merges 64 register-file registers not yet
+proved safe. No new setting, `SKEW_DEPTH`, outline or floorplan has been chosen or placed yet, and the
+synthesized count (at best 40,072 in r18) is still above the 31,000 planned.
+
 **RTL freeze** is at commit 6b66124. Every later RTL change has its reason in `runs/`: a4d8ab5 registers the
 stripe buffer's read enables (`runs/r08_read_enables.rst`), 342b0a0 answers the review cases SR-5 (the
 tracking word is the error the interpolator leaves), SR-6 (one commit request for both divided domains) and
