@@ -36,6 +36,13 @@ proc abc {args} {
       lappend modules $name
     }
   }
+  # The targeted script's template, read once for every group
+  set template_text ""
+  if {[info exists ::env(SYNTH_ABC_TARGET_SCRIPT)] && $::env(SYNTH_ABC_TARGET_SCRIPT) ne ""} {
+    set template [open $::env(SYNTH_ABC_TARGET_SCRIPT) r]
+    set template_text [read $template]
+    close $template
+  }
   set assigned {}
   set entries [expr {[info exists ::env(SYNTH_UNIT_PERIODS)] ? $::env(SYNTH_UNIT_PERIODS) : ""}]
   foreach entry $entries {
@@ -56,10 +63,8 @@ proc abc {args} {
     }
     puts "synth.tcl: mapping [llength $group] modules of $pattern at $period ps"
     set group_args $args
-    if {[info exists ::env(SYNTH_ABC_TARGET_SCRIPT)] && $::env(SYNTH_ABC_TARGET_SCRIPT) ne ""} {
-      set template [open $::env(SYNTH_ABC_TARGET_SCRIPT) r]
-      set text [string map [list "{D}" $period] [read $template]]
-      close $template
+    if {$template_text ne ""} {
+      set text [string map [list "{D}" $period] $template_text]
       set script_file $::env(OBJECTS_DIR)/abc_target_$period.script
       set out [open $script_file w]
       puts -nonewline $out $text

@@ -60,9 +60,8 @@ foreach line [split $text "\n"] {
   incr count
   set unit "(top level)"
   regexp {^(u_[A-Za-z_]+[0-9]*)/} $pin -> unit
-  if {[string match {*[0-9]} $unit] && [regexp {^u_group} $unit]} {
-    set unit u_group*
-  }
+  # The four groups are one row
+  regsub {^u_group[0-9]+$} $unit {u_group*} unit
   if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
     dict set worst $unit $slack
   }
