@@ -249,3 +249,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 811,157
      - r17 record run
+   * - r18 synthesis diagnosis, variants A to E3
+     - d72e266 (flow 42fb75d)
+     - synthesis only, seven variants
+     - no failing endpoint at synthesis (ideal clocks, no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 670,406 (A) to 572,782 (E2)
+     - r18 synthesis diagnosis
