@@ -30,19 +30,32 @@ export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis
-# The area script: in r18 the speed script gave 4% more area and less slack
-# in the estimator, the groups, the bitmap input and the buffer (variant D
-# against A), though it maps the multiplexers of u_config and u_skew smaller
+# Each unit is mapped against its own budget, the tightest relation its paths
+# meet after the capture clock's setup uncertainty (Judith-BSF clocking,
+# Timing budgets), in ps. flow/synth.tcl maps each group with
+# flow/abc_target.script, whose map, upsize and dnsize read the target: the
+# flow's own area and speed scripts never read a delay target (r18, variant B
+# gave the same netlist as A).
+export SYNTH_SCRIPT = $(BSF_FLOW)/synth.tcl
+export SYNTH_ABC_TARGET_SCRIPT = $(BSF_FLOW)/abc_target.script
+export SYNTH_UNIT_PERIODS = u_estimator=22046 u_bitmap=11023 u_buffer=11023 \
+	u_group*=5341 u_skew=11023 u_config=10682 u_regs=11364 u_packer=5511 u_clock=5511
+# The flow's area script maps what no entry names (the top level's own cells)
 export ABC_AREA = 1
-# Neither of the flow's ABC scripts reads this target (r18, variant B)
 export ABC_CLOCK_PERIOD_IN_PS = 5682
-# Without Yosys's generic ABC pass. In r18 that pass took synthesis from
-# 118 s to 3,868 s and removed 16% of the cells (variant C against A), and it
-# merges 64 registers of u_regs, which is not yet proved safe. Booth encoding
-# makes the estimator's three products 13% smaller.
-export SYNTH_ARGS = -noabc -booth
-# Without ABC there are no mapping buffers to remove, so the floorplan step
-# resizes and swaps gates for setup instead (r04: clk_h -0.905 ns placed)
+# With Yosys's generic ABC pass: in r18 it removed 16% of the cells (variant C
+# against A) and, with the targeted mapping, 20% (E2: 40,072 cells, 572,782
+# um2 against 49,879 and 670,406). Yosys's own script for that pass took about
+# an hour (3,868 s against 118 s), nearly all of it in SAT sweeping
+# (&fraig -x) of the estimator; flow/abc_generic.script leaves that step out
+# and gives a smaller netlist in 71 s (r19: 40,122 cells, 565,048 um2). The
+# 64 registers that the pass merged in u_regs were the delay fields' top bits,
+# zero at every clamped value; the RTL now stores DELAY_WIDTH bits.
+# Booth encoding makes the estimator's three products 13% smaller.
+export SYNTH_GENERIC_ABC_SCRIPT = $(BSF_FLOW)/abc_generic.script
+export SYNTH_ARGS = -booth
+# The floorplan step resizes and swaps gates for setup rather than removing
+# the mapping buffers (r04: clk_h -0.905 ns placed without it)
 export REMOVE_ABC_BUFFERS = 0
 # Modules are kept, so that equal registers of different groups are not
 # merged and every cell keeps its unit's name

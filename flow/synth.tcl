@@ -89,4 +89,27 @@ proc abc {args} {
   }
 }
 
+# Yosys's generic ABC pass, which synth runs in its fine stage, begins with
+# SAT sweeping (&fraig -x), and on the estimator's products that step alone
+# takes about an hour. With SYNTH_GENERIC_ABC_SCRIPT set, the fine stage runs
+# without that pass, the pass runs with the given script in its place, and
+# synth's own steps follow as before (opt -fast, then the check stage).
+# Defined before the import, like abc above.
+proc synth {args} {
+  set index [lsearch -exact $args -run]
+  if {$index < 0 || [lindex $args [expr {$index + 1}]] ne "fine:"
+      || ![info exists ::env(SYNTH_GENERIC_ABC_SCRIPT)] || $::env(SYNTH_GENERIC_ABC_SCRIPT) eq ""} {
+    yosys synth {*}$args
+    return
+  }
+  if {[lsearch -exact $args -noabc] >= 0} {
+    error "synth.tcl: SYNTH_GENERIC_ABC_SCRIPT is set but synthesis runs without the generic pass (-noabc)"
+  }
+  yosys synth {*}[lreplace $args [expr {$index + 1}] [expr {$index + 1}] fine:check] -noabc
+  puts "synth.tcl: generic ABC pass with $::env(SYNTH_GENERIC_ABC_SCRIPT)"
+  yosys abc -script $::env(SYNTH_GENERIC_ABC_SCRIPT)
+  yosys opt -fast
+  yosys synth {*}[lreplace $args [expr {$index + 1}] [expr {$index + 1}] check:]
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl

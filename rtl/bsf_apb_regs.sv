@@ -82,7 +82,7 @@ module bsf_apb_regs
   logic [9:0] back_margin;
   logic [23:0] stripe_rows;
   logic [3:0][8:0] offset;
-  logic [31:0][3:0] delay;
+  logic [31:0][DELAY_WIDTH-1:0] delay;
 
   logic acknowledge_synced;
   logic reload_done_synced;
@@ -217,10 +217,11 @@ module bsf_apb_regs
       ADDRESS_STRIPE_ROWS: read_value[23:0] = stripe_rows;
       ADDRESS_OFFSET01: read_value = {7'h0, offset[1], 7'h0, offset[0]};
       ADDRESS_OFFSET23: read_value = {7'h0, offset[3], 7'h0, offset[2]};
-      ADDRESS_DELAY0: read_value = delay[7:0];
-      ADDRESS_DELAY1: read_value = delay[15:8];
-      ADDRESS_DELAY2: read_value = delay[23:16];
-      ADDRESS_DELAY3: read_value = delay[31:24];
+      ADDRESS_DELAY0, ADDRESS_DELAY1, ADDRESS_DELAY2, ADDRESS_DELAY3: begin
+        for (int k = 0; k < 8; k++) begin
+          read_value[4*k +: 4] = 4'(delay[{word_address[3:2], 3'(k)}]);
+        end
+      end
       default: mapped = 1'b0;
     endcase
   end
@@ -278,7 +279,8 @@ module bsf_apb_regs
         end
         ADDRESS_DELAY0, ADDRESS_DELAY1, ADDRESS_DELAY2, ADDRESS_DELAY3: begin
           for (int k = 0; k < 8; k++) begin
-            delay[{apb_paddr[3:2], 3'(k)}] <= (apb_pwdata[4*k +: 4] > DELAY_LIMIT) ? DELAY_LIMIT : apb_pwdata[4*k +: 4];
+            delay[{apb_paddr[3:2], 3'(k)}] <=
+                DELAY_WIDTH'((apb_pwdata[4*k +: 4] > DELAY_LIMIT) ? DELAY_LIMIT : apb_pwdata[4*k +: 4]);
           end
         end
         default: begin

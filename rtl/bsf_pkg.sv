@@ -5,6 +5,10 @@ package bsf_pkg;
   // Skew FIFO depth in rows, legal from 6 to 12
   localparam int SKEW_DEPTH = 6;
 
+  // A column delay is a tap index, clamped to SKEW_DEPTH - 1: three bits up to depth 8 and four above.
+  // The DELAY registers' four-bit fields read back zero-extended.
+  localparam int DELAY_WIDTH = (SKEW_DEPTH > 8) ? 4 : 3;
+
   // Estimator word formats, sized by the format-fitting method
   localparam int POSITION_FRACTION = 16;
   localparam int POSITION_WIDTH = 32 + POSITION_FRACTION;
@@ -36,7 +40,7 @@ package bsf_pkg;
   typedef struct packed {
     logic enable;
     logic [3:0][8:0] offset;
-    logic [31:0][3:0] delay;
+    logic [31:0][DELAY_WIDTH-1:0] delay;
     logic [9:0] start_margin;
     logic [9:0] back_margin;
     logic [23:0] stripe_rows;
@@ -53,7 +57,7 @@ package bsf_pkg;
   } config_q_t;
 
   // Enable, offsets, delays, start and back margins, stripe rows
-  localparam config_h_t CONFIG_H_DEFAULT = {1'b0, 36'h0, 128'h0, START_MARGIN_DEFAULT, BACK_MARGIN_DEFAULT, 24'h0};
+  localparam config_h_t CONFIG_H_DEFAULT = {1'b0, 36'h0, (32 * DELAY_WIDTH)'(0), START_MARGIN_DEFAULT, BACK_MARGIN_DEFAULT, 24'h0};
 
   localparam config_q_t CONFIG_Q_DEFAULT = '0;
 

@@ -10,7 +10,7 @@ module bsf_skew #(
   input  logic                shift,
   input  logic                load,
   input  logic                clear,
-  input  logic [31:0][3:0]    delay,
+  input  logic [31:0][bsf_pkg::DELAY_WIDTH-1:0] delay,
   input  logic [127:0]        lane_dose,
   input  bsf_pkg::link_slot_t slot_in,
   output bsf_pkg::link_slot_t slot_out

@@ -4,14 +4,18 @@
 #
 #   scripts/synth_diagnosis.sh OUT [VARIANT...]
 #
-# Variants (default: all):
-#   A   the flow's settings as flow/config.mk gives them
+# Variants (default: all), each set in full on make's command line, so that
+# it does not depend on the synthesis settings of flow/config.mk:
+#   A   release 1.4's settings: -noabc -booth, the flow's area script and one
+#       delay target for every module
 #   B   A, with each unit given its own delay target (-D) through flow/synth.tcl
 #   C   B, with Yosys's generic ABC pass back (no -noabc)
 #   D   B, with the flow's speed script in place of its area script
 #   E   C, with each unit mapped by flow/abc_target.script at 75% of its budget
 #   E2  C, the same at 100% of its budget
 #   E3  E without the generic pass
+#   F   E2, with the generic pass run by flow/abc_generic.script, which leaves
+#       out the SAT sweeping (&fraig -x) of Yosys's own script
 # Each variant runs the flow's synthesis in OUT/flow under its own variant
 # name, then scripts/cells_by_unit.tcl and scripts/synth_timing.tcl on its
 # database. Each variant's summary is OUT/VARIANT.txt. A variant that fails or
@@ -20,7 +24,7 @@ set -uo pipefail
 out=${1:?usage: synth_diagnosis.sh OUT [VARIANT...]}
 shift
 variants=("$@")
-[ ${#variants[@]} -gt 0 ] || variants=(A B C D E E2 E3)
+[ ${#variants[@]} -gt 0 ] || variants=(A B C D E E2 E3 F)
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -40,6 +44,14 @@ targets() {
 settings() {
   local unit_script="SYNTH_SCRIPT=$root/flow/synth.tcl"
   local target_script="SYNTH_ABC_TARGET_SCRIPT=$root/flow/abc_target.script"
+  local generic_script="SYNTH_GENERIC_ABC_SCRIPT=$root/flow/abc_generic.script"
+  # Release 1.4's settings, which every variant starts from
+  echo "SYNTH_SCRIPT=$FLOW_HOME/scripts/synth.tcl"
+  echo "SYNTH_ARGS=-noabc -booth"
+  echo "ABC_AREA=1"
+  echo "SYNTH_UNIT_PERIODS="
+  echo "SYNTH_ABC_TARGET_SCRIPT="
+  echo "SYNTH_GENERIC_ABC_SCRIPT="
   case $1 in
     A) ;;
     B) echo "$unit_script"; echo "SYNTH_UNIT_PERIODS=$(targets 1.0)" ;;
@@ -48,6 +60,8 @@ settings() {
     E) echo "$unit_script"; echo "SYNTH_UNIT_PERIODS=$(targets 0.75)"; echo "$target_script"; echo "SYNTH_ARGS=-booth" ;;
     E2) echo "$unit_script"; echo "SYNTH_UNIT_PERIODS=$(targets 1.0)"; echo "$target_script"; echo "SYNTH_ARGS=-booth" ;;
     E3) echo "$unit_script"; echo "SYNTH_UNIT_PERIODS=$(targets 0.75)"; echo "$target_script" ;;
+    F) echo "$unit_script"; echo "SYNTH_UNIT_PERIODS=$(targets 1.0)"; echo "$target_script"; echo "SYNTH_ARGS=-booth"
+       echo "$generic_script" ;;
     *) echo "synth_diagnosis: unknown variant $1" >&2; return 1 ;;
   esac
 }
@@ -62,7 +76,7 @@ run_variant() {
   local seconds=$(( $(date +%s) - start ))
   local db="$out/flow/results/ihp-sg13g2/judith_bsf/$v/1_synth.odb"
   {
-    echo "variant $v: ${extra[*]:-flow/config.mk as it is}"
+    echo "variant $v: ${extra[*]}"
     echo "synthesis: exit $status, $seconds s"
     CELLS_ODB=$db openroad -exit -no_init "$root/scripts/cells_by_unit.tcl" 2>&1 | sed -n '/^cells_by_unit:/,$p' || status=1
     SYNTH_ODB=$db SYNTH_SDC="$root/flow/judith_bsf.sdc" openroad -exit -no_init "$root/scripts/synth_timing.tcl" 2>&1 \
