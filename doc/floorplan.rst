@@ -34,9 +34,12 @@ Outline
 
 The core is a 3:2 rectangle, wider than tall, sized for 56% utilization. The
 utilization counts the standard-cell area of the scan netlist plus the macro
-area, over the core area. The outline was derived from the first synthesis of
-the full design, with each flop counted at the area of its scan twin because
-scan replacement comes later in the flow.
+area, over the core area.
+
+Release 2.0 derives the outline from the netlist that its synthesis settings
+give (see Synthesis below), placed through the floorplan stage on a trial
+outline, where scan replacement has swapped every flop for its scan twin and
+every tied pin has a tie cell of its own.
 
 .. list-table::
    :header-rows: 1
@@ -44,31 +47,80 @@ scan replacement comes later in the flow.
 
    * - Step
      - Result
-   * - Standard cells of the synthesized netlist, with the synthesis buffers
-       removed and tie cells inserted
-     - 648,345 um\ :sup:`2`
-   * - The same with its 4,898 flops at their scan twins' area
-     - 723,940 um\ :sup:`2`
+   * - Standard cells of the synthesized netlist (40,122 cells, 4,721 flops)
+     - 565,048 um\ :sup:`2`
+   * - The scan netlist at the floorplan stage, with 4,474 tie cells
+       (44,437 cells)
+     - 664,892 um\ :sup:`2`
    * - Eight SRAMs of 685.49 x 219.77 um
      - 1,205,201 um\ :sup:`2`
    * - Core area for 56%
-     - 3,444,895 um\ :sup:`2`
-   * - Core, 3:2, snapped to 4,734 sites of 0.48 um and 401 rows of 3.78 um
-     - 2,272.32 x 1,515.78 um, 56.0%
+     - 3,339,452 um\ :sup:`2`
+   * - Core, 3:2, snapped to 395 rows of 3.78 um and 4,666 sites of 0.48 um
+     - 2,239.68 x 1,493.10 um, 55.9%
    * - Die, with 10.08 um on each side and 11.34 um at the top and bottom
-     - 2,292.48 x 1,538.46 um
+     - 2,259.84 x 1,515.78 um (3,425,420 um\ :sup:`2`)
 
-The plan had assumed about 0.4 mm\ :sup:`2` of cells. The estimator's
-arithmetic and one tie cell per tied pin account for most of the difference.
-The outline is fixed with the RTL freeze. The frozen RTL, placed with scan in
-run r07, holds 724,450 um\ :sup:`2` of standard cells, which with the SRAMs
-is 56.0% of this core, so the outline derived above stands: a core of
-2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um. The floorplan
-check accepts a utilization of 56 +/- 2%.
+Global placement shares the tie cells (about half of them go), and placement
+repair adds buffers, so the placed utilization is expected within a point of
+the figure above; the floorplan check accepts 56 +/- 2% on the placed
+database. The die is 2.9% smaller than release 1.4's, whose outline (core
+2,272.32 x 1,515.78 um, die 2,292.48 x 1,538.46 um) was derived in the same
+way from its first synthesis without Yosys's generic ABC pass. The SRAMs are
+65% of the macro and cell area, so a smaller netlist shrinks the outline by
+much less than the cells.
 
-That placement holds 56,842 cells at ``SKEW_DEPTH`` 8, far above the 31,000 of
-the plan. ``SKEW_DEPTH`` is therefore 6, the end of its legal range nearest
-the planned count.
+``SKEW_DEPTH`` stays at 6, the end of its legal range nearest the 31,000
+cells that the requirements plan: a deeper FIFO only adds registers and tap
+multiplexers (256 flops a row of depth). The planned size is corrected to the
+measured count in the specification.
+
+
+Synthesis
+=========
+
+Each unit is mapped for the tightest relation that its own paths meet, the
+budget of *Judith-BSF clocking* (Timing budgets), by ``flow/synth.tcl``
+(``SYNTH_UNIT_PERIODS`` in ``flow/config.mk``). ABC maps each group of modules
+with ``flow/abc_target.script``, whose ``map``, ``upsize`` and ``dnsize`` take
+the group's target; the flow's own scripts read no target. Placement repair,
+the tree stage and the ECO then size the gates where the wires are known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Units
+     - Tightest relation
+     - Target (ps)
+   * - ``u_estimator``
+     - loop and error, ``clk_q`` to ``clk_q``
+     - 22,046
+   * - ``u_bitmap``, ``u_buffer``, ``u_skew``
+     - ``clk_h`` to ``clk_h``, SRAM read, stage error into ``clk_h``
+     - 11,023
+   * - ``u_group0`` to ``u_group3``
+     - address add, ``clk_h`` rising to falling, and the SRAM inputs
+     - 5,341
+   * - ``u_config``
+     - events, ``clk_h`` to ``clk_q``
+     - 10,682
+   * - ``u_regs``
+     - ``pclk`` (20 ns) and the crossings' bound of one ``clk_h`` period
+     - 11,364
+   * - ``u_packer``, ``u_clock``
+     - packer input, ``clk_h`` to ``clk_f``, and ``clk_f`` logic
+     - 5,511
+
+The estimator's outputs are registers, so its paths end inside it at the
+``clk_q`` budget, and the stage error's path into ``clk_h`` lies in the units
+that capture it (the buffer at 11,023 ps, the lanes' fraction broadcast in the
+groups at 5,341). Yosys's generic ABC pass runs before the Liberty mapping,
+with ``flow/abc_generic.script``: the pass's own script spends about an hour
+in SAT sweeping on the estimator, and without that step the netlist comes
+out smaller (run r19). Modules are kept, so every cell keeps its unit's name
+and equal registers of different groups stay apart; no register is merged
+(4,721 flops, the same with and without the generic pass).
 
 
 Cells by unit
@@ -266,38 +318,38 @@ share channel B. No SRAM is rotated, and all eight are locked in place.
    * - ``u_group0/u_sram_even/u_macro``
      - R0
      - 250.08
-     - 1,266.30
+     - 1,243.62
    * - ``u_group0/u_sram_odd/u_macro``
      - MX
      - 250.08
-     - 925.57
+     - 902.89
    * - ``u_group1/u_sram_even/u_macro``
      - R0
      - 1,015.20
-     - 1,266.30
+     - 1,243.62
    * - ``u_group1/u_sram_odd/u_macro``
      - MX
      - 1,015.20
-     - 925.57
+     - 902.89
    * - ``u_group2/u_sram_even/u_macro``
      - R0
      - 250.08
-     - 665.28
+     - 642.60
    * - ``u_group2/u_sram_odd/u_macro``
      - MX
      - 250.08
-     - 324.55
+     - 301.87
    * - ``u_group3/u_sram_even/u_macro``
      - R0
      - 1,015.20
-     - 665.28
+     - 642.60
    * - ``u_group3/u_sram_odd/u_macro``
      - MX
      - 1,015.20
-     - 324.55
+     - 301.87
 
-Coordinates are in the die. The script derives them from the core and the
-macro size. The west column of SRAMs starts 240 um from the core's west edge,
+Coordinates are in the die of release 2.0, as the floorplan stage of run r19
+placed them. The script derives them from the core and the macro size. The west column of SRAMs starts 240 um from the core's west edge,
 which leaves a 200 um input column and a 40 um keep-out, and the east column
 of SRAMs follows after twice the keep-out. The top pair hangs 40 um below the
 core's north edge, each channel is 32 rows (120.96 um) high, and the lower
@@ -319,56 +371,63 @@ the channels, which run unbroken from the west column to the east column.
 Regions
 =======
 
-The channels were planned as the densest part of the block, because every
-SRAM input register and read capture flop has to sit beside its pin. The
-planned densities were ceilings estimated per unit for the plan's smaller
-outline. The measured ones are standard-cell area over unblocked area in the
-first placement, which was built at ``SKEW_DEPTH`` 8.
+The channels are the densest part of the block by plan, because every SRAM
+input register and read capture flop has to sit beside its pin. Each region's
+planned density is the scan-netlist area of the units planned for it, at the
+floorplan stage of r19 (``SKEW_DEPTH`` 6), over its area outside the keep-outs.
+The measured density is standard-cell area over the same area in a placed
+database, by cell centre (``scripts/region_density.tcl``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 17 39 14 14
+   :widths: 16 17 43 12 12
 
    * - Region
      - Size (um)
-     - Contents in the first placement
+     - Planned contents (um\ :sup:`2`)
      - Planned density
      - Measured density
    * - West column
      - 200 x 1,243
-     - Bitmap input and skid buffer, part of group 2, and the spill of the
-       estimator
-     - 30%
-     - 20.8%
+     - Bitmap input and skid buffer (28,845) and the buffer's write side
+       (about 18,000)
+     - 19%
+     - see r19
    * - Channel A
      - 1,451 x 121
-     - Groups 0 and 1 (SRAM input registers, read capture, swap, lanes)
-     - 40%
-     - 36.3%
+     - Groups 0 and 1 (58,928: SRAM input registers, read capture, swap,
+       lanes) and their SRAM tie cells
+     - 38%
+     - see r19
    * - Channel B
      - 1,451 x 121
-     - Groups 2 and 3, and most of the buffer control
-     - 40%
-     - 45.5%
+     - Groups 2 and 3 (58,928) and the buffer's read control (about 18,000)
+     - 47%
+     - see r19
    * - East column
-     - 542 x 1,243
-     - Skew FIFOs, the lane outputs of groups 1 and 3, the ``clk_h``
-       configuration port and part of the register file
-     - 45%
-     - 35.3%
+     - 509 x 1,243
+     - Skew FIFOs (88,209), ``clk_h`` configuration port (67,908), the rest
+       of the buffer and part of the register file (about 50,000)
+     - 33%
+     - see r19
    * - South band
-     - 2,272 x 273
-     - Estimator and its configuration port, packer, the rest of the register
-       file, clock root and dividers
-     - 55%
-     - 39.8%
+     - 2,240 x 251
+     - Estimator (139,161), packer (58,217), the rest of the register file
+       (about 38,000), clock root and dividers (1,502)
+     - 42%
+     - see r19
 
 The columns span the core from the south band to the north edge, and the
 south band spans the core's width below the keep-out under the lowest pair.
-Channel B is the one region above its planned density, because the placer put
-most of the stripe buffer's control there. Global routing of that placement
-has no overflow. At depth 6 the skew FIFOs lose about 260 flops and their tap
-multiplexers, which lowers the east column. This has not been measured yet.
+The outline keeps the arrangement of release 1.4, whose routed databases had
+no overflow and whose channels carried the 256-bit read: the macro stack
+(1,241 um with its keep-outs) is fixed by the SRAMs, so the smaller core
+takes 33 um from the east column and 23 um from the south band, the two
+regions that the smaller netlist empties most (the estimator, the skew FIFOs
+and the configuration port synthesize to about 68,000 um\ :sup:`2` less
+than in r17). The west column keeps its 200 um, which the bitmap pins and the
+input registers need no more of, but which also holds the spill of the
+channels.
 
 The skew FIFOs stay out of the channels, where they would crowd the SRAM
 input registers (see *Judith-BSF design review*, DR-9).
@@ -378,7 +437,8 @@ Pins
 ====
 
 The die's width is split into thirds along the south edge, with 20 um left
-clear at each boundary.
+clear at each boundary. The ranges below are for release 2.0's die of
+2,259.84 um.
 
 .. list-table::
    :header-rows: 1
@@ -395,16 +455,16 @@ clear at each boundary.
      - anywhere
    * - ``stg_*``, ``dfl_*``
      - south
-     - 0 to 744 um
+     - 0 to 733 um
    * - ``rst_n``, ``phase_sync``, ``scan_*``
      - south
-     - 784 to 1,508 um
+     - 773 to 1,487 um
    * - ``clk_f``
      - south
-     - within 10 um of the middle (1,146 um)
+     - within 10 um of the middle (1,130 um)
    * - ``pclk``, ``presetn``, ``apb_*``, ``irq``
      - south
-     - 1,548 to 2,292 um
+     - 1,527 to 2,260 um
 
 South pins are on Metal2 and west and east pins on Metal3. Within its range
 each pin is placed by the flow next to the logic it serves. In the first

@@ -64,8 +64,8 @@ export SYNTH_HIERARCHICAL = 1
 # Floorplan
 # Core of 56% utilization: scan-netlist cell area plus SRAM area over the
 # core area, in a 3:2 rectangle (derivation in the floorplan document)
-export CORE_WIDTH = 2272.32
-export CORE_HEIGHT = 1515.78
+export CORE_WIDTH = 2239.68
+export CORE_HEIGHT = 1493.10
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \

@@ -1,0 +1,125 @@
+=========================================
+r19: release 2.0 development run (area)
+=========================================
+
+The flow of release 2.0 run stage by stage in one build folder at eight
+threads: synthesis with each unit mapped at its budget and the generic ABC
+pass, the outline derived from that netlist, then placement, the tree,
+routing, the ECO and sign-off. Each section gives what was run and read.
+
+Synthesis
+=========
+
+Two syntheses of the RTL of commit e95af6d (delay fields stored at tap
+width), each the flow's synthesis step alone (``scripts/synth_diagnosis.sh``,
+two threads), counted by ``scripts/cells_by_unit.tcl`` and timed by
+``scripts/synth_timing.tcl`` (slow corner, ideal clocks, no wires):
+
+- A: release 1.4's settings (``-noabc -booth``, the flow's area script, one
+  target), 63 s.
+- F: each unit mapped at its budget by ``flow/abc_target.script``, with the
+  generic ABC pass run by ``flow/abc_generic.script``, 71 s. These are the
+  settings of ``flow/config.mk``; the flow's own synthesis in the run's build
+  folder gave a byte-identical netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Unit
+     - A cells / um\ :sup:`2`
+     - F cells / um\ :sup:`2`
+     - Flops (A and F)
+     - Worst slack A / F (ns)
+   * - ``u_estimator``
+     - 16,689 / 176,095
+     - 12,585 / 135,198
+     - 273
+     - 8.37 / 7.51
+   * - ``u_skew``
+     - 5,433 / 86,707
+     - 4,850 / 75,581
+     - 870
+     - 9.45 / 9.13
+   * - ``u_buffer``
+     - 5,001 / 58,458
+     - 4,350 / 50,500
+     - 330
+     - 4.74 / 4.22
+   * - ``u_regs``
+     - 3,355 / 67,256
+     - 3,392 / 63,880
+     - 856
+     - 9.02 / 8.53
+   * - ``u_config``
+     - 3,312 / 62,397
+     - 2,024 / 56,005
+     - 820
+     - 9.12 / 8.88
+   * - ``u_packer``
+     - 3,280 / 53,888
+     - 2,885 / 50,524
+     - 530
+     - 2.50 / 2.09
+   * - ``u_group0`` to ``u_group3``, each
+     - 2,690 / 31,077
+     - 2,148 / 26,866
+     - 179
+     - 2.75 / 2.75
+   * - ``u_bitmap``
+     - 1,500 / 25,725
+     - 1,360 / 24,389
+     - 307
+     - 4.35 / 1.16
+   * - Clock unit, tie and top-level cells
+     - 86 / 1,555
+     - 84 / 1,508
+     - 19
+     - 2.17 / 2.17
+   * - Total
+     - 49,416 / 656,388
+     - 40,122 / 565,048
+     - 4,721
+     -
+
+No endpoint fails in either. F has 19% fewer cells and 14% less area than A.
+Both have 4,721 flops: with the delay fields stored at tap width, the generic
+pass merges no register (r18's variant C merged 64 in ``u_regs``, the top bit
+of each delay field and of its snapshot). ``u_config`` has 64 flops fewer
+than in r18 because the ``clk_h`` copy of the delays is narrower too. The
+bitmap input's slack falls to 1.16 ns at synthesis, where ``map`` sized its
+paths against the 11.023 ns target; placement repair sizes them against the
+wires.
+
+Why the generic pass took an hour
+---------------------------------
+
+In the first attempt of this run the flow's synthesis ran Yosys's own script
+for the generic pass. After 14 minutes it was still in the estimator, the
+ninth module. Its ABC input (16,044 gates) was run by hand in
+``yosys-abc``: the same script without ``&fraig -x`` and ``scorr`` mapped it
+in 4 s (12,178 gates), and ``&fraig -x`` alone had not finished after 9
+minutes when it was stopped. ``scorr`` acts only on registers, of which the
+pass's input has none. ``flow/abc_generic.script`` is therefore the script
+without those two steps, and the stopped synthesis was not used.
+
+Equivalence
+-----------
+
+With F's netlist as ``files.synth`` and the floorplan stage's scan netlist
+standing in for the final database, sign-off's ``equiv`` passed 6 of 6 items
+and ``rtl`` 7 of 7 (137 of 16,769 compare points, read bits of
+``u_buffer``, rest on 20,000 random cycles, as the tool notes; functional mode
+only, ``scan_out`` not compared). ``make test`` passed on the RTL.
+
+Outline
+=======
+
+The floorplan stage of F's netlist on release 1.4's outline read 664,892
+um\ :sup:`2` of standard cells (the scan netlist, 4,474 tie cells among
+them), 54.3% of that core with the SRAMs. For 56% in 3:2 the core is
+2,239.68 x 1,493.10 um (395 rows, 4,666 sites), in a die of 2,259.84 x
+1,515.78 um; the floorplan stage on it read 55.9%, and the floorplan check
+passed utilization, aspect, macros, legality, keep-outs, layers and supplies
+(pins and chains are placed later). The derivation is in *Judith-BSF
+floorplan* (Outline).
