@@ -7,7 +7,8 @@ step by step and recomputing its budgets. Every fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. The second
 table holds the faults found when the fixed plan was checked again, which
 changed the architecture in four places, and the third the two changes that
-followed later.
+followed later. The release 2.0 table holds the faults found in the area
+release's synthesis and floorplan plan before its first placement.
 
 Tests are runs of the top-level testbench, named by their ``+test`` plusarg.
 Most runs play one or more cases of the reference model and compare every
@@ -354,6 +355,75 @@ and both fixes changed the architecture.
        checked against the window.
      - ``+test=workload`` and ``+test=start``, clean starts that end with
        ``STATUS`` 0 (cases ``workload`` and ``start_early``)
+
+
+Release 2.0 review
+==================
+
+Release 2.0 changed the synthesis settings, the outline and the region sizes
+(*Judith-BSF floorplan*, Outline, Synthesis, Regions). That plan was checked
+once before its first placement, from the requirements and the plan alone,
+by counting in the floorplan-stage database and working the budgets through
+the RTL. The outline, the macro positions, the pin counts per edge and range,
+the channel tracks and the crossing budgets were recomputed and held. Four
+faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - The planned region densities left out the tie cells, which stand one
+       a tied pin until global placement shares them: 679 a group
+       (4,928 um\ :sup:`2`), 512 of them on SRAM pins. With them, channel A
+       reads 41.7% and channel B 52.6% of 165,101 um\ :sup:`2`, not 38%
+       and 47%, so global placement at a target density of 0.50 pushes
+       about 4,300 um\ :sup:`2` of channel B out of the channel.
+     - medium
+     - The region table counts the tie cells. No fence is added: the
+       placer keeps each group's registers at their pins by their nets,
+       and in release 1.4 the same spill routed without overflow.
+     - Region densities of r19's global and detailed placement
+       (``scripts/region_density.tcl``), in *Judith-BSF floorplan*
+       (Regions), and r19's global-route overflow
+   * - AR-2
+     - ``u_bitmap`` was to be mapped at 11,023 ps, but ``bm_valid`` reaches
+       ``bm_ready`` through the accept gate, a 24-bit increment and compare,
+       and drives the load of 256 row flops: 6.523 ns inside the block after
+       the 4.5 ns input delay. ABC sees the input arrive at the clock edge.
+       At synthesis the unit's worst slack was 1.16 ns.
+     - medium
+     - ``u_bitmap`` is mapped at 6,523 ps; the floorplan's synthesis table
+       gives port relations. Worst slack at synthesis 2.63 ns.
+     - r19 synthesis (variant G2) and sign-off's timing of r19 at both
+       corners
+   * - AR-3
+     - ``u_buffer`` was to be mapped at 11,023 ps, but its ``write_go``
+       (``row_valid`` and the writer's window compare) feeds every group's
+       falling-edge write launch registers, a 5.341 ns relation, up to
+       1,375 um away in the east SRAM column.
+     - medium
+     - ``u_buffer`` is mapped at 5,341 ps (+2,344 um\ :sup:`2`). The RTL is
+       unchanged; placement repair buffers the long net.
+     - Sign-off's timing of r19 at both corners, SRAM write enables among
+       the endpoints
+   * - AR-4
+     - ``u_estimator`` was to be mapped at its loop's 22,046 ps, but
+       ``stripe_open`` from ``clk_h`` clears about 200 of its ``clk_q``
+       registers and ``frame_toggle`` passes through ``config_apply`` into
+       ``u_config``: paths of the 10.682 ns events relation, through the
+       south band to the east column.
+     - low
+     - ``u_estimator`` is mapped at 10,682 ps (+2,464 um\ :sup:`2`, 1.8% of
+       the unit), and the floorplan's statement that its paths end at the
+       ``clk_q`` budget is corrected.
+     - r19 synthesis (variant G2) and sign-off's timing of r19 at both
+       corners
 
 
 Mutants that change no output

@@ -47,17 +47,17 @@ every tied pin has a tie cell of its own.
 
    * - Step
      - Result
-   * - Standard cells of the synthesized netlist (40,122 cells, 4,721 flops)
-     - 565,048 um\ :sup:`2`
+   * - Standard cells of the synthesized netlist (40,130 cells, 4,721 flops)
+     - 569,945 um\ :sup:`2`
    * - The scan netlist at the floorplan stage, with 4,474 tie cells
-       (44,437 cells)
-     - 664,892 um\ :sup:`2`
+       (44,445 cells)
+     - 669,789 um\ :sup:`2`
    * - Eight SRAMs of 685.49 x 219.77 um
      - 1,205,201 um\ :sup:`2`
    * - Core area for 56%
-     - 3,339,452 um\ :sup:`2`
+     - 3,348,196 um\ :sup:`2`
    * - Core, 3:2, snapped to 395 rows of 3.78 um and 4,666 sites of 0.48 um
-     - 2,239.68 x 1,493.10 um, 55.9%
+     - 2,239.68 x 1,493.10 um, 56.1%
    * - Die, with 10.08 um on each side and 11.34 um at the top and bottom
      - 2,259.84 x 1,515.78 um (3,425,420 um\ :sup:`2`)
 
@@ -79,25 +79,39 @@ measured count in the specification.
 Synthesis
 =========
 
-Each unit is mapped for the tightest relation that its own paths meet, the
-budget of *Judith-BSF clocking* (Timing budgets), by ``flow/synth.tcl``
-(``SYNTH_UNIT_PERIODS`` in ``flow/config.mk``). ABC maps each group of modules
-with ``flow/abc_target.script``, whose ``map``, ``upsize`` and ``dnsize`` take
-the group's target; the flow's own scripts read no target. Placement repair,
-the tree stage and the ECO then size the gates where the wires are known.
+Each unit is mapped for the tightest relation that its own paths meet, by
+``flow/synth.tcl`` (``SYNTH_UNIT_PERIODS`` in ``flow/config.mk``). The
+relations are the budgets of *Judith-BSF clocking* (Timing budgets), and for
+a unit that drives or reads a port, the time the port's budget leaves inside
+the block. ABC maps each group of modules with ``flow/abc_target.script``,
+whose ``map``, ``upsize`` and ``dnsize`` take the group's target; the flow's
+own scripts read no target. ABC sees a module's inputs arrive at its clock
+edge, so a target that a port's external delay shortens is given as the time
+left. Placement repair, the tree stage and the ECO then size the gates where
+the wires are known.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 48 22
 
    * - Units
      - Tightest relation
      - Target (ps)
    * - ``u_estimator``
-     - loop and error, ``clk_q`` to ``clk_q``
-     - 22,046
-   * - ``u_bitmap``, ``u_buffer``, ``u_skew``
-     - ``clk_h`` to ``clk_h``, SRAM read, stage error into ``clk_h``
+     - ``clk_h`` to ``clk_q`` events: ``stripe_open`` clears its registers
+       and ``frame_toggle`` enters ``config_apply``; its loop and error
+       (``clk_q`` to ``clk_q``, 22,046) are looser
+     - 10,682
+   * - ``u_bitmap``
+     - ``bm_valid`` to ``bm_ready`` and the row registers, ``clk_h`` less the
+       4.5 ns input delay
+     - 6,523
+   * - ``u_buffer``
+     - write enables, ``clk_h`` rising to the falling-edge SRAM launch
+       registers in the groups
+     - 5,341
+   * - ``u_skew``
+     - ``clk_h`` to ``clk_h``
      - 11,023
    * - ``u_group0`` to ``u_group3``
      - address add, ``clk_h`` rising to falling, and the SRAM inputs
@@ -106,20 +120,25 @@ the tree stage and the ECO then size the gates where the wires are known.
      - events, ``clk_h`` to ``clk_q``
      - 10,682
    * - ``u_regs``
-     - ``pclk`` (20 ns) and the crossings' bound of one ``clk_h`` period
+     - ``pclk`` less the APB port delays (11.4 ns), and the crossings' bound
+       of one ``clk_h`` period
      - 11,364
    * - ``u_packer``, ``u_clock``
      - packer input, ``clk_h`` to ``clk_f``, and ``clk_f`` logic
      - 5,511
 
-The estimator's outputs are registers, so its paths end inside it at the
-``clk_q`` budget, and the stage error's path into ``clk_h`` lies in the units
-that capture it (the buffer at 11,023 ps, the lanes' fraction broadcast in the
-groups at 5,341). Yosys's generic ABC pass runs before the Liberty mapping,
-with ``flow/abc_generic.script``: the pass's own script spends about an hour
-in SAT sweeping on the estimator, and without that step the netlist comes
-out smaller (run r19). Modules are kept, so every cell keeps its unit's name
-and equal registers of different groups stay apart; no register is merged
+The estimator's outputs to ``clk_h`` are registers, so the stage error's path
+into ``clk_h`` lies in the units that capture it (the buffer, and the lanes'
+fraction broadcast in the groups at 5,341 ps); ``config_apply`` is the one
+combinational output, on the events relation above. The tighter targets of the
+bitmap input, the buffer and the estimator cost 0.9% of the area against
+mapping each at its own clock alone (r19, variants G2 and F).
+
+Yosys's generic ABC pass runs before the Liberty mapping, with
+``flow/abc_generic.script``: the pass's own script spends about an hour in SAT
+sweeping on the estimator, and without that step the netlist comes out
+smaller (run r19). Modules are kept, so every cell keeps its unit's name and
+equal registers of different groups stay apart; no register is merged
 (4,721 flops, the same with and without the generic pass).
 
 
@@ -374,7 +393,8 @@ Regions
 The channels are the densest part of the block by plan, because every SRAM
 input register and read capture flop has to sit beside its pin. Each region's
 planned density is the scan-netlist area of the units planned for it, at the
-floorplan stage of r19 (``SKEW_DEPTH`` 6), over its area outside the keep-outs.
+floorplan stage of r19 (``SKEW_DEPTH`` 6), with a tie cell on every tied pin
+as global placement finds them, over its area outside the keep-outs.
 The measured density is standard-cell area over the same area in a placed
 database, by cell centre (``scripts/region_density.tcl``).
 
@@ -390,32 +410,42 @@ database, by cell centre (``scripts/region_density.tcl``).
    * - West column
      - 200 x 1,243
      - Bitmap input and skid buffer (28,845) and the buffer's write side
-       (about 18,000)
-     - 19%
+       (about 18,000), with their tie cells
+     - 20%
      - see r19
    * - Channel A
      - 1,451 x 121
      - Groups 0 and 1 (58,928: SRAM input registers, read capture, swap,
-       lanes) and their SRAM tie cells
-     - 38%
+       lanes) and their 1,358 tie cells (9,856)
+     - 42%
      - see r19
    * - Channel B
      - 1,451 x 121
-     - Groups 2 and 3 (58,928) and the buffer's read control (about 18,000)
-     - 47%
+     - Groups 2 and 3 (58,928), their tie cells (9,856) and the buffer's
+       read control (about 18,000)
+     - 53%
      - see r19
    * - East column
      - 509 x 1,243
      - Skew FIFOs (88,209), ``clk_h`` configuration port (67,908), the rest
-       of the buffer and part of the register file (about 50,000)
-     - 33%
+       of the buffer and part of the register file (about 50,000), with their
+       tie cells
+     - 34%
      - see r19
    * - South band
      - 2,240 x 251
      - Estimator (139,161), packer (58,217), the rest of the register file
-       (about 38,000), clock root and dividers (1,502)
-     - 42%
+       (about 38,000), clock root and dividers (1,502), with their tie
+       cells
+     - 43%
      - see r19
+
+Channel B lies above the global placement's target density of 0.50, so
+some of its cells are expected in the columns beside it until tie sharing,
+after global placement, removes about half of its tie cells (*Judith-BSF
+design review*, AR-1). The figures are from the netlist of variant F; the
+mapping of G2 adds 4,897 um\ :sup:`2`, most of it in the estimator and the
+buffer.
 
 The columns span the core from the south band to the north edge, and the
 south band spans the core's width below the keep-out under the lowest pair.

@@ -31,14 +31,19 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 
 # Synthesis
 # Each unit is mapped against its own budget, the tightest relation its paths
-# meet after the capture clock's setup uncertainty (Judith-BSF clocking,
-# Timing budgets), in ps. flow/synth.tcl maps each group with
-# flow/abc_target.script, whose map, upsize and dnsize read the target: the
-# flow's own area and speed scripts never read a delay target (r18, variant B
-# gave the same netlist as A).
+# meet after the capture clock's setup uncertainty, in ps (Judith-BSF
+# clocking, Timing budgets, and the port budgets; the floorplan document's
+# Synthesis section gives each unit's relation). The bitmap input meets the
+# bm_valid port relation (6,523), the stripe buffer the write enables'
+# rising-to-falling launch (5,341), the estimator the clk_h to clk_q events
+# that clear its registers (10,682): in r19 (variants G2 against F) these cost
+# 0.9% of the area and took the bitmap input's worst slack at synthesis from
+# 1.16 to 2.63 ns. flow/synth.tcl maps each group with flow/abc_target.script,
+# whose map, upsize and dnsize read the target: the flow's own area and speed
+# scripts never read a delay target (r18, variant B gave the same netlist as A).
 export SYNTH_SCRIPT = $(BSF_FLOW)/synth.tcl
 export SYNTH_ABC_TARGET_SCRIPT = $(BSF_FLOW)/abc_target.script
-export SYNTH_UNIT_PERIODS = u_estimator=22046 u_bitmap=11023 u_buffer=11023 \
+export SYNTH_UNIT_PERIODS = u_estimator=10682 u_bitmap=6523 u_buffer=5341 \
 	u_group*=5341 u_skew=11023 u_config=10682 u_regs=11364 u_packer=5511 u_clock=5511
 # The flow's area script maps what no entry names (the top level's own cells)
 export ABC_AREA = 1

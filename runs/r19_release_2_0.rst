@@ -10,17 +10,31 @@ routing, the ECO and sign-off. Each section gives what was run and read.
 Synthesis
 =========
 
-Two syntheses of the RTL of commit e95af6d (delay fields stored at tap
+Syntheses of the RTL of commit e95af6d (delay fields stored at tap
 width), each the flow's synthesis step alone (``scripts/synth_diagnosis.sh``,
 two threads), counted by ``scripts/cells_by_unit.tcl`` and timed by
 ``scripts/synth_timing.tcl`` (slow corner, ideal clocks, no wires):
 
 - A: release 1.4's settings (``-noabc -booth``, the flow's area script, one
   target), 63 s.
-- F: each unit mapped at its budget by ``flow/abc_target.script``, with the
-  generic ABC pass run by ``flow/abc_generic.script``, 71 s. These are the
-  settings of ``flow/config.mk``; the flow's own synthesis in the run's build
-  folder gave a byte-identical netlist.
+- F: each unit mapped at the budget of its own clock by
+  ``flow/abc_target.script``, with the generic ABC pass run by
+  ``flow/abc_generic.script``, 71 s.
+
+After the plan's review (*Judith-BSF design review*, AR-2 to AR-4), two more:
+
+- G: F with the bitmap input at its port relation (6,523 ps) and the stripe
+  buffer at the write launch (5,341 ps), 62 s.
+- G2: G with the estimator at the events relation (10,682 ps), 64 s. These
+  are the settings of ``flow/config.mk``; the flow's own synthesis in the
+  run's build folder gave a byte-identical netlist.
+
+G2 against F: ``u_bitmap`` 1,368 cells and 24,478 um\ :sup:`2` (+89),
+``u_buffer`` 4,350 and 52,844 (+2,344), ``u_estimator`` 12,585 and 137,662
+(+2,464), every other unit the same; 40,130 cells and 569,945
+um\ :sup:`2` in all (+0.9%). Worst slack at synthesis: bitmap input 2.63 ns
+(1.16 in F), buffer 4.67, estimator 7.57, the rest as in F. G alone gave the
+same as G2 but for the estimator.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +133,8 @@ The floorplan stage of F's netlist on release 1.4's outline read 664,892
 um\ :sup:`2` of standard cells (the scan netlist, 4,474 tie cells among
 them), 54.3% of that core with the SRAMs. For 56% in 3:2 the core is
 2,239.68 x 1,493.10 um (395 rows, 4,666 sites), in a die of 2,259.84 x
-1,515.78 um; the floorplan stage on it read 55.9%, and the floorplan check
-passed utilization, aspect, macros, legality, keep-outs, layers and supplies
-(pins and chains are placed later). The derivation is in *Judith-BSF
+1,515.78 um; the floorplan stage on it read 55.9%. G2's scan netlist reads
+669,789 um\ :sup:`2` (44,445 cells), which gives the same rows and sites,
+and 56.1%. The floorplan check passed utilization, aspect, macros, legality,
+keep-outs, layers and supplies (pins and chains are placed later). The derivation is in *Judith-BSF
 floorplan* (Outline).

@@ -16,6 +16,9 @@
 #   E3  E without the generic pass
 #   F   E2, with the generic pass run by flow/abc_generic.script, which leaves
 #       out the SAT sweeping (&fraig -x) of Yosys's own script
+#   G   F, with the bitmap input at its port relation (6,523 ps) and the
+#       stripe buffer at the SRAM write launch (5,341 ps)
+#   G2  G, with the estimator at the clk_h to clk_q relation (10,682 ps)
 # Each variant runs the flow's synthesis in OUT/flow under its own variant
 # name, then scripts/cells_by_unit.tcl and scripts/synth_timing.tcl on its
 # database. Each variant's summary is OUT/VARIANT.txt. A variant that fails or
@@ -24,7 +27,7 @@ set -uo pipefail
 out=${1:?usage: synth_diagnosis.sh OUT [VARIANT...]}
 shift
 variants=("$@")
-[ ${#variants[@]} -gt 0 ] || variants=(A B C D E E2 E3 F)
+[ ${#variants[@]} -gt 0 ] || variants=(A B C D E E2 E3 F G G2)
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -62,6 +65,12 @@ settings() {
     E3) echo "$unit_script"; echo "SYNTH_UNIT_PERIODS=$(targets 0.75)"; echo "$target_script" ;;
     F) echo "$unit_script"; echo "SYNTH_UNIT_PERIODS=$(targets 1.0)"; echo "$target_script"; echo "SYNTH_ARGS=-booth"
        echo "$generic_script" ;;
+    G|G2)
+      local periods
+      periods=$(targets 1.0 | sed 's/u_bitmap=[0-9]*/u_bitmap=6523/; s/u_buffer=[0-9]*/u_buffer=5341/')
+      [ "$1" = G ] || periods=$(echo "$periods" | sed 's/u_estimator=[0-9]*/u_estimator=10682/')
+      echo "$unit_script"; echo "SYNTH_UNIT_PERIODS=$periods"; echo "$target_script"; echo "SYNTH_ARGS=-booth"
+      echo "$generic_script" ;;
     *) echo "synth_diagnosis: unknown variant $1" >&2; return 1 ;;
   esac
 }
