@@ -19,7 +19,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
-	own-checks-negative skew-slow skew-fast floorplan-check scan-shift clock-alignment-routed floorplan-image crossing-report clean
+	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report clean
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence
@@ -260,6 +260,11 @@ crossing-report:
 # Utilization counts the scan netlist, so the check reads the placed database
 floorplan-check:
 	FLOORPLAN_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Standard-cell density of each floorplan region and its area by unit
+REGION_ODB ?= $(RESULTS)/3_place.odb
+region-density:
+	REGION_ODB=$(REGION_ODB) openroad -exit -no_init scripts/region_density.tcl
 
 scan-shift:
 	scripts/scan_shift_sim.sh $(ECO)/6_final.v build/scan

@@ -138,3 +138,62 @@ them), 54.3% of that core with the SRAMs. For 56% in 3:2 the core is
 and 56.1%. The floorplan check passed utilization, aspect, macros, legality,
 keep-outs, layers and supplies (pins and chains are placed later). The derivation is in *Judith-BSF
 floorplan* (Outline).
+
+Placement
+=========
+
+``make place`` at eight threads, then ``make floorplan-check`` and
+``make region-density`` on ``3_place.odb`` (and the latter on the global
+placement, ``3_3_place_gp.odb``, after tie sharing).
+
+- Floorplan check: every item passed. Utilization 55.9% (665,705
+  um\ :sup:`2` of cells), pins west 131, east 66, south 158, ``clk_f`` 9 um
+  from the middle; eight chains of 590 or 591 flops, three lockup latches.
+- Placement repair resized 40 instances and inserted 183 buffers on 161
+  nets.
+- Setup at the slow corner, ideal clocks, wires estimated from placement
+  (``estimate_parasitics -placement``, a session of its own): worst -0.13 ns,
+  total -0.34 ns, all on ``u_packer/crc_term`` (``clk_f``); ``clk_h``
+  +0.44 ns (``u_bitmap/bm_ready``), ``clk_q`` +0.92 ns
+  (``u_estimator/stage_error``), ``pclk`` +5.35 ns. The tree stage's repair
+  acts on these next.
+
+.. list-table:: Region densities, standard-cell area over free area
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Region
+     - Free (um\ :sup:`2`)
+     - Planned
+     - Global placement
+     - Detailed placement
+   * - West column
+     - 247,968
+     - 20%
+     - 19.4%
+     - 19.6%
+   * - Channel A
+     - 165,065
+     - 42%
+     - 36.1%
+     - 36.3%
+   * - Channel B
+     - 165,065
+     - 53%
+     - 43.0%
+     - 44.2%
+   * - East column
+     - 631,165
+     - 34%
+     - 36.7%
+     - 36.7%
+   * - South band
+     - 558,755
+     - 43%
+     - 43.6%
+     - 43.7%
+
+The planned figures count a tie cell on every tied pin; the placed ones
+follow the tie sharing at the end of global placement, which took channel B
+from the plan's 53% to 43.0%. 8,185 um\ :sup:`2` of cells lie outside the
+five regions (in the gaps between SRAM pairs and beside the keep-outs).
