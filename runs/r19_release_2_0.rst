@@ -196,4 +196,5 @@ placement, ``3_3_place_gp.odb``, after tie sharing).
 The planned figures count a tie cell on every tied pin; the placed ones
 follow the tie sharing at the end of global placement, which took channel B
 from the plan's 53% to 43.0%. 8,185 um\ :sup:`2` of cells lie outside the
-five regions (in the gaps between SRAM pairs and beside the keep-outs).
+five regions, at the channels' two ends, beside the SRAMs' side keep-outs
+(x 210 to 250 um and 1,701 to 1,741 um), which no region includes.
