@@ -81,7 +81,7 @@ mutants:
 ci-flow:
 	$(ORFS) place
 	FLOORPLAN_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # Flow stages
 synth:
