@@ -75,9 +75,85 @@ global_route -start_incremental
 # ECO_CLOCK_TRIM pairs a branch with the delay that the project's clock
 # check found missing at the slow corner on the routed database. One cell
 # goes ahead of the branch root, the one whose delay comes closest; its
-# delay is the same in either mode.
+# delay is the same in either mode. A negative trim is a branch that the
+# routed wires made later than the tree stage's estimate: the pad cells that
+# the tree stage put ahead of its root (up to three, nearest the root first)
+# take the delay cells or buffers whose combination takes out the delay
+# nearest the trim.
 set edits [expr {$corner eq ""}]
 dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
+  if {$trim <= -0.01} {
+    set root_pin [get_pins -of_objects [get_cells -hierarchical *${branch}_root*] -filter "direction == input"]
+    set root_vertex [lindex [$root_pin vertices] 0]
+    sta::find_timing 0
+    set before [[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival]
+    # The pad chain ahead of the root, nearest first
+    set pads {}
+    set load_pin [get_full_name $root_pin]
+    while {1} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] \
+        -filter "direction == output"]]
+      if {![string match *${branch}_pad* [get_full_name $driver]]} {
+        break
+      }
+      lappend pads [$block findInst [get_full_name $driver]]
+      set load_pin [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+    if {![llength $pads]} {
+      error "eco: $branch is [format %.3f [expr {-$trim}]] ns late and has no pad cell ahead of its root"
+    }
+    # Every choice of cell for up to three pads nearest the root, the
+    # original cells among them
+    set pads [lrange $pads 0 2]
+    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+    set originals {}
+    foreach inst $pads {
+      lappend originals [[$inst getMaster] getName]
+    }
+    set choices [list {}]
+    foreach inst $pads {
+      set longer {}
+      foreach choice $choices {
+        foreach cell $cells {
+          lappend longer [concat $choice [list $cell]]
+        }
+      }
+      set choices $longer
+    }
+    set best_error [expr {abs($trim)}]
+    set best ""
+    foreach choice $choices {
+      if {$choice eq $originals} {
+        continue
+      }
+      foreach inst $pads cell $choice {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+      }
+      sta::find_timing 0
+      set delay [expr {([[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival] - $before) * 1e9}]
+      if {abs($delay - $trim) < $best_error} {
+        set best_error [expr {abs($delay - $trim)}]
+        set best [list $choice $delay]
+      }
+    }
+    foreach inst $pads cell $originals {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s not trimmed (asked %.3f, no pad swap comes nearer)" $branch $trim]
+      continue
+    }
+    lassign $best choice delay
+    set changes {}
+    foreach inst $pads cell $choice original $originals {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      if {$cell ne $original} {
+        lappend changes "[$inst getName] from $original to $cell"
+      }
+    }
+    puts [format "eco: %s trimmed by %.3f ns, %s (asked %.3f)" $branch $delay [join $changes ", "] $trim]
+    continue
+  }
   if {$trim < 0.01} {
     puts [format "eco: %s not trimmed (asked %.3f)" $branch $trim]
     continue

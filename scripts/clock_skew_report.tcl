@@ -504,9 +504,11 @@ if {$crossing_file ne ""} {
 
 # Clock trims for the ECO
 # Each domain root is trimmed up to its insertion target, with the clk_f
-# target on the leaf branch. The packer capture branch is then trimmed until
-# its earliest capture, after the other trims, lies a margin inside the
-# limit. Branches that are late already get no trim.
+# target on the leaf branch. A root whose mean lies more than
+# CLOCK_REPORT_LATE_MARGIN (0.05 ns) past its target gets a negative trim, the
+# delay to take out of the pad cells ahead of it; one nearer its target gets
+# none. The packer capture branch is then trimmed until its earliest capture,
+# after the other trims, lies a margin inside the limit.
 set trim_file [setting CLOCK_REPORT_TRIM ""]
 if {$trim_file ne ""} {
   if {$corner ne "slow"} {
@@ -514,8 +516,10 @@ if {$trim_file ne ""} {
     exit 2
   }
   set trims [dict create clk_f_leaf 0.0 clk_f_capture 0.0 clk_h 0.0 clk_q 0.0 pclk 0.0]
+  set late_margin [setting CLOCK_REPORT_LATE_MARGIN 0.05]
   foreach {branch domain} {clk_f_leaf clk_f clk_h clk_h clk_q clk_q} {
-    dict set trims $branch [expr {max(0.0, [dict get $targets $domain] - [dict get $means $domain])}]
+    set missing [expr {[dict get $targets $domain] - [dict get $means $domain]}]
+    dict set trims $branch [expr {$missing < -$late_margin ? $missing : max(0.0, $missing)}]
   }
   set capture_floor [expr {[setting CLOCK_REPORT_TRIM_MARGIN 0.1] - $skew_limit}]
   set capture_worst ""

@@ -2,20 +2,45 @@
 """Write the IR drop feed points of the sign-off configuration."""
 
 import argparse
+import pathlib
+import re
 
-# Block TopMetal1 straps (flow/pdn.tcl) and the chip TopMetal2 grid assumed
-# over them (integration document, Power): the same 75.6 um pitch, VDD and VSS
-# half a pitch apart, laid on the core origin
+# Block TopMetal1 straps (flow/pdn.tcl: 2.2 um wide, 75.6 um pitch, the first
+# VSS strap 13.6 um from the core's lower left corner, VDD half a pitch
+# later) and the chip TopMetal2 grid assumed over them (integration document,
+# Power): the same pitch across, VDD and VSS half a pitch apart, laid on the
+# core origin. The core comes from flow/config.mk.
 PITCH = 75.6
-STRAPS = 30
-ROWS = 20
-FIRST = {"VDD": (61.48, 62.74), "VSS": (23.68, 24.94)}
+OFFSET = 13.6
+WIDTH = 2.2
+CONFIG = pathlib.Path(__file__).resolve().parent.parent / "flow" / "config.mk"
+
+
+def core():
+    values = {}
+    for name in ("CORE_WIDTH", "CORE_HEIGHT", "CORE_MARGIN_X", "CORE_MARGIN_Y"):
+        found = re.search(rf"^export {name} = ([0-9.]+)$", CONFIG.read_text(), re.M)
+        if not found:
+            raise SystemExit(f"power_sources: no {name} in {CONFIG}")
+        values[name] = float(found.group(1))
+    left, bottom = values["CORE_MARGIN_X"], values["CORE_MARGIN_Y"]
+    return left, bottom, left + values["CORE_WIDTH"], bottom + values["CORE_HEIGHT"]
+
+
+def positions(start, end):
+    result = []
+    while start + WIDTH / 2 <= end:
+        result.append(round(start, 2))
+        start += PITCH
+    return result
 
 
 def points(net):
-    first_x, first_y = FIRST[net]
-    return [(round(first_x + PITCH * i, 2), round(first_y + PITCH * k, 2))
-            for k in range(ROWS) for i in range(STRAPS)]
+    left, bottom, right, top = core()
+    shift = 0.0 if net == "VSS" else PITCH / 2
+    xs = positions(left + OFFSET + shift, right)
+    ys = positions(bottom + OFFSET + shift, top)
+    return [(x, y) for y in ys for x in xs]
 
 
 def main():
