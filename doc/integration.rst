@@ -16,8 +16,8 @@ wrote from that database and from its sign-off results.
 Outline and pins
 ================
 
-The block is a rectangle of 2,292.48 x 1,538.46 um, fixed with the RTL
-freeze, with its origin at the lower left corner. Every signal pin is a
+The block is a rectangle of 2,259.84 x 1,515.78 um (release 2.0; release 1.4
+was 2,292.48 x 1,538.46 um), with its origin at the lower left corner. Every signal pin is a
 0.20 x 0.72 um rectangle that touches the die edge. South pins are on Metal2
 at a pitch of at least 0.96 um (two Metal2 tracks of 0.48 um), and west and
 east pins are on Metal3 at a pitch of at least 0.84 um (two Metal3 tracks of
@@ -43,19 +43,19 @@ it serves, so the exact positions are those of the LEF.
    * - ``stg_*``, ``dfl_*``
      - south
      - Metal2
-     - 0 to 744
+     - 0 to 733
    * - ``rst_n``, ``phase_sync``, ``scan_*``
      - south
      - Metal2
-     - 784 to 1,508
+     - 773 to 1,487
    * - ``clk_f``
      - south
      - Metal2
-     - within 10 um of 1,146
+     - within 10 um of 1,130
    * - ``pclk``, ``presetn``, ``apb_*``, ``irq``
      - south
      - Metal2
-     - 1,548 to 2,292
+     - 1,527 to 2,260
 
 Inside the block, signals use Metal2 to Metal5 and the supply grid uses
 Metal1, Metal5 and TopMetal1. The LEF therefore blocks the whole outline on

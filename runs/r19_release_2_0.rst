@@ -198,3 +198,80 @@ follow the tie sharing at the end of global placement, which took channel B
 from the plan's 53% to 43.0%. 8,185 um\ :sup:`2` of cells lie outside the
 five regions, at the channels' two ends, beside the SRAMs' side keep-outs
 (x 210 to 250 um and 1,701 to 1,741 um), which no region includes.
+
+Clock tree and routing
+======================
+
+``make route`` at eight threads, from the placed database: the tree stage
+(2 min 23 s) and its hold repair one corner a session (67, 8, 76 and 386
+hold buffers in the functional fast and slow and the shift fast and slow
+sessions), global routing (3 min 4 s), detailed routing (13 min 1 s) and
+fill.
+
+- Global routing: no overflow on any layer, 3,305,354 um of wire; usage
+  Metal2 39.2%, Metal3 42.5%, Metal4 9.0%, Metal5 13.2%. Its setup repair
+  took the worst slack from -0.132 ns (``u_bitmap/bm_ready``) to +0.021 ns.
+- Detailed routing: no violation after the last pass; ``check_antennas``
+  found no net or pin violation and ``drt_antennas.log`` is empty, so the
+  route-stage antenna hook proposed in r15 had no case to act on and was not
+  written.
+- The tree stage's estimate at placement gave mean insertions of 2.512 and
+  2.887 ns (``clk_f`` leaf and capture branches), 3.205 (``clk_h``), 3.213
+  (``clk_q``) and 2.985 ns (``pclk``), with 80 ``clk_h`` leaves padded by
+  139 cells.
+
+Sign-off's timing of the routed database (``make routed-timing``, before the
+ECO): setup -0.563 ns at the slow corner (27 of 9,877 endpoints, -6.979 ns
+in all, ``u_buffer/slot_row`` to ``read_window``), hold -0.044 ns at the
+fast corner on the output ``scan_out[4]`` in the functional mode and
+-0.005 ns on ``u_buffer/row_index[23]``, and three SRAM read data pins over
+the 64 fF capacitance limit (``u_group2`` even ``B_DOUT[12]`` 78.5 fF).
+The project's clock check at the slow corner read ``clk_h`` at a mean of
+3.372 ns, against 3.2 +/- 5% (3.040 to 3.360), and the ``clk_h`` to packer
+capture pairs at -0.643 ns before the trim.
+
+First ECO and sign-off
+======================
+
+The ECO of commit 4042f58 (positive clock trims only): the
+packer capture branch trimmed by 0.187 ns (asked 0.143), 7 hold buffers in
+the functional round and 36 in the shift round, none in the setup round.
+Sign-off's timing after it: setup +0.208 ns, hold +0.057 ns.
+
+The full sign-off of that database gave ``SIGNOFF FAIL judith_bsf: 28
+passed; failed: ir, record``:
+
+- ``ir`` could not run: ``power.sources: ['TopMetal1', 2253.88, 62.74] lies
+  on no wire of VDD``. The feed points had been written for release 1.4's
+  core, one column beyond the new core's last ``VDD`` strap.
+- ``record`` failed on the figures that release 2.0 changes: cell area
+  743,990 against 811,157 um\ :sup:`2`, core and die area, synthesized cells
+  40,130 against 49,879, wire length 2,504,400 against 2,758,660 um, and
+  6,812 excepted endpoints against 6,946.
+- Every other check passed, ``drc`` with the extra rules (1,252 s) and
+  ``rtl`` (135 of 16,769 compare points on random cycles) among them.
+  Power on the workload 72.41 mW.
+
+Of the project's own checks, scan shift (4,721 flops on 8 chains),
+four-state simulation and both clock alignments passed, and the floorplan
+check passed every item. The crossing report failed at the slow corner on
+one item: ``clk_h``'s mean insertion, 3.390 ns against at most 3.360. Its
+1,879 crossing pairs were all within 0.6 ns (worst -0.441 ns, ``clk_h`` to
+the packer capture branch), but the capture trim had taken the ``clk_f``
+domain's skew to 0.572 ns.
+
+Cause and change
+----------------
+
+The routed ``clk_h`` branch came out 0.17 ns later than the tree stage's
+placement estimate (``clk_q`` 0.07 ns, ``clk_f`` 0.01 ns), and the flow
+could only add delay to a branch after routing. The clock report now gives
+a branch more than 0.05 ns past its target a negative trim, and the ECO
+swaps the pad cells that the tree stage put ahead of that branch's root
+for the combination that takes out the delay nearest it. Tried on this
+routed database in a session of its own: ``clk_h`` -0.198 ns for -0.172
+asked (the root's ``dlygate4sd3`` became a ``dlygate4sd1`` and its
+``buf_1`` a ``dlygate4sd2``). With ``clk_h`` earlier, the capture branch
+needs no trim. The feed points now follow the core in ``flow/config.mk``.
+Both changes are in commit 87c917a; the ECO and sign-off ran again on
+the same routed database.
