@@ -146,174 +146,133 @@ Cells by unit
 =============
 
 The requirements plan about 31,000 placed cells. The table counts standard
-cells and their area by unit in the record run r17 (commit 23c9ce8): in its
-synthesized netlist, and in its final database after the ECO, without fill
-cells and SRAMs (``scripts/cells_by_unit.tcl``). The cells that the flow adds
-are counted by kind wherever the hierarchy put them.
+cells and their area (cells / um\ :sup:`2`) by unit in the synthesized
+netlist and in the final database after the ECO, without fill cells and
+SRAMs (``scripts/cells_by_unit.tcl``): release 1.4's record run r17 (commit
+23c9ce8) and release 2.0's run r19. The cells that the flow adds are counted
+by kind wherever the hierarchy put them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 19 19 19 19
 
    * - Unit or kind
-     - Synthesis, cells
-     - Synthesis, um\ :sup:`2`
-     - Final, cells
-     - Final, um\ :sup:`2`
+     - r17 synthesis
+     - r17 final
+     - r19 synthesis
+     - r19 final
    * - ``u_bitmap``
-     - 1,500
-     - 25,725
-     - 1,423
-     - 29,613
+     - 1,500 / 25,725
+     - 1,423 / 29,613
+     - 1,368 / 24,478
+     - 1,293 / 28,421
    * - ``u_buffer``
-     - 4,910
-     - 58,393
-     - 4,488
-     - 58,467
-   * - ``u_group0``
-     - 2,690
-     - 31,077
-     - 2,679
-     - 32,873
-   * - ``u_group1``
-     - 2,690
-     - 31,077
-     - 2,679
-     - 32,835
-   * - ``u_group2``
-     - 2,690
-     - 31,077
-     - 2,679
-     - 32,842
-   * - ``u_group3``
-     - 2,690
-     - 31,077
-     - 2,679
-     - 32,873
+     - 4,910 / 58,393
+     - 4,488 / 58,467
+     - 4,350 / 52,844
+     - 3,976 / 53,681
+   * - ``u_group0`` to ``u_group3``, each
+     - 2,690 / 31,077
+     - 2,679 / 32,873
+     - 2,148 / 26,866
+     - 2,138 / 28,600
    * - ``u_skew``
-     - 5,433
-     - 86,736
-     - 5,051
-     - 90,486
+     - 5,433 / 86,736
+     - 5,051 / 90,486
+     - 4,850 / 75,581
+     - 4,438 / 85,353
    * - ``u_packer``
-     - 3,227
-     - 53,586
-     - 3,003
-     - 59,068
+     - 3,227 / 53,586
+     - 3,003 / 59,068
+     - 2,885 / 50,524
+     - 2,668 / 56,629
    * - ``u_estimator``
-     - 16,689
-     - 176,095
-     - 15,588
-     - 160,335
+     - 16,689 / 176,095
+     - 15,588 / 160,335
+     - 12,585 / 137,662
+     - 11,679 / 128,831
    * - ``u_config``
-     - 3,582
-     - 71,745
-     - 3,121
-     - 72,607
+     - 3,582 / 71,745
+     - 3,121 / 72,607
+     - 2,024 / 56,005
+     - 1,908 / 67,077
    * - ``u_regs``
-     - 3,692
-     - 72,264
-     - 3,370
-     - 79,422
+     - 3,692 / 72,264
+     - 3,370 / 79,422
+     - 3,392 / 63,880
+     - 3,165 / 74,768
    * - ``u_clock``
-     - 47
-     - 1,272
-     - 46
-     - 1,549
+     - 47 / 1,272
+     - 46 / 1,549
+     - 45 / 1,225
+     - 44 / 1,499
    * - Tie cells
-     - 31
-     - 225
-     - 2,189
-     - 15,887
+     - 31 / 225
+     - 2,189 / 15,887
+     - 31 / 225
+     - 2,161 / 15,684
    * - Clock tree
-     - 0
-     - 0
-     - 1,915
-     - 60,394
+     - 0 / 0
+     - 1,915 / 60,394
+     - 0 / 0
+     - 1,890 / 62,512
    * - Hold buffers
-     - 0
-     - 0
-     - 382
-     - 6,238
+     - 0 / 0
+     - 382 / 6,238
+     - 0 / 0
+     - 644 / 10,516
    * - Repair buffers
-     - 0
-     - 0
-     - 5,167
-     - 42,755
+     - 0 / 0
+     - 5,167 / 42,755
+     - 0 / 0
+     - 5,005 / 41,929
    * - Scan lockup latches
-     - 0
-     - 0
-     - 3
-     - 87
+     - 0 / 0
+     - 3 / 87
+     - 0 / 0
+     - 3 / 87
    * - Other top-level cells
-     - 8
-     - 58
-     - 181
-     - 2,825
+     - 8 / 58
+     - 181 / 2,825
+     - 8 / 58
+     - 120 / 2,502
    * - Total
-     - 49,879
-     - 670,406
-     - 56,643
-     - 811,157
+     - 49,879 / 670,406
+     - 56,643 / 811,157
+     - 40,130 / 569,945
+     - 47,546 / 743,866
 
-Synthesis alone gives 49,879 cells, 61% over the plan, and the estimator is a
-third of them: its loop, error and tracking arithmetic maps, without ABC, to
-16,689 cells. The flow then adds 6,764 cells net. Placement's repair buffers
-(5,167) and the clock tree (1,915, the leaf pads among them) are the largest
-part. The units' own counts fall by 3,034 between synthesis and the final
-database, where repair removes or replaces cells of theirs; the count by unit
-does not tell which. r15 and r16 had one hold buffer more (56,644 cells,
-811,173 um\ :sup:`2`). Record run r13 (commit 15ce892) had 57,078 cells
-(818,906 um\ :sup:`2`) in its final database, 868 of them hold buffers.
-Release run r11 (commit 342b0a0) had 49,979 cells at
-synthesis and 57,428 (823,360 um\ :sup:`2`) in its final database, 1,228 of
-them hold buffers.
+Release 2.0 synthesizes 40,130 cells, 20% fewer than release 1.4, and its
+final database holds 47,546, 16% fewer (743,866 um\ :sup:`2`, 8% less). The
+synthesis settings account for all of it: each unit mapped against its own
+budget, and Yosys's generic ABC pass, which release 1.4 left out
+(*Judith-BSF floorplan*, Synthesis; run r18 and r19). The estimator alone
+lost 4,104 cells at synthesis.
 
-Two kinds of cell served no function, and their causes are removed:
+The final count still lies 16,546 cells (53%) above the plan. The estimator's
+loop, error and tracking arithmetic (11,679 cells) is the largest unit, and
+the cells that the flow adds come to 9,700: the clock tree with its leaf pads
+(1,890), repair buffers (5,005), shared tie cells (2,161, on the reset pins of
+flops without a reset and the SRAMs' unused pins) and hold buffers (644).
+``SKEW_DEPTH`` is 6, the end of its legal range nearest the plan, so no depth
+comes nearer 31,000; the planned size in the specification is corrected to
+the measured count. Release 2.0 has 262 more hold buffers than release 1.4. Its tree stage's
+hold sessions reported 537 inserted (386 of them in the shift mode at the
+slow corner; r17's 307 in all) and its ECO 15; why the tree stage needs more
+was not analyzed.
 
-* Tie cells. The flow's tie repair gave every tied pin a tie cell of its
-  own, 4,469 of them, most on the reset pins of flops without a reset (every
-  flop of the kit has one) and on the SRAMs' unused BIST pins. After global
-  placement the pins of each tie kind now share a tie cell within a bin of
-  20 um, at most eight pins to a cell and four on SRAM pins
-  (``flow/tie_share.tcl``): 2,149 tie cells remained in r11, 2,189 in r13 and r16.
-* Hold buffers that sign-off does not need. With both corners in one
-  session a divided clock takes the slow corner's latency up to its divider
-  at the fast corner too. Hold is now repaired one corner a session after the
-  tree, global routing repairs no hold, and each ECO round repairs hold in
-  sessions of one corner each, fast then slow, against sign-off's extraction
-  of the round's edited database, with ``scan_en`` held low in the functional
-  constraints (``flow/hold_repair.tcl``, ``flow/eco.tcl``,
-  ``flow/corner_session.tcl``). The routed database of r11 holds 529 hold
-  buffers, all from the tree stage's one-corner sessions, and met hold at
-  every corner before the ECO.
-
-The ECO of r11 and r12 still repaired hold with both corners loaded. In r11
-it added 378 hold buffers in its functional round and 321 in its last round.
-On r11's final database with sign-off's extraction, taking them away leaves
-22 hold misses, all on the ``stg_pos`` inputs into
-``u_estimator.sample_position`` (worst -0.020 ns in func at the fast corner,
--0.050 ns in shift at the slow one), and 33 endpoints under the ECO's
-0.05 ns margin, all behind buffers of the functional round. None of the last
-round's buffers is needed; nearly all the others were misses of the
-two-corner view alone. The ECO of commit 2b8411d, tried on r11's routed
-database (r13 trial), added 30 hold buffers in its functional round, 50 in
-its shift round (its 0.10 ns margin on ``lnk_data``, which met hold by
-0.016 ns) and none in its last round, and sign-off's timing of its database
-met hold by 0.079 ns. In the record run r13, from r12's routed database
-(772 hold buffers, all from the tree stage), the ECO added 9, 87 and 0 in
-its three rounds, where r12's added 365, 63 and 66; r13's final database
-holds 868 and meets hold by 0.079 ns. In r15 and r16, after the clock
-trunk change, the routed database holds 307 hold buffers, the ECO adds 38,
-38 and 0, and the final database holds 383 and meets hold by 0.090 ns. In
-r17, whose ECO times every hold session against its own database's
-extraction, the final database holds 382.
-
-With 56,643 cells in the final database (r17) the design stays far above
-the plan, and ``SKEW_DEPTH`` stays at 6, the end of its legal range nearest
-31,000 placed cells. Utilization of the placed scan netlist with the SRAMs is
-56.5% (floorplan check of r17), inside 56 +/- 2%. No trial synthesis with
-other settings was run for this count.
+Two kinds of cell that served no function were removed in earlier releases.
+The flow's tie repair gave every tied pin a tie cell of its own (4,469 in
+release 1.0); after global placement the pins of each tie kind now share a
+tie cell within a bin of 20 um, at most eight pins to a cell and four on
+SRAM pins (``flow/tie_share.tcl``). Hold buffers that sign-off does not need
+came from repairing hold with both corners in one session, where a divided
+clock takes the slow corner's latency up to its divider at the fast corner
+too; hold is now repaired one corner a session after the tree, global
+routing repairs no hold, and each ECO round repairs hold in sessions of one
+corner each against sign-off's extraction of the round's own database
+(``flow/hold_repair.tcl``, ``flow/eco.tcl``, ``flow/corner_session.tcl``;
+runs r11 to r17).
 
 
 Macros

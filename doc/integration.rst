@@ -259,12 +259,13 @@ Power
 =====
 
 The block has two supply nets, ``VDD`` and ``VSS``, with the SRAM array supply
-tied to ``VDD`` inside. Its supply pins are the 30 ``VDD`` and 30 ``VSS``
+tied to ``VDD`` inside. Its supply pins are the 29 ``VDD`` and 30 ``VSS``
 straps of its TopMetal1 grid, 2.2 um wide and upright, at a pitch of
-75.6 um. The ``VDD`` straps are centred at x = 61.48 + 75.6 i um and the
-``VSS`` straps at x = 23.68 + 75.6 i um (i = 0 to 29). The ``VDD`` straps run
-from y = 11.1 um to 1,527.75 um and the ``VSS`` straps from y = 10.71 um to
-1,527.34 um. They are joined to the cell rails by via stacks
+75.6 um. The ``VDD`` straps are centred at x = 61.48 + 75.6 i um (i = 0 to
+28) and the ``VSS`` straps at x = 23.68 + 75.6 i um (i = 0 to 29). The
+``VDD`` straps run from y = 11.12 um to 1,505.07 um and the ``VSS`` straps
+from y = 10.71 um to 1,504.66 um (release 2.0; release 1.4 had 30 of each,
+to y = 1,527.75 and 1,527.34 um). They are joined to the cell rails by via stacks
 and to the Metal5 straps over the SRAMs. TopMetal2 is left entirely to the
 chip, whose straps on it connect down to those pins.
 
@@ -272,8 +273,9 @@ The block's IR drop figure assumes a chip TopMetal2 grid of horizontal
 straps at the same 75.6 um pitch over the block, ``VDD`` centred at
 y = 62.74 + 75.6 k um and ``VSS`` at y = 24.94 + 75.6 k um (k = 0 to 19),
 with TopVia2 cuts wherever a chip strap crosses a block strap of the same
-net. Those 600 crossings of each net are the feed points of the sign-off
-drop analysis, and the chip's real crossings replace them once its floorplan
+net. Those crossings, 580 of ``VDD`` and 600 of ``VSS``, are the feed
+points of the sign-off drop analysis (``scripts/power_sources.py`` writes
+them from the core of ``flow/config.mk``), and the chip's real crossings replace them once its floorplan
 is known. A chip grid at a coarser pitch, or with fewer vias, raises the
 drop inside the block.
 
