@@ -275,3 +275,72 @@ asked (the root's ``dlygate4sd3`` became a ``dlygate4sd1`` and its
 needs no trim. The feed points now follow the core in ``flow/config.mk``.
 Both changes are in commit 87c917a; the ECO and sign-off ran again on
 the same routed database.
+
+Second ECO and sign-off
+=======================
+
+``make eco`` again on the same routed database with commit 87c917a's flow,
+then ``signoff run --record`` on its result and ``make -k own-checks``.
+
+::
+
+    clock trims: clk_f_leaf 0.000 clk_f_capture 0.000 clk_h -0.172 clk_q -0.081
+    eco: clk_h trimmed by -0.198 ns, clk_h_pad19529 from sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd1_1, clk_h_pad19536 from sg13g2_buf_1 to sg13g2_dlygate4sd2_1 (asked -0.172)
+    eco: clk_q trimmed by -0.081 ns, clk_q_pad19530 from sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd1_1, clk_q_pad19531 from sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1, clk_q_pad19537 from sg13g2_dlygate4sd1_1 to sg13g2_buf_4 (asked -0.081)
+
+The functional round left setup at +0.144 ns and four shift-mode hold misses
+at the slow corner (worst -0.053 ns, ``apb_pwdata[31]`` into
+``u_regs/delay``), which the shift round mended with 14 hold buffers at the
+fast corner and 1 at the slow corner. Sign-off's timing after the last
+round: setup +0.144 ns, hold +0.060 ns.
+
+Sign-off's lines, notes left out::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    ...
+    PASS  ir           2 of 2 items passed, 523 s
+    PASS  lvs          10 of 10 items passed, 556 s
+    PASS  mutants      2 of 2 items passed, 583 s
+    PASS  rtl          7 of 7 items passed, 630 s
+    PASS  drc          3 of 3 items passed, 1313 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS judith_bsf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check passed: the crossing report at both corners (1,879 pairs,
+none over the limit; excerpts ``runs/r19_crossings_slow.txt`` and
+``runs/r19_crossings_fast.txt``), the floorplan check, scan shift (4,721
+flops on 8 chains), the four-state simulation and both clock alignments.
+
+.. list-table:: Clock domains at the slow corner, after the ECO (ns)
+   :header-rows: 1
+
+   * - Domain
+     - Skew slow / fast
+     - Mean insertion (target)
+   * - ``clk_f``
+     - 0.367 / 0.159
+     - 2.723 (2.7)
+   * - ``clk_h``
+     - 0.385 / 0.228
+     - 3.185 (3.2)
+   * - ``clk_q``
+     - 0.184 / 0.110
+     - 3.214 (3.2)
+
+The worst crossing pair is ``clk_h`` to the packer capture branch:
+-0.444 ns at the slow corner and -0.201 ns at the fast corner.
+
+Final database: 47,546 standard cells (743,866 um\ :sup:`2`), 644 of them
+hold buffers; wire 2,504,655 um; static IR drop 0.128% on ``VDD`` and 0.110%
+on ``VSS``; 72.40 mW on the workload at the typical corner. Region densities
+of the final database: west column 21.6%, channel A 39.7%, channel B 48.1%,
+east column 41.7%, south band 48.8% (``make region-density``). Pictures:
+``runs/images/r19_floorplan.png`` and ``runs/images/r19_routed.png``.
+
+What was not done in r19: the flow did not run as one command from an empty
+build folder (that is the release run), and no view was written.
