@@ -9,119 +9,105 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r17_floorplan.png)
+![Placed cells by unit](runs/images/r19_floorplan.png)
 
-The picture is the final database of the record run r17 (commit 23c9ce8), drawn by
-`scripts/floorplan_image.py` (`make floorplan-image`): standard cells coloured by unit, without the power
-grid, beside the eight SRAMs in two columns of pairs facing their channels. The input column is on the west,
-the skew FIFOs, packer and APB registers on the east, and the estimator and clock root in the south band.
-The routed layout of the same database is `runs/images/r17_routed.png`.
+The picture is the final database of release 2.0's run r19, drawn by `scripts/floorplan_image.py`
+(`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
+two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
+registers on the east, and the estimator and clock root in the south band. The routed layout of the same
+database is `runs/images/r19_routed.png`.
 
 ## Targets and results
 
-Figures come from the record run r17 (`runs/r17_record.rst`): commit 23c9ce8 from a clean checkout into an
-empty build folder, `make signoff` as one command at 8 threads, which exited with status 0. Its RTL and
-constraints are those of r15 and r16, and its flow theirs but for the ECO's hold sessions, each of which now
-reads the extraction of the database it loads.
+Figures come from run r19 (`runs/r19_release_2_0.rst`), the development run of release 2.0: the flow of
+commit 87c917a at 8 threads, stage by stage in one build folder, with the record renewed from its final
+database in commit eaf1c7c. The release run r20 repeats it from an empty build folder (see Releases).
 
-| Target | Specification | Measured in r17 | Where |
+| Target | Specification | Measured in r19 | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
 | Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
-| Setup, both modes | 0 ns at every corner | +0.227 ns worst (functional, slow) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.090 ns worst (fast) | sign-off `slack` |
-| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.716 `clk_f`, 3.270 `clk_h`, 3.209 `clk_q` ns | own check `crossing-report` |
-| Skew within a domain | 0.6 ns at both corners | 0.317 / 0.543 / 0.224 ns slow, 0.197 / 0.230 / 0.116 ns fast (`clk_f` / `clk_h` / `clk_q`) | own check `crossing-report` |
-| Skew at crossing registers | 0.6 ns at both corners | 1,879 pairs; worst -0.423 ns slow, -0.205 ns fast (`clk_h` to `clk_q`) | own check `crossing-report` |
+| Setup, both modes | 0 ns at every corner | +0.144 ns worst (functional, slow) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.060 ns worst (functional, fast) | sign-off `slack` |
+| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.723 `clk_f`, 3.185 `clk_h`, 3.214 `clk_q` ns | own check `crossing-report` |
+| Skew within a domain | 0.6 ns at both corners | 0.367 / 0.385 / 0.184 ns slow, 0.159 / 0.228 / 0.110 ns fast (`clk_f` / `clk_h` / `clk_q`) | own check `crossing-report` |
+| Skew at crossing registers | 0.6 ns at both corners | 1,879 pairs; worst -0.444 ns slow, -0.201 ns fast (`clk_h` to the packer capture) | own check `crossing-report` |
 | Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | passed on the RTL and on the whole routed netlist with SDF at both corners | own checks `clock-alignment`, `clock-alignment-routed` |
-| Utilization | 56% in a 3:2 core | 56.5% placed (scan netlist) | own check `floorplan-check` |
-| Cells | about 31,000 placed | 49,879 synthesized, 56,643 standard cells final (811,157 um2), 382 of them hold buffers | sign-off `size`; *Judith-BSF floorplan*, Cells by unit (r17) |
-| Static IR drop | 3% per rail | 0.10% `VDD`, 0.16% `VSS` | sign-off `ir` |
-| Power | | 72.2 mW on the workload, typical corner | sign-off `power` |
+| Utilization | 56% in a 3:2 core | 55.9% placed (scan netlist) in a core of 2,239.68 x 1,493.10 um | own check `floorplan-check` |
+| Cells | about 31,000 placed | 40,130 synthesized, 47,546 standard cells final (743,866 um2), 644 of them hold buffers: 16,546 (53%) above the plan, see below | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
+| Die area | at most 3,526,889 um2 (release 1.4's die) | 3,425,420 um2 (2,259.84 x 1,515.78 um) | sign-off `goals` |
+| Static IR drop | 3% per rail | 0.128% `VDD`, 0.110% `VSS` | sign-off `ir` |
+| Power | | 72.40 mW on the workload, typical corner | sign-off `power` |
 | DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF PASS judith_bsf: 29 passed`, `record` included, with `signoff/pending` empty; every own check passed | `make signoff`: sign-off, full run; own checks |
+| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF PASS judith_bsf: 29 passed`, `lock` judged; every own check passed | sign-off, full run; own checks |
+
+The cell count stays 53% above the plan's 31,000. The estimator's loop, error and tracking arithmetic is the
+largest unit (11,679 cells), and the flow adds 9,700: the clock tree with its leaf pads, placement repair
+buffers, tie cells shared on the reset pins of flops without a reset and the SRAMs' unused pins, and hold
+buffers. `SKEW_DEPTH` is 6, the end of its legal range nearest the plan; the specification states the
+measured count as the planned size.
 
 ## Releases
 
+**Release 2.0** (area recovery) is the design of commit eaf1c7c: the same function and RTL but for the
+delay fields, stored at tap width, with each unit mapped against its own budget and Yosys's generic ABC pass
+(*Judith-BSF floorplan*, Synthesis), a core for 56% of the new netlist, 2.9% smaller than release 1.4's,
+and an ECO that also takes delay out of a clock branch that routing made late. Against release 1.4 (r17) it
+has 20% fewer synthesized cells (40,130 against 49,879), 16% fewer final cells (47,546 against 56,643), 8%
+less cell area and 9% less wire; setup +0.144 ns (r17 +0.227), hold +0.060 ns (r17 +0.090), 72.40 mW
+(r17 72.22). Its release run r20 (`make signoff` of commit eaf1c7c from an empty build folder, with the lock
+beside the checkout), its views and its release step are recorded in `runs/r20_release.rst` once they have
+run; until then release 1.4 stays the signed-off design.
+
 **Release 1.4** is commit 23c9ce8, run r17 (`runs/r17_record.rst`), with the record renewed from r17's
-database: the RTL, model, bench, flow, constraints and checks of that commit, and the hand-off views that
-`make views` built from r17's final database (GDS, LEF, Liberty at three corners for each mode, netlists, SPEF
-at three corners, SDC for each mode, each read back; *Judith-BSF integration notes* says how to use them and
-gives r17's figures). `make signoff` from a clean checkout printed `SIGNOFF PASS judith_bsf: 29 passed; not
-applicable: lock, frozen, rebuilt, levels, faults`, `record` included, and every own check passed. The
-release step `signoff run --release` on the same database printed the same line. **Release 1.4 is signed
-off**, and meets every target of the table above but the planned cell count. The release step leaves out the
-kit's extra DRC rules at this size; the full run in `make signoff` passed DRC with them.
+database in commit 78abac1: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, 56,643 cells.
+`make signoff` from a clean checkout printed `SIGNOFF PASS judith_bsf: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults`, `record` included, every own check passed, and the release step passed.
+To build it: `git checkout 78abac1` (the commit of 23c9ce8's design with r17's record), then
+`make signoff THREADS=8` and `make views` from an empty build folder; the flow repeats exactly at 8 threads.
+r17 ran with no lock beside its checkout, so `lock` was not applicable then.
 
-Release 1.3 was commit 5f5c85d, run r16 (`runs/r16_record.rst`): the design and databases of r15, signed off
-by `make signoff` as one command and by its release step, before the ECO change of release 1.4.
-
-Release 1.2 was commit d6ef371 with the record of commit aea3b52 (run r15, `runs/r15_record.rst`): the same
-design and databases, signed off by the release step after the record was renewed, since its own
-`make signoff` failed `record` alone.
-
-Release 1.1 was commit 15ce892 (run r13, `runs/r13_eco_hold.rst`): its release step printed SIGNOFF PASS,
-but skew within `clk_h` at the slow corner was 0.775 ns against the specification's 0.6. Release 1.0 was
-commit 342b0a0 (run r11), whose release step failed `rtl`.
+Release 1.3 was commit 5f5c85d (run r16), release 1.2 commit d6ef371 with the record of aea3b52 (run r15),
+release 1.1 commit 15ce892 (run r13, whose `clk_h` skew at the slow corner was 0.775 ns against 0.6), and
+release 1.0 commit 342b0a0 (run r11, whose release step failed `rtl`).
 
 ## Status
 
-**Area recovery (release 2.0)** is open; release 1.4 (run r17) stays the signed-off design. Only the
-synthesis diagnosis has landed (`runs/r18_synthesis_diagnosis.rst`, `make synth-diagnosis`): the flow's ABC
-scripts ignore the delay target, so per-unit targets alone change nothing; Yosys's generic ABC pass removes
-16% of the synthesized cells in about an hour of synthesis, and merges 64 register-file registers not yet
-proved safe. No new setting, `SKEW_DEPTH`, outline or floorplan has been chosen or placed yet, and the
-synthesized count (at best 40,072 in r18) is still above the 31,000 planned.
+**Area recovery (release 2.0).** The synthesis diagnosis (`runs/r18_synthesis_diagnosis.rst`,
+`make synth-diagnosis`) found that the flow's ABC scripts ignore any delay target and that Yosys's generic
+ABC pass removes 16% of the cells; its own script spent an hour in SAT sweeping, which
+`flow/abc_generic.script` leaves out (71 s). The 64 register-file registers that the pass merged were the
+delay fields' constant top bits, and the RTL now stores only the bits a clamped delay can use. The new
+plan was reviewed once before its first placement (*Judith-BSF design review*, AR-1 to AR-4): three units
+are mapped at a tighter relation than their clock's, and the region densities count the tie cells.
 
 **RTL freeze** is at commit 6b66124. Every later RTL change has its reason in `runs/`: a4d8ab5 registers the
-stripe buffer's read enables (`runs/r08_read_enables.rst`), 342b0a0 answers the review cases SR-5 (the
-tracking word is the error the interpolator leaves), SR-6 (one commit request for both divided domains) and
-the counter case (counts that never jump) (`runs/r09_review_changes.rst`), and d72e266 stores the estimator's
-anchor without its nine zero bits and the tracking word's rail bits once, which sign-off's `rtl` check
-called for (`runs/r12_record.rst`); `make estimator-equivalence` proves that this last change alters no
-output.
+stripe buffer's read enables (`runs/r08_read_enables.rst`), 342b0a0 answers the review cases SR-5, SR-6 and
+the counter case (`runs/r09_review_changes.rst`), d72e266 stores the estimator's anchor without its nine
+zero bits and the tracking word's rail bits once (`runs/r12_record.rst`; `make estimator-equivalence`
+proves that it alters no output), and e95af6d stores the column delays at tap width (`runs/r19_release_2_0.rst`;
+`make test` and sign-off's `rtl` pass).
 
-**Outline**, fixed at freeze: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, a 3:2
-rectangle (derivation in *Judith-BSF floorplan*, Outline).
-
-**Sign-off.** r16 and r17 each ran `make signoff` as one command from a clean checkout into an empty build
-folder, at 8 threads: r16 of commit 5f5c85d, r17 of commit 23c9ce8, the ECO change after it. In each,
-sign-off printed `SIGNOFF PASS judith_bsf: 29 passed; not applicable: lock, frozen, rebuilt, levels,
-faults`, in both modes at every corner, with `rtl` and `record` passing and `signoff/pending` empty, and
-every own check passed. Before them, r12, r13 and r15 each passed every check of `signoff` but `record`,
-which compares the main figures with the last run's and failed each time on a figure the run's own change had
-moved; the record was renewed from each database after its run. r15 (the clock trunk change,
-`runs/r14_clock_trunk_trial.rst`) was the first in which every own check passed: skew within `clk_h` at the
-slow corner is 0.543 ns (r13 0.775). The flow repeats exactly at 8 threads: r12 and r13 routed
-byte-identical databases, r16 repeats r15's from synthesis to the ECO's final database, and r17 r16's up to
-the ECO. Commits after 23c9ce8 change tests, scripts outside the flow and documents only.
+**Outline**: core 2,239.68 x 1,493.10 um in a die of 2,259.84 x 1,515.78 um, a 3:2 rectangle derived from
+release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- A change that moves a main figure beyond the record's tolerance (r15 failed it with 6,946 excepted
-  endpoints against 6,942) fails sign-off's `record` in its first run, until the record is renewed from
-  that run's database; a `make signoff` that passes as one command then needs a second run of the renewed
-  commit, as r16 was of r15's. r17's ECO change moved no figure that far. The record holds r17's figures.
-- The ECO repairs hold one corner a session (commit 2b8411d): 75 hold buffers in r17, 76 in r15 and r16, 96 in r13, where
-  r12's ECO added 494 and r11's 699 (of which 22 were needed). The functional round's edits can leave a
-  setup miss (-0.451 ns in r13, -0.316 ns in r15 to r17) that the slow corner's session mends with no margin
-  before the last round adds it. Up to r16 the later hold sessions of a round read an extraction that the
-  earlier sessions' changes no longer matched (608 OpenSTA warnings); since 23c9ce8 (r17) each reads its own
-  database's extraction, and none warns.
-- The detailed routing of r15 to r17 left one antenna violation (`u_buffer/net16986`, ratio 466 against 200 on a Metal2
-  run of 497 um). The flow's repair after detailed routing can only add diodes, and the router joined each of
-  them to that run through Metal3 only; the ECO mended it by splitting the net for fanout. A route-stage hook
-  that reroutes such a net below Metal5 is proposed, not tried (`runs/r15_antenna.rst`).
-- The tree stage's last latency reading lies 0.05 to 0.09 ns below a new session's on the same database,
-  and its hold repair moves `clk_q`'s source latency 0.14 ns earlier (`runs/r14_clock_trunk_trial.rst`).
-- 56,643 cells (r17) against a plan of about 31,000. Synthesis without ABC gives 49,879, the estimator a third of
-  them; synthesis settings that would shrink it would also shrink the fixed outline and were not tried.
+- Release 2.0's release run r20, its views and its release step (see Releases) are recorded only once they
+  have run.
+- The tree stage's placement estimate read `clk_h` 0.17 ns and `clk_q` 0.07 ns earlier than sign-off's
+  extraction of the routed database (r19); the ECO now trims such a branch back by swapping the pad cells
+  ahead of its root, which is a correction after routing, not a better estimate.
+- Release 2.0 has 644 hold buffers against release 1.4's 382; its tree stage's hold sessions inserted 537
+  (386 in the shift mode at the slow corner), and why was not analyzed.
+- The route-stage antenna hook proposed in r15 was not written: r19's detailed routing left no antenna
+  violation, so there was no case to act on.
+- The ECO repairs hold one corner a session. Its functional round's edits can leave a setup miss that the
+  slow corner's session mends with no margin (-0.316 ns in r15 to r17; none in r19).
 - The crossing injection delays only the first stage of each synchronizer, by at most one edge. Captures
   that a synchronized bit qualifies (the configuration snapshot, the counter bases) are taken without
-  delay and rest on the crossings' maximum delay. The `presetn` stripe of SR-6 passes on the RTL before
-  the change even with injection, since that RTL already kept the commit request on the core reset
-  (`runs/crossing_injection.rst`).
+  delay and rest on the crossings' maximum delay (`runs/crossing_injection.rst`).
 - The mutant run counts two mutants as survivors, `header_last` inverted and the control mutant
   `u_config.reload_done` never reset, since its own proof does not finish on the whole block.
   `make mutant-proofs` proves on the parts involved that neither changes an output. The second proof
@@ -129,12 +115,16 @@ the ECO. Commits after 23c9ce8 change tests, scripts outside the flow and docume
   the next.
 - The bench at `SKEW_DEPTH` 8 and 12 runs on a copy of the package with the depth changed and on small
   models of three kit cells, since Verilator does not simulate the kit's flop models correctly.
+- Sign-off's `rtl` check rests 135 of 16,769 compare points (read bits of `u_buffer`) on 20,000 random
+  cycles, not a proof.
 - The Liberty views carry no on-chip variation, the LEF no antenna areas, and there are no views of the
   capture mode; the divided-clock port arcs against `clk_f` are measured, not written by the model writer
   (*Judith-BSF integration notes*).
 - The IR drop figure assumes a chip TopMetal2 grid at the block's own strap pitch over the block.
 - The routed clock alignment leaves out the SDF timing checks, per-bit SRAM bus delays and the wires into
-  output ports; 120 cells of the database that its netlist does not hold (r17) were not looked into.
+  output ports.
+- CI time: the last measured CI run took 1,796 s against a budget of about 20 minutes; CI now runs the test
+  command and the flow through placement side by side, which has not been timed in CI yet.
 
 ## Using it
 
@@ -152,7 +142,7 @@ simulation and the clock alignment simulation in Icarus, runs the top-level benc
 12 (DR-8) and its crossing runs with random capture delay at every synchronizer (four seeds), proves that
 the `header_last` and `reload_done` mutants change no output and that the estimator equals r11's at every
 output, and runs `signoff` on the lock, the design description, the bench, coverage and the mutants. CI
-then runs `make ci-flow`, synthesis through placement with the floorplan and scan checks, and
+runs `make ci-flow` beside it: synthesis through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database.
 
 | Target | What it does |
@@ -162,6 +152,8 @@ then runs `make ci-flow`, synthesis through placement with the floorplan and sca
 | `make own-checks` | the project's own checks on the signed-off database (below) |
 | `make own-checks-negative` | each own check on a bad input made at run time; fails unless every check fails |
 | `make floorplan-image` | the picture of placed cells by unit beside the SRAMs |
+| `make region-density` | standard-cell density of each floorplan region in a placed database, by unit |
+| `make synth-diagnosis` | synthesis variants side by side, counted by unit and timed (runs r18 and r19) |
 | `make place`, `cts`, `route`, `final`, `eco` | one stage of the flow and what it needs |
 
 `signoff` is the project's sign-off. The project's own checks cover what it does not measure:
