@@ -144,8 +144,9 @@ First review
      - high
      - The skew FIFOs move to the east column beside the staging register,
        and the floorplan states each region's planned density.
-     - Region densities of run r02 (first placement) at depth 8, in
-       *Judith-BSF floorplan*. Depth 6 is not measured yet.
+     - Region densities of run r02 (first placement) at depth 8, and of
+       run r19 at depth 6 (placed and final databases, channels 36 to 48%),
+       in *Judith-BSF floorplan* and r19's record.
    * - DR-10
      - SRAM input hold is 0.94 to 1.01 ns at the slow corner and 0.38 ns at
        the fast corner, so a rising-edge address register beside the macro
@@ -156,7 +157,8 @@ First review
        beside its pin.
      - Hold at both corners on every SRAM input pin: sign-off's timing of
        run r17 at both corners and in both modes, every endpoint with hold
-       slack of +0.090 ns or more, SRAM input pins among them. That no delay
+       slack of +0.090 ns or more, SRAM input pins among them; in release
+       2.0's run r19, +0.060 ns or more. That no delay
        cell lies on those nets is not checked by any run yet.
    * - DR-11
      - With a copy of the error in each group and a rising-edge address
@@ -179,8 +181,8 @@ First review
      - Skew on the phase registers at both corners: the ``clk_f`` domain of
        run r17's crossing report (every ``clk_f`` register but the root
        dividers; 0.317 ns at the slow corner and 0.197 ns at the fast corner,
-       in the run's report excerpts). Hold on them at both corners: sign-off's timing of
-       r17. Both read the routed database after the ECO, not the tree stage.
+       in the run's report excerpts; r19: 0.367 and 0.159 ns). Hold on them
+       at both corners: sign-off's timing of r17 and r19. Both read the routed database after the ECO, not the tree stage.
        Also ``+test=clocks`` with the phase outputs in the alignment check,
        and the clock alignment simulation of ``bsf_clock_gen``.
    * - DR-13
