@@ -259,3 +259,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - not run
      - 670,406 (A) to 572,782 (E2)
      - r18 synthesis diagnosis
+   * - r19 release 2.0 development run
+     - e95af6d (flow 87c917a, record eaf1c7c)
+     - ECO, full sign-off, SIGNOFF PASS
+     - +0.144 (all)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 743,866
+     - r19 release 2.0 development run
