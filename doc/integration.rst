@@ -8,9 +8,11 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Measured figures come from release 1.4, which is run r17 (commit 23c9ce8).
-They were taken from its final database, from the views that ``make views``
-wrote from that database and from its sign-off results.
+Measured figures come from release 2.0's run r19 (the flow of commit 87c917a,
+the record of eaf1c7c), which its release run r20 repeats from an empty
+build folder; release 1.4's were those of run r17 (commit 23c9ce8).
+They were taken from its final database and from its sign-off results; the
+views are those that ``make views`` writes from the release run's database.
 
 
 Outline and pins
@@ -85,16 +87,16 @@ port between the two blocks like a path inside one tree.
      - Mean insertion at fast (ns)
    * - ``clk_f``
      - 2.70
-     - 2.716
-     - 1.190
+     - 2.723
+     - 1.185
    * - ``clk_h``
      - 3.20
-     - 3.270
-     - 1.400
+     - 3.185
+     - 1.375
    * - ``clk_q``
      - 3.20
-     - 3.209
-     - 1.353
+     - 3.214
+     - 1.380
 
 Insertion counts from the ``clk_f`` port to the register and SRAM clock pins,
 and the divided clocks include their divider. Each Liberty model also gives
@@ -284,7 +286,7 @@ chip's supply to any cell. The drop inside the block, measured from its
 TopMetal1 pins, and the drop of the chip's grid down to those pins add. The
 3% is therefore shared out. The block takes at most 1%, and the chip's bumps,
 package and grid get the other 2% at every block supply pin. The block's own
-figure is 0.101% on ``VDD`` and 0.157% on ``VSS`` (release run r17).
+figure is 0.128% on ``VDD`` and 0.110% on ``VSS`` (run r19).
 The chip may use whatever part of the block's share the block leaves,
 provided the two drops together stay within 3% at every pin.
 
@@ -370,8 +372,8 @@ Scan has eight chains, stitched by placement, between ``scan_in[7:0]`` and
 reset synchronizers bypassed. In the functional mode both are held at 0.
 Falling-edge flops lead their chains. A chain that passes from one clock tree
 to another gets a lockup latch, and no chain ends on the first stage of a
-synchronizer. In the release run r17 the chains are 594 or 595 flops long
-(4,753 flops), with 3 lockup latches.
+synchronizer. In run r19 the chains are 590 or 591 flops long (4,721 flops), with
+3 lockup latches.
 
 The shift mode has its own constraints and views. Test control drives every
 data input and samples every output on ``scan_clk`` with 0 to 8 ns outside
