@@ -342,5 +342,8 @@ of the final database: west column 21.6%, channel A 39.7%, channel B 48.1%,
 east column 41.7%, south band 48.8% (``make region-density``). Pictures:
 ``runs/images/r19_floorplan.png`` and ``runs/images/r19_routed.png``.
 
+``make own-checks-negative`` on r19's placed and final databases, with the
+changed clock report: every own check failed on its bad input.
+
 What was not done in r19: the flow did not run as one command from an empty
 build folder (that is the release run), and no view was written.
