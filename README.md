@@ -123,8 +123,10 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 - The IR drop figure assumes a chip TopMetal2 grid at the block's own strap pitch over the block.
 - The routed clock alignment leaves out the SDF timing checks, per-bit SRAM bus delays and the wires into
   output ports.
-- CI time: the last measured CI run took 1,796 s against a budget of about 20 minutes; CI now runs the test
-  command and the flow through placement side by side, which has not been timed in CI yet.
+- CI time: the last CI run on record took 1,796 s against a budget of about 20 minutes, with the test command
+  and the flow through placement one after the other. They now run side by side: `.ci/run` in a clean clone
+  of commit 27991cc with an empty `HOME` took 410 s on the build machine, beside the release run, and
+  passed. CI itself has not run it yet.
 
 ## Using it
 
