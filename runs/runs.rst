@@ -269,3 +269,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 743,866
      - r19 release 2.0 development run
+   * - r20 release run, release 2.0
+     - e95af6d (commit eaf1c7c)
+     - full ``make signoff`` from an empty build folder, SIGNOFF PASS
+     - +0.144 (all)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 743,866
+     - r20 release run

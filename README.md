@@ -11,7 +11,7 @@ with OpenROAD-flow-scripts.
 
 ![Placed cells by unit](runs/images/r19_floorplan.png)
 
-The picture is the final database of release 2.0's run r19, drawn by `scripts/floorplan_image.py`
+The picture is the final database of release 2.0 (runs r19 and r20, byte-identical), drawn by `scripts/floorplan_image.py`
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
 registers on the east, and the estimator and clock root in the south band. The routed layout of the same
@@ -19,11 +19,11 @@ database is `runs/images/r19_routed.png`.
 
 ## Targets and results
 
-Figures come from run r19 (`runs/r19_release_2_0.rst`), the development run of release 2.0: the flow of
-commit 87c917a at 8 threads, stage by stage in one build folder, with the record renewed from its final
-database in commit eaf1c7c. The release run r20 repeats it from an empty build folder (see Releases).
+Figures come from the release run r20 (`runs/r20_release.rst`): commit eaf1c7c from a clean checkout into an
+empty build folder, with the lock beside it, `make signoff` as one command at 8 threads, which exited with
+status 0. Its final database is byte-identical to that of the development run r19 (`runs/r19_release_2_0.rst`).
 
-| Target | Specification | Measured in r19 | Where |
+| Target | Specification | Measured in r20 | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
 | Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
@@ -40,7 +40,7 @@ database in commit eaf1c7c. The release run r20 repeats it from an empty build f
 | Power | | 72.40 mW on the workload, typical corner | sign-off `power` |
 | DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF PASS judith_bsf: 29 passed`, `lock` judged; every own check passed | sign-off, full run; own checks |
+| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF PASS judith_bsf: 30 passed`, `lock` and `record` included; every own check passed; release step passed | `make signoff`: sign-off, full run; own checks |
 
 The cell count stays 53% above the plan's 31,000. The estimator's loop, error and tracking arithmetic is the
 largest unit (11,679 cells), and the flow adds 9,700: the clock tree with its leaf pads, placement repair
@@ -56,11 +56,17 @@ delay fields, stored at tap width, with each unit mapped against its own budget 
 and an ECO that also takes delay out of a clock branch that routing made late. Against release 1.4 (r17) it
 has 20% fewer synthesized cells (40,130 against 49,879), 16% fewer final cells (47,546 against 56,643), 8%
 less cell area and 9% less wire; setup +0.144 ns (r17 +0.227), hold +0.060 ns (r17 +0.090), 72.40 mW
-(r17 72.22). Its release run r20 (`make signoff` of commit eaf1c7c from an empty build folder, with the lock
-beside the checkout), its views and its release step are recorded in `runs/r20_release.rst` once they have
-run; until then release 1.4 stays the signed-off design.
+(r17 72.22). `make signoff` of commit eaf1c7c from a clean checkout into an empty build folder, with the
+lock beside it (run r20, `runs/r20_release.rst`), printed `SIGNOFF PASS judith_bsf: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`, `lock` and `record` included, and every own check passed.
+`make views` wrote and read back every view of r20's database (GDS, LEF of 2,259.84 x 1,515.78 um, Liberty
+at three corners for each mode, netlists, SPEF at three corners, SDC for each mode), and the release step
+`signoff run --release` printed the same line. **Release 2.0 is signed off** and replaces release 1.4. It
+meets every target of the table above but the planned cell count; the release step leaves out the kit's
+extra DRC rules at this size, and the full run passed DRC with them. Commits after eaf1c7c change documents
+only.
 
-**Release 1.4** is commit 23c9ce8, run r17 (`runs/r17_record.rst`), with the record renewed from r17's
+**Release 1.4** was commit 23c9ce8, run r17 (`runs/r17_record.rst`), with the record renewed from r17's
 database in commit 78abac1: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, 56,643 cells.
 `make signoff` from a clean checkout printed `SIGNOFF PASS judith_bsf: 29 passed; not applicable: lock,
 frozen, rebuilt, levels, faults`, `record` included, every own check passed, and the release step passed.
@@ -94,8 +100,6 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- Release 2.0's release run r20, its views and its release step (see Releases) are recorded only once they
-  have run.
 - The tree stage's placement estimate read `clk_h` 0.17 ns and `clk_q` 0.07 ns earlier than sign-off's
   extraction of the routed database (r19); the ECO now trims such a branch back by swapping the pad cells
   ahead of its root, which is a correction after routing, not a better estimate.
