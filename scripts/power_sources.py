@@ -18,8 +18,9 @@ CONFIG = pathlib.Path(__file__).resolve().parent.parent / "flow" / "config.mk"
 
 def core():
     values = {}
+    text = CONFIG.read_text()
     for name in ("CORE_WIDTH", "CORE_HEIGHT", "CORE_MARGIN_X", "CORE_MARGIN_Y"):
-        found = re.search(rf"^export {name} = ([0-9.]+)$", CONFIG.read_text(), re.M)
+        found = re.search(rf"^export {name} = ([0-9.]+)$", text, re.M)
         if not found:
             raise SystemExit(f"power_sources: no {name} in {CONFIG}")
         values[name] = float(found.group(1))

@@ -64,7 +64,7 @@ at three corners for each mode, netlists, SPEF at three corners, SDC for each mo
 `signoff run --release` printed the same line. **Release 2.0 is signed off** and replaces release 1.4. It
 meets every target of the table above but the planned cell count; the release step leaves out the kit's
 extra DRC rules at this size, and the full run passed DRC with them. Commits after eaf1c7c change documents
-only.
+and one script outside the flow (`scripts/power_sources.py`, whose output is unchanged) only.
 
 **Release 1.4** was commit 23c9ce8, run r17 (`runs/r17_record.rst`), with the record renewed from r17's
 database in commit 78abac1: core 2,272.32 x 1,515.78 um in a die of 2,292.48 x 1,538.46 um, 56,643 cells.
