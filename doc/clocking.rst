@@ -341,6 +341,93 @@ APB and ``irq``               ``pclk``   8.0                  11.400
 ============================  =========  ===================  =============
 
 
+Clock gates
+===========
+
+The banks listed in *Judith-BSF specification*, section Power, take their
+clock through ``bsf_clock_gate``, a wrapper around the kit's test-enabled
+gate ``sg13g2_slgcp_1``. Its latch is open while the clock is low, so the
+enable must settle before the rising edge, and the gated clock is the input
+clock ANDed with the latched enable. The test enable of every gate is
+``scan_en``, so every gated register takes every ``scan_clk`` edge in the
+shift mode. There are 253 gates: 91 on ``pclk``, 63 on ``clk_q``, 83 on ``clk_h``
+and 16 on the packer's ``clk_f`` capture branch.
+
+=====================  =========  ===================================
+Enable                 Clock      Launched by
+=====================  =========  ===================================
+Register write         ``pclk``   APB inputs and ``apb_pready``
+Commit start           ``pclk``   APB inputs and the commit handshake
+Epoch changed          ``pclk``   ``bsf_sync2`` output and its copy
+Request edge           ``clk_q``  ``bsf_sync2`` output and the acknowledge
+``clk_q`` apply        ``clk_q``  estimator state and the frame toggle
+``clk_h`` apply        ``clk_h``  stripe buffer sequencer
+Second entry load      ``clk_h``  ``bm_valid`` and the skid buffer state
+Overhead slot          ``clk_h``  stripe buffer sequencer and slot tags
+Stripe start           ``clk_h``  stripe open flag and its packer copy
+Capture phase          ``clk_f``  replica divider
+=====================  =========  ===================================
+
+No gate sits on a divider, a phase register, a reset synchronizer, a
+synchronizer stage or an SRAM clock. Every gated register has an
+asynchronous reset or none, so a reset of one domain clears it with its gate
+closed. A gate whose registers have a reset is also open while that reset is
+asserted, so they take the reset at every clock edge as well, like the
+ungated registers. Without this, a simulation in which the synchronized reset
+starts low gives the gated registers no reset edge at all (the register test
+read ``MARGINS`` as 0). The frame underrun count's clear at an overhead slot
+is part of its enable.
+
+Gates in the trees
+------------------
+
+Each gate drives at most eight registers through a leaf buffer of its own
+(``sg13g2_buf_8``), since the gate's single drive strength cannot reach eight
+registers spread over 80 um within the clock slew limit. The tree stage places
+the gate and its leaf buffer in the middle of the registers. The tree builder
+treats the gate's clock pin as a register and hangs it on one of its leaf
+buffers, so after the tree each gate is moved up two levels of the builder's
+tree, where the gate and its leaf buffer take the place of two tree
+buffers, and a tree buffer left without loads is removed. A clock buffer
+that then drives more than eight loads has them split behind buffers of its
+own. The leaf balancing that follows treats a gate's leaf buffer like any
+leaf: an early gate's registers get a leaf buffer with delay cells below the
+gate, which only toggle while the gate is open. The insertion targets, the
+skew limit and the crossing limit count the gates and every cell below them.
+The capture payload's gates hang on the capture branch, whose root padding
+takes up their delay.
+
+Enable timing
+-------------
+
+A gate's clock pin arrives one tree level earlier than its registers' clock
+pins, so its enable has about a gate delay less than a register's data. Every
+enable comes from a register of the same clock (the register write and commit
+enables also from the APB inputs, which have 8.0 ns of the 20 ns ``pclk``
+period outside the block, and the second-entry load from ``bm_valid``, with
+4.5 ns of 11.364 ns). The gating check is a setup and hold check like any
+other in sign-off, in both modes and at both corners. The enable's hold is
+against the same rising edge at the gate's clock pin, which arrives before the
+launching register's clock in most cases, so hold at the gate is easy.
+
+In the shift mode ``scan_en`` is held at 1 by case analysis. OpenSTA still
+passes the gated clock through ``sg13g2_slgcp_1`` with its test enable held
+at 1 (checked on a two-flop netlist with OpenSTA 3.1.0), so the flow's shift
+sessions time the gated registers like the others. It passes no edge once
+the enable is held constant too, so the shift constraints hold only
+``scan_mode`` and ``scan_en``, never an enable.
+
+Simulation
+----------
+
+The gate's latch is unknown until the clock's first low phase. The benches
+start every clock low, so each latch has taken its enable before the first
+rising edge. In RTL simulation the kit cell's model stands for the gate, and
+the gated clock changes in the same time step as its input clock, before any
+register updates, so a register behind a gate samples the same values as one
+on the free clock.
+
+
 Test mode
 =========
 

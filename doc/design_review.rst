@@ -431,10 +431,13 @@ faults were shown.
 Mutants that change no output
 =============================
 
-Two mutants that the mutant run draws change no output under any input.
-The run's own proof does not finish on the whole block, so the run counts
-them as survivors, and they are listed here with a proof instead of a
-test.
+Mutants that the mutant run draws and that change no output under any
+input are listed here with a proof instead of a test, since the run's own
+proof does not finish on the whole block and counts them as survivors.
+Release 2.0 had two, ``u_buffer.header_last`` inverted and
+``u_config.reload_done`` never reset. In release 3.0 the header fields are a
+gated bank without a hold path, the run no longer draws the first (run r21),
+and its proof is retired with the hold path it was about.
 
 .. list-table::
    :header-rows: 1
@@ -443,22 +446,6 @@ test.
    * - Mutant
      - Why no output changes
      - Proof
-   * - ``u_buffer.header_last`` inverted
-     - The mutant reads the inverted register everywhere, its own hold path
-       included, so the register toggles in every cycle outside an overhead
-       slot and shows its loaded value again after an even number of cycles.
-       Its one reader, the packer's header word, takes it when the overhead
-       slot reaches the packer four cycles after the load, and no other
-       overhead slot comes in between. After the final slot the enable still
-       holds the value that ended the stripe, because ``config_apply_h`` stays
-       low from the last row slot until the sequencer is idle, so the next
-       stripe's first overhead slot comes four cycles after the final one at
-       the earliest.
-     - ``sby -f tests/formal/header_last_mutant.sby``. Task ``proof``,
-       k-induction on the stripe buffer with the enable loaded only on
-       ``config_apply_h``, passes. Task ``free_enable``, the same check
-       with the enable free in every cycle, must fail, and fails at step
-       265, where a stripe restarts three cycles after its final slot.
    * - ``u_config.reload_done`` never reset (configuration port)
      - ``reload_done`` feeds only the ``pclk`` synchronizer ``u_sync_reload``,
        which ``rst_n`` clears together with the core. The mutant differs only
@@ -493,3 +480,104 @@ test.
        ``COMMIT`` read after a core reset alone gives busy in the design
        only. Task ``difference`` must fail too, and fails at step 10, where
        the mutant's value has reached the register file.
+
+
+Release 3.0 review
+==================
+
+Release 3.0 gates the clocks of the configuration and status banks
+(*Judith-BSF specification*, Power, and *Judith-BSF clocking*, Clock gates).
+The plan (the gating list, the gates in the trees, the enable timing and the
+scan mode) was checked once before its first placement, from the
+requirements and the plan alone, with small OpenSTA and Icarus runs of the
+kit's gate. The gate's clock-to-output delay at the slow corner is 0.224 to
+0.355 ns with eight scan flops and 0 to 30 fF of wire, its enable setup time
+0.189 ns, and its hold time -0.071 ns (slow) and -0.027 ns (fast). Enable
+setup held with at least 5.77 ns to spare (the second-entry load from
+``bm_valid``) before logic, hold at the gate with +0.20 ns, and the crossings
+with a gate at either end kept at least 0.41 ns of the 0.6 ns limit in the
+arrivals of release 2.0. OpenSTA passes the gated clock with the test enable
+held at 1 as long as the enable is not held constant too. Eight faults were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - A gate's eight flops are chosen by logic, not by place, and the kit's
+       gate has one drive strength. Eight scan flops allow about 10.7 fF of
+       wire within the 0.150 ns clock slew limit at the typical corner; eight
+       skid-entry bits beside their pins span about 80 um (16 fF, 0.167 ns).
+     - high
+     - Each gate gets a leaf buffer (``sg13g2_buf_8``) at the middle of its
+       registers, so the gate drives one short net.
+     - Sign-off ``clocks`` and ``electrical`` of the release run
+   * - CG-2
+     - Moving a gate up its tree adds a load to the net it moves onto, and
+       the Liberty fanout limit of 8 binds clock nets: eight leaf buffers
+       and three gates make eleven.
+     - medium
+     - After the gates move, every clock buffer over the limit has its loads
+       split behind buffers of its own (all buffer sizes, not only the
+       strongest), and leaf balancing runs after the split.
+     - The tree stage's log (gates moved, buffers split) and sign-off
+       ``electrical``
+   * - CG-3
+     - The packer's capture payload was left ungated for "about 0.25 mW",
+       but 128 flops at 176 MHz closed half the time save about 0.49 mW, and
+       its late branch already carries 0.375 ns of padding, more than the
+       gate's excess over a leaf buffer.
+     - medium
+     - The payload is gated, 16 gates on the capture branch, enabled by the
+       capture phase from the replica divider. The branch root's padding
+       takes up the gate's delay.
+     - Sign-off ``power``, the crossing report's ``clk_h`` to capture class
+       at both corners
+   * - CG-4
+     - The frame number and the frame underrun count share gates with an OR
+       of their load conditions, so the frame number takes edges in underrun
+       slots and would change unless its next value holds it.
+     - low
+     - No change: the shared next value keeps the frame number in underrun
+       slots and the header's frame number is 0 in a stripe's first slot
+       whatever the register holds.
+     - The bench's ``flow`` and ``workload`` runs (every link word against
+       the model, underruns included)
+   * - CG-5
+     - A bus that drives a commit write while ``presetn`` is low starts a
+       commit, since the commit handshake belongs to ``rst_n``: the snapshot
+       gate opens and the core loads what the snapshot holds.
+     - low
+     - Not changed in this release, which changes no function. The same
+       commit happened in release 2.0 without gates. An APB master holds
+       ``psel`` low in reset, and *Judith-BSF interface* (Access) now says
+       so.
+     - Listed as open in the README
+   * - CG-6
+     - The crossing report pairs launch and capture registers, so the 154
+       pairs from the frame toggle into ``config_q`` become paths into 20
+       gate enables and drop out of the report.
+     - low
+     - The report takes each gate's clock pin as a capture point of the
+       crossings into its enable.
+     - ``make crossing-report`` at both corners
+   * - CG-7
+     - The help's warning: OpenSTA passes no edge through a gate whose test
+       enable and enable are both held constant, and the flow's shift
+       sessions would leave its registers untimed.
+     - low
+     - The shift constraints hold no enable constant (``scan_mode`` and
+       ``scan_en`` only), which the plan now says.
+     - Sign-off ``constrained`` in the shift mode
+   * - CG-8
+     - The specification's Units section still said that the block has no
+       clock gate, and its list of wrappers left out ``bsf_clock_gate``.
+     - low
+     - Units section corrected.
+     - This document set

@@ -497,7 +497,9 @@ wait state. In the first access cycle (``apb_psel`` and ``apb_penable`` high)
 the read data is registered, and ``apb_pready`` rises in the second access
 cycle, so a transfer takes three ``pclk`` cycles from its setup phase. A write
 changes its register at the edge that ends the first access cycle. The address
-is decoded on ``apb_paddr[11:2]``, and bits 1 and 0 are ignored.
+is decoded on ``apb_paddr[11:2]``, and bits 1 and 0 are ignored. The master
+must hold ``apb_psel`` low while ``presetn`` is low, as an APB master in reset
+does.
 
 An address outside the map returns ``apb_pslverr`` 1 with ``apb_pready``, reads
 0 and ignores a write. A write to a read-only register is ignored without an

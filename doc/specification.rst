@@ -111,10 +111,10 @@ Units
      - ``clk_q``, ``clk_h``
      - Commit handshake, pending, staged and running configuration of both core domains
 
-SRAMs, clock muxes and synchronizers are used only through their wrapper
-modules (``bsf_sram_2p512x32``, ``bsf_clock_mux``, ``bsf_sync2`` and
-``bsf_reset_sync``), which instantiate kit cells. The block has no clock
-gate.
+SRAMs, clock muxes, clock gates and synchronizers are used only through
+their wrapper modules (``bsf_sram_2p512x32``, ``bsf_clock_mux``,
+``bsf_clock_gate``, ``bsf_sync2`` and ``bsf_reset_sync``), which instantiate
+kit cells.
 
 
 Stripe buffer
@@ -405,6 +405,110 @@ that the flow adds (the clock tree, repair and hold buffers and shared tie
 cells, 9,700) make up most of the difference. The sign-off size check's
 limit is 62,000 cells.
 
+
+Power
+=====
+
+Release 2.0 draws 72.40 mW on the sign-off workload at the typical corner
+(run r20). Every enabled register there took every clock edge and held its
+value through a feedback multiplexer, and the clock network and the flops'
+clock pins made up about a third of the total (*r21 power baseline*). Most
+configuration and status registers load only on a write, a commit, an apply
+or a stripe start, so release 3.0 gates their clocks.
+
+A bank is one group of registers with one clock and one load condition. Every
+bank of eight or more flops whose enable is low in at least half of the
+workload's cycles is gated, except the one named below. The duty is the share
+of its clock's edges with the enable high, from run r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 14 32
+
+   * - Bank
+     - Flops
+     - Clock
+     - Duty
+     - Enable
+   * - Register file, one bank a register
+     - 330
+     - ``pclk``
+     - 0.06% each
+     - A write to the register's address
+   * - Snapshot
+     - 331
+     - ``pclk``
+     - 0.12%
+     - Commit start
+   * - Counts at the stripe start, ``pclk`` copies
+     - 32
+     - ``pclk``
+     - 0.06%
+     - Synchronized epoch changed
+   * - Pending configuration
+     - 331
+     - ``clk_q``
+     - 0.20%
+     - Synchronized request edge
+   * - Running ``clk_q`` configuration
+     - 154
+     - ``clk_q``
+     - 23.9%
+     - ``clk_q`` apply
+   * - Running ``clk_h`` configuration and ``clk_q`` stage
+     - 331
+     - ``clk_h``
+     - 23.7%
+     - ``clk_h`` apply
+   * - Second skid-buffer entry
+     - 128
+     - ``clk_h``
+     - 0.03%
+     - Row accepted while the head is held
+   * - Skew FIFO taps
+     - 96
+     - ``clk_h``
+     - 0.33%
+     - Overhead slot
+   * - Header and trailer fields
+     - 38
+     - ``clk_h``
+     - 0.33%
+     - Overhead slot
+   * - Frame number and underrun count
+     - 24
+     - ``clk_h``
+     - 0.33%
+     - Overhead slot, or an underrun slot below 255
+   * - Counts at the stripe start
+     - 32
+     - ``clk_h``
+     - 0.03%
+     - Stripe start
+   * - Packer capture payload
+     - 128
+     - ``clk_f``
+     - 49.8%
+     - Capture phase
+
+The estimator's anchor (39 flops on ``clk_q``, duty 23.5%) is left ungated.
+It saves about 0.06 mW, and the estimator is proven equal to release r11's
+by a single-clock formal model, which a gate inside it would take away.
+
+Each gate drives at most eight flops, the Liberty fanout limit, so a bank has
+one gate for every eight flops, all on the bank's enable. *Judith-BSF
+clocking*, section Clock gates, gives their timing and their place in the
+trees.
+
+The release's power target is 68.0 mW on the same workload at the typical
+corner. The flops of the gated banks draw 4.86 mW in release 2.0, and the
+packer's capture payload, gated after the plan's review (CG-3 in *Judith-BSF
+design review*), is not counted. With the gates the flops take an edge only
+while their enable is high, which leaves 0.37 mW (the two running
+configurations at their duty of about 24%), so 4.49 mW comes off, and
+72.40 - 4.49 = 67.91 mW. The gates take the place of about as many leaf
+buffers as there are gates, and the saving on the tree above them is not
+counted, so the target rounds up to 68.0 mW.
 
 Link packer
 ===========
