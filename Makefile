@@ -39,7 +39,6 @@ crossing-injection-negative:
 
 # Mutants that the design review lists as changing no output
 mutant-proofs:
-	sby -f tests/formal/header_last_mutant.sby --prefix build/formal/header_last_mutant
 	tests/formal/make_reload_done_mutant.sh build/formal/bsf_config_port_mutant.sv
 	RELOAD_DONE_MUTANT=build/formal/bsf_config_port_mutant.sv \
 	  sby -j 2 -f tests/formal/reload_done_mutant.sby --prefix build/formal/reload_done_mutant
@@ -93,7 +92,8 @@ floorplan:
 place:
 	$(ORFS) place
 
-# The tree stage repairs setup only. Hold is repaired on its database one
+# The tree stage repairs setup only. The trees' scan clock inputs are then
+# padded to one shift-mode mean (flow/scan_clock_balance.tcl). Hold is repaired on its database one
 # corner a session, slow then fast, where each divided clock carries its own
 # corner's latency, in the functional and then the shift constraints; the
 # stamp marks a tree database already repaired.
@@ -102,6 +102,9 @@ HOLD_LOGS := build/flow/logs/ihp-sg13g2/judith_bsf/base
 cts:
 	$(ORFS) cts
 	if [ ! -e $(CTS_HOLD_STAMP) ] || [ $(RESULTS)/4_cts.odb -nt $(CTS_HOLD_STAMP) ]; then \
+		BALANCE_INPUT=$(RESULTS)/4_cts.odb BALANCE_OUTPUT=$(RESULTS)/4_cts.odb \
+			openroad -threads $(THREADS) -exit -no_init flow/scan_clock_balance.tcl \
+			> $(HOLD_LOGS)/4_2_scan_clock.log 2>&1 || exit 1; \
 		for mode in func shift; do for corner in slow fast; do \
 			HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_INPUT=$(RESULTS)/4_cts.odb HOLD_OUTPUT=$(RESULTS)/4_cts.odb \
 			HOLD_SLACK_MARGIN=$(CTS_HOLD_MARGIN) \

@@ -5,6 +5,7 @@
     "rtl/bsf_sync2.sv",
     "rtl/bsf_reset_sync.sv",
     "rtl/bsf_clock_mux.sv",
+    "rtl/bsf_clock_gate.sv",
     "rtl/bsf_clock_gen.sv",
     "rtl/bsf_config_port.sv",
     "rtl/bsf_apb_regs.sv",

@@ -436,7 +436,7 @@ input are listed here with a proof instead of a test, since the run's own
 proof does not finish on the whole block and counts them as survivors.
 Release 2.0 had two, ``u_buffer.header_last`` inverted and
 ``u_config.reload_done`` never reset. In release 3.0 the header fields are a
-gated bank without a hold path, the run no longer draws the first (run r21),
+gated bank without a hold path, the run no longer draws the first (run r22),
 and its proof is retired with the hold path it was about.
 
 .. list-table::

@@ -11,6 +11,7 @@ module bsf_apb_regs
   input  logic         pclk,
   input  logic         reset_n,
   input  logic         core_reset_n,
+  input  logic         test_enable,
   input  logic [11:0]  apb_paddr,
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -68,6 +69,7 @@ module bsf_apb_regs
   logic write_strobe;
   logic mapped;
   logic [31:0] read_value;
+  logic epoch_changed;
 
   logic enable;
   logic [4:1] irq_enable;
@@ -80,9 +82,14 @@ module bsf_apb_regs
   logic [GAIN_WIDTH-1:0] gain_i;
   logic [9:0] start_margin;
   logic [9:0] back_margin;
+  logic [19:0] margins;
   logic [23:0] stripe_rows;
   logic [3:0][8:0] offset;
+  logic [35:0] offset_bits;
+  logic [17:0] offset_write;
   logic [31:0][DELAY_WIDTH-1:0] delay;
+  logic [32*DELAY_WIDTH-1:0] delay_bits;
+  logic [8*DELAY_WIDTH-1:0] delay_write;
 
   logic acknowledge_synced;
   logic reload_done_synced;
@@ -169,15 +176,50 @@ module bsf_apb_regs
       epoch_seen <= 1'b0;
       underrun_total_held <= '0;
       frame_total_held <= '0;
-      underrun_base_held <= '0;
-      frame_base_held <= '0;
     end else begin
       epoch_seen <= epoch_synced;
       underrun_total_held <= underrun_total;
       frame_total_held <= frame_total;
-      if (epoch_synced != epoch_seen) begin
-        underrun_base_held <= underrun_base;
-        frame_base_held <= frame_base;
+    end
+  end
+
+  assign epoch_changed = epoch_synced != epoch_seen;
+
+  // Bases, clocked only when the epoch changes
+  for (genvar i = 0; i < 2; i++) begin : g_underrun_base_gate
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     (epoch_changed || !core_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        underrun_base_held[8*i +: 8] <= '0;
+      end else begin
+        underrun_base_held[8*i +: 8] <= underrun_base[8*i +: 8];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_frame_base_gate
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     (epoch_changed || !core_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        frame_base_held[8*i +: 8] <= '0;
+      end else begin
+        frame_base_held[8*i +: 8] <= frame_base[8*i +: 8];
       end
     end
   end
@@ -239,53 +281,247 @@ module bsf_apb_regs
   end
 
   // Register file
+  // Each register is clocked only by a write to its own address, through one
+  // gate for every eight flops (the fanout limit). The enable and interrupt
+  // enable bits are too few to gate.
   always_ff @(posedge pclk or negedge reset_n) begin
     if (!reset_n) begin
       enable <= 1'b0;
       irq_enable <= '0;
-      stripe_start <= '0;
-      step <= '0;
-      row_pitch <= '0;
-      rows_per_count <= '0;
-      gain_p <= '0;
-      gain_i <= '0;
-      start_margin <= START_MARGIN_DEFAULT;
-      back_margin <= BACK_MARGIN_DEFAULT;
-      stripe_rows <= '0;
-      offset <= '0;
-      delay <= '0;
-    end else if (write_strobe) begin
-      case (word_address)
-        ADDRESS_CTRL: enable <= apb_pwdata[0];
-        ADDRESS_IRQ_ENABLE: irq_enable <= apb_pwdata[4:1];
-        ADDRESS_STRIPE_START: stripe_start <= apb_pwdata;
-        ADDRESS_STEP: step <= apb_pwdata;
-        ADDRESS_ROW_PITCH: row_pitch <= apb_pwdata;
-        ADDRESS_ROWS_PER_COUNT: rows_per_count <= apb_pwdata[ROWS_PER_COUNT_WIDTH-1:0];
-        ADDRESS_GAIN_P: gain_p <= apb_pwdata[GAIN_WIDTH-1:0];
-        ADDRESS_GAIN_I: gain_i <= apb_pwdata[GAIN_WIDTH-1:0];
-        ADDRESS_MARGINS: begin
-          start_margin <= apb_pwdata[9:0];
-          back_margin <= apb_pwdata[25:16];
+    end else if (write_strobe && word_address == ADDRESS_CTRL) begin
+      enable <= apb_pwdata[0];
+    end else if (write_strobe && word_address == ADDRESS_IRQ_ENABLE) begin
+      irq_enable <= apb_pwdata[4:1];
+    end
+  end
+
+  for (genvar i = 0; i < (32 + 7) / 8; i++) begin : g_stripe_start_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (32 - LOW < 8) ? 32 - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == ADDRESS_STRIPE_START) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        stripe_start[LOW +: WIDTH] <= '0;
+      end else begin
+        stripe_start[LOW +: WIDTH] <= apb_pwdata[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < (32 + 7) / 8; i++) begin : g_step_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (32 - LOW < 8) ? 32 - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == ADDRESS_STEP) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        step[LOW +: WIDTH] <= '0;
+      end else begin
+        step[LOW +: WIDTH] <= apb_pwdata[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < (32 + 7) / 8; i++) begin : g_row_pitch_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (32 - LOW < 8) ? 32 - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == ADDRESS_ROW_PITCH) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        row_pitch[LOW +: WIDTH] <= '0;
+      end else begin
+        row_pitch[LOW +: WIDTH] <= apb_pwdata[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < (ROWS_PER_COUNT_WIDTH + 7) / 8; i++) begin : g_rows_per_count_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (ROWS_PER_COUNT_WIDTH - LOW < 8) ? ROWS_PER_COUNT_WIDTH - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == ADDRESS_ROWS_PER_COUNT) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        rows_per_count[LOW +: WIDTH] <= '0;
+      end else begin
+        rows_per_count[LOW +: WIDTH] <= apb_pwdata[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < (GAIN_WIDTH + 7) / 8; i++) begin : g_gain_p_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (GAIN_WIDTH - LOW < 8) ? GAIN_WIDTH - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == ADDRESS_GAIN_P) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        gain_p[LOW +: WIDTH] <= '0;
+      end else begin
+        gain_p[LOW +: WIDTH] <= apb_pwdata[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < (GAIN_WIDTH + 7) / 8; i++) begin : g_gain_i_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (GAIN_WIDTH - LOW < 8) ? GAIN_WIDTH - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == ADDRESS_GAIN_I) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        gain_i[LOW +: WIDTH] <= '0;
+      end else begin
+        gain_i[LOW +: WIDTH] <= apb_pwdata[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < (24 + 7) / 8; i++) begin : g_stripe_rows_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (24 - LOW < 8) ? 24 - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == ADDRESS_STRIPE_ROWS) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        stripe_rows[LOW +: WIDTH] <= '0;
+      end else begin
+        stripe_rows[LOW +: WIDTH] <= apb_pwdata[LOW +: WIDTH];
+      end
+    end
+  end
+
+  // Margins, start in the low half of the word and back in the high half
+  for (genvar i = 0; i < 3; i++) begin : g_margins_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (20 - LOW < 8) ? 20 - LOW : 8;
+    logic [19:0] write_value;
+    logic [19:0] reset_value;
+    logic clk_gated;
+
+    assign write_value = {apb_pwdata[25:16], apb_pwdata[9:0]};
+    assign reset_value = {BACK_MARGIN_DEFAULT, START_MARGIN_DEFAULT};
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == ADDRESS_MARGINS) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        margins[LOW +: WIDTH] <= reset_value[LOW +: WIDTH];
+      end else begin
+        margins[LOW +: WIDTH] <= write_value[LOW +: WIDTH];
+      end
+    end
+  end
+
+  assign start_margin = margins[9:0];
+  assign back_margin = margins[19:10];
+
+  // Offsets, two to a word, three gates a word
+  assign offset_write = {apb_pwdata[24:16], apb_pwdata[8:0]};
+
+  for (genvar i = 0; i < 6; i++) begin : g_offset_gate
+    localparam int WORD = i / 3;
+    localparam int LOW = 8 * (i % 3);
+    localparam int WIDTH = (18 - LOW < 8) ? 18 - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     ((write_strobe && word_address == (WORD == 0 ? ADDRESS_OFFSET01 : ADDRESS_OFFSET23)) || !reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge reset_n) begin
+      if (!reset_n) begin
+        offset_bits[18*WORD + LOW +: WIDTH] <= '0;
+      end else begin
+        offset_bits[18*WORD + LOW +: WIDTH] <= offset_write[LOW +: WIDTH];
+      end
+    end
+  end
+
+  assign offset = offset_bits;
+
+  // Delays, eight to a word, clamped to the deepest tap
+  for (genvar k = 0; k < 8; k++) begin : g_delay_write
+    assign delay_write[DELAY_WIDTH*k +: DELAY_WIDTH] = DELAY_WIDTH'((apb_pwdata[4*k +: 4] > DELAY_LIMIT) ? DELAY_LIMIT : apb_pwdata[4*k +: 4]);
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_delay_word
+    for (genvar i = 0; i < DELAY_WIDTH; i++) begin : g_delay_gate
+      logic clk_gated;
+
+      bsf_clock_gate u_gate (
+        .clk        (pclk),
+        .enable     ((write_strobe && word_address == ADDRESS_DELAY0 + 12'(4 * word)) || !reset_n),
+        .test_enable(test_enable),
+        .clk_gated  (clk_gated)
+      );
+
+      always_ff @(posedge clk_gated or negedge reset_n) begin
+        if (!reset_n) begin
+          delay_bits[8*DELAY_WIDTH*word + 8*i +: 8] <= '0;
+        end else begin
+          delay_bits[8*DELAY_WIDTH*word + 8*i +: 8] <= delay_write[8*i +: 8];
         end
-        ADDRESS_STRIPE_ROWS: stripe_rows <= apb_pwdata[23:0];
-        ADDRESS_OFFSET01: begin
-          offset[0] <= apb_pwdata[8:0];
-          offset[1] <= apb_pwdata[24:16];
-        end
-        ADDRESS_OFFSET23: begin
-          offset[2] <= apb_pwdata[8:0];
-          offset[3] <= apb_pwdata[24:16];
-        end
-        ADDRESS_DELAY0, ADDRESS_DELAY1, ADDRESS_DELAY2, ADDRESS_DELAY3: begin
-          for (int k = 0; k < 8; k++) begin
-            delay[{apb_paddr[3:2], 3'(k)}] <=
-                DELAY_WIDTH'((apb_pwdata[4*k +: 4] > DELAY_LIMIT) ? DELAY_LIMIT : apb_pwdata[4*k +: 4]);
-          end
-        end
-        default: begin
-        end
-      endcase
+      end
     end
   end
 
@@ -312,21 +548,46 @@ module bsf_apb_regs
     end
   end
 
+  assign delay = delay_bits;
+
   // The snapshot has no reset because a presetn must leave the committed configuration in place
-  always_ff @(posedge pclk) begin
-    if (commit_start) begin
-      snapshot_h.enable <= enable;
-      snapshot_h.offset <= offset;
-      snapshot_h.delay <= delay;
-      snapshot_h.start_margin <= start_margin;
-      snapshot_h.back_margin <= back_margin;
-      snapshot_h.stripe_rows <= stripe_rows;
-      snapshot_q.stripe_start <= stripe_start;
-      snapshot_q.step <= step;
-      snapshot_q.row_pitch <= row_pitch;
-      snapshot_q.rows_per_count <= rows_per_count;
-      snapshot_q.gain_p <= gain_p;
-      snapshot_q.gain_i <= gain_i;
+  for (genvar i = 0; i < ($bits(config_h_t) + 7) / 8; i++) begin : g_snapshot_h_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = ($bits(config_h_t) - LOW < 8) ? $bits(config_h_t) - LOW : 8;
+    config_h_t write_value;
+    logic clk_gated;
+
+    assign write_value = {enable, offset, delay, start_margin, back_margin, stripe_rows};
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     (commit_start),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated) begin
+      snapshot_h[LOW +: WIDTH] <= write_value[LOW +: WIDTH];
+    end
+  end
+
+  for (genvar i = 0; i < ($bits(config_q_t) + 7) / 8; i++) begin : g_snapshot_q_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = ($bits(config_q_t) - LOW < 8) ? $bits(config_q_t) - LOW : 8;
+    config_q_t write_value;
+    logic clk_gated;
+
+    assign write_value = {stripe_start, step, row_pitch, rows_per_count, gain_p, gain_i};
+
+    bsf_clock_gate u_gate (
+      .clk        (pclk),
+      .enable     (commit_start),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated) begin
+      snapshot_q[LOW +: WIDTH] <= write_value[LOW +: WIDTH];
     end
   end
 

@@ -7,6 +7,7 @@
 module bsf_bitmap_in (
   input  logic         clk_h,
   input  logic         clk_h_reset_n,
+  input  logic         test_enable,
   input  logic [127:0] bm_data,
   input  logic         bm_valid,
   output logic         bm_ready,
@@ -20,6 +21,7 @@ module bsf_bitmap_in (
   logic accept;
   logic second_valid;
   logic [127:0] second_data;
+  logic second_load;
   logic head_valid_next;
   logic second_valid_next;
   logic [23:0] stripe_limit;
@@ -66,8 +68,23 @@ module bsf_bitmap_in (
     end else if (accept & (~row_valid | write_go)) begin
       row_data <= bm_data;
     end
-    if (accept & row_valid & ~write_go & ~second_valid) begin
-      second_data <= bm_data;
+  end
+
+  // The second entry fills only when the head is held, so its clock is gated
+  assign second_load = accept & row_valid & ~write_go & ~second_valid;
+
+  for (genvar i = 0; i < 16; i++) begin : g_second_data_gate
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_h),
+      .enable     (second_load),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated) begin
+      second_data[8*i +: 8] <= bm_data[8*i +: 8];
     end
   end
 

@@ -13,6 +13,7 @@ module bsf_config_port
   input  logic      clk_h_reset_n,
   input  logic      clk_q,
   input  logic      clk_q_reset_n,
+  input  logic      test_enable,
   input  logic      request,
   input  logic      reload,
   input  config_h_t snapshot_h,
@@ -53,33 +54,115 @@ module bsf_config_port
     end
   end
 
+  // Every configuration register is clocked only when it loads, through one
+  // gate for every eight flops
   // The snapshot is held stable by the handshake while the request is high
-  always_ff @(posedge clk_q or negedge clk_q_reset_n) begin
-    if (!clk_q_reset_n) begin
-      pending_h <= CONFIG_H_DEFAULT;
-      pending_q <= CONFIG_Q_DEFAULT;
-    end else if (load) begin
-      pending_h <= reload ? (snapshot_h & CONFIG_H_RELOAD_MASK) : snapshot_h;
-      pending_q <= snapshot_q;
+  for (genvar i = 0; i < ($bits(config_h_t) + 7) / 8; i++) begin : g_pending_h_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = ($bits(config_h_t) - LOW < 8) ? $bits(config_h_t) - LOW : 8;
+    config_h_t load_value;
+    logic clk_gated;
+
+    assign load_value = reload ? (snapshot_h & CONFIG_H_RELOAD_MASK) : snapshot_h;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_q),
+      .enable     (load || !clk_q_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_q_reset_n) begin
+      if (!clk_q_reset_n) begin
+        pending_h[LOW +: WIDTH] <= CONFIG_H_DEFAULT[LOW +: WIDTH];
+      end else begin
+        pending_h[LOW +: WIDTH] <= load_value[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ($bits(config_q_t) + 7) / 8; i++) begin : g_pending_q_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = ($bits(config_q_t) - LOW < 8) ? $bits(config_q_t) - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_q),
+      .enable     (load || !clk_q_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_q_reset_n) begin
+      if (!clk_q_reset_n) begin
+        pending_q[LOW +: WIDTH] <= CONFIG_Q_DEFAULT[LOW +: WIDTH];
+      end else begin
+        pending_q[LOW +: WIDTH] <= snapshot_q[LOW +: WIDTH];
+      end
     end
   end
 
   // clk_h part, and the clk_q part taken at the same apply
-  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
-    if (!clk_h_reset_n) begin
-      config_h <= CONFIG_H_DEFAULT;
-      staged_q <= CONFIG_Q_DEFAULT;
-    end else if (apply_h) begin
-      config_h <= pending_h;
-      staged_q <= pending_q;
+  for (genvar i = 0; i < ($bits(config_h_t) + 7) / 8; i++) begin : g_config_h_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = ($bits(config_h_t) - LOW < 8) ? $bits(config_h_t) - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_h),
+      .enable     (apply_h || !clk_h_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_h_reset_n) begin
+      if (!clk_h_reset_n) begin
+        config_h[LOW +: WIDTH] <= CONFIG_H_DEFAULT[LOW +: WIDTH];
+      end else begin
+        config_h[LOW +: WIDTH] <= pending_h[LOW +: WIDTH];
+      end
     end
   end
 
-  always_ff @(posedge clk_q or negedge clk_q_reset_n) begin
-    if (!clk_q_reset_n) begin
-      config_q <= CONFIG_Q_DEFAULT;
-    end else if (apply_q) begin
-      config_q <= staged_q;
+  for (genvar i = 0; i < ($bits(config_q_t) + 7) / 8; i++) begin : g_staged_q_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = ($bits(config_q_t) - LOW < 8) ? $bits(config_q_t) - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_h),
+      .enable     (apply_h || !clk_h_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_h_reset_n) begin
+      if (!clk_h_reset_n) begin
+        staged_q[LOW +: WIDTH] <= CONFIG_Q_DEFAULT[LOW +: WIDTH];
+      end else begin
+        staged_q[LOW +: WIDTH] <= pending_q[LOW +: WIDTH];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ($bits(config_q_t) + 7) / 8; i++) begin : g_config_q_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = ($bits(config_q_t) - LOW < 8) ? $bits(config_q_t) - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_q),
+      .enable     (apply_q || !clk_q_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_q_reset_n) begin
+      if (!clk_q_reset_n) begin
+        config_q[LOW +: WIDTH] <= CONFIG_Q_DEFAULT[LOW +: WIDTH];
+      end else begin
+        config_q[LOW +: WIDTH] <= staged_q[LOW +: WIDTH];
+      end
     end
   end
 

@@ -9,6 +9,7 @@ module bsf_link_packer
 (
   input  logic        clk_h,
   input  logic        clk_h_reset_n,
+  input  logic        test_enable,
   input  logic        clk_f,
   input  logic        clk_f_reset_n,
   input  link_slot_t  slot,
@@ -65,6 +66,9 @@ module bsf_link_packer
   logic [15:0] frame_number;
   logic [15:0] header_number;
   logic [7:0] frame_underruns;
+  logic frame_load;
+  logic [23:0] frame_fields;
+  logic [23:0] frame_fields_next;
   logic [15:0] underrun_count;
   logic [15:0] underrun_count_next;
   logic [15:0] underrun_total;
@@ -104,17 +108,30 @@ module bsf_link_packer
   assign trailer_word = {LINK_SYNC, TYPE_TRAILER, frame_underruns, slot.flags, 4'h0, 32'h0};
   assign header_word = {LINK_SYNC, slot.last ? TYPE_END : TYPE_FRAME, header_number, slot.stamp};
 
-  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
-    if (!clk_h_reset_n) begin
-      frame_number <= '0;
-      frame_underruns <= '0;
-    end else if (slot.valid && slot.overhead) begin
-      frame_number <= header_number + 16'd1;
-      frame_underruns <= '0;
-    end else if (slot.valid && slot.underrun && frame_underruns != 8'hFF) begin
-      frame_underruns <= frame_underruns + 8'd1;
+  // Frame counts, clocked only by overhead and underrun slots
+  assign frame_load = slot.valid && (slot.overhead || (slot.underrun && frame_underruns != 8'hFF));
+  assign frame_fields_next = slot.overhead ? {header_number + 16'd1, 8'd0} : {frame_number, frame_underruns + 8'd1};
+
+  for (genvar i = 0; i < 3; i++) begin : g_frame_gate
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_h),
+      .enable     (frame_load || !clk_h_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_h_reset_n) begin
+      if (!clk_h_reset_n) begin
+        frame_fields[8*i +: 8] <= '0;
+      end else begin
+        frame_fields[8*i +: 8] <= frame_fields_next[8*i +: 8];
+      end
     end
   end
+
+  assign {frame_number, frame_underruns} = frame_fields;
 
   // Staging register
   always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
@@ -171,15 +188,51 @@ module bsf_link_packer
     end
   end
 
+  // Stripe bases, clocked only at a stripe start
+  for (genvar i = 0; i < 2; i++) begin : g_underrun_base_gate
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_h),
+      .enable     (stripe_begin || !clk_h_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_h_reset_n) begin
+      if (!clk_h_reset_n) begin
+        underrun_base[8*i +: 8] <= '0;
+      end else begin
+        underrun_base[8*i +: 8] <= underrun_total[8*i +: 8];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_frame_base_gate
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_h),
+      .enable     (stripe_begin || !clk_h_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_h_reset_n) begin
+      if (!clk_h_reset_n) begin
+        frame_base[8*i +: 8] <= '0;
+      end else begin
+        frame_base[8*i +: 8] <= frame_total[8*i +: 8];
+      end
+    end
+  end
+
+  // The epoch toggles, so it takes every edge
   always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
     if (!clk_h_reset_n) begin
       stripe_epoch <= 1'b0;
-      underrun_base <= '0;
-      frame_base <= '0;
     end else if (stripe_begin) begin
       stripe_epoch <= ~stripe_epoch;
-      underrun_base <= underrun_total;
-      frame_base <= frame_total;
     end
   end
 
@@ -198,9 +251,19 @@ module bsf_link_packer
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (capture_phase) begin
-      captured_payload <= staged_payload;
+  // The payload takes its clock through gates, open on every second clk_f edge
+  for (genvar i = 0; i < 16; i++) begin : g_captured_gate
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_f),
+      .enable     (capture_phase),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated) begin
+      captured_payload[8*i +: 8] <= staged_payload[8*i +: 8];
     end
   end
 

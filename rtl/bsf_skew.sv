@@ -7,6 +7,7 @@ module bsf_skew #(
   parameter int SKEW_DEPTH = bsf_pkg::SKEW_DEPTH
 ) (
   input  logic                clk_h,
+  input  logic                test_enable,
   input  logic                shift,
   input  logic                load,
   input  logic                clear,
@@ -22,6 +23,8 @@ module bsf_skew #(
   logic [SKEW_DEPTH-1:0][127:0] stage;
   logic [SKEW_DEPTH-1:0] filled;
   logic [127:0] tap_row;
+  logic [32*TAP_WIDTH-1:0] taps;
+  logic [32*TAP_WIDTH-1:0] delay_bits;
 
   // Shift registers
   always_ff @(posedge clk_h) begin
@@ -42,16 +45,30 @@ module bsf_skew #(
   end
 
   // Column taps
+  // Taps load only in the overhead slot, so they take their clock through a
+  // gate for every eight flops.
+  for (genvar i = 0; i < 4 * TAP_WIDTH; i++) begin : g_tap_gate
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_h),
+      .enable     (load),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated) begin
+      taps[8*i +: 8] <= delay_bits[8*i +: 8];
+    end
+  end
+
   // The delays arrive clamped to SKEW_DEPTH - 1, so every tap names an existing stage.
   for (genvar column = 0; column < 32; column++) begin : g_column
     logic [TAP_WIDTH-1:0] tap;
     logic [4*SKEW_DEPTH-1:0] history;
 
-    always_ff @(posedge clk_h) begin
-      if (load) begin
-        tap <= delay[column][TAP_WIDTH-1:0];
-      end
-    end
+    assign delay_bits[TAP_WIDTH*column +: TAP_WIDTH] = delay[column][TAP_WIDTH-1:0];
+    assign tap = taps[TAP_WIDTH*column +: TAP_WIDTH];
 
     for (genvar k = 0; k < SKEW_DEPTH; k++) begin : g_stage
       assign history[4*k +: 4] = stage[k][4*column +: 4];

@@ -10,6 +10,7 @@ module bsf_stripe_buffer
 (
   input  logic                  clk_h,
   input  logic                  clk_h_reset_n,
+  input  logic                  test_enable,
   input  stage_error_t          stage_error,
   input  logic                  enable,
   input  logic [3:0][8:0]       offset,
@@ -98,6 +99,8 @@ module bsf_stripe_buffer
   logic header_last;
   logic [3:0] header_flags;
   logic [31:0] header_stamp;
+  logic [37:0] header_fields;
+  logic [37:0] header_load;
   logic [4:1] tag_valid;
   logic [4:1] tag_overhead;
   logic [4:1] tag_underrun;
@@ -324,19 +327,31 @@ module bsf_stripe_buffer
   // Header and trailer fields
   // Taken in the overhead slot and held for the whole frame, so they are still valid when the slot
   // reaches the link four cycles later.
-  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
-    if (!clk_h_reset_n) begin
-      header_first <= 1'b0;
-      header_last <= 1'b0;
-      header_flags <= 4'd0;
-      header_stamp <= 32'd0;
-    end else if (slot_overhead) begin
-      header_first <= stripe_first;
-      header_last <= state == STATE_FINAL;
-      header_flags <= {err_sat, stale, late_start, underrun};
-      header_stamp <= error_stamp;
+  // Their clock is gated, since they load only in the overhead slot.
+  assign header_load = {error_stamp, err_sat, stale, late_start, underrun, state == STATE_FINAL, stripe_first};
+
+  for (genvar i = 0; i < 5; i++) begin : g_header_gate
+    localparam int LOW = 8 * i;
+    localparam int WIDTH = (38 - LOW < 8) ? 38 - LOW : 8;
+    logic clk_gated;
+
+    bsf_clock_gate u_gate (
+      .clk        (clk_h),
+      .enable     (slot_overhead || !clk_h_reset_n),
+      .test_enable(test_enable),
+      .clk_gated  (clk_gated)
+    );
+
+    always_ff @(posedge clk_gated or negedge clk_h_reset_n) begin
+      if (!clk_h_reset_n) begin
+        header_fields[LOW +: WIDTH] <= '0;
+      end else begin
+        header_fields[LOW +: WIDTH] <= header_load[LOW +: WIDTH];
+      end
     end
   end
+
+  assign {header_stamp, header_flags, header_last, header_first} = header_fields;
 
   // Slot tags, one stage per pipeline stage of the groups
   always_ff @(posedge clk_h or negedge clk_h_reset_n) begin

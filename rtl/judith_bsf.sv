@@ -119,6 +119,7 @@ module judith_bsf
     .pclk               (pclk_tree),
     .reset_n            (pclk_reset_n),
     .core_reset_n       (pclk_core_reset_n),
+    .test_enable        (scan_en),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
@@ -148,6 +149,7 @@ module judith_bsf
     .clk_h_reset_n(clk_h_reset_n),
     .clk_q        (clk_q),
     .clk_q_reset_n(clk_q_reset_n),
+    .test_enable  (scan_en),
     .request      (config_request),
     .reload       (config_reload),
     .snapshot_h   (snapshot_h),
@@ -179,6 +181,7 @@ module judith_bsf
   bsf_bitmap_in u_bitmap (
     .clk_h           (clk_h),
     .clk_h_reset_n   (clk_h_reset_n),
+    .test_enable     (scan_en),
     .bm_data         (bm_data),
     .bm_valid        (bm_valid),
     .bm_ready        (bm_ready),
@@ -192,6 +195,7 @@ module judith_bsf
   bsf_stripe_buffer u_buffer (
     .clk_h           (clk_h),
     .clk_h_reset_n   (clk_h_reset_n),
+    .test_enable     (scan_en),
     .stage_error     (stage_error),
     .enable          (config_h.enable),
     .offset          (config_h.offset),
@@ -288,20 +292,22 @@ module judith_bsf
   );
 
   bsf_skew u_skew (
-    .clk_h    (clk_h),
-    .shift    (skew_shift),
-    .load     (skew_load),
-    .clear    (skew_clear),
-    .delay    (config_h.delay),
-    .lane_dose(lane_dose),
-    .slot_in  (slot_tags),
-    .slot_out (link_slot)
+    .clk_h      (clk_h),
+    .test_enable(scan_en),
+    .shift      (skew_shift),
+    .load       (skew_load),
+    .clear      (skew_clear),
+    .delay      (config_h.delay),
+    .lane_dose  (lane_dose),
+    .slot_in    (slot_tags),
+    .slot_out   (link_slot)
   );
 
   // Link
   bsf_link_packer u_packer (
     .clk_h              (clk_h),
     .clk_h_reset_n      (clk_h_reset_n),
+    .test_enable        (scan_en),
     .clk_f              (clk_f_tree),
     .clk_f_reset_n      (clk_f_reset_n),
     .slot               (link_slot),

@@ -71,6 +71,19 @@ foreach domain {clk_f clk_h clk_q} {
 }
 close $channel
 
+# Clock gates, which the bench holds open so that every register takes every edge
+set gate_table [open $::env(CLOCK_GATES_OUTPUT) w]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    regsub -all {\\(.)} [$inst getName] {\1} name
+    puts $gate_table $name
+    incr gates
+  }
+}
+close $gate_table
+puts "clock pins: clock gates $gates"
+
 dict for {key count} $counts {
   puts "clock pins: $key $count"
 }

@@ -39,6 +39,7 @@ module reload_done_mutant_copy
   input  logic         clk_q_reset_n,
   input  logic         pclk_reset_n,
   input  logic         pclk_core_reset_n,
+  input  logic         scan_en,
   input  logic [11:0]  apb_paddr,
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -75,6 +76,7 @@ module reload_done_mutant_copy
     .pclk               (pclk),
     .reset_n            (pclk_reset_n),
     .core_reset_n       (pclk_core_reset_n),
+    .test_enable        (scan_en),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
@@ -120,6 +122,7 @@ module reload_done_mutant_copy
       .clk_h_reset_n(clk_h_reset_n),
       .clk_q        (clk_q),
       .clk_q_reset_n(clk_q_reset_n),
+      .test_enable  (scan_en),
       .request      (request),
       .reload       (reload),
       .snapshot_h   (snapshot_h),
@@ -137,6 +140,7 @@ module reload_done_mutant_copy
       .clk_h_reset_n(clk_h_reset_n),
       .clk_q        (clk_q),
       .clk_q_reset_n(clk_q_reset_n),
+      .test_enable  (scan_en),
       .request      (request),
       .reload       (reload),
       .snapshot_h   (snapshot_h),
@@ -154,9 +158,10 @@ endmodule
 
 // Both copies take the same free inputs and share the reset synchronizers of bsf_clock_gen, which the
 // mutant does not touch. clk_h, clk_q and pclk are free in every step, so any order of their edges is
-// covered, and so are any assertion and release of rst_n and presetn and any scan_mode. The task control
-// proves that COMMIT's busy bit and the request and reload registers are equal in every step. The task
-// outputs assumes that, and proves every output and every other register pair equal by k-induction.
+// covered, and so are any assertion and release of rst_n and presetn and any scan_mode and scan_en. The
+// task control proves that COMMIT's busy bit and the request and reload registers are equal in every
+// step. The task outputs assumes that, and proves every output and every other register pair equal by
+// k-induction.
 module reload_done_mutant_env
   import bsf_pkg::*;
 (
@@ -167,6 +172,7 @@ module reload_done_mutant_env
   input logic         separate_rst_n,
   input logic         presetn,
   input logic         scan_mode,
+  input logic         scan_en,
   input logic [11:0]  apb_paddr,
   input logic         apb_psel,
   input logic         apb_penable,
@@ -248,6 +254,7 @@ module reload_done_mutant_env
     .clk_q_reset_n      (clk_q_reset_n),
     .pclk_reset_n       (pclk_reset_n),
     .pclk_core_reset_n  (pclk_core_reset_n),
+    .scan_en            (scan_en),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
@@ -281,6 +288,7 @@ module reload_done_mutant_env
     .clk_q_reset_n      (clk_q_reset_n),
     .pclk_reset_n       (pclk_reset_n),
     .pclk_core_reset_n  (pclk_core_reset_n),
+    .scan_en            (scan_en),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),

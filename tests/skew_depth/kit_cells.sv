@@ -39,3 +39,22 @@ module sg13g2_mux2_2 (
   assign X = S ? A1 : A0;
 
 endmodule
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
