@@ -19,7 +19,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
-	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report clean
+	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count power-groups power-idle bank-duty clean
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence
@@ -271,6 +271,24 @@ region-density:
 
 scan-shift:
 	scripts/scan_shift_sim.sh $(ECO)/6_final.v build/scan
+
+# Power by group and unit on sign-off's workload activity, and idle power
+# (enabled with no stripe, and held in reset) from short netlist runs, both at
+# the typical corner; bank duty is release 2.0's, from its own RTL (run r21)
+POWER_ODB ?= $(ECO)/6_final.odb
+POWER_SIGNOFF ?= build/signoff/judith_bsf
+power-groups:
+	POWER_ODB=$(POWER_ODB) POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=build/power/signoff \
+		openroad -no_splash -no_init -threads 4 -exit scripts/power_groups.tcl
+power-idle:
+	tests/power/run_idle_power.sh $(POWER_ODB) $(POWER_SIGNOFF) build/power/idle
+bank-duty:
+	THREADS=$(THREADS) tests/power/run_bank_duty.sh build/power/bank_duty
+
+# Hold buffers by mode and corner: the tree stage's sessions and the ECO's
+HOLD_COUNT_RUN ?= build/flow
+hold-count:
+	HOLD_COUNT_RUN=$(HOLD_COUNT_RUN) openroad -exit -no_init -threads 1 scripts/hold_buffer_count.tcl
 
 # Divided clocks against clk_f at the register clock pins of the routed
 # netlist, with SDF delays of each corner; both corners run before a miss fails
