@@ -300,11 +300,22 @@ beside them. Each region has a tree of its own, fed from the branch root by a
 repeater beside the root and one every 600 um after it, which keeps the root
 within the fanout limit of 8 and makes each trunk a chain of two-pin nets.
 After the tree, a clock buffer that drives more than eight loads has them
-split behind buffers of its own, early leaves are delayed into a window of
-0.25 ns below the latest (leaves short by less than 0.10 ns are left), and
-each branch root is padded to its target from the placement estimate.
+split behind buffers of its own, and the ``clk_h`` regions are padded ahead of
+their region buffers to the mean of the latest region, so that one region
+whose tree came out a level deeper does not set the window for every leaf of
+the others. Early leaves are then delayed into a window of 0.25 ns below the
+latest (leaves short by less than 0.10 ns are left), and each branch root is
+padded to its target from the placement estimate.
 
-That estimate takes clock wires at 0.75 ohm/um and 0.175 fF/um, the values
+The leaf window is judged with the tree builder's own wire values, whose
+spread at the tree stage of r19 matched its routed skew (0.364 against
+0.367 ns on ``clk_h``). The branch means are judged with two classes of clock
+wire fitted to r19's routed insertion delay: the tree builder's root nets,
+which take a non-default rule, at 0.65 ohm/um and 0.120 fF/um, and every other
+clock net, mostly on Metal2 and Metal3 with a via at each pin, at 1.8 ohm/um
+and 0.160 fF/um. With one value for both, the tree stage read r19's ``clk_h``
+0.08 ns early and ``clk_f`` 0.06 ns late, and the ECO had to trim ``clk_h``.
+The tree builder itself takes clock wires at 0.75 ohm/um and 0.175 fF/um, the values
 that sign-off's slow extraction reads on the routed ``clk_h`` trunk of run
 r12, which the router takes up to Metal3 to Metal5; the platform's 2.49 ohm/um
 is about Metal2. The trunk's nets are marked as clock nets, since the buffers
@@ -386,16 +397,19 @@ Each gate drives at most eight registers through a leaf buffer of its own
 registers spread over 80 um within the clock slew limit. The tree stage places
 the gate and its leaf buffer in the middle of the registers. The tree builder
 treats the gate's clock pin as a register and hangs it on one of its leaf
-buffers, so after the tree each gate is moved up two levels of the builder's
-tree, where the gate and its leaf buffer take the place of two tree
-buffers, and a tree buffer left without loads is removed. A clock buffer
-that then drives more than eight loads has them split behind buffers of its
-own. The leaf balancing that follows treats a gate's leaf buffer like any
-leaf: an early gate's registers get a leaf buffer with delay cells below the
-gate, which only toggle while the gate is open. The insertion targets, the
-skew limit and the crossing limit count the gates and every cell below them.
-The capture payload's gates hang on the capture branch, whose root padding
-takes up their delay.
+buffers, which would leave the gated registers a gate and a leaf buffer later
+than their neighbours. After the tree each gate therefore takes its clock
+from the root net of its tree instead, through a feed buffer
+(``sg13g2_buf_16``) shared by at most eight gates near each other, and a tree
+buffer left without loads is removed. A feed, a gate and its leaf buffer take
+about as long as the builder's three or four levels. A clock buffer that
+then drives more than eight loads has them split behind buffers of its own.
+The leaf balancing that follows treats a gate's leaf buffer like any leaf:
+an early gate's registers get a leaf buffer with delay cells below the gate,
+which only toggle while the gate is open. The insertion targets, the skew
+limit and the crossing limit count the gates and every cell below them. The
+capture payload's gates hang on the capture branch, whose root padding takes
+up their delay.
 
 Enable timing
 -------------

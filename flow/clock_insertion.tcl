@@ -208,8 +208,40 @@ set branches [list clk_f_leaf $clk_f_leaf_pins $leaf_target \
 # Leaf balancing
 # Leaves far from the root, or behind a macro, come late. The earlier ones
 # get delay cells ahead of their leaf buffer, so the skew of a domain stays
-# within the window.
+# within the window. Skew is judged with the tree builder's own wire values,
+# whose spread at the tree stage matched the routed skew of r19 (0.364
+# against 0.367 ns on clk_h); the fitted values below serve the means.
 set window $::env(CLOCK_LEAF_WINDOW)
+estimate_parasitics -placement
+
+# clk_h regions to one mean
+# A region whose tree came out a level deeper, or behind a fanout split,
+# would set the window for every leaf of the other regions (r22's trees: 255
+# of 522 clk_h leaves padded). The earlier regions are padded ahead of their
+# region buffer instead, a few cells for a whole region.
+set region_pins [dict create]
+sta::find_timing 0
+foreach pin [all_registers -clock clk_h -clock_pins] {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  foreach path_pin [$path pins] {
+    if {[regexp {^(clk_h_region[0-9]+)/A$} [get_full_name $path_pin] -> region]} {
+      dict lappend region_pins $region $pin
+      break
+    }
+  }
+}
+set latest 0.0
+dict for {region pins} $region_pins {
+  set latest [expr {max($latest, [lindex [::latency_range $pins] 2])}]
+}
+dict for {region pins} $region_pins {
+  lassign [::pad_branch clk_h_region $pins $region/A $latest 2] start end count
+  puts [format "clock region  %-18s %5d sinks, mean latency %.3f -> %.3f ns with %d cells" $region [llength $pins] \
+    $start $end $count]
+}
 foreach {branch pins target} $branches {
   ::balance_leaves $branch $pins $window
 }
@@ -219,17 +251,12 @@ foreach {branch pins target} $branches {
 # have no wire parasitics until they are estimated again, so a second pass
 # follows.
 foreach pass {1 2} {
-  estimate_parasitics -placement
+  ::estimate_clock_parasitics
   foreach {branch pins target} $branches {
-    set root_buffer [get_cells -hierarchical *${branch}_root*]
-    set load_pin [get_full_name [get_pins -of_objects $root_buffer -filter "direction == input"]]
-    while {1} {
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] \
-        -filter "direction == output"]]
-      if {![string match *${branch}_pad* [get_full_name $driver]]} {
-        break
-      }
-      set load_pin [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
+    lassign [::branch_root $branch] root_pin arrival pads
+    set load_pin [get_full_name $root_pin]
+    if {[llength $pads]} {
+      set load_pin [[lindex $pads end] getName]/A
     }
     lassign [::pad_branch $branch $pins $load_pin $target 2] start end count
     lassign [::latency_range $pins] least most mean
@@ -237,7 +264,7 @@ foreach pass {1 2} {
       $branch [llength $pins] $start $end $target $count $least $most]
   }
 }
-estimate_parasitics -placement
+::estimate_clock_parasitics
 foreach {branch pins target} $branches {
   lassign [::latency_range $pins] least most mean
   puts [format "clock branch  %-14s %5d sinks, mean latency %.3f ns (target %.3f), %.3f to %.3f ns" \

@@ -52,7 +52,7 @@ proc ::split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set buffers 0
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_buf_16"] -filter "direction == output"] {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_buf_*"] -filter "direction == output"] {
     set net [get_nets -of_objects $pin]
     if {$net eq ""} {
       continue
@@ -79,4 +79,58 @@ proc ::split_clock_fanout {limit} {
     puts [format "clock repair: %s drove %d loads, now %d buffers" [get_full_name $net] [llength $loads] [llength $groups]]
   }
   puts "clock repair: $buffers buffers for fanout"
+}
+
+# Branch root and the pad cells ahead of it
+# The tree stage pads a branch between its clock mux and its root buffer,
+# and the ECO trims those pads. Returns the root buffer's input pin, its
+# slow arrival in seconds, and the pad cells ahead of it, nearest first.
+proc ::branch_root {branch} {
+  set block [ord::get_db_block]
+  set root_pin [get_pins -of_objects [get_cells -hierarchical *${branch}_root*] -filter "direction == input"]
+  sta::find_timing 0
+  set arrival [[sta::vertex_worst_arrival_path_rf [lindex [$root_pin vertices] 0] rise max] arrival]
+  set pads {}
+  set load_pin [get_full_name $root_pin]
+  while {1} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] \
+      -filter "direction == output"]]
+    if {![string match *${branch}_pad* [get_full_name $driver]]} {
+      break
+    }
+    lappend pads [$block findInst [get_full_name $driver]]
+    set load_pin [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
+  }
+  return [list $root_pin $arrival $pads]
+}
+
+# Clock gates onto their tree's root
+# The gates left the builder's nets before the tree (flow/clock_tree.tcl),
+# and each now takes its clock from the root net of its tree through a feed
+# buffer shared by at most eight gates near each other. The feed, the gate
+# and its leaf buffer take about as long as the builder's three or four
+# levels, and the balancing that follows delays early gated registers below
+# their gate, where the delay cells toggle only while the gate is open.
+proc ::feed_clock_gates {} {
+  set feeds 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set loads_of [dict create]
+  dict for {name root} $::gate_roots {
+    set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
+    connect_pin [get_nets $root] $pin
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    dict lappend loads_of $root [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  # Buffers go in only with the parasitics estimated again after the moves
+  estimate_parasitics -placement
+  dict for {root loads} $loads_of {
+    foreach group [::load_groups $loads 8] {
+      insert_buffer -buffer_cell sg13g2_buf_16 -net $root -load_pins [lmap load $group {lindex $load 0}] \
+        -location [::load_centre $group] -buffer_name clock_gate_feed -net_name clock_gate_feed_net
+      incr feeds
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock repair: %d clock gates on %d feed buffers from %d tree roots" \
+    [dict size $::gate_roots] $feeds [dict size $loads_of]]
 }

@@ -54,7 +54,7 @@ foreach iterm [$root_net getITerms] {
     continue
   }
   set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
-  if {[string match u_packer/captured_* $name]} {
+  if {[string match u_packer/captured_* $name] || [string match u_packer/g_captured_gate* $name]} {
     lappend capture_pins $pin
   } else {
     lappend leaf_pins $pin
@@ -219,6 +219,51 @@ foreach name [concat [dict values $root_buffers] $region_cells] {
       $net setSigType CLOCK
     }
   }
+}
+
+# Clock gates by their registers
+# A gate drives at most eight registers, but its one drive strength cannot
+# reach them all within the clock slew limit when they lie far apart. Each
+# gate gets a leaf buffer, and both stand in the middle of the registers.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  # A scan lockup latch on the gated clock stays on the gate
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match scan_lockup_latch_* [[$iterm getInst] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  if {[llength $loads] == 0 || [llength $loads] > 8} {
+    error "clock gate [$inst getName] drives [llength $loads] registers"
+  }
+  set centre [::load_centre $loads]
+  $inst setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$inst findITerm GCLK] getNet] getName] \
+    -load_pins [lmap load $loads {lindex $load 0}] -location $centre -buffer_name clock_gate_leaf]
+  foreach net [list [[$inst findITerm GCLK] getNet] [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]] {
+    $net setSigType CLOCK
+  }
+  incr gates
+}
+puts "clock gates: $gates placed by their registers, each with a leaf buffer"
+
+# Gates off the tree builder's nets
+# The builder takes a gate for a macro and builds its registers a tree of
+# their own below one more buffer (r22: clk_h leaves 0.45 ns later than
+# r19's before padding). The gates leave the nets here and are fed from the
+# roots of the built trees afterwards (::feed_clock_gates).
+set ::gate_roots [dict create]
+foreach gate [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"] {
+  set pin [get_pins -of_objects $gate -filter "name == CLK"]
+  set net [get_nets -of_objects $pin]
+  dict set ::gate_roots [get_full_name $gate] [get_full_name $net]
+  disconnect_pin $net $pin
 }
 
 # The tree builder moves a tree's driver to its sinks, away from the root

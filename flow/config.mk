@@ -83,6 +83,17 @@ export IO_CONSTRAINTS = $(BSF_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BSF_FLOW)/macro_place.tcl
 export PDN_TCL = $(BSF_FLOW)/pdn.tcl
 
+# Clock gates
+# The RTL instantiates the kit's test-enabled gate, one for every eight
+# registers at most. The platform lists the cell as dont_use, so synthesis
+# and repair never add or resize one (the kit has one size). Repair may
+# buffer a gate's enable, which dont_touch on the gate would forbid
+# (RSZ-3006 in global placement), and it removes only buffers. Sign-off's
+# equivalence check proves every gate's enable and test enable. The tree
+# stage places each gate by its registers, gives it a leaf buffer and feeds
+# it from its tree's root (flow/clock_tree.tcl, flow/clock_repair.tcl).
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+
 # Scan replacement, before the power grid
 export POST_FLOORPLAN_TCL = $(wildcard $(BSF_FLOW)/scan_replace.tcl)
 # Chains are stitched on the final global placement, where the flops lie,

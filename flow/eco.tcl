@@ -83,22 +83,8 @@ global_route -start_incremental
 set edits [expr {$corner eq ""}]
 dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
   if {$trim <= -0.01} {
-    set root_pin [get_pins -of_objects [get_cells -hierarchical *${branch}_root*] -filter "direction == input"]
+    lassign [::branch_root $branch] root_pin before pads
     set root_vertex [lindex [$root_pin vertices] 0]
-    sta::find_timing 0
-    set before [[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival]
-    # The pad chain ahead of the root, nearest first
-    set pads {}
-    set load_pin [get_full_name $root_pin]
-    while {1} {
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] \
-        -filter "direction == output"]]
-      if {![string match *${branch}_pad* [get_full_name $driver]]} {
-        break
-      }
-      lappend pads [$block findInst [get_full_name $driver]]
-      set load_pin [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
-    }
     if {![llength $pads]} {
       error "eco: $branch is [format %.3f [expr {-$trim}]] ns late and has no pad cell ahead of its root"
     }
@@ -158,10 +144,8 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
     puts [format "eco: %s not trimmed (asked %.3f)" $branch $trim]
     continue
   }
-  set root_pin [get_pins -of_objects [get_cells -hierarchical *${branch}_root*] -filter "direction == input"]
+  lassign [::branch_root $branch] root_pin before
   set root_vertex [lindex [$root_pin vertices] 0]
-  sta::find_timing 0
-  set before [[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival]
   lassign [[$block findInst [get_full_name [get_cells -of_objects $root_pin]]] getLocation] x y
   set trim_cell [insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name [get_nets -of_objects $root_pin]] \
     -load_pins $root_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

@@ -3,6 +3,7 @@
 set_propagated_clock [all_clocks]
 source $::env(BSF_FLOW)/clock_repair.tcl
 ::rename_clashing_nets
+::feed_clock_gates
 ::split_clock_fanout 8
 source $::env(BSF_FLOW)/clock_insertion.tcl
 
@@ -11,7 +12,7 @@ source $::env(BSF_FLOW)/clock_insertion.tcl
 set ::clock_tree_built 1
 source $::env(BSF_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+::estimate_clock_parasitics
 
 # Setup only: hold is repaired after this stage one corner a session
 # (hold_repair.tcl), where each divided clock has its own corner's latency

@@ -17,3 +17,4 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 9102 "$replaced scan flops on scan_en"
+

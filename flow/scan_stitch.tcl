@@ -23,6 +23,11 @@ proc scan_clock_tree {iterm trees} {
       return [list [$inst getName] $inverted]
     }
     set master [[$inst getMaster] getName]
+    # A clock gate passes its clock pin's edge
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {[string match sg13g2_inv_* $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![string match sg13g2_buf_* $master]} {

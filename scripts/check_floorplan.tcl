@@ -397,6 +397,10 @@ proc clock_source {iterm} {
     if {[string match sg13g2_mux2_* $master]} {
       return [list [$inst getName] $inverted]
     }
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {[string match sg13g2_inv_* $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![string match sg13g2_buf_* $master]} {

@@ -57,7 +57,7 @@ proc register_of {pin} {
   return [get_full_name [get_cells -of_objects $pin]]
 }
 
-# Tree branch whose root buffer a clock pin hangs below, up through single-input cells
+# Tree branch whose root buffer a clock pin hangs below, up through single-input cells and clock gates
 proc branch_of {pin} {
   for {set level 0} {$level < 40} {incr level} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -67,6 +67,11 @@ proc branch_of {pin} {
     set cell [get_cells -of_objects $driver]
     if {[regexp {(clk_f_leaf|clk_f_capture|clk_h|clk_q|pclk)_root[0-9]*$} [get_full_name $cell] -> branch]} {
       return $branch
+    }
+    # A clock gate passes its clock pin's edge
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+      set pin [get_pins -of_objects $cell -filter "name == CLK"]
+      continue
     }
     set pin [get_pins -of_objects $cell -filter "direction == input"]
     if {[llength $pin] != 1} {
@@ -179,6 +184,11 @@ foreach launch $domains {
       }
       set start_register [register_of $start_pin]
       set end_register [register_of $end_pin]
+      # A clock gate captures its enable at its own clock pin
+      set end_cell [get_cells -of_objects $end_pin]
+      if {[get_property $end_cell ref_name] eq "sg13g2_slgcp_1" && ![dict exists $clock_pin_of $capture $end_register]} {
+        dict set clock_pin_of $capture $end_register [get_full_name [get_pins -of_objects $end_cell -filter "name == CLK"]]
+      }
       if {![dict exists $clock_pin_of $launch $start_register] || ![dict exists $clock_pin_of $capture $end_register]} {
         dict set left_out "$launch $capture" "[get_full_name $start_pin] [get_full_name $end_pin]" \
           "cell that is not a register of the two clocks"

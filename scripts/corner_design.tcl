@@ -9,7 +9,9 @@ proc setting {name default} {
 
 # Standard-cell and SRAM Liberty of a corner, named in full or by its first word
 proc corner_libraries {corner} {
-  set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+  # The platform's copy of the cell Liberty, as the flow and sign-off read it;
+  # the kit's newer copy times clock paths about 1.2% later (r19: 0.041 ns on clk_h)
+  set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   set sram RM_IHPSG13_2P_512x32_c2_bm_bist
   set libraries [dict create \
