@@ -523,10 +523,14 @@ shown.
        the Liberty fanout limit of 8 binds clock nets: eight leaf buffers
        and three gates make eleven.
      - medium
-     - After the gates move, every clock buffer over the limit has its loads
-       split behind buffers of its own (all buffer sizes, not only the
-       strongest), and leaf balancing runs after the split.
-     - The tree stage's log (gates moved, buffers split) and sign-off
+     - The gates leave the tree builder's nets before the tree and are fed
+       from the root of their tree afterwards, through feed buffers of at
+       most eight gates each. Every clock buffer over the limit then has its
+       loads split behind buffers of its own (all buffer sizes, not only the
+       strongest), and leaf balancing runs after the split. Moving gates up
+       a level, as planned, left gates late or needed splits that put whole
+       groups of leaves a buffer later (r22's tree trials).
+     - The tree stage's log (feeds, splits, padded leaves) and sign-off
        ``electrical``
    * - CG-3
      - The packer's capture payload was left ungated for "about 0.25 mW",

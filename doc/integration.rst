@@ -108,6 +108,33 @@ of the tree and are no port registers.
 ``pclk`` is asynchronous to ``clk_f`` and needs no balancing against it.
 ``scan_clk`` drives every flop in the shift mode.
 
+Clock gates
+-----------
+
+Release 3.0 gates the clocks of the registers that load only on a write, a
+commit, an apply, an overhead slot or a stripe start, 1,955 flops behind 253
+gates (``bsf_clock_gate`` around ``sg13g2_slgcp_1``), so that they take an
+edge only while they load. The gates are internal: they add no port, and the
+views time them like any other clock cell. Each gate's test enable is
+``scan_en``, so every gated flop shifts in the shift mode, and test control
+needs nothing more. *Judith-BSF clocking*, section Clock gates, lists the
+banks, their enables and their place in each tree.
+
+=========  =====  ==========================================================
+Clock      Gates  Banks
+=========  =====  ==========================================================
+``pclk``   91     register file, snapshot, count bases
+``clk_q``  63     pending configuration, running ``clk_q`` configuration
+``clk_h``  83     running ``clk_h`` configuration and its ``clk_q`` stage,
+                  second skid-buffer entry, skew taps, header fields, frame
+                  counts, count bases
+``clk_f``  16     the packer's capture payload, on the capture branch
+=========  =====  ==========================================================
+
+Each gate and its leaf buffer stand among its registers and take their clock
+from the root of their tree through a feed buffer shared with up to seven
+other gates. The insertion figures above include them.
+
 Neighbours on a divided clock
 -----------------------------
 
@@ -372,7 +399,9 @@ Scan has eight chains, stitched by placement, between ``scan_in[7:0]`` and
 reset synchronizers bypassed. In the functional mode both are held at 0.
 Falling-edge flops lead their chains. A chain that passes from one clock tree
 to another gets a lockup latch, and no chain ends on the first stage of a
-synchronizer. In run r19 the chains are 590 or 591 flops long (4,721 flops), with
+synchronizer. Every clock gate passes its clock while ``scan_en`` is high, so
+the gated flops shift like the others. In the capture cycles, with
+``scan_en`` low, a gate passes an edge only where its enable is high. In run r19 the chains are 590 or 591 flops long (4,721 flops), with
 3 lockup latches.
 
 The shift mode has its own constraints and views. Test control drives every

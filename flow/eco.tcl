@@ -238,6 +238,8 @@ if {$edits && $mode eq "func"} {
   repair_timing -setup -setup_margin 0.15 -verbose
 }
 if {$edits && $mode eq "setup"} {
+  source $flow_dir/electrical.tcl
+  ::buffer_long_nets
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 # Hold buffers on setup misses

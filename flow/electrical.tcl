@@ -5,6 +5,13 @@
 # short wire.
 proc ::buffer_long_nets {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # Sign-off read one SRAM output at 64.85 fF against its 64 fF after r22's
+  # ECO, where this session read it under 57.6, so the SRAM outputs are held
+  # to 85% of their limit here
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+      -filter "direction == output"] {
+    sta::set_pin_capacitance_limit $pin max [expr {0.85 * 64e-15}]
+  }
   tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
   set nets [dict create]
   # A violator line that does not parse, or names no pin or port, stops the ECO

@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 0.171 [get_clocks clk_f]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_f]
 
 # clk_h and clk_q on the clock-mux outputs
-set mux_h_out [get_pins -of_objects [get_cells -hierarchical *u_clock*u_mux_h*] -filter "direction == output"]
-set mux_q_out [get_pins -of_objects [get_cells -hierarchical *u_clock*u_mux_q*] -filter "direction == output"]
+set mux_h_out [get_pins -of_objects [get_cells -hierarchical *u_clock*u_mux_h*u_cell] -filter "direction == output"]
+set mux_q_out [get_pins -of_objects [get_cells -hierarchical *u_clock*u_mux_q*u_cell] -filter "direction == output"]
 # The divider flops toggle on clk_f, and each divided clock is declared on
 # its clock-mux output, where its tree starts
 create_generated_clock -name clk_h -source [get_ports clk_f] -divide_by 2 $mux_h_out
