@@ -93,6 +93,7 @@ set path_limit 100000
 set endpoint_limit 1000
 set domain_arrivals [dict create]
 set pair_records {}
+set gate_records {}
 set left_out [dict create]
 set truncated {}
 set completed {}
@@ -234,6 +235,14 @@ foreach launch $domains {
       set start_arrival [latency [get_pins $start_clock]]
       set end_arrival [latency [get_pins $end_clock]]
       set difference [expr {$end_arrival - $start_arrival}]
+      # A gate's clock pin stands a feed, a gate and a leaf buffer ahead of
+      # its registers by design, so its enable's pair is listed apart and
+      # judged by sign-off's setup and hold alone
+      if {[get_property [get_cells -of_objects [get_pins $end_clock]] ref_name] eq "sg13g2_slgcp_1"} {
+        lappend gate_records [list $launch $capture [register_of [get_pins $start_clock]] $start_arrival \
+          [register_of [get_pins $end_clock]] $end_arrival $difference]
+        continue
+      }
       lappend differences $difference
       set launch_branch [branch_of [get_pins $start_clock]]
       set capture_branch [branch_of [get_pins $end_clock]]
@@ -248,12 +257,12 @@ foreach launch $domains {
       lappend pair_lines [format "%-5s %s %.3f -> %s %.3f  %+.3f" $verdict [register_of [get_pins $start_clock]] \
         $start_arrival [register_of [get_pins $end_clock]] $end_arrival $difference]
     }
-    if {![dict size $pairs]} {
+    if {![llength $differences]} {
       puts [format "%-6s %-6s %6d" $launch $capture 0]
       continue
     }
     lassign [difference_range $differences] low high worst
-    puts [format "%-6s %-6s %6d %+9.3f %+9.3f %+9.3f %6d" $launch $capture [dict size $pairs] $low $high $worst $misses]
+    puts [format "%-6s %-6s %6d %+9.3f %+9.3f %+9.3f %6d" $launch $capture [llength $differences] $low $high $worst $misses]
     if {$misses} {
       incr failures
     }
@@ -478,7 +487,8 @@ if {$crossing_file ne ""} {
     incr failures
   }
   lappend excerpt "crossing report: [llength $pair_records] pairs, $pair_fails over the limit, [llength $missing] crossings\
-    without a pair, [llength $truncated] searches cut; [expr {$failures ? "FAIL" : "PASS"}] at the $corner corner"
+    without a pair, [llength $truncated] searches cut, [llength $gate_records] gate enables listed apart;\
+    [expr {$failures ? "FAIL" : "PASS"}] at the $corner corner"
 
   # Report file: the summary, then every pair and every pair left out
   set channel [open $crossing_file w]
@@ -491,6 +501,12 @@ if {$crossing_file ne ""} {
       verdict
     puts $channel [format "%-5s %-13s %-13s %+7.3f %7.3f %7.3f  %s -> %s" $verdict "$launch->$capture" \
       $capture_branch $difference $start_arrival $end_arrival $start_register $end_register]
+  }
+  puts $channel "\nClock gate enables, launch register to the gate's clock pin (ns, not judged against the limit)"
+  foreach record [lsort -index 6 -real $gate_records] {
+    lassign $record launch capture start_register start_arrival gate gate_arrival difference
+    puts $channel [format "gate  %-13s %+7.3f %7.3f %7.3f  %s -> %s" "$launch->$capture" $difference $start_arrival \
+      $gate_arrival $start_register $gate]
   }
   puts $channel "\nEndpoints completed from their fan-in (start registers added)"
   foreach endpoint $completed {

@@ -8,7 +8,13 @@ sta::find_timing 0
 
 # Arrivals count from the clk_f port's load pin, which the bench also watches
 set port_net [[[ord::get_db_block] findBTerm clk_f] getNet]
-set port_loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
+# An antenna diode that routing put on the port net is no load
+set port_loads {}
+foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+  if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend port_loads $pin
+  }
+}
 if {[llength $port_loads] != 1} {
   puts "ERROR: clk_f port drives [llength $port_loads] pins, expected one"
   exit 1
