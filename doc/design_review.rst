@@ -568,9 +568,13 @@ shown.
        pairs from the frame toggle into ``config_q`` become paths into 20
        gate enables and drop out of the report.
      - low
-     - The report takes each gate's clock pin as a capture point of the
-       crossings into its enable.
-     - ``make crossing-report`` at both corners
+     - The report takes each gate's clock pin as the capture point of the
+       crossings into its enable and lists those pairs apart. They are not
+       judged against the 0.6 ns limit, since a gate's clock pin stands a
+       feed, a gate and a leaf buffer ahead of its registers by design (r22:
+       -0.985 ns for the frame toggle into the ``clk_q`` configuration's
+       gates), and sign-off's setup and hold judge the enables.
+     - ``make crossing-report`` at both corners, and sign-off ``slack``
    * - CG-7
      - The help's warning: OpenSTA passes no edge through a gate whose test
        enable and enable are both held constant, and the flow's shift

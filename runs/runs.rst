@@ -279,3 +279,23 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 743,866
      - r20 release run
+   * - r21 power baseline of release 2.0
+     - e95af6d (commit eaf1c7c)
+     - measurement on r19's final database and sign-off run
+     - +0.144 (all)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 743,866
+     - r21 power baseline
+   * - r22 release 3.0 development run
+     - 4cf5744 (flow cecd2e4)
+     - ECO, full sign-off, SIGNOFF FAIL (electrical, constrained, record)
+     - +0.342 (all)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 704,368
+     - r22 release 3.0 development run
