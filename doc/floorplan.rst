@@ -70,6 +70,12 @@ way from its first synthesis without Yosys's generic ABC pass. The SRAMs are
 65% of the macro and cell area, so a smaller netlist shrinks the outline by
 much less than the cells.
 
+Release 3.0 keeps this outline. Its clock gates take the place of 1,955
+feedback multiplexers, and the gated scan netlist places at 54.9% in this
+core (631,925 um\ :sup:`2` of cells, run r22), inside 56 +/- 2%, so the LEF,
+the pins and the chip's floorplan stay as they are. Deriving the outline
+again for 56% would have taken 1.9% off the core area, about 1% off each side.
+
 ``SKEW_DEPTH`` stays at 6, the end of its legal range nearest the 31,000
 cells that the requirements plan: a deeper FIFO only adds registers and tap
 multiplexers (256 flops a row of depth). The planned size is corrected to the
