@@ -21,7 +21,8 @@ What was run
   Liberty (``power/macro0.lib``), sign-off's typical SPEF, its port loads
   (``power/ports.sdc``) and its workload activity (``activity/activity.tcl``).
 - ``tests/power/run_bank_duty.sh``: the sign-off testbench built with
-  Verilator as ``tests/common/bench_build.sh`` builds it, plus
+  Verilator as ``tests/common/bench_build.sh`` builds it, on release 2.0's
+  RTL taken from its commit (eaf1c7c), plus
   ``tests/power/bank_duty_bind.sv``, which binds a counter into every RTL
   module, run with ``+test=workload`` as sign-off runs it (34.49 us, 6,071
   ``clk_f``, 3,023 ``clk_h``, 1,512 ``clk_q`` and 1,725 ``pclk`` cycles). The
@@ -491,7 +492,7 @@ low in at least half of its cycles.
      - ``clk_q``
      - ``load`` (``request_synced && !acknowledge``)
      - 0.20%
-     - 0.13%
+     - 0.26%
      - none
    * - ``u_config`` ``config_q`` \*
      - 154
