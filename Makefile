@@ -19,11 +19,18 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
-	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count power-groups power-idle bank-duty clean
+	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count power-groups power-idle bank-duty gate-edges gate-edges-negative clean
 
 # Test command (CI)
-test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence
+test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence gate-edges
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# Clock gates pass edges only on their banks' load conditions; the bad input,
+# one header gate always open as its surviving mutant has it, must fail
+gate-edges:
+	THREADS=$(THREADS) tests/gates/run_gate_edges.sh build/gates
+gate-edges-negative:
+	! THREADS=$(THREADS) tests/gates/run_gate_edges.sh --bad build/gates_bad
 
 # Top-level bench at SKEW_DEPTH 8 and 12 (DR-8); sign-off runs the build's depth
 skew-depth:

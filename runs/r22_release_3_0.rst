@@ -180,7 +180,11 @@ never reset (proved in *Judith-BSF design review*), and two on gate enables,
 ``epoch_synced`` stuck at 1 in the count bases' enable and ``!clk_h_reset_n``
 stuck at 1 in the header fields' enable. Both enable mutants open a gate more
 often than needed, which loads values that are held still then, so no output
-of the bench changes; they stand listed.
+of the bench changes. ``make gate-edges`` now counts every gated edge against
+its bank's load condition on the bench's workload, registers, core_reset and
+apb_reset runs (all banks pass, no edge with the condition low), and with the
+header mutant built in (``make gate-edges-negative``) it reports 72,547 such
+edges while the four bench runs pass.
 
 Own checks
 ==========
