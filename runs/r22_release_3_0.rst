@@ -198,6 +198,11 @@ ns), though a gate's clock pin stands ahead of its registers by design; those
 pairs are now listed apart. The routed clock alignment expected one load on
 the ``clk_f`` port net, which now also carries an antenna diode.
 
+``make own-checks-negative`` on r22's ECO database, with its slow
+extraction, gave ``own-checks-negative: every check failed on its bad input``
+(the four-state simulation, the clock alignment, the floorplan check, the
+skew check, the crossing report and the scan shift).
+
 Power
 =====
 
