@@ -5,13 +5,6 @@
 # short wire.
 proc ::buffer_long_nets {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  # Sign-off read one SRAM output at 64.85 fF against its 64 fF after r22's
-  # ECO, where this session read it under 57.6, so the SRAM outputs are held
-  # to 85% of their limit here
-  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
-      -filter "direction == output"] {
-    sta::set_pin_capacitance_limit $pin max [expr {0.85 * 64e-15}]
-  }
   tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
   set nets [dict create]
   # A violator line that does not parse, or names no pin or port, stops the ECO
@@ -31,6 +24,26 @@ proc ::buffer_long_nets {} {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  # SRAM outputs within 15% of their limit
+  # Sign-off read r22's u_group2 odd B_DOUT[15] at 64.85 fF against the
+  # Liberty's 64, while report_check_types here flagged nothing, though
+  # report_net gives the same 64.8 fF. Each SRAM output's load is therefore
+  # read from report_net and held to 85% of 64 fF.
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+      -filter "direction == output"] {
+    # Unused outputs (port A's read data) have no net
+    if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    tee -variable text -quiet [list report_net -digits 4 [get_full_name $net]]
+    if {![regexp {Total capacitance: *[0-9.eE+-]+-([0-9.eE+-]+)} $text -> total]} {
+      error "electrical: no total capacitance in report_net of [get_full_name $net]"
+    }
+    if {$total > 0.85 * 0.064} {
       dict set nets [get_full_name $net] $net
     }
   }
