@@ -396,13 +396,13 @@ nothing from the previous stripe. ``SKEW_DEPTH`` is a parameter, legal from 6
 to 12, and changes no throughput. The block is built at depth 6, the end of the
 range nearest the planned cell count (see *Judith-BSF floorplan*).
 
-The planned size is corrected to the measured count: 40,130 cells from
-synthesis and 47,546 standard cells in the final database of release 2.0
-(run r19), with the eight SRAMs, against the requirements' estimate of about
-31,000 (*Judith-BSF floorplan*, Cells by unit). Release 1.4 (run r17) had
-49,879 and 56,643. The estimator's arithmetic (11,679 cells) and the cells
-that the flow adds (the clock tree, repair and hold buffers and shared tie
-cells, 9,700) make up most of the difference. The sign-off size check's
+The planned size is corrected to the measured count: 36,220 cells from
+synthesis and 43,731 standard cells in the final database of release 3.0's
+release run (r23), with the eight SRAMs, against the requirements' estimate
+of about 31,000 (*Judith-BSF floorplan*, Cells by unit). Release 2.0 (run r19)
+had 40,130 and 47,546. The estimator's arithmetic and the cells that the flow
+adds (the clock tree with its gate feeds, repair and hold buffers and shared
+tie cells) make up most of the difference. The sign-off size check's
 limit is 62,000 cells.
 
 

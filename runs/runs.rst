@@ -299,3 +299,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 704,368
      - r22 release 3.0 development run
+   * - r23 release run, release 3.0 candidate
+     - 4cf5744 (commit 1918f74)
+     - full ``make signoff`` from an empty build folder, SIGNOFF FAIL (electrical)
+     - +0.342 (all)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 704,383
+     - r23 release run
