@@ -81,7 +81,7 @@ port between the two blocks like a path inside one tree.
    :header-rows: 1
    :widths: 16 20 32 32
 
-   * - Clock (run r23)
+   * - Clock (run r24)
      - Target at slow (ns)
      - Mean insertion at slow (ns)
      - Mean insertion at fast (ns)
@@ -91,12 +91,12 @@ port between the two blocks like a path inside one tree.
      - 1.211
    * - ``clk_h``
      - 3.20
-     - 3.253
+     - 3.254
      - 1.363
    * - ``clk_q``
      - 3.20
      - 3.133
-     - 1.310
+     - 1.309
 
 Insertion counts from the ``clk_f`` port to the register and SRAM clock pins,
 and the divided clocks include their divider. Each Liberty model also gives
@@ -313,7 +313,7 @@ chip's supply to any cell. The drop inside the block, measured from its
 TopMetal1 pins, and the drop of the chip's grid down to those pins add. The
 3% is therefore shared out. The block takes at most 1%, and the chip's bumps,
 package and grid get the other 2% at every block supply pin. The block's own
-figure is 0.204% at most (run r23; release 2.0: 0.128% on ``VDD`` and 0.110%
+figure is 0.204% at most (run r24; release 2.0: 0.128% on ``VDD`` and 0.110%
 on ``VSS``).
 The chip may use whatever part of the block's share the block leaves,
 provided the two drops together stay within 3% at every pin.
@@ -403,7 +403,7 @@ to another gets a lockup latch, and no chain ends on the first stage of a
 synchronizer. Every clock gate passes its clock while ``scan_en`` is high, so
 the gated flops shift like the others. In the capture cycles, with
 ``scan_en`` low, a gate passes an edge only where its enable is high. In run
-r23 the chains are 590 or 591 flops long (4,721 flops), with 3 lockup latches.
+r24 the chains are 590 or 591 flops long (4,721 flops), with 3 lockup latches.
 
 The shift mode has its own constraints and views. Test control drives every
 data input and samples every output on ``scan_clk`` with 0 to 8 ns outside

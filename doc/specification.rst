@@ -397,8 +397,8 @@ to 12, and changes no throughput. The block is built at depth 6, the end of the
 range nearest the planned cell count (see *Judith-BSF floorplan*).
 
 The planned size is corrected to the measured count: 36,220 cells from
-synthesis and 43,731 standard cells in the final database of release 3.0's
-release run (r23), with the eight SRAMs, against the requirements' estimate
+synthesis and 43,744 standard cells in the final database of release 3.0's
+release run (r24), with the eight SRAMs, against the requirements' estimate
 of about 31,000 (*Judith-BSF floorplan*, Cells by unit). Release 2.0 (run r19)
 had 40,130 and 47,546. The estimator's arithmetic and the cells that the flow
 adds (the clock tree with its gate feeds, repair and hold buffers and shared

@@ -309,3 +309,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 704,383
      - r23 release run
+   * - r24 release run, release 3.0
+     - 4cf5744 (commit d75052e)
+     - full ``make signoff`` from an empty build folder, SIGNOFF PASS
+     - +0.338 (all)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 704,708
+     - r24 release run

@@ -9,41 +9,40 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r23_floorplan.png)
+![Placed cells by unit](runs/images/r24_floorplan.png)
 
-The picture is the final database of run r23, release 3.0's candidate, drawn by `scripts/floorplan_image.py`
+The picture is the final database of release 3.0 (run r24), drawn by `scripts/floorplan_image.py`
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
 registers on the east, and the estimator and clock root in the south band. The routed layout of the same
-database is `runs/images/r23_routed.png`.
+database is `runs/images/r24_routed.png`.
 
 ## Targets and results
 
-Figures come from run r23 (`runs/r23_release.rst`): commit 1918f74 from a clean checkout into an empty build
-folder, with the lock beside it, `make signoff` as one command at 8 threads. Its sign-off failed one item,
-the capacitance of one SRAM output; release 2.0 (r20) is still the signed-off design, and its figures are in
-`runs/r20_release.rst`.
+Figures come from the release run r24 (`runs/r24_release.rst`): commit d75052e from a clean checkout into an
+empty build folder, with the lock beside it, `make signoff` as one command at 8 threads, which exited with
+status 0. Release 2.0's figures are in `runs/r20_release.rst`.
 
-| Target | Specification | Measured in r23 | Where |
+| Target | Specification | Measured in r24 | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
 | Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
-| Power | release 3.0: at most 68.0 mW on the workload, typical corner | 60.51 mW (release 2.0: 72.40) | sign-off `power` |
+| Power | release 3.0: at most 68.0 mW on the workload, typical corner | 60.52 mW (release 2.0: 72.40) | sign-off `power` |
 | Idle power | | 30.76 mW enabled with no stripe, 5.72 mW in reset (release 2.0: 41.03, 10.33) | `make power-idle` |
-| Setup, both modes | 0 ns at every corner | +0.342 ns worst | sign-off `slack` |
+| Setup, both modes | 0 ns at every corner | +0.338 ns worst | sign-off `slack` |
 | Hold, both modes | 0 ns at every corner | +0.050 ns worst (functional, fast) | sign-off `slack` |
-| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.771 `clk_f`, 3.253 `clk_h`, 3.133 `clk_q` ns | own check `crossing-report` |
-| Skew within a domain | 0.6 ns at both corners | 0.438 / 0.534 / 0.338 ns slow, 0.231 / 0.260 / 0.170 ns fast (`clk_f` / `clk_h` / `clk_q`) | own check `crossing-report` |
+| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.771 `clk_f`, 3.254 `clk_h`, 3.133 `clk_q` ns | own check `crossing-report` |
+| Skew within a domain | 0.6 ns at both corners | 0.438 / 0.527 / 0.338 ns slow, 0.231 / 0.260 / 0.161 ns fast (`clk_f` / `clk_h` / `clk_q`) | own check `crossing-report` |
 | Skew at crossing registers | 0.6 ns at both corners | 1,725 pairs; worst +0.516 ns slow, +0.236 ns fast (`clk_q` to `clk_h`) | own check `crossing-report` |
 | Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | passed on the RTL and on the whole routed netlist with SDF at both corners | own checks `clock-alignment`, `clock-alignment-routed` |
 | Utilization | 56% in a 3:2 core | 54.9% placed (scan netlist) in release 2.0's core of 2,239.68 x 1,493.10 um | own check `floorplan-check` |
-| Cells | about 31,000 placed | 36,220 synthesized, 43,731 standard cells final (704,383 um2), 1,286 of them hold buffers: 12,731 (41%) above the plan, see below | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
+| Cells | about 31,000 placed | 36,220 synthesized, 43,744 standard cells final (704,708 um2), 1,286 of them hold buffers: 12,744 (41%) above the plan, see below | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
 | Die area | at most 3,526,889 um2 (release 1.4's die) | 3,425,420 um2 (2,259.84 x 1,515.78 um) | sign-off `goals` |
 | Static IR drop | 3% per rail | 0.204% | sign-off `ir` |
-| Electrical limits | slew, capacitance, fanout | one SRAM output at 64.85 fF against 64 fF (`u_group2`, odd SRAM, `B_DOUT[15]`) | sign-off `electrical` |
+| Electrical limits | slew, capacitance, fanout | within every limit | sign-off `electrical` |
 | DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF FAIL judith_bsf (not signed off): 29 passed; failed: electrical`; every own check passed | `make signoff`: sign-off, full run; own checks |
+| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF PASS judith_bsf: 30 passed`, `lock` and `record` included; every own check passed; release step passed | `make signoff`: sign-off, full run; own checks |
 
 The cell count stays 41% above the plan's 31,000. The estimator's loop, error and tracking arithmetic is the
 largest unit, and the flow adds the clock tree with its leaf pads and gate feeds, placement repair buffers,
@@ -52,17 +51,22 @@ specification states the measured count as the planned size.
 
 ## Releases
 
-**Release 3.0** (power recovery) is the design of commit 1918f74, mended in d75052e: release 2.0's function with 253 clock
+**Release 3.0** (power recovery) is the design of commit d75052e: release 2.0's function with 253 clock
 gates on the 1,955 flops that load only on a write, a commit, an apply, an overhead slot or a stripe start
 (*Judith-BSF specification*, Power), a tree stage that feeds each gate from its tree's root and pads the
-`clk_h` regions to one mean, a scan clock balance before the tree stage's hold sessions, and a clock
-estimate fitted to r19's routed trees. Its power target, set before the change from the baseline of run r21
-(`runs/r21_power_baseline.rst`), is 68.0 mW on the sign-off workload at the typical corner; it draws
-60.51 mW (release 2.0: 72.40) in run r23. **Release 3.0 is not signed off yet.** Run r23, `make signoff` of
-commit 1918f74 from a clean checkout into an empty build folder with the lock beside it, printed
-`SIGNOFF FAIL judith_bsf (not signed off): 29 passed; failed: electrical`, on one SRAM output at 64.85 fF
-against its 64 fF limit, and every own check passed. Commit d75052e mends the ECO's check of the SRAM
-outputs, and run r24 repeats the release run with it.
+`clk_h` regions to one mean, a scan clock balance before the tree stage's hold sessions, a clock estimate
+fitted to r19's routed trees, and an ECO that holds the SRAM outputs to 85% of their limit. Its power
+target, set before the change from the baseline of run r21 (`runs/r21_power_baseline.rst`), is 68.0 mW on
+the sign-off workload at the typical corner; it draws **60.52 mW** (release 2.0: 72.40), 30.76 mW enabled
+with no stripe open and 5.72 mW in reset (41.03 and 10.33). `make signoff` of commit d75052e from a clean
+checkout into an empty build folder, with the lock beside it (run r24, `runs/r24_release.rst`), printed
+`SIGNOFF PASS judith_bsf: 30 passed; not applicable: frozen, rebuilt, levels, faults`, `lock` and `record`
+included, and every own check passed. `make views` wrote and read back every view of r24's database, with
+release 2.0's outline (LEF 2,259.84 x 1,515.78 um), and the release step `signoff run --release` printed
+`SIGNOFF PASS judith_bsf: 30 passed; not applicable: frozen, rebuilt, levels, faults`. **Release 3.0 is
+signed off** and replaces release 2.0. The first release run, r23 (commit
+1918f74, `runs/r23_release.rst`), failed sign-off's electrical check on one SRAM output, which the ECO did
+not see; d75052e mends that check. Commits after d75052e change documents only.
 
 **Release 2.0** (area recovery) is the design of commit eaf1c7c: the same function and RTL but for the
 delay fields, stored at tap width, with each unit mapped against its own budget and Yosys's generic ABC pass
@@ -75,8 +79,8 @@ lock beside it (run r20, `runs/r20_release.rst`), printed `SIGNOFF PASS judith_b
 applicable: frozen, rebuilt, levels, faults`, `lock` and `record` included, and every own check passed.
 `make views` wrote and read back every view of r20's database (GDS, LEF of 2,259.84 x 1,515.78 um, Liberty
 at three corners for each mode, netlists, SPEF at three corners, SDC for each mode), and the release step
-`signoff run --release` printed the same line. **Release 2.0 is signed off** and stays the released design
-until release 3.0 is signed off. To build it: `git checkout eaf1c7c`, then `make signoff THREADS=8` and
+`signoff run --release` printed the same line. Release 2.0 was signed off and is replaced by release 3.0.
+To build it: `git checkout eaf1c7c`, then `make signoff THREADS=8` and
 `make views` from an empty build folder, with the lock beside the checkout. It met every target of its own
 table (`runs/r20_release.rst`) but the planned cell count; the release step leaves out the kit's extra DRC
 rules at this size, and the full run passed DRC with them.
