@@ -32,3 +32,16 @@ bench_build() {
   make -C "$dir/obj" -f "V$bench_top.mk" -j "$threads" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
     >> "$dir/build.log" 2>&1
 }
+
+# bench_build_copy DIR THREADS RTL_DIR FILE...
+# As bench_build, from a copy of the RTL in RTL_DIR: the design's files are taken there by name, and one
+# that the copy lacks (a file newer than the copied release) is left out. The bench's files and FILE...
+# follow.
+bench_build_copy() {
+  local dir=$1 threads=$2 rtl=$3 files=
+  shift 3
+  for file in $bench_rtl_files; do
+    [ -f "$rtl/$(basename "$file")" ] && files="$files $rtl/$(basename "$file")"
+  done
+  bench_build "$dir" "$threads" "$rtl" $files $(bench_design '" ".join(d["bench"]["files"])') "$@"
+}

@@ -31,9 +31,7 @@ if [ "$bad" -eq 1 ]; then
   grep -q "slot_overhead || !clk_h_reset_n || i == 4" "$out/rtl/bsf_stripe_buffer.sv" ||
     { echo "GATES FAIL: the bad input was not made"; exit 1; }
 fi
-rtl_files=$(for file in $bench_rtl_files; do echo "$out/rtl/$(basename "$file")"; done)
-bench_only=$(bench_design '" ".join(d["bench"]["files"])')
-bench_build "$out" "$threads" "$out/rtl" $rtl_files $bench_only tests/gates/gate_edges.sv tests/gates/gate_edges_bind.sv ||
+bench_build_copy "$out" "$threads" "$out/rtl" tests/gates/gate_edges.sv tests/gates/gate_edges_bind.sv ||
   { echo "GATES FAIL: build, see $out/build.log"; exit 1; }
 
 : > "$out/gates.txt"

@@ -22,10 +22,8 @@ out=$(cd "$out" && pwd)
 rm -rf "$out/obj" "$out/rtl"
 mkdir -p "$out/rtl"
 git archive eaf1c7c rtl | tar -x -C "$out/rtl"
-rtl_files=$(for file in $bench_rtl_files; do [ -f "$out/rtl/$file" ] && echo "$out/rtl/$file"; done)
-bench_only=$(bench_design '" ".join(d["bench"]["files"])')
 start=$(date +%s)
-bench_build "$out" "$threads" "$out/rtl/rtl" $rtl_files $bench_only tests/power/bank_counter.sv tests/power/bank_duty_bind.sv ||
+bench_build_copy "$out" "$threads" "$out/rtl/rtl" tests/power/bank_counter.sv tests/power/bank_duty_bind.sv ||
   { echo "FAIL: build, see $out/build.log"; exit 1; }
 echo "build $(($(date +%s) - start)) s"
 
