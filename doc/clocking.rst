@@ -148,9 +148,11 @@ An APB reset alone
 
 A low ``presetn`` with ``rst_n`` high returns the register file to its reset
 values and holds ``apb_pready`` low. The snapshot, the running configuration
-and the core are untouched, so streaming goes on. Because the commit
-handshake belongs to the core reset, a ``presetn`` is never seen by the core
-as a commit, and a commit already under way completes.
+and the core are untouched, so streaming goes on. The commit handshake
+belongs to the core reset, so a commit already under way completes. While the
+``pclk`` synchronizer holds the register file in reset, its output also blocks
+the start of a commit, so no ``COMMIT`` write on the bus reaches the core (see
+*Judith-BSF interface*, section APB port in reset).
 
 
 Crossings

@@ -260,7 +260,8 @@ gives the ports' state during each reset alone, with the other reset high.
      - unaffected
    * - APB
      - transfers served, ``COMMIT`` writes held (see `Commit and snapshot`_)
-     - ``apb_pready`` 0, ``apb_pslverr`` 0, ``apb_prdata`` 0, ``irq`` 0
+     - no transfer completes, ``apb_pready`` 0, ``apb_pslverr`` 0,
+       ``apb_prdata`` 0, ``irq`` 0 (see `APB port in reset`_)
    * - ``phase_sync``
      - ignored
      - unaffected
@@ -276,11 +277,42 @@ its enable, forced to 0, matters until a commit is made.
 An APB reset (``presetn``) returns every register to its reset value and
 clears ``IRQ_STATUS`` and ``IRQ_ENABLE``. It leaves the snapshot, the commit
 handshake, the running configuration and the core alone, so a stripe in
-progress goes on unchanged and no commit is made. A transfer that starts on
-the first ``pclk`` edge after ``presetn`` is released is served. Its
-``apb_pready`` comes one cycle later than usual when the reset synchronizer
-resolves the release one edge late.
+progress goes on unchanged and no commit is made.
 
+APB port in reset
+-----------------
+
+The APB port is in reset from the fall of ``presetn`` until its reset
+synchronizer releases it, at the second ``pclk`` rising edge after ``presetn``
+rises, or the third when the synchronizer resolves the release one edge late.
+In ``scan_mode`` the synchronizer is bypassed and the port is in reset exactly
+while ``presetn`` is low. The master may drive any transfer at any time, and
+while the port is in reset:
+
+* no transfer completes: ``apb_pready`` is 0, from the fall of ``presetn``;
+* ``apb_pslverr`` and ``apb_prdata`` are 0, and ``irq`` is 0;
+* no register is written, and no write to ``COMMIT`` starts a commit, at any
+  edge, including the edge at which the synchronizer releases the port;
+* a read has no side effect (no register of the map has one at any time).
+
+A transfer that is cut by ``presetn`` before its ``apb_pready`` is abandoned
+and is not completed later. A transfer whose first access cycle ended before
+``presetn`` fell has already taken effect at that edge: its register write is
+then undone by the reset, and its ``COMMIT`` write goes on to the core, since
+the commit handshake belongs to the core reset, though the master never sees
+its ``apb_pready``.
+
+An access phase that is on the bus when the port leaves reset is served from
+the first edge after the release as a new transfer: a transfer that starts on
+the first ``pclk`` edge after ``presetn`` is released completes, and its
+``apb_pready`` comes one cycle later than usual when the synchronizer resolves
+the release one edge late. An APB3 master returns to its idle state in reset,
+so a master that holds ``apb_psel`` and ``apb_penable`` high through the reset
+has its transfer served once the port is out of reset.
+
+The other ports meet the same rule under the reset of their own domain, as
+the table above gives: the bitmap, stage, deflector and link ports and
+``phase_sync`` under ``rst_n``, each through its domain's synchronizer.
 
 Bitmap port
 ===========
@@ -497,9 +529,8 @@ wait state. In the first access cycle (``apb_psel`` and ``apb_penable`` high)
 the read data is registered, and ``apb_pready`` rises in the second access
 cycle, so a transfer takes three ``pclk`` cycles from its setup phase. A write
 changes its register at the edge that ends the first access cycle. The address
-is decoded on ``apb_paddr[11:2]``, and bits 1 and 0 are ignored. The master
-must hold ``apb_psel`` low while ``presetn`` is low, as an APB master in reset
-does.
+is decoded on ``apb_paddr[11:2]``, and bits 1 and 0 are ignored. While
+``presetn`` is low no transfer completes (see `APB port in reset`_).
 
 An address outside the map returns ``apb_pslverr`` 1 with ``apb_pready``, reads
 0 and ignores a write. A write to a read-only register is ignored without an
