@@ -3,7 +3,8 @@
 // the write and apb_pready follows in the second. A commit copies the registers into a snapshot without
 // reset and raises one four-phase request to the core, and after a core reset the core is sent the snapshot
 // again marked as a reload. The handshake, the status and counter copies and the interrupt edge detectors
-// belong to the core reset, which keeps a presetn from ever looking like a commit.
+// belong to the core reset, so a presetn never cuts a commit in flight, and the synchronized presetn
+// blocks the start of a commit, so no COMMIT write in reset reaches the core.
 
 module bsf_apb_regs
   import bsf_pkg::*;
@@ -234,7 +235,9 @@ module bsf_apb_regs
   assign commit_busy = !core_reset_n || request || acknowledge_synced || !reload_done_synced;
   assign complete = access_first && !(commit_write && commit_busy);
   assign write_strobe = complete && apb_pwrite;
-  assign commit_start = complete && commit_write;
+  // Every other effect of a transfer lands on registers that the synchronized presetn holds in reset;
+  // the commit's would not, since the snapshot has no reset and the request belongs to the core reset
+  assign commit_start = complete && commit_write && reset_n;
 
   always_comb begin
     mapped = 1'b1;
