@@ -510,6 +510,58 @@ configurations at their duty of about 24%), so 4.49 mW comes off, and
 buffers as there are gates, and the saving on the tree above them is not
 counted, so the target rounds up to 68.0 mW.
 
+Functional ECO 1
+================
+
+Release 3.1 corrects one function of release 3.0 (CG-5 in *Judith-BSF design
+review*): a ``COMMIT`` write while ``presetn`` is low started a commit. In the
+corrected RTL the commit start also needs the ``pclk`` synchronizer's output
+of ``presetn`` (*Judith-BSF interface*, section APB port in reset). Release
+3.0 is in chip integration, so its placement, clock trees and routing stay,
+and the change is made as a patch to its routed database, not as a new
+implementation.
+
+In release 3.0's netlist the commit start is one net, driven by one AND4 and
+read by three buffers, one clock gate and the request's next-state logic. The
+patch moves the AND4's output onto a new net and adds one AND2, which takes
+that net and a copy of the synchronized reset and drives the commit start net
+again, so that every load sees the new function and no other net changes its
+function. The copy of the reset is the nearest net of the reset's buffer tree
+that has room for one more load under Liberty's fanout limit of 8. The new
+cell goes on a run of whole filler cells next to the median of its pins,
+whose widths add up to its own, with no signal wire on Metal1 over it, so
+that only those fillers come out and no new filler goes in. The plan that
+``eco/eco1/derive.py`` makes from release 3.0's database names them.
+
+The patch's targets, which ``signoff/judith_bsf_eco1.toml`` holds as goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``
+     - 1
+     - The AND2. The commit start keeps its loads and the AND2 drives about
+       what the AND4 drove, so no buffer is needed, and the two nets that
+       change are short enough to need no antenna diode.
+   * - ``cells_removed``
+     - at most 2
+     - Fillers only, those under the AND2: its five sites are covered by
+       whole fillers, and the plan's run is a fill_4 and a fill_1.
+   * - ``cells_moved``
+     - 0
+     - Every start cell is locked through the patch.
+   * - ``nets_rerouted``
+     - at most 3
+     - The commit start net (new driver), the reset copy (new load) and the
+       AND4's new output net.
+
+The frozen check holds the ports, pin shapes and order, the outline, the
+placement of every start cell but the two fillers, and the clock trees.
+
 Link packer
 ===========
 
