@@ -58,9 +58,13 @@ module judith_bsf_xcheck_tb;
       link_words++;
 
   // Every output that qualifies or times a transfer
+  // Icarus reads a concatenation for $isunknown into a shared buffer whose bits above the width keep
+  // an earlier call's contents, so the outputs are joined into a net first
+  wire [17:0] control_outputs = {bm_ready, bm_phase, lnk_valid, lnk_sof, stg_phase, dfl_valid, dfl_phase,
+                                 apb_pready, apb_pslverr, irq, scan_out};
+
   always @(negedge clk_f)
-    if (checking && $isunknown({bm_ready, bm_phase, lnk_valid, lnk_sof, stg_phase, dfl_valid, dfl_phase,
-                                apb_pready, apb_pslverr, irq, scan_out})) begin
+    if (checking && $isunknown(control_outputs)) begin
       errors++;
       if (errors <= 10)
         $display("ERROR %0.3f ns: unknown control output: bm_ready %b bm_phase %b lnk_valid %b lnk_sof %b stg_phase %b dfl_valid %b dfl_phase %b apb_pready %b apb_pslverr %b irq %b scan_out %b",
