@@ -19,10 +19,11 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
-	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count power-groups power-idle bank-duty gate-edges gate-edges-negative clean
+	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
+	start eco1-plan eco1 signoff-full icarus-case reset-ports reset-ports-negative
 
 # Test command (CI)
-test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence gate-edges
+test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence gate-edges reset-ports
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Clock gates pass edges only on their banks' load conditions; the bad input,
@@ -31,6 +32,14 @@ gate-edges:
 	THREADS=$(THREADS) tests/gates/run_gate_edges.sh build/gates
 gate-edges-negative:
 	! THREADS=$(THREADS) tests/gates/run_gate_edges.sh --bad build/gates_bad
+
+# Every port but APB under rst_n, driven through the reset and at each
+# synchronizer's release edge; the bad inputs, three planted faults on copies
+# of the RTL, must each fail
+reset-ports:
+	tests/reset_ports/run_reset_ports.sh build/reset_ports
+reset-ports-negative:
+	tests/reset_ports/run_reset_ports.sh --bad build/reset_ports_bad
 
 # Top-level bench at SKEW_DEPTH 8 and 12 (DR-8); sign-off runs the build's depth
 skew-depth:
@@ -57,6 +66,13 @@ estimator-equivalence:
 # Four-state simulation from reset and divided-clock alignment (RTL)
 xcheck:
 	tests/xcheck/run_xcheck.sh build/xcheck
+
+# Icarus's $isunknown of a concatenation reads stale bits left by an earlier
+# system call; the minimal case shows Icarus report unknown where Verilator
+# and the standard say known
+icarus-case:
+	tests/xcheck/icarus_case/run.sh build/xcheck_icarus_case | tee build/xcheck_icarus_case.log
+	grep -q '^ISUNKNOWN STALE' build/xcheck_icarus_case.log && grep -q '^ISUNKNOWN CONSISTENT' build/xcheck_icarus_case.log
 
 clock-alignment:
 	tests/clock_alignment/run_clock_alignment.sh build/clock_alignment
@@ -199,22 +215,99 @@ eco: routed-timing
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
 	$(ORFS_VARIANT)=eco do-6_report do-gds
 
-# Full sign-off of the ECO database, then the project's own checks
-signoff: eco
+# Full implementation of the current RTL and its full sign-off (release 3.0
+# was signed off so), then the project's own checks on that database
+signoff-full: eco
 	status=0; \
 	signoff run $(CONFIG) -D run=$(ECO) -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks SIGNED=$(ECO) PARASITICS=build/signoff/judith_bsf/parasitics \
+		PLACED=$(RESULTS)/3_place.odb || status=1; \
+	exit $$status
+
+# Release 3.0's final database, rebuilt from commit d75052e's committed files:
+# its tree is exported into the build folder and its own flow runs there to
+# its final database at 8 threads. The rebuilt database must repeat release
+# 3.0's (run r24) exactly: its digest of cells, connections, wires, supplies
+# and outline must equal the committed one. An existing start is kept when
+# its digest matches.
+START_COMMIT := d75052e
+START_DIR := build/start/$(START_COMMIT)
+START_RESULTS := $(START_DIR)/build/flow/results/ihp-sg13g2/judith_bsf
+START_DB := $(START_RESULTS)/eco/6_final.odb
+START_DIGEST := build/start/digest.txt
+start:
+	mkdir -p build/start
+	if [ -e $(START_DB) ] && openroad -python -exit scripts/db_digest.py $(START_DB) $(START_DIGEST) > /dev/null 2>&1 && \
+		grep -v '^#' eco/eco1/start_digest.txt | cmp -s - $(START_DIGEST); then \
+		echo "start: $(START_DB) already repeats release 3.0"; \
+	else \
+		rm -rf $(START_DIR) && mkdir -p $(START_DIR) && \
+		git archive $(START_COMMIT) | tar -x -C $(START_DIR) && \
+		$(MAKE) -C $(START_DIR) eco THREADS=8 > build/start/flow.log 2>&1 || { tail -n 20 build/start/flow.log; exit 1; }; \
+	fi
+	openroad -python -exit scripts/db_digest.py $(START_DB) $(START_DIGEST) > /dev/null 2>&1
+	@if grep -v '^#' eco/eco1/start_digest.txt | cmp -s - $(START_DIGEST); then \
+		echo "start: PASS, the rebuilt database repeats release 3.0's digest"; \
+	else \
+		echo "start: FAIL, the rebuilt database differs from release 3.0's"; \
+		diff <(grep -v '^#' eco/eco1/start_digest.txt) $(START_DIGEST); exit 1; \
+	fi
+
+# Functional ECO 1 on a copy of the start database. The plan is derived
+# again from the start and must equal the committed one. Steps 1 to 4 run in
+# one session (apply.tcl) and save a database each; step 5 times the changed
+# paths in each mode and corner alone against sign-off's extraction of step
+# 4. Then the flow's final report and GDS of the patched database.
+ECO1 := build/flow/results/ihp-sg13g2/judith_bsf/eco1
+ECO1_STEPS := build/eco1/steps
+ECO1_CONFIG := signoff/judith_bsf_eco1.toml
+eco1-plan: start
+	mkdir -p build/eco1
+	openroad -python -exit eco/eco1/derive.py $(START_DB) build/eco1/plan.tcl
+	cmp build/eco1/plan.tcl eco/eco1/plan.tcl
+
+eco1: eco1-plan synth
+	rm -rf $(ECO1_STEPS) $(ECO1) && mkdir -p $(ECO1_STEPS) $(ECO1)
+	ECO1_START=$(START_DB) ECO1_PLAN=eco/eco1/plan.tcl ECO1_OUT=$(ECO1_STEPS) ECO1_REPORTS=$(ECO1_STEPS) \
+		FILL_CELLS="$(FILL)" openroad -threads $(THREADS) -exit -no_init eco/eco1/apply.tcl \
+		> $(ECO1_STEPS)/apply.log 2>&1 || { tail -n 20 $(ECO1_STEPS)/apply.log; exit 1; }
+	grep '^eco1:' $(ECO1_STEPS)/apply.log
+	mkdir -p $(ECO1_STEPS)/4 && cp $(ECO1_STEPS)/4_route.odb $(ECO1_STEPS)/4/6_final.odb && \
+		cp $(RESULTS)/1_2_yosys.v $(ECO1_STEPS)/4/
+	signoff run $(ECO1_CONFIG) --only parasitics -D run=$(ECO1_STEPS)/4 --out build/signoff/eco1_step4 -j $(THREADS) || true
+	ls build/signoff/eco1_step4/parasitics/slow_*.spef build/signoff/eco1_step4/parasitics/fast_*.spef
+	start=$$(date +%s); \
+	for mode in func shift; do for corner in slow fast; do \
+		ECO1_MODE=$$mode ECO1_CORNER=$$corner ECO1_PLAN=eco/eco1/plan.tcl \
+		ECO1_SPEF=$$(ls build/signoff/eco1_step4/parasitics/$${corner}_*.spef) \
+		ECO1_INPUT=$(ECO1_STEPS)/4_route.odb ECO1_OUTPUT=$(ECO1_STEPS)/5_timing.odb \
+		openroad -threads $(THREADS) -exit -no_init eco/eco1/timing.tcl \
+			> $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log 2>&1 || { tail -n 5 $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log; exit 1; }; \
+		grep '^eco1 timing:' $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log; \
+	done; done; \
+	echo "eco1: step 5_timing done in $$(( $$(date +%s) - start )) s"
+	cp $(ECO1_STEPS)/5_timing.odb $(ECO1)/6_1_fill.odb
+	cp $(START_RESULTS)/eco/6_1_fill.sdc $(ECO1)/
+	cp $(RESULTS)/1_2_yosys.v $(ECO1)/
+	$(ORFS_VARIANT)=eco1 do-6_report do-gds
+
+# Release 3.1: sign-off of functional ECO 1's database, then the project's
+# own checks on it
+signoff: eco1
+	status=0; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # Hand-off views of the ECO database: GDS, LEF, netlists, SPEF for each
 # corner, and Liberty and SDC for each mode and corner, each read back
-VIEWS_RUN ?= $(ECO)
+VIEWS_RUN ?= $(SIGNED)
 VIEWS_OUT ?= build/views
 views:
 	THREADS=$(THREADS) scripts/write_views.sh $(VIEWS_RUN) $(VIEWS_OUT) $(PARASITICS)
 
 # Placed cells coloured by unit beside the SRAMs, without the power grid
-FLOORPLAN_IMAGE_DB ?= $(ECO)/6_final.odb
+FLOORPLAN_IMAGE_DB ?= $(SIGNED)/6_final.odb
 FLOORPLAN_IMAGE ?= build/judith_bsf_floorplan.png
 floorplan-image:
 	openroad -python -exit scripts/floorplan_image.py $(FLOORPLAN_IMAGE_DB) $(FLOORPLAN_IMAGE)
@@ -222,7 +315,7 @@ floorplan-image:
 # The project's own checks on the signed-off database; each runs, and any miss fails.
 # The crossing report runs the skew checks of both corners (skew-slow and
 # skew-fast) with the same rules, and more.
-PARASITICS := build/signoff/judith_bsf/parasitics
+PARASITICS ?= build/signoff/judith_bsf_eco1/parasitics
 own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed
 
 # Each own check on a bad input made at run time; any check that passes its
@@ -240,13 +333,13 @@ own-checks-negative:
 # Without its corner's SPEF a skew check fails rather than estimate wires
 skew-slow skew-fast: skew-%:
 	spef=$$(ls $(PARASITICS)/$*_*.spef) && \
-	CLOCK_REPORT_ODB=$(ECO)/6_final.odb CLOCK_REPORT_CORNER=$* CLOCK_REPORT_SPEF=$$spef \
+	CLOCK_REPORT_ODB=$(SIGNED)/6_final.odb CLOCK_REPORT_CORNER=$* CLOCK_REPORT_SPEF=$$spef \
 		openroad -exit -no_init scripts/clock_skew_report.tcl
 
 # Per-crossing clock report of the signed-off database at both corners, with
 # sign-off's parasitics. Each corner's summary is printed; every pair and every
 # pair left out are in its report file.
-CROSSING_ODB ?= $(ECO)/6_final.odb
+CROSSING_ODB ?= $(SIGNED)/6_final.odb
 CROSSING_PARASITICS ?= $(PARASITICS)
 CROSSING_OUT ?= build/signoff/crossings
 crossing-report:
@@ -269,7 +362,7 @@ crossing-report:
 
 # Utilization counts the scan netlist, so the check reads the placed database
 floorplan-check:
-	FLOORPLAN_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	FLOORPLAN_ODB=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Standard-cell density of each floorplan region and its area by unit
 REGION_ODB ?= $(RESULTS)/3_place.odb
@@ -277,13 +370,13 @@ region-density:
 	REGION_ODB=$(REGION_ODB) openroad -exit -no_init scripts/region_density.tcl
 
 scan-shift:
-	scripts/scan_shift_sim.sh $(ECO)/6_final.v build/scan
+	scripts/scan_shift_sim.sh $(SIGNED)/6_final.v build/scan
 
 # Power by group and unit on sign-off's workload activity, and idle power
 # (enabled with no stripe, and held in reset) from short netlist runs, both at
 # the typical corner; bank duty is release 2.0's, from its own RTL (run r21)
-POWER_ODB ?= $(ECO)/6_final.odb
-POWER_SIGNOFF ?= build/signoff/judith_bsf
+POWER_ODB ?= $(SIGNED)/6_final.odb
+POWER_SIGNOFF ?= build/signoff/judith_bsf_eco1
 power-groups:
 	POWER_ODB=$(POWER_ODB) POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=build/power/signoff \
 		openroad -no_splash -no_init -threads 4 -exit scripts/power_groups.tcl
@@ -301,9 +394,9 @@ hold-count:
 # netlist, with SDF delays of each corner; both corners run before a miss fails
 clock-alignment-routed:
 	status=0; \
-	tests/clock_alignment/run_routed_clock_alignment.sh --corner slow $(ECO)/6_final.v $(ECO)/6_final.odb \
+	tests/clock_alignment/run_routed_clock_alignment.sh --corner slow $(SIGNED)/6_final.v $(SIGNED)/6_final.odb \
 		"$(wildcard $(PARASITICS)/slow_*.spef)" build/clock_alignment_routed || status=1; \
-	tests/clock_alignment/run_routed_clock_alignment.sh --corner fast $(ECO)/6_final.v $(ECO)/6_final.odb \
+	tests/clock_alignment/run_routed_clock_alignment.sh --corner fast $(SIGNED)/6_final.v $(SIGNED)/6_final.odb \
 		"$(wildcard $(PARASITICS)/fast_*.spef)" build/clock_alignment_routed || status=1; \
 	exit $$status
 
