@@ -229,35 +229,23 @@ signoff-full: eco
 # its final database at 8 threads. The rebuilt database must repeat release
 # 3.0's (run r24) exactly: its digest of cells, connections, wires, supplies
 # and outline must equal the committed one. An existing start is kept when
-# its digest matches.
+# its digest matches. The script runs the rebuild, so that make -n runs none
+# of it.
 START_COMMIT := d75052e
 START_DIR := build/start/$(START_COMMIT)
 START_RESULTS := $(START_DIR)/build/flow/results/ihp-sg13g2/judith_bsf
 START_DB := $(START_RESULTS)/eco/6_final.odb
 START_DIGEST := build/start/digest.txt
 start:
-	mkdir -p build/start
-	if [ -e $(START_DB) ] && openroad -python -exit scripts/db_digest.py $(START_DB) $(START_DIGEST) > /dev/null 2>&1 && \
-		grep -v '^#' eco/eco1/start_digest.txt | cmp -s - $(START_DIGEST); then \
-		echo "start: $(START_DB) already repeats release 3.0"; \
-	else \
-		rm -rf $(START_DIR) && mkdir -p $(START_DIR) && \
-		git archive $(START_COMMIT) | tar -x -C $(START_DIR) && \
-		$(MAKE) -C $(START_DIR) eco THREADS=8 > build/start/flow.log 2>&1 || { tail -n 20 build/start/flow.log; exit 1; }; \
-	fi
-	openroad -python -exit scripts/db_digest.py $(START_DB) $(START_DIGEST) > /dev/null 2>&1
-	@if grep -v '^#' eco/eco1/start_digest.txt | cmp -s - $(START_DIGEST); then \
-		echo "start: PASS, the rebuilt database repeats release 3.0's digest"; \
-	else \
-		echo "start: FAIL, the rebuilt database differs from release 3.0's"; \
-		diff <(grep -v '^#' eco/eco1/start_digest.txt) $(START_DIGEST); exit 1; \
-	fi
+	scripts/build_start.sh $(START_COMMIT) $(START_DIR) $(START_DIGEST) eco/eco1/start_digest.txt
 
 # Functional ECO 1 on a copy of the start database. The plan is derived
 # again from the start and must equal the committed one. Steps 1 to 4 run in
 # one session (apply.tcl) and save a database each; step 5 times the changed
 # paths in each mode and corner alone against sign-off's extraction of step
-# 4. Then the flow's final report and GDS of the patched database.
+# 4, and reports how far ahead of a pclk edge presetn must fall for the edge
+# to see it at the commit's loads. Then the flow's final report and GDS of
+# the patched database.
 ECO1 := build/flow/results/ihp-sg13g2/judith_bsf/eco1
 ECO1_STEPS := build/eco1/steps
 ECO1_CONFIG := signoff/judith_bsf_eco1.toml
@@ -269,7 +257,7 @@ eco1-plan: start
 eco1: eco1-plan synth
 	rm -rf $(ECO1_STEPS) $(ECO1) && mkdir -p $(ECO1_STEPS) $(ECO1)
 	ECO1_START=$(START_DB) ECO1_PLAN=eco/eco1/plan.tcl ECO1_OUT=$(ECO1_STEPS) ECO1_REPORTS=$(ECO1_STEPS) \
-		FILL_CELLS="$(FILL)" openroad -threads $(THREADS) -exit -no_init eco/eco1/apply.tcl \
+		FILL_CELLS="$(FILL)" openroad -threads 8 -exit -no_init eco/eco1/apply.tcl \
 		> $(ECO1_STEPS)/apply.log 2>&1 || { tail -n 20 $(ECO1_STEPS)/apply.log; exit 1; }
 	grep '^eco1:' $(ECO1_STEPS)/apply.log
 	mkdir -p $(ECO1_STEPS)/4 && cp $(ECO1_STEPS)/4_route.odb $(ECO1_STEPS)/4/6_final.odb && \
@@ -285,6 +273,13 @@ eco1: eco1-plan synth
 			> $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log 2>&1 || { tail -n 5 $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log; exit 1; }; \
 		grep '^eco1 timing:' $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log; \
 	done; done; \
+	for corner in slow fast; do \
+		ECO1_MODE=window ECO1_CORNER=$$corner ECO1_PLAN=eco/eco1/plan.tcl ECO1_WORK=$(ECO1_STEPS) \
+		ECO1_SPEF=$$(ls build/signoff/eco1_step4/parasitics/$${corner}_*.spef) ECO1_INPUT=$(ECO1_STEPS)/4_route.odb \
+		openroad -threads $(THREADS) -exit -no_init eco/eco1/timing.tcl \
+			> $(ECO1_STEPS)/5_window_$$corner.log 2>&1 || { tail -n 5 $(ECO1_STEPS)/5_window_$$corner.log; exit 1; }; \
+		grep '^eco1 timing:' $(ECO1_STEPS)/5_window_$$corner.log; \
+	done; \
 	echo "eco1: step 5_timing done in $$(( $$(date +%s) - start )) s"
 	cp $(ECO1_STEPS)/5_timing.odb $(ECO1)/6_1_fill.odb
 	cp $(START_RESULTS)/eco/6_1_fill.sdc $(ECO1)/

@@ -558,11 +558,12 @@ shown.
        commit, since the commit handshake belongs to ``rst_n``: the snapshot
        gate opens and the core loads what the snapshot holds.
      - low
-     - Not changed in this release, which changes no function. The same
-       commit happened in release 2.0 without gates. An APB master holds
-       ``psel`` low in reset, and *Judith-BSF interface* (Access) now says
-       so.
-     - Listed as open in the README
+     - Not changed in release 3.0, which changes no function. The same
+       commit happened in release 2.0 without gates. Release 3.1 blocks the
+       commit start with the ``pclk`` synchronizer's output of ``presetn``
+       (functional ECO 1; *Judith-BSF interface*, APB port in reset).
+     - Bench ``presetn_traffic``, failing on release 3.0's RTL and routed
+       netlist and passing on release 3.1 (run r25)
    * - CG-6
      - The crossing report pairs launch and capture registers, so the 154
        pairs from the frame toggle into ``config_q`` become paths into 20
@@ -589,3 +590,121 @@ shown.
      - low
      - Units section corrected.
      - This document set
+
+
+Release 3.1 review
+==================
+
+Release 3.1 mends CG-5 by functional ECO 1: the commit start also needs the
+``pclk`` synchronizer's output of ``presetn``, patched into release 3.0's
+routed database as one AND2 (*Judith-BSF specification*, Functional ECO 1).
+The specification's text (*Judith-BSF interface*, APB port in reset), the RTL
+change and the patch plan were read once, after a first trial of the patch
+on release 3.0's database and before the release run, by a reviewer who had
+no part in the change. The reviewer worked six cases through them with a
+small Verilator bench of the register file, its reset synchronizers and the
+core's configuration receiver, and with OpenSTA on the trial database and an
+extraction of its own. They hold as follows.
+
+* ``presetn`` falling in a transfer's first access cycle: a register write
+  and a read are cleared by the asynchronous reset; a ``COMMIT`` write starts
+  no commit and leaves the snapshot alone, outside the window of EC-1.
+  Release 3.0's register file in the same bench starts the commit (CG-5).
+* ``presetn`` falling in the ``apb_pready`` cycle, with the master dropping
+  the transfer: the commit goes on with the written values, and the master
+  sees no ``apb_pready``.
+* ``presetn`` rising with the access phase held: no commit at the release
+  edge, with either synchronizer outcome; the held write completes one edge
+  later.
+* A ``COMMIT`` write right after the release while the core is busy: the
+  busy term comes only from the core reset side, so the write waits (9 and
+  20 access cycles in two cases), then commits.
+* The synchronizer's output into the new cell: setup and hold through its B
+  input, the recovery and removal of the reset copy's other loads, the reset
+  copy's fanout (8, the limit) and the new cell's output slew all pass at
+  both corners (figures in ``runs/r25_release_3_1.rst``).
+* Shift mode: the new term has no function there (the gates pass the clock
+  through their test enable, and the request and reload registers shift), and
+  the shift constraints bound it by their 40 ns maximum delay from
+  ``presetn``. Capture mode has no constraints of its own, like every bypassed
+  reset path.
+
+Six findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - ``presetn`` is asynchronous, and its fall reaches the commit's 45 loads
+       through the synchronizer's clear, the bypass multiplexer and six
+       levels of the reset tree. A ``COMMIT`` write whose first access cycle
+       ends less than 4.0 ns after ``presetn`` falls (slow corner; 1.7 ns
+       fast) can still start a commit at some loads, and the snapshot can
+       then hold reset values for some registers, whose reset reaches the
+       snapshot's inputs sooner. No constraint, check or simulation saw it:
+       the constraints bound ``presetn`` only to the synchronizer, OpenSTA
+       leaves clear arcs out, and the benches have no delays.
+     - medium
+     - The specification states the window with its figures and requires
+       the system not to let ``presetn`` fall in it before the edge that ends
+       a ``COMMIT`` write's first access cycle. Step 5 of ``make eco1`` times
+       ``presetn`` as a ``pclk`` input with the clear arcs on and reports the
+       window at both corners. No tap of the reset tree closes it (the root
+       still leaves about 2 ns at the slow corner). A later RTL change can:
+       one flop on ``pclk`` that both asserts the register file's reset an
+       edge late and blocks the commit start. Listed as open in the README.
+     - Step 5 of ``make eco1``, run r25. A gate-level simulation with delays
+       that sweeps the fall of ``presetn`` across the edge was not run.
+   * - EC-2
+     - A master that holds ``apb_psel`` and ``apb_penable`` high through
+       ``presetn``: the text said both that a cut transfer is abandoned and
+       that a held one is served after the reset, and gave no outcome. A held
+       ``COMMIT`` write commits the registers' reset values after the
+       release, which clears ``ENABLE`` and ends the stripe, and commits twice
+       when its first access cycle had ended before ``presetn`` fell.
+     - medium
+     - The text now says that the port keeps no state of a cut transfer,
+       serves an access phase on the bus after the release as a new
+       transfer, and gives both outcomes.
+     - Bench ``presetn_traffic``, held ``COMMIT`` case
+   * - EC-3
+     - "``apb_pready`` is 0 from the fall of ``presetn``" has no figure: the
+       port's outputs clear 2.2 ns (``apb_pready``) to 4.7 ns
+       (``apb_prdata``) after it at the slow corner.
+     - low
+     - The text gives the bound of each output.
+     - Step 5 of ``make eco1``, run r25
+   * - EC-4
+     - Access said "while ``presetn`` is low no transfer completes", but the
+       port stays in reset for two or three edges after ``presetn`` rises.
+     - low
+     - "While the APB port is in reset", which APB port in reset defines.
+     - Bench ``apb_reset`` (early and late release)
+   * - EC-5
+     - The patch's nets are routed at the technology's spacing while the
+       clock nets' double-spacing rules are off for the detailed route, so
+       two new Metal3 wires run beside clock nets at 0.22 um where the clock
+       nets' rule asks 0.42 um: the reset copy for 12 um beside
+       ``clock_split_net17902``, the AND4's new output for 24 um beside
+       ``clock_gate_feed_net17892``. Release 3.0 had no such wire. The
+       technology's rules hold.
+     - low
+     - Kept. With the clock rule on the patch's nets (a trial on release
+       3.0's database) the router also moved a neighbour,
+       ``u_regs/_0475_``, against the target of three rerouted nets. The
+       coupling is in sign-off's extraction, so the clock checks and the
+       crossing report include it.
+     - Sign-off ``slack``, ``clocks``; ``make crossing-report``
+   * - EC-6
+     - The constraints' comments on ``presetn`` did not say that its
+       assertion now decides the commit start, in either mode.
+     - low
+     - One line in each.
+     - This document set
+

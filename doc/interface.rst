@@ -289,30 +289,51 @@ In ``scan_mode`` the synchronizer is bypassed and the port is in reset exactly
 while ``presetn`` is low. The master may drive any transfer at any time, and
 while the port is in reset:
 
-* no transfer completes: ``apb_pready`` is 0, from the fall of ``presetn``;
-* ``apb_pslverr`` and ``apb_prdata`` are 0, and ``irq`` is 0;
+* no transfer completes: ``apb_pready`` is 0 within 2.3 ns of the fall of
+  ``presetn`` (slow corner), ``apb_pslverr`` and ``irq`` within 3.2 ns and
+  ``apb_prdata`` within 4.8 ns;
 * no register is written, and no write to ``COMMIT`` starts a commit, at any
-  edge, including the edge at which the synchronizer releases the port;
+  edge that sees the fall of ``presetn`` (below), including the edge at which
+  the synchronizer releases the port;
 * a read has no side effect (no register of the map has one at any time).
 
-A transfer that is cut by ``presetn`` before its ``apb_pready`` is abandoned
-and is not completed later. A transfer whose first access cycle ended before
-``presetn`` fell has already taken effect at that edge: its register write is
-then undone by the reset, and its ``COMMIT`` write goes on to the core, since
-the commit handshake belongs to the core reset, though the master never sees
-its ``apb_pready``.
+``presetn`` is asynchronous, and its fall reaches the logic that starts a
+commit through the synchronizer and the reset tree. A ``pclk`` edge sees it
+there when ``presetn`` falls at least 4.1 ns before the edge at the slow
+corner (1.8 ns at the fast corner). A ``COMMIT`` write whose first access
+cycle ends at an edge closer than that to the fall of ``presetn`` may still
+start a commit, and the snapshot may then hold reset values for some
+registers, since the register file's reset reaches the snapshot's inputs
+sooner. The master or the system's reset control must not let ``presetn``
+fall in that window before the edge that ends a ``COMMIT`` write's first
+access cycle. The figures are those of release 3.1 (run r25, ``make eco1``,
+step 5).
+
+The port keeps no state of a transfer that ``presetn`` cuts before its
+``apb_pready``. A transfer whose first access cycle ended before ``presetn``
+fell has already taken effect at that edge: its register write is then undone
+by the reset, and its ``COMMIT`` write goes on to the core, since the commit
+handshake belongs to the core reset, though the master never sees its
+``apb_pready``.
 
 An access phase that is on the bus when the port leaves reset is served from
-the first edge after the release as a new transfer: a transfer that starts on
-the first ``pclk`` edge after ``presetn`` is released completes, and its
-``apb_pready`` comes one cycle later than usual when the synchronizer resolves
-the release one edge late. An APB3 master returns to its idle state in reset,
-so a master that holds ``apb_psel`` and ``apb_penable`` high through the reset
-has its transfer served once the port is out of reset.
+the first edge after the release as a new transfer, with its first access
+cycle then, so its ``apb_pready`` comes one cycle later than usual when the
+synchronizer resolves the release one edge late. An APB3 master returns to its
+idle state in reset, and a transfer that starts on the first ``pclk`` edge
+after ``presetn`` is released completes as usual. A master that instead holds
+``apb_psel`` and ``apb_penable`` high through the reset has the transfer on
+the bus served again once the port is out of reset: a held register write is
+made then, and a held ``COMMIT`` write commits the registers as they are then,
+their reset values unless written since, which clears ``ENABLE`` and ends a
+stripe in progress at the next frame boundary. This holds too when the
+``COMMIT`` write had already started a commit before ``presetn`` fell: it then
+commits twice.
 
 The other ports meet the same rule under the reset of their own domain, as
 the table above gives: the bitmap, stage, deflector and link ports and
-``phase_sync`` under ``rst_n``, each through its domain's synchronizer.
+``phase_sync`` under ``rst_n``, each through its domain's synchronizer, as a
+directed simulation shows (``make reset-ports``, run r25).
 
 Bitmap port
 ===========
@@ -529,8 +550,8 @@ wait state. In the first access cycle (``apb_psel`` and ``apb_penable`` high)
 the read data is registered, and ``apb_pready`` rises in the second access
 cycle, so a transfer takes three ``pclk`` cycles from its setup phase. A write
 changes its register at the edge that ends the first access cycle. The address
-is decoded on ``apb_paddr[11:2]``, and bits 1 and 0 are ignored. While
-``presetn`` is low no transfer completes (see `APB port in reset`_).
+is decoded on ``apb_paddr[11:2]``, and bits 1 and 0 are ignored. While the
+APB port is in reset no transfer completes (see `APB port in reset`_).
 
 An address outside the map returns ``apb_pslverr`` 1 with ``apb_pready``, reads
 0 and ignores a write. A write to a read-only register is ignored without an

@@ -560,7 +560,8 @@ The patch's targets, which ``signoff/judith_bsf_eco1.toml`` holds as goals:
        AND4's new output net.
 
 The frozen check holds the ports, pin shapes and order, the outline, the
-placement of every start cell but the two fillers, and the clock trees.
+placement of every start cell and the clock trees, with no exception: the
+fillers that come out are not counted as start cells there.
 
 Link packer
 ===========

@@ -8,8 +8,9 @@ set ::corner_session_dir [file dirname [file normalize [info script]]]
 # corner a session, as sign-off does. The mode is func or shift; a caller
 # that sets SIGNOFF_MODE gets sign-off's functional constraints, with
 # scan_en held low. SPEF_FILES pairs each corner with its extraction, and
-# without it parasitics are estimated from placement.
-proc ::read_corner_design {corners database mode {spef_files {}}} {
+# without it parasitics are estimated from placement. SDC_FILE, if given,
+# takes the place of the mode's constraints.
+proc ::read_corner_design {corners database mode {spef_files {}} {sdc_file {}}} {
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   set libraries [dict create \
@@ -49,7 +50,7 @@ proc ::read_corner_design {corners database mode {spef_files {}}} {
   dict for {corner spef} $spef_files {
     read_spef -corner $corner $spef
   }
-  read_sdc $::corner_session_dir/[dict get $sdc_files $mode]
+  read_sdc [expr {$sdc_file ne "" ? $sdc_file : "$::corner_session_dir/[dict get $sdc_files $mode]"}]
   set_propagated_clock [all_clocks]
   if {[dict size $spef_files] == 0} {
     estimate_parasitics -placement

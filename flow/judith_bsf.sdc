@@ -101,7 +101,9 @@ set_max_delay 5.682 -ignore_clock_latency -from [get_ports rst_n]
 # Release of rst_n is synchronized in each domain, so removal is not checked
 set_false_path -hold -from [get_ports rst_n]
 # presetn reaches only the clear pins of the pclk reset synchronizer, so its
-# assertion is bounded by one pclk period
+# assertion is bounded by one pclk period. Through the synchronizer's clear it
+# also blocks the start of a commit; how far ahead of a pclk edge it must fall
+# for that edge to see it is reported by step 5 of functional ECO 1 (make eco1)
 set_max_delay 20.000 -ignore_clock_latency -from [get_ports presetn]
 # Release of presetn is synchronized, so removal is not checked
 set_false_path -hold -from [get_ports presetn]

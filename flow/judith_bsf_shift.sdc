@@ -43,8 +43,8 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $data_out
 set_max_delay 40.000 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is released with no relation to scan_clk, so removal is not checked
 set_false_path -hold -from [get_ports rst_n]
-# presetn clears the pclk domain's registers directly in shift, under the same
-# bound as rst_n
+# presetn clears the pclk domain's registers directly in shift, and reaches
+# the commit start's loads through the bypass, under the same bound as rst_n
 set_max_delay 40.000 -ignore_clock_latency -from [get_ports presetn]
 # presetn is released with no relation to scan_clk, so removal is not checked
 set_false_path -hold -from [get_ports presetn]

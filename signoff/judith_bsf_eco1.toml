@@ -16,8 +16,7 @@ gds = "$run/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_65_3743", "FILLER_65_3747"]
-reason = "the patch's new cell takes the sites of these two fillers of the start database, named by eco/eco1/plan.tcl, and no others"
+reason = "release 3.0 is in chip integration: its ports, pins, outline, placement and clock trees stay, and the patch only adds one cell on the sites of two fillers (eco/eco1/plan.tcl), which the placement item does not count as start cells"
 
 # The patch's own targets (Judith-BSF specification, section Functional ECO 1)
 [[goal]]

@@ -101,6 +101,9 @@ foreach net [list $driven $tap $new_net] {
   lappend touched [$net getName]
 }
 puts "eco1: nets routed again: [join $touched {, }]"
+# The patch's nets are routed at the technology's spacing. With the clock
+# trees' double spacing on them (a trial on release 3.0's database) the router
+# also moved a neighbour, u_regs/_0475_, to make room.
 global_route -end_incremental
 write_db $out/3_grt.odb
 ::eco1_step 3_grt $time
@@ -112,13 +115,22 @@ write_db $out/3_grt.odb
 # database: 342 Metal1 and Metal2 spacing flags at the first pass, 52 clock
 # nets and 2 of their neighbours routed anew). Their wires meet the
 # technology's rules, so the rules come off for the detailed route, which
-# then leaves those wires alone, and go back on before the database is saved.
+# then leaves those wires where they are. It still writes every net's wire
+# back, and those nets' segments then lose their rule (a second trial: the
+# same shapes, written as TAPER). So each such net's wire is kept as the
+# start has it, in a wire of the block that belongs to no net, and takes the
+# router's place afterwards, with the rule put back on the net.
 set time [clock milliseconds]
 set rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
-    lappend rules [list [$net getName] [$rule getName]]
+    if {[$net getName] in $touched} {
+      error "eco1: [$net getName], a net that the patch routes again, has a non-default rule"
+    }
+    set kept [odb::dbWire_create $block]
+    $kept append [$net getWire]
+    lappend rules [list [$net getName] [$rule getName] $kept]
     $net setNonDefaultRule NULL
   }
 }
@@ -143,11 +155,14 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   error "eco1: [llength $unrouted] nets without a route, [lrange $unrouted 0 9]"
 }
-foreach pair $rules {
-  lassign $pair name rule
-  [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule $rule]
+foreach entry $rules {
+  lassign $entry name rule kept
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  $kept attach $net
+  $net setNonDefaultRule [$block findNonDefaultRule $rule]
 }
-puts "eco1: non-default rules put back on [llength $rules] nets"
+puts "eco1: start wires and non-default rules put back on [llength $rules] nets"
 filler_placement $::env(FILL_CELLS)
 global_connect
 # Start cells back to their own status

@@ -96,13 +96,23 @@ The steps
 4. Detailed route, antenna check and repair, fill. The router takes every net
    with a non-default rule whose wires lie closer to their neighbours than the
    rule as a violation and routes it again, which moved 52 clock nets of the
-   start and two of their neighbours in a trial on release 3.0's database.
-   Those wires meet the technology's rules, so the rules come off the 86 nets
-   that carry one for the detailed route and go back on afterwards.
+   start and two of their neighbours in a first trial on release 3.0's
+   database. Those wires meet the technology's rules, so the rules come off
+   the 86 nets that carry one for the detailed route. The router still writes
+   every net's wire back, and without their rule those nets' segments came
+   out as TAPER segments in a second trial, the same shapes, which the frozen
+   check counts as 89 nets rerouted. So each such net's wire is kept as the
+   start has it in a wire of the block that belongs to no net, and after the
+   route it takes the router's place and the rule goes back on the net. The
+   patch's own three nets are routed at the technology's spacing: with the
+   clock rule on them, a third trial moved one more net (``u_regs/_0475_``).
 5. Setup and hold on the paths through the AND4's output, the new cell and
    every load of the reset copy, in each mode at each corner alone, against
    sign-off's extraction of step 4. With no miss the step changes nothing; a
-   miss stops it.
+   miss stops it. It also reports, at both corners, how far ahead of a
+   ``pclk`` edge ``presetn`` must fall for the edge to see it at the commit's
+   loads, timing ``presetn`` as a ``pclk`` input with the clear arcs on, and
+   how soon after its fall the port's outputs are cleared.
 
 Spare cells
 ===========
