@@ -20,7 +20,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
-	start eco1-plan eco1 signoff-full icarus-case reset-ports reset-ports-negative
+	start eco1-plan eco1 signoff-full icarus-case reset-ports reset-ports-negative presetn-netlist lef-compare
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence gate-edges reset-ports
@@ -248,6 +248,9 @@ start:
 # the patched database.
 ECO1 := build/flow/results/ihp-sg13g2/judith_bsf/eco1
 ECO1_STEPS := build/eco1/steps
+# The signed-off database of release 3.1, which the own checks read
+SIGNED ?= $(ECO1)
+PLACED ?= $(START_RESULTS)/base/3_place.odb
 ECO1_CONFIG := signoff/judith_bsf_eco1.toml
 eco1-plan: start
 	mkdir -p build/eco1
@@ -301,6 +304,11 @@ VIEWS_OUT ?= build/views
 views:
 	THREADS=$(THREADS) scripts/write_views.sh $(VIEWS_RUN) $(VIEWS_OUT) $(PARASITICS)
 
+# The hand-off LEF of the signed-off database against release 3.0's, by its
+# committed checksum: release 3.1 must not change the block's abstract
+lef-compare:
+	cd $(VIEWS_OUT) && grep -v '^#' $(CURDIR)/eco/eco1/release_3_0_lef.md5 | md5sum -c -
+
 # Placed cells coloured by unit beside the SRAMs, without the power grid
 FLOORPLAN_IMAGE_DB ?= $(SIGNED)/6_final.odb
 FLOORPLAN_IMAGE ?= build/judith_bsf_floorplan.png
@@ -311,7 +319,8 @@ floorplan-image:
 # The crossing report runs the skew checks of both corners (skew-slow and
 # skew-fast) with the same rules, and more.
 PARASITICS ?= build/signoff/judith_bsf_eco1/parasitics
-own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed
+own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed gate-edges \
+	reset-ports presetn-netlist
 
 # Each own check on a bad input made at run time; any check that passes its
 # bad input fails this. Without a slow-corner SPEF the skew report estimates
@@ -366,6 +375,10 @@ region-density:
 
 scan-shift:
 	scripts/scan_shift_sim.sh $(SIGNED)/6_final.v build/scan
+
+# The bench's presetn test on the signed-off routed netlist, without delays
+presetn-netlist:
+	THREADS=$(THREADS) tests/presetn/run_presetn_netlist.sh $(SIGNED)/6_final.v build/presetn_netlist
 
 # Power by group and unit on sign-off's workload activity, and idle power
 # (enabled with no stripe, and held in reset) from short netlist runs, both at
