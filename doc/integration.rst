@@ -355,6 +355,30 @@ commits an enable. An APB reset leaves a running stripe alone. In scan mode
 both resets pass straight from their ports.
 
 
+Release 3.1 at the boundary
+===========================
+
+Release 3.1 is release 3.0 with one cell added by a functional ECO
+(*Judith-BSF specification*, Functional ECO 1). For the chip:
+
+* The outline, the pins, their order and the LEF are unchanged: the LEF that
+  ``make views`` writes equals release 3.0's byte for byte (``make
+  lef-compare``, run r25). The placement, the clock trees and every wire but
+  three nets inside the register file are release 3.0's.
+* The APB master no longer has to hold ``apb_psel`` low while ``presetn`` is
+  low. While the APB port is in reset no transfer completes and no
+  ``COMMIT`` write starts a commit (*Judith-BSF interface*, APB port in
+  reset).
+* ``presetn`` must not fall in the 4.1 ns (slow corner; 1.8 ns at the fast
+  corner) before the ``pclk`` edge that ends a ``COMMIT`` write's first
+  access cycle, or that commit may still start, with some registers at their
+  reset values. A reset controller that drives ``presetn`` from a register
+  on ``pclk`` meets this, since its fall then follows a ``pclk`` edge by its
+  clock-to-output delay and comes nearly a period ahead of the next edge.
+* The timing views are written again from the patched database; how their
+  port arcs compare with release 3.0's is in ``runs/r25_release_3_1.rst``.
+
+
 Software
 ========
 

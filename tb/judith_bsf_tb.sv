@@ -1002,6 +1002,7 @@ module judith_bsf_tb;
       "apb_reset": begin
         test_apb_reset();
         run_review(0);
+        run_presetn_traffic();
       end
       "flow": test_flow();
       "workload": test_workload();
@@ -1011,6 +1012,7 @@ module judith_bsf_tb;
       "window": test_window();
       "fraction": test_fraction();
       "enable": test_enable();
+      "presetn_traffic": run_presetn_traffic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -2056,5 +2058,7 @@ module judith_bsf_tb;
       @(posedge clk_f);
     check(u_link.end_seen, "no end header after committing the reset values");
   endtask
+
+  `include "tb_presetn_tests.svh"
 
 endmodule

@@ -123,4 +123,30 @@ module tb_apb_master (
       report($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
 
+  // A transfer dropped after a number of access cycles, as a master in reset
+  // may do. answered returns whether any access cycle saw apb_pready,
+  // apb_pslverr or nonzero read data.
+  task automatic abandon(input logic write, input logic [11:0] address, input logic [31:0] data,
+                         input int access_cycles, output bit answered);
+    paddr = address;
+    pwrite = write;
+    pwdata = write ? data : 32'h0;
+    psel = 1;
+    penable = 0;
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    penable = 1;
+    answered = 0;
+    repeat (access_cycles) begin
+      @(posedge pclk);
+      if (pready_sampled || pslverr_sampled || prdata_sampled != 0)
+        answered = 1;
+    end
+    #(DRIVE_DELAY);
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    pwdata = 0;
+  endtask
+
 endmodule
