@@ -8,7 +8,8 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Measured figures come from release 2.0's run r19 (the flow of commit 87c917a,
+Figures for release 3.1 come from its release run r25 where they say so
+(section Release 3.1 at the boundary); the rest come from release 2.0's run r19 (the flow of commit 87c917a,
 the record of eaf1c7c), which its release run r20 repeats from an empty
 build folder; release 1.4's were those of run r17 (commit 23c9ce8).
 They were taken from its final database and from its sign-off results; the
@@ -375,8 +376,15 @@ Release 3.1 is release 3.0 with one cell added by a functional ECO
   reset values. A reset controller that drives ``presetn`` from a register
   on ``pclk`` meets this, since its fall then follows a ``pclk`` edge by its
   clock-to-output delay and comes nearly a period ahead of the next edge.
-* The timing views are written again from the patched database; how their
-  port arcs compare with release 3.0's is in ``runs/r25_release_3_1.rst``.
+* The timing views are written again from the patched database. Against
+  release 3.0's, the setup constraints of the APB inputs that reach the
+  commit start (``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+  ``apb_pwdata[0]`` and address bits) grow by up to 0.187 ns at the slow
+  corner and 0.067 ns at the fast; the largest is now 2.36 ns (slow),
+  against the 12.0 ns that their 8.0 ns input budget leaves of the 20 ns
+  ``pclk`` period. In the
+  shift views ``presetn``'s setup to ``scan_clk`` grows by up to 1.07 ns.
+  Every other table moves by 5 ps at most (``runs/r25_liberty_compare.txt``).
 
 
 Software
