@@ -319,3 +319,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 704,708
      - r24 release run
+   * - r25 release run, release 3.1
+     - 64c7147 (commit e7d34fb)
+     - release 3.0 rebuilt, functional ECO 1, full ``make signoff`` of the patched database, SIGNOFF PASS
+     - +0.338 (all)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 704,717
+     - r25 release 3.1

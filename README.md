@@ -9,40 +9,44 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r24_floorplan.png)
+![Placed cells by unit](runs/images/r25_floorplan.png)
 
-The picture is the final database of release 3.0 (run r24), drawn by `scripts/floorplan_image.py`
+The picture is the final database of release 3.1 (run r25), drawn by `scripts/floorplan_image.py`
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
 registers on the east, and the estimator and clock root in the south band. The routed layout of the same
-database is `runs/images/r24_routed.png`.
+database is `runs/images/r25_routed.png` (`scripts/layout_image.py` with signal routing).
 
 ## Targets and results
 
-Figures come from the release run r24 (`runs/r24_release.rst`): commit d75052e from a clean checkout into an
-empty build folder, with the lock beside it, `make signoff` as one command at 8 threads, which exited with
-status 0. Release 2.0's figures are in `runs/r20_release.rst`.
+Figures come from the release run r25 of release 3.1 (`runs/r25_release_3_1.rst`): commit e7d34fb from a
+clean checkout into an empty build folder, with the lock beside it, `make signoff` as one command at 8
+threads, which rebuilt release 3.0, applied functional ECO 1 and exited with status 0. Release 3.0's figures
+(run r24, `runs/r24_release.rst`) are the same but where this table gives both; release 2.0's are in
+`runs/r20_release.rst`.
 
-| Target | Specification | Measured in r24 | Where |
+| Target | Specification | Measured in r25 | Where |
 |---|---|---|---|
 | Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
 | Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
 | Power | release 3.0: at most 68.0 mW on the workload, typical corner | 60.52 mW (release 2.0: 72.40) | sign-off `power` |
-| Idle power | | 30.76 mW enabled with no stripe, 5.72 mW in reset (release 2.0: 41.03, 10.33) | `make power-idle` |
+| Idle power | | release 3.0 (r24): 30.76 mW enabled with no stripe, 5.72 mW in reset (release 2.0: 41.03, 10.33); not run on release 3.1 | `make power-idle` |
 | Setup, both modes | 0 ns at every corner | +0.338 ns worst | sign-off `slack` |
 | Hold, both modes | 0 ns at every corner | +0.050 ns worst (functional, fast) | sign-off `slack` |
 | Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.771 `clk_f`, 3.254 `clk_h`, 3.133 `clk_q` ns | own check `crossing-report` |
-| Skew within a domain | 0.6 ns at both corners | 0.438 / 0.527 / 0.338 ns slow, 0.231 / 0.260 / 0.161 ns fast (`clk_f` / `clk_h` / `clk_q`) | own check `crossing-report` |
+| Skew within a domain | 0.6 ns at both corners | 0.439 / 0.527 / 0.338 ns slow (release 3.0: 0.438 for `clk_f`), 0.231 / 0.260 / 0.161 ns fast (`clk_f` / `clk_h` / `clk_q`) | own check `crossing-report` |
 | Skew at crossing registers | 0.6 ns at both corners | 1,725 pairs; worst +0.516 ns slow, +0.236 ns fast (`clk_q` to `clk_h`) | own check `crossing-report` |
 | Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | passed on the RTL and on the whole routed netlist with SDF at both corners | own checks `clock-alignment`, `clock-alignment-routed` |
 | Utilization | 56% in a 3:2 core | 54.9% placed (scan netlist) in release 2.0's core of 2,239.68 x 1,493.10 um | own check `floorplan-check` |
-| Cells | about 31,000 placed | 36,220 synthesized, 43,744 standard cells final (704,708 um2), 1,286 of them hold buffers: 12,744 (41%) above the plan, see below | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
+| Cells | about 31,000 placed | 43,745 standard cells final (704,717 um2; release 3.0: 43,744 and 704,708), 1,286 of them hold buffers: 12,745 (41%) above the plan, see below; the corrected RTL synthesizes to 36,190 (release 3.0: 36,220) | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
 | Die area | at most 3,526,889 um2 (release 1.4's die) | 3,425,420 um2 (2,259.84 x 1,515.78 um) | sign-off `goals` |
-| Static IR drop | 3% per rail | 0.204% | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.204%, at the east end of a VDD rail past its last strap, under two `clk_f` buf_16 (`runs/r25_ir_drop.txt`; release 2.0: 0.128%) | sign-off `ir` |
 | Electrical limits | slew, capacitance, fanout | within every limit | sign-off `electrical` |
 | DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF PASS judith_bsf: 30 passed`, `lock` and `record` included; every own check passed; release step passed | `make signoff`: sign-off, full run; own checks |
+| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF PASS judith_bsf_eco1: 31 passed`, `lock`, `frozen` and `record` included; every own check passed; release step passed | `make signoff`: sign-off, full run; own checks |
+| ECO 1 targets | 1 cell added, at most 2 removed (fillers only), 0 moved, at most 3 nets rerouted | 1 added, 0 removed (the figure counts no fillers; 2 came out), 0 moved, 3 rerouted; ports, pins, outline, placement and clock trees frozen | sign-off `frozen`, `goals` |
+| APB port in reset | no transfer completes, no commit starts | bench `presetn_traffic` passes on release 3.1 and fails on release 3.0 | sign-off `bench`; `make presetn-netlist` |
 
 The cell count stays 41% above the plan's 31,000. The estimator's loop, error and tracking arithmetic is the
 largest unit, and the flow adds the clock tree with its leaf pads and gate feeds, placement repair buffers,
@@ -50,6 +54,23 @@ tie cells and hold buffers. `SKEW_DEPTH` is 6, the end of its legal range neares
 specification states the measured count as the planned size.
 
 ## Releases
+
+**Release 3.1** (functional ECO 1) is release 3.0 with one function mended (*Judith-BSF design review*,
+CG-5): while the APB port is in reset no transfer completes and no `COMMIT` write starts a commit
+(*Judith-BSF interface*, APB port in reset), so the master no longer has to hold `psel` low in reset. The
+RTL's commit start gains the `pclk` synchronizer's output of `presetn` (`runs/r25_eco1_change.rst`), and
+release 3.0's routed database, which is in chip integration, is patched rather than implemented again: one
+AND2 on the sites of two fillers, three nets routed again, its placement, clock trees and every other wire
+kept (`eco/eco1/derivation.rst`). The bench's new `presetn_traffic` test fails on release 3.0's RTL and
+routed netlist and passes on release 3.1 (`runs/r25_presetn_test.txt`). `make signoff` of commit
+e7d34fb from a clean checkout into an empty build folder, with the lock beside it (run r25,
+`runs/r25_release_3_1.rst`), rebuilt release 3.0's final database from d75052e and found it identical to
+r24's, applied the patch and printed `SIGNOFF PASS judith_bsf_eco1: 31 passed; not applicable: rebuilt, levels, faults`, with `frozen` and `record` included, and every own
+check passed. `make views` wrote and read back every view of the patched database, its LEF equal to release
+3.0's (`make lef-compare`), and the release step printed the same line. **Release 3.1 is signed off** and
+replaces release 3.0. `signoff/judith_bsf_eco1.toml` signs off release 3.1 (the patched database);
+`signoff/judith_bsf.toml` is the configuration of a full implementation of the current RTL
+(`make signoff-full`), with which release 3.0 was signed off.
 
 **Release 3.0** (power recovery) is the design of commit d75052e: release 2.0's function with 253 clock
 gates on the 1,955 flops that load only on a write, a commit, an apply, an overhead slot or a stripe start
@@ -63,10 +84,13 @@ checkout into an empty build folder, with the lock beside it (run r24, `runs/r24
 `SIGNOFF PASS judith_bsf: 30 passed; not applicable: frozen, rebuilt, levels, faults`, `lock` and `record`
 included, and every own check passed. `make views` wrote and read back every view of r24's database, with
 release 2.0's outline (LEF 2,259.84 x 1,515.78 um), and the release step `signoff run --release` printed
-`SIGNOFF PASS judith_bsf: 30 passed; not applicable: frozen, rebuilt, levels, faults`. **Release 3.0 is
-signed off** and replaces release 2.0. The first release run, r23 (commit
+`SIGNOFF PASS judith_bsf: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Release 3.0 was
+signed off, replaced release 2.0, and is replaced by release 3.1. The first release run, r23 (commit
 1918f74, `runs/r23_release.rst`), failed sign-off's electrical check on one SRAM output, which the ECO did
-not see; d75052e mends that check. Commits after d75052e change documents only.
+not see; d75052e mends that check. To build it: `git checkout d75052e`, then `make signoff THREADS=8` and
+`make views` from an empty build folder, with the lock beside the checkout; in the current tree,
+`make start` rebuilds its final database from d75052e's committed files into `build/start` and checks it
+against r24's digest (the flow repeats exactly at 8 threads).
 
 **Release 2.0** (area recovery) is the design of commit eaf1c7c: the same function and RTL but for the
 delay fields, stored at tap width, with each unit mapped against its own budget and Yosys's generic ABC pass
@@ -98,6 +122,13 @@ release 1.1 commit 15ce892 (run r13, whose `clk_h` skew at the slow corner was 0
 release 1.0 commit 342b0a0 (run r11, whose release step failed `rtl`).
 
 ## Status
+
+**Functional ECO 1 (release 3.1).** The specification's text for the APB port in reset came first, then
+the one-term RTL change, the new bench test, the patch plan derived from release 3.0's database and its
+targets; an independent review of the text, the RTL change and the plan found EC-1 to EC-6 (*Judith-BSF design review*, Release
+3.1 review), and the text, step 5 and the test took them in before the release run. Every other port was
+checked against the same rule under its own reset (`make reset-ports`, `runs/r25_reset_ports.txt`).
+Release 3.0's four-state case was an Icarus fault (`runs/r25_release_3_1.rst`, The four-state case).
 
 **Power recovery (release 3.0).** Run r21 split release 2.0's 72.40 mW: a third is the clock tree and a
 fifth the flops' clock pins, and most configuration and status registers load rarely (`make bank-duty`).
@@ -140,11 +171,19 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   (in `make test`) counts every gated edge against the bank's load condition and catches both;
   `make gate-edges-negative` builds the header mutant and fails, with the bench passing. The check watches
   at least one gate of every gated bank, and every gate of the header fields and of the count bases.
-- The four-state simulation passes, but with a monitor module that reads `u_skew.taps` added to it, Icarus
-  reported unknown control outputs for 50 ns after the first commit while printing them all as known. The
-  cause was not found.
-- A commit write driven while `presetn` is low still starts a commit (review case CG-5), as in release 2.0;
-  the interface requires the APB master to hold `psel` low in reset.
+- `presetn` is asynchronous: a `COMMIT` write whose first access cycle ends less than 4.1 ns (slow corner;
+  1.8 ns fast) after `presetn` falls may still start a commit, with some registers at their reset values
+  (review finding EC-1, figures from step 5 of `make eco1`, run r25). The specification states the window
+  and requires the system to keep `presetn` out of it; a later RTL change can close it (one `pclk` flop
+  that asserts the register file's reset an edge late and blocks the commit start). A gate-level
+  simulation with delays that sweeps `presetn` across that edge was not run.
+- Two wires of the patch run beside clock nets at the technology's spacing, not the clock nets' double
+  spacing (EC-5): giving the patch's nets that rule moved one more net in a trial, against the target of
+  three rerouted nets. The coupling is in sign-off's extraction.
+- The routed netlist runs of `presetn_traffic` (`make presetn-netlist`) are without delays: Icarus cannot
+  compile the bench and Verilator reads no SDF.
+- Release 3.0's four-state case is resolved as an Icarus fault (`$isunknown` of a concatenation reads stale
+  bits; `make icarus-case`); the four-state bench checks a net of the outputs instead.
 - The cell count stays above the plan's 31,000 (see above).
 - The ECO repairs hold one corner a session. Its functional round's edits can leave a setup miss that the
   slow corner's session mends with no margin (-0.316 ns in r15 to r17; none in r19 or r22).
@@ -172,8 +211,8 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 - CI: `.ci/run` runs the test command and the flow through placement side by side. The last CI run on
   record passed in 419 s; `.ci/run` in a clean clone of 8dc5654 with an empty `HOME` passed in 523 s on the
   build machine, with the gate edge check now in the test command.
-- `signoff/pending` lists the two misses that are the project's own (hold buffers, clock estimate), with
-  their figures.
+- `signoff/pending` lists the three misses that are the project's own (hold buffers, clock estimate, the
+  `presetn` window of EC-1), with their figures.
 
 ## Using it
 
@@ -187,7 +226,8 @@ The test command, which CI runs, is
     make test
 
 It checks that the model's test cases and the IR drop feed points regenerate unchanged, checks every clock
-gate's edges against its bank's load condition on the bench (`gate-edges`), runs the four-state
+gate's edges against its bank's load condition on the bench (`gate-edges`), runs the reset rule's bench on
+every port but APB (`reset-ports`), runs the four-state
 simulation and the clock alignment simulation in Icarus, runs the top-level bench built at `SKEW_DEPTH` 8 and
 12 (DR-8) and its crossing runs with random capture delay at every synchronizer (four seeds), proves that
 the `reload_done` mutant changes no output and that the estimator equals r11's at every
@@ -197,8 +237,12 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 
 | Target | What it does |
 |---|---|
-| `make signoff` | synthesis to GDS, sign-off's timing of the routed database, the ECO, the full `signoff run` and the project's own checks, from an empty build folder in one command |
-| `make views` | hand-off views of the ECO database, each read back: GDS, LEF, netlists, SPEF for each corner, Liberty for each corner and SDC for each mode |
+| `make signoff` | release 3.1 from an empty build folder in one command: `make start`, `make eco1`, the full `signoff run` of `signoff/judith_bsf_eco1.toml` and the project's own checks on the patched database |
+| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`) |
+| `make eco1` | functional ECO 1 on a copy of the start: the plan derived again and compared with `eco/eco1/plan.tcl`, the corrected RTL synthesized, steps 1 to 4 (`eco/eco1/apply.tcl`), sign-off's extraction, step 5 (`eco/eco1/timing.tcl`), the final report and GDS; a database after each step in `build/eco1/steps` |
+| `make signoff-full` | synthesis to GDS of the current RTL, the routed database's ECO, the full `signoff run` of `signoff/judith_bsf.toml` and the own checks on it (how release 3.0 was signed off) |
+| `make views` | hand-off views of the signed-off database, each read back: GDS, LEF, netlists, SPEF for each corner, Liberty for each corner and SDC for each mode |
+| `make lef-compare` | the hand-off LEF against release 3.0's checksum |
 | `make own-checks` | the project's own checks on the signed-off database (below) |
 | `make own-checks-negative` | each own check on a bad input made at run time; fails unless every check fails |
 | `make floorplan-image` | the picture of placed cells by unit beside the SRAMs |
@@ -217,7 +261,10 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | Crossing report | `crossing-report` | the same at both corners as a report: every crossing register pair with its launch and capture arrivals, a summary by crossing class, the worst pairs, each domain's skew and insertion, and the pairs left out with the reason |
 | Clock alignment, RTL | `clock-alignment` | every `clk_h` and `clk_q` rising edge on a `clk_f` rising edge after reset, after each `phase_sync` pulse and after a reset of `rst_n` alone, for the replica and the root dividers |
 | Clock alignment, routed | `clock-alignment-routed` | the same at every register clock pin of the routed netlist, annotated whole with the SDF of each corner (the SDF's timing checks and each bus's per-bit delays are left out), within 1.1 ns of a `clk_f` register edge and 0.6 ns on each crossing pair |
-| Four-state simulation | `xcheck` | no control output unknown while reset is held or after it |
+| Four-state simulation | `xcheck` | no control output unknown while reset is held or after it; `icarus-case` shows the Icarus fault that its check avoids |
+| Gate edges | `gate-edges` | every clock gate's edges against its bank's load condition on the bench; `gate-edges-negative` fails on a header gate held open |
+| Reset rule on the ports | `reset-ports` | every port but APB under `rst_n`, driven through the reset and at each synchronizer's release edge, accepts nothing in reset; `reset-ports-negative` plants three faults that must each fail |
+| Bench on the routed netlist | `presetn-netlist` | the bench's `presetn_traffic` on the signed-off routed netlist, without delays |
 | Floorplan | `floorplan-check` | utilization of the scan netlist and SRAMs at 56 +/- 2%, the 3:2 outline, macros, keep-outs, pins, layers, supplies, chain lengths |
 | Scan shift | `scan-shift` | a pattern through every chain of the routed netlist to `scan_out` |
 | Bench at other depths | `skew-depth` | the top-level bench at `SKEW_DEPTH` 8 and 12 |
@@ -232,7 +279,8 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
 | `tests/` | generated cases, four-state, clock alignment, scan shift and other-depth benches with their shared port wiring and clocks, the crossing injection, the mutant proofs, negative runs of the own checks |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan, tie-sharing, hold-repair and clock-tree hooks, ECO |
+| `eco/eco1/` | functional ECO 1: its derivation, the plan's generator and the plan, the steps, release 3.0's digest and LEF checksum |
 | `scripts/` | floorplan check, scan shift simulation, clock skew and crossing report, SDF and view writers, IR drop feed points, cells by unit, layout pictures |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations (release 3.1's ECO, a full implementation, and the settings they share), locked limits, pending list |
 | `doc/` | specification, interface, clocking, floorplan, integration notes, design review |
 | `runs/` | table of flow runs and a record of each run that decided something |
