@@ -622,7 +622,8 @@ extraction of its own. They hold as follows.
 * The synchronizer's output into the new cell: setup and hold through its B
   input, the recovery and removal of the reset copy's other loads, the reset
   copy's fanout (8, the limit) and the new cell's output slew all pass at
-  both corners (figures in ``runs/r25_release_3_1.rst``).
+  both corners in the review's timing; step 5 of ``make eco1`` times the
+  same paths in the release run (``runs/r25_release_3_1.rst``).
 * Shift mode: the new term has no function there (the gates pass the clock
   through their test enable, and the request and reload registers shift), and
   the shift constraints bound it by their 40 ns maximum delay from
