@@ -228,6 +228,13 @@ input.
 The new test
 ============
 
+``git diff d75052e -- tb/`` shows additions only: 331 lines added in three
+files (4 in ``tb/judith_bsf_tb.sv``, 26 in ``tb/tb_apb_master.sv`` and the new
+``tb/tb_presetn_tests.svh``), and no line removed or changed. The test runs
+alone with ``+test=presetn_traffic`` and at the end of the ``apb_reset`` run,
+since a thirteenth run in the design description breaks sign-off's limit of
+twelve.
+
 ``presetn_traffic`` (``tb/tb_presetn_tests.svh``, run alone and at the end of
 ``apb_reset``) fails on release 3.0's RTL and on its routed netlist and
 passes on release 3.1's RTL; ``runs/r25_presetn_test.txt`` holds the lines.
