@@ -21,6 +21,7 @@ module sg13g2_sdfrbpq_1 (
 
 endmodule
 
+// The double-drive flop behaves as the single-drive one
 module sg13g2_sdfrbpq_2 (
   output logic Q,
   input  logic CLK,
@@ -30,13 +31,7 @@ module sg13g2_sdfrbpq_2 (
   input  logic SCE
 );
 
-  always_ff @(posedge CLK or negedge RESET_B) begin
-    if (!RESET_B) begin
-      Q <= 1'b0;
-    end else begin
-      Q <= SCE ? SCD : D;
-    end
-  end
+  sg13g2_sdfrbpq_1 u_flop (.*);
 
 endmodule
 
