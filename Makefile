@@ -268,21 +268,14 @@ eco1: eco1-plan synth
 	signoff run $(ECO1_CONFIG) --only parasitics -D run=$(ECO1_STEPS)/4 --out build/signoff/eco1_step4 -j $(THREADS) || true
 	ls build/signoff/eco1_step4/parasitics/slow_*.spef build/signoff/eco1_step4/parasitics/fast_*.spef
 	start=$$(date +%s); \
-	for mode in func shift; do for corner in slow fast; do \
-		ECO1_MODE=$$mode ECO1_CORNER=$$corner ECO1_PLAN=eco/eco1/plan.tcl \
+	for mode in func shift window; do for corner in slow fast; do \
+		ECO1_MODE=$$mode ECO1_CORNER=$$corner ECO1_PLAN=eco/eco1/plan.tcl ECO1_WORK=$(ECO1_STEPS) \
 		ECO1_SPEF=$$(ls build/signoff/eco1_step4/parasitics/$${corner}_*.spef) \
 		ECO1_INPUT=$(ECO1_STEPS)/4_route.odb ECO1_OUTPUT=$(ECO1_STEPS)/5_timing.odb \
 		openroad -threads $(THREADS) -exit -no_init eco/eco1/timing.tcl \
 			> $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log 2>&1 || { tail -n 5 $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log; exit 1; }; \
 		grep '^eco1 timing:' $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log; \
 	done; done; \
-	for corner in slow fast; do \
-		ECO1_MODE=window ECO1_CORNER=$$corner ECO1_PLAN=eco/eco1/plan.tcl ECO1_WORK=$(ECO1_STEPS) \
-		ECO1_SPEF=$$(ls build/signoff/eco1_step4/parasitics/$${corner}_*.spef) ECO1_INPUT=$(ECO1_STEPS)/4_route.odb \
-		openroad -threads $(THREADS) -exit -no_init eco/eco1/timing.tcl \
-			> $(ECO1_STEPS)/5_window_$$corner.log 2>&1 || { tail -n 5 $(ECO1_STEPS)/5_window_$$corner.log; exit 1; }; \
-		grep '^eco1 timing:' $(ECO1_STEPS)/5_window_$$corner.log; \
-	done; \
 	echo "eco1: step 5_timing done in $$(( $$(date +%s) - start )) s"
 	cp $(ECO1_STEPS)/5_timing.odb $(ECO1)/6_1_fill.odb
 	cp $(START_RESULTS)/eco/6_1_fill.sdc $(ECO1)/
