@@ -70,7 +70,10 @@ check passed. `make views` wrote and read back every view of the patched databas
 3.0's (`make lef-compare`), and the release step printed the same line. **Release 3.1 is signed off** and
 replaces release 3.0. `signoff/judith_bsf_eco1.toml` signs off release 3.1 (the patched database);
 `signoff/judith_bsf.toml` is the configuration of a full implementation of the current RTL
-(`make signoff-full`), with which release 3.0 was signed off.
+(`make signoff-full`), with which release 3.0 was signed off. Commits after e7d34fb change documents, one
+test cell model (`presetn_traffic` still fails on release 3.0's routed netlist and passes on 3.1's) and the
+loop of the ECO's step 5, after which `make eco1` on release 3.0's database gave the same step 5 lines and a
+database with the same digest as r25's.
 
 **Release 3.0** (power recovery) is the design of commit d75052e: release 2.0's function with 253 clock
 gates on the 1,955 flops that load only on a write, a commit, an apply, an overhead slot or a stripe start
