@@ -212,7 +212,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   figures, the target and the results all carry it; counted once, the flops' clock pins draw 8.12 mW in
   release 2.0 instead of 13.74.
 - CI: `.ci/run` runs the test command and the flow through placement side by side. The last CI run on
-  record passed in 515 s; `.ci/run` in a clean clone of aa73d4a with an empty `HOME` passed in 416 s on the
+  record passed in 515 s; `.ci/run` in a clean clone of 69e227e with an empty `HOME` passed in 428 s on the
   build machine, with the reset rule's bench now in the test command.
 - `signoff/pending` lists the three misses that are the project's own (hold buffers, clock estimate, the
   `presetn` window of EC-1), with their figures.
