@@ -2,8 +2,10 @@
 Judith-BSF clocking and resets
 ==================================
 
-The block runs on one input clock, ``clk_f`` at 176 MHz from the chip PLL,
-which is also the serializer's word rate. It divides ``clk_f`` by 2 and by 4
+The block runs on one input clock, ``clk_f`` from the chip PLL, which is also
+the serializer's word rate: 200 MHz in the 200 MHz grade (release 4.0) and
+176 MHz in the 176 MHz grade (release 3.1), as *Judith-BSF specification*,
+section Speed grades, derives. It divides ``clk_f`` by 2 and by 4
 itself, and every ``clk_h`` and ``clk_q`` rising edge follows a ``clk_f``
 rising edge by the same tree delays. The APB side runs on its own ``pclk``.
 
@@ -11,19 +13,21 @@ rising edge by the same tree delays. The APB side runs on its own ``pclk``.
 Clocks
 ======
 
-=============  ====================  ===========  ===================  ===============
-Clock          Source                Period (ns)  Setup / hold         Insertion target
-                                                  uncertainty (ns)     at slow (ns)
-=============  ====================  ===========  ===================  ===============
-``clk_f``      port ``clk_f``        5.682        0.171 / 0.050        2.70
-``clk_h``      ``clk_f`` / 2         11.364       0.341 / 0.050        3.20
-``clk_q``      ``clk_f`` / 4         22.728       0.682 / 0.050        3.20
-``pclk``       port ``pclk``         20.000       0.600 / 0.050        none
-``scan_clk``   port ``scan_clk``     40.000       1.200 / 0.050        none
-=============  ====================  ===========  ===================  ===============
+=============  ====================  ============  ============  ===================  ===============
+Clock          Source                Period at     Period at     Setup / hold         Insertion target
+                                     200 MHz (ns)  176 MHz (ns)  uncertainty (ns)     at slow (ns)
+=============  ====================  ============  ============  ===================  ===============
+``clk_f``      port ``clk_f``        5.000         5.682         0.171 / 0.050        2.70
+``clk_h``      ``clk_f`` / 2         10.000        11.364        0.341 / 0.050        3.20
+``clk_q``      ``clk_f`` / 4         20.000        22.728        0.682 / 0.050        3.20
+``pclk``       port ``pclk``         20.000        20.000        0.600 / 0.050        none
+``scan_clk``   port ``scan_clk``     40.000        40.000        1.200 / 0.050        none
+=============  ====================  ============  ============  ===================  ===============
 
-Setup uncertainty is 3% of the period, rounded up to the picosecond, and on a
-path between two clocks the capture clock's value applies. ``scan_clk`` runs
+Setup uncertainty is 3% of the 176 MHz periods, rounded up to the picosecond,
+and the 200 MHz grade keeps the same values (3.4% of its periods), since the
+jitter and unmodelled tree variation they stand for do not shrink with the
+period. On a path between two clocks the capture clock's value applies. ``scan_clk`` runs
 only in the shift mode.
 
 Insertion delay is the mean clock arrival over a domain's registers and SRAM
@@ -194,8 +198,10 @@ Crossings
      - One ``bsf_reset_sync`` per reset and clock.
 
 The ``pclk`` crossings are bounded by ``set_max_delay -ignore_clock_latency``
-at the shorter of the two clock periods (11.364 ns to and from ``clk_h``,
-20 ns to and from ``clk_q``) with ``set_false_path -hold``. The bound keeps
+at the shorter of the two clock periods (to and from ``clk_h`` one ``clk_h``
+period, 10.000 ns at 200 MHz and 11.364 ns at 176 MHz; 20 ns to and from
+``clk_q`` in both grades) with ``set_false_path -hold``. The constraints
+derive these bounds, like every period, from the ``clk_f`` period. The bound keeps
 every bit of a Gray-coded counter within one source period of the others, and
 the snapshot arrives well before the request has passed its synchronizer.
 
@@ -211,39 +217,47 @@ clock's setup uncertainty, before the crossing skew and the capture setup time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 14 16
+   :widths: 30 30 12 14 14
 
    * - Path
      - Launch to capture
-     - Period (ns)
-     - Budget (ns)
+     - Period at 200 MHz (ns)
+     - Budget at 200 MHz (ns)
+     - Budget at 176 MHz (ns)
    * - Packer input, ``clk_h`` to ``clk_f``
      - ``clk_h`` rising to the next ``clk_f`` rising
-     - 5.682
+     - 5.000
+     - 4.829
      - 5.511
    * - Stage error, ``clk_q`` to ``clk_h``
      - ``clk_q`` rising to the next ``clk_h`` rising
-     - 11.364
+     - 10.000
+     - 9.659
      - 11.023
    * - Events, ``clk_h`` to ``clk_q``
      - odd ``clk_h`` rising to the next ``clk_q`` rising
-     - 11.364
+     - 10.000
+     - 9.318
      - 10.682
    * - Address add, ``C`` to SRAM input registers
      - ``clk_h`` rising to falling
-     - 5.682
+     - 5.000
+     - 4.659
      - 5.341
    * - SRAM inputs
      - ``clk_h`` falling to the SRAM clock
-     - 5.682
+     - 5.000
+     - 4.659
      - 5.341
    * - SRAM read
      - SRAM clock to the next ``clk_h`` rising
-     - 11.364
+     - 10.000
+     - 9.659
      - 11.023
    * - Estimator loop and error
      - ``clk_q`` to ``clk_q``
-     - 22.728
+     - 20.000
+     - 19.318
      - 22.046
 
 Hold is checked against the capture edge before the setup edge, with no
@@ -253,7 +267,8 @@ SRAM timing
 -----------
 
 The macro's clock-to-output is 6.62 ns at the slow corner, which leaves
-4.40 ns of the read budget for the wire, the capture setup time and the skew.
+3.04 ns of the read budget at 200 MHz (4.40 ns at 176 MHz) for the wire, the
+capture setup time and the skew.
 The read data therefore goes straight into capture flops placed below the
 macro, with no logic in front of them.
 
@@ -262,7 +277,8 @@ The macro's input hold time is about 1 ns at the slow corner (0.94 to
 macro would miss this by about 0.6 ns and need delay cells on some 250 nets in
 the channels. Every SRAM input (address, data, ``MEN``, ``WEN``, ``REN``) is
 instead launched by a falling-edge ``clk_h`` register beside its pin. Setup
-then has the 5.341 ns half period, which is plenty for a short wire, and hold
+then has the half period less uncertainty, 4.659 ns at 200 MHz (5.341 ns at
+176 MHz), which is plenty for a short wire, and hold
 has half a period in hand, so no hold repair is needed on these nets.
 
 Packer crossing
@@ -273,7 +289,8 @@ edge, while a ``clk_f`` register on the plain tree captures at about 2.7 ns.
 The 0.5 ns difference, plus the spread inside each tree, would break the
 0.6 ns crossing skew on 128 bits. The capture registers therefore hang on a
 delayed branch of the ``clk_f`` tree at about 3.0 ns. The late launch then
-costs only about 0.2 ns of the 5.511 ns setup budget at the slow corner, and
+costs only about 0.2 ns of the 4.829 ns setup budget at 200 MHz (5.511 ns at
+176 MHz) at the slow corner, and
 because the launch still arrives after the capture, hold at the fast corner
 gains rather than loses. The branch delay is set so that three figures hold
 together: the crossing skew, the ``clk_f`` skew and the ``clk_f`` mean. As an
@@ -285,7 +302,7 @@ The read rows, even-row addresses and window comparisons of each group are
 registered in the stripe buffer a cycle ahead, from the estimator's register,
 so the falling-edge address and enable registers in the two channels take
 them straight from registers over the longest wires in the block, within the
-5.341 ns half period. The read enables are registered the same way, for a
+half period. The read enables are registered the same way, for a
 row written at the slot's edge and not, so only the row-written flag passes
 a multiplexer on that path before the enables' last gate.
 
@@ -341,17 +358,18 @@ Port paths
 Port delays count from the mean clock arrival at the registers, with minimum
 delays of zero. Inside the block each port has a register next to its pin.
 
-============================  =========  ===================  =============
-Ports                         Clock      External delay (ns)  Internal (ns)
-============================  =========  ===================  =============
-``bm_data``, ``bm_valid``     ``clk_h``  4.5                  6.523
-``bm_ready``                  ``clk_h``  4.5                  6.523
-``stg_pos``, ``stg_valid``    ``clk_q``  11.4                 10.646
-``dfl_track``, ``dfl_valid``  ``clk_q``  10.2                 11.846
-``lnk_*``, ``*_phase``        ``clk_f``  3.1                  2.411
-``phase_sync``                ``clk_f``  3.1                  2.411
-APB and ``irq``               ``pclk``   8.0                  11.400
-============================  =========  ===================  =============
+============================  =========  ===================  ==============  ==============
+Ports                         Clock      External delay (ns)  Internal at     Internal at
+                                                              200 MHz (ns)    176 MHz (ns)
+============================  =========  ===================  ==============  ==============
+``bm_data``, ``bm_valid``     ``clk_h``  4.5                  5.159           6.523
+``bm_ready``                  ``clk_h``  4.5                  5.159           6.523
+``stg_pos``, ``stg_valid``    ``clk_q``  11.4                 7.918           10.646
+``dfl_track``, ``dfl_valid``  ``clk_q``  10.2                 9.118           11.846
+``lnk_*``, ``*_phase``        ``clk_f``  3.1                  1.729           2.411
+``phase_sync``                ``clk_f``  3.1                  1.729           2.411
+APB and ``irq``               ``pclk``   8.0                  11.400          11.400
+============================  =========  ===================  ==============  ==============
 
 
 Clock gates
@@ -421,7 +439,7 @@ pins, so its enable has about a gate delay less than a register's data. Every
 enable comes from a register of the same clock (the register write and commit
 enables also from the APB inputs, which have 8.0 ns of the 20 ns ``pclk``
 period outside the block, and the second-entry load from ``bm_valid``, with
-4.5 ns of 11.364 ns). The gating check is a setup and hold check like any
+4.5 ns of the ``clk_h`` period). The gating check is a setup and hold check like any
 other in sign-off, in both modes and at both corners. The enable's hold is
 against the same rising edge at the gate's clock pin, which arrives before the
 launching register's clock in most cases, so hold at the gate is easy.

@@ -35,7 +35,7 @@ control.
      - 1
      -
      - south
-     - 176 MHz from the chip PLL
+     - 200 MHz from the chip PLL (176 MHz in release 3.1, *Judith-BSF specification*, Speed grades)
    * - ``rst_n``
      - in
      - 1

@@ -510,6 +510,166 @@ configurations at their duty of about 24%), so 4.49 mW comes off, and
 buffers as there are gates, and the saving on the tree above them is not
 counted, so the target rounds up to 68.0 mW.
 
+Speed grades
+============
+
+The block has two speed grades, which differ only in the ``clk_f`` period.
+Release 3.1 is the 176 MHz grade. Release 4.0 is the 200 MHz grade: the
+chip's next grade runs the serializer, and with it ``clk_f``, at 200 MHz. Release
+4.0 keeps the function, the ports, the pin positions and the outline of
+release 3.1, so that it takes release 3.1's place on the chip, and it is
+implemented again from the RTL for the shorter period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - 176 MHz (ns)
+     - 200 MHz (ns)
+     - Derivation
+   * - ``clk_f``
+     - 5.682
+     - 5.000
+     - The serializer's word rate.
+   * - ``clk_h``
+     - 11.364
+     - 10.000
+     - ``clk_f`` / 2, rising on every second ``clk_f`` rising edge.
+   * - ``clk_q``
+     - 22.728
+     - 20.000
+     - ``clk_f`` / 4, rising together with ``clk_h``.
+   * - ``pclk``
+     - 20.000
+     - 20.000
+     - The chip's APB clock, unchanged.
+   * - ``scan_clk``
+     - 40.000
+     - 40.000
+     - Test control's shift clock, unchanged.
+
+Setup uncertainty stays at the 176 MHz values, 0.171, 0.341 and 0.682 ns on
+``clk_f``, ``clk_h`` and ``clk_q`` (3.4% of the new periods, where 3% would
+give 0.150, 0.300 and 0.600 ns). The sign-off limits hold these values as the
+least allowed. The uncertainty stands for the PLL's jitter and for the
+variation of the trees that the timing does not model, and neither shrinks
+with the period. Hold uncertainty stays at 0.050 ns.
+
+The neighbours do not change, so each port's outside delay stays as the
+interface gives it, and the shorter period comes off the time left inside
+the block: the period less the outside delay and the capture clock's setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 16 16
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Inside at 176 MHz (ns)
+     - Inside at 200 MHz (ns)
+   * - ``bm_data``, ``bm_valid``, ``bm_ready``
+     - ``clk_h``
+     - 4.5
+     - 6.523
+     - 5.159
+   * - ``stg_pos``, ``stg_valid``
+     - ``clk_q``
+     - 11.4
+     - 10.646
+     - 7.918
+   * - ``dfl_track``, ``dfl_valid``
+     - ``clk_q``
+     - 10.2
+     - 11.846
+     - 9.118
+   * - ``lnk_*``, ``*_phase``, ``phase_sync``
+     - ``clk_f``
+     - 3.1
+     - 2.411
+     - 1.729
+   * - APB and ``irq``
+     - ``pclk``
+     - 8.0
+     - 11.400
+     - 11.400
+
+The link and phase outputs keep 1.9 ns of the 5.0 ns period, less the
+uncertainty, for the register's clock-to-output, the wire to the east or
+south pin and the output buffer, measured from the ``clk_f`` mean arrival.
+
+The bounds on the ``pclk`` crossings follow the periods (*Judith-BSF
+clocking*, section Crossings): to and from ``clk_h`` the bound is one ``clk_h``
+period, 10.000 ns, and to and from ``clk_q`` one ``pclk`` period, 20.000 ns,
+the shorter of the two periods in each case. ``rst_n``'s assertion is bounded
+by one ``clk_f`` period, 5.000 ns, and ``presetn``'s by one ``pclk`` period. The
+commit's snapshot is loaded on ``clk_q`` at least two ``clk_q`` periods after
+it changes, which is 40 ns at 200 MHz against the bound of 20 ns on its
+delay, so the argument holds with 20 ns in hand (45.456 ns and 25.456 ns at
+176 MHz). The counts at the stripe start are taken on ``pclk`` two ``pclk``
+edges after they change, 40 ns, against their new bound of 10 ns.
+
+The constraints take the grade from one variable, the ``clk_f`` period
+(``CLK_F_PERIOD``, 5.000 by default), and derive every period, bound and
+exception from it, so that one set of constraints serves both grades.
+
+The 200 MHz grade's targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``clk_f`` period
+     - 5.000 ns
+     - The grade, met in both modes at every corner with the uncertainties
+       above and 5% on-chip variation.
+   * - Power on the sign-off workload, typical corner
+     - at most 77.3 mW
+     - Release 3.0's target of 68.0 mW (section Power) scaled by 200/176. The
+       workload takes the same cycles, so each net toggles as often per
+       cycle and dynamic power grows with the clock rate; leakage does not,
+       so the scaling is a bound rather than an estimate.
+   * - Hold buffers
+     - at most 644
+     - Release 2.0's count, before the clock gates. Release 3.0 took 1,286,
+       because tree padding by delay cells shrinks less at the fast corner
+       than the buffers it is matched against, and gated branches arrive late
+       at the fast corner. Trees whose matched branches use the same cell
+       types hold their skew at both corners, and then need no more hold
+       repair than release 2.0's trees.
+   * - Insertion delay at the slow corner
+     - 2.7 ns on ``clk_f``, 3.2 ns on the divided clocks, within 5%
+     - Unchanged: the neighbours balance to the same targets, and the port
+       budgets count from the mean arrival, so the targets cost no port time.
+   * - Skew
+     - 0.6 ns within each domain and at every crossing register, at both
+       corners
+     - Unchanged.
+   * - Divided edges
+     - every ``clk_h`` and ``clk_q`` edge on a ``clk_f`` edge
+     - On the RTL and on the routed netlist with SDF at both corners,
+       unchanged.
+   * - Static IR drop, DRC, LVS, antennas, electrical limits
+     - 3% a rail; clean
+     - The sign-off limits, unchanged. The higher rate raises the current by
+       at most the power's ratio.
+   * - Throughput and latency
+     - 257 ``clk_h`` cycles a frame; stage sample to lane result within 5
+       ``clk_q`` cycles
+     - Counted in cycles, so unchanged by the period.
+   * - Coverage and mutants
+     - the sign-off limits
+     - The bench and the function do not change.
+
+Release 3.1's cell, area and utilization figures remain the reference for the
+outline: the die and core stay those of release 3.1, and the cell limit stays
+62,000.
+
 Functional ECO 1
 ================
 
