@@ -11,6 +11,9 @@ export PLATFORM = ihp-sg13g2
 export VERILOG_FILES ?= $(sort $(wildcard $(BSF_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(BSF_FLOW)/judith_bsf.sdc
+# Speed grade: the clk_f period in ns, which the constraints and synthesis
+# read (Judith-BSF specification, Speed grades); 5.682 gives the 176 MHz grade
+export CLK_F_PERIOD ?= 5.000
 # The flow drops SDC_FILE after synthesis, and the clock-tree hook reads the
 # constraints again under this name
 export BSF_SDC = $(SDC_FILE)
@@ -43,11 +46,20 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 # scripts never read a delay target (r18, variant B gave the same netlist as A).
 export SYNTH_SCRIPT = $(BSF_FLOW)/synth.tcl
 export SYNTH_ABC_TARGET_SCRIPT = $(BSF_FLOW)/abc_target.script
-export SYNTH_UNIT_PERIODS = u_estimator=10682 u_bitmap=6523 u_buffer=5341 \
-	u_group*=5341 u_skew=11023 u_config=10682 u_regs=11364 u_packer=5511 u_clock=5511
+# The relations follow the speed grade's clk_f period (CLK_F_PERIOD, ns; the
+# constraints read the same variable): clk_h to clk_q events and their clears
+# 2P - 0.682, the bitmap port 2P - 4.5 - 0.341, the stripe buffer's and the
+# groups' half periods P - 0.341, the stage error 2P - 0.341, the register
+# file's clk_h crossing bound 2P, the packer and clock unit P - 0.171.
+BSF_P := $(shell awk 'BEGIN { printf "%d", $(CLK_F_PERIOD) * 1000 + 0.5 }')
+export SYNTH_UNIT_PERIODS := u_estimator=$(shell expr 2 \* $(BSF_P) - 682) \
+	u_bitmap=$(shell expr 2 \* $(BSF_P) - 4841) u_buffer=$(shell expr $(BSF_P) - 341) \
+	u_group*=$(shell expr $(BSF_P) - 341) u_skew=$(shell expr 2 \* $(BSF_P) - 341) \
+	u_config=$(shell expr 2 \* $(BSF_P) - 682) u_regs=$(shell expr 2 \* $(BSF_P)) \
+	u_packer=$(shell expr $(BSF_P) - 171) u_clock=$(shell expr $(BSF_P) - 171)
 # The flow's area script maps what no entry names (the top level's own cells)
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 5682
+export ABC_CLOCK_PERIOD_IN_PS = $(BSF_P)
 # With Yosys's generic ABC pass: in r18 it removed 16% of the cells (variant C
 # against A) and, with the targeted mapping, 20% (E2: 40,072 cells, 572,782
 # um2 against 49,879 and 670,406). Yosys's own script for that pass took about

@@ -1,7 +1,23 @@
 # Judith-BSF functional-mode constraints
 
+# Speed grade: the clk_f period in ns (Judith-BSF specification, Speed
+# grades), 5.000 for the 200 MHz grade unless CLK_F_PERIOD gives another
+# (5.682 for the 176 MHz grade). Every period, bound and exception below is
+# derived from it.
+if {[info exists ::env(CLK_F_PERIOD)]} {
+  set clk_f_period $::env(CLK_F_PERIOD)
+} else {
+  set clk_f_period 5.000
+}
+set clk_h_period [expr {2.0 * $clk_f_period}]
+set clk_q_period [expr {4.0 * $clk_f_period}]
+set pclk_period 20.000
+
 # clk_f
-create_clock -name clk_f -period 5.682 [get_ports clk_f]
+create_clock -name clk_f -period $clk_f_period [get_ports clk_f]
+# Setup uncertainties are the 176 MHz grade's 3% of its periods, which the
+# 200 MHz grade keeps: the PLL jitter and unmodelled tree variation they
+# cover do not shrink with the period
 set_clock_uncertainty -setup 0.171 [get_clocks clk_f]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_f]
 
@@ -19,7 +35,7 @@ set_clock_uncertainty -setup 0.682 [get_clocks clk_q]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_q]
 
 # pclk
-create_clock -name pclk -period 20.000 [get_ports pclk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 0.600 [get_clocks pclk]
 set_clock_uncertainty -hold 0.050 [get_clocks pclk]
 
@@ -97,14 +113,14 @@ set_output_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_out
 # Resets
 # rst_n reaches only the clear pins of reset synchronizers, so its assertion
 # is bounded by one clk_f period
-set_max_delay 5.682 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_f_period -ignore_clock_latency -from [get_ports rst_n]
 # Release of rst_n is synchronized in each domain, so removal is not checked
 set_false_path -hold -from [get_ports rst_n]
 # presetn reaches only the clear pins of the pclk reset synchronizer, so its
 # assertion is bounded by one pclk period. Through the synchronizer's clear it
 # also blocks the start of a commit; how far ahead of a pclk edge it must fall
 # for that edge to see it is reported by step 5 of functional ECO 1 (make eco1)
-set_max_delay 20.000 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 # Release of presetn is synchronized, so removal is not checked
 set_false_path -hold -from [get_ports presetn]
 
@@ -113,20 +129,20 @@ set_false_path -hold -from [get_ports presetn]
 # or acknowledge, a snapshot that holds still while the request passes two
 # synchronizer flops, or a Gray-coded count, so its bits need only arrive
 # within the shorter of the two periods and have no hold relation.
-# pclk to clk_h, within one clk_h period
-set_max_delay 11.364 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_h]
+# pclk to clk_h, within one clk_h period, the shorter one
+set_max_delay [expr {min($clk_h_period, $pclk_period)}] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_h]
 # pclk to clk_h, no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_h]
-# clk_h to pclk, within one clk_h period
-set_max_delay 11.364 -ignore_clock_latency -from [get_clocks clk_h] -to [get_clocks pclk]
+# clk_h to pclk, within one clk_h period, the shorter one
+set_max_delay [expr {min($clk_h_period, $pclk_period)}] -ignore_clock_latency -from [get_clocks clk_h] -to [get_clocks pclk]
 # clk_h to pclk, no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_h] -to [get_clocks pclk]
-# pclk to clk_q, within one pclk period
-set_max_delay 20.000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_q]
+# pclk to clk_q, within the shorter of the two periods (pclk's in both grades)
+set_max_delay [expr {min($clk_q_period, $pclk_period)}] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_q]
 # pclk to clk_q, no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_q]
-# clk_q to pclk, within one pclk period
-set_max_delay 20.000 -ignore_clock_latency -from [get_clocks clk_q] -to [get_clocks pclk]
+# clk_q to pclk, within the shorter of the two periods (pclk's in both grades)
+set_max_delay [expr {min($clk_q_period, $pclk_period)}] -ignore_clock_latency -from [get_clocks clk_q] -to [get_clocks pclk]
 # clk_q to pclk, no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_q] -to [get_clocks pclk]
 

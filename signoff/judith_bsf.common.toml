@@ -1,16 +1,8 @@
 # Judith-BSF sign-off settings that every configuration of the block shares:
-# modes, macros, port budgets beyond the specification's, inserted scan, allowed
-# structures and crossings. Included by judith_bsf.toml (a full implementation
-# of the current RTL) and judith_bsf_eco1.toml (functional ECO 1 of release 3.0).
+# macros, port budgets beyond the specification's, inserted scan, allowed
+# structures and crossings. Each configuration gives its modes, which carry its
+# speed grade (Judith-BSF specification, Speed grades).
 design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["flow/judith_bsf.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/judith_bsf_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -8,6 +8,16 @@ include = ["signoff/judith_bsf.limits.toml", "signoff/judith_bsf.power.toml", "s
 run = "build/flow/results/ihp-sg13g2/judith_bsf/eco1"
 start = "build/start/d75052e/build/flow/results/ihp-sg13g2/judith_bsf/eco/6_final.odb"
 
+# Release 3.1 is the 176 MHz grade
+[[mode]]
+name = "func"
+sdc = ["flow/judith_bsf.sdc"]
+vars = { CLK_F_PERIOD = "5.682" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/judith_bsf_shift.sdc"]
+
 [files]
 synth = "$run/1_2_yosys.v"
 odb = "$run/6_final.odb"
