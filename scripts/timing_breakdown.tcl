@@ -26,7 +26,14 @@ set worst_count [expr {[info exists ::env(BREAKDOWN_PATHS)] ? $::env(BREAKDOWN_P
 if {$mode eq "func"} {
   set ::env(SIGNOFF_MODE) func
 }
-::read_corner_design [list $corner] $::env(BREAKDOWN_ODB) $mode [dict create $corner $::env(BREAKDOWN_SPEF)]
+# An empty BREAKDOWN_SPEF estimates wires from placement (before routing)
+set spef_files [expr {$::env(BREAKDOWN_SPEF) eq "" ? [dict create] : [dict create $corner $::env(BREAKDOWN_SPEF)]}]
+::read_corner_design [list $corner] $::env(BREAKDOWN_ODB) $mode $spef_files
+# Before the tree is built, BREAKDOWN_IDEAL_CLOCKS=1 times the clocks as ideal
+set ideal [expr {[info exists ::env(BREAKDOWN_IDEAL_CLOCKS)] && $::env(BREAKDOWN_IDEAL_CLOCKS)}]
+if {$ideal} {
+  unset_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -56,15 +63,23 @@ proc ::pin_xy {pin} {
 
 set out [open $::env(BREAKDOWN_OUT) w]
 set label [expr {$kind eq "max" ? "setup" : "hold"}]
-puts $out "timing breakdown: $label, mode $mode, corner $corner, clk_f period [get_property [get_clocks clk_f] period] ns"
-puts $out "database $::env(BREAKDOWN_ODB)"
-puts $out "extraction $::env(BREAKDOWN_SPEF)"
+set periods {}
+foreach clock [all_clocks] {
+  lappend periods "[get_name $clock] [format %.3f [get_property $clock period]]"
+}
+puts $out "timing breakdown: $label, mode $mode, corner $corner, periods (ns): [join $periods {, }]"
+puts $out "database $::env(BREAKDOWN_ODB)[expr {$ideal ? ", ideal clocks" : ""}]"
+puts $out "extraction [expr {$::env(BREAKDOWN_SPEF) eq "" ? "none: wires estimated from placement" : $::env(BREAKDOWN_SPEF)}]"
 
 # Every missing endpoint, by its worst path
 set misses [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
 set by_clock [dict create]
 set by_unit [dict create]
+# Path ends are read here only: a later search frees them
+set rows {}
+set miss_count [llength $misses]
 foreach path_end $misses {
+  lappend rows [list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
   set clock [get_property $path_end endpoint_clock]
   set clock_name [expr {$clock eq "" ? "(none)" : [get_name $clock]}]
   set slack [get_property $path_end slack]
@@ -82,7 +97,7 @@ foreach path_end $misses {
   dict incr by_unit "$clock_name $unit"
 }
 puts $out ""
-puts $out [format "missing endpoints: %d" [llength $misses]]
+puts $out [format "missing endpoints: %d" $miss_count]
 puts $out [format "%-10s %8s %10s %10s" clock endpoints WNS TNS]
 dict for {clock_name entry} $by_clock {
   puts $out [format "%-10s %8d %10.3f %10.3f" $clock_name [dict get $entry count] [dict get $entry wns] [dict get $entry tns]]
@@ -154,5 +169,11 @@ foreach clock $clock_names {
     puts $out "   [join $stages {, }]"
   }
 }
+# Every missing endpoint, worst first
+puts $out ""
+puts $out "missing endpoints, worst first: $miss_count"
+foreach row [lsort -real -index 0 $rows] {
+  puts $out [format "%8.3f  %s" {*}$row]
+}
 close $out
-puts "timing breakdown: [llength $misses] missing endpoints, report $::env(BREAKDOWN_OUT)"
+puts "timing breakdown: $miss_count missing endpoints, report $::env(BREAKDOWN_OUT)"
