@@ -27,6 +27,8 @@ module bsf_bitmap_in (
   logic [23:0] stripe_limit;
   logic [23:0] rows_accepted;
   logic [23:0] rows_accepted_next;
+  logic complete_if_held;
+  logic complete_if_accepted;
   logic stripe_complete;
 
   assign accept = bm_valid & bm_ready;
@@ -39,8 +41,14 @@ module bsf_bitmap_in (
   // Rows accepted in this stripe
   // The limit is held one cycle, like every configuration value of the stripe buffer, so a new value
   // takes effect at the edge that begins the overhead slot.
+  // The limit is compared with the count and with the count plus one, both from registers, and
+  // bm_valid only picks one of them, so that the port's input passes a few gates rather than the count's
+  // carry chain and the compare before ready's register.
   assign rows_accepted_next = stripe_open ? rows_accepted + 24'(accept) : 24'd0;
-  assign stripe_complete = (stripe_limit != 24'd0) & (rows_accepted_next >= stripe_limit);
+  assign complete_if_held = rows_accepted >= stripe_limit;
+  assign complete_if_accepted = (rows_accepted + 24'd1) >= stripe_limit;
+  assign stripe_complete = stripe_open & (stripe_limit != 24'd0)
+                         & (accept ? complete_if_accepted : complete_if_held);
 
   always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
     if (!clk_h_reset_n) begin

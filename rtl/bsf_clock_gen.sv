@@ -25,7 +25,8 @@ module bsf_clock_gen (
   output logic bm_phase,
   output logic stg_phase,
   output logic dfl_phase,
-  output logic capture_phase
+  output logic capture_phase,
+  output logic capture_phase_next
 );
 
   logic phase_sync_sampled;
@@ -148,6 +149,8 @@ module bsf_clock_gen (
   assign stg_phase = clk_q_phase;
   assign dfl_phase = clk_q_phase;
   assign capture_phase = replica_h;
+  // The packer keeps a copy of capture_phase in a register of its own, beside the logic it selects
+  assign capture_phase_next = replica_h_next;
 
   // Divided domains leave reset on their own second edge
   bsf_reset_sync u_reset_h (

@@ -14,7 +14,7 @@ module bsf_link_packer
   input  logic        clk_f_reset_n,
   input  link_slot_t  slot,
   input  logic        stripe_open,
-  input  logic        capture_phase,
+  input  logic        capture_phase_next,
   output logic [63:0] lnk_data,
   output logic        lnk_valid,
   output logic        lnk_sof,
@@ -233,6 +233,20 @@ module bsf_link_packer
       stripe_epoch <= 1'b0;
     end else if (stripe_begin) begin
       stripe_epoch <= ~stripe_epoch;
+    end
+  end
+
+  // The packer's copy of the clock generator's capture phase (its replica clk_h divider): the same
+  // next value, reset and clock, so the two registers always hold the same value. The copy lies beside
+  // the capture enables and the word select, which the clock generator in the south band reaches only
+  // over some 600 um.
+  logic capture_phase;
+
+  always_ff @(posedge clk_f or negedge clk_f_reset_n) begin
+    if (!clk_f_reset_n) begin
+      capture_phase <= 1'b0;
+    end else begin
+      capture_phase <= capture_phase_next;
     end
   end
 

@@ -196,15 +196,19 @@ module bsf_stripe_buffer
   assign row_lead_next = (state == STATE_IDLE) ? 25'sd0
                        : row_lead + 25'(row_written) - 25'(slot_row);
 
+  // The lead's floor at -1025 is registered from the lead's next value, so that it always equals the
+  // floor of the lead register without a compare of the full width on the window's path
   always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
     if (!clk_h_reset_n) begin
       row_index <= 24'd0;
       rows_written <= 24'd0;
       row_written <= 1'b0;
       row_lead <= 25'sd0;
+      lead_floor <= 12'sd0;
     end else begin
       row_index <= row_index_next;
       row_lead <= row_lead_next;
+      lead_floor <= (row_lead_next < -25'sd1025) ? -12'sd1025 : row_lead_next[11:0];
       if (state == STATE_IDLE) begin
         rows_written <= 24'd0;
         row_written <= 1'b0;
@@ -228,8 +232,8 @@ module bsf_stripe_buffer
   // Window limits for the next cycle
   // W - j never exceeds 1280, and from -1024 down every limit is already at its low end, so twelve bits
   // of the lead and eleven of the row index are enough. Both are formed from the registers rather than
-  // from the full-width next values to keep the long carry chains off this path.
-  assign lead_floor = (row_lead < -25'sd1025) ? -12'sd1025 : row_lead[11:0];
+  // from the full-width next values to keep the long carry chains off this path, and the lead's floor is
+  // a register of its own.
   assign lead_near = (state == STATE_IDLE) ? 12'sd0
                    : lead_floor + 12'(row_written) - 12'(slot_row);
   assign row_near = ~streaming ? 11'd0

@@ -46,7 +46,7 @@ module judith_bsf
   logic clk_q_reset_n;
   logic pclk_reset_n;
   logic pclk_core_reset_n;
-  logic capture_phase;
+  logic capture_phase_next;
 
   config_h_t snapshot_h;
   config_q_t snapshot_q;
@@ -111,7 +111,8 @@ module judith_bsf
     .bm_phase         (bm_phase),
     .stg_phase        (stg_phase),
     .dfl_phase        (dfl_phase),
-    .capture_phase    (capture_phase)
+    .capture_phase    (),
+    .capture_phase_next(capture_phase_next)
   );
 
   // Register file and configuration commit
@@ -312,7 +313,7 @@ module judith_bsf
     .clk_f_reset_n      (clk_f_reset_n),
     .slot               (link_slot),
     .stripe_open        (stripe_open),
-    .capture_phase      (capture_phase),
+    .capture_phase_next (capture_phase_next),
     .lnk_data           (lnk_data),
     .lnk_valid          (lnk_valid),
     .lnk_sof            (lnk_sof),
