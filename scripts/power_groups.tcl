@@ -50,8 +50,13 @@ source $signoff_dir/power/ports.sdc
 
 # Activity
 if {$vcd_file ne ""} {
-  # The VCD reader wants a clock. Every pin it annotates keeps its own activity.
-  create_clock -name clk_f -period 5.682 [get_ports clk_f]
+  # The VCD reader wants a clock, at the bench's clk_f period (design.json's first clock). Every pin it
+  # annotates keeps its own activity.
+  package require json
+  set design_file [open [file join [file dirname [info script]] .. design.json]]
+  set design [json::json2dict [read $design_file]]
+  close $design_file
+  create_clock -name clk_f -period [dict get [lindex [dict get $design clocks] 0] period_ns] [get_ports clk_f]
   create_clock -name pclk -period 20.0 [get_ports pclk]
   read_vcd -scope $vcd_scope $vcd_file
   report_activity_annotation

@@ -29,7 +29,7 @@ module judith_bsf_routed_clock_tb;
   // domain spreads over at most the 0.6 ns skew limit, so a divided register
   // edge may follow the latest clk_f register edge by 1.1 ns. The 0.6 ns
   // limit itself holds between the two registers of every crossing.
-  real period_ns = 5.682;
+  real period_ns = 5.000;
   real window_ns = 1.1;
   real crossing_ns = 0.6;
   real tolerance_ns = 0.020;
@@ -319,8 +319,11 @@ module judith_bsf_routed_clock_tb;
     end
   endtask
 
-  initial
+  // The speed grade's clk_f period, from +period_ns (the run script passes CLK_F_PERIOD)
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk_f = ~clk_f;
+  end
 
   // Inputs change just after the last clk_f register edge, as a clk_f port
   // launched from the mean arrival would

@@ -13,7 +13,8 @@
 # because the kit's model has one path for the whole bus; and the wires into
 # top-level output ports. Tie cells have no delay arcs. With --estimate the
 # wires are estimated from placement, not extracted, so the run is an
-# estimate and never stands for the check.
+# estimate and never stands for the check. CLK_F_PERIOD (ns, 5.000 by
+# default) gives the speed grade's clk_f period.
 set -e
 cd "$(dirname "$0")/../.."
 
@@ -133,7 +134,7 @@ iverilog -g2012 -gspecify -Tmax -I "$out" -I tests/common -o "$out/routed_clock.
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$out/sg13g2_cells_timed.v" > "$out/compile_$corner.log" 2>&1 \
   || { grep -v "warning\|sorry" "$out/compile_$corner.log"; echo "ALIGNMENT FAIL: compile"; exit 1; }
-vvp -n "$out/routed_clock.vvp" > "$log" 2>&1 || true
+vvp -n "$out/routed_clock.vvp" "+period_ns=${CLK_F_PERIOD:-5.000}" > "$log" 2>&1 || true
 tail -40 "$log"
 
 # An SDF entry that did not annotate fails the run, as does any miss

@@ -36,11 +36,13 @@ iverilog -g2012 -I tests/common -o "$out/idle.vvp" -s judith_bsf_idle_tb \
   "$out/kit/sg13g2_udp.v" "$out/kit/sg13g2_cells_delayed.v" \
   tests/power/judith_bsf_idle_tb.sv > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; exit 1; }
 
+# clk_f at the bench's period (design.json's first clock), which the power script's VCD clock reads too
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 status=0
 for mode in enabled reset; do
   mkdir -p "$out/$mode"
   start=$(date +%s)
-  vvp -n "$out/idle.vvp" +mode=$mode +vcd="$out/$mode/idle.vcd" > "$out/$mode/sim.log" 2>&1 || true
+  vvp -n "$out/idle.vvp" +mode=$mode +vcd="$out/$mode/idle.vcd" "+period_ns=$period" > "$out/$mode/sim.log" 2>&1 || true
   if ! grep -q '^IDLE PASS' "$out/$mode/sim.log"; then
     echo "FAIL: $mode simulation, see $out/$mode/sim.log"
     status=1
