@@ -115,6 +115,15 @@ export POST_GLOBAL_PLACE_TCL = $(BSF_FLOW)/post_global_place.tcl
 export TIE_SHARE_BIN = 20
 export TIE_SHARE_FANOUT = 8
 export TIE_SHARE_MACRO_FANOUT = 4
+# Spare cells for metal-only ECOs. A grid of 8 x 7 points over the core gives
+# 41 clusters once the points inside the SRAM stack have moved to free rows
+# and merged, and every standard-cell site lies within 250 um (Manhattan) of
+# one. Their flops are clocked by clk_h.
+export SPARE_PITCH_X = 280
+export SPARE_PITCH_Y = 215
+export SPARE_MIX = sg13g2_and2_1 sg13g2_or2_1 sg13g2_nand2_1 sg13g2_nor2_1 \
+	sg13g2_inv_2 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_sdfrbpq_1
+export SPARE_CLOCK = u_clock/u_mux_h/u_cell
 
 # Placement
 # The placer's own congestion estimate overflows a quarter of its tiles, where

@@ -34,7 +34,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set leaf [lindex [split $name /] end]
   # Cells the flow adds are counted by kind, wherever the hierarchy put them
-  if {[string match sg13g2_tie* $master_name]} {
+  if {[regexp {^spare_[0-9]+_[0-9]+_} $name]} {
+    set unit "(spare cells)"
+  } elseif {[string match sg13g2_tie* $master_name]} {
     set unit "(tie cells)"
   } elseif {[regexp {^hold[0-9]+$} $leaf]} {
     set unit "(hold buffers)"

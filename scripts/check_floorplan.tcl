@@ -439,8 +439,9 @@ proc chain_loads {net} {
 }
 
 set scan_flops {}
+# Spare flops stay off the chains
 foreach inst $cells {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }

@@ -28,7 +28,8 @@ esac
 tests/xcheck/kit_models.sh "$out/kit"
 sed 's/^\([ \t]*buf\) (\(Q\|Q_N\), int_fwire_IQ/\1 #0.1 (\2, int_fwire_IQ/' "$out/kit/sg13g2_cells.v" > "$out/kit/sg13g2_cells_delayed.v"
 
-flops=$(grep -c '^ *sg13g2_sdf' "$netlist" || true)
+# Spare flops stay off the chains
+flops=$(grep '^ *sg13g2_sdf' "$netlist" | grep -vc ' spare_' || true)
 if [ "$flops" -eq 0 ]; then
   echo "SCAN FAIL: no scan flops in $netlist"
   exit 1
