@@ -20,7 +20,8 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
-	start eco1-plan eco1 signoff-full icarus-case reset-ports reset-ports-negative presetn-netlist lef-compare
+	start icarus-case reset-ports reset-ports-negative presetn-netlist presetn-window presetn-window-negative lef-compare \
+	lef-compare-negative
 
 # Test command (CI)
 test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence gate-edges reset-ports
@@ -215,15 +216,6 @@ eco: routed-timing
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
 	$(ORFS_VARIANT)=eco do-6_report do-gds
 
-# Full implementation of the current RTL and its full sign-off (release 3.0
-# was signed off so), then the project's own checks on that database
-signoff-full: eco
-	status=0; \
-	signoff run $(CONFIG) -D run=$(ECO) -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks SIGNED=$(ECO) PARASITICS=build/signoff/judith_bsf/parasitics \
-		PLACED=$(RESULTS)/3_place.odb || status=1; \
-	exit $$status
-
 # Release 3.0's final database, rebuilt from commit d75052e's committed files:
 # its tree is exported into the build folder and its own flow runs there to
 # its final database at 8 threads. The rebuilt database must repeat release
@@ -239,55 +231,27 @@ START_DIGEST := build/start/digest.txt
 start:
 	scripts/build_start.sh $(START_COMMIT) $(START_DIR) $(START_DIGEST) eco/eco1/start_digest.txt
 
-# Functional ECO 1 on a copy of the start database. The plan is derived
-# again from the start and must equal the committed one. Steps 1 to 4 run in
-# one session (apply.tcl) and save a database each; step 5 times the changed
-# paths in each mode and corner alone against sign-off's extraction of step
-# 4, and reports how far ahead of a pclk edge presetn must fall for the edge
-# to see it at the commit's loads. Then the flow's final report and GDS of
-# the patched database.
-ECO1 := build/flow/results/ihp-sg13g2/judith_bsf/eco1
-ECO1_STEPS := build/eco1/steps
-# The signed-off database of release 3.1, which the own checks read
-SIGNED ?= $(ECO1)
-PLACED ?= $(START_RESULTS)/base/3_place.odb
-ECO1_CONFIG := signoff/judith_bsf_eco1.toml
-eco1-plan: start
-	mkdir -p build/eco1
-	openroad -python -exit eco/eco1/derive.py $(START_DB) build/eco1/plan.tcl
-	cmp build/eco1/plan.tcl eco/eco1/plan.tcl
-
-eco1: eco1-plan synth
-	rm -rf $(ECO1_STEPS) $(ECO1) && mkdir -p $(ECO1_STEPS) $(ECO1)
-	ECO1_START=$(START_DB) ECO1_PLAN=eco/eco1/plan.tcl ECO1_OUT=$(ECO1_STEPS) ECO1_REPORTS=$(ECO1_STEPS) \
-		FILL_CELLS="$(FILL)" openroad -threads 8 -exit -no_init eco/eco1/apply.tcl \
-		> $(ECO1_STEPS)/apply.log 2>&1 || { tail -n 20 $(ECO1_STEPS)/apply.log; exit 1; }
-	grep '^eco1:' $(ECO1_STEPS)/apply.log
-	mkdir -p $(ECO1_STEPS)/4 && cp $(ECO1_STEPS)/4_route.odb $(ECO1_STEPS)/4/6_final.odb && \
-		cp $(RESULTS)/1_2_yosys.v $(ECO1_STEPS)/4/
-	signoff run $(ECO1_CONFIG) --only parasitics -D run=$(ECO1_STEPS)/4 --out build/signoff/eco1_step4 -j $(THREADS) || true
-	ls build/signoff/eco1_step4/parasitics/slow_*.spef build/signoff/eco1_step4/parasitics/fast_*.spef
-	start=$$(date +%s); \
-	for mode in func shift window; do for corner in slow fast; do \
-		ECO1_MODE=$$mode ECO1_CORNER=$$corner ECO1_PLAN=eco/eco1/plan.tcl ECO1_WORK=$(ECO1_STEPS) \
-		ECO1_SPEF=$$(ls build/signoff/eco1_step4/parasitics/$${corner}_*.spef) \
-		ECO1_INPUT=$(ECO1_STEPS)/4_route.odb ECO1_OUTPUT=$(ECO1_STEPS)/5_timing.odb \
-		openroad -threads $(THREADS) -exit -no_init eco/eco1/timing.tcl \
-			> $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log 2>&1 || { tail -n 5 $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log; exit 1; }; \
-		grep '^eco1 timing:' $(ECO1_STEPS)/5_timing_$${mode}_$$corner.log; \
-	done; done; \
-	echo "eco1: step 5_timing done in $$(( $$(date +%s) - start )) s"
-	cp $(ECO1_STEPS)/5_timing.odb $(ECO1)/6_1_fill.odb
-	cp $(START_RESULTS)/eco/6_1_fill.sdc $(ECO1)/
-	cp $(RESULTS)/1_2_yosys.v $(ECO1)/
-	$(ORFS_VARIANT)=eco1 do-6_report do-gds
-
-# Release 3.1: sign-off of functional ECO 1's database, then the project's
-# own checks on it
-signoff: eco1
+# Release 4.0: the full implementation of the current RTL at the 200 MHz
+# grade, synthesis to the ECO's routed database, beside the rebuild of
+# release 3.0's final database (make start), whose ports, pins, pin order and
+# outline the frozen check holds; then sign-off of the ECO's database and the
+# project's own checks on it. The start runs in the background at its own 8
+# threads while the implementation runs at THREADS. Release 3.1 (functional
+# ECO 1, the 176 MHz grade) is signed off from its commit, e7d34fb.
+SIGNED ?= $(ECO)
+PLACED ?= $(RESULTS)/3_place.odb
+signoff:
+	mkdir -p build/start
 	status=0; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	scripts/build_start.sh $(START_COMMIT) $(START_DIR) $(START_DIGEST) eco/eco1/start_digest.txt \
+		> build/start/build_start.log 2>&1 & start_pid=$$!; \
+	$(MAKE) eco || status=1; \
+	wait $$start_pid || { tail -n 20 build/start/build_start.log; echo "start: FAIL, see build/start/build_start.log"; status=1; }; \
+	tail -n 3 build/start/build_start.log; \
+	if [ $$status -eq 0 ]; then \
+		signoff run $(CONFIG) -j $(THREADS) || status=1; \
+		$(MAKE) -k own-checks || status=1; \
+	fi; \
 	exit $$status
 
 # Hand-off views of the ECO database: GDS, LEF, netlists, SPEF for each
@@ -297,10 +261,21 @@ VIEWS_OUT ?= build/views
 views:
 	THREADS=$(THREADS) scripts/write_views.sh $(VIEWS_RUN) $(VIEWS_OUT) $(PARASITICS)
 
-# The hand-off LEF of the signed-off database against release 3.0's, by its
-# committed checksum: release 3.1 must not change the block's abstract
+# The hand-off LEF's outline and pins against release 3.1's, whose abstract
+# (scripts/lef_abstract.py) is committed: release 4.0 takes release 3.1's
+# place on the chip. The bad input, release 3.1's abstract with one pin moved
+# by one track, must fail.
+LEF_REFERENCE := tests/cases/lef/release_3_1_abstract.txt
 lef-compare:
-	cd $(VIEWS_OUT) && grep -v '^#' $(CURDIR)/eco/eco1/release_3_0_lef.md5 | md5sum -c -
+	$(PYTHON) scripts/lef_abstract.py $(VIEWS_OUT)/judith_bsf.lef --compare $(LEF_REFERENCE)
+lef-compare-negative:
+	mkdir -p build/negative
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		m = re.search(r"^    RECT (\S+) (\S+) (\S+) (\S+)$$", text, re.M); x0, y0, x1, y1 = map(float, m.groups()); \
+		print(text[:m.start()] + "    RECT %g %g %g %g" % (x0 + 0.48, y0, x1 + 0.48, y1) + text[m.end():], end="")' \
+		$(LEF_REFERENCE) > build/negative/lef_abstract_moved.txt
+	! cmp -s $(LEF_REFERENCE) build/negative/lef_abstract_moved.txt
+	! $(PYTHON) scripts/lef_abstract.py $(VIEWS_OUT)/judith_bsf.lef --compare build/negative/lef_abstract_moved.txt
 
 # Placed cells coloured by unit beside the SRAMs, without the power grid
 FLOORPLAN_IMAGE_DB ?= $(SIGNED)/6_final.odb
@@ -311,9 +286,9 @@ floorplan-image:
 # The project's own checks on the signed-off database; each runs, and any miss fails.
 # The crossing report runs the skew checks of both corners (skew-slow and
 # skew-fast) with the same rules, and more.
-PARASITICS ?= build/signoff/judith_bsf_eco1/parasitics
+PARASITICS ?= build/signoff/judith_bsf/parasitics
 own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed gate-edges \
-	reset-ports presetn-netlist
+	reset-ports presetn-netlist presetn-window
 
 # Each own check on a bad input made at run time; any check that passes its
 # bad input fails this. Without a slow-corner SPEF the skew report estimates
@@ -373,11 +348,36 @@ scan-shift:
 presetn-netlist:
 	THREADS=$(THREADS) tests/presetn/run_presetn_netlist.sh $(SIGNED)/6_final.v build/presetn_netlist
 
+# How far ahead of a pclk edge presetn must fall for the edge to see it at the
+# commit's loads, and how soon the APB outputs clear, at each corner against
+# sign-off's extraction; a figure beyond the interface's (Judith-BSF
+# interface, APB port in reset) fails. The bad input, a slow-corner window
+# 0.5 ns shorter than the interface states, must fail.
+WINDOW_LIMITS_slow := 4.1
+WINDOW_LIMITS_fast := 1.8
+WINDOW_CLEAR_slow := apb_pready 2.3 apb_pslverr 3.2 irq 3.2 apb_prdata* 4.8
+presetn-window:
+	status=0; \
+	for corner in slow fast; do \
+		lead=$(WINDOW_LIMITS_slow); clear="$(WINDOW_CLEAR_slow)"; \
+		if [ $$corner = fast ]; then lead=$(WINDOW_LIMITS_fast); clear=""; fi; \
+		WINDOW_ODB=$(SIGNED)/6_final.odb WINDOW_SPEF=$$(ls $(PARASITICS)/$${corner}_*.spef) WINDOW_CORNER=$$corner \
+		WINDOW_WORK=build/presetn_window WINDOW_LEAD_MAX=$$lead WINDOW_CLEAR_MAX="$$clear" \
+			openroad -threads $(THREADS) -exit -no_init scripts/presetn_window.tcl 2>&1 \
+			| tee build/presetn_window_$$corner.log | grep '^presetn window' || status=1; \
+		grep -q "^presetn window: $$corner: PASS" build/presetn_window_$$corner.log || status=1; \
+	done; \
+	exit $$status
+presetn-window-negative:
+	! WINDOW_ODB=$(SIGNED)/6_final.odb WINDOW_SPEF=$$(ls $(PARASITICS)/slow_*.spef) WINDOW_CORNER=slow \
+		WINDOW_WORK=build/negative/presetn_window WINDOW_LEAD_MAX=$$(echo "$(WINDOW_LIMITS_slow) - 0.5" | bc) \
+		openroad -threads $(THREADS) -exit -no_init scripts/presetn_window.tcl
+
 # Power by group and unit on sign-off's workload activity, and idle power
 # (enabled with no stripe, and held in reset) from short netlist runs, both at
 # the typical corner; bank duty is release 2.0's, from its own RTL (run r21)
 POWER_ODB ?= $(SIGNED)/6_final.odb
-POWER_SIGNOFF ?= build/signoff/judith_bsf_eco1
+POWER_SIGNOFF ?= build/signoff/judith_bsf
 power-groups:
 	POWER_ODB=$(POWER_ODB) POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=build/power/signoff \
 		openroad -no_splash -no_init -threads 4 -exit scripts/power_groups.tcl
