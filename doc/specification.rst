@@ -670,6 +670,59 @@ Release 3.1's cell, area and utilization figures remain the reference for the
 outline: the die and core stay those of release 3.1, and the cell limit stays
 62,000.
 
+Spare cells
+-----------
+
+A later functional change should be possible as a metal-only ECO, which
+needs gates already placed near any logic it may touch. After global
+placement the flow (``flow/spare_cells.tcl``) places clusters of spare cells
+over the core, each with the common patch kinds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Cell
+     - A cluster
+     - Use
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - one each
+     - Qualifying or widening a condition, as functional ECO 1's AND2 did.
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - one each
+     - Inversions and the other two-input functions with an inverter.
+   * - ``sg13g2_mux2_1``
+     - one
+     - A selection, or a hold path on an enable.
+   * - ``sg13g2_xor2_1``
+     - one
+     - Parity and compare terms.
+   * - ``sg13g2_sdfrbpq_1``
+     - one
+     - A register, on ``clk_h``, where most of the logic lies.
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - three and one
+     - The cluster's own input ties, at most eight pins a tie cell (the
+       Liberty fanout limit), so that a patch rewires only spare nets.
+
+The clusters start from a grid of 280 by 215 um over the core; a point that
+falls on an SRAM or its keep-out moves to the nearest free pair of rows, and
+a point that lands within 107 um of a cluster already placed is dropped. The
+rule is that every standard-cell site lies within 250 um (Manhattan) of a
+cluster. Every input is tied, gates and tie cells are
+``dont_touch`` so that repair leaves them, and outputs are open. The spare
+flops are left free: the tree builder takes them as sinks on ``clk_h``
+(a ``dont_touch`` flop stops it), their data and scan inputs are tied low and
+their reset high, and they are on no scan chain.
+
+On release 3.0's global placement the rule gives 41 clusters, 492 cells
+(328 gates and flops, 164 tie cells) and 6,769.5 um2: 0.20% of the core and
+1.06% of the standard-cell area, with every site within 248 um of a cluster.
+The spares count in every cell, area and utilization figure. Functional ECO
+1's AND2 would have been ``spare_0_6_and2``, 116.6 um from the commit start's
+driver (``u_regs/_1565_`` in release 3.1). Release 4.0's figures are in its
+record.
+
 Functional ECO 1
 ================
 
