@@ -49,7 +49,12 @@ Dividers
 
 The root dividers are two ``clk_f`` flops in ``bsf_clock_gen``, hung on the
 clock root ahead of the ``clk_f`` tree so that the divided trees can reach
-3.2 ns. They drive nothing but the two clock muxes and are counted as
+3.2 ns. Besides their own next-state logic they drive the two clock muxes
+and, once scan is stitched, the next flop of their scan chain, which can lie
+hundreds of microns away. The tree stage puts that load behind a buffer
+beside the divider before the tree is built. Otherwise hold repair on the scan
+path splits the wire after the tree, and the divided clock arrives earlier
+than it was balanced (r24's ``clk_q`` by 0.37 ns). The dividers are counted as
 clock-tree cells, so they are left out of the ``clk_f`` skew figure::
 
     div_h <= run ? ~div_h : 0
@@ -328,12 +333,19 @@ padded to its target from the placement estimate.
 
 The leaf window is judged with the tree builder's own wire values, whose
 spread at the tree stage of r19 matched its routed skew (0.364 against
-0.367 ns on ``clk_h``). The branch means are judged with two classes of clock
-wire fitted to r19's routed insertion delay: the tree builder's root nets,
-which take a non-default rule, at 0.65 ohm/um and 0.120 fF/um, and every other
-clock net, mostly on Metal2 and Metal3 with a via at each pin, at 1.8 ohm/um
-and 0.160 fF/um. With one value for both, the tree stage read r19's ``clk_h``
-0.08 ns early and ``clk_f`` 0.06 ns late, and the ECO had to trim ``clk_h``.
+0.367 ns on ``clk_h``). The branch means are judged with four classes of clock
+wire. The tree builder's root nets, which take a non-default rule, are
+estimated at 0.65 ohm/um and 0.120 fF/um, and the clock nets with several
+loads, mostly on Metal2 and Metal3 with a via at each pin, at 1.8 ohm/um and
+0.160 fF/um; both were fitted to r19's routed insertion delay. With one value
+for both, the tree stage read r19's ``clk_h`` 0.08 ns early and ``clk_f``
+0.06 ns late, and the ECO had to trim ``clk_h``. Two-pin clock nets, the
+``clk_h`` trunk and the wires into the root buffers, are long and routed up
+to Metal4 and Metal5, so they take the trunk values below. The clock inputs
+run along the die edge on Metal5 and take 0.80 ohm/um and 0.107 fF/um, which
+sign-off's slow extraction reads on r24's ``clk_f`` input. Estimated with the
+classes before them, r24's tree stage read every branch fed from ``clk_f``
+0.05 to 0.10 ns late against its routed tree, and the ECO trimmed them all.
 The tree builder itself takes clock wires at 0.75 ohm/um and 0.175 fF/um, the values
 that sign-off's slow extraction reads on the routed ``clk_h`` trunk of run
 r12, which the router takes up to Metal3 to Metal5; the platform's 2.49 ohm/um

@@ -15,21 +15,60 @@ set_wire_rc -clock -resistance 0.75e-3 -capacitance 1.75e-4
 # roots made clk_f 0.06 ns late. The two classes are estimated apart, with
 # values fitted to r19's routed insertion delay (slow corner, sign-off
 # Liberty). The default-rule values stay set for nets that balancing adds.
+#
+# Two-pin clock nets are long point-to-point wires (the clk_h trunk, the
+# root buffers' inputs), which the router takes up to Metal4 and Metal5, so
+# they get the trunk values above. The clock inputs run along the die edge on
+# Metal5, where r24's slow extraction reads the clk_f input at 0.80 ohm/um
+# and 0.107 fF/um. With the default-rule values on the trunk and the signal
+# values on the 500 um clk_f input, r24's tree stage saw every clk_f-derived
+# branch 0.08 ns late and the clk_h trunk 0.04 ns late.
 proc ::estimate_clock_parasitics {} {
   set default_rule {-resistance 1.8e-3 -capacitance 1.60e-4}
   set_wire_rc -clock {*}$default_rule
   estimate_parasitics -placement
-  set_wire_rc -clock -resistance 0.65e-3 -capacitance 1.20e-4
+  set two_pin_nets {}
+  set rule_nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
       continue
     }
+    set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        est::estimate_parasitic_net [get_nets -of_objects \
-          [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      } elseif {[$iterm isInputSignal] && ![string match ANTENNA* [[$iterm getInst] getName]]} {
+        incr loads
       }
     }
+    if {$driver eq ""} {
+      continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend rule_nets $driver
+    } elseif {$loads == 1} {
+      lappend two_pin_nets $driver
+    }
+  }
+  set_wire_rc -clock -resistance 0.75e-3 -capacitance 1.75e-4
+  foreach driver $two_pin_nets {
+    est::estimate_parasitic_net [get_nets -of_objects $driver]
+  }
+  set_wire_rc -clock -resistance 0.80e-3 -capacitance 1.07e-4
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL"} {
+        # Until routing the input is a signal net, estimated at the signal values
+        [$bterm getNet] setSigType CLOCK
+        est::estimate_parasitic_net [get_nets [[$bterm getNet] getName]]
+      }
+    }
+  }
+  set_wire_rc -clock -resistance 0.65e-3 -capacitance 1.20e-4
+  foreach driver $rule_nets {
+    est::estimate_parasitic_net [get_nets -of_objects $driver]
   }
   set_wire_rc -clock {*}$default_rule
 }

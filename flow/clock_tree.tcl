@@ -39,6 +39,28 @@ foreach name $root_cells {
   incr column
 }
 
+# Divider outputs
+# A divider output also drives the next flop of its scan chain, which can lie
+# hundreds of microns away (r24: u_divider_q to u_reset_f/u_stage1, 0.085 pF).
+# Hold repair splits that wire after the tree, and the lighter load made clk_q
+# 0.37 ns earlier than the tree stage had balanced it. Every load but the root
+# cells goes behind a buffer beside the divider, so the divider's load is
+# final before the tree.
+foreach name $divider_names {
+  set output [get_pins $name/Q]
+  set far_loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $root_cells} {
+      lappend far_loads $pin
+    }
+  }
+  if {[llength $far_loads]} {
+    lassign [[$block findInst $name] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name [get_nets -of_objects $output]] -load_pins $far_loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name divider_load
+  }
+}
+
 # clk_f branches
 # The packer's capture registers sample clk_h data and get a branch of
 # their own, later than the rest of clk_f, so that the crossing skew stays

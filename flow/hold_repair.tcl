@@ -23,6 +23,10 @@ source $flow_dir/corner_session.tcl
 set mode $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
 ::read_corner_design [list $corner] $::env(HOLD_INPUT) $mode
+# Clock wires by the tree stage's classes. At the tree builder's single value
+# the gate feeds came out slow, and r24's fast session delayed 118 paths into
+# the packer capture registers that its routed trees meet without delay.
+::estimate_clock_parasitics
 
 puts "hold_repair: $mode mode, corner $corner before"
 report_worst_slack -min
@@ -30,7 +34,7 @@ report_tns -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+::estimate_clock_parasitics
 puts "hold_repair: $mode mode, corner $corner after"
 report_worst_slack -min
 report_worst_slack -max

@@ -48,7 +48,7 @@ dict for {mux pins} $pins_of {
 # corner and the tree stage's shift session added 386 hold buffers. Every
 # tree is brought to the latest one's mean. scan_mode deselects these cells
 # in the functional mode.
-set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 dict for {mux pins} $pins_of {
   set latency [dict get $means $mux]
   set load_pin u_clock/u_mux_$mux/u_cell/A1
@@ -61,10 +61,15 @@ dict for {mux pins} $pins_of {
     set inst [$block findInst [get_full_name $buffer]]
     set best_cell ""
     set best_error [expr {$target - $latency}]
+    # Only cells that leave the tree at most 0.02 ns past the target count,
+    # since a tree later than the others needs hold delay on every path into
+    # it (r24: u_mux_q 0.134 ns past the target, 303 shift hold buffers into
+    # clk_q registers at the fast corner)
     foreach cell $cells {
       $inst swapMaster [[ord::get_db] findMaster $cell]
-      set error [expr {abs($target - [::shift_mean $pins])}]
-      if {$error < $best_error} {
+      set mean [::shift_mean $pins]
+      set error [expr {abs($target - $mean)}]
+      if {$mean <= $target + 0.02 && $error < $best_error} {
         set best_cell $cell
         set best_error $error
       }
