@@ -271,9 +271,10 @@ multicycle exception anywhere.
 SRAM timing
 -----------
 
-The macro's clock-to-output is 6.62 ns at the slow corner, which leaves
-3.04 ns of the read budget at 200 MHz (4.40 ns at 176 MHz) for the wire, the
-capture setup time and the skew.
+The macro's clock-to-output is 6.62 ns at the slow corner, 6.95 ns with the
+5% late derate that the timing applies to every cell, which leaves 2.71 ns of
+the read budget at 200 MHz (4.07 ns at 176 MHz) for the wire, the capture
+setup time and the skew.
 The read data therefore goes straight into capture flops placed below the
 macro, with no logic in front of them.
 
@@ -295,9 +296,11 @@ The 0.5 ns difference, plus the spread inside each tree, would break the
 0.6 ns crossing skew on 128 bits. The capture registers therefore hang on a
 delayed branch of the ``clk_f`` tree at about 3.0 ns. The late launch then
 costs only about 0.2 ns of the 4.829 ns setup budget at 200 MHz (5.511 ns at
-176 MHz) at the slow corner, and
-because the launch still arrives after the capture, hold at the fast corner
-gains rather than loses. The branch delay is set so that three figures hold
+176 MHz) at the slow corner. At the fast corner both trees shrink and the
+launch and capture arrive together (capture less launch -0.12 to +0.01 ns in
+release 3.0, -0.05 to +0.10 ns in the 200 MHz trial t1 before hold repair),
+so the payload bits need hold delay there (134 cells in t1, RV-3 in
+*Judith-BSF design review*). The branch delay is set so that three figures hold
 together: the crossing skew, the ``clk_f`` skew and the ``clk_f`` mean. As an
 example, with 45% of the ``clk_f`` sinks on the branch at 2.95 ns and the rest
 at 2.50 ns, the mean is 2.70 ns, the ``clk_f`` skew 0.45 ns and the crossing

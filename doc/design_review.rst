@@ -709,3 +709,430 @@ Six findings:
      - One line in each.
      - This document set
 
+
+Release 4.0 review
+==================
+
+Release 4.0 is the 200 MHz speed grade (*Judith-BSF specification*, Speed
+grades): ``clk_f`` at 5.000 ns, ``clk_h`` at 10.000 ns and ``clk_q`` at
+20.000 ns, with the ports, pins and outline of release 3.1 and three RTL
+changes from r26's classes of failing path (the bitmap port's stripe-limit
+compares, the stripe buffer's registered lead floor and the packer's own copy
+of the capture phase). The grade's text in the specification, *Judith-BSF
+clocking and resets*, *Judith-BSF interface*, the constraints with
+``CLK_F_PERIOD`` at 5.000 and the RTL changes were read once, before the
+first routed trial of the current RTL, by a reviewer who had no part in
+them. The reviewer worked seven
+cases through them with three kinds of reading:
+
+* OpenSTA sessions (``flow/corner_session.tcl``, functional mode, one corner a
+  session) on release 3.1's routed database with r26's sign-off extraction,
+  on the tree-stage databases of the 200 MHz trial of the previous RTL (t1)
+  and of the trial of the current RTL with spare cells (t2), before
+  (``4_1_cts.odb``) and after (``4_cts.odb``) the tree stage's hold repair,
+  with wires estimated from placement;
+* ``scripts/clock_skew_report.tcl`` and ``scripts/timing_breakdown.tcl`` on the
+  same trial databases, and the trials' hold logs (``4_2_hold_*.log``);
+* a Yosys equivalence proof (``equiv_make``, ``equiv_simple``,
+  ``equiv_induct``) of the bitmap port and of the stripe buffer against their
+  RTL at commit dbe51a0, with the clock gate wrapper as a black box. Both are
+  proven (352 and 962 ``$equiv`` cells). The packer's copy of the capture phase
+  has the replica divider's next value, clock and reset, so the two registers
+  always hold the same value.
+
+Figures from the trials are tree-stage estimates, not sign-off figures. No
+database of the current RTL was routed or extracted for this review.
+
+Case 1: link, phase and ``phase_sync`` ports
+--------------------------------------------
+
+Each port has 1.729 ns inside the block at 5.0 ns, counted from the ``clk_f``
+mean arrival: the register's clock offset from the mean and its
+clock-to-output, then wire and buffers to the pin. Hold is checked at the fast
+corner against a minimum external delay of zero.
+
+.. list-table:: Worst slack of each port group (ns), setup at the slow corner, hold at the fast corner
+   :header-rows: 1
+
+   * - Ports
+     - Release 3.1 routed, setup
+     - Release 3.1 routed, hold
+     - t2 tree stage, setup
+     - t2 tree stage, hold
+   * - ``lnk_*`` (66)
+     - +0.572
+     - +0.070
+     - +0.712
+     - +0.063
+   * - ``bm_phase`` (west)
+     - +0.193
+     - +0.434
+     - +0.289
+     - +0.647
+   * - ``stg_phase``, ``dfl_phase``
+     - +0.574, +0.551
+     - +0.283, +0.289
+     - +0.624, +0.615
+     - +0.431, +0.433
+   * - ``phase_sync``
+     - -0.257
+     - +0.455
+     - -0.241
+     - +0.416
+
+On release 3.1's database the worst link output (``lnk_data[26]``) reaches
+its register's output 0.235 ns after the mean, then passes a hold delay cell
+(``sg13g2_dlygate4sd3_1``, 0.709 ns) and the output buffer (0.210 ns). The
+worst link hold (``lnk_data[5]``) leaves its register 0.036 ns after the mean
+and reaches the pin 0.083 ns later, 0.070 ns over the 0.050 ns uncertainty.
+``bm_phase`` leaves its register 0.521 ns after the mean and crosses 2,253 um
+of the core to the west edge through three buffers (1.015 ns). ``phase_sync``
+passes a delay cell of 0.831 ns. In t2 before the hold repair, ``phase_sync``
+had +0.547 ns of setup and +0.114 ns of hold, and the link outputs' hold was
+-0.031 ns at worst with a median of 0.000 ns. Findings RV-2, RV-4 and RV-7.
+
+Case 2: clock gate enables
+--------------------------
+
+The gating check on the ``GATE`` pin of each of the 253 ``sg13g2_slgcp_1``
+was read as the pin's worst setup slack at the slow corner and worst hold
+slack at the fast corner, grouped by bank.
+
+.. list-table:: Worst enable slack by bank (ns)
+   :header-rows: 1
+
+   * - Bank
+     - Clock
+     - Gates
+     - Release 3.1 routed, setup
+     - Release 3.1 routed, hold
+     - t2, setup
+     - t2, hold
+   * - ``u_bitmap/g_second_data_gate``
+     - ``clk_h``
+     - 16
+     - +0.859
+     - +0.807
+     - +2.207
+     - +0.509
+   * - ``u_buffer/g_header_gate``
+     - ``clk_h``
+     - 5
+     - +5.628
+     - +0.528
+     - +5.442
+     - +0.714
+   * - ``u_config/g_config_h_gate``
+     - ``clk_h``
+     - 23
+     - +4.544
+     - +0.498
+     - +5.032
+     - +0.675
+   * - ``u_config/g_staged_q_gate``
+     - ``clk_h``
+     - 20
+     - +4.578
+     - +0.641
+     - +4.961
+     - +0.647
+   * - ``u_packer/g_frame_gate``, ``g_frame_base_gate``, ``g_underrun_base_gate``
+     - ``clk_h``
+     - 7
+     - +3.543
+     - +0.493
+     - +4.236
+     - +0.484
+   * - ``u_skew/g_tap_gate``
+     - ``clk_h``
+     - 12
+     - +7.447
+     - +0.475
+     - +7.023
+     - +0.623
+   * - ``u_config/g_config_q_gate``
+     - ``clk_q``
+     - 20
+     - +5.675
+     - +0.512
+     - +5.017
+     - +0.539
+   * - ``u_config/g_pending_h_gate``, ``g_pending_q_gate``
+     - ``clk_q``
+     - 43
+     - +15.917
+     - +0.578
+     - +15.053
+     - +0.585
+   * - ``u_packer/g_captured_gate``
+     - ``clk_f``
+     - 16
+     - +2.382
+     - +0.240
+     - +2.867
+     - +0.239
+   * - ``u_regs`` (14 banks)
+     - ``pclk``
+     - 91
+     - +5.789
+     - +0.338
+     - +5.399
+     - +0.344
+
+The narrowest enable is the second-entry load, which comes from ``bm_valid``
+with 5.159 ns inside the block. The capture-phase gates keep 2.4 to 2.9 ns of
+the 5 ns ``clk_f`` period, also in t2, where the enable comes from the
+packer's new copy. No finding.
+
+Case 3: SRAM read into the capture registers
+--------------------------------------------
+
+The worst path through every SRAM's read data was timed at the slow corner
+(setup, 10 ns) and at the fast corner (hold). On release 3.1's database the
+worst is group 3's even SRAM into ``even_word[0]``, +1.513 ns: the read data
+leaves the macro at 10.141 ns, two wire repeaters and a buffer add 0.768 ns,
+and the capture clock arrives at 3.219 ns. Groups 0 and 1 have +2.15 to
++2.17 ns, group 2 +1.86 ns. In t2 the worst is +1.659 ns, with the SRAM
+clock at 3.017 ns and the data at 10.010 ns: the macro's arc counts 6.993 ns,
+its Liberty value with the 5% late derate. Hold is +2.16 ns or more at the
+fast corner in both. The budget holds; its text leaves out the derate
+(RV-8).
+
+Case 4: dividers and muxes at 200 MHz
+-------------------------------------
+
+Liberty gives a minimum pulse width for the flops' clock pins
+(``sg13g2_sdfrbpq_1`` 0.121 ns high and 0.208 ns low at the slow corner and
+the smallest input slew) and for the gate's clock pin (``sg13g2_slgcp_1``
+0.362 ns high, 0.160 ns low, 0.85 ns at 0.52 ns of slew), and none for
+``sg13g2_mux2``, a combinational cell whose pulse shows at the flops below
+it. The worst pulse-width check in t2 is the low phase of ``clk_f`` at
+``u_clock/replica_run``: 2.43 ns against 0.53 ns at the slow corner (+1.90 ns),
++2.03 ns at the fast corner. Sign-off's report of r26 reads +2.133 ns at
+``u_clock/capture_phase``. The root dividers are clocked at 0.52 ns (slow
+corner), and the divided clocks reach their registers at 2.79 to 3.20 ns in
+t2, among the ``clk_f`` leaves (2.72 to 3.29 ns) that take the same edge, so
+every divided edge lies 2 ns or more inside half a ``clk_f`` period of the
+edge that made it. No
+finding on pulse width or edge alignment. The dividers' output nets are the
+subject of RV-1.
+
+Case 5: ``pclk`` crossings
+--------------------------
+
+On release 3.1's database at the slow corner, ``pclk`` to ``clk_q`` has 332
+endpoints with +17.709 ns or more against the 20 ns bound, the snapshot's
+paths take 0.34 to 1.92 ns from the launching clock pin (0.36 to 1.46 ns in
+t2), and the request's 0.43 to 4.01 ns. ``pclk`` to ``clk_h`` has only two
+endpoints, both scan outputs, and ``clk_h`` to ``pclk`` has 71 endpoints, the
+worst a scan path into a snapshot's scan input (+4.632 ns), so the 10 ns
+bound holds with the functional paths well inside it. The commit start sets
+the request and loads the snapshot at the same ``pclk`` edge. The request
+passes both ``bsf_sync2`` flops on ``clk_q``, and the load enable that
+follows opens the pending registers' gates for the third ``clk_q`` edge, at
+least 40 ns after the snapshot changed. The snapshot settles within 1.9 ns of
+its edge, 38 ns before that load and 18 ns inside its bound. At 200 MHz
+``clk_q`` and ``pclk`` have the same nominal frequency, so their phase drifts
+slowly, but the handshake does not depend on the phase, and each
+synchronizer still has a full 20 ns period to resolve. No finding.
+
+Case 6: hold at the fast corner
+-------------------------------
+
+The grade changes no hold check except the half-period paths: the
+falling-edge SRAM input registers now have 5.0 ns against about 1 ns of macro
+hold. The new RTL adds the 12 lead-floor registers beside the window logic
+and the packer's copy of the capture phase, whose enable reaches the
+capture-branch gates with +0.239 ns of hold in t2. On release 3.1's database
+at the 200 MHz constraints hold passes at +0.050 ns (functional, fast corner).
+The tree stage's hold repair took:
+
+.. list-table:: Hold cells at the tree stage
+   :header-rows: 1
+
+   * - Run
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+     - Total
+   * - Release 3.0 (r24), 176 MHz
+     - 45
+     - 476
+     - 89
+     - 340
+     - 950 (1,286 after the ECO)
+   * - t1, previous RTL
+     - 6
+     - 327
+     - 78
+     - 181
+     - 592
+   * - t2, current RTL and spare cells
+     - 12
+     - 508
+     - 2
+     - 108
+     - 630
+
+In t2 they feed ``captured_payload`` (142), ``u_config/staged_q`` (98), the
+link outputs (65), ``config_h`` (44), the stage input registers (32), and the
+``pclk`` crossings' registers and synchronizer first stages (about 110, in
+the shift sessions). Findings RV-1 to RV-5.
+
+Case 7: power and IR drop
+-------------------------
+
+Release 3.1's sign-off reads 60.52 mW at the typical corner on the workload
+(internal 48.66, switching 11.85, leakage 0.012 mW; clock 16.93, macros
+21.06, sequential 14.75, combinational 7.79 mW) at 5.682 ns. The workload
+takes the same cycles at the new period, so dynamic power scales by
+5.682/5.000 to 68.78 mW, or by 5.682/4.990 to 68.92 mW at the bench's clock,
+8.4 mW (11%) below the 77.3 mW target. The 41 spare flops on ``clk_h`` add
+about 0.1 mW of clock-pin power (0.011 pJ an edge) and perhaps as much again
+in the clock wire that reaches them. The static drop of 0.204% (2.45 mV, the
+``clk_f`` leaf buffers at the east end of a rail, *r25 IR drop*) scales with
+the current to 0.233% (2.79 mV) against 3% a rail. The estimate rests on
+three things: the new implementation's switched capacitance within 12% of
+release 3.1's, the same grid and sources, and a current map that keeps its
+peaks. The peak moved and grew by 59% between releases 2.0 and 3.0, and even
+three times the scaled figure stays under 0.8%. No power or IR run was made.
+No finding.
+
+Findings
+--------
+
+Eight findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The root divider flops are scan flops on the chains, so their outputs,
+       which are the sources of ``clk_h`` and ``clk_q`` ahead of the muxes,
+       also drive a scan input. In t2 ``u_clock/divider_q`` drives
+       ``u_packer/captured_payload[97]``'s scan input 1,140 um away (Manhattan)
+       and ``divider_h`` drives ``u_clock/u_reset_f/u_stage1``'s, 375 um away.
+       The tree stage balances with that load. The functional hold repair then
+       puts a delay cell on each scan branch, which takes the wire off the
+       clock source: the ``clk_h`` mux output moves from 1.651 to 1.292 ns and
+       the ``clk_q`` mux output from 1.755 to 1.296 ns at the slow corner,
+       after the trees were balanced (mean 3.341 to 2.986 ns for ``clk_h``,
+       below its window of 3.040 to 3.360 ns). The rest of that session repairs
+       the crossings as they are after the move. In t1 ``clk_q`` moved 0.28 ns,
+       and release 3.1 has the same delay cell on ``divider_q``, which is
+       consistent with the ECO's 0.274 ns ``clk_q`` trim of r24
+       (own:clock_estimate). *Judith-BSF clocking and resets*, section
+       Dividers, says that the dividers drive nothing but the clock muxes.
+     - high
+     - Every load of a divider's output but the clock mux and its own logic
+       goes behind a buffer beside the divider before the tree is built
+       (``flow/clock_tree.tcl``), so the divider's load is final when the
+       tree is balanced; on r24's placement ``clk_q`` then read 3.199 ns
+       before the hold sessions and 3.193 ns after them. The dividers stay
+       on the chains. *Judith-BSF clocking and resets*, Dividers, now names
+       the scan load.
+     - ``make crossing-report`` (insertion and crossing classes),
+       ``make hold-count``, sign-off ``clocks``; the CI floorplan check can
+       hold the dividers off the chains
+   * - RV-2
+     - ``phase_sync`` misses setup by 0.257 ns on release 3.1's database at
+       5.0 ns (r26) and by 0.241 ns in t2: the tree stage's hold repair puts
+       a ``sg13g2_dlygate4sd3_1`` (0.76 to 0.83 ns at the slow corner) on the
+       input. In t2 the shift session at the fast corner inserts it for
+       -0.067 ns of hold at ``phase_sync_sampled``'s data input, which
+       carries nothing while ``scan_en`` is 1. The functional constraints
+       needed none (+0.114 ns of hold before the repair). In t1 the
+       functional session at the slow corner inserted it. The register lies
+       419 um from its pin in t2, so the plan after r26 (the register at its
+       pin) is not yet in place.
+     - high
+     - A fixed ``sg13g2_dlygate4sd2_1`` (about 0.16 ns fast, 0.36 ns slow)
+       ahead of the register, ``dont_touch``, inserted after the tree's
+       setup repair (``flow/post_cts.tcl``), covers the shift-mode hold, so
+       no session adds the larger cell. No hold exception: sign-off keeps a
+       clocked port's hold check. The register is not placed at its pin.
+     - Sign-off ``slack`` (setup, functional, slow corner);
+       ``make hold-count``
+   * - RV-3
+     - *Judith-BSF clocking and resets*, section Packer crossing, says that
+       the staging register's launch arrives after the capture, so hold at
+       the fast corner gains. At the fast corner the two arrive together:
+       capture minus launch is -0.05 to +0.10 ns in t1, -0.03 to +0.06 ns in
+       t2 before the hold repair (+0.13 to +0.22 ns after RV-1's move), and
+       -0.12 to +0.01 ns in release 3.0. Every payload bit then needs hold
+       delay: 134 cells in t1 and 143 in t2.
+     - medium
+     - The text now states the hold cost. The tree stage's hold sessions
+       estimate clock wires by the tree stage's classes
+       (``flow/hold_repair.tcl``); on r24's placement 118 of these cells
+       were needed only at the single wire value the sessions took before.
+       The branch itself is not moved.
+     - ``make crossing-report`` (fast corner), ``make hold-count``
+   * - RV-4
+     - The link registers hang on the plain ``clk_f`` leaves, which arrive
+       before the ``clk_f`` mean because the capture branch holds 131 of its
+       273 sinks about 0.3 ns later. An output with a minimum external delay
+       of zero from the mean is then within a few hundredths of a nanosecond of its hold
+       check at the fast corner (+0.070 ns routed in release 3.1, -0.031 ns
+       in t2 before repair), and a delay cell that fixes it costs 0.71 to
+       0.75 ns of the 1.729 ns setup budget. t2 has 65 such cells on
+       ``lnk_*``, t1 none, release 3.1 some (``lnk_data[26]``).
+     - medium
+     - Not changed in the trees. The release's hold repair on sign-off's
+       extraction decides which link outputs need a cell; their setup and
+       hold are in the release record.
+     - Sign-off ``slack`` (hold at the fast corner, setup at the slow
+       corner) on ``lnk_*``; ``make hold-count``
+   * - RV-5
+     - The grade's target is at most 644 hold buffers. t2 has 630 after the
+       tree stage alone, and release 3.0 added 336 after it. RV-1, RV-3 and
+       RV-4 account for about 210 of them, and about 110 come from the shift
+       sessions on data inputs of the ``pclk`` crossings' registers and
+       synchronizers, which capture nothing in the shift mode.
+     - medium
+     - The fixes of RV-1 to RV-3 and the scan clock balance held at its
+       target (``flow/scan_clock_balance.tcl``); on r24's placement the tree
+       stage's hold cells fell from 950 to 454. The release record counts
+       them by mode and corner.
+     - ``make hold-count`` (own:hold_buffers)
+   * - RV-6
+     - The packer's copy of the capture phase is meant to lie beside the
+       capture enables and the word select, but in t2 the placer put it at
+       (1884, 323) um, beside the clock generator that feeds it, and the
+       word select still crosses 571 um to the packer. The CRC-term path
+       keeps +0.261 ns at the tree stage, where r26 read -0.098 ns routed on
+       the old RTL.
+     - medium
+     - Not changed: the path keeps its margin at the tree stage, and the
+       release record gives its routed slack.
+     - Sign-off ``slack`` (setup, functional, slow corner) on
+       ``u_packer/crc_term``; ``scripts/timing_breakdown.tcl`` on the routed
+       database
+   * - RV-7
+     - The grade's text gives the link and phase outputs "the wire to the
+       east or south pin", but ``bm_phase`` is on the west edge, 2.25 mm
+       from its register in ``u_clock``. It is the narrowest ``clk_f``
+       output: +0.193 ns routed (release 3.1 at 5.0 ns), +0.071 ns in t1 and
+       +0.289 ns in t2 at the tree stage, where 176 MHz would leave about
+       0.68 ns more.
+     - low
+     - The specification (Speed grades) now names the west edge and the
+       distance. The register is not moved.
+     - Sign-off ``slack`` (setup, functional, slow corner) on ``bm_phase``
+   * - RV-8
+     - *Judith-BSF clocking and resets*, section SRAM timing, leaves
+       3.04 ns of the read budget for wire, capture setup and skew after the
+       macro's 6.62 ns. Sign-off applies the 5% late derate to the macro's
+       arc too (6.99 ns in t2), which takes 0.33 ns of it.
+     - low
+     - *Judith-BSF clocking and resets*, SRAM timing, now states the
+       derated figure, 2.71 ns. The path keeps +1.51 ns (release 3.1
+       routed) and +1.66 ns (t2).
+     - This document set; sign-off ``slack``

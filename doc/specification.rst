@@ -597,8 +597,12 @@ uncertainty.
      - 11.400
 
 The link and phase outputs keep 1.9 ns of the 5.0 ns period, less the
-uncertainty, for the register's clock-to-output, the wire to the east or
-south pin and the output buffer, measured from the ``clk_f`` mean arrival.
+uncertainty, for the register's clock-to-output, the wire to the pin and the
+output buffer, measured from the ``clk_f`` mean arrival. The link pins are on
+the east edge, ``stg_phase``, ``dfl_phase`` and ``phase_sync`` on the south
+edge, and ``bm_phase`` on the west edge, beside the bitmap port, about
+2.2 mm from the clock generator's phase registers, which makes it the
+narrowest of them.
 
 The bounds on the ``pclk`` crossings follow the periods (*Judith-BSF
 clocking*, section Crossings): to and from ``clk_h`` the bound is one ``clk_h``

@@ -171,6 +171,18 @@ From the classes above, and nothing else:
   lead's floor registered in the stripe buffer; the bitmap's stripe-limit
   compares made from registers; a copy of the capture phase in the packer.
   Each keeps every port's cycle, the throughput and the latency.
+
+  The last three landed (871a8c4). The estimator's error register passed the
+  bench, and a one-cycle induction proved it equal to the position less the
+  nominal in every reachable state, but the proof that the estimator's
+  outputs stay those of release r11 (``make estimator-equivalence``) did not
+  finish: the signal correspondence that takes 11 s without the change left
+  the error's adder identity undecided after 23 minutes, and again with the
+  invariant as a constraint and 100,000 conflicts a node. An estimator
+  change without that proof was not taken. The error class is left to the
+  timing repair of the new implementation: at its global route (trial t1,
+  previous RTL) the class started at -1.797 ns and repair brought every
+  estimator endpoint inside the period.
 - Implementation: a new implementation at 200 MHz, whose timing repair after
   the tree sees the grade, with the ``phase_sync`` register at its pin.
 - The estimator loop stays a one-cycle recurrence. Its figure at the tree
