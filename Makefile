@@ -265,7 +265,7 @@ views:
 # (scripts/lef_abstract.py) is committed: release 4.0 takes release 3.1's
 # place on the chip. The bad input, release 3.1's abstract with one pin moved
 # by one track, must fail.
-LEF_REFERENCE := tests/cases/lef/release_3_1_abstract.txt
+LEF_REFERENCE := tests/cases/release_3_1_lef_abstract.txt
 lef-compare:
 	$(PYTHON) scripts/lef_abstract.py $(VIEWS_OUT)/judith_bsf.lef --compare $(LEF_REFERENCE)
 lef-compare-negative:
