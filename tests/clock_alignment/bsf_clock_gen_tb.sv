@@ -29,6 +29,8 @@ module bsf_clock_gen_tb;
   logic stg_phase;
   logic dfl_phase;
   logic capture_phase;
+  logic capture_phase_next;
+  logic previous_capture_phase_next = 0;
 
   int errors = 0;
   int clk_h_rises = 0;
@@ -138,6 +140,10 @@ module bsf_clock_gen_tb;
     end
     if (capture_phase !== clk_h)
       report($sformatf("capture_phase %b with clk_h %b", capture_phase, clk_h));
+    // The packer's copy takes capture_phase_next at each edge, so it must equal capture_phase
+    if (!reset_asserted && previous_capture_phase_next !== capture_phase)
+      report($sformatf("capture_phase %b after a cycle with capture_phase_next %b", capture_phase,
+                       previous_capture_phase_next));
     if (dut.replica_q !== clk_q)
       report($sformatf("replica_q %b with clk_q %b", dut.replica_q, clk_q));
     if (dut.replica_run !== dut.divider_run)
@@ -146,6 +152,7 @@ module bsf_clock_gen_tb;
       report("divided clock or phase output high during rst_n");
     reset_asserted = !rst_n;
     previous_bm_phase = bm_phase;
+    previous_capture_phase_next = capture_phase_next;
     previous_stg_phase = stg_phase;
     previous_dfl_phase = dfl_phase;
     previous_clk_h_reset_n = clk_h_reset_n;
