@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_f", "period_ns": 4.99, "target_ns": 5.0},
+    {"port": "clk_f", "period_ns": 4.95, "target_ns": 5.0},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
