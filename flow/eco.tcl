@@ -51,6 +51,20 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 remove_fillers
 
+# Setup repair. Buffering builds each net's tree from its global route, and
+# on a routed database a net that an earlier session routed again can have
+# an incomplete one: t3's slow hold session stopped with RSZ-0074 on a packer
+# net. The repair then goes on with sizing, pin swaps and buffer removal only.
+proc ::eco_repair_setup {args} {
+  if {[catch {repair_timing -setup {*}$args -verbose} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: setup repair without buffering after: $message"
+    repair_timing -setup {*}$args -skip_buffering -skip_gate_cloning -verbose
+  }
+}
+
 # Clock net names
 source $flow_dir/clock_repair.tcl
 ::rename_clashing_nets
@@ -235,7 +249,7 @@ if {$edits && $mode eq "func"} {
   source $flow_dir/electrical.tcl
   ::buffer_long_nets
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 0.15 -verbose
+  ::eco_repair_setup -setup_margin 0.15
 }
 if {$edits && $mode eq "setup"} {
   source $flow_dir/electrical.tcl
@@ -301,7 +315,7 @@ if {$edits && $mode eq "setup"} {
   if {[llength $removed]} {
     remove_buffers {*}$removed
   }
-  repair_timing -setup -setup_margin 0.1 -verbose
+  ::eco_repair_setup -setup_margin 0.1
 }
 
 # Hold, at this session's corner alone
@@ -309,7 +323,7 @@ if {$edits && $mode eq "setup"} {
 # slow corner, so the slow corner's session repairs any setup miss first.
 if {!$edits} {
   if {$corner eq "slow" && [sta::worst_slack -max] < 0.0} {
-    repair_timing -setup -setup_margin 0.0 -verbose
+    ::eco_repair_setup -setup_margin 0.0
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
