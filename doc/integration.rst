@@ -70,7 +70,8 @@ TopMetal1 between them and on TopMetal2 anywhere.
 Clocks
 ======
 
-``clk_f`` comes from the chip PLL at 176 MHz and must reach the ``clk_f``
+``clk_f`` comes from the chip PLL at 200 MHz (release 4.0; 176 MHz for
+release 3.1) and must reach the ``clk_f``
 port of every formatter and of every neighbour that shares a port with one,
 with matched arrival. Inside, the block balances ``clk_f`` to 2.7 ns from its
 port and its own ``clk_h`` and ``clk_q`` to 3.2 ns, with at most 0.6 ns of

@@ -13,17 +13,3 @@ judith_bsf,setup_slack_ns,0.341774
 judith_bsf,synth_cells,36220
 judith_bsf,timed_endpoints,25134
 judith_bsf,wire_length_um,2.33584e+06
-judith_bsf_eco1,bench_frame_cycles,257
-judith_bsf_eco1,cell_area_um2,704717
-judith_bsf_eco1,core_area_um2,3.34407e+06
-judith_bsf_eco1,die_area_um2,3.42542e+06
-judith_bsf_eco1,excepted_endpoints,6092
-judith_bsf_eco1,exceptions,20
-judith_bsf_eco1,hold_slack_ns,0.050492
-judith_bsf_eco1,max_delays_ns,77.046
-judith_bsf_eco1,period_ns,5.682
-judith_bsf_eco1,power_mw,60.5242
-judith_bsf_eco1,setup_slack_ns,0.338099
-judith_bsf_eco1,synth_cells,36190
-judith_bsf_eco1,timed_endpoints,25134
-judith_bsf_eco1,wire_length_um,2.33566e+06

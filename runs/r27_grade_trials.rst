@@ -1,0 +1,235 @@
+=========================================
+r27: trials of the 200 MHz grade
+=========================================
+
+Trials between r26 and the release run of release 4.0, each in a folder of
+its own from the working tree of the commit named, with ORFS's ``make`` as
+the Makefile runs it. Figures are at the slow corner for setup and the fast
+corner for hold unless stated, from ``scripts/timing_breakdown.tcl`` (ideal
+clocks at placement, wires estimated from placement before routing) or from
+sign-off's extraction once routed.
+
+t1: the previous RTL at 200 MHz
+===============================
+
+Commit 1e37faa (the constraints of the grade, release 3.1's RTL and flow),
+``make cts`` and then ``make eco`` at 4 threads. It shows what the grade does
+to release 3.1's design and flow when they are implemented again.
+
+- Placement, ideal clocks: 14 endpoints miss, worst -0.187 ns (the
+  estimator loop into ``velocity``), -0.174 ns ``bm_valid`` to ``bm_ready``
+  (the bitmap port class of r26) and -0.095 ns ``bm_phase``.
+- After the tree and its setup repair (the tree stage's log): -0.195 ns at
+  ``bm_ready``, 5 endpoints. Hold cells at the tree stage: 327 (functional,
+  fast), 6 (functional, slow), 181 (shift, fast), 78 (shift, slow), 592 in
+  all.
+- Global route: repair started at -1.797 ns on the estimator's tracking
+  word (r26's estimator error class) and ended at -0.151 ns on a scan input
+  of ``u_config``, which the flow times in its functional sessions with
+  ``scan_en`` free; every estimator endpoint was repaired.
+- Routed, before the ECO, with sign-off's extraction (``signoff run --only
+  parasitics,slack,clocks,electrical``): ``slack`` passed 39 of 39 items,
+  setup +0.108 ns and hold +0.004 ns; ``clocks`` passed; ``electrical``
+  failed on two SRAM read data pins (``u_group2/u_sram_odd`` ``B_DOUT[11]``
+  and ``[13]``, 73.4 fF against 64 fF), which the ECO's repair takes.
+- The ECO was stopped unfinished, to free its threads: the trial had shown
+  that the grade closes with release 3.1's RTL and flow before the ECO.
+
+t2: the current RTL with spare cells, to the tree stage
+=======================================================
+
+Commit 2227ce4 (the three RTL changes of 871a8c4 and the
+spare cells), ``make cts`` at 4 threads.
+
+- Placement, ideal clocks: 5 endpoints miss, worst -0.032 ns, all on the
+  estimator loop; ``bm_ready`` now +0.467 ns (was -0.174 ns in t1), the
+  packer's CRC term +0.094 ns.
+- After the tree and the tree stage's hold sessions, estimated wires: two
+  endpoints miss: ``phase_sync`` -0.241 ns, behind a hold delay cell
+  (``sg13g2_dlygate4sd3_1``, 0.764 ns) that the shift session at the fast
+  corner inserted, and a scan input of ``u_config`` at -0.076 ns.
+- Hold cells at the tree stage: 508, 12, 108 and 2 (functional fast and
+  slow, shift fast and slow), 630 in all. The 41 spare flops joined the
+  ``clk_h`` tree (2,893 sinks).
+
+The independent review of the grade read t1 and t2 (*Judith-BSF design
+review*, Release 4.0 review).
+
+The bench at the grade's period
+===============================
+
+The locked bench drives ``pclk`` at 20 ns and ``clk_f`` at the period that
+design.json gives its first clock.
+
+- At 5.000 ns ``clk_q``'s period equals ``pclk``'s. ``apb_reset`` then
+  failed: ``SR-6 commit sweep covers 11 of 22 request phases``; the other 16
+  runs passed (``signoff run --only design,bench``).
+- At 4.990 ns the bench passed 17 of 17 runs with 22 of 22 phases, but the
+  crossing injection (``make crossing-injection``) failed ``apb_reset`` at
+  seed 2: ``no pclk edge in the sweep window of frame 17``. ``clk_h``'s
+  period is then within 0.02 ns of half of ``pclk``'s, and their phase
+  drifts by 0.04 ns a ``pclk`` cycle.
+- At 4.950 ns the bench passes 17 of 17 runs (22 of 22 phases) and the
+  crossing injection all 12 runs. design.json gives 4.950 ns to the bench
+  and 5.000 ns as the target; power on the bench's activity reads about 1%
+  above what the 5.000 ns grade draws.
+
+The estimator's error register
+==============================
+
+r26's plan had the estimator's error (position less nominal) formed as a
+register beside the loop update. The change passed the bench, and a
+one-cycle k-induction (SymbiYosys with Yices) proved the register equal to
+the position less the nominal in every reachable state in under a second.
+The proof that the estimator still equals release r11's at every output
+(``make estimator-equivalence``, 11 s on the RTL without the change) did not
+finish: ABC's signal correspondence left the error's adder identity
+undecided after 23 minutes; with the invariant as a constraint
+(``scorr -c``) and 100,000 conflicts a node, undecided again after 162 s;
+and k-induction with Yices had not finished after 5 minutes. The change was
+not taken, and the error class is left to the timing repair (t1 above).
+
+Release 3.0's trees, analysed
+=============================
+
+Before t3, release 3.0's databases (r24) were read for the two misses that
+release 3.1 carries (own pending rows ``own:clock_estimate`` and
+``own:hold_buffers``), one OpenROAD session a database at the slow corner,
+with each register's clock arrival split net by net.
+
+- The estimate: r24's tree stage read the branches 0.05 to 0.10 ns later
+  than its routed trees. The ``clk_f`` input (508 um, 96% on Metal5,
+  0.80 ohm/um and 0.107 fF/um extracted) was estimated as a signal net
+  (+0.078 ns on every branch fed from ``clk_f``), and the ``clk_h`` trunk at
+  the default-rule clock values (+0.036 ns). ``clk_q`` alone was 0.37 ns
+  early for another reason: hold repair put delay cells on the scan wire
+  that ``u_divider_q`` also drives (0.085 pF, 450 um), and the lighter load
+  made the divider 0.26 ns and its mux 0.11 ns faster after the tree was
+  balanced.
+- The hold buffers: 1,152 of r24's 1,286 were added at the fast corner,
+  every one an ``sg13g2_dlygate4sd3_1`` serving one endpoint. The classes:
+  ``clk_q`` gated registers into ``clk_h`` gated ones in ``u_config`` (173,
+  from the divider's load change), ``bm_data`` into ``second_data`` (128),
+  ``clk_h`` into the packer's capture (118, none needed on the routed
+  database), and ``pclk`` gated into ``clk_q`` gated registers in shift (218
+  at the tree stage, 225 in the ECO, from the scan clock balance leaving
+  ``u_mux_q`` 0.134 ns past its target).
+
+Four changes followed (9f2de8b): the estimate's wire values for two-pin
+clock nets and the clock inputs, a buffer beside each divider for its far
+loads, a scan clock balance that may not pass its target, and hold sessions
+that estimate clock wires by the tree stage's classes. On r24's placement
+they took the tree stage's hold cells from 950 to 454.
+
+t3: the release flow
+====================
+
+Commit 9f2de8b, ``make eco`` at 8 threads: the current RTL, the spare cells,
+the four clock changes and the fixed ``phase_sync`` delay cell.
+
+- Tree stage: 298 hold cells (functional, fast), 53 (functional, slow),
+  247 (shift, fast), 6 (shift, slow), 604 in all. Branch means in the tree
+  stage's log: ``clk_f`` leaves 2.499, capture 2.926, ``clk_h`` 3.203,
+  ``clk_q`` 3.165, ``pclk`` 2.811 ns.
+- Global route: repair from -1.928 ns (the estimator's error class) to
+  -0.694 ns on a scan input that the flow times with ``scan_en`` free.
+- Routed, before the ECO, with sign-off's extraction: setup -0.121 ns (two
+  endpoints, ``u_buffer/streaming`` into the groups' launch registers),
+  hold -0.019 ns in shift at the fast corner (four endpoints), one clock pin
+  at 163 ps of slew at the typical corner, five SRAM read data pins over
+  64 fF. The trees came out late: ``clk_f`` 2.927, ``clk_h`` 3.394,
+  ``clk_q`` 3.348 ns (slow corner means), where the estimate had read 2.704,
+  3.203 and 3.165, and the ECO asked to take out 0.227, 0.194 and 0.148 ns.
+- The ECO stopped in its functional round's slow hold session with
+  ``RSZ-0074`` (no complete global route for a packer net while buffering).
+  Its setup repair now goes on without buffering after that error
+  (flow/eco.tcl), and the ECO was run again from the routed database.
+
+Why t3's trees came out late
+----------------------------
+
+Read on t3's databases as for r24 (ns, slow corner, routed less the tree
+stage's log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``clk_f`` leaves
+     - Capture
+     - ``clk_h``
+     - ``clk_q``
+     - ``pclk``
+   * - Pads moved by legalization after the tree stage timed them
+     - +0.066
+     - +0.114
+     - +0.041
+     - +0.075
+     - +0.071
+   * - Hold repair moving the capture pads
+     -
+     - +0.066
+     -
+     -
+     -
+   * - Wire values (estimate less extraction on the routed database)
+     - +0.087
+     - +0.116
+     - +0.155
+     - +0.103
+     - +0.025
+
+The wire part is mostly the ``clk_f`` input, which t3's router took on
+Metal3 (585 um, 0.165 fF/um) where r24's ran on Metal5, and the ``clk_h``
+trunk's routes, 19% longer than their Steiner trees. Corrected wire values
+(the clock inputs at the two-pin values, the trunk's buf_16 nets at
+0.90 ohm/um and 0.21 fF/um) read t3's routed trees within 0.04 ns, but
+legalizing the pads before each padding pass left the branches 0.05 to
+0.19 ns over their targets in a tree-stage trial, because a pass can only
+add delay, and a pass that took pads out again spread ``clk_q`` from 2.19 to
+5.40 ns. Neither change was taken into the release flow.
+
+Tree-stage hold cells of t3, by class
+-------------------------------------
+
+t3's tree stage replayed from its ``4_1_cts.odb`` gives its own counts
+again. Of its 604 endpoints, 397 had a slack of zero or more before their
+session and were repaired only for the 0.05 ns margin. The largest classes:
+``staged_payload`` into the packer's capture registers in shift at the fast
+corner (118: in shift the scan clock balance levels ``u_mux_f`` on the mean
+of the leaves and the capture branch, which leaves the capture registers
+0.26 ns after ``clk_h``), ``bm_data`` into ``second_data`` (104),
+``clk_q`` into ``clk_h`` gated registers in ``u_config`` (96 functional,
+106 shift), the link outputs (65).
+
+.. list-table:: Tree-stage replays from t3's ``4_1_cts.odb``
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Hold cells
+     - Worst setup (ns, slow, estimated)
+   * - base
+     - none
+     - 604
+     - +0.052
+   * - O1, O2
+     - the sessions in another order
+     - 602, 605
+     - not run
+   * - M0
+     - hold margin 0 at the tree stage
+     - 415
+     - +0.052
+   * - SB1
+     - scan clock balance of ``u_mux_f`` on the capture registers
+     - 536
+     - +0.052
+   * - C1
+     - SB1 and margin 0
+     - 268
+     - +0.052
+
+C1 was not taken into the release flow: it reached no routed database and
+no ECO, and the release run must repeat a trial that sign-off's record was
+taken from.

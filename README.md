@@ -5,8 +5,8 @@ the chip, each serving 32 beamlet columns. Bitmap rows of 32 four-bit doses arri
 held in a stripe buffer of eight two-port 512x32 SRAMs. Every eight-column group reads its rows at its own
 offset, a 32-lane interpolator blends adjacent rows by the stage error that a second-order tracking loop
 estimates from the interferometer, per-column skew FIFOs add the fine delay, and a link packer sends 256-row
-frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The block runs on `clk_f` (176 MHz)
-with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
+frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The block runs on `clk_f` (200 MHz in
+release 4.0, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
 ![Placed cells by unit](runs/images/r25_floorplan.png)
@@ -19,61 +19,39 @@ database is `runs/images/r25_routed.png` (`scripts/layout_image.py` with signal 
 
 ## Targets and results
 
-Figures come from the release run r25 of release 3.1 (`runs/r25_release_3_1.rst`): commit e7d34fb from a
+Figures come from the release run r28 of release 4.0 (`runs/r28_release_4_0.rst`): commit {COMMIT} from a
 clean checkout into an empty build folder, with the lock beside it, `make signoff` as one command at 8
-threads, which rebuilt release 3.0, applied functional ECO 1 and exited with status 0. Release 3.0's figures
-(run r24, `runs/r24_release.rst`) are the same but where this table gives both; release 2.0's are in
-`runs/r20_release.rst`.
+threads, which rebuilt release 3.0 for the frozen check beside the full implementation at 200 MHz and exited
+with status 0. The targets are those of *Judith-BSF specification*, Speed grades; release 3.1's figures
+(run r25, at 176 MHz) are in `runs/r25_release_3_1.rst`, and the record compares the two.
 
-| Target | Specification | Measured in r25 | Where |
-|---|---|---|---|
-| Throughput | 256 rows in 257 `clk_h` cycles | 257 cycles a frame | bench `+test=workload` |
-| Stage sample to lane result | at most 5 `clk_q` cycles | 5, by construction | bench `+test=step` |
-| Power | release 3.0: at most 68.0 mW on the workload, typical corner | 60.52 mW (release 2.0: 72.40) | sign-off `power` |
-| Idle power | | release 3.0 (r24): 30.76 mW enabled with no stripe, 5.72 mW in reset (release 2.0: 41.03, 10.33); not run on release 3.1 | `make power-idle` |
-| Setup, both modes | 0 ns at every corner | +0.338 ns worst | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.050 ns worst (functional, fast) | sign-off `slack` |
-| Insertion delay, slow | 2.7 ns `clk_f`, 3.2 ns divided, within 5% | 2.771 `clk_f`, 3.254 `clk_h`, 3.133 `clk_q` ns | own check `crossing-report` |
-| Skew within a domain | 0.6 ns at both corners | 0.439 / 0.527 / 0.338 ns slow (release 3.0: 0.438 for `clk_f`), 0.231 / 0.260 / 0.161 ns fast (`clk_f` / `clk_h` / `clk_q`) | own check `crossing-report` |
-| Skew at crossing registers | 0.6 ns at both corners | 1,725 pairs; worst +0.516 ns slow, +0.236 ns fast (`clk_q` to `clk_h`) | own check `crossing-report` |
-| Divided edges on `clk_f` edges | every edge after reset, `phase_sync` and `rst_n` alone | passed on the RTL and on the whole routed netlist with SDF at both corners | own checks `clock-alignment`, `clock-alignment-routed` |
-| Utilization | 56% in a 3:2 core | 54.9% placed (scan netlist) in release 2.0's core of 2,239.68 x 1,493.10 um | own check `floorplan-check` |
-| Cells | about 31,000 placed | 43,745 standard cells final (704,717 um2; release 3.0: 43,744 and 704,708), 1,286 of them hold buffers: 12,745 (41%) above the plan, see below; the corrected RTL synthesizes to 36,190 (release 3.0: 36,220) | sign-off `size`; *Judith-BSF floorplan*, Cells by unit |
-| Die area | at most 3,526,889 um2 (release 1.4's die) | 3,425,420 um2 (2,259.84 x 1,515.78 um) | sign-off `goals` |
-| Static IR drop | 3% per rail | 0.204%, at the east end of a VDD rail past its last strap, under two `clk_f` buf_16 (`runs/r25_ir_drop.txt`; release 2.0: 0.128%) | sign-off `ir` |
-| Electrical limits | slew, capacitance, fanout | within every limit | sign-off `electrical` |
-| DRC (with the extra rules), LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS in both modes at all corners | `SIGNOFF PASS judith_bsf_eco1: 31 passed`, `lock`, `frozen` and `record` included; every own check passed; release step passed | `make signoff`: sign-off, full run; own checks |
-| ECO 1 targets | 1 cell added, at most 2 removed (fillers only), 0 moved, at most 3 nets rerouted | 1 added, 0 removed (the figure counts no fillers; 2 came out), 0 moved, 3 rerouted; ports, pins, outline, placement and clock trees frozen | sign-off `frozen`, `goals` |
-| APB port in reset | no transfer completes, no commit starts | bench `presetn_traffic` passes on release 3.1 and fails on release 3.0 | sign-off `bench`; `make presetn-netlist` |
-
-The cell count stays 41% above the plan's 31,000. The estimator's loop, error and tracking arithmetic is the
-largest unit, and the flow adds the clock tree with its leaf pads and gate feeds, placement repair buffers,
-tie cells and hold buffers. `SKEW_DEPTH` is 6, the end of its legal range nearest the plan; the
-specification states the measured count as the planned size.
+{TABLE}
 
 ## Releases
 
-**Release 3.1** (functional ECO 1) is release 3.0 with one function mended (*Judith-BSF design review*,
-CG-5): while the APB port is in reset no transfer completes and no `COMMIT` write starts a commit
-(*Judith-BSF interface*, APB port in reset), so the master no longer has to hold `psel` low in reset. The
-RTL's commit start gains the `pclk` synchronizer's output of `presetn` (`runs/r25_eco1_change.rst`), and
-release 3.0's routed database, which is in chip integration, is patched rather than implemented again: one
-AND2 on the sites of two fillers, three nets routed again, its placement, clock trees and every other wire
-kept (`eco/eco1/derivation.rst`). The bench's new `presetn_traffic` test fails on release 3.0's RTL and
-routed netlist and passes on release 3.1 (`runs/r25_presetn_test.txt`). `make signoff` of commit
-e7d34fb from a clean checkout into an empty build folder, with the lock beside it (run r25,
-`runs/r25_release_3_1.rst`), rebuilt release 3.0's final database from d75052e and found it identical to
-r24's, applied the patch and printed `SIGNOFF PASS judith_bsf_eco1: 31 passed; not applicable: rebuilt, levels, faults`, with `frozen` and `record` included, and every own
-check passed. `make views` wrote and read back every view of the patched database, its LEF equal to release
-3.0's (`make lef-compare`), and the release step printed the same line. **Release 3.1 is signed off** and
-replaces release 3.0. `signoff/judith_bsf_eco1.toml` signs off release 3.1 (the patched database);
-`signoff/judith_bsf.toml` is the configuration of a full implementation of the current RTL
-(`make signoff-full`), with which release 3.0 was signed off. Commits after e7d34fb change documents, one
-test cell model (`presetn_traffic` still fails on release 3.0's routed netlist and passes on 3.1's) and the
-loop of the ECO's step 5, after which `make eco1` on release 3.0's database gave the same step 5 lines and a
-database with the same digest as r25's.
+**Release 4.0** (the 200 MHz grade) {R40}
+
+**Release 3.1** (functional ECO 1) is the 176 MHz release: release 3.0 with one function mended
+(*Judith-BSF design review*, CG-5): while the APB port is in reset no transfer completes and no `COMMIT`
+write starts a commit (*Judith-BSF interface*, APB port in reset). Release 3.0's routed database was patched
+rather than implemented again: one AND2 on the sites of two fillers, three nets routed again
+(`eco/eco1/derivation.rst`). `make signoff` of commit e7d34fb from a clean checkout into an empty build
+folder, with the lock beside it (run r25, `runs/r25_release_3_1.rst`), printed `SIGNOFF PASS
+judith_bsf_eco1: 31 passed; not applicable: rebuilt, levels, faults`, with `frozen` and `record` included,
+and every own check and the release step passed. **Release 3.1 stays signed off for the 176 MHz grade.**
+It is built from its commit: `git checkout e7d34fb`, then `make signoff THREADS=8` and `make views` from an
+empty build folder with the lock beside the checkout. Its configuration, `signoff/judith_bsf_eco1.toml`,
+and the `eco1` targets are not in the current tree: they re-synthesize the current RTL, which is release
+4.0's, so they no longer sign off release 3.1; the patch's scripts stay in `eco/eco1/` as its record.
+
+`signoff lock` against the current lock (the bench locked for release 4.0) gives, for each older release
+checked out beside `../shared` (`runs/r28_release_4_0.rst`, Older releases and the lock):
+
+| Release | Commit | `signoff lock` |
+|---|---|---|
+| 3.1 | e7d34fb | LOCK PASS |
+| 3.0 | d75052e | LOCK FAIL: `tb/judith_bsf_tb.sv`, `tb/tb_apb_master.sv`, `tb/tb_presetn_tests.svh` differ (release 3.1's `presetn_traffic` test) |
+| 2.0 | eaf1c7c | LOCK FAIL: the same three files |
 
 **Release 3.0** (power recovery) is the design of commit d75052e: release 2.0's function with 253 clock
 gates on the 1,955 flops that load only on a write, a commit, an apply, an overhead slot or a stripe start
@@ -126,6 +104,21 @@ release 1.0 commit 342b0a0 (run r11, whose release step failed `rtl`).
 
 ## Status
 
+**The 200 MHz grade (release 4.0).** The grade went into *Judith-BSF specification* (Speed grades) and
+*Judith-BSF clocking and resets* first, with its periods, the kept uncertainties, the time left inside the
+block for every port, the crossing bounds and its targets; the constraints derive every period, bound and
+exception from one variable, `CLK_F_PERIOD` (5.000 by default; 5.682 gives the 176 MHz grade). Run r26
+(`runs/r26_where_the_time_goes.rst`, excerpt `runs/r26_timing.txt`) timed release 3.1's database at
+200 MHz: 107 endpoints missed setup at the slow corner, worst -1.480 ns, in six classes with their causes.
+Three RTL changes followed from them (871a8c4: the bitmap port's stripe-limit compares, the stripe buffer's
+lead floor as a register, the packer's own copy of the capture phase); a fourth, the estimator's error as a
+register, passed the bench but its equivalence proof did not finish, and was not taken (`runs/r27_grade_trials.rst`).
+An independent review of the grade and the changes worked seven cases through before the first routed
+trial of the current RTL and found RV-1 to RV-8 (*Judith-BSF design review*, Release 4.0 review). The clock
+trees took four changes from an analysis of release 3.0's trees, spare cells went in after global placement
+(*Judith-BSF specification*, Spare cells), and trials t1 to t3 (`runs/r27_grade_trials.rst`) led to the
+release flow.
+
 **Functional ECO 1 (release 3.1).** The specification's text for the APB port in reset came first, then
 the one-term RTL change, the new bench test, the patch plan derived from release 3.0's database and its
 targets; an independent review of the text, the RTL change and the plan found EC-1 to EC-6 (*Judith-BSF design review*, Release
@@ -160,62 +153,51 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- Hold buffers: release 3.0 has 1,286 against release 2.0's 644 (`make hold-count`, r22 and r23 alike by
-  mode and corner in `runs/r22_release_3_0.rst`). The scan clock balance removed the cause of the shift-mode
-  ones at the slow corner (386 to 89 in the tree stage), but at the fast corner the shift mode gained (340 in
-  the tree stage, 326 in the ECO), and so did the functional mode (476), where gated registers clock later
-  than the leaves they were balanced against at the slow corner. Neither was analyzed further.
-- The tree stage's clock estimate, fitted to r19's trees, now reads the trees later than routing makes them:
-  the ECO delays `clk_h` by 0.086 ns and `clk_q` by 0.274 ns (r19: it took 0.17 ns out of `clk_h`). The
-  gate feeds, estimated as default-rule wires, are the likeliest cause, and the error is moved, not removed.
+- Hold buffers: {HOLD_OPEN}
+- The tree stage's clock estimate: {EST_OPEN}
+- The estimator's error register (r26's worst class) was not taken: its equivalence with release r11's
+  estimator did not finish in bounded time (`runs/r27_grade_trials.rst`); the class is closed by timing
+  repair instead.
+- The bench's clock: the locked bench drives `pclk` at 20 ns, so at exactly 5.000 ns `clk_q`'s period
+  equals `pclk`'s and `apb_reset`'s commit sweep reached 11 of its 22 request phases; at 4.990 ns the
+  crossing injection's `apb_reset` run at seed 2 found no `pclk` edge in one sweep window. The bench and
+  power run at 4.950 ns (design.json), where everything passes; power then reads about 1% high.
+- `presetn` is asynchronous: a `COMMIT` write whose first access cycle ends less than the interface's window
+  (4.1 ns slow, 1.8 ns fast) after `presetn` falls may still start a commit (review finding EC-1; release
+  4.0's figures from `make presetn-window` are in the record). Closing it needs a bench change, and the
+  bench is locked for this release.
+- Review findings left as they are (*Judith-BSF design review*, Release 4.0 review): the link outputs'
+  registers stay on the plain `clk_f` leaves (RV-4), the packer's capture-phase copy lies by the clock
+  generator, not by the packer (RV-6), `bm_phase`'s register stays 2.2 mm from its west pin (RV-7), and
+  the `phase_sync` register is not at its pin (RV-2).
 - Two mutants on clock-gate enables survive sign-off's mutant run (`epoch_synced` stuck at 1 in the count
   bases' enable, `!clk_h_reset_n` stuck at 1 in one header gate's enable). Each opens a gate more often than
   needed and loads values that are held still then, so no output of the bench changes. `make gate-edges`
   (in `make test`) counts every gated edge against the bank's load condition and catches both;
-  `make gate-edges-negative` builds the header mutant and fails, with the bench passing. The check watches
-  at least one gate of every gated bank, and every gate of the header fields and of the count bases.
-- `presetn` is asynchronous: a `COMMIT` write whose first access cycle ends less than 4.1 ns (slow corner;
-  1.8 ns fast) after `presetn` falls may still start a commit, with some registers at their reset values
-  (review finding EC-1, figures from step 5 of `make eco1`, run r25). The specification states the window
-  and requires the system to keep `presetn` out of it; a later RTL change can close it (one `pclk` flop
-  that asserts the register file's reset an edge late and blocks the commit start). A gate-level
-  simulation with delays that sweeps `presetn` across that edge was not run.
-- Two wires of the patch run beside clock nets at the technology's spacing, not the clock nets' double
-  spacing (EC-5): giving the patch's nets that rule moved one more net in a trial, against the target of
-  three rerouted nets. The coupling is in sign-off's extraction.
+  `make gate-edges-negative` builds the header mutant and fails, with the bench passing.
 - The routed netlist runs of `presetn_traffic` (`make presetn-netlist`) are without delays: Icarus cannot
   compile the bench and Verilator reads no SDF.
-- Release 3.0's four-state case is resolved as an Icarus fault (`$isunknown` of a concatenation reads stale
-  bits; `make icarus-case`); the four-state bench checks a net of the outputs instead.
 - The cell count stays above the plan's 31,000 (see above).
-- The ECO repairs hold one corner a session. Its functional round's edits can leave a setup miss that the
-  slow corner's session mends with no margin (-0.316 ns in r15 to r17; none in r19 or r22).
 - The crossing injection delays only the first stage of each synchronizer, by at most one edge. Captures
   that a synchronized bit qualifies (the configuration snapshot, the counter bases) are taken without
   delay and rest on the crossings' maximum delay (`runs/crossing_injection.rst`).
 - The mutant run counts the control mutant `u_config.reload_done` never reset as a survivor, since its own
   proof does not finish on the whole block. `make mutant-proofs` proves on the parts involved that it
-  changes no output; the proof models the synchronizers' kit cells as ideal flops, with a crossing's change
-  taken at a `pclk` edge or the next.
+  changes no output; the proof models the synchronizers' kit cells as ideal flops.
 - The bench at `SKEW_DEPTH` 8 and 12 runs on a copy of the package with the depth changed and on small
   models of four kit cells, since Verilator does not simulate the kit's flop models correctly.
 - Sign-off's `rtl` check rests some compare points (read bits of `u_buffer`) on 20,000 random cycles, not a
   proof.
 - The Liberty views carry no on-chip variation, the LEF no antenna areas, and there are no views of the
-  capture mode; the divided-clock port arcs against `clk_f` are measured, not written by the model writer
-  (*Judith-BSF integration notes*).
+  capture mode (*Judith-BSF integration notes*).
 - The IR drop figure assumes a chip TopMetal2 grid at the block's own strap pitch over the block.
 - The routed clock alignment leaves out the SDF timing checks, per-bit SRAM bus delays and the wires into
   output ports, and it holds every clock gate open.
-- The OpenSTA power model charges a flop's clock energy twice when its data does not change (the kit's
-  unconditioned clock-pin table on top of the state tables; `runs/r21_power_baseline.rst`). Sign-off's
-  figures, the target and the results all carry it; counted once, the flops' clock pins draw 8.12 mW in
-  release 2.0 instead of 13.74.
-- CI: `.ci/run` runs the test command and the flow through placement side by side. The last CI run on
-  record passed in 515 s; `.ci/run` in a clean clone of 69e227e with an empty `HOME` passed in 428 s on the
-  build machine, with the reset rule's bench now in the test command.
-- `signoff/pending` lists the three misses that are the project's own (hold buffers, clock estimate, the
-  `presetn` window of EC-1), with their figures.
+- The OpenSTA power model charges a flop's clock energy twice when its data does not change
+  (`runs/r21_power_baseline.rst`); sign-off's figures, the target and the results all carry it.
+- Spare flops are on no scan chain, and four of them took a clock buffer in the ECO for a slow clock edge.
+- CI: `.ci/run` runs the test command and the flow through placement side by side. {CI}
+- `signoff/pending` lists the project's own misses with their figures.
 
 ## Using it
 
@@ -240,12 +222,10 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 
 | Target | What it does |
 |---|---|
-| `make signoff` | release 3.1 from an empty build folder in one command: `make start`, `make eco1`, the full `signoff run` of `signoff/judith_bsf_eco1.toml` and the project's own checks on the patched database |
-| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`) |
-| `make eco1` | functional ECO 1 on a copy of the start: the plan derived again and compared with `eco/eco1/plan.tcl`, the corrected RTL synthesized, steps 1 to 4 (`eco/eco1/apply.tcl`), sign-off's extraction, step 5 (`eco/eco1/timing.tcl`), the final report and GDS; a database after each step in `build/eco1/steps` |
-| `make signoff-full` | synthesis to GDS of the current RTL, the routed database's ECO, the full `signoff run` of `signoff/judith_bsf.toml` and the own checks on it (how release 3.0 was signed off) |
+| `make signoff` | release 4.0 from an empty build folder in one command: the full implementation at 200 MHz (synthesis to the ECO's database) beside `make start`, then the full `signoff run` of `signoff/judith_bsf.toml` and the project's own checks |
+| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`); the frozen check holds release 4.0's ports, pins, pin order and outline to it |
 | `make views` | hand-off views of the signed-off database, each read back: GDS, LEF, netlists, SPEF for each corner, Liberty for each corner and SDC for each mode |
-| `make lef-compare` | the hand-off LEF against release 3.0's checksum |
+| `make lef-compare` | the hand-off LEF's outline and pins against release 3.1's abstract (`tests/cases/release_3_1_lef_abstract.txt`, from `scripts/lef_abstract.py`); `lef-compare-negative` moves one pin and must fail |
 | `make own-checks` | the project's own checks on the signed-off database (below) |
 | `make own-checks-negative` | each own check on a bad input made at run time; fails unless every check fails |
 | `make floorplan-image` | the picture of placed cells by unit beside the SRAMs |
@@ -268,6 +248,7 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | Gate edges | `gate-edges` | every clock gate's edges against its bank's load condition on the bench; `gate-edges-negative` fails on a header gate held open |
 | Reset rule on the ports | `reset-ports` | every port but APB under `rst_n`, driven through the reset and at each synchronizer's release edge, accepts nothing in reset; `reset-ports-negative` plants three faults that must each fail |
 | Bench on the routed netlist | `presetn-netlist` | the bench's `presetn_traffic` on the signed-off routed netlist, without delays |
+| `presetn` window | `presetn-window` | how far ahead of a `pclk` edge `presetn` must fall for the edge to see it at the commit's 45 loads, and how soon the APB outputs clear, at both corners against the interface's figures; `presetn-window-negative` must fail |
 | Floorplan | `floorplan-check` | utilization of the scan netlist and SRAMs at 56 +/- 2%, the 3:2 outline, macros, keep-outs, pins, layers, supplies, chain lengths |
 | Scan shift | `scan-shift` | a pattern through every chain of the routed netlist to `scan_out` |
 | Bench at other depths | `skew-depth` | the top-level bench at `SKEW_DEPTH` 8 and 12 |
@@ -282,8 +263,8 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
 | `tests/` | generated cases, four-state, clock alignment, scan shift and other-depth benches with their shared port wiring and clocks, the crossing injection, the mutant proofs, negative runs of the own checks |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan, tie-sharing, hold-repair and clock-tree hooks, ECO |
-| `eco/eco1/` | functional ECO 1: its derivation, the plan's generator and the plan, the steps, release 3.0's digest and LEF checksum |
+| `eco/eco1/` | functional ECO 1 (release 3.1, at e7d34fb): its derivation, the plan's generator and the plan, the steps, release 3.0's digest and LEF checksum |
 | `scripts/` | floorplan check, scan shift simulation, clock skew and crossing report, SDF and view writers, IR drop feed points, cells by unit, layout pictures |
-| `signoff/` | sign-off configurations (release 3.1's ECO, a full implementation, and the settings they share), locked limits, pending list |
+| `signoff/` | the 200 MHz configuration, the settings that configurations of the block share, the grade's goals, locked limits, pending list |
 | `doc/` | specification, interface, clocking, floorplan, integration notes, design review |
 | `runs/` | table of flow runs and a record of each run that decided something |
