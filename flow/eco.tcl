@@ -376,14 +376,23 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 # A net the three rounds leave (t3's shift round: one net through every
 # round) gets two more with a 20% ratio margin, more iterations and
-# congestion allowed. What remains after them is left to sign-off's antenna
-# check, which judges the final database, so that later sessions still run.
+# congestion allowed. What remains after the split below is left to
+# sign-off's antenna check, which judges the final database, so that later
+# sessions still run.
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 20 -iterations 5 -allow_congestion
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 }
-if {[check_antennas -report_violating_nets]} {
-  puts "eco: WARNING antenna violations remain after five repairs; sign-off's antenna check judges them"
+# A pin that the diodes do not reach is split from its wire by a buffer
+# (flow/antenna_split.tcl); on t3's shift round this cleared the last one
+if {[check_antennas]} {
+  source $flow_dir/antenna_split.tcl
+  if {[::antenna_split $::env(ECO_REPORTS)/antenna_left.rpt]} {
+    detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+  }
+}
+if {[check_antennas]} {
+  puts "eco: WARNING antenna violations remain after five repairs and a split; sign-off's antenna check judges them"
 }
 
 # Every net with two or more pins has a route

@@ -329,3 +329,43 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - 0
      - 704,717
      - r25 release 3.1
+   * - r26 where the time goes
+     - 64c7147 (release 3.1), constraints of 1e37faa
+     - release 3.1's final database timed at 200 MHz with sign-off's extraction
+     - -1.480 (clk_q)
+     - -59.97
+     - +0.050
+     - 0
+     - 0
+     - 704,717
+     - r26 where the time goes
+   * - r27 t1, previous RTL at 200 MHz
+     - 64c7147 (commit 1e37faa)
+     - routed, before the ECO (ECO stopped unfinished)
+     - +0.108 (all)
+     - 0
+     - +0.004
+     - 0
+     - not run
+     - not recorded
+     - r27 grade trials
+   * - r27 t2, current RTL and spares
+     - 871a8c4 (commit 2227ce4)
+     - clock tree and its hold sessions
+     - -0.241 (clk_f, estimated)
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - r27 grade trials
+   * - r27 t3, release flow
+     - 871a8c4 (commit 9f2de8b)
+     - routed, before the ECO; the ECO stopped twice (RSZ-0074, an antenna left)
+     - -0.121 (clk_h)
+     - -0.122
+     - -0.019 (shift)
+     - 0
+     - not run
+     - not recorded
+     - r27 grade trials
