@@ -719,13 +719,13 @@ flops are left free: the tree builder takes them as sinks on ``clk_h``
 (a ``dont_touch`` flop stops it), their data and scan inputs are tied low and
 their reset high, and they are on no scan chain.
 
-On release 3.0's global placement the rule gives 41 clusters, 492 cells
-(328 gates and flops, 164 tie cells) and 6,769.5 um2: 0.20% of the core and
-1.06% of the standard-cell area, with every site within 248 um of a cluster.
-The spares count in every cell, area and utilization figure. Functional ECO
-1's AND2 would have been ``spare_0_6_and2``, 116.6 um from the commit start's
-driver (``u_regs/_1565_`` in release 3.1). Release 4.0's figures are in its
-record.
+On the final database of trial t3 of release 4.0 (run r27) the rule gives 41
+clusters, 492 cells (328 gates and flops, 164 tie cells) and 6,769.5 um2:
+0.20% of the core and 0.95% of the standard-cell area (utilization 57.41%
+with the spares, 57.21% without), with every site within 249.1 um of a
+cluster. The spares count in every cell, area and utilization figure.
+Functional ECO 1's AND2 would have been ``spare_0_6_and2``, 124.4 um
+(Manhattan) from the commit start's driver there (``u_regs/_1588_``).
 
 Functional ECO 1
 ================

@@ -233,3 +233,44 @@ of the leaves and the capture branch, which leaves the capture registers
 C1 was not taken into the release flow: it reached no routed database and
 no ECO, and the release run must repeat a trial that sign-off's record was
 taken from.
+
+t3's ECO with the antenna split
+-------------------------------
+
+t3's ECO ran again from its routed database with 2e2e111's ECO. In the shift
+round at the fast corner five diode repairs left ``u_config/hold21622/A``, as
+in r28; the split put it behind an ``sg13g2_buf_4`` and the session ended
+with no antenna violation. The ECO reached its final database and GDS.
+
+- Hold cells (``make hold-count``): 604 at the tree stage, 22 in the
+  functional round and 193 in the shift round, both at the fast corner,
+  none in the last round: 819 in the final database.
+- Spare cells (``scripts/spare_report.tcl``): 41 clusters, 492 cells,
+  6,769.5 um2, 0.95% of the standard-cell area (714,736 um2), every site
+  within 249.1 um of a cluster; the spare AND2 for functional ECO 1 would
+  have been ``spare_0_6_and2``, 124.4 um from the commit start's driver.
+
+Sign-off of t3's final database
+-------------------------------
+
+``signoff run signoff/judith_bsf.toml -D run=<t3>/eco`` with the start of
+release 3.0 from r24's build, every check but ``drc``, ``lvs``, ``coverage``,
+``mutants``, ``gatesim``, ``rtl``, ``power``, ``ir`` and ``clocks``; it was
+stopped once these had shown four faults of the release flow:
+
+- ``frozen`` failed ``pins`` (279 changes) and ``pin_order`` (264): the flow
+  places the pins again for the new netlist, where release 3.1's pins must be
+  placed fixed; ``ports`` and ``outline`` passed.
+- ``grid`` failed on the supply pins of ``u_clock/phase_sync_hold20619``:
+  ``flow/post_cts.tcl`` sets it ``dont_touch`` before ``global_connect``
+  reaches it.
+- ``parasitics`` failed on the two nets of the antenna split
+  (``u_config/pending_h[36]`` and the new buffer's output), which are not
+  fully routed.
+- ``slack`` failed setup in the functional mode at the slow corner by
+  -0.136 ns on 8 endpoints, the packer's capture phase into ``crc_term``
+  (RV-6).
+
+Every other check that ran passed: ``lock``, ``design``, ``size``,
+``structure``, ``antenna``, ``placement``, ``crossings``, ``macros``,
+``equiv``, ``bench``, ``electrical`` and ``corners``, and hold in both modes.

@@ -19,17 +19,46 @@ database is `runs/images/r25_routed.png` (`scripts/layout_image.py` with signal 
 
 ## Targets and results
 
-Figures come from the release run r28 of release 4.0 (`runs/r28_release_4_0.rst`): commit {COMMIT} from a
-clean checkout into an empty build folder, with the lock beside it, `make signoff` as one command at 8
-threads, which rebuilt release 3.0 for the frozen check beside the full implementation at 200 MHz and exited
-with status 0. The targets are those of *Judith-BSF specification*, Speed grades; release 3.1's figures
-(run r25, at 176 MHz) are in `runs/r25_release_3_1.rst`, and the record compares the two.
+Release 4.0 is not signed off yet (see Releases). The figures below come from trial t3
+(`runs/r27_grade_trials.rst`): commit 9f2de8b's flow, with the ECO of 2e2e111, `make eco` at 8 threads, and
+a sign-off run of its final database with every check but `drc`, `lvs`, `coverage`, `mutants`, `gatesim`,
+`rtl`, `power`, `ir` and `clocks`, which was stopped when those it had finished showed the faults below. They
+are not a release run's. The targets are those of
+*Judith-BSF specification*, Speed grades; release 3.1's figures (run r25, at 176 MHz) are in
+`runs/r25_release_3_1.rst`.
 
-{TABLE}
+| Target | Specification (200 MHz grade) | t3, final database | Where |
+|---|---|---|---|
+| Period | `clk_f` 5.000 ns | constraints at 5.000 ns; design.json's target 5.000, the bench at 4.950 | `flow/judith_bsf.sdc` |
+| Setup, both modes | 0 ns at every corner | -0.136 ns, 8 endpoints (functional, slow: the packer's capture phase into `crc_term`); every other item passed | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | passed | sign-off `slack` |
+| Hold buffers | at most 644 | 819 (release 3.1: 1,286) | `make hold-count` |
+| Insertion and skew | 2.7 / 3.2 ns within 5%; 0.6 ns | routed before the ECO: `clk_f` 2.927 (skew 0.641), `clk_h` 3.394, `clk_q` 3.348 ns; the ECO takes 0.15 to 0.23 ns out; final not measured | own check `crossing-report` (t3, routed) |
+| Ports, pins, order, outline | release 3.1's | outline kept; **279 pins moved**: the placer places the pins again for the new netlist | sign-off `frozen` |
+| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2, 249.1 um | `scripts/spare_report.tcl` |
+| Power | at most 77.3 mW | not measured (release 3.1: 60.52 mW at 176 MHz) | sign-off `power` |
+| Throughput, latency | 257 `clk_h` cycles a frame; 5 `clk_q` cycles | 257; by construction | sign-off `bench` |
+| Antennas, electrical, crossings, equivalence, structure | clean | passed | sign-off |
+| Supplies | every supply pin on its net | 2 pins off: the fixed `phase_sync` delay cell, made `dont_touch` before `global_connect` reached it | sign-off `grid` |
+| Parasitics | every loaded net extracted | 2 nets partial: the two nets of the antenna split | sign-off `parasitics` |
+| DRC, LVS | clean | not run | |
+
 
 ## Releases
 
-**Release 4.0** (the 200 MHz grade) {R40}
+**Release 4.0** (the 200 MHz grade) is the current tree: release 3.1's function, ports, pins and outline,
+implemented again from the RTL at `clk_f` 5.000 ns with three RTL changes, spare cells and the clock changes
+above. **It is not signed off.** Its release run r28 (commit 8a2e79d, `runs/r28_release_attempt.rst`) rebuilt
+release 3.0 for the frozen check (`start: PASS`) and repeated trial t3 step for step, and was stopped in its ECO,
+where one antenna pin that diode repair did not reach would have failed sign-off and every later session
+repeated the repair. The ECO now splits such a pin behind a buffer (2e2e111). Trial t3 run again with that
+ECO reached its final database, and its sign-off (table above) found four faults that the release needs
+mended first: the pins are placed again, so `frozen` fails on 279 pins and 264 in order (the flow must place
+release 3.1's pins fixed); the `phase_sync` delay cell's supply pins are not connected (`dont_touch` before
+`global_connect`); the two nets of the antenna split are not fully routed; and the packer's capture phase
+misses setup by 0.136 ns on 8 `crc_term` endpoints (RV-6: its copy lies by the clock generator). Then the clean
+`make signoff` of a release commit, `make views`, `make lef-compare` and the release step. Until then **release 3.1
+is the signed-off design**.
 
 **Release 3.1** (functional ECO 1) is the 176 MHz release: release 3.0 with one function mended
 (*Judith-BSF design review*, CG-5): while the APB port is in reset no transfer completes and no `COMMIT`
@@ -153,8 +182,28 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- Hold buffers: {HOLD_OPEN}
-- The tree stage's clock estimate: {EST_OPEN}
+- Release 4.0 is not signed off. Trial t3's final database fails `frozen` (279 pins placed again; the flow
+  must place release 3.1's pins fixed), `grid` (the `phase_sync` delay cell's supplies), `parasitics` (the
+  antenna split's two nets not fully routed) and setup by 0.136 ns on the packer's CRC term; `drc`, `lvs`,
+  `power` and `ir` were not run on it. The 176 MHz timing of the final database, `make power-idle`, the views
+  and the release step have not been run for release 4.0.
+- Hold buffers: 819 in trial t3's final database at 200 MHz against the grade's target of 644 (release 3.1:
+  1,286). The tree stage added 604 (53 and 298 functional at the slow and fast corners, 6 and 247 in shift)
+  and the ECO 215 (22 functional, 193 shift, fast corner). Three attempts: the four clock changes from the
+  analysis of release 3.0's trees (t3: 604 at the tree stage, where release 3.0 had 950), a hold margin of 0
+  at the tree stage (415 in a replay), and the scan clock balance measured on the packer's capture registers
+  with it (268 in a replay); the last two reached no routed database. 397 of t3's 604 tree-stage endpoints
+  had slack of zero or more and were repaired only for the 0.05 ns margin (`runs/r27_grade_trials.rst`).
+- The tree stage's clock estimate: release 3.1's ECO delayed `clk_h` by 0.086 ns and `clk_q` by 0.274 ns.
+  The cause was found (the `clk_f` input and the `clk_h` trunk estimated at the wrong wire values, and the
+  divider's load changed by hold repair after the tree, `runs/r27_grade_trials.rst`) and three corrections
+  went in. The routed trees of t3 now come out later than estimated: `clk_f` 2.927, `clk_h` 3.394, `clk_q`
+  3.348 ns against 2.704, 3.203 and 3.165, and the ECO takes 0.15 to 0.23 ns out. The parts: pads timed before
+  legalization moves them (0.04 to 0.11 ns), the `clk_f` input routed on Metal3 where release 3.0's ran on
+  Metal5, and the trunk's routes 19% longer than their Steiner trees. Wire values that read t3's trees within
+  0.04 ns and a legalization of the pads before each pass were tried at the tree stage (the branches ended
+  0.05 to 0.19 ns over target) and not taken. The target, routed trees within 5% without a clock delay ECO,
+  is missed; `signoff/pending` keeps the row.
 - The estimator's error register (r26's worst class) was not taken: its equivalence with release r11's
   estimator did not finish in bounded time (`runs/r27_grade_trials.rst`); the class is closed by timing
   repair instead.
@@ -196,7 +245,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 - The OpenSTA power model charges a flop's clock energy twice when its data does not change
   (`runs/r21_power_baseline.rst`); sign-off's figures, the target and the results all carry it.
 - Spare flops are on no scan chain, and four of them took a clock buffer in the ECO for a slow clock edge.
-- CI: `.ci/run` runs the test command and the flow through placement side by side. {CI}
+- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of deecc71 with an empty `HOME` passed in 506 s on the build machine.
 - `signoff/pending` lists the project's own misses with their figures.
 
 ## Using it
