@@ -245,6 +245,8 @@ with no antenna violation. The ECO reached its final database and GDS.
 - Hold cells (``make hold-count``): 604 at the tree stage, 22 in the
   functional round and 193 in the shift round, both at the fast corner,
   none in the last round: 819 in the final database.
+- The placed cells by unit are ``runs/images/r27_t3_floorplan.png``
+  (``make floorplan-image`` on the final database).
 - Spare cells (``scripts/spare_report.tcl``): 41 clusters, 492 cells,
   6,769.5 um2, 0.95% of the standard-cell area (714,736 um2), every site
   within 249.1 um of a cluster; the spare AND2 for functional ECO 1 would

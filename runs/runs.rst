@@ -369,3 +369,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - not run
      - not recorded
      - r27 grade trials
+   * - r28 release run of release 4.0, stopped
+     - 871a8c4 (commit 8a2e79d)
+     - make start passed; implementation repeated t3; stopped in the ECO (one antenna pin left)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not recorded
+     - r28 release attempt

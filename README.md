@@ -15,7 +15,8 @@ The picture is the final database of release 3.1 (run r25), drawn by `scripts/fl
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
 registers on the east, and the estimator and clock root in the south band. The routed layout of the same
-database is `runs/images/r25_routed.png` (`scripts/layout_image.py` with signal routing).
+database is `runs/images/r25_routed.png` (`scripts/layout_image.py` with signal routing). Trial t3's final database at 200
+MHz, which is not signed off, is `runs/images/r27_t3_floorplan.png`.
 
 ## Targets and results
 
