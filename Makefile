@@ -22,7 +22,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
-	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
+	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count hold-classes power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
 	start pin-positions icarus-case reset-ports reset-ports-negative presetn-netlist presetn-window presetn-window-negative lef-compare \
 	lef-compare-negative
 
@@ -151,8 +151,9 @@ final: route
 	$(ORFS) finish
 
 # ECO on the routed database: a functional round, a shift round and a last
-# setup round. A round's edits and its setup, slew and capacitance repair run
-# with both corners loaded. Its hold repair follows in one session a corner,
+# setup round, which ends with a shift hold session at the fast corner, since
+# its setup repair sees only the functional constraints. A round's edits and
+# its setup, slew and capacitance repair run with both corners loaded. Its hold repair follows in one session a corner,
 # fast then slow (ECO_HOLD), where each divided clock carries its own corner's
 # latency. Every session reads sign-off's extraction of the very database it
 # loads (ECO_TIMING), so that no net that an earlier session changed or made
@@ -215,7 +216,10 @@ eco: routed-timing
 	ECO_MODE=setup ECO_HOLD_ENDPOINTS=$(ECO)/hold_setup.txt \
 		ECO_INPUT=$(ECO)/eco_shift.odb ECO_OUTPUT=$(ECO)/eco_setup_edit.odb $(call ECO_RUN,build/signoff/eco_shift)
 	$(call ECO_TIMING,eco_setup_edit)
-	$(call ECO_HOLD,setup,$(ECO)/eco_setup_edit.odb,$(ECO)/6_1_fill.odb,build/signoff/eco_setup_edit)
+	$(call ECO_HOLD,setup,$(ECO)/eco_setup_edit.odb,$(ECO)/eco_setup.odb,build/signoff/eco_setup_edit)
+	$(call ECO_TIMING,eco_setup)
+	ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=$(ECO)/eco_setup.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb \
+		$(call ECO_RUN,build/signoff/eco_setup)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
 	$(ORFS_VARIANT)=eco do-6_report do-gds
 
@@ -400,6 +404,19 @@ bank-duty:
 HOLD_COUNT_RUN ?= build/flow
 hold-count:
 	HOLD_COUNT_RUN=$(HOLD_COUNT_RUN) openroad -exit -no_init -threads 1 scripts/hold_buffer_count.tcl
+
+# Hold endpoints under HOLD_CLASS_SLACK by pair of clock branches, on one ECO
+# database (HOLD_CLASS_DB, default the final one) at the fast corner against
+# its sign-off extraction, in each mode
+HOLD_CLASS_DB ?= 6_final
+HOLD_CLASS_SLACK ?= 0.05
+hold-classes:
+	for mode in func shift; do \
+		HOLD_CLASS_ODB=$(ECO)/$(HOLD_CLASS_DB).odb HOLD_CLASS_MODE=$$mode HOLD_CLASS_CORNER=fast \
+		HOLD_CLASS_SLACK=$(HOLD_CLASS_SLACK) \
+		HOLD_CLASS_SPEF=$$(ls build/signoff/$(if $(filter 6_final,$(HOLD_CLASS_DB)),judith_bsf,$(HOLD_CLASS_DB))/parasitics/fast_*.spef) \
+		openroad -exit -no_init -threads 1 scripts/hold_classes.tcl | sed -n '/^hold_classes/,$$p' || exit 1; \
+	done
 
 # Divided clocks against clk_f at the register clock pins of the routed
 # netlist, with SDF delays of each corner; both corners run before a miss fails

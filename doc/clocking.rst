@@ -360,12 +360,18 @@ routing, and skew within ``clk_h`` at the slow corner was 0.702 ns on the
 routed database; the tree build with them gave 0.477 ns on a trial from
 r12's placement (*r14 clock trunk trial*), and 0.543 ns after the ECO in the
 record runs r15 and r16. The extracted clock wires still
-differ from the estimate, so the ECO trims the branch roots by what the
-project's clock check measures on the routed database: each domain root up
-to its insertion target, then the
+differ from the estimate, so the ECO trims a branch root where the
+project's clock check finds its domain outside the insertion window on the
+routed database, and only to 0.04 ns inside the window's near edge; then the
 packer's capture branch until its earliest capture lies 0.1 ns inside the
 crossing limit. A trim is one cell ahead of the root, the buffer or delay
-cell whose delay comes closest.
+cell whose delay comes closest, or a late root's pad cells swapped for
+shorter ones, among the choices that bring the domain into its window. A
+trim moves the launch or capture clock of every path that the tree stage's
+hold repair has met, so no domain inside its window is trimmed. Up to
+release 4.0 each root was trimmed to its target: r31's routed roots took
+``clk_f`` leaves -0.194 ns, ``clk_h`` +0.067 ns and ``clk_q`` -0.075 ns,
+where only ``clk_f`` lay outside its window (*r31 hold cells*).
 
 Port paths
 ----------

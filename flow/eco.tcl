@@ -43,10 +43,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# The shift round keeps more hold margin: the last round's setup repair sees
-# only the functional constraints, and its resizing took one shift hold path
-# at the fast corner from the margin to -0.002 ns (r10 trial 2)
-set hold_margin [expr {$mode eq "shift" ? 0.10 : 0.05}]
+# Hold margins
+# The tree stage repairs hold to a margin of zero, and release 4.0's routed
+# database came out with one functional and seven shift hold misses (run
+# r31, with 31 link outputs in shift). At 0.05 ns (functional) and 0.10 ns
+# (shift) the ECO then delayed every path that the tree stage had left
+# between zero and the margin: 220 and 377 endpoints at the fast corner, 573
+# of release 4.0's 809 hold cells. A margin of 0.02 ns keeps the routing of
+# each session's own cells from undoing its repair. The shift mode's extra margin was for the last
+# round, whose setup repair sees only the functional constraints (r10 trial
+# 2: one shift path from 0.10 to -0.002 ns); the last round now ends with a
+# shift session of its own at the fast corner.
+set hold_margin 0.02
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 remove_fillers
@@ -93,8 +101,12 @@ global_route -start_incremental
 # routed wires made later than the tree stage's estimate: the pad cells that
 # the tree stage put ahead of its root (up to three, nearest the root first)
 # take the delay cells or buffers whose combination takes out the delay
-# nearest the trim.
+# nearest the trim. The clock check asks a trim only of a branch outside its
+# insertion window, and asks for ECO_TRIM_INSIDE (0.04 ns) more than the
+# window needs: a choice that leaves the branch outside the window does not
+# count.
 set edits [expr {$corner eq ""}]
+set trim_inside [expr {[info exists ::env(ECO_TRIM_INSIDE)] ? $::env(ECO_TRIM_INSIDE) : 0.04}]
 dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
   if {$trim <= -0.01} {
     lassign [::branch_root $branch] root_pin before pads
@@ -131,7 +143,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
       }
       sta::find_timing 0
       set delay [expr {([[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival] - $before) * 1e9}]
-      if {abs($delay - $trim) < $best_error} {
+      if {$delay <= $trim + $trim_inside && abs($delay - $trim) < $best_error} {
         set best_error [expr {abs($delay - $trim)}]
         set best [list $choice $delay]
       }
@@ -159,7 +171,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
           $extra_inst swapMaster [[ord::get_db] findMaster $extra_cell]
           sta::find_timing 0
           set delay [expr {([[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival] - $before) * 1e9}]
-          if {abs($delay - $trim) < $best_error} {
+          if {$delay <= $trim + $trim_inside && abs($delay - $trim) < $best_error} {
             set best_error [expr {abs($delay - $trim)}]
             set best [list $choice $delay]
             set extra_best $extra_cell
@@ -209,16 +221,28 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
     -load_pins $root_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name ${branch}_trim]
   set inst [$block findInst [get_full_name $trim_cell]]
+  # The cell nearest the trim of those that bring the branch into its
+  # window, or the longest if none does
   set best_error 1.0
+  set best_cell ""
+  set longest_delay -1.0
   foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
     $inst swapMaster [[ord::get_db] findMaster $cell]
     sta::find_timing 0
     set delay [expr {([[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival] - $before) * 1e9}]
-    if {abs($delay - $trim) < $best_error} {
+    if {$delay >= $trim - $trim_inside && abs($delay - $trim) < $best_error} {
       set best_error [expr {abs($delay - $trim)}]
       set best_cell $cell
       set best_delay $delay
     }
+    if {$delay > $longest_delay} {
+      set longest_cell $cell
+      set longest_delay $delay
+    }
+  }
+  if {$best_cell eq ""} {
+    set best_cell $longest_cell
+    set best_delay $longest_delay
   }
   $inst swapMaster [[ord::get_db] findMaster $best_cell]
   puts [format "eco: %s trimmed by %.3f ns with %s (asked %.3f)" $branch $best_delay $best_cell $trim]
@@ -262,11 +286,17 @@ foreach inst [expr {$edits ? [$block getInsts] : {}}] {
 # against the specification's 150). A buffer beside the register takes it
 # over. Halfway along was not enough: in trial t5 u_buffer/error_fraction[0]
 # lay some 620 um from its driver, its buffer 310 um from it, and the pin
-# still saw 181 ps at typical.
+# still saw 181 ps at typical. Sign-off limits clock slew at the typical
+# corner only, and on r31's routed database a register clock pin's slew there
+# was 0.79 of the slow corner's (0.179 against 0.226 ns on the worst pin), so
+# the specification's 150 ps is 0.190 ns at the slow corner. Pins over
+# 0.175 ns (138 ps at typical) get their buffer. Each buffer moves its
+# register's clock after the tree stage's hold repair: at 0.13 ns, r31's ECO
+# buffered 73 pins where 8 broke the limit.
 if {$edits && $mode eq "func"} {
   set slow_clock_pins {}
   foreach pin [all_registers -clock_pins] {
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.13} {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.175} {
       lappend slow_clock_pins $pin
     }
   }

@@ -529,12 +529,16 @@ if {$crossing_file ne ""} {
 }
 
 # Clock trims for the ECO
-# Each domain root is trimmed up to its insertion target, with the clk_f
-# target on the leaf branch. A root whose mean lies more than
-# CLOCK_REPORT_LATE_MARGIN (0.05 ns) past its target gets a negative trim, the
-# delay to take out of the pad cells ahead of it; one nearer its target gets
-# none. The packer capture branch is then trimmed until its earliest capture,
-# after the other trims, lies a margin inside the limit.
+# A domain root is trimmed only where its mean lies outside its insertion
+# window (the target within the tolerance), and then only as far as
+# CLOCK_REPORT_TRIM_INSIDE (0.04 ns) inside the window's near edge; the
+# clk_f window is judged on the leaf branch. Every trim moves the launch and
+# capture clocks of the paths that the tree stage's hold repair had already
+# met: trimmed to their targets, r31's roots (clk_f leaves -0.194 ns, clk_h
+# +0.067 ns, clk_q -0.075 ns, where only clk_f lay outside its window) left
+# 530 paths short of hold that the routed database had met. The packer
+# capture branch is then trimmed until its earliest capture, after the other
+# trims, lies a margin inside the limit.
 set trim_file [setting CLOCK_REPORT_TRIM ""]
 if {$trim_file ne ""} {
   if {$corner ne "slow"} {
@@ -542,10 +546,18 @@ if {$trim_file ne ""} {
     exit 2
   }
   set trims [dict create clk_f_leaf 0.0 clk_f_capture 0.0 clk_h 0.0 clk_q 0.0 pclk 0.0]
-  set late_margin [setting CLOCK_REPORT_LATE_MARGIN 0.05]
+  set inside [setting CLOCK_REPORT_TRIM_INSIDE 0.04]
   foreach {branch domain} {clk_f_leaf clk_f clk_h clk_h clk_q clk_q} {
-    set missing [expr {[dict get $targets $domain] - [dict get $means $domain]}]
-    dict set trims $branch [expr {$missing < -$late_margin ? $missing : max(0.0, $missing)}]
+    set target [dict get $targets $domain]
+    set margin [expr {$target * $tolerance_pct / 100.0}]
+    set mean [dict get $means $domain]
+    set trim 0.0
+    if {$mean > $target + $margin} {
+      set trim [expr {$target + $margin - $inside - $mean}]
+    } elseif {$mean < $target - $margin} {
+      set trim [expr {$target - $margin + $inside - $mean}]
+    }
+    dict set trims $branch $trim
   }
   set capture_floor [expr {[setting CLOCK_REPORT_TRIM_MARGIN 0.1] - $skew_limit}]
   set capture_worst ""

@@ -49,12 +49,15 @@ set previous [hold_cells $results/eco/eco_func_edit.odb]
 set start [llength $previous]
 foreach {round mode} {func func shift shift setup func} {
   set fast [hold_cells $results/eco/${round}_hold_fast.odb]
-  set slow_odb [dict get {func eco_func shift eco_shift setup 6_1_fill} $round]
+  set slow_odb [dict get {func eco_func shift eco_shift setup eco_setup} $round]
   set slow [hold_cells $results/eco/$slow_odb.odb]
   lappend table [list "eco $round" $mode fast [llength [lmap name $fast {expr {$name in $previous ? [continue] : $name}}]]]
   lappend table [list "eco $round" $mode slow [llength [lmap name $slow {expr {$name in $fast ? [continue] : $name}}]]]
   set previous $slow
 }
+# The last round's shift session at the fast corner
+set last [hold_cells $results/eco/6_1_fill.odb]
+lappend table [list "eco setup" shift fast [llength [lmap name $last {expr {$name in $previous ? [continue] : $name}}]]]
 set final [llength [hold_cells $results/eco/6_final.odb]]
 
 puts [format "%-10s %-6s %-6s %6s" stage mode corner added]
