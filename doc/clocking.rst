@@ -3,7 +3,7 @@ Judith-BSF clocking and resets
 ==================================
 
 The block runs on one input clock, ``clk_f`` from the chip PLL, which is also
-the serializer's word rate: 200 MHz in the 200 MHz grade (release 4.0) and
+the serializer's word rate: 200 MHz in the 200 MHz grade (releases 4.0 and 4.1) and
 176 MHz in the 176 MHz grade (release 3.1), as *Judith-BSF specification*,
 section Speed grades, derives. It divides ``clk_f`` by 2 and by 4
 itself, and every ``clk_h`` and ``clk_q`` rising edge follows a ``clk_f``

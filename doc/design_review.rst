@@ -1102,8 +1102,11 @@ Eight findings:
      - The fixes of RV-1 to RV-3 and the scan clock balance held at its
        target (``flow/scan_clock_balance.tcl``); on r24's placement the tree
        stage's hold cells fell from 950 to 454. The release record counts
-       them by mode and corner.
-     - ``make hold-count`` (own:hold_buffers)
+       them by mode and corner. Release 4.0 still had 809, 573 of them from
+       the ECO's hold margins of 0.05 and 0.10 ns over paths that the tree
+       stage had met at zero; release 4.1's ECO repairs to 0.02 ns and has
+       394 (*r31 hold cells*).
+     - ``make hold-count``; runs r29 and r32
    * - RV-6
      - The packer's copy of the capture phase is meant to lie beside the
        capture enables and the word select, but in t2 the placer put it at

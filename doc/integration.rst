@@ -8,8 +8,9 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Figures for release 4.0 come from its release run r29 where they say so
-(section Release 4.0 at the boundary), and for release 3.1 from its release
+Figures for release 4.1 come from its release run r32 where they say so
+(section Release 4.1 at the boundary), for release 4.0 from its release run
+r29 (section Release 4.0 at the boundary), and for release 3.1 from its release
 run r25 (section Release 3.1 at the boundary); the rest come from release 2.0's run r19 (the flow of commit 87c917a,
 the record of eaf1c7c), which its release run r20 repeats from an empty
 build folder; release 1.4's were those of run r17 (commit 23c9ce8).
@@ -71,7 +72,7 @@ TopMetal1 between them and on TopMetal2 anywhere.
 Clocks
 ======
 
-``clk_f`` comes from the chip PLL at 200 MHz (release 4.0; 176 MHz for
+``clk_f`` comes from the chip PLL at 200 MHz (releases 4.0 and 4.1; 176 MHz for
 release 3.1) and must reach the ``clk_f``
 port of every formatter and of every neighbour that shares a port with one,
 with matched arrival. Inside, the block balances ``clk_f`` to 2.7 ns from its
@@ -387,6 +388,36 @@ Release 3.1 is release 3.0 with one cell added by a functional ECO
   ``pclk`` period. In the
   shift views ``presetn``'s setup to ``scan_clk`` grows by up to 1.07 ns.
   Every other table moves by 5 ps at most (``runs/r25_liberty_compare.txt``).
+
+
+Release 4.1 at the boundary
+===========================
+
+Release 4.1 is release 4.0 with 394 hold cells where release 4.0 has 809:
+the same RTL, placement and routed clock trees, and an ECO that repairs hold
+to 0.02 ns and trims only ``clk_f``'s leaves (*r31 hold cells*). For the
+chip:
+
+* The outline, the pins and their order are release 3.1's and release
+  4.0's: ``make lef-compare`` finds the LEF that ``make views`` writes from
+  release 4.1's database equal to release 3.1's in outline and all 357 pins
+  (run r32), and sign-off's frozen check finds no change of ports, pins,
+  pin order or outline against release 3.0's database.
+* ``clk_f`` is 200 MHz (5.000 ns). The same database also meets the
+  176 MHz grade's timing (setup +0.801 ns, hold +0.008 ns at 5.682 ns,
+  run r32), so a chip that keeps 176 MHz can take release 4.1.
+* The ``presetn`` window of *Judith-BSF interface* (APB port in reset)
+  holds: 4.706 ns at the slow corner and 1.890 ns at the fast corner
+  against the stated 4.8 and 1.9 ns, ``apb_pready`` 2.589 ns against 2.6.
+* Every view is written again from release 4.1's database; the timing
+  views, netlist and SPEF are not release 4.0's. Hold slack inside the
+  block is smaller (+0.008 ns in shift and +0.021 ns functional at the fast
+  corner, against +0.048 and +0.070 ns), and the clock latencies that the
+  views give differ by up to 0.14 ns at the slow corner (``clk_h`` 3.174
+  against 3.312 ns): a top balanced to release 4.0's views is balanced
+  again to release 4.1's. Power on the sign-off workload is 69.59 mW at the
+  typical corner.
+* The spare cells are release 4.0's: 492 in 41 clusters.
 
 
 Release 4.0 at the boundary

@@ -518,7 +518,8 @@ Release 3.1 is the 176 MHz grade. Release 4.0 is the 200 MHz grade: the
 chip's next grade runs the serializer, and with it ``clk_f``, at 200 MHz. Release
 4.0 keeps the function, the ports, the pin positions and the outline of
 release 3.1, so that it takes release 3.1's place on the chip, and it is
-implemented again from the RTL for the shorter period.
+implemented again from the RTL for the shorter period. Release 4.1 is
+release 4.0 with the hold repair of its ECO redone, and takes its place.
 
 .. list-table::
    :header-rows: 1
@@ -719,11 +720,12 @@ flops are left free: the tree builder takes them as sinks on ``clk_h``
 (a ``dont_touch`` flop stops it), their data and scan inputs are tied low and
 their reset high, and they are on no scan chain.
 
-On release 4.0's final database (run r29) the rule gives 41 clusters, 492
+On release 4.1's final database (run r32) the rule gives 41 clusters, 492
 cells (328 gates and flops, 164 tie cells) and 6,769.5 um2: 0.20% of the
-core and 0.95% of the standard-cell area (710,882 um2; utilization 57.30%
-with the spares, 57.10% without), with every site within 248.5 um of a
-cluster. The spares count in every cell, area and utilization figure.
+core and 0.96% of the standard-cell area (702,824 um2; utilization 57.06%
+with the spares, 56.85% without), with every site within 248.5 um of a
+cluster. Release 4.0's (run r29) had the same spares and placement, in
+710,882 um2 of cells. The spares count in every cell, area and utilization figure.
 Functional ECO 1's AND2 would have been ``spare_0_6_and2``, 111.6 um
 (Manhattan) from the commit start's driver there (``u_regs/_1588_``).
 

@@ -419,3 +419,53 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - clean
      - 710,882
      - r29 release 4.0
+   * - r31 release 4.0 rebuilt on the new build machine
+     - 871a8c4 (commit 7ce14a2)
+     - final database byte-identical to r29's; stopped in its sign-off
+     - +0.078
+     - 0
+     - +0.048
+     - 0
+     - clean
+     - 710,882
+     - r31 hold cells
+   * - r31 t6, clock trims to the window
+     - 871a8c4 (r31's routed database)
+     - stopped in the ECO's functional round
+     - not timed
+     - not timed
+     - not timed
+     - r31's routing
+     - not checked
+     - not recorded
+     - r31 hold cells
+   * - r31 t7, ECO hold margin 0.02 ns
+     - 871a8c4 (r31's routed database)
+     - final, SIGNOFF PASS judith_bsf (31 passed), every own check passed; 394 hold cells
+     - +0.119
+     - 0
+     - +0.008
+     - 0
+     - clean
+     - 702,824
+     - r31 hold cells
+   * - r31 t8, t7 without the last shift session
+     - 871a8c4 (r31's routed database)
+     - final, 392 hold cells; not signed off
+     - +0.119
+     - 0
+     - +0.008
+     - r31's routing
+     - not checked
+     - not recorded
+     - r31 hold cells
+   * - r32 release run of release 4.1
+     - 871a8c4 (commit da4e519)
+     - SIGNOFF PASS judith_bsf, 31 passed; every own check passed; final database equal to t7's; 394 hold cells
+     - +0.119
+     - 0
+     - +0.008
+     - 0
+     - clean
+     - 702,824
+     - r32 release 4.1

@@ -6,43 +6,63 @@ held in a stripe buffer of eight two-port 512x32 SRAMs. Every eight-column group
 offset, a 32-lane interpolator blends adjacent rows by the stage error that a second-order tracking loop
 estimates from the interferometer, per-column skew FIFOs add the fine delay, and a link packer sends 256-row
 frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The block runs on `clk_f` (200 MHz in
-release 4.0, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
+release 4.1, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r29_floorplan.png)
+![Placed cells by unit](runs/images/r32_floorplan.png)
 
-The picture is the final database of release 4.0 (run r29), drawn by `scripts/floorplan_image.py`
+The picture is the final database of release 4.1 (run r32), drawn by `scripts/floorplan_image.py`
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
-registers on the east, and the estimator and clock root in the south band. Release 3.1's final database
+registers on the east, and the estimator and clock root in the south band. Release 4.0's final database
+(run r29) is `runs/images/r29_floorplan.png`, with the same placement. Release 3.1's final database
 (run r25) is `runs/images/r25_floorplan.png`, and its routed layout `runs/images/r25_routed.png`
 (`scripts/layout_image.py` with signal routing).
 
 ## Targets and results
 
-The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.0's release
-runs r29 and r30 (`runs/r29_release_4_0.rst`: commits 71c93b5 and 4150c0d, whose final databases are
-byte-identical, `make signoff THREADS=8` from a clean checkout into an
-empty build folder, with the lock beside it). Release 3.1's figures (run r25, at 176 MHz) are beside them
-in that record.
+The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.1's release
+run r32 (`runs/r32_release_4_1.rst`: commit da4e519, `make signoff THREADS=8` from a clean checkout into an
+empty build folder, with the lock beside it). Release 4.0's figures (runs r29 and r30) and release 3.1's
+(run r25, at 176 MHz) are beside them in that record.
 
-| Target | Specification (200 MHz grade) | Release 4.0 (r29) | Where |
+| Target | Specification (200 MHz grade) | Release 4.1 (r32) | Where |
 |---|---|---|---|
 | Period | `clk_f` 5.000 ns | constraints at 5.000 ns; design.json's target 5.000, the bench at 4.950 | `flow/judith_bsf.sdc` |
-| Setup, both modes | 0 ns at every corner | +0.078 ns (functional, slow, `u_buffer/slot_row` to `read_window`) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.048 ns (shift, fast) | sign-off `slack` |
-| Hold buffers | at most 644 | **809** (tree stage 236, ECO 573; release 3.1: 1,286): missed | `make hold-count` |
-| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.780, `clk_h` 3.312, `clk_q` 3.211 ns; skew 0.582 / 0.575 / 0.294 ns; with the ECO's clock trims (`clk_f` leaves -0.194, `clk_h` +0.067, `clk_q` -0.075 ns) | own check `crossing-report` |
-| Worst crossing pair | within 0.6 ns | -0.534 ns slow (`clk_h` to the packer's capture branch), +0.233 ns fast | own check `crossing-report` |
+| Setup, both modes | 0 ns at every corner | +0.119 ns (functional, slow, `u_packer/capture_phase` to `crc_term[22]`) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.008 ns (shift, fast; functional +0.021 ns) | sign-off `slack` |
+| Hold buffers | at most 644 | 394 (tree stage 236, ECO 158; release 4.0: 809, release 3.1: 1,286) | `make hold-count` |
+| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.820, `clk_h` 3.174, `clk_q` 3.269 ns; skew 0.508 / 0.564 / 0.294 ns (slow), 0.282 / 0.322 / 0.172 ns (fast); the ECO trims only `clk_f`'s leaves (-0.111 ns) | own check `crossing-report` |
+| Worst crossing pair | within 0.6 ns | -0.399 ns slow (`clk_h` to the packer's capture branch), +0.169 / -0.162 ns fast | own check `crossing-report` |
 | Ports, pins, order, outline | release 3.1's | 0 changes | sign-off `frozen` |
-| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2 (0.95% of cell area), 248.5 um | `scripts/spare_report.tcl` |
-| Power | at most 77.3 mW | 70.09 mW (workload, typical); idle 36.71 mW enabled, 6.18 mW in reset | sign-off `power`, `make power-idle` |
-| IR drop | at most 3% | 0.174% (2.08 mV) | sign-off `ir` |
+| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2 (0.96% of cell area), 248.5 um | `scripts/spare_report.tcl` |
+| Power | at most 77.3 mW | 69.59 mW (workload, typical); idle 36.30 mW enabled, 6.17 mW in reset | sign-off `power`, `make power-idle` |
+| IR drop | at most 3% | 0.174% (2.09 mV) | sign-off `ir` |
+| Clock slew | 150 ps at typical | 135.3 ps (`u_buffer/read_row[27]`) | sign-off `clocks` |
 | Throughput, latency | 257 `clk_h` cycles a frame; 5 `clk_q` cycles | 257; by construction | sign-off `bench` |
 | Antennas, electrical, crossings, equivalence, structure, DRC, LVS | clean | passed | sign-off |
-| 176 MHz grade | (release 3.1's grade) | the same database at 5.682 ns: setup +0.852 ns, hold +0.048 ns; only the design's 5.000 ns target fails | `signoff run --only timing -D clk_f_period=5.682` |
+| 176 MHz grade | (release 3.1's grade) | the same database at 5.682 ns: setup +0.801 ns, hold +0.008 ns; only the design's 5.000 ns target fails | `signoff run --only timing -D clk_f_period=5.682` |
 
 ## Releases
+
+**Release 4.1** (the 200 MHz grade, hold cells) is commit da4e519 (run r32): release 4.0's RTL, placement and
+routed trees, with an ECO that repairs hold to 0.02 ns in every round and ends with a shift session at the
+fast corner, trims a clock root only where its domain lies outside its insertion window, and buffers a
+register clock pin only above 0.175 ns of slew at the slow corner (`runs/r31_hold_cells.rst`). It has 394
+hold cells, against release 4.0's 809 and the grade's target of 644. `make signoff THREADS=8` of da4e519
+from a clean checkout into an empty build folder, with the lock beside it and an empty `HOME` (run r32,
+`runs/r32_release_4_1.rst`), rebuilt release 3.0's database for the frozen check (`start: PASS`), ran the
+whole implementation and printed **`SIGNOFF PASS judith_bsf: 31 passed; not applicable: rebuilt, levels, faults`**, with `lock`, `frozen` (ports, pins, pin order and outline
+unchanged) and `record` included, and every own check passed, `presetn-window` among them (4.706 and
+1.890 ns against the interface's 4.8 and 1.9 ns). After r32, `make views` wrote and read back every view,
+`make lef-compare` found the LEF equal to release 3.1's in outline and all 357 pins, the release step
+(`signoff run signoff/judith_bsf.toml --release`) printed `SIGNOFF PASS judith_bsf: 31 passed; not
+applicable: rebuilt, levels, faults`, and `make power-idle` gave 36.30 mW enabled and 6.17 mW in reset. The
+same database timed at the 176 MHz grade passes setup (+0.801 ns) and hold; only `sdc`'s check of the
+design's 5.000 ns target fails, so release 4.1 also meets the 176 MHz grade's timing. **Release 4.1 is signed off** and replaces release
+4.0; it meets every target of the 200 MHz grade in the table above. To build it: `git checkout da4e519`,
+then `make signoff THREADS=8` and `make views` from an empty build folder, with the lock beside the
+checkout.
 
 **Release 4.0** (the 200 MHz grade) is commit 4150c0d (run r30; first run r29 of 71c93b5): release 3.1's function, ports, pins and outline,
 implemented again from the RTL at `clk_f` 5.000 ns with three RTL changes, spare cells and the clock changes
@@ -61,13 +81,15 @@ SIGNOFF PASS line with every own check passing, and its final database is byte-i
 applicable: rebuilt, levels, faults`; `make power-idle` gave 36.71 mW enabled and 6.18 mW in reset.
 The same database timed at the 176 MHz grade (`-D clk_f_period=5.682`) passes setup (+0.852 ns), hold,
 clocks and electrical; only `sdc`'s check of the design's 5.000 ns target fails, so release 4.0 also meets
-the 176 MHz grade's timing. **Release 4.0 is signed off** by sign-off, and replaces release 3.1 as the
-current design; the grade's hold buffer target is missed (What is open). To build it:
+the 176 MHz grade's timing. Release 4.0 was signed off by sign-off and replaced release 3.1 as the
+current design, but missed the grade's hold buffer target (809 against 644); release 4.1 replaces it. The
+build machine was replaced after it, and r31, the same clean run of 7ce14a2 (release 4.0's flow) on the new
+machine, gave a final database byte-identical to r29's (`runs/r31_hold_cells.rst`). To build it:
 `git checkout 4150c0d`, then `make signoff THREADS=8` and `make views` from an empty build folder, with the
 lock beside the checkout. The attempts before it are recorded: r28 (stopped in its ECO,
 `runs/r28_release_attempt.rst`) and trials t1 to t5 (`runs/r27_grade_trials.rst`).
 
-**Release 3.1** (functional ECO 1) is the 176 MHz release, replaced by release 4.0: release 3.0 with one function mended
+**Release 3.1** (functional ECO 1) is the 176 MHz release, replaced by release 4.0 and then 4.1: release 3.0 with one function mended
 (*Judith-BSF design review*, CG-5): while the APB port is in reset no transfer completes and no `COMMIT`
 write starts a commit (*Judith-BSF interface*, APB port in reset). Release 3.0's routed database was patched
 rather than implemented again: one AND2 on the sites of two fillers, three nets routed again
@@ -85,6 +107,7 @@ checked out in a folder beside the lock (`runs/r29_release_4_0.rst`, Older relea
 
 | Release | Commit | `signoff lock` |
 |---|---|---|
+| 4.0 | 4150c0d | LOCK PASS (run beside r32) |
 | 3.1 | e7d34fb | LOCK PASS |
 | 3.0 | d75052e | LOCK FAIL: `tb/judith_bsf_tb.sv`, `tb/tb_apb_master.sv`, `tb/tb_presetn_tests.svh` differ (release 3.1's `presetn_traffic` test) |
 | 2.0 | eaf1c7c | LOCK FAIL: the same three files |
@@ -139,6 +162,18 @@ release 1.1 commit 15ce892 (run r13, whose `clk_h` skew at the slow corner was 0
 release 1.0 commit 342b0a0 (run r11, whose release step failed `rtl`).
 
 ## Status
+
+**Hold cells (release 4.1).** Release 4.0 missed the grade's hold buffer target after three attempts at the
+clock trees (809 against 644). Its databases, rebuilt on the new build machine (r31) and read stage by stage
+(`scripts/hold_classes.tcl`, `make hold-classes`: hold endpoints by pair of clock branches), showed the cause
+outside the trees: the routed database had one functional and seven shift hold misses, and the ECO's hold
+margins of 0.05 and 0.10 ns took 220 and 377 endpoints that the tree stage had met at zero, 573 of the 809
+cells. The ECO also moved clocks that the tree stage's hold repair had met: it trimmed every branch root to
+its target, where only `clk_f` lay outside its window, and put a clock buffer beside 73 register clock pins
+where sign-off's limit (150 ps at the typical corner) broke on eight. Trials t6 to t8 from r31's routed
+database (`runs/r31_hold_cells.rst`) led to release 4.1's ECO: a margin of 0.02 ns, a last shift session,
+trims only outside the window and edge buffers above 0.175 ns at the slow corner (21 pins). Its final
+database has 394 hold cells.
 
 **The 200 MHz grade (release 4.0).** The grade went into *Judith-BSF specification* (Speed grades) and
 *Judith-BSF clocking and resets* first, with its periods, the kept uncertainties, the time left inside the
@@ -196,24 +231,14 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- Release 4.0's release run r29 failed one own check, `presetn-window`, against release 3.1's figures in the
-  interface; the interface now states release 4.0's, and a second clean run of the release tree with them
-  (r30, commit 4150c0d) passed: SIGNOFF PASS judith_bsf with every own check, and a final database
-  byte-identical to r29's. Release 4.0's release commit is 4150c0d.
-- Hold buffers: 809 in release 4.0 against the grade's target of 644 (release 3.1: 1,286). The tree stage
-  added 236 (25 and 157 functional at the slow and fast corners, 54 in shift at the fast corner) and the ECO
-  573 (206 functional, 367 shift, fast corner). In t5's ECO the cells went mostly to `u_config`'s
-  `config_h` (152) and `staged_q` (119) registers, the `clk_q`/gated to `clk_h`/gated paths of the
-  configuration snapshot, and to the packer's `captured_payload` (109), the `clk_h` to capture-branch
-  paths: with no margin at the tree stage, paths that its estimate left at a slack of zero or a little more
-  missed hold once routed. Three attempts are recorded: the clock changes from the analysis of release 3.0's
-  trees (t3: 819), a zero hold margin with the scan clock balance on the capture registers (t4: 795), and
-  the corrected clock estimate with it (t5: 806; r29: 809) (`runs/r27_grade_trials.rst`).
-- The tree stage's clock estimate: the corrected wire values brought the routed trees within 0.08 ns of the
-  estimate (t4, t5: `clk_h` 3.175 routed against 3.169, `clk_q` 3.273 against 3.238, `clk_f`'s leaves
-  0.155 ns late), where t3's were 0.19 to 0.22 ns late; the ECO still trims (`clk_f` leaves -0.194,
-  `clk_h` +0.067, `clk_q` -0.075 ns), so the target of routed trees within 5% without a clock delay ECO is
-  met for `clk_h` and `clk_q` before the ECO and missed for `clk_f` (2.855 ns routed against 2.835).
+- The tree stage's clock estimate: the routed trees leave `clk_h` (3.175 ns) and `clk_q` (3.273 ns) inside
+  their windows, and the ECO no longer trims them; `clk_f` comes out at 2.855 ns against its window's
+  2.835 ns, so the ECO still trims its leaves (-0.111 ns, to 2.820 ns). The target of routed trees within 5%
+  without a clock delay ECO is met for `clk_h` and `clk_q` and missed for `clk_f`. Read again on the tree
+  stage's own database, the estimate lies within 0.045 ns of the routed trees for every clock (`clk_f`
+  2.810 ns); the other 0.076 ns of `clk_f` arise inside the tree stage after its padding passes have timed
+  the branches, where legalization and the hold sessions move cells. The passes were not changed
+  (`runs/r31_hold_cells.rst`, `runs/r27_grade_trials.rst`).
 - The estimator's error register (r26's worst class) was not taken: its equivalence with release r11's
   estimator did not finish in bounded time (`runs/r27_grade_trials.rst`); the class is closed by timing
   repair instead.
@@ -222,10 +247,10 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   crossing injection's `apb_reset` run at seed 2 found no `pclk` edge in one sweep window. The bench and
   power run at 4.950 ns (design.json), where everything passes; power then reads about 1% high.
 - `presetn` is asynchronous: a `COMMIT` write whose first access cycle ends less than the interface's window
-  (4.8 ns slow, 1.9 ns fast in release 4.0) after `presetn` falls may still start a commit (review finding
-  EC-1; `make presetn-window`, `runs/r29_release_4_0.rst`). Closing it needs a bench change, and the
-  bench is locked for this release. Release 4.0's window is wider than release 3.1's (4.8 against 4.1 ns at
-  the slow corner).
+  (4.8 ns slow, 1.9 ns fast; release 4.1 measures 4.706 and 1.890 ns) after `presetn` falls may still start
+  a commit (review finding EC-1; `make presetn-window`, `runs/r32_release_4_1.rst`). Closing it needs a
+  bench change, and the bench is locked for this release. The 200 MHz releases' window is wider than
+  release 3.1's (4.8 against 4.1 ns at the slow corner).
 - Review findings left as they are (*Judith-BSF design review*, Release 4.0 review): the link outputs'
   registers stay on the plain `clk_f` leaves (RV-4), the packer's capture-phase copy lies by the clock
   generator, not by the packer (RV-6; its setup miss is mended at its cause), `bm_phase`'s register stays
@@ -255,9 +280,12 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   output ports, and it holds every clock gate open.
 - The OpenSTA power model charges a flop's clock energy twice when its data does not change
   (`runs/r21_power_baseline.rst`); sign-off's figures, the target and the results all carry it.
-- Spare flops are on no scan chain, and in r29 four of them took a clock buffer in the ECO for a slow
-  clock edge (73 registers did in all).
-- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of 645a4b4 with an empty `HOME` passed in 613 s on the build machine, beside run r30.
+- Spare flops are on no scan chain. In release 4.1 none of them has a clock edge buffer (in release 4.0 four
+  did, of 73 registers).
+- The last round's shift session at the fast corner repairs shift hold after the setup repair, but no
+  functional session follows it: a hold cell it adds is checked for functional setup only by sign-off. In
+  release 4.1 it added two cells, and sign-off's setup passed.
+- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of da4e519 with an empty `HOME` passed in 475 s on the new build machine, beside r32's release step and views; the commits after da4e519 change records and documents only.
 - `signoff/pending` lists the project's own misses with their figures.
 
 ## Using it
@@ -283,8 +311,8 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 
 | Target | What it does |
 |---|---|
-| `make signoff` | release 4.0 from an empty build folder in one command: the full implementation at 200 MHz (synthesis to the ECO's database) beside `make start`, then the full `signoff run` of `signoff/judith_bsf.toml` and the project's own checks |
-| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`); the frozen check holds release 4.0's ports, pins, pin order and outline to it |
+| `make signoff` | release 4.1 from an empty build folder in one command: the full implementation at 200 MHz (synthesis to the ECO's database) beside `make start`, then the full `signoff run` of `signoff/judith_bsf.toml` and the project's own checks |
+| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`); the frozen check holds release 4.1's ports, pins, pin order and outline to it |
 | `make views` | hand-off views of the signed-off database, each read back: GDS, LEF, netlists, SPEF for each corner, Liberty for each corner and SDC for each mode |
 | `make lef-compare` | the hand-off LEF's outline and pins against release 3.1's abstract (`tests/cases/release_3_1_lef_abstract.txt`, from `scripts/lef_abstract.py`); `lef-compare-negative` moves one pin and must fail |
 | `make own-checks` | the project's own checks on the signed-off database (below) |
@@ -295,6 +323,7 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | `make power-groups`, `power-idle` | power of the final database by group and unit on sign-off's workload activity, and idle power (enabled with no stripe, and in reset) from short netlist runs, typical corner |
 | `make bank-duty` | every register bank's enable duty on the workload, from release 2.0's RTL (run r21) |
 | `make hold-count` | hold buffers by mode and corner, from the tree stage's sessions and the ECO's databases |
+| `make hold-classes` | hold endpoints under `HOLD_CLASS_SLACK` (0.05 ns) of an ECO database at the fast corner, by pair of clock branches, in each mode |
 | `make place`, `cts`, `route`, `final`, `eco` | one stage of the flow and what it needs |
 
 `signoff` is the project's sign-off. The project's own checks cover what it does not measure:
