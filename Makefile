@@ -245,7 +245,7 @@ pin-positions: start
 		PIN_POSITIONS_SOURCE="release 3.0's final database (make start, commit d75052e), whose ports, pins and outline release 3.1 kept" \
 		openroad -exit -no_init scripts/pin_positions.tcl
 
-# Release 4.0: the full implementation of the current RTL at the 200 MHz
+# Release 4.1: the full implementation of the current RTL at the 200 MHz
 # grade, synthesis to the ECO's routed database, beside the rebuild of
 # release 3.0's final database (make start), whose ports, pins, pin order and
 # outline the frozen check holds; then sign-off of the ECO's database and the
@@ -276,7 +276,7 @@ views:
 	THREADS=$(THREADS) scripts/write_views.sh $(VIEWS_RUN) $(VIEWS_OUT) $(PARASITICS)
 
 # The hand-off LEF's outline and pins against release 3.1's, whose abstract
-# (scripts/lef_abstract.py) is committed: release 4.0 takes release 3.1's
+# (scripts/lef_abstract.py) is committed: the 200 MHz releases take release 3.1's
 # place on the chip. The bad input, release 3.1's abstract with one pin moved
 # by one track, must fail.
 LEF_REFERENCE := tests/cases/release_3_1_lef_abstract.txt
