@@ -412,7 +412,8 @@ chip:
 * Every view is written again from release 4.1's database; the timing
   views, netlist and SPEF are not release 4.0's. Hold slack inside the
   block is smaller (+0.008 ns in shift and +0.021 ns functional at the fast
-  corner, against +0.048 and +0.070 ns), and the clock latencies that the
+  corner, against +0.048 and +0.070 ns; a top that times the block flat
+  or with derates of its own may keep less of it), and the clock latencies that the
   views give differ by up to 0.14 ns at the slow corner (``clk_h`` 3.174
   against 3.312 ns): a top balanced to release 4.0's views is balanced
   again to release 4.1's. Power on the sign-off workload is 69.59 mW at the

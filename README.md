@@ -239,6 +239,10 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   2.810 ns); the other 0.076 ns of `clk_f` arise inside the tree stage after its padding passes have timed
   the branches, where legalization and the hold sessions move cells. The passes were not changed
   (`runs/r31_hold_cells.rst`, `runs/r27_grade_trials.rst`).
+- Hold margin: release 4.1's ECO repairs hold to 0.02 ns, and sign-off reads +0.008 ns (shift) and +0.021 ns
+  (functional) at the fast corner, against release 4.0's +0.048 and +0.070 ns. The views carry no on-chip
+  variation, so a top that times the block flat or with derates of its own may find less hold margin inside
+  the block than release 4.0 left; the integration notes say so.
 - The estimator's error register (r26's worst class) was not taken: its equivalence with release r11's
   estimator did not finish in bounded time (`runs/r27_grade_trials.rst`); the class is closed by timing
   repair instead.
