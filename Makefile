@@ -153,9 +153,9 @@ final: route
 # ECO on the routed database: a functional round, a shift round and a last
 # setup round, which ends with a shift hold session at the fast corner, since
 # its setup repair sees only the functional constraints. A round's edits and
-# its setup, slew and capacitance repair run with both corners loaded. Its hold repair follows in one session a corner,
-# fast then slow (ECO_HOLD), where each divided clock carries its own corner's
-# latency. Every session reads sign-off's extraction of the very database it
+# its setup, slew and capacitance repair run with both corners loaded. Its
+# hold repair follows in one session a corner, fast then slow (ECO_HOLD),
+# where each divided clock carries its own corner's latency. Every session reads sign-off's extraction of the very database it
 # loads (ECO_TIMING), so that no net that an earlier session changed or made
 # is timed against wires that no longer match, or without wires. Each session
 # routes its own cells, since incremental routing only routes nets made in its
@@ -190,6 +190,9 @@ HOLD_LIST = ECO_SPEF_FAST=$$(ls $(1)/parasitics/fast_*.spef) openroad -exit -no_
 # ECO_TRIM; a value given here takes its place
 ECO_CLOCK_TRIM ?=
 ECO_TRIM := $(ROUTED_SIGNOFF)/clock_trim.txt
+# How far inside its insertion window a trim brings a branch that lies
+# outside it, in ns; the clock check asks for it and the ECO holds to it
+export CLOCK_TRIM_INSIDE := 0.04
 
 # Its misses are what the ECO repairs, so only missing parasitics stop here
 routed-timing: final

@@ -50,10 +50,10 @@ report_tns -min
 # (shift) the ECO then delayed every path that the tree stage had left
 # between zero and the margin: 220 and 377 endpoints at the fast corner, 573
 # of release 4.0's 809 hold cells. A margin of 0.02 ns keeps the routing of
-# each session's own cells from undoing its repair. The shift mode's extra margin was for the last
-# round, whose setup repair sees only the functional constraints (r10 trial
-# 2: one shift path from 0.10 to -0.002 ns); the last round now ends with a
-# shift session of its own at the fast corner.
+# each session's own cells from undoing its repair. The shift mode's extra
+# margin was for the last round, whose setup repair sees only the functional
+# constraints (r10 trial 2: one shift path from 0.10 to -0.002 ns); the last
+# round now ends with a shift session of its own at the fast corner.
 set hold_margin 0.02
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -102,11 +102,11 @@ global_route -start_incremental
 # the tree stage put ahead of its root (up to three, nearest the root first)
 # take the delay cells or buffers whose combination takes out the delay
 # nearest the trim. The clock check asks a trim only of a branch outside its
-# insertion window, and asks for ECO_TRIM_INSIDE (0.04 ns) more than the
-# window needs: a choice that leaves the branch outside the window does not
-# count.
+# insertion window, and asks for CLOCK_TRIM_INSIDE (0.04 ns, the Makefile's,
+# which the check takes too) more than the window needs: a choice that leaves
+# the branch outside the window does not count.
 set edits [expr {$corner eq ""}]
-set trim_inside [expr {[info exists ::env(ECO_TRIM_INSIDE)] ? $::env(ECO_TRIM_INSIDE) : 0.04}]
+set trim_inside [expr {[info exists ::env(CLOCK_TRIM_INSIDE)] ? $::env(CLOCK_TRIM_INSIDE) : 0.04}]
 dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
   if {$trim <= -0.01} {
     lassign [::branch_root $branch] root_pin before pads

@@ -531,14 +531,16 @@ if {$crossing_file ne ""} {
 # Clock trims for the ECO
 # A domain root is trimmed only where its mean lies outside its insertion
 # window (the target within the tolerance), and then only as far as
-# CLOCK_REPORT_TRIM_INSIDE (0.04 ns) inside the window's near edge; the
+# CLOCK_TRIM_INSIDE (0.04 ns; the ECO takes the same setting) inside the
+# window's near edge; the
 # clk_f window is judged on the leaf branch. Every trim moves the launch and
 # capture clocks of the paths that the tree stage's hold repair had already
-# met: trimmed to their targets, r31's roots (clk_f leaves -0.194 ns, clk_h
-# +0.067 ns, clk_q -0.075 ns, where only clk_f lay outside its window) left
-# 530 paths short of hold that the routed database had met. The packer
-# capture branch is then trimmed until its earliest capture, after the other
-# trims, lies a margin inside the limit.
+# met. Trimmed to their targets, r31's roots took clk_f leaves -0.194 ns,
+# clk_h +0.067 ns and clk_q -0.075 ns, where only clk_f lay outside its
+# window; with trims to the window and fewer clock edge buffers, trial t6's
+# first functional hold session found 161 endpoints under its margin where
+# r31's found 220. The packer capture branch is then trimmed until its
+# earliest capture, after the other trims, lies a margin inside the limit.
 set trim_file [setting CLOCK_REPORT_TRIM ""]
 if {$trim_file ne ""} {
   if {$corner ne "slow"} {
@@ -546,7 +548,7 @@ if {$trim_file ne ""} {
     exit 2
   }
   set trims [dict create clk_f_leaf 0.0 clk_f_capture 0.0 clk_h 0.0 clk_q 0.0 pclk 0.0]
-  set inside [setting CLOCK_REPORT_TRIM_INSIDE 0.04]
+  set inside [setting CLOCK_TRIM_INSIDE 0.04]
   foreach {branch domain} {clk_f_leaf clk_f clk_h clk_h clk_q clk_q} {
     set target [dict get $targets $domain]
     set margin [expr {$target * $tolerance_pct / 100.0}]

@@ -42,18 +42,21 @@ proc arrival_ns {pin} {
   return [expr {[$path arrival] * 1e9}]
 }
 
-# Branch of a clock path, from the cells it passes; the delay of its delay
-# cells is added to ::pad_delay
+# Branch of a clock path, from the cells it passes: its name, the delay of
+# its delay cells, and the register clock pin it ends at (empty for a port)
 proc branch_of {path} {
   set mux "?"
   set gated ""
   set capture ""
   set delays 0
+  set pad_delay 0.0
+  set clock_pin ""
   # A path lists its pins from the end back to the clock source
   foreach pin [lreverse [$path pins]] {
     set name [get_full_name $pin]
     # The clock path ends at the register's clock pin
     if {![catch {get_property $pin is_register_clock} is_clock] && $is_clock} {
+      set clock_pin $pin
       break
     }
     if {[regexp {u_clock/u_mux_(\w)/u_cell/X$} $name -> letter]} {
@@ -74,12 +77,12 @@ proc branch_of {path} {
         if {[string match sg13g2_dlygate* $master]} {
           incr delays
           set input [get_pins [$inst getName]/A]
-          set ::pad_delay [expr {$::pad_delay + [arrival_ns $pin] - [arrival_ns $input]}]
+          set pad_delay [expr {$pad_delay + [arrival_ns $pin] - [arrival_ns $input]}]
         }
       }
     }
   }
-  return [string trimright "$mux/$capture$gated/$delays" /]
+  return [list [string trimright "$mux/$capture$gated/$delays" /] $pad_delay $clock_pin]
 }
 
 set ends [find_timing_paths -path_delay min -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1]
@@ -87,28 +90,19 @@ set sums [dict create]
 puts [format "%-60s %-50s %-10s %-10s %8s %8s %8s %8s %8s %8s" endpoint start launch capture "l.lat" "c.lat" \
   "l.pads" "c.pads" data slack]
 foreach path_end $ends {
-  set path [$path_end path]
-  set pins [$path pins]
   set end_pin [get_full_name [$path_end pin]]
   # The data path starts at the launching register's clock pin, or at an
   # input port
-  set start_pin ""
-  foreach pin $pins {
-    if {![catch {get_property $pin is_register_clock} is_clock] && $is_clock} {
-      set start_pin [get_full_name $pin]
-    }
+  lassign [branch_of [$path_end path]] launch launch_pads launch_clock_pin
+  if {$launch_clock_pin ne ""} {
+    set start_pin [get_full_name $launch_clock_pin]
+    set launch_latency [arrival_ns $launch_clock_pin]
+  } else {
+    set start_pin [get_full_name [lindex [[$path_end path] pins] end]]
+    set launch_latency 0.0
   }
-  if {$start_pin eq ""} {
-    set start_pin [get_full_name [lindex $pins 0]]
-  }
-  set ::pad_delay 0.0
-  set launch [branch_of $path]
-  set launch_pads $::pad_delay
-  set ::pad_delay 0.0
   set capture_path [$path_end target_clk_path]
-  set capture [expr {$capture_path eq "NULL" ? "port" : [branch_of $capture_path]}]
-  set capture_pads $::pad_delay
-  set launch_latency [expr {[string match */CLK $start_pin] ? [arrival_ns [get_pins $start_pin]] : 0.0}]
+  lassign [expr {$capture_path eq "NULL" ? {port 0.0 {}} : [branch_of $capture_path]}] capture capture_pads
   set capture_latency [expr {[$path_end target_clk_delay] * 1e9}]
   set arrival [expr {[$path_end data_arrival_time] * 1e9}]
   set slack [expr {[$path_end slack] * 1e9}]
