@@ -289,7 +289,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 - The last round's shift session at the fast corner repairs shift hold after the setup repair, but no
   functional session follows it: a hold cell it adds is checked for functional setup only by sign-off. In
   release 4.1 it added two cells, and sign-off's setup passed.
-- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of da4e519 with an empty `HOME` passed in 475 s on the new build machine, beside r32's release step and views; the commits after da4e519 change records and documents only.
+- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of da4e519 with an empty `HOME` passed in 475 s on the new build machine, beside r32's release step and views, and in a clean clone of 505f0b7 in 496 s. The commits after da4e519 change records, documents and comments, tidy `scripts/hold_classes.tcl`, and set the trim margin (0.04 ns) once in the Makefile for the clock check and the ECO, where each script had it as its own default; the clock check on r32's routed database writes the same trims with it, but no flow run has been made from those commits.
 - `signoff/pending` lists the project's own misses with their figures.
 
 ## Using it
