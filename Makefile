@@ -21,13 +21,14 @@ ORFS = $(ORFS_VARIANT)=base
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
-	crossing-injection crossing-injection-negative synth floorplan place cts route final routed-timing eco signoff views own-checks \
+	crossing-injection crossing-injection-negative core-reset-skew synth floorplan place cts route final routed-timing eco signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count hold-classes power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
 	start pin-positions icarus-case reset-ports reset-ports-negative presetn-netlist presetn-window presetn-window-negative lef-compare \
 	lef-compare-negative
 
 # Test command (CI)
-test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence gate-edges reset-ports
+test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence gate-edges reset-ports \
+	core-reset-skew
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Clock gates pass edges only on their banks' load conditions; the bad input,
@@ -56,6 +57,11 @@ crossing-injection:
 # The same on RTL whose commit request presetn resets, which the presetn stripe must find
 crossing-injection-negative:
 	THREADS=$(THREADS) tests/crossing_injection/run_presetn_fault.sh build/crossing_injection_fault
+
+# Status reads and irq across rst_n, with the clear of the pclk-side status and count synchronizers
+# and of the count bases 0.3 ns later than the rest of the pclk side
+core-reset-skew:
+	tests/core_reset_skew/run_core_reset_skew.sh build/core_reset_skew
 
 # Mutants that the design review lists as changing no output
 mutant-proofs:

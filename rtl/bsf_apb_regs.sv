@@ -2,9 +2,11 @@
 // Every transfer has one wait state, in which the first access cycle registers the read data or performs
 // the write and apb_pready follows in the second. A commit copies the registers into a snapshot without
 // reset and raises one four-phase request to the core, and after a core reset the core is sent the snapshot
-// again marked as a reload. The handshake, the status and counter copies and the interrupt edge detectors
-// belong to the core reset, so a presetn never cuts a commit in flight, and the synchronized presetn
-// blocks the start of a commit, so no COMMIT write in reset reaches the core.
+// again marked as a reload. The handshake belongs to the core reset, so a presetn never cuts a commit in
+// flight, and the synchronized presetn blocks the start of a commit, so no COMMIT write in reset reaches
+// the core. The status and counter copies and the interrupt edge detector belong to the core reset as
+// taken at pclk edges (core_clear_n), which clears them all between two edges: no edge sees them part
+// cleared, so a core reset neither raises an interrupt nor lets a read return a count that never was.
 
 module bsf_apb_regs
   import bsf_pkg::*;
@@ -12,6 +14,7 @@ module bsf_apb_regs
   input  logic         pclk,
   input  logic         reset_n,
   input  logic         core_reset_n,
+  input  logic         core_clear_n,
   input  logic         test_enable,
   input  logic [11:0]  apb_paddr,
   input  logic         apb_psel,
@@ -129,7 +132,7 @@ module bsf_apb_regs
     .WIDTH($bits(core_status_t))
   ) u_sync_status (
     .clk     (pclk),
-    .reset_n (core_reset_n),
+    .reset_n (core_clear_n),
     .data_in (core_status),
     .data_out(status_synced)
   );
@@ -138,7 +141,7 @@ module bsf_apb_regs
     .WIDTH(16)
   ) u_sync_underruns (
     .clk     (pclk),
-    .reset_n (core_reset_n),
+    .reset_n (core_clear_n),
     .data_in (underrun_total_gray),
     .data_out(underrun_gray_synced)
   );
@@ -147,14 +150,14 @@ module bsf_apb_regs
     .WIDTH(16)
   ) u_sync_frames (
     .clk     (pclk),
-    .reset_n (core_reset_n),
+    .reset_n (core_clear_n),
     .data_in (frame_total_gray),
     .data_out(frame_gray_synced)
   );
 
   bsf_sync2 u_sync_epoch (
     .clk     (pclk),
-    .reset_n (core_reset_n),
+    .reset_n (core_clear_n),
     .data_in (stripe_epoch),
     .data_out(epoch_synced)
   );
@@ -172,8 +175,8 @@ module bsf_apb_regs
   // bases change with the epoch and hold still until the next stripe start, so they are taken when the
   // synchronized epoch changes. The totals wait one register to stay in step with the bases, so every
   // read pairs a total and the base of the same stripe.
-  always_ff @(posedge pclk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge pclk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
       epoch_seen <= 1'b0;
       underrun_total_held <= '0;
       frame_total_held <= '0;
@@ -192,13 +195,13 @@ module bsf_apb_regs
 
     bsf_clock_gate u_gate (
       .clk        (pclk),
-      .enable     (epoch_changed || !core_reset_n),
+      .enable     (epoch_changed || !core_clear_n),
       .test_enable(test_enable),
       .clk_gated  (clk_gated)
     );
 
-    always_ff @(posedge clk_gated or negedge core_reset_n) begin
-      if (!core_reset_n) begin
+    always_ff @(posedge clk_gated or negedge core_clear_n) begin
+      if (!core_clear_n) begin
         underrun_base_held[8*i +: 8] <= '0;
       end else begin
         underrun_base_held[8*i +: 8] <= underrun_base[8*i +: 8];
@@ -211,13 +214,13 @@ module bsf_apb_regs
 
     bsf_clock_gate u_gate (
       .clk        (pclk),
-      .enable     (epoch_changed || !core_reset_n),
+      .enable     (epoch_changed || !core_clear_n),
       .test_enable(test_enable),
       .clk_gated  (clk_gated)
     );
 
-    always_ff @(posedge clk_gated or negedge core_reset_n) begin
-      if (!core_reset_n) begin
+    always_ff @(posedge clk_gated or negedge core_clear_n) begin
+      if (!core_clear_n) begin
         frame_base_held[8*i +: 8] <= '0;
       end else begin
         frame_base_held[8*i +: 8] <= frame_base[8*i +: 8];
@@ -529,8 +532,10 @@ module bsf_apb_regs
   end
 
   // Interrupts on rising edges of the synchronized status bits
-  always_ff @(posedge pclk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  // The status copy and its previous value are cleared together between two edges, so a core reset
+  // shows no rise.
+  always_ff @(posedge pclk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
       status_previous <= '0;
     end else begin
       status_previous <= status_synced[4:1];

@@ -22,6 +22,7 @@ module bsf_clock_gen (
   output logic clk_q_reset_n,
   output logic pclk_reset_n,
   output logic pclk_core_reset_n,
+  output logic pclk_core_clear_n,
   output logic bm_phase,
   output logic stg_phase,
   output logic dfl_phase,
@@ -180,6 +181,15 @@ module bsf_clock_gen (
     .reset_in_n (rst_n),
     .scan_mode  (scan_mode),
     .reset_out_n(pclk_core_reset_n)
+  );
+
+  // The core reset again, asserted and released only at pclk edges, for the pclk copies of the core's
+  // status and counts
+  bsf_clear_sync u_clear_pc (
+    .clk        (pclk_tree),
+    .reset_in_n (pclk_core_reset_n),
+    .scan_mode  (scan_mode),
+    .reset_out_n(pclk_core_clear_n)
   );
 
 endmodule

@@ -77,6 +77,7 @@ module bsf_link_packer
   logic [15:0] frame_total_next;
   logic stripe_seen;
   logic stripe_begin;
+  logic slot_counted;
   logic [63:0] trailer_word;
   logic [63:0] header_word;
 
@@ -154,7 +155,11 @@ module bsf_link_packer
   // The totals run free and are never cleared, so their Gray codes step by one bit at a time. A stripe
   // start takes them as the bases that the pclk side subtracts and toggles the epoch that tells it so.
   // The underrun count of the stripe stays, to stop the total where the register saturates.
+  // The start is taken as the stripe opens, while the last slots of the previous stripe may still be
+  // on their way here, so a slot is counted only if it carries the running epoch: slots of the
+  // previous stripe that arrive after the start belong to no count that can still be read.
   assign stripe_begin = stripe_open && !stripe_seen;
+  assign slot_counted = slot.valid && slot.epoch == stripe_epoch;
 
   always_comb begin
     underrun_count_next = underrun_count;
@@ -162,9 +167,9 @@ module bsf_link_packer
     frame_total_next = frame_total;
     if (stripe_begin) begin
       underrun_count_next = '0;
-    end else if (slot.valid && slot.overhead && !slot.first) begin
+    end else if (slot_counted && slot.overhead && !slot.first) begin
       frame_total_next = frame_total + 16'd1;
-    end else if (slot.valid && !slot.overhead && slot.underrun && underrun_count != 16'hFFFF) begin
+    end else if (slot_counted && !slot.overhead && slot.underrun && underrun_count != 16'hFFFF) begin
       underrun_count_next = underrun_count + 16'd1;
       underrun_total_next = underrun_total + 16'd1;
     end

@@ -90,9 +90,10 @@ package bsf_pkg;
     logic second_negative;
   } read_window_t;
 
-  // One slot of the link stream, clk_h
+  // One slot of the link stream, clk_h; epoch is the stripe epoch of the slot's stripe
   typedef struct packed {
     logic valid;
+    logic epoch;
     logic overhead;
     logic first;
     logic last;

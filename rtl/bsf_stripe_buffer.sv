@@ -104,6 +104,11 @@ module bsf_stripe_buffer
   logic [4:1] tag_valid;
   logic [4:1] tag_overhead;
   logic [4:1] tag_underrun;
+  logic [4:1] tag_epoch;
+  logic slot_epoch;
+  logic [9:0] stale_margin;
+  logic [9:0] stale_margin_next;
+  logic margin_rising;
 
   // Stage error capture
   // Taken on every edge: the estimator's register changes on clk_q edges, so the capture changes only on
@@ -172,6 +177,7 @@ module bsf_stripe_buffer
       stripe_first <= 1'b0;
       frame_toggle <= 1'b0;
       config_apply_h <= 1'b1;
+      slot_epoch <= 1'b0;
     end else begin
       state <= state_next;
       slot_index <= slot_index_next;
@@ -180,6 +186,9 @@ module bsf_stripe_buffer
       slot_overhead <= ((state_next == STATE_STREAM) & (slot_index_next == 9'd0)) | (state_next == STATE_FINAL);
       slot_row <= slot_row_next;
       stripe_first <= state == STATE_PREFILL;
+      // The stripe epoch toggles as the stripe opens, so every slot of a stripe carries the same epoch
+      // and the packer, whose epoch toggles one edge later, counts each slot in its own stripe
+      slot_epoch <= slot_epoch ^ ((state == STATE_IDLE) & enable);
       frame_toggle <= frame_toggle ^ (((state_next == STATE_STREAM) & (slot_index_next == 9'd0))
                                       | (state_next == STATE_FINAL));
       // The new configuration is registered two cycles before an overhead slot, so the limits computed
@@ -229,6 +238,27 @@ module bsf_stripe_buffer
                         & (row_written ? (10'(writer_error) > writer_limit) : (10'(writer_error) >= writer_limit));
   assign write_go = row_valid & writer_allowed;
 
+  // Back margin of the window
+  // A commit that raises the back margin while streaming holds the writer back at once, but the rows
+  // between the old and the new bottom of the window stay intact until the writer has fallen back. The
+  // window therefore takes the raise one row at a time: its margin rises by one in each cycle in which
+  // the lead W - j falls (a row slot with no row written), so the bottom stays where it was relative to
+  // the read row, until the margin reaches BACK_MARGIN. A lower margin applies at once.
+  assign stale_margin_next = stale_margin + 10'(margin_rising & slot_row & ~row_written);
+
+  always_ff @(posedge clk_h or negedge clk_h_reset_n) begin
+    if (!clk_h_reset_n) begin
+      stale_margin <= 10'd0;
+      margin_rising <= 1'b0;
+    end else if (state == STATE_IDLE) begin
+      stale_margin <= back_margin;
+      margin_rising <= 1'b0;
+    end else begin
+      stale_margin <= (back_margin < stale_margin_next) ? back_margin : stale_margin_next;
+      margin_rising <= back_margin > stale_margin_next;
+    end
+  end
+
   // Window limits for the next cycle
   // W - j never exceeds 1280, and from -1024 down every limit is already at its low end, so twelve bits
   // of the lead and eleven of the row index are enough. Both are formed from the registers rather than
@@ -254,7 +284,7 @@ module bsf_stripe_buffer
       read_window_t window;
       read_row_next[group] = row_index[9:0] + 10'(slot_row) + 10'(offset[group]) + 10'(stage_error.row);
       underrun_next[group] = limit_range(14'(lead_near) - 14'sd1 - 14'(offset[group]));
-      stale_next[group] = limit_range(14'(lead_near) - 14'sd1024 + 14'(back_margin) - 14'(offset[group]));
+      stale_next[group] = limit_range(14'(lead_near) - 14'sd1024 + 14'(stale_margin_next) - 14'(offset[group]));
       negative_next[group] = limit_range(-14'(row_near) - 14'(offset[group]));
       window.beyond_if_written = error_next > underrun_next[group];
       window.beyond_if_not_written = error_next >= underrun_next[group];
@@ -363,10 +393,12 @@ module bsf_stripe_buffer
       tag_valid <= '0;
       tag_overhead <= '0;
       tag_underrun <= '0;
+      tag_epoch <= '0;
     end else begin
       tag_valid <= {tag_valid[3:1], streaming};
       tag_overhead <= {tag_overhead[3:1], slot_overhead};
       tag_underrun <= {tag_underrun[3:1], |slot_underrun};
+      tag_epoch <= {tag_epoch[3:1], slot_epoch};
     end
   end
 
@@ -377,6 +409,7 @@ module bsf_stripe_buffer
   always_comb begin
     slot_tags = '0;
     slot_tags.valid = tag_valid[4];
+    slot_tags.epoch = tag_epoch[4];
     slot_tags.overhead = tag_overhead[4];
     slot_tags.first = header_first;
     slot_tags.last = header_last;

@@ -46,6 +46,7 @@ module judith_bsf
   logic clk_q_reset_n;
   logic pclk_reset_n;
   logic pclk_core_reset_n;
+  logic pclk_core_clear_n;
   logic capture_phase_next;
 
   config_h_t snapshot_h;
@@ -108,6 +109,7 @@ module judith_bsf
     .clk_q_reset_n    (clk_q_reset_n),
     .pclk_reset_n     (pclk_reset_n),
     .pclk_core_reset_n(pclk_core_reset_n),
+    .pclk_core_clear_n(pclk_core_clear_n),
     .bm_phase         (bm_phase),
     .stg_phase        (stg_phase),
     .dfl_phase        (dfl_phase),
@@ -120,6 +122,7 @@ module judith_bsf
     .pclk               (pclk_tree),
     .reset_n            (pclk_reset_n),
     .core_reset_n       (pclk_core_reset_n),
+    .core_clear_n       (pclk_core_clear_n),
     .test_enable        (scan_en),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),

@@ -76,12 +76,14 @@ reason = "handshake levels from clk_q registers, each taken into pclk by bsf_syn
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_buffer.streaming", "u_buffer.late_start", "u_buffer.stale", "u_buffer.err_sat", "u_buffer.underrun"]
-reason = "four sticky status bits and the streaming level from clk_h registers, each taken into pclk by bsf_sync2"
+gated_by = ["u_clock.u_clear_pc.u_stage2"]
+reason = "four sticky status bits and the streaming level from clk_h registers, each taken into pclk by bsf_sync2. The synchronizers, the interrupt edge detector's previous copy and the count registers behind them are cleared by the core reset as u_clock.u_clear_pc takes it into pclk as data, so the clear falls just after a pclk edge and reaches them all before the next: no edge sees the status copy cleared and its previous copy not, or one of a count's two registers cleared and the other not. The clk_h sources clear at the fall of rst_n; a part-cleared value that their synchronizers catch reaches the second stage no earlier than the clear, which then holds it."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_packer.underrun_total_gray", "u_packer.frame_total_gray", "u_packer.underrun_total[15]", "u_packer.frame_total[15]", "u_packer.stripe_epoch"]
-reason = "free-running Gray-coded clk_h counts, never cleared, so each steps by one bit, and the epoch level that a stripe start toggles, one bsf_sync2 per bit. The top bit of each Gray count equals that of its binary count, so synthesis keeps one register for both."
+gated_by = ["u_clock.u_clear_pc.u_stage2"]
+reason = "free-running Gray-coded clk_h counts, never cleared but by rst_n, so each steps by one bit, and the epoch level that a stripe start toggles, one bsf_sync2 per bit. The top bit of each Gray count equals that of its binary count, so synthesis keeps one register for both. The synchronizers and the totals and bases behind them are cleared together by the core reset taken into pclk (u_clock.u_clear_pc), as for the status bits."
 
 [[crossing]]
 scheme = "qualified"

@@ -1013,7 +1013,8 @@ module judith_bsf_tb;
       "fraction": test_fraction();
       "enable": test_enable();
       "presetn_traffic": run_presetn_traffic();
-      default: fail($sformatf("unknown test %s", test_name));
+      // Tests added since the bench was locked: run_added_test fails on a name it does not know
+      default: run_added_test(test_name);
     endcase
     finish();
   end
@@ -2060,5 +2061,6 @@ module judith_bsf_tb;
   endtask
 
   `include "tb_presetn_tests.svh"
+  `include "tb_added_tests.svh"
 
 endmodule

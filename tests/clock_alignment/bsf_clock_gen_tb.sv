@@ -25,6 +25,7 @@ module bsf_clock_gen_tb;
   logic clk_q_reset_n;
   logic pclk_reset_n;
   logic pclk_core_reset_n;
+  logic pclk_core_clear_n;
   logic bm_phase;
   logic stg_phase;
   logic dfl_phase;

@@ -39,6 +39,7 @@ module reload_done_mutant_copy
   input  logic         clk_q_reset_n,
   input  logic         pclk_reset_n,
   input  logic         pclk_core_reset_n,
+  input  logic         pclk_core_clear_n,
   input  logic         scan_en,
   input  logic [11:0]  apb_paddr,
   input  logic         apb_psel,
@@ -76,6 +77,7 @@ module reload_done_mutant_copy
     .pclk               (pclk),
     .reset_n            (pclk_reset_n),
     .core_reset_n       (pclk_core_reset_n),
+    .core_clear_n       (pclk_core_clear_n),
     .test_enable        (scan_en),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
@@ -194,6 +196,7 @@ module reload_done_mutant_env
   logic clk_q_reset_n;
   logic pclk_reset_n;
   logic pclk_core_reset_n;
+  logic pclk_core_clear_n;
 
   logic [31:0] design_prdata;
   logic        design_pready;
@@ -244,6 +247,13 @@ module reload_done_mutant_env
     .reset_out_n(pclk_core_reset_n)
   );
 
+  bsf_clear_sync u_clear_pc (
+    .clk        (pclk),
+    .reset_in_n (pclk_core_reset_n),
+    .scan_mode  (scan_mode),
+    .reset_out_n(pclk_core_clear_n)
+  );
+
   reload_done_mutant_copy #(
     .MUTANT(1'b0)
   ) u_design (
@@ -254,6 +264,7 @@ module reload_done_mutant_env
     .clk_q_reset_n      (clk_q_reset_n),
     .pclk_reset_n       (pclk_reset_n),
     .pclk_core_reset_n  (pclk_core_reset_n),
+    .pclk_core_clear_n  (pclk_core_clear_n),
     .scan_en            (scan_en),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
@@ -288,6 +299,7 @@ module reload_done_mutant_env
     .clk_q_reset_n      (clk_q_reset_n),
     .pclk_reset_n       (pclk_reset_n),
     .pclk_core_reset_n  (pclk_core_reset_n),
+    .pclk_core_clear_n  (pclk_core_clear_n),
     .scan_en            (scan_en),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),

@@ -28,7 +28,7 @@ bind bsf_apb_regs gate_edges #(.BANK("u_regs snapshot_h"), .GATES(1)) u_gates_sn
   .test_enable(test_enable), .allowed(commit_start), .clk_gated(g_snapshot_h_gate[0].clk_gated)
 );
 bind bsf_apb_regs gate_edges #(.BANK("u_regs bases"), .GATES(4)) u_gates_bases (
-  .test_enable(test_enable), .allowed(!core_reset_n || epoch_synced != epoch_seen),
+  .test_enable(test_enable), .allowed(!core_clear_n || epoch_synced != epoch_seen),
   .clk_gated({g_underrun_base_gate[1].clk_gated, g_underrun_base_gate[0].clk_gated,
               g_frame_base_gate[1].clk_gated, g_frame_base_gate[0].clk_gated})
 );
