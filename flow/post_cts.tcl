@@ -131,7 +131,12 @@ while {[llength $left_nets]} {
   utl::info FLW 9411 "post_cts: [$inst getName] fed only capture gates, removed"
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
-  lappend left_nets $input_net
+  # Gates of one group can share a net: it is listed once for each, so its
+  # other entries go with it
+  set left_nets [lsearch -all -inline -not -exact $left_nets $net]
+  if {[lsearch -exact $left_nets $input_net] < 0} {
+    lappend left_nets $input_net
+  }
 }
 ::estimate_clock_parasitics
 
