@@ -42,9 +42,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=timebase", "+test=step", "+test=start", "+test=window",
-                 "+test=fraction", "+test=enable", "+test=flow", "+test=core_reset", "+test=apb_reset",
-                 "+test=registers", "+test=clocks"]
+    "plusargs": ["+test=workload", "+test=timebase_step", "+test=start_fraction", "+test=window",
+                 "+test=enable", "+test=flow", "+test=core_reset", "+test=apb_reset", "+test=registers",
+                 "+test=clocks", "+test=frames_restart", "+test=back_margin_raise"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bsf_model.py",
