@@ -374,8 +374,9 @@ Release 3.1 is release 3.0 with one cell added by a functional ECO
   ``COMMIT`` write starts a commit (*Judith-BSF interface*, APB port in
   reset).
 * ``presetn`` must not fall in the 4.1 ns (slow corner; 1.8 ns at the fast
-  corner) before the ``pclk`` edge that ends a ``COMMIT`` write's first
-  access cycle, or that commit may still start, with some registers at their
+  corner) before the ``pclk`` edge at which a ``COMMIT`` write takes effect
+  (the end of its first access cycle, or of its wait), or that commit may
+  still start, with some registers at their
   reset values. A reset controller that drives ``presetn`` from a register
   on ``pclk`` meets this, since its fall then follows a ``pclk`` edge by its
   clock-to-output delay and comes nearly a period ahead of the next edge.
@@ -436,8 +437,9 @@ implemented again from the RTL. For the chip:
   176 MHz grade's timing (setup +0.852 ns, hold +0.048 ns at 5.682 ns,
   run r29), so a chip that keeps 176 MHz can take release 4.0.
 * ``presetn`` must not fall in the 4.8 ns (slow corner; 1.9 ns at the fast
-  corner) before the ``pclk`` edge that ends a ``COMMIT`` write's first
-  access cycle (release 3.1: 4.1 and 1.8 ns), and ``apb_pready`` clears
+  corner) before the ``pclk`` edge at which a ``COMMIT`` write takes effect
+  (the end of its first access cycle, or of its wait; release 3.1: 4.1 and
+  1.8 ns), and ``apb_pready`` clears
   within 2.6 ns of its fall (*Judith-BSF interface*, APB port in reset).
 * Every view is written again from release 4.0's database; the timing
   views, netlist and SPEF are not release 3.1's. Power on the sign-off
@@ -460,7 +462,8 @@ Commit
 A write of 1 to ``COMMIT`` copies every configuration register into a
 snapshot, and the core loads the whole snapshot over one handshake, which is
 synchronized into ``clk_q``. ``COMMIT`` reads 1 from that write until the
-handshake has returned to rest, a few ``clk_q`` cycles in all, and a further
+handshake has returned to rest, about 11 ``pclk`` cycles after the write and
+at most 16 (*Judith-BSF interface*, Commit and snapshot), and a further
 ``COMMIT`` write waits with ``apb_pready`` low until then. Writes to other
 registers are served meanwhile and go into the next commit.
 
@@ -469,8 +472,8 @@ at the same overhead slot, so the offsets, delays, gains and enable of one
 commit take effect in one frame. A commit whose write ends at least 128
 ``clk_h`` cycles before an overhead slot takes effect at that slot. One that
 ends later takes effect at that slot or the next, in both domains together.
-While the block is stopped, a commit takes effect as soon as it is loaded. Two commits within one frame leave only the later one
-in effect.
+While the block is stopped, a commit takes effect as soon as it is loaded.
+Two commits within one frame leave only the later one in effect.
 
 Counters
 --------
@@ -479,8 +482,10 @@ Counters
 read returns a value that the count held, a few ``pclk`` cycles old. Software
 may therefore read them at any time, and needs no retry. For two or three
 ``pclk`` cycles after a stripe starts, a read still returns the count of the
-previous stripe, and then 0. ``STATUS`` and the counters read 0 while
-``rst_n`` is low.
+previous stripe, and then 0. At a core reset ``STATUS`` and the counters
+keep their values until the third ``pclk`` edge after ``rst_n`` falls (the
+fourth when their synchronizer resolves the fall late), and read 0 from then
+while ``rst_n`` is low.
 
 
 Scan

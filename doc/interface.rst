@@ -305,8 +305,8 @@ cycle ends at an edge closer than that to the fall of ``presetn`` may still
 start a commit, and the snapshot may then hold reset values for some
 registers, since the register file's reset reaches the snapshot's inputs
 sooner. The master or the system's reset control must not let ``presetn``
-fall in that window before the edge that ends a ``COMMIT`` write's first
-access cycle. The figures are those of release 4.0 (run r29,
+fall in that window before the edge at which a ``COMMIT`` write takes effect
+(the end of its first access cycle, or of its wait). The figures are those of release 4.0 (run r29,
 ``make presetn-window``: 4.767 and 1.898 ns, ``apb_pready`` 2.594 ns),
 rounded up; release 4.1 lies within them (run r32: 4.706 and 1.890 ns,
 ``apb_pready`` 2.589 ns). Release 3.1's were 4.1 and 1.8 ns, and 2.3 ns for
@@ -317,7 +317,9 @@ The port keeps no state of a transfer that ``presetn`` cuts before its
 fell has already taken effect at that edge: its register write is then undone
 by the reset, and its ``COMMIT`` write goes on to the core, since the commit
 handshake belongs to the core reset, though the master never sees its
-``apb_pready``.
+``apb_pready``. A ``COMMIT`` write that waits for a busy commit takes effect
+at the edge that ends its wait instead, and one that ``presetn`` cuts before
+that edge makes no commit.
 
 An access phase that is on the bus when the port leaves reset is served from
 the first edge after the release as a new transfer, with its first access
@@ -357,7 +359,8 @@ high exactly when all of the following hold.
 The oldest row in the skid buffer is written into the stripe buffer at the
 next edge unless the writer limit holds it (see *Judith-BSF specification*,
 section Writer limit). Once ``STRIPE_ROWS`` rows have been taken, ``bm_ready``
-stays low until the next enable. When a disable takes effect, ``bm_ready``
+stays low until the next enable, or until a commit raises ``STRIPE_ROWS``
+above the rows taken or sets it to 0. When a disable takes effect, ``bm_ready``
 falls and rows left in the skid buffer are dropped.
 
 
@@ -529,7 +532,7 @@ begins at edge ``a``.
        the second after ``2a + 13``
    * - Stage to link
      - A sample launched at ``clk_q`` edge 0 first changes the link word after
-       ``clk_f`` edge 26, or 28 when the first slot to use it is an overhead
+       ``clk_f`` edge 26, or 27 when the first slot to use it is an overhead
        slot
    * - Bitmap row to SRAM
      - A row taken at ``clk_h`` edge ``k`` can be written at edge ``k + 1``
@@ -708,7 +711,9 @@ returns a value that the count held. The core's counts run free and cross to
 ``rst_n``. A stripe start takes them as a base, which ``pclk`` takes over when
 the start has passed its synchronizer, and a read returns the count less the
 base. For two or three ``pclk`` cycles after the start a read still returns
-the count of the previous stripe, then 0. If a status bit rises in the same
+the count of the previous stripe, then 0. Each slot counts in its own stripe:
+the previous stripe's last trailer, when it is sent after the start, counts
+in neither. If a status bit rises in the same
 cycle as a write of 1 clears it in ``IRQ_STATUS``, the bit stays set.
 
 A delay field is stored clamped to ``SKEW_DEPTH - 1`` and reads back clamped.
@@ -741,18 +746,25 @@ The register file is not the running configuration. A write of 1 to
 ``COMMIT`` copies every configuration register (``CTRL`` and 0x040 to 0x07C)
 into a snapshot, and the core loads the whole snapshot over one handshake on
 ``clk_q``. ``COMMIT`` reads 1 from that write until the core has acknowledged
-and the handshake has returned to rest, a few ``clk_q`` cycles in all.
+and the handshake has returned to rest: the acknowledge rises at the third
+``clk_q`` edge after the write, the request falls at the third ``pclk`` edge
+after that, the acknowledge falls at the third ``clk_q`` edge after that, and
+``COMMIT`` reads 0 from the third ``pclk`` edge after that. Each of the four
+synchronizers adds one edge when it resolves a change one edge late. With
+``clk_q`` and ``pclk`` near 20 ns the handshake returns to rest about 11
+``pclk`` cycles after the write, and at most 16.
 
 While the sequencer is idle, which covers the time before an enable, the
 prefill and the wait for the stripe start, a loaded configuration becomes the
 running one at the next edge of its domain's clock. While streaming, the
 ``clk_h`` configuration changes at the edge that begins the last row slot of a
 frame. Offsets, margins and the enable apply from the following overhead slot,
-and delays from the first link row of the new frame. The ``clk_q``
+and ``STRIPE_ROWS`` governs ``bm_ready`` from the edge after the one that
+begins that slot. Delays apply from the first link row of the new frame. The ``clk_q``
 configuration changes at the first ``clk_q`` edge after the edge that begins
 the overhead slot, and values registered at that edge still use the old one.
 Both parts of one commit always change at the same overhead slot, whatever the
-phase of the commit. A commit loaded after the ``clk_h`` change of a boundary
+phase of the commit, the first overhead slot of a stripe included. A commit loaded after the ``clk_h`` change of a boundary
 waits for the next boundary in both domains.
 
 A commit whose write ends at least 128 ``clk_h`` cycles before an overhead
@@ -764,7 +776,8 @@ the estimator. A disable that takes effect while streaming turns the next
 overhead slot into the end slot described under `Frames`_. The estimator
 returns to idle at the first ``clk_q`` edge after that slot begins, and
 ``bm_ready`` is 0 from the next ``clk_h`` edge. A disable before the first
-overhead slot stops the prefill at once and sends nothing on the link.
+overhead slot, or at the edge that begins it, stops the prefill at once and
+sends nothing on the link.
 
 
 Order rules
@@ -793,11 +806,8 @@ Order rules
        finished, then makes its own copy and completes. Writes to other
        registers are served meanwhile.
    * - A commit close to a frame boundary
-     - The two domains load independently. Within a few cycles of a boundary
-       the ``clk_h`` part may apply at that boundary and the ``clk_q`` part
-       one frame later, or both one frame later. Which of these happens is
-       free. Software that needs both parts in one frame commits them while
-       stopped, or early enough in the frame as stated above.
+     - Both parts apply at that boundary or both at the next; which of the
+       two is free.
    * - An offset change
      - Applies from the first row slot of the next frame. Lowering an offset
        is always safe, because the writer limit assumes offset 0. Raising one
@@ -812,9 +822,13 @@ Order rules
        the window issues no read.
    * - A status read during a core reset
      - Served with the usual wait state, never waiting on the core.
-       ``STATUS``, ``UNDERRUNS`` and ``FRAMES`` read 0 while ``rst_n`` is low,
-       because their ``pclk``-side copies are cleared by the core reset.
-       ``IRQ_STATUS`` keeps its bits.
+       ``STATUS``, ``UNDERRUNS`` and ``FRAMES`` read their values from before
+       the reset, then 0 from the third ``pclk`` edge after ``rst_n`` falls
+       (the fourth when the synchronizer resolves the fall one edge late)
+       while ``rst_n`` is low: their ``pclk``-side copies are cleared by the
+       core reset as taken into ``pclk``, all between two edges. A read
+       returns either value, never a mix. ``IRQ_STATUS`` keeps its bits, and
+       the clear raises none.
    * - A ``COMMIT`` write during a core reset
      - ``COMMIT`` reads busy from ``rst_n`` low until the reload after the
        reset has finished. A ``COMMIT`` write in that time waits with
@@ -830,4 +844,5 @@ Order rules
        they are written again. A commit in flight completes.
    * - An APB reset while status bits are set
      - ``IRQ_STATUS`` is cleared and is set again only when a ``STATUS`` bit
-       rises anew.
+       rises anew. A ``STATUS`` bit that rises while the APB port is in reset
+       sets no ``IRQ_STATUS`` bit.

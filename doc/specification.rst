@@ -145,8 +145,16 @@ enable). A row is written when it leaves the skid buffer for the SRAMs. Row
 
     W - 1024 + B <= r < W
 
-where ``B`` is the back margin. A slot of group ``g`` is checked for its pair
-of rows.
+where ``B`` is the back margin that the window uses. It equals
+``BACK_MARGIN``, except after a commit that raises ``BACK_MARGIN`` while
+streaming. The writer limit takes the new value at once, but the rows between
+the old and the new bottom of the window are still intact. The window's ``B``
+therefore keeps the old value and rises by one in each cycle in which
+``W - j`` falls (a row slot with no row written), until it reaches
+``BACK_MARGIN``. While the writer falls back, the bottom of the window stays
+where it was relative to the read row, and no intact row turns stale. A
+commit that lowers ``BACK_MARGIN`` lowers the window's ``B`` at once. A slot
+of group ``g`` is checked for its pair of rows.
 
 * If ``r_g + 1 >= W``, the rows have not arrived. The group sends zero doses in
   this slot, and the slot counts one underrun (once per slot, whichever groups
@@ -177,7 +185,7 @@ Writer limit
 The writer must never overwrite a row that a slot can still need. Let ``k`` be
 the link row of the slot in its address cycle and ``e_int`` the integer stage
 error held then. In an overhead slot ``k`` is the next row's index, and before
-the first row slot both are taken as 0. The oldest row in the skid buffer is
+the first overhead slot both are taken as 0. The oldest row in the skid buffer is
 written only while::
 
     W + 1 <= k + e_int + 1024 - 2 B
@@ -207,13 +215,18 @@ are shared as follows.
   overwrite point. ``B`` must be at least 1 (see `Readable window`_). Over the
   reference trajectories of the model the read row steps back by at most one
   row, so the reset value of 16 leaves room for disturbances beyond them.
+  A raise of ``BACK_MARGIN`` while streaming takes its rows from the rest of
+  the slack: a writer at its limit stops until ``k + e_int`` has advanced by
+  twice the increase, and the window's margin rises as ``W - j`` falls (see
+  `Readable window`_), so every row that a slot reads is still sent.
 * The start margin is the number of rows, beyond those of the first slot, that
   the buffer must hold when streaming starts. A source at exactly 256 rows per
   257 cycles never builds any margin after the start, so the start margin is
   all that covers a stage running ahead of its nominal line after the start,
   and any stall of the source. Over the reference trajectories the integer
   error rises by at most 24 rows after the start. The reset value of 32 covers
-  that and leaves 8 rows, about 90 ns, for stalls of the source.
+  that and leaves 8 rows, about 80 ns at 200 MHz (91 ns at 176 MHz), for
+  stalls of the source.
 * The rest is headroom. A source faster than the row rate fills it, up to the
   writer limit, and it then covers a stage running ahead by that many rows.
 
@@ -230,7 +243,8 @@ End of stripe
 
 ``STRIPE_ROWS`` gives the number of rows in the stripe (0 means no limit). Once
 that many rows have been accepted, ``bm_ready`` stays low until the next
-enable, so the first rows of the following stripe stay in the decompressor. A
+enable, or until a commit raises ``STRIPE_ROWS`` above the rows taken or sets
+it to 0, so the first rows of the following stripe stay in the decompressor. A
 slot that needs a row beyond the end underruns and sends zero doses.
 
 
@@ -253,6 +267,8 @@ one update per ``clk_q`` cycle::
 point. ``innov`` is the difference taken modulo the position's range, read as
 a signed value and saturated to its width, and ``vel`` saturates too.
 ``floor`` is an arithmetic right shift, so it rounds toward minus infinity.
+``innov`` and ``e`` keep fewer fraction bits than ``pos``, and drop the rest
+by an arithmetic right shift (floor), like the gain products.
 ``Kp`` and ``Ki`` are the ``GAIN_P`` and ``GAIN_I`` registers. Without a valid
 sample the loop coasts (``pos = pred`` and ``vel`` is kept). The formats of
 every word are listed under `Word widths`_.
@@ -272,7 +288,11 @@ from the start cycle::
     A_m+1   = A_m + 512 * ROW_PITCH
 
 Between anchors the nominal departs from the exact line by at most 128 LSBs
-of ``STEP`` (0.002 counts), and the departure never accumulates.
+of ``STEP`` (0.002 counts), and the departure never accumulates. A ``STEP``
+committed while streaming changes the advance from the ``clk_q`` change on,
+with no step in the nominal, and a ``ROW_PITCH`` changes the next re-anchor,
+which adds 512 of the running ``ROW_PITCH`` to the last anchor.
+``STRIPE_START`` is read only until the start cycle.
 ``STRIPE_START`` is in whole counts, and ``STEP`` and ``ROW_PITCH`` share the
 position's fraction.
 
@@ -286,8 +306,8 @@ The result ``e_rows`` gives the integer row and the 6-bit fraction::
     e_int = floor(e_rows), saturated to -256 .. 255
     f     = the 6 bits of e_rows below the binary point, rounded down
 
-When ``e_int`` saturates, ``f`` is set to 0 at -256 and to 63 at 255, and the
-sticky ``ERR_SAT`` bit is set. The error register also carries the stamp,
+When ``e_int`` saturates, ``f`` is set to 0 at -256 and to 63 at 255, and a
+row slot that uses such a value sets the sticky ``ERR_SAT`` bit. The error register also carries the stamp,
 which is the integer part of ``pos``.
 
 The interpolator already moves the data by ``e_int + f/64`` rows, so the
@@ -329,8 +349,9 @@ States and stripe start
        ``dfl_valid`` is 0 and ``dfl_track`` is 0.
    * - ``ACQUIRE``
      - Entered when a stripe opens, that is when an enable takes effect. The
-       first valid sample sets ``pos`` to the sample and ``vel`` to
-       ``STEP``.
+       first valid sample registered at or after the first ``clk_q`` edge
+       after the stripe opens (one ``clk_h`` edge after the enable is taken)
+       sets ``pos`` to the sample and ``vel`` to ``STEP``.
    * - ``TRACK``
      - The loop runs and the nominal is held at ``STRIPE_START``. The buffer
        prefills meanwhile.
@@ -368,9 +389,10 @@ rows 256 to 511, and so on. Each row slot uses the ``C`` value that is current
 in its address cycle, so two consecutive slots share one error value.
 
 A disable takes effect at the next overhead slot, which sends the last
-trailer and an end header and closes the stripe. The sequencer then goes
-idle, the estimator returns to ``IDLE``, and rows still in the skid buffer are
-dropped.
+trailer and an end header and closes the stripe. The sequencer is idle from
+the edge that ends the end slot's address cycle, so a commit loaded by then
+takes effect at the next edge. The estimator returns to ``IDLE``, and rows
+still in the skid buffer are dropped.
 
 
 Interpolator and skew FIFOs
