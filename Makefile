@@ -21,7 +21,7 @@ ORFS = $(ORFS_VARIANT)=base
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
 .PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
-	crossing-injection crossing-injection-negative core-reset-skew synth floorplan place cts route final routed-timing eco signoff views own-checks \
+	crossing-injection crossing-injection-negative core-reset-skew synth floorplan place cts route final routed-timing eco eco-edges signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count hold-classes power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
 	start pin-positions icarus-case reset-ports reset-ports-negative presetn-netlist presetn-window presetn-window-negative lef-compare \
 	lef-compare-negative
@@ -227,8 +227,16 @@ eco: routed-timing
 	$(call ECO_TIMING,eco_setup_edit)
 	$(call ECO_HOLD,setup,$(ECO)/eco_setup_edit.odb,$(ECO)/eco_setup.odb,build/signoff/eco_setup_edit)
 	$(call ECO_TIMING,eco_setup)
-	ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=$(ECO)/eco_setup.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb \
+	ECO_MODE=shift ECO_CORNER=fast ECO_INPUT=$(ECO)/eco_setup.odb ECO_OUTPUT=$(ECO)/eco_last.odb \
 		$(call ECO_RUN,build/signoff/eco_setup)
+	$(MAKE) eco-edges
+
+# The ECO's last stage: register and spare flop clock pins with a slow edge
+# get a clock buffer beside them on the rounds' database (eco_last.odb), which
+# then takes the flow's final report and GDS
+eco-edges:
+	$(call ECO_TIMING,eco_last)
+	ECO_MODE=edges ECO_INPUT=$(ECO)/eco_last.odb ECO_OUTPUT=$(ECO)/6_1_fill.odb $(call ECO_RUN,build/signoff/eco_last)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO)/
 	$(ORFS_VARIANT)=eco do-6_report do-gds
 

@@ -16,7 +16,7 @@ source $flow_dir/corner_session.tcl
 # round are those crossings and the packer capture, with wide setup margins.
 set mode $::env(ECO_MODE)
 set corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : ""}]
-if {$mode ni {func shift setup}} {
+if {$mode ni {func shift setup edges}} {
   error "eco: unknown mode '$mode'"
 }
 if {$corner ni {"" slow fast}} {
@@ -24,6 +24,9 @@ if {$corner ni {"" slow fast}} {
 }
 if {$corner eq "" && $mode eq "shift"} {
   error "eco: the shift round only repairs hold, one corner a session"
+}
+if {$corner ne "" && $mode eq "edges"} {
+  error "eco: the clock edge session reads both corners"
 }
 # Hold repair and the last round see scan_en held low, as sign-off does, so
 # that no shift path gets delay under the functional clocks
@@ -252,7 +255,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
 # A leaf buffer that was placed at its driver can sit hundreds of microns
 # from the registers it clocks, and their clock pins then see a slow edge.
 # It moves to the middle of its loads.
-foreach inst [expr {$edits ? [$block getInsts] : {}}] {
+foreach inst [expr {$edits && $mode ne "edges" ? [$block getInsts] : {}}] {
   if {![string match *clk_*_leaf_pad* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
     continue
   }
@@ -293,9 +296,20 @@ foreach inst [expr {$edits ? [$block getInsts] : {}}] {
 # 0.175 ns (138 ps at typical) get their buffer. Each buffer moves its
 # register's clock after the tree stage's hold repair: at 0.13 ns, r31's ECO
 # buffered 73 pins where 8 broke the limit.
-if {$edits && $mode eq "func"} {
+# The spare flops have no timing path, and the tree builder takes them for no
+# sink (CTS-0179): each stays on the clock net it was hung on before the
+# tree, which the tree can make an upper level. The ECO's last session
+# (edges) takes this pass alone on the database of the rounds, with the spare
+# flops' clock pins as well (r34: spare_1_5_sdfrbpq/CLK at 156.79 ps at
+# typical on an upper level of clk_h, which the first round had not taken).
+if {$edits && $mode in {func edges}} {
+  set clock_pins [dict create]
+  set spare_clock_pins [expr {$mode eq "edges" ? [get_pins -quiet spare_*/CLK] : {}}]
+  foreach pin [concat [all_registers -clock_pins] $spare_clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
   set slow_clock_pins {}
-  foreach pin [all_registers -clock_pins] {
+  dict for {name pin} $clock_pins {
     if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.175} {
       lappend slow_clock_pins $pin
     }
