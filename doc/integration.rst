@@ -8,7 +8,8 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Figures for release 4.1 come from its release run r32 where they say so
+Figures for release 4.2 come from its run r34 where they say so (section
+Release 4.2 at the boundary), for release 4.1 from its release run r32
 (section Release 4.1 at the boundary), for release 4.0 from its release run
 r29 (section Release 4.0 at the boundary), and for release 3.1 from its release
 run r25 (section Release 3.1 at the boundary); the rest come from release 2.0's run r19 (the flow of commit 87c917a,
@@ -389,6 +390,36 @@ Release 3.1 is release 3.0 with one cell added by a functional ECO
   ``pclk`` period. In the
   shift views ``presetn``'s setup to ``scan_clk`` grows by up to 1.07 ns.
   Every other table moves by 5 ps at most (``runs/r25_liberty_compare.txt``).
+
+
+Release 4.2 at the boundary
+===========================
+
+Release 4.2 mends three rules of *Judith-BSF interface* and *Judith-BSF
+specification* in the RTL and is implemented again from it (run r34). For
+the chip:
+
+* The ports, pins, their order and the outline are release 4.1's: sign-off's
+  frozen check finds no change against release 3.0's database, and
+  ``make lef-compare`` compares the LEF of ``make views`` with release 3.1's
+  (``runs/r34_release_4_2.rst`` gives the result).
+* Software sees three changes. ``FRAMES`` and ``UNDERRUNS`` count each slot
+  in its own stripe, so a stripe enabled again just after an end slot no
+  longer counts the previous stripe's last trailer. A commit that raises
+  ``BACK_MARGIN`` while streaming no longer turns intact rows into zero
+  doses. At a core reset, ``STATUS``, ``UNDERRUNS`` and ``FRAMES`` keep their
+  values until the third ``pclk`` edge after ``rst_n`` falls and read 0
+  from then, and the reset sets no ``IRQ_STATUS`` bit (*Judith-BSF
+  interface*, Order rules).
+* The ``presetn`` window holds: 4.212 ns at the slow corner and 1.738 ns at
+  the fast corner against the stated 4.8 and 1.9 ns, ``apb_pready``
+  2.242 ns against 2.6.
+* Every view is written again from release 4.2's database. Hold slack
+  inside the block is +0.007 ns in shift and +0.021 ns functional at the
+  fast corner; ``clk_f``'s insertion is 2.835 ns at the slow corner
+  (release 4.1: 2.820 ns), ``clk_h`` 3.280 ns and ``clk_q`` 3.322 ns, so a
+  top balanced to release 4.1's views is balanced again. Power on the
+  sign-off workload is 70.45 mW at the typical corner.
 
 
 Release 4.1 at the boundary

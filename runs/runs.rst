@@ -469,3 +469,23 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - clean
      - 702,824
      - r32 release 4.1
+   * - r33 release run of the functional repairs
+     - bc75dab
+     - stopped in the tree stage: post_cts named a removed net (mended in 51ec794)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not checked
+     - not recorded
+     - r34 release 4.2
+   * - r34 release run of release 4.2
+     - 51ec794, ECO's last stage of 04bb301, sign-off of d9b7cde
+     - make signoff of 51ec794: every check but clocks (a spare flop's clock pin at 156.79 ps); after make eco-edges and the renewed record, the release step as runs/r34_release_4_2.rst gives it; every own check but crossing-report (clk_f insertion 2.835 ns on its window's edge); 370 hold cells
+     - +0.163
+     - 0
+     - +0.007
+     - 0
+     - clean
+     - 709,770
+     - r34 release 4.2

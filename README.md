@@ -6,44 +6,61 @@ held in a stripe buffer of eight two-port 512x32 SRAMs. Every eight-column group
 offset, a 32-lane interpolator blends adjacent rows by the stage error that a second-order tracking loop
 estimates from the interferometer, per-column skew FIFOs add the fine delay, and a link packer sends 256-row
 frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The block runs on `clk_f` (200 MHz in
-release 4.1, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
+release 4.2, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r32_floorplan.png)
+![Placed cells by unit](runs/images/r34_floorplan.png)
 
-The picture is the final database of release 4.1 (run r32), drawn by `scripts/floorplan_image.py`
+The picture is the final database of release 4.2 (run r34), drawn by `scripts/floorplan_image.py`
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
-registers on the east, and the estimator and clock root in the south band. Release 4.0's final database
+registers on the east, and the estimator and clock root in the south band. Release 4.1's final database
+(run r32) is `runs/images/r32_floorplan.png`. Release 4.0's final database
 (run r29) is `runs/images/r29_floorplan.png`, with the same placement. Release 3.1's final database
 (run r25) is `runs/images/r25_floorplan.png`, and its routed layout `runs/images/r25_routed.png`
 (`scripts/layout_image.py` with signal routing).
 
 ## Targets and results
 
-The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.1's release
-run r32 (`runs/r32_release_4_1.rst`: commit da4e519, `make signoff THREADS=8` from a clean checkout into an
-empty build folder, with the lock beside it). Release 4.0's figures (runs r29 and r30) and release 3.1's
-(run r25, at 176 MHz) are beside them in that record.
+The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.2's run r34
+(`runs/r34_release_4_2.rst`: the flow of commit 51ec794 from a clean checkout into an empty build folder,
+with the lock beside it, and the ECO's last stage of 04bb301 on its database; sign-off of commit d9b7cde).
+Release 4.1's figures (run r32) are beside them in that record.
 
-| Target | Specification (200 MHz grade) | Release 4.1 (r32) | Where |
+| Target | Specification (200 MHz grade) | Release 4.2 (r34) | Where |
 |---|---|---|---|
 | Period | `clk_f` 5.000 ns | constraints at 5.000 ns; design.json's target 5.000, the bench at 4.950 | `flow/judith_bsf.sdc` |
-| Setup, both modes | 0 ns at every corner | +0.119 ns (functional, slow, `u_packer/capture_phase` to `crc_term[22]`) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.008 ns (shift, fast; functional +0.021 ns) | sign-off `slack` |
-| Hold buffers | at most 644 | 394 (tree stage 236, ECO 158; release 4.0: 809, release 3.1: 1,286) | `make hold-count` |
-| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.820, `clk_h` 3.174, `clk_q` 3.269 ns; skew 0.508 / 0.564 / 0.294 ns (slow), 0.282 / 0.322 / 0.172 ns (fast); the ECO trims only `clk_f`'s leaves (-0.111 ns) | own check `crossing-report` |
-| Worst crossing pair | within 0.6 ns | -0.399 ns slow (`clk_h` to the packer's capture branch), +0.169 / -0.162 ns fast | own check `crossing-report` |
+| Setup, both modes | 0 ns at every corner | +0.163 ns (functional, slow, `u_buffer/lead_floor[0]` to `read_window[35]`) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.007 ns (shift, fast; functional +0.021 ns) | sign-off `slack` |
+| Hold buffers | at most 644 | 370 (tree stage 255, ECO 115; release 4.1: 394) | `make hold-count` |
+| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.835 ns, on the window's edge, which `crossing-report` fails (see What is open); `clk_h` 3.280, `clk_q` 3.322 ns; skew 0.541 / 0.486 / 0.190 ns (slow), 0.291 / 0.288 / 0.160 ns (fast); the ECO trimmed `clk_f`'s leaves by -0.067 ns | own check `crossing-report` |
+| Worst crossing pair | within 0.6 ns | 1,725 pairs, none over the limit at either corner | own check `crossing-report` |
 | Ports, pins, order, outline | release 3.1's | 0 changes | sign-off `frozen` |
-| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2 (0.96% of cell area), 248.5 um | `scripts/spare_report.tcl` |
-| Power | at most 77.3 mW | 69.59 mW (workload, typical); idle 36.30 mW enabled, 6.17 mW in reset | sign-off `power`, `make power-idle` |
-| IR drop | at most 3% | 0.174% (2.09 mV) | sign-off `ir` |
-| Clock slew | 150 ps at typical | 135.3 ps (`u_buffer/read_row[27]`) | sign-off `clocks` |
+| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2 (0.95% of cell area), 249.6 um | `scripts/spare_report.tcl` |
+| Power | at most 77.3 mW | 70.45 mW (workload, typical); idle 37.19 mW enabled, 6.12 mW in reset | sign-off `power`, `make power-idle` |
+| IR drop | at most 3% | 0.243% (2.91 mV) | sign-off `ir` |
+| Clock slew | 150 ps at typical | 127.95 ps (`u_buffer/read_row[24]`) | sign-off `clocks` |
 | Throughput, latency | 257 `clk_h` cycles a frame; 5 `clk_q` cycles | 257; by construction | sign-off `bench` |
 | Antennas, electrical, crossings, equivalence, structure, DRC, LVS | clean | passed | sign-off |
-| 176 MHz grade | (release 3.1's grade) | the same database at 5.682 ns: setup +0.801 ns, hold +0.008 ns; only the design's 5.000 ns target fails | `signoff run --only timing -D clk_f_period=5.682` |
+
+After r34, `make views` wrote and read back every view and `make lef-compare` found the LEF equal to
+release 3.1's in outline and all 357 pins. The 176 MHz timing was not run on release 4.2's database
+(release 4.1's figures are in `runs/r32_release_4_1.rst`).
 
 ## Releases
+
+**Release 4.2** (the 200 MHz grade, functional repairs) mends three faults of release 4.1's RTL (see
+Status) and is implemented again from the RTL. Run r34: `make signoff THREADS=8` of commit 51ec794 from a
+clean checkout into an empty build folder, with the lock beside it and an empty `HOME`, ran the whole
+implementation; its sign-off then failed only `clocks` (a spare flop's clock pin at 156.79 ps against
+150). Commit 04bb301 adds the ECO's last stage that buffers it (`make eco-edges`, run on r34's database
+from the same rounds' output), and commit d9b7cde renews the record (`--record`), since the mended design
+moves the setup slack and the excepted endpoints. On that database the sign-off of d9b7cde with
+`--release` is the release step (`runs/r34_release_4_2.rst` gives its verdict), and every own check but
+one passed: `crossing-report` fails `clk_f`'s insertion by its last picosecond (What is open). The
+commits after 51ec794 change no RTL and, but for `eco-edges`, no flow step; a clean `make signoff` of
+d9b7cde runs the stage itself. To build it: `git checkout d9b7cde`, then `make signoff THREADS=8` and
+`make views` from an empty build folder, with the lock beside the checkout.
 
 **Release 4.1** (the 200 MHz grade, hold cells) is commit da4e519 (run r32): release 4.0's RTL, placement and
 routed trees, with an ECO that repairs hold to 0.02 ns in every round and ends with a shift session at the
@@ -59,8 +76,8 @@ unchanged) and `record` included, and every own check passed, `presetn-window` a
 (`signoff run signoff/judith_bsf.toml --release`) printed `SIGNOFF PASS judith_bsf: 31 passed; not
 applicable: rebuilt, levels, faults`, and `make power-idle` gave 36.30 mW enabled and 6.17 mW in reset. The
 same database timed at the 176 MHz grade passes setup (+0.801 ns) and hold; only `sdc`'s check of the
-design's 5.000 ns target fails, so release 4.1 also meets the 176 MHz grade's timing. **Release 4.1 is signed off** and replaces release
-4.0; it meets every target of the 200 MHz grade in the table above. To build it: `git checkout da4e519`,
+design's 5.000 ns target fails, so release 4.1 also meets the 176 MHz grade's timing. **Release 4.1 was signed off** and replaced release
+4.0; release 4.2 replaces it, since its RTL breaks three rules of the interface and specification; it meets every target of the 200 MHz grade in the table above. To build it: `git checkout da4e519`,
 then `make signoff THREADS=8` and `make views` from an empty build folder, with the lock beside the
 checkout.
 
@@ -163,6 +180,19 @@ release 1.0 commit 342b0a0 (run r11, whose release step failed `rtl`).
 
 ## Status
 
+**Functional repairs (release 4.2).** Three faults of release 4.1's RTL broke rules of *Judith-BSF
+interface* and *Judith-BSF specification*, and one RTL change (bc75dab) mends them: each slot now carries its
+stripe's epoch to the link packer, which counts trailers and underruns only for slots of the running
+stripe, so `FRAMES` and `UNDERRUNS` no longer take the previous stripe's last slots into a stripe that opens
+while they are on their way; the window's back margin follows a raise of `BACK_MARGIN` only as the writer
+falls back, so no intact row turns stale (*Judith-BSF specification*, Readable window); and the `pclk`
+copies of the core's status and counts are cleared by the core reset taken into `pclk` as data
+(`bsf_clear_sync`), between two `pclk` edges, so a core reset raises no interrupt and no read returns a
+mix of a cleared and an uncleared register. Each fault has a test that fails on release 4.1's RTL and passes
+on the mended one: the bench runs `frames_restart` and `back_margin_raise`, and `make core-reset-skew`,
+which delays one clear by 0.3 ns since a zero-delay simulation cannot order them
+(`runs/r34_repair_tests.txt`). The design was implemented again from the RTL (run r34).
+
 **Hold cells (release 4.1).** Release 4.0 missed the grade's hold buffer target after three attempts at the
 clock trees (809 against 644). Its databases, rebuilt on the new build machine (r31) and read stage by stage
 (`scripts/hold_classes.tcl`, `make hold-classes`: hold endpoints by pair of clock branches), showed the cause
@@ -231,18 +261,32 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- The tree stage's clock estimate: the routed trees leave `clk_h` (3.175 ns) and `clk_q` (3.273 ns) inside
-  their windows, and the ECO no longer trims them; `clk_f` comes out at 2.855 ns against its window's
-  2.835 ns, so the ECO still trims its leaves (-0.111 ns, to 2.820 ns). The target of routed trees within 5%
-  without a clock delay ECO is met for `clk_h` and `clk_q` and missed for `clk_f`. Read again on the tree
-  stage's own database, the estimate lies within 0.045 ns of the routed trees for every clock (`clk_f`
-  2.810 ns); the other 0.076 ns of `clk_f` arise inside the tree stage after its padding passes have timed
-  the branches, where legalization and the hold sessions move cells. The passes were not changed
-  (`runs/r31_hold_cells.rst`, `runs/r27_grade_trials.rst`).
-- Hold margin: release 4.1's ECO repairs hold to 0.02 ns, and sign-off reads +0.008 ns (shift) and +0.021 ns
-  (functional) at the fast corner, against release 4.0's +0.048 and +0.070 ns. The views carry no on-chip
-  variation, so a top that times the block flat or with derates of its own may find less hold margin inside
-  the block than release 4.0 left; the integration notes say so.
+- Release 4.2's release step: the sign-off of d9b7cde with `--release` on r34's database; its verdict is
+  in `runs/r34_release_4_2.rst`.
+- The tree stage's clock estimate: the routed trees leave `clk_h` and `clk_q` inside their windows, and the
+  ECO does not trim them; `clk_f` came out of routing at 2.862 ns against its window's 2.835 ns, the ECO
+  trimmed its leaves by -0.067 ns, and the final database reads 2.835 ns at the slow corner, on the
+  window's edge, so the own check `crossing-report` fails it (release 4.1: 2.820 ns, passed). The target of
+  routed trees within 5% without a clock delay ECO is missed for `clk_f`. Read on release 4.1's tree stage
+  database the estimate lay within 0.045 ns of the routed trees; the rest arises inside the tree stage after
+  its padding passes, where legalization and the hold sessions move cells (`runs/r31_hold_cells.rst`).
+- Hold margin: the ECO repairs hold to 0.02 ns, and sign-off reads +0.007 ns (shift) and +0.021 ns
+  (functional) at the fast corner. The views carry no on-chip variation, so a top that times the block flat
+  or with derates of its own may find less hold margin inside the block; the integration notes say so.
+- The core reset's clear of the `pclk` copies is ordered by the design only once it is taken into `pclk`:
+  the clock-domain sources (the `clk_h` status and Gray counts) clear at the fall of `rst_n`, and a value
+  that their synchronizers catch part-cleared is held off the counts because it reaches the second stage no
+  earlier than the clear. That rests on the path from `rst_n` through the `clk_h` reset tree being longer
+  than the one into `u_clock.u_clear_pc`, which no check of the project times. `make core-reset-skew`
+  forces the core's outputs and delays only the synchronizers' and bases' clear; it does not simulate the
+  reset trees.
+- `frames_restart` judges from the ports whether a restart hit the window in which the old end slot is
+  still on its way (the first rise of `bm_ready` within five `clk_h` cycles of the end slot); four of its 15
+  attempts hit it on release 4.1's RTL. Sign-off's bench takes twelve runs at most, so `timebase` and
+  `step`, and `start` and `fraction`, each run as one run (`timebase_step`, `start_fraction`).
+- The mutant run's survivors are those of release 3.0 (`runs/r22_release_3_0.rst`): the `pclk` scan mux's
+  select stuck at 0, `stripe_start` and `reload_done` never reset (the last proved), and two gate enables
+  stuck open, which `make gate-edges` covers.
 - The estimator's error register (r26's worst class) was not taken: its equivalence with release r11's
   estimator did not finish in bounded time (`runs/r27_grade_trials.rst`); the class is closed by timing
   repair instead.
@@ -250,10 +294,10 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   equals `pclk`'s and `apb_reset`'s commit sweep reached 11 of its 22 request phases; at 4.990 ns the
   crossing injection's `apb_reset` run at seed 2 found no `pclk` edge in one sweep window. The bench and
   power run at 4.950 ns (design.json), where everything passes; power then reads about 1% high.
-- `presetn` is asynchronous: a `COMMIT` write whose first access cycle ends less than the interface's window
-  (4.8 ns slow, 1.9 ns fast; release 4.1 measures 4.706 and 1.890 ns) after `presetn` falls may still start
+- `presetn` is asynchronous: a `COMMIT` write that takes effect less than the interface's window
+  (4.8 ns slow, 1.9 ns fast; release 4.2 measures 4.212 and 1.738 ns) after `presetn` falls may still start
   a commit (review finding EC-1; `make presetn-window`, `runs/r32_release_4_1.rst`). Closing it needs a
-  bench change, and the bench is locked for this release. The 200 MHz releases' window is wider than
+  bench change, and the bench is locked. The 200 MHz releases' window is wider than
   release 3.1's (4.8 against 4.1 ns at the slow corner).
 - Review findings left as they are (*Judith-BSF design review*, Release 4.0 review): the link outputs'
   registers stay on the plain `clk_f` leaves (RV-4), the packer's capture-phase copy lies by the clock
@@ -309,14 +353,14 @@ every port but APB (`reset-ports`), runs the four-state
 simulation and the clock alignment simulation in Icarus, runs the top-level bench built at `SKEW_DEPTH` 8 and
 12 (DR-8) and its crossing runs with random capture delay at every synchronizer (four seeds), proves that
 the `reload_done` mutant changes no output and that the estimator equals r11's at every
-output, and runs `signoff` on the lock, the design description, the bench, coverage and the mutants. CI
+output, runs the register file across a core reset with one clear 0.3 ns late (`core-reset-skew`), and runs `signoff` on the lock, the design description, the bench, coverage and the mutants. CI
 runs `make ci-flow` beside it: synthesis through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | release 4.1 from an empty build folder in one command: the full implementation at 200 MHz (synthesis to the ECO's database) beside `make start`, then the full `signoff run` of `signoff/judith_bsf.toml` and the project's own checks |
-| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`); the frozen check holds release 4.1's ports, pins, pin order and outline to it |
+| `make signoff` | release 4.2 from an empty build folder in one command: the full implementation at 200 MHz (synthesis to the ECO's database) beside `make start`, then the full `signoff run` of `signoff/judith_bsf.toml` and the project's own checks |
+| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`); the frozen check holds release 4.2's ports, pins, pin order and outline to it |
 | `make views` | hand-off views of the signed-off database, each read back: GDS, LEF, netlists, SPEF for each corner, Liberty for each corner and SDC for each mode |
 | `make lef-compare` | the hand-off LEF's outline and pins against release 3.1's abstract (`tests/cases/release_3_1_lef_abstract.txt`, from `scripts/lef_abstract.py`); `lef-compare-negative` moves one pin and must fail |
 | `make own-checks` | the project's own checks on the signed-off database (below) |
@@ -329,6 +373,7 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | `make hold-count` | hold buffers by mode and corner, from the tree stage's sessions and the ECO's databases |
 | `make hold-classes` | hold endpoints under `HOLD_CLASS_SLACK` (0.05 ns) of an ECO database at the fast corner, by pair of clock branches, in each mode |
 | `make place`, `cts`, `route`, `final`, `eco` | one stage of the flow and what it needs |
+| `make eco-edges` | the ECO's last stage alone, on the rounds' database (`eco_last.odb`) |
 
 `signoff` is the project's sign-off. The project's own checks cover what it does not measure:
 
@@ -348,11 +393,12 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | Bench at other depths | `skew-depth` | the top-level bench at `SKEW_DEPTH` 8 and 12 |
 | Crossing injection | `crossing-injection` | `registers`, `core_reset` and `apb_reset` with each synchronizer's first stage taking a changed bit one edge late at random, bit by bit, seeds 1 to 4 (in `make test`); `crossing-injection-negative` runs `core_reset` on RTL whose commit request `presetn` resets, which must fail |
 | Mutant proofs | `mutant-proofs` | `reload_done` never reset changes no output for any order of the clocks and resets, and of the clock gates' latches (pdr and k-induction), and the same check with a reset of its own on the `pclk` side of the handshake fails. Release 2.0's proof for `header_last` is retired with the hold path it was about |
+| Core reset skew | `core-reset-skew` | the whole top with the core's outputs forced, `rst_n` falling before, after and between `pclk` edges, and the clear of the status and count synchronizers and of the count bases 0.3 ns late: `IRQ_STATUS` stays clear, `irq` low, every read of `UNDERRUNS` and `FRAMES` the value before the reset or 0, and 0 from the third edge (in `make test`); on release 4.1's RTL it fails |
 | Estimator equivalence | `estimator-equivalence` | the estimator of r11 and the current one give the same outputs and register contents in every cycle from reset (in `make test`); the same check against a wrong partner bit fails |
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `judith_bsf` |
+| `rtl/` | SystemVerilog, one module per file (`bsf_reset_sync.sv` holds both reset synchronizers), top `judith_bsf` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
 | `tests/` | generated cases, four-state, clock alignment, scan shift and other-depth benches with their shared port wiring and clocks, the crossing injection, the mutant proofs, negative runs of the own checks |
