@@ -401,8 +401,8 @@ the chip:
 
 * The ports, pins, their order and the outline are release 4.1's: sign-off's
   frozen check finds no change against release 3.0's database, and
-  ``make lef-compare`` compares the LEF of ``make views`` with release 3.1's
-  (``runs/r34_release_4_2.rst`` gives the result).
+  ``make lef-compare`` finds the LEF that ``make views`` writes from release
+  4.2's database equal to release 3.1's in outline and all 357 pins.
 * Software sees three changes. ``FRAMES`` and ``UNDERRUNS`` count each slot
   in its own stripe, so a stripe enabled again just after an end slot no
   longer counts the previous stripe's last trailer. A commit that raises

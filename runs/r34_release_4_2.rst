@@ -42,6 +42,18 @@ slack,exceptions --record``).
 Results
 =======
 
+The release step, ``signoff run signoff/judith_bsf.toml --release --out
+build/signoff/release`` of commit d9b7cde on r34's final database, with the
+lock beside the checkout and an empty ``HOME``, took about 1,400 s and
+printed::
+
+    SIGNOFF PASS judith_bsf: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``lock``, ``frozen`` (0 changes of ports, pins, pin order and outline
+against release 3.0's database), ``record`` (the renewed one) and the bench's
+twelve runs, ``frames_restart`` and ``back_margin_raise`` among them, in RTL
+and gate simulation.
+
 Sign-off of 04bb301 on r34's final database (``--release``; every check
 passed but ``record``, as above):
 

@@ -481,7 +481,7 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - r34 release 4.2
    * - r34 release run of release 4.2
      - 51ec794, ECO's last stage of 04bb301, sign-off of d9b7cde
-     - make signoff of 51ec794: every check but clocks (a spare flop's clock pin at 156.79 ps); after make eco-edges and the renewed record, the release step as runs/r34_release_4_2.rst gives it; every own check but crossing-report (clk_f insertion 2.835 ns on its window's edge); 370 hold cells
+     - make signoff of 51ec794: every check but clocks (a spare flop's clock pin at 156.79 ps); after make eco-edges and the renewed record, the release step of d9b7cde: SIGNOFF PASS judith_bsf, 31 passed; every own check but crossing-report (clk_f insertion 2.835 ns on its window's edge); 370 hold cells
      - +0.163
      - 0
      - +0.007

@@ -24,7 +24,7 @@ registers on the east, and the estimator and clock root in the south band. Relea
 
 The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.2's run r34
 (`runs/r34_release_4_2.rst`: the flow of commit 51ec794 from a clean checkout into an empty build folder,
-with the lock beside it, and the ECO's last stage of 04bb301 on its database; sign-off of commit d9b7cde).
+with the lock beside it, and the ECO's last stage of 04bb301 on its database; sign-off of commit d9b7cde: SIGNOFF PASS).
 Release 4.1's figures (run r32) are beside them in that record.
 
 | Target | Specification (200 MHz grade) | Release 4.2 (r34) | Where |
@@ -55,8 +55,9 @@ clean checkout into an empty build folder, with the lock beside it and an empty 
 implementation; its sign-off then failed only `clocks` (a spare flop's clock pin at 156.79 ps against
 150). Commit 04bb301 adds the ECO's last stage that buffers it (`make eco-edges`, run on r34's database
 from the same rounds' output), and commit d9b7cde renews the record (`--record`), since the mended design
-moves the setup slack and the excepted endpoints. On that database the sign-off of d9b7cde with
-`--release` is the release step (`runs/r34_release_4_2.rst` gives its verdict), and every own check but
+moves the setup slack and the excepted endpoints. On that database the release step, the sign-off of d9b7cde
+with `--release`, printed **`SIGNOFF PASS judith_bsf: 31 passed; not applicable: rebuilt, levels,
+faults`**, with `lock`, `frozen`, `record` and the bench's twelve runs included, and every own check but
 one passed: `crossing-report` fails `clk_f`'s insertion by its last picosecond (What is open). The
 commits after 51ec794 change no RTL and, but for `eco-edges`, no flow step; a clean `make signoff` of
 d9b7cde runs the stage itself. To build it: `git checkout d9b7cde`, then `make signoff THREADS=8` and
@@ -261,8 +262,6 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- Release 4.2's release step: the sign-off of d9b7cde with `--release` on r34's database; its verdict is
-  in `runs/r34_release_4_2.rst`.
 - The tree stage's clock estimate: the routed trees leave `clk_h` and `clk_q` inside their windows, and the
   ECO does not trim them; `clk_f` came out of routing at 2.862 ns against its window's 2.835 ns, the ECO
   trimmed its leaves by -0.067 ns, and the final database reads 2.835 ns at the slow corner, on the
