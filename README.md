@@ -52,15 +52,16 @@ release 3.1's in outline and all 357 pins. The 176 MHz timing was not run on rel
 **Release 4.2** (the 200 MHz grade, functional repairs) mends three faults of release 4.1's RTL (see
 Status) and is implemented again from the RTL. Run r34: `make signoff THREADS=8` of commit 51ec794 from a
 clean checkout into an empty build folder, with the lock beside it and an empty `HOME`, ran the whole
-implementation; its sign-off then failed only `clocks` (a spare flop's clock pin at 156.79 ps against
-150). Commit 04bb301 adds the ECO's last stage that buffers it (`make eco-edges`, run on r34's database
+implementation; of the sign-off checks that had ended when it was stopped (DRC and the own checks had
+not), only `clocks` failed (a spare flop's clock pin at 156.79 ps against 150). Commit 04bb301 adds the ECO's last stage that buffers it (`make eco-edges`, run on r34's database
 from the same rounds' output), and commit d9b7cde renews the record (`--record`), since the mended design
 moves the setup slack and the excepted endpoints. On that database the release step, the sign-off of d9b7cde
 with `--release`, printed **`SIGNOFF PASS judith_bsf: 31 passed; not applicable: rebuilt, levels,
 faults`**, with `lock`, `frozen`, `record` and the bench's twelve runs included, and every own check but
-one passed: `crossing-report` fails `clk_f`'s insertion by its last picosecond (What is open). The
-commits after 51ec794 change no RTL and, but for `eco-edges`, no flow step; a clean `make signoff` of
-d9b7cde runs the stage itself. To build it: `git checkout d9b7cde`, then `make signoff THREADS=8` and
+one passed: `crossing-report` fails `clk_f`'s insertion, 2.835 ns on its window's edge (What is open).
+**Release 4.2 is signed off** and replaces release 4.1. The commits after 51ec794 change no RTL and, but
+for `eco-edges`, no flow step; a clean `make signoff` of d9b7cde, which would run the stage itself, has
+not been run. To build it: `git checkout d9b7cde`, then `make signoff THREADS=8` and
 `make views` from an empty build folder, with the lock beside the checkout.
 
 **Release 4.1** (the 200 MHz grade, hold cells) is commit da4e519 (run r32): release 4.0's RTL, placement and
