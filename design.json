@@ -4,6 +4,7 @@
     "rtl/bsf_pkg.sv",
     "rtl/bsf_sync2.sv",
     "rtl/bsf_reset_sync.sv",
+    "rtl/bsf_clear_sync.sv",
     "rtl/bsf_clock_mux.sv",
     "rtl/bsf_clock_gate.sv",
     "rtl/bsf_clock_gen.sv",

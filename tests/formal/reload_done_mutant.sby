@@ -33,10 +33,10 @@ separate_resets: abc bmc3
 
 # Every register and latch starts at zero in both copies
 [script]
-control: read_slang -D CONTROL bsf_pkg.sv kit_cells.sv bsf_reset_sync.sv bsf_sync2.sv bsf_clock_gate.sv bsf_apb_regs.sv bsf_config_port.sv bsf_config_port_mutant.sv reload_done_mutant.sv --top reload_done_mutant_env
-outputs: read_slang bsf_pkg.sv kit_cells.sv bsf_reset_sync.sv bsf_sync2.sv bsf_clock_gate.sv bsf_apb_regs.sv bsf_config_port.sv bsf_config_port_mutant.sv reload_done_mutant.sv --top reload_done_mutant_env
-difference: read_slang -D DIFFERENCE bsf_pkg.sv kit_cells.sv bsf_reset_sync.sv bsf_sync2.sv bsf_clock_gate.sv bsf_apb_regs.sv bsf_config_port.sv bsf_config_port_mutant.sv reload_done_mutant.sv --top reload_done_mutant_env
-separate_resets: read_slang -D SEPARATE_RESETS bsf_pkg.sv kit_cells.sv bsf_reset_sync.sv bsf_sync2.sv bsf_clock_gate.sv bsf_apb_regs.sv bsf_config_port.sv bsf_config_port_mutant.sv reload_done_mutant.sv --top reload_done_mutant_env
+control: read_slang -D CONTROL bsf_pkg.sv kit_cells.sv bsf_reset_sync.sv bsf_clear_sync.sv bsf_sync2.sv bsf_clock_gate.sv bsf_apb_regs.sv bsf_config_port.sv bsf_config_port_mutant.sv reload_done_mutant.sv --top reload_done_mutant_env
+outputs: read_slang bsf_pkg.sv kit_cells.sv bsf_reset_sync.sv bsf_clear_sync.sv bsf_sync2.sv bsf_clock_gate.sv bsf_apb_regs.sv bsf_config_port.sv bsf_config_port_mutant.sv reload_done_mutant.sv --top reload_done_mutant_env
+difference: read_slang -D DIFFERENCE bsf_pkg.sv kit_cells.sv bsf_reset_sync.sv bsf_clear_sync.sv bsf_sync2.sv bsf_clock_gate.sv bsf_apb_regs.sv bsf_config_port.sv bsf_config_port_mutant.sv reload_done_mutant.sv --top reload_done_mutant_env
+separate_resets: read_slang -D SEPARATE_RESETS bsf_pkg.sv kit_cells.sv bsf_reset_sync.sv bsf_clear_sync.sv bsf_sync2.sv bsf_clock_gate.sv bsf_apb_regs.sv bsf_config_port.sv bsf_config_port_mutant.sv reload_done_mutant.sv --top reload_done_mutant_env
 prep -top reload_done_mutant_env
 # The clock gates' latches become registers here, so that they start at zero too
 clk2fflogic
@@ -46,6 +46,7 @@ setundef -zero -init
 rtl/bsf_pkg.sv
 tests/skew_depth/kit_cells.sv
 rtl/bsf_reset_sync.sv
+rtl/bsf_clear_sync.sv
 rtl/bsf_sync2.sv
 rtl/bsf_clock_gate.sv
 rtl/bsf_apb_regs.sv

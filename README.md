@@ -398,7 +398,7 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (`bsf_reset_sync.sv` holds both reset synchronizers), top `judith_bsf` |
+| `rtl/` | SystemVerilog, one module per file, top `judith_bsf` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
 | `tests/` | generated cases, four-state, clock alignment, scan shift and other-depth benches with their shared port wiring and clocks, the crossing injection, the mutant proofs, negative runs of the own checks |
