@@ -306,12 +306,9 @@ start a commit, and the snapshot may then hold reset values for some
 registers, since the register file's reset reaches the snapshot's inputs
 sooner. The master or the system's reset control must not let ``presetn``
 fall in that window before the edge at which a ``COMMIT`` write takes effect
-(the end of its first access cycle, or of its wait). The figures are those of release 4.0 (run r29,
-``make presetn-window``: 4.767 and 1.898 ns, ``apb_pready`` 2.594 ns),
-rounded up; release 4.1 lies within them (run r32: 4.706 and 1.890 ns,
-``apb_pready`` 2.589 ns), and so does release 4.2 (run r34: 4.212 and
-1.738 ns, ``apb_pready`` 2.242 ns). Release 3.1's were 4.1 and 1.8 ns, and 2.3 ns for
-``apb_pready``; the 200 MHz implementation placed the reset tree anew.
+(the end of its first access cycle, or of its wait). Release 4.2 measures
+4.212 ns at the slow corner and 1.738 ns at the fast corner, and
+``apb_pready`` 2.242 ns (run r34, ``make presetn-window``).
 
 The port keeps no state of a transfer that ``presetn`` cuts before its
 ``apb_pready``. A transfer whose first access cycle ended before ``presetn``

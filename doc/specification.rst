@@ -113,8 +113,8 @@ Units
 
 SRAMs, clock muxes, clock gates and synchronizers are used only through
 their wrapper modules (``bsf_sram_2p512x32``, ``bsf_clock_mux``,
-``bsf_clock_gate``, ``bsf_sync2`` and ``bsf_reset_sync``), which instantiate
-kit cells.
+``bsf_clock_gate``, ``bsf_sync2``, ``bsf_reset_sync`` and ``bsf_clear_sync``),
+which instantiate kit cells.
 
 
 Stripe buffer
@@ -146,8 +146,8 @@ enable). A row is written when it leaves the skid buffer for the SRAMs. Row
     W - 1024 + B <= r < W
 
 where ``B`` is the back margin that the window uses. It equals
-``BACK_MARGIN``, except after a commit that raises ``BACK_MARGIN`` while
-streaming. The writer limit takes the new value at once, but the rows between
+``BACK_MARGIN``, except after a commit that raises ``BACK_MARGIN`` once the
+stripe has opened (in the prefill too). The writer limit takes the new value at once, but the rows between
 the old and the new bottom of the window are still intact. The window's ``B``
 therefore keeps the old value and rises by one in each cycle in which
 ``W - j`` falls (a row slot with no row written), until it reaches
@@ -215,7 +215,7 @@ are shared as follows.
   overwrite point. ``B`` must be at least 1 (see `Readable window`_). Over the
   reference trajectories of the model the read row steps back by at most one
   row, so the reset value of 16 leaves room for disturbances beyond them.
-  A raise of ``BACK_MARGIN`` while streaming takes its rows from the rest of
+  A raise of ``BACK_MARGIN`` after the enable takes its rows from the rest of
   the slack: a writer at its limit stops until ``k + e_int`` has advanced by
   twice the increase, and the window's margin rises as ``W - j`` falls (see
   `Readable window`_), so every row that a slot reads is still sent.
