@@ -20,16 +20,27 @@ ORFS_VARIANT = $(MAKE) -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_VARIANT)=base
 RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 
-.PHONY: synth-diagnosis test cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
+.PHONY: synth-diagnosis test function-signoff skew-depth-8 skew-depth-12 cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative core-reset-skew synth floorplan place cts route final routed-timing eco eco-edges signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count hold-classes power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
 	start pin-positions icarus-case reset-ports reset-ports-negative presetn-netlist presetn-window presetn-window-negative lef-compare \
 	lef-compare-negative
 
 # Test command (CI)
-test: check-cases xcheck clock-alignment skew-depth crossing-injection mutant-proofs estimator-equivalence gate-edges reset-ports \
-	core-reset-skew
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+# Its checks are independent of each other and run side by side, TEST_JOBS
+# at a time with THREADS build jobs each, the longest first; each check's
+# output is printed whole when it ends; every check runs, and any failure
+# fails the command.
+TEST_JOBS ?= 3
+TEST_CHECKS := function-signoff skew-depth-8 skew-depth-12 crossing-injection gate-edges mutant-proofs \
+	estimator-equivalence check-cases xcheck clock-alignment reset-ports core-reset-skew
+test:
+	$(MAKE) --no-print-directory -k -j$(TEST_JOBS) --output-sync=target $(TEST_CHECKS)
+
+# Sign-off's function checks: the locked files, the design's description,
+# the bench, its coverage and the mutants
+function-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Clock gates pass edges only on their banks' load conditions; the bad input,
 # one header gate always open as its surviving mutant has it, must fail
@@ -46,9 +57,12 @@ reset-ports:
 reset-ports-negative:
 	tests/reset_ports/run_reset_ports.sh --bad build/reset_ports_bad
 
-# Top-level bench at SKEW_DEPTH 8 and 12 (DR-8); sign-off runs the build's depth
+# Top-level bench at SKEW_DEPTH 8 and 12 (DR-8); sign-off runs the build's depth.
+# make test runs each depth as a check of its own.
 skew-depth:
 	THREADS=$(THREADS) tests/skew_depth/run_skew_depth.sh build/skew_depth 8 12
+skew-depth-8 skew-depth-12: skew-depth-%:
+	THREADS=$(THREADS) tests/skew_depth/run_skew_depth.sh build/skew_depth_$* $*
 
 # Top-level bench with random capture delay at every synchronizer's first stage, seeds 1 to 4
 crossing-injection:
@@ -196,6 +210,9 @@ HOLD_LIST = ECO_SPEF_FAST=$$(ls $(1)/parasitics/fast_*.spef) openroad -exit -no_
 # ECO_TRIM; a value given here takes its place
 ECO_CLOCK_TRIM ?=
 ECO_TRIM := $(ROUTED_SIGNOFF)/clock_trim.txt
+# The last round's trim, where the functional round's left a domain outside
+# its window, from the shift round's database and extraction
+ECO_SETUP_TRIM := $(ECO)/clock_trim_setup.txt
 # How far inside its insertion window a trim brings a branch that lies
 # outside it, in ns; the clock check asks for it and the ECO holds to it
 export CLOCK_TRIM_INSIDE := 0.04
@@ -222,7 +239,12 @@ eco: routed-timing
 	$(call ECO_TIMING,eco_shift)
 	ECO_MODE=setup ECO_INPUT=$(ECO)/eco_shift.odb HOLD_ENDPOINTS=$(ECO)/hold_setup.txt \
 		$(call HOLD_LIST,build/signoff/eco_shift) > $(ECO_LOGS)/hold_setup.log 2>&1
-	ECO_MODE=setup ECO_HOLD_ENDPOINTS=$(ECO)/hold_setup.txt \
+	rm -f $(ECO_SETUP_TRIM)
+	CLOCK_REPORT_ODB=$(ECO)/eco_shift.odb CLOCK_REPORT_CORNER=slow CLOCK_REPORT_TRIM=$(ECO_SETUP_TRIM) \
+		CLOCK_REPORT_SPEF=$$(ls build/signoff/eco_shift/parasitics/slow_*.spef) \
+		openroad -exit -no_init scripts/clock_skew_report.tcl > build/signoff/eco_shift/clock_skew_slow.log 2>&1 || true
+	sed -n '/^Domain skew/,/^$$/p;/^clock trims/p' build/signoff/eco_shift/clock_skew_slow.log
+	trim="$$(cat $(ECO_SETUP_TRIM))" && ECO_MODE=setup ECO_CLOCK_TRIM="$$trim" ECO_HOLD_ENDPOINTS=$(ECO)/hold_setup.txt \
 		ECO_INPUT=$(ECO)/eco_shift.odb ECO_OUTPUT=$(ECO)/eco_setup_edit.odb $(call ECO_RUN,build/signoff/eco_shift)
 	$(call ECO_TIMING,eco_setup_edit)
 	$(call ECO_HOLD,setup,$(ECO)/eco_setup_edit.odb,$(ECO)/eco_setup.odb,build/signoff/eco_setup_edit)

@@ -83,7 +83,8 @@ proc ::split_clock_fanout {limit} {
 
 # Branch root and the pad cells ahead of it
 # The tree stage pads a branch between its clock mux and its root buffer,
-# and the ECO trims those pads. Returns the root buffer's input pin, its
+# and the ECO trims those pads and the cells that it puts ahead of the
+# root. Returns the root buffer's input pin, its
 # slow arrival in seconds, and the pad cells ahead of it, nearest first.
 proc ::branch_root {branch} {
   set block [ord::get_db_block]
@@ -95,7 +96,7 @@ proc ::branch_root {branch} {
   while {1} {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] \
       -filter "direction == output"]]
-    if {![string match *${branch}_pad* [get_full_name $driver]]} {
+    if {![string match *${branch}_pad* [get_full_name $driver]] && ![string match *${branch}_trim* [get_full_name $driver]]} {
       break
     }
     lappend pads [$block findInst [get_full_name $driver]]

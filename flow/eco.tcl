@@ -96,21 +96,56 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# A cell put ahead of a branch root is legalized at once, every other cell
+# held, and the nets at its pins are estimated from their pins' places as
+# two-pin clock nets (flow/clock_rc.tcl): the extraction read in has no
+# wire for a new net, and a weak delay cell driving a root buffer over a
+# wire of some tens of microns is 0.06 ns slower than with none.
+proc ::place_trim_cell {inst} {
+  set held {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend held $other
+    }
+  }
+  detailed_placement
+  foreach other $held {
+    $other setPlacementStatus PLACED
+  }
+  ::estimate_trim_nets $inst
+  sta::delays_invalid
+}
+# A change of the cell's master drops those estimates, and the change has
+# already marked the delays around the cell for the next timing update
+proc ::estimate_trim_nets {inst} {
+  set_wire_rc -clock -resistance 0.75e-3 -capacitance 1.75e-4
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+}
+
 # Clock trim
 # ECO_CLOCK_TRIM pairs a branch with the delay that the project's clock
-# check found missing at the slow corner on the routed database. One cell
-# goes ahead of the branch root, the one whose delay comes closest; its
-# delay is the same in either mode. A negative trim is a branch that the
-# routed wires made later than the tree stage's estimate: the pad cells that
-# the tree stage put ahead of its root (up to three, nearest the root first)
-# take the delay cells or buffers whose combination takes out the delay
-# nearest the trim. The clock check asks a trim only of a branch outside its
+# check found missing at the slow corner: on the routed database for the
+# functional round, and on the shift round's database for the last round,
+# which is asked for a trim only where the first left a domain outside its
+# window. One cell goes ahead of the branch root, the one whose delay comes
+# closest; its delay is the same in either mode. A negative trim is a branch
+# that the routed wires made later than the tree stage's estimate: the pad
+# cells that the tree stage put ahead of its root, and a cell that an
+# earlier trim put there (up to three, nearest the root first), take the
+# delay cells or buffers whose combination takes out the delay nearest the
+# trim. The clock check asks a trim only of a branch outside its
 # insertion window, and asks for CLOCK_TRIM_INSIDE (0.04 ns, the Makefile's,
 # which the check takes too) more than the window needs: a choice that leaves
 # the branch outside the window does not count.
 set edits [expr {$corner eq ""}]
 set trim_inside [expr {[info exists ::env(CLOCK_TRIM_INSIDE)] ? $::env(CLOCK_TRIM_INSIDE) : 0.04}]
-dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
+dict for {branch trim} [expr {$edits && $mode in {func setup} && [info exists ::env(ECO_CLOCK_TRIM)] ? $::env(ECO_CLOCK_TRIM) : {}}] {
   if {$trim <= -0.01} {
     lassign [::branch_root $branch] root_pin before pads
     set root_vertex [lindex [$root_pin vertices] 0]
@@ -165,6 +200,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
         -load_pins $root_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${branch}_trim]
       set extra_inst [$block findInst [get_full_name $trim_cell]]
+      ::place_trim_cell $extra_inst
       set extra_best ""
       foreach choice $choices {
         foreach inst $pads cell $choice {
@@ -172,6 +208,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
         }
         foreach extra_cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1} {
           $extra_inst swapMaster [[ord::get_db] findMaster $extra_cell]
+          ::estimate_trim_nets $extra_inst
           sta::find_timing 0
           set delay [expr {([[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival] - $before) * 1e9}]
           if {$delay <= $trim + $trim_inside && abs($delay - $trim) < $best_error} {
@@ -186,6 +223,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
       }
       if {$extra_best ne ""} {
         $extra_inst swapMaster [[ord::get_db] findMaster $extra_best]
+        ::estimate_trim_nets $extra_inst
         set extra " and $extra_best ahead of the root"
       } else {
         # Not needed: the root takes its clock from the cell's input again
@@ -196,6 +234,8 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
         $root_iterm connect $input_net
         odb::dbInst_destroy $extra_inst
         odb::dbNet_destroy $output_net
+        est::estimate_parasitic_net [get_nets [$input_net getName]]
+        sta::delays_invalid
       }
     }
     if {$best eq ""} {
@@ -209,6 +249,9 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
       if {$cell ne $original} {
         lappend changes "[$inst getName] from $original to $cell"
       }
+    }
+    if {$extra ne ""} {
+      ::estimate_trim_nets $extra_inst
     }
     puts [format "eco: %s trimmed by %.3f ns, %s%s (asked %.3f)" $branch $delay [join $changes ", "] $extra $trim]
     continue
@@ -224,6 +267,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
     -load_pins $root_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name ${branch}_trim]
   set inst [$block findInst [get_full_name $trim_cell]]
+  ::place_trim_cell $inst
   # The cell nearest the trim of those that bring the branch into its
   # window, or the longest if none does
   set best_error 1.0
@@ -231,6 +275,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
   set longest_delay -1.0
   foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
     $inst swapMaster [[ord::get_db] findMaster $cell]
+    ::estimate_trim_nets $inst
     sta::find_timing 0
     set delay [expr {([[sta::vertex_worst_arrival_path_rf $root_vertex rise max] arrival] - $before) * 1e9}]
     if {$delay >= $trim - $trim_inside && abs($delay - $trim) < $best_error} {
@@ -248,6 +293,7 @@ dict for {branch trim} [expr {$edits && [info exists ::env(ECO_CLOCK_TRIM)] ? $:
     set best_delay $longest_delay
   }
   $inst swapMaster [[ord::get_db] findMaster $best_cell]
+  ::estimate_trim_nets $inst
   puts [format "eco: %s trimmed by %.3f ns with %s (asked %.3f)" $branch $best_delay $best_cell $trim]
 }
 

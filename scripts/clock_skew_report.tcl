@@ -529,18 +529,17 @@ if {$crossing_file ne ""} {
 }
 
 # Clock trims for the ECO
-# A domain root is trimmed only where its mean lies outside its insertion
-# window (the target within the tolerance), and then only as far as
+# A domain is trimmed only where its mean lies outside its insertion window
+# (the target within the tolerance), and then only as far as
 # CLOCK_TRIM_INSIDE (0.04 ns; the ECO takes the same setting) inside the
-# window's near edge; the
-# clk_f window is judged on the leaf branch. Every trim moves the launch and
-# capture clocks of the paths that the tree stage's hold repair had already
-# met. Trimmed to their targets, r31's roots took clk_f leaves -0.194 ns,
-# clk_h +0.067 ns and clk_q -0.075 ns, where only clk_f lay outside its
-# window; with trims to the window and fewer clock edge buffers, trial t6's
-# first functional hold session found 161 endpoints under its margin where
-# r31's found 220. The packer capture branch is then trimmed until its
-# earliest capture, after the other trims, lies a margin inside the limit.
+# window's near edge, since every trim moves the launch and capture clocks of
+# paths whose hold the tree stage has already met. The window judges the mean
+# over every register of the domain, and clk_f's registers hang below two
+# branches, the leaves and the packer capture, in about equal numbers: both
+# take the domain's trim, so that the mean moves by the trim and the
+# domain's skew stays as it is. The packer capture branch then takes more
+# delay where its earliest capture, after the other trims, would lie less
+# than a margin inside the crossing limit.
 set trim_file [setting CLOCK_REPORT_TRIM ""]
 if {$trim_file ne ""} {
   if {$corner ne "slow"} {
@@ -549,7 +548,7 @@ if {$trim_file ne ""} {
   }
   set trims [dict create clk_f_leaf 0.0 clk_f_capture 0.0 clk_h 0.0 clk_q 0.0 pclk 0.0]
   set inside [setting CLOCK_TRIM_INSIDE 0.04]
-  foreach {branch domain} {clk_f_leaf clk_f clk_h clk_h clk_q clk_q} {
+  foreach {domain branches} {clk_f {clk_f_leaf clk_f_capture} clk_h clk_h clk_q clk_q} {
     set target [dict get $targets $domain]
     set margin [expr {$target * $tolerance_pct / 100.0}]
     set mean [dict get $means $domain]
@@ -559,7 +558,9 @@ if {$trim_file ne ""} {
     } elseif {$mean < $target - $margin} {
       set trim [expr {$target - $margin + $inside - $mean}]
     }
-    dict set trims $branch $trim
+    foreach branch $branches {
+      dict set trims $branch $trim
+    }
   }
   set capture_floor [expr {[setting CLOCK_REPORT_TRIM_MARGIN 0.1] - $skew_limit}]
   set capture_worst ""
@@ -570,7 +571,7 @@ if {$trim_file ne ""} {
       exit 2
     }
     if {$capture_branch eq "clk_f_capture"} {
-      set shifted [expr {$difference - [dict get $trims $launch_branch]}]
+      set shifted [expr {$difference + [dict get $trims clk_f_capture] - [dict get $trims $launch_branch]}]
       if {$capture_worst eq "" || $shifted < $capture_worst} {
         set capture_worst $shifted
       }
@@ -580,7 +581,7 @@ if {$trim_file ne ""} {
     puts "ERROR: no crossing pair captures below the clk_f capture branch"
     exit 2
   }
-  dict set trims clk_f_capture [expr {max(0.0, $capture_floor - $capture_worst)}]
+  dict set trims clk_f_capture [expr {[dict get $trims clk_f_capture] + max(0.0, $capture_floor - $capture_worst)}]
   set expected 0.0
   foreach pair $pair_branches {
     lassign $pair difference launch_branch capture_branch
