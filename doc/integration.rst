@@ -406,8 +406,8 @@ the chip:
 * Software sees three changes. ``FRAMES`` and ``UNDERRUNS`` count each slot
   in its own stripe, so a stripe enabled again just after an end slot no
   longer counts the previous stripe's last trailer. A commit that raises
-  ``BACK_MARGIN`` while streaming no longer turns intact rows into zero
-  doses. At a core reset, ``STATUS``, ``UNDERRUNS`` and ``FRAMES`` keep their
+  ``BACK_MARGIN`` after the enable, in the prefill too, no longer turns
+  intact rows into zero doses. At a core reset, ``STATUS``, ``UNDERRUNS`` and ``FRAMES`` keep their
   values until the third ``pclk`` edge after ``rst_n`` falls and read 0
   from then, and the reset sets no ``IRQ_STATUS`` bit (*Judith-BSF
   interface*, Order rules).

@@ -333,7 +333,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 - The last round's shift session at the fast corner repairs shift hold after the setup repair, but no
   functional session follows it: a hold cell it adds is checked for functional setup only by sign-off. In
   release 4.1 it added two cells, and sign-off's setup passed.
-- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of da4e519 with an empty `HOME` passed in 475 s on the new build machine, beside r32's release step and views, and in a clean clone of 505f0b7 in 496 s. The commits after da4e519 change records, documents and comments, tidy `scripts/hold_classes.tcl`, and set the trim margin (0.04 ns) once in the Makefile for the clock check and the ECO, where each script had it as its own default; the clock check on r32's routed database writes the same trims with it, but no flow run has been made from those commits.
+- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` of commit b0e7dec's tree in a clean clone with an empty `HOME` passed in 892 s, beside a four-thread ECO session; the test command runs its twelve checks three at a time.
 - `signoff/pending` lists the project's own misses with their figures.
 
 ## Using it
@@ -347,13 +347,14 @@ The test command, which CI runs, is
 
     make test
 
-It checks that the model's test cases and the IR drop feed points regenerate unchanged, checks every clock
+It runs twelve checks, three at a time (`TEST_JOBS`), each with `THREADS` build jobs, and prints each
+check's output whole when it ends. It checks that the model's test cases and the IR drop feed points regenerate unchanged, checks every clock
 gate's edges against its bank's load condition on the bench (`gate-edges`), runs the reset rule's bench on
 every port but APB (`reset-ports`), runs the four-state
 simulation and the clock alignment simulation in Icarus, runs the top-level bench built at `SKEW_DEPTH` 8 and
 12 (DR-8) and its crossing runs with random capture delay at every synchronizer (four seeds), proves that
 the `reload_done` mutant changes no output and that the estimator equals r11's at every
-output, runs the register file across a core reset with one clear 0.3 ns late (`core-reset-skew`), and runs `signoff` on the lock, the design description, the bench, coverage and the mutants. CI
+output, runs the register file across a core reset with one clear 0.3 ns late (`core-reset-skew`), and runs `signoff` on the lock, the design description, the bench, coverage and the mutants (`function-signoff`). CI
 runs `make ci-flow` beside it: synthesis through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database.
 
