@@ -462,6 +462,19 @@ if {!$edits} {
     ::eco_repair_setup -setup_margin 0.0
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
+  # An endpoint that the repair leaves below zero (RSZ-0064) takes a delay
+  # cell beside its pin, on that pin alone
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set slack [expr {[$path_end slack] * 1e9}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold_pin -net_name hold_pin_net
+    puts [format "eco: %s at %.3f ns hold slack after the repair takes a delay cell beside it" [get_full_name $pin] $slack]
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -499,9 +512,28 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed_cells] new, resized or moved cells, [dict size $changed_nets] nets routed again"
+# A net that the repair left without a wire, though no cell of it changed
+# (a buffer that the repair tried and took out again), is routed again too:
+# a pin of it is connected again, so that incremental routing takes it up
+set wireless {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
+      || [$net getITermCount] + [$net getBTermCount] < 2 || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+  lappend wireless [$net getName]
+}
+puts "eco: [llength $changed_cells] new, resized or moved cells, [dict size $changed_nets] nets routed again,\
+  [llength $wireless] nets without a wire routed again: [lrange $wireless 0 9]"
 global_route -end_incremental
-if {[llength $changed_cells]} {
+if {[llength $changed_cells] || [llength $wireless]} {
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 }
 # Routing round the diodes can break the rule on another net (r07: one hold
