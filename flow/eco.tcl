@@ -461,9 +461,11 @@ if {!$edits} {
   if {$corner eq "slow" && [sta::worst_slack -max] < 0.0} {
     ::eco_repair_setup -setup_margin 0.0
   }
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  # An endpoint that the repair leaves below zero (RSZ-0064) takes a delay
-  # cell beside its pin, on that pin alone
+  # An endpoint below zero against the extraction read in takes a delay cell
+  # beside its pin, on that pin alone, before the repair: repair_timing can
+  # leave one in every session (RSZ-0064), or count it as met once it has
+  # taken the wire off its net, which the extraction of the routed result
+  # then finds below zero again
   foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
     set pin [$path_end pin]
     if {[string first / [get_full_name $pin]] < 0} {
@@ -473,8 +475,9 @@ if {!$edits} {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold_pin -net_name hold_pin_net
-    puts [format "eco: %s at %.3f ns hold slack after the repair takes a delay cell beside it" [get_full_name $pin] $slack]
+    puts [format "eco: %s at %.3f ns hold slack takes a delay cell beside it" [get_full_name $pin] $slack]
   }
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 report_worst_slack -max
 report_worst_slack -min
