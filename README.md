@@ -9,12 +9,13 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 release 4.2, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r34_floorplan.png)
+![Placed cells by unit](runs/images/r35_floorplan.png)
 
-The picture is the final database of release 4.2 (run r34), drawn by `scripts/floorplan_image.py`
+The picture is the final database of release 4.2 (run r35), drawn by `scripts/floorplan_image.py`
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
-registers on the east, and the estimator and clock root in the south band. Release 4.1's final database
+registers on the east, and the estimator and clock root in the south band. Release 4.2's first final database (run r34) is
+`runs/images/r34_floorplan.png`. Release 4.1's final database
 (run r32) is `runs/images/r32_floorplan.png`. Release 4.0's final database
 (run r29) is `runs/images/r29_floorplan.png`, with the same placement. Release 3.1's final database
 (run r25) is `runs/images/r25_floorplan.png`, and its routed layout `runs/images/r25_routed.png`
@@ -22,47 +23,50 @@ registers on the east, and the estimator and clock root in the south band. Relea
 
 ## Targets and results
 
-The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.2's run r34
-(`runs/r34_release_4_2.rst`: the flow of commit 51ec794 from a clean checkout into an empty build folder,
-with the lock beside it, and the ECO's last stage of 04bb301 on its database; sign-off of commit d9b7cde: SIGNOFF PASS).
-Release 4.1's figures (run r32) are beside them in that record.
+The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.2's run r35
+(`runs/r35_release_4_2.rst`: the flow of commit b0e7dec from a clean checkout into an empty build folder,
+with the lock beside it, to the ECO's last round, and the rest of the ECO with commit 7b237ff's hold
+sessions, sign-off and the own checks by hand on its build folder). Run r34's figures are beside them in
+that record.
 
-| Target | Specification (200 MHz grade) | Release 4.2 (r34) | Where |
+| Target | Specification (200 MHz grade) | Release 4.2 (r35) | Where |
 |---|---|---|---|
 | Period | `clk_f` 5.000 ns | constraints at 5.000 ns; design.json's target 5.000, the bench at 4.950 | `flow/judith_bsf.sdc` |
-| Setup, both modes | 0 ns at every corner | +0.163 ns (functional, slow, `u_buffer/lead_floor[0]` to `read_window[35]`) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.007 ns (shift, fast; functional +0.021 ns) | sign-off `slack` |
-| Hold buffers | at most 644 | 370 (tree stage 255, ECO 115; release 4.1: 394) | `make hold-count` |
-| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.835 ns, on the window's edge, which `crossing-report` fails (see What is open); `clk_h` 3.280, `clk_q` 3.322 ns; skew 0.541 / 0.486 / 0.190 ns (slow), 0.291 / 0.288 / 0.160 ns (fast); the ECO trimmed `clk_f`'s leaves by -0.067 ns | own check `crossing-report` |
+| Setup, both modes | 0 ns at every corner | +0.159 ns (functional, slow, `u_buffer/lead_floor[0]` to `read_window[35]`) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.020 ns (shift, fast; functional +0.022 ns) | sign-off `slack` |
+| Hold buffers | at most 644 | 324 (tree stage 255, ECO 69), and one delay cell beside a scan pin (r34: 370) | `make hold-count` |
+| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.796, `clk_h` 3.282, `clk_q` 3.318 ns (slow); skew 0.461 / 0.485 / 0.190 ns (slow), 0.254 / 0.288 / 0.160 ns (fast); the ECO trimmed both `clk_f` branches (routed: 2.862 ns) | own check `crossing-report` |
 | Worst crossing pair | within 0.6 ns | 1,725 pairs, none over the limit at either corner | own check `crossing-report` |
 | Ports, pins, order, outline | release 3.1's | 0 changes | sign-off `frozen` |
-| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2 (0.95% of cell area), 249.6 um | `scripts/spare_report.tcl` |
-| Power | at most 77.3 mW | 70.45 mW (workload, typical); idle 37.19 mW enabled, 6.12 mW in reset | sign-off `power`, `make power-idle` |
-| IR drop | at most 3% | 0.243% (2.91 mV) | sign-off `ir` |
-| Clock slew | 150 ps at typical | 127.95 ps (`u_buffer/read_row[24]`) | sign-off `clocks` |
+| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2, 249.6 um (r34; not read on r35, whose ECO adds no spare) | `scripts/spare_report.tcl` |
+| Power | at most 77.3 mW | 70.41 mW (workload, typical); idle not run on r35 (r34: 37.19 mW enabled, 6.12 mW in reset) | sign-off `power`, `make power-idle` |
+| IR drop | at most 3% | 0.242% (2.9 mV) | sign-off `ir` |
+| Clock slew | 150 ps at typical | 131.15 ps (`u_buffer/read_window[31]`) | sign-off `clocks` |
 | Throughput, latency | 257 `clk_h` cycles a frame; 5 `clk_q` cycles | 257; by construction | sign-off `bench` |
 | Antennas, electrical, crossings, equivalence, structure, DRC, LVS | clean | passed | sign-off |
 
-After r34, `make views` wrote and read back every view and `make lef-compare` found the LEF equal to
-release 3.1's in outline and all 357 pins. The 176 MHz timing was not run on release 4.2's database
-(release 4.1's figures are in `runs/r32_release_4_1.rst`).
+After sign-off, on r35's database: `make views` wrote and read back every view, `make lef-compare` found the
+LEF equal to release 3.1's in outline and all 357 pins, and sign-off's timing at the 176 MHz grade
+(`-D clk_f_period=5.682`) passed setup (+0.875 ns) and hold (+0.020 ns), with only `sdc`'s check of the
+design's 5.000 ns target failing.
 
 ## Releases
 
 **Release 4.2** (the 200 MHz grade, functional repairs) mends three faults of release 4.1's RTL (see
-Status) and is implemented again from the RTL. Run r34: `make signoff THREADS=8` of commit 51ec794 from a
-clean checkout into an empty build folder, with the lock beside it and an empty `HOME`, ran the whole
-implementation; of the sign-off checks that had ended when it was stopped (DRC and the own checks had
-not), only `clocks` failed (a spare flop's clock pin at 156.79 ps against 150). Commit 04bb301 adds the ECO's last stage that buffers it (`make eco-edges`, run on r34's database
-from the same rounds' output), and commit d9b7cde renews the record (`--record`), since the mended design
-moves the setup slack and the excepted endpoints. On that database the release step, the sign-off of d9b7cde
-with `--release`, printed **`SIGNOFF PASS judith_bsf: 31 passed; not applicable: rebuilt, levels,
-faults`**, with `lock`, `frozen`, `record` and the bench's twelve runs included, and every own check but
-one passed: `crossing-report` fails `clk_f`'s insertion, 2.835 ns on its window's edge (What is open).
-**Release 4.2 is signed off** and replaces release 4.1. The commits after 51ec794 change no RTL and, but
-for `eco-edges`, no flow step; a clean `make signoff` of d9b7cde, which would run the stage itself, has
-not been run. To build it: `git checkout d9b7cde`, then `make signoff THREADS=8` and
-`make views` from an empty build folder, with the lock beside the checkout.
+Status) and is implemented again from the RTL. **Release 4.2 is not signed off**: no `make signoff` of
+its final commit from a clean checkout into an empty build folder has given SIGNOFF PASS. Its latest run,
+r35 (`runs/r35_release_4_2.rst`), was `make signoff THREADS=8` of commit b0e7dec from a clean checkout into
+an empty build folder, with the lock beside it and an empty `HOME`. It stopped in the ECO's last round on a
+fault of the flow's hold sessions (a net that the repair left without a wire); commits 85e9b4c and
+7b237ff mend it, and the rest of the ECO, sign-off and the own checks ran by hand on r35's build folder
+from the Makefile's own recipes. On that database the full sign-off (`signoff run signoff/judith_bsf.toml
+-j 8`, with the lock beside the checkout and an empty `HOME`) printed **`SIGNOFF PASS judith_bsf: 31
+passed; not applicable: rebuilt, levels, faults`**, with `lock`, `frozen`, `record` and the bench's twelve
+runs included, and `crossing-report` passed at both corners with `clk_f` at 2.796 ns. OWNCHECKS A clean
+`make signoff` of 7b237ff would place the hold delay cell in the functional round's first hold session,
+where the endpoint first missed, and so would not repeat r35's database; it has not been run. To build
+release 4.2: `git checkout 7b237ff`, then `make signoff THREADS=8` and `make views` from an empty build
+folder, with the lock beside the checkout.
 
 **Release 4.1** (the 200 MHz grade, hold cells) is commit da4e519 (run r32): release 4.0's RTL, placement and
 routed trees, with an ECO that repairs hold to 0.02 ns in every round and ends with a shift session at the
@@ -79,7 +83,7 @@ unchanged) and `record` included, and every own check passed, `presetn-window` a
 applicable: rebuilt, levels, faults`, and `make power-idle` gave 36.30 mW enabled and 6.17 mW in reset. The
 same database timed at the 176 MHz grade passes setup (+0.801 ns) and hold; only `sdc`'s check of the
 design's 5.000 ns target fails, so release 4.1 also meets the 176 MHz grade's timing. **Release 4.1 was signed off** and replaced release
-4.0; release 4.2 replaces it, since its RTL breaks three rules of the interface and specification; it meets every target of the 200 MHz grade in the table above. To build it: `git checkout da4e519`,
+4.0; its RTL breaks three rules of the interface and specification, which release 4.2 mends; it meets every target of the 200 MHz grade in the table above. To build it: `git checkout da4e519`,
 then `make signoff THREADS=8` and `make views` from an empty build folder, with the lock beside the
 checkout.
 
@@ -263,13 +267,18 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- The tree stage's clock estimate: the routed trees leave `clk_h` and `clk_q` inside their windows, and the
-  ECO does not trim them; `clk_f` came out of routing at 2.862 ns against its window's 2.835 ns, the ECO
-  trimmed its leaves by -0.067 ns, and the final database reads 2.835 ns at the slow corner, on the
-  window's edge, so the own check `crossing-report` fails it (release 4.1: 2.820 ns, passed). The target of
-  routed trees within 5% without a clock delay ECO is missed for `clk_f`. Read on release 4.1's tree stage
-  database the estimate lay within 0.045 ns of the routed trees; the rest arises inside the tree stage after
-  its padding passes, where legalization and the hold sessions move cells (`runs/r31_hold_cells.rst`).
+- No clean `make signoff` of release 4.2's final commit has run to its end: r35 stopped in the ECO's last
+  round, and its last four ECO sessions, the edges stage, sign-off and the own checks ran by hand on its
+  build folder with the mended hold sessions (85e9b4c, 7b237ff). Such a run takes about two and a half hours.
+- The routed trees still leave `clk_f` outside its insertion window (2.862 ns against 2.835 ns at the slow
+  corner), and the ECO brings it inside by trimming both of its branches (to 2.796 ns in r35); the target
+  of routed trees within 5% without a clock delay ECO is missed for `clk_f`. The tree stage's estimate lay
+  within 0.045 ns of release 4.1's routed trees; the rest arises inside the tree stage after its padding
+  passes, where legalization and the hold sessions move cells (`runs/r31_hold_cells.rst`).
+- One functional and shift hold endpoint (`u_packer/crc_term_restart` to `captured_first/SCD`, -0.009 ns)
+  stayed below zero through every ECO hold session of r35, since `repair_timing` counts it as met once it
+  has taken the wire off the net; the hold sessions now put a delay cell beside any such pin before the
+  repair. The cause inside `repair_timing` was not found.
 - Hold margin: the ECO repairs hold to 0.02 ns, and sign-off reads +0.007 ns (shift) and +0.021 ns
   (functional) at the fast corner. The views carry no on-chip variation, so a top that times the block flat
   or with derates of its own may find less hold margin inside the block; the integration notes say so.
