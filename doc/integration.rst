@@ -411,7 +411,7 @@ the chip:
   values until the third ``pclk`` edge after ``rst_n`` falls and read 0
   from then, and the reset sets no ``IRQ_STATUS`` bit (*Judith-BSF
   interface*, Order rules).
-* The ``presetn`` window holds: 4.212 ns at the slow corner and 1.738 ns at
+* The ``presetn`` window holds (run r35): 4.212 ns at the slow corner and 1.738 ns at
   the fast corner against the stated 4.8 and 1.9 ns, ``apb_pready``
   2.242 ns against 2.6.
 * Every view is written again from release 4.2's database (run r35).

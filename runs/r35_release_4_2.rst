@@ -120,7 +120,12 @@ final database (r34: 370), and one ``hold_pin`` delay cell beside
 none over the limit; PASS at both corners.
 
 The other own checks (``make -k own-checks THREADS=4`` on the same
-database): ``floorplan-check`` passed; OWNREST
+database): ``floorplan-check``, ``scan-shift`` (4,752 flops on 8 chains, 850
+cycles), ``xcheck``, ``clock-alignment`` and ``clock-alignment-routed``,
+``gate-edges``, ``reset-ports``, ``presetn-netlist`` and ``presetn-window``
+(4.212 ns slow and 1.738 ns fast against the interface's 4.8 and 1.9 ns,
+``apb_pready`` 2.242 ns against 2.6) passed; the command ended with exit
+status 0.
 
 After the sign-off, on the same database: ``make views`` wrote and read
 back every view (``views: LEF and Liberty read-back passed``, ``views:

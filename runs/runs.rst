@@ -491,11 +491,11 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - r34 release 4.2
    * - r35 release run of release 4.2, clk_f trimmed on both branches
      - b0e7dec; the ECO's last round from 85e9b4c and 7b237ff, by hand
-     - make signoff of b0e7dec stopped in the ECO's last round (a net left without a wire); the rest by hand on its build: VERDICT35; clk_f 2.796 ns inside its window, crossing-report passed; HOLDCELLS hold cells
+     - make signoff of b0e7dec stopped in the ECO's last round (a net left without a wire); the rest by hand on its build: SIGNOFF PASS judith_bsf, 31 passed; clk_f 2.796 ns inside its window, crossing-report passed; 324 hold cells and one delay cell
      - +0.159
      - 0
-     - HOLD35
+     - +0.020
      - 0
-     - DRC35
-     - AREA35
+     - clean
+     - 709,020
      - r35 release 4.2 again

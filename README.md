@@ -62,7 +62,8 @@ fault of the flow's hold sessions (a net that the repair left without a wire); c
 from the Makefile's own recipes. On that database the full sign-off (`signoff run signoff/judith_bsf.toml
 -j 8`, with the lock beside the checkout and an empty `HOME`) printed **`SIGNOFF PASS judith_bsf: 31
 passed; not applicable: rebuilt, levels, faults`**, with `lock`, `frozen`, `record` and the bench's twelve
-runs included, and `crossing-report` passed at both corners with `clk_f` at 2.796 ns. OWNCHECKS A clean
+runs included, and `crossing-report` passed at both corners with `clk_f` at 2.796 ns. Every own check passed
+(`make -k own-checks` on that database). A clean
 `make signoff` of 7b237ff would place the hold delay cell in the functional round's first hold session,
 where the endpoint first missed, and so would not repeat r35's database; it has not been run. To build
 release 4.2: `git checkout 7b237ff`, then `make signoff THREADS=8` and `make views` from an empty build
@@ -304,7 +305,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   crossing injection's `apb_reset` run at seed 2 found no `pclk` edge in one sweep window. The bench and
   power run at 4.950 ns (design.json), where everything passes; power then reads about 1% high.
 - `presetn` is asynchronous: a `COMMIT` write that takes effect less than the interface's window
-  (4.8 ns slow, 1.9 ns fast; release 4.2 measures 4.212 and 1.738 ns) after `presetn` falls may still start
+  (4.8 ns slow, 1.9 ns fast; release 4.2 measures 4.212 and 1.738 ns, run r35) after `presetn` falls may still start
   a commit (review finding EC-1; `make presetn-window`, `runs/r32_release_4_1.rst`). Closing it needs a
   bench change, and the bench is locked. The 200 MHz releases' window is wider than
   release 3.1's (4.8 against 4.1 ns at the slow corner).
