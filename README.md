@@ -198,7 +198,7 @@ copies of the core's status and counts are cleared by the core reset taken into 
 mix of a cleared and an uncleared register. Each fault has a test that fails on release 4.1's RTL and passes
 on the mended one: the bench runs `frames_restart` and `back_margin_raise`, and `make core-reset-skew`,
 which delays one clear by 0.3 ns since a zero-delay simulation cannot order them
-(`runs/r34_repair_tests.txt`). The design was implemented again from the RTL (run r34).
+(`runs/r34_repair_tests.txt`). The design was implemented again from the RTL (runs r34 and r35).
 
 **Hold cells (release 4.1).** Release 4.0 missed the grade's hold buffer target after three attempts at the
 clock trees (809 against 644). Its databases, rebuilt on the new build machine (r31) and read stage by stage
