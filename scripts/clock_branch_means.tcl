@@ -3,7 +3,7 @@
 #
 #   TAG=NAME DB=DATABASE.odb SPEF=slow.spef openroad -exit -no_init scripts/clock_branch_means.tcl
 #
-# Arrivals and branches are taken as scripts/clock_skew_report.tcl takes them; one line a branch:
+# Arrivals and branches are those of scripts/clock_arrivals.tcl, as the skew report takes them; one line a branch:
 #   BRANCH TAG BRANCH n=SINKS mean=NS min=NS max=NS
 #   ROOT TAG PIN CELL NS
 
@@ -19,40 +19,7 @@ read_sdc $root/flow/judith_bsf.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-proc latency {pin} {
-  sta::find_timing 0
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  set arrival [expr {[$path arrival] * 1e9}]
-  if {[regexp {\S+ (\S+) v } [$path tag] -> clock]} {
-    set arrival [expr {$arrival - [get_property [get_clocks $clock] period] / 2.0}]
-  }
-  return $arrival
-}
-
-proc branch_of {pin} {
-  for {set level 0} {$level < 40} {incr level} {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    if {[regexp {(clk_f_leaf|clk_f_capture|clk_h|clk_q|pclk)_root[0-9]*$} [get_full_name $cell] -> branch]} {
-      return $branch
-    }
-    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
-      set pin [get_pins -of_objects $cell -filter "name == CLK"]
-      continue
-    }
-    set pin [get_pins -of_objects $cell -filter "direction == input"]
-    if {[llength $pin] != 1} {
-      return ""
-    }
-  }
-  return ""
-}
+source $root/scripts/clock_arrivals.tcl
 
 set arrivals [dict create]
 foreach pin [all_registers -clock clk_f -clock_pins] {
