@@ -8,7 +8,7 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Figures for release 4.2 come from its run r35 where they say so (section
+Figures for release 4.2 come from its release run r36 where they say so (section
 Release 4.2 at the boundary), for release 4.1 from its release run r32
 (section Release 4.1 at the boundary), for release 4.0 from its release run
 r29 (section Release 4.0 at the boundary), and for release 3.1 from its release
@@ -396,7 +396,7 @@ Release 4.2 at the boundary
 ===========================
 
 Release 4.2 mends three rules of *Judith-BSF interface* and *Judith-BSF
-specification* in the RTL and is implemented again from it (run r35). For
+specification* in the RTL and is implemented again from it (run r36). For
 the chip:
 
 * The ports, pins, their order and the outline are release 4.1's: sign-off's
@@ -411,17 +411,17 @@ the chip:
   values until the third ``pclk`` edge after ``rst_n`` falls and read 0
   from then, and the reset sets no ``IRQ_STATUS`` bit (*Judith-BSF
   interface*, Order rules).
-* The ``presetn`` window holds (run r35): 4.212 ns at the slow corner and 1.738 ns at
+* The ``presetn`` window holds (run r36): 4.212 ns at the slow corner and 1.738 ns at
   the fast corner against the stated 4.8 and 1.9 ns, ``apb_pready``
   2.242 ns against 2.6.
-* Every view is written again from release 4.2's database (run r35).
-  Hold slack inside the block is +0.020 ns in shift and +0.022 ns
+* Every view is written again from release 4.2's database (run r36).
+  Hold slack inside the block is +0.021 ns in shift and +0.021 ns
   functional at the fast corner; ``clk_f``'s insertion is 2.796 ns at the
   slow corner (release 4.1: 2.820 ns), ``clk_h`` 3.282 ns and ``clk_q``
   3.318 ns, so a top balanced to release 4.1's views is balanced again.
   Power on the sign-off workload is 70.41 mW at the typical corner. The
   same database meets the 176 MHz grade's timing (setup +0.875 ns, hold
-  +0.020 ns at 5.682 ns).
+  +0.021 ns at 5.682 ns).
 
 
 Release 4.1 at the boundary

@@ -499,3 +499,13 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - clean
      - 709,020
      - r35 release 4.2 again
+   * - r36 release run of release 4.2 from a clean checkout
+     - ef8ab9c
+     - make signoff of ef8ab9c to its end: start PASS, SIGNOFF PASS judith_bsf, 31 passed, every own check passed; clk_f 2.796 ns inside its window; 318 hold cells and seven delay cells
+     - +0.159
+     - 0
+     - +0.021
+     - 0
+     - clean
+     - 709,008
+     - r36 release 4.2 from a clean checkout

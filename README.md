@@ -9,13 +9,13 @@ frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The blo
 release 4.2, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r35_floorplan.png)
+![Placed cells by unit](runs/images/r36_floorplan.png)
 
-The picture is the final database of release 4.2 (run r35), drawn by `scripts/floorplan_image.py`
+The picture is the final database of release 4.2 (run r36), drawn by `scripts/floorplan_image.py`
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
-registers on the east, and the estimator and clock root in the south band. Release 4.2's first final database (run r34) is
-`runs/images/r34_floorplan.png`. Release 4.1's final database
+registers on the east, and the estimator and clock root in the south band. Release 4.2's earlier final databases are
+`runs/images/r34_floorplan.png` (run r34) and `runs/images/r35_floorplan.png` (run r35). Release 4.1's final database
 (run r32) is `runs/images/r32_floorplan.png`. Release 4.0's final database
 (run r29) is `runs/images/r29_floorplan.png`, with the same placement. Release 3.1's final database
 (run r25) is `runs/images/r25_floorplan.png`, and its routed layout `runs/images/r25_routed.png`
@@ -23,51 +23,48 @@ registers on the east, and the estimator and clock root in the south band. Relea
 
 ## Targets and results
 
-The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.2's run r35
-(`runs/r35_release_4_2.rst`: the flow of commit b0e7dec from a clean checkout into an empty build folder,
-with the lock beside it, to the ECO's last round, and the rest of the ECO with commit 7b237ff's hold
-sessions, sign-off and the own checks by hand on its build folder). Run r34's figures are beside them in
-that record.
+The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.2's run r36
+(`runs/r36_release_4_2.rst`: `make signoff THREADS=8` of commit ef8ab9c from a clean checkout into an
+empty build folder, with the lock beside it). Run r35's figures are beside them in that record.
 
-| Target | Specification (200 MHz grade) | Release 4.2 (r35) | Where |
+| Target | Specification (200 MHz grade) | Release 4.2 (r36) | Where |
 |---|---|---|---|
 | Period | `clk_f` 5.000 ns | constraints at 5.000 ns; design.json's target 5.000, the bench at 4.950 | `flow/judith_bsf.sdc` |
 | Setup, both modes | 0 ns at every corner | +0.159 ns (functional, slow, `u_buffer/lead_floor[0]` to `read_window[35]`) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.020 ns (shift, fast; functional +0.022 ns) | sign-off `slack` |
-| Hold buffers | at most 644 | 324 (tree stage 255, ECO 69), and one delay cell beside a scan pin (r34: 370) | `make hold-count` |
-| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.796, `clk_h` 3.282, `clk_q` 3.318 ns (slow); skew 0.461 / 0.485 / 0.190 ns (slow), 0.254 / 0.288 / 0.160 ns (fast); the ECO trimmed both `clk_f` branches (routed: 2.862 ns) | own check `crossing-report` |
+| Hold, both modes | 0 ns at every corner | +0.021 ns (shift, fast; functional +0.021 ns) | sign-off `slack` |
+| Hold buffers | at most 644 | 318 (tree stage 255, ECO 63), and seven delay cells beside pins (r35: 324 and one) | `make hold-count` |
+| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.796, `clk_h` 3.282, `clk_q` 3.318 ns (slow); skew 0.461 / 0.485 / 0.190 ns (slow), 0.253 / 0.288 / 0.160 ns (fast); the ECO trimmed both `clk_f` branches (routed: 2.862 ns) | own check `crossing-report` |
 | Worst crossing pair | within 0.6 ns | 1,725 pairs, none over the limit at either corner | own check `crossing-report` |
 | Ports, pins, order, outline | release 3.1's | 0 changes | sign-off `frozen` |
-| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2, 249.6 um (r34; not read on r35, whose ECO adds no spare) | `scripts/spare_report.tcl` |
-| Power | at most 77.3 mW | 70.41 mW (workload, typical); idle not run on r35 (r34: 37.19 mW enabled, 6.12 mW in reset) | sign-off `power`, `make power-idle` |
+| Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2, 249.6 um | `scripts/spare_report.tcl` |
+| Power | at most 77.3 mW | 70.41 mW (workload, typical); idle 37.19 mW enabled, 6.12 mW in reset | sign-off `power`, `make power-idle` |
 | IR drop | at most 3% | 0.242% (2.9 mV) | sign-off `ir` |
 | Clock slew | 150 ps at typical | 131.15 ps (`u_buffer/read_window[31]`) | sign-off `clocks` |
 | Throughput, latency | 257 `clk_h` cycles a frame; 5 `clk_q` cycles | 257; by construction | sign-off `bench` |
 | Antennas, electrical, crossings, equivalence, structure, DRC, LVS | clean | passed | sign-off |
 
-After sign-off, on r35's database: `make views` wrote and read back every view, `make lef-compare` found the
+After sign-off, on r36's database: `make views` wrote and read back every view, `make lef-compare` found the
 LEF equal to release 3.1's in outline and all 357 pins, and sign-off's timing at the 176 MHz grade
-(`-D clk_f_period=5.682`) passed setup (+0.875 ns) and hold (+0.020 ns), with only `sdc`'s check of the
+(`-D clk_f_period=5.682`) passed setup (+0.875 ns) and hold (+0.021 ns), with only `sdc`'s check of the
 design's 5.000 ns target failing.
 
 ## Releases
 
-**Release 4.2** (the 200 MHz grade, functional repairs) mends three faults of release 4.1's RTL (see
-Status) and is implemented again from the RTL. **Release 4.2 is not signed off**: no `make signoff` of
-its final commit from a clean checkout into an empty build folder has given SIGNOFF PASS. Its latest run,
-r35 (`runs/r35_release_4_2.rst`), was `make signoff THREADS=8` of commit b0e7dec from a clean checkout into
-an empty build folder, with the lock beside it and an empty `HOME`. It stopped in the ECO's last round on a
-fault of the flow's hold sessions (a net that the repair left without a wire); commits 85e9b4c and
-7b237ff mend it, and the rest of the ECO, sign-off and the own checks ran by hand on r35's build folder
-from the Makefile's own recipes. On that database the full sign-off (`signoff run signoff/judith_bsf.toml
--j 8`, with the lock beside the checkout and an empty `HOME`) printed **`SIGNOFF PASS judith_bsf: 31
-passed; not applicable: rebuilt, levels, faults`**, with `lock`, `frozen`, `record` and the bench's twelve
-runs included, and `crossing-report` passed at both corners with `clk_f` at 2.796 ns. Every own check passed
-(`make -k own-checks` on that database). A clean
-`make signoff` of 7b237ff would place the hold delay cell in the functional round's first hold session,
-where the endpoint first missed, and so would not repeat r35's database; it has not been run. To build
-release 4.2: `git checkout 7b237ff`, then `make signoff THREADS=8` and `make views` from an empty build
-folder, with the lock beside the checkout.
+**Release 4.2** (the 200 MHz grade, functional repairs) is commit ef8ab9c (run r36). It mends three faults
+of release 4.1's RTL (see Status) and is implemented again from the RTL, with an ECO that trims both
+`clk_f` branches into the insertion window and puts a delay cell beside any hold endpoint still below zero
+before the hold repair. `make signoff THREADS=8` of ef8ab9c from a clean checkout into an empty build
+folder, with the lock beside it and an empty `HOME` (run r36, `runs/r36_release_4_2.rst`), rebuilt release
+3.0's database for the frozen check (`start: PASS`), ran the whole implementation and printed
+**`SIGNOFF PASS judith_bsf: 31 passed; not applicable: rebuilt, levels, faults`**, with `lock`, `frozen`
+and `record` included, and every own check passed (`crossing-report` with `clk_f` at 2.796 ns, and
+`presetn-window` at 4.212 and 1.738 ns). After r36, `make views` wrote and read back every view, `make
+lef-compare` found the LEF equal to release 3.1's, `make power-idle` gave 37.19 mW enabled and
+6.12 mW in reset, and the same database meets the 176 MHz grade's timing (setup +0.875 ns). **Release 4.2
+is signed off** and replaces release 4.1. To build it: `git checkout ef8ab9c`, then `make signoff
+THREADS=8` and `make views` from an empty build folder, with the lock beside the checkout. Its earlier
+runs are r34 (`runs/r34_release_4_2.rst`, `clk_f` on its window's edge) and r35
+(`runs/r35_release_4_2.rst`, stopped in the ECO's last round and finished by hand).
 
 **Release 4.1** (the 200 MHz grade, hold cells) is commit da4e519 (run r32): release 4.0's RTL, placement and
 routed trees, with an ECO that repairs hold to 0.02 ns in every round and ends with a shift session at the
@@ -83,8 +80,8 @@ unchanged) and `record` included, and every own check passed, `presetn-window` a
 (`signoff run signoff/judith_bsf.toml --release`) printed `SIGNOFF PASS judith_bsf: 31 passed; not
 applicable: rebuilt, levels, faults`, and `make power-idle` gave 36.30 mW enabled and 6.17 mW in reset. The
 same database timed at the 176 MHz grade passes setup (+0.801 ns) and hold; only `sdc`'s check of the
-design's 5.000 ns target fails, so release 4.1 also meets the 176 MHz grade's timing. **Release 4.1 was signed off** and replaced release
-4.0; its RTL breaks three rules of the interface and specification, which release 4.2 mends; it meets every target of the 200 MHz grade in the table above. To build it: `git checkout da4e519`,
+design's 5.000 ns target fails, so release 4.1 also meets the 176 MHz grade's timing. **Release 4.1 was signed off**, replaced release
+4.0 and is replaced by release 4.2; its RTL breaks three rules of the interface and specification, which release 4.2 mends; it meets every target of the 200 MHz grade in the table above. To build it: `git checkout da4e519`,
 then `make signoff THREADS=8` and `make views` from an empty build folder, with the lock beside the
 checkout.
 
@@ -198,7 +195,7 @@ copies of the core's status and counts are cleared by the core reset taken into 
 mix of a cleared and an uncleared register. Each fault has a test that fails on release 4.1's RTL and passes
 on the mended one: the bench runs `frames_restart` and `back_margin_raise`, and `make core-reset-skew`,
 which delays one clear by 0.3 ns since a zero-delay simulation cannot order them
-(`runs/r34_repair_tests.txt`). The design was implemented again from the RTL (runs r34 and r35).
+(`runs/r34_repair_tests.txt`). The design was implemented again from the RTL (runs r34 to r36).
 
 **Hold cells (release 4.1).** Release 4.0 missed the grade's hold buffer target after three attempts at the
 clock trees (809 against 644). Its databases, rebuilt on the new build machine (r31) and read stage by stage
@@ -268,20 +265,17 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- No clean `make signoff` of release 4.2's final commit has run to its end: r35 stopped in the ECO's last
-  round, and its last four ECO sessions, the edges stage, sign-off and the own checks ran by hand on its
-  build folder with the mended hold sessions (85e9b4c, 7b237ff). Such a run takes about two and a half hours.
 - The routed trees still leave `clk_f` outside its insertion window (2.862 ns against 2.835 ns at the slow
-  corner), and the ECO brings it inside by trimming both of its branches (to 2.796 ns in r35); the target
+  corner), and the ECO brings it inside by trimming both of its branches (to 2.796 ns in r36); the target
   of routed trees within 5% without a clock delay ECO is missed for `clk_f`. The tree stage's estimate lay
   within 0.045 ns of release 4.1's routed trees; the rest arises inside the tree stage after its padding
   passes, where legalization and the hold sessions move cells (`runs/r31_hold_cells.rst`).
-- One functional and shift hold endpoint (`u_packer/crc_term_restart` to `captured_first/SCD`, -0.009 ns)
-  stayed below zero through every ECO hold session of r35, since `repair_timing` counts it as met once it
-  has taken the wire off the net; the hold sessions now put a delay cell beside any such pin before the
-  repair. The cause inside `repair_timing` was not found.
-- Hold margin: the ECO repairs hold to 0.02 ns, and sign-off reads +0.007 ns (shift) and +0.021 ns
-  (functional) at the fast corner. The views carry no on-chip variation, so a top that times the block flat
+- In r35 one hold endpoint (`u_packer/crc_term_restart` to `captured_first/SCD`, -0.009 ns) stayed below
+  zero through every ECO hold session, since `repair_timing` counted it as met once it had taken the wire
+  off the net. The hold sessions now put a delay cell beside the pin of every endpoint below zero before
+  the repair (seven in r36). The cause inside `repair_timing` was not found.
+- Hold margin: the ECO repairs hold to 0.02 ns, and sign-off reads +0.021 ns (shift) and +0.021 ns
+  (functional) at the fast corner (r36). The views carry no on-chip variation, so a top that times the block flat
   or with derates of its own may find less hold margin inside the block; the integration notes say so.
 - The core reset's clear of the `pclk` copies is ordered by the design only once it is taken into `pclk`:
   the clock-domain sources (the `clk_h` status and Gray counts) clear at the fall of `rst_n`, and a value
@@ -305,7 +299,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   crossing injection's `apb_reset` run at seed 2 found no `pclk` edge in one sweep window. The bench and
   power run at 4.950 ns (design.json), where everything passes; power then reads about 1% high.
 - `presetn` is asynchronous: a `COMMIT` write that takes effect less than the interface's window
-  (4.8 ns slow, 1.9 ns fast; release 4.2 measures 4.212 and 1.738 ns, run r35) after `presetn` falls may still start
+  (4.8 ns slow, 1.9 ns fast; release 4.2 measures 4.212 and 1.738 ns, run r36) after `presetn` falls may still start
   a commit (review finding EC-1; `make presetn-window`, `runs/r32_release_4_1.rst`). Closing it needs a
   bench change, and the bench is locked. The 200 MHz releases' window is wider than
   release 3.1's (4.8 against 4.1 ns at the slow corner).
