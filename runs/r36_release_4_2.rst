@@ -94,6 +94,10 @@ After the run, on the same database and build folder:
   every site within 249.6 um of a cluster; the ECO 1 spare
   ``spare_0_6_and2`` lies 97.9 um from the commit start's driver.
 - ``make floorplan-image``: ``runs/images/r36_floorplan.png``.
+- The release step, ``signoff run signoff/judith_bsf.toml --release -j 4
+  --out build/signoff/release``, from the same checkout at ef8ab9c: ``SIGNOFF
+  PASS judith_bsf: 31 passed; not applicable: rebuilt, levels, faults``
+  (DRC 2,711 s).
 
 Before and after
 ================

@@ -59,9 +59,10 @@ folder, with the lock beside it and an empty `HOME` (run r36, `runs/r36_release_
 **`SIGNOFF PASS judith_bsf: 31 passed; not applicable: rebuilt, levels, faults`**, with `lock`, `frozen`
 and `record` included, and every own check passed (`crossing-report` with `clk_f` at 2.796 ns, and
 `presetn-window` at 4.212 and 1.738 ns). After r36, `make views` wrote and read back every view, `make
-lef-compare` found the LEF equal to release 3.1's, `make power-idle` gave 37.19 mW enabled and
-6.12 mW in reset, and the same database meets the 176 MHz grade's timing (setup +0.875 ns). **Release 4.2
-is signed off** and replaces release 4.1. To build it: `git checkout ef8ab9c`, then `make signoff
+lef-compare` found the LEF equal to release 3.1's, the release step (`signoff run signoff/judith_bsf.toml
+--release`) printed the same SIGNOFF PASS line, `make power-idle` gave 37.19 mW enabled and 6.12 mW in
+reset, and the same database meets the 176 MHz grade's timing (setup +0.875 ns). **Release 4.2 is signed
+off** and replaces release 4.1. To build it: `git checkout ef8ab9c`, then `make signoff
 THREADS=8` and `make views` from an empty build folder, with the lock beside the checkout. Its earlier
 runs are r34 (`runs/r34_release_4_2.rst`, `clk_f` on its window's edge) and r35
 (`runs/r35_release_4_2.rst`, stopped in the ECO's last round and finished by hand).
@@ -123,15 +124,18 @@ empty build folder with the lock beside the checkout. Its configuration, `signof
 and the `eco1` targets are not in the current tree: they re-synthesize the current RTL, which is release
 4.0's, so they no longer sign off release 3.1; the patch's scripts stay in `eco/eco1/` as its record.
 
-`signoff lock` against the current lock (the bench locked for release 4.0) gives, for each older release
-checked out in a folder beside the lock (`runs/r29_release_4_0.rst`, Older releases and the lock):
+`signoff lock` against the current lock (the bench locked for release 4.2) gives, for each older release
+checked out in a folder beside the lock (run beside r36):
 
 | Release | Commit | `signoff lock` |
 |---|---|---|
-| 4.0 | 4150c0d | LOCK PASS (run beside r32) |
-| 3.1 | e7d34fb | LOCK PASS |
-| 3.0 | d75052e | LOCK FAIL: `tb/judith_bsf_tb.sv`, `tb/tb_apb_master.sv`, `tb/tb_presetn_tests.svh` differ (release 3.1's `presetn_traffic` test) |
+| 4.1 | da4e519 | LOCK FAIL: `tb/judith_bsf_tb.sv` differs (release 4.2's bench includes `tb/tb_added_tests.svh`, with `frames_restart` and `back_margin_raise`) |
+| 4.0 | 4150c0d | LOCK FAIL: the same file |
+| 3.1 | e7d34fb | LOCK FAIL: the same file |
+| 3.0 | d75052e | LOCK FAIL: `tb/judith_bsf_tb.sv`, `tb/tb_apb_master.sv`, `tb/tb_presetn_tests.svh` differ (also release 3.1's `presetn_traffic` test) |
 | 2.0 | eaf1c7c | LOCK FAIL: the same three files |
+
+Each older release passed `lock` against the lock of its own time, in its own release run.
 
 **Release 3.0** (power recovery) is the design of commit d75052e: release 2.0's function with 253 clock
 gates on the 1,955 flops that load only on a write, a commit, an apply, an overhead slot or a stripe start
