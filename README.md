@@ -341,7 +341,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 - The last round's shift session at the fast corner repairs shift hold after the setup repair, but no
   functional session follows it: a hold cell it adds is checked for functional setup only by sign-off. In
   release 4.1 it added two cells, and sign-off's setup passed.
-- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of ddcba20 with an empty `HOME` passed in 738 s on an otherwise idle build machine (892 s for b0e7dec's tree beside a four-thread ECO session); the test command runs its twelve checks three at a time.
+- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of 617afd1 with an empty `HOME` passed in 1,051 s beside a four-thread sign-off run (ddcba20's tree took 738 s on an otherwise idle build machine); the test command runs its twelve checks three at a time.
 - `signoff/pending` lists the project's own misses with their figures.
 
 ## Using it
