@@ -24,7 +24,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 	crossing-injection crossing-injection-negative core-reset-skew synth floorplan place cts route final routed-timing eco eco-edges signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count hold-classes power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
 	start pin-positions icarus-case reset-ports reset-ports-negative presetn-netlist presetn-window presetn-window-negative lef-compare \
-	lef-compare-negative
+	lef-compare-negative antenna-strict antenna-strict-negative
 
 # Test command (CI)
 # Its checks are independent of each other and run side by side, TEST_JOBS
@@ -139,7 +139,9 @@ floorplan:
 place:
 	$(ORFS) place
 
-# The tree stage repairs setup only. The trees' scan clock inputs are then
+# The tree stage repairs setup only. Every SRAM input pin and every gate that
+# an SRAM output drives then gets an antenna diode beside it
+# (flow/macro_diode_stage.tcl), and the trees' scan clock inputs are
 # padded to one shift-mode mean (flow/scan_clock_balance.tcl). Hold is repaired on its database one
 # corner a session, slow then fast, where each divided clock carries its own
 # corner's latency, in the functional and then the shift constraints; the
@@ -149,6 +151,9 @@ HOLD_LOGS := build/flow/logs/ihp-sg13g2/judith_bsf/base
 cts:
 	$(ORFS) cts
 	if [ ! -e $(CTS_HOLD_STAMP) ] || [ $(RESULTS)/4_cts.odb -nt $(CTS_HOLD_STAMP) ]; then \
+		DIODE_INPUT=$(RESULTS)/4_cts.odb DIODE_OUTPUT=$(RESULTS)/4_cts.odb \
+			openroad -threads $(THREADS) -exit -no_init flow/macro_diode_stage.tcl \
+			> $(HOLD_LOGS)/4_2_macro_diodes.log 2>&1 || exit 1; \
 		BALANCE_INPUT=$(RESULTS)/4_cts.odb BALANCE_OUTPUT=$(RESULTS)/4_cts.odb \
 			openroad -threads $(THREADS) -exit -no_init flow/scan_clock_balance.tcl \
 			> $(HOLD_LOGS)/4_2_scan_clock.log 2>&1 || exit 1; \
@@ -341,7 +346,28 @@ floorplan-image:
 # skew-fast) with the same rules, and more.
 PARASITICS ?= build/signoff/judith_bsf/parasitics
 own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment clock-alignment-routed gate-edges \
-	reset-ports presetn-netlist presetn-window
+	reset-ports presetn-netlist presetn-window antenna-strict
+
+# The antenna rule on the signed-off GDS, with the gates and wires inside the
+# SRAMs, counting a driver or a diode only from the metal that joins it
+# (scripts/antenna_strict.sh, about half an hour). The bad inputs, made at run
+# time (tests/antenna/antenna_cases.py), a gate under a Metal4 plate with no
+# diode and the same with a diode that only Metal5 joins, must each fail, and
+# the same with the diode joined on Metal1 must pass.
+ANTENNA_GDS ?= $(SIGNED)/6_final.gds
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) judith_bsf build/antenna_strict
+antenna-strict-negative:
+	$(PYTHON) tests/antenna/antenna_cases.py build/negative/antenna_cases
+	status=0; \
+	for case in antenna_bad antenna_late_diode; do \
+		if scripts/antenna_strict.sh build/negative/antenna_cases/$$case.gds $$case build/negative/antenna_$$case; then \
+			echo "antenna-strict-negative: $$case DID NOT FAIL"; status=1; \
+		else echo "antenna-strict-negative: $$case fails"; fi; \
+	done; \
+	scripts/antenna_strict.sh build/negative/antenna_cases/antenna_good.gds antenna_good build/negative/antenna_antenna_good \
+		|| { echo "antenna-strict-negative: antenna_good FAILED"; status=1; }; \
+	exit $$status
 
 # Each own check on a bad input made at run time; any check that passes its
 # bad input fails this. Without a slow-corner SPEF the skew report estimates

@@ -351,6 +351,26 @@ Keep-outs are hard placement blockages.
 Between the two columns of SRAMs the side keep-outs leave no room, except in
 the channels, which run unbroken from the west column to the east column.
 
+Antenna diodes
+--------------
+
+Every SRAM input pin on a net, and every gate that an SRAM output drives, has
+an ``sg13g2_antennanp`` diode beside it. The antenna rule counts a driver or a
+diode only from the metal layer that first joins it to the gate, and the gates
+and wires inside the SRAM count too: an input's own wire takes up to 41% of
+the limit (82.44 of 200 for ``A_ADDR[7]`` and ``B_ADDR[7]``, the SRAM LEF's
+cumulative ratio on Metal2), and a
+route from a distant driver can climb to Metal4 or Metal5 before it joins the
+driver. OpenROAD's antenna check and repair do not see the metal and gates
+inside the SRAM. The tree stage's database takes the diodes before its hold
+sessions (``flow/macro_diode_stage.tcl``): each input pin's diode goes into
+the channel just beyond the pin-access row, each gate's beside the gate, and
+the stage fails if legalization leaves a pin without a diode within 20 um.
+Every ECO session adds a diode wherever its own edits left a pin without one,
+and fails in the same way (``flow/macro_diodes.tcl``). The project's own
+check ``antenna-strict`` judges the final GDS, with the SRAMs' gates and
+wires, by this rule.
+
 
 Regions
 =======

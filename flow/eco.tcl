@@ -483,6 +483,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
+# An SRAM pin or a gate that an SRAM output drives, which this session's edits
+# left without an antenna diode beside it, gets one (flow/macro_diodes.tcl);
+# the diodes are new cells, which the legalization and routing below take up
+source $flow_dir/macro_diodes.tcl
+::macro_diodes
+
 # New, resized and moved cells are legalized, every other cell stays where it is
 set changed_cells {}
 set held_cells {}
@@ -498,6 +504,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
+}
+set unserved [::macro_diodes 0]
+if {[llength $unserved]} {
+  error "eco: [llength $unserved] SRAM pins or gates without a diode within $::macro_diode_reach um: [lrange $unserved 0 9]"
 }
 
 # Nets of those cells are routed again
