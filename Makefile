@@ -23,7 +23,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 .PHONY: synth-diagnosis test function-signoff skew-depth-8 skew-depth-12 cases check-cases bench mutants xcheck clock-alignment skew-depth mutant-proofs estimator-equivalence ci-flow \
 	crossing-injection crossing-injection-negative core-reset-skew synth floorplan place cts route final routed-timing eco eco-edges signoff views own-checks \
 	own-checks-negative skew-slow skew-fast floorplan-check region-density scan-shift clock-alignment-routed floorplan-image crossing-report hold-count hold-classes power-groups power-idle bank-duty gate-edges gate-edges-negative clean \
-	start pin-positions icarus-case reset-ports reset-ports-negative presetn-netlist presetn-window presetn-window-negative lef-compare \
+	start pin-positions icarus-case reset-ports reset-ports-negative stripe-restart stripe-restart-negative presetn-netlist presetn-window presetn-window-negative lef-compare \
 	lef-compare-negative antenna-strict antenna-strict-negative
 
 # Test command (CI)
@@ -33,7 +33,7 @@ RESULTS := build/flow/results/ihp-sg13g2/judith_bsf/base
 # fails the command.
 TEST_JOBS ?= 3
 TEST_CHECKS := function-signoff skew-depth-8 skew-depth-12 crossing-injection gate-edges mutant-proofs \
-	estimator-equivalence check-cases xcheck clock-alignment reset-ports core-reset-skew
+	estimator-equivalence check-cases xcheck clock-alignment reset-ports core-reset-skew stripe-restart
 test:
 	$(MAKE) --no-print-directory -k -j$(TEST_JOBS) --output-sync=target $(TEST_CHECKS)
 
@@ -56,6 +56,16 @@ reset-ports:
 	tests/reset_ports/run_reset_ports.sh build/reset_ports
 reset-ports-negative:
 	tests/reset_ports/run_reset_ports.sh --bad build/reset_ports_bad
+
+# A stripe enabled again without a reset, after a disable in the prefill while
+# rows are written and after one while streaming, runs as the model's stripe
+# from an empty buffer, and so does the same stripe on a block fresh from reset
+stripe-restart:
+	tests/stripe_restart/run_stripe_restart.sh build/stripe_restart
+# The bad input, a stripe buffer that keeps its row-written flag through idle,
+# must fail the bench (status 1); a run that cannot be made (status 2) fails
+stripe-restart-negative:
+	tests/stripe_restart/run_stripe_restart.sh --bad build/stripe_restart_bad; test $$? = 1
 
 # Top-level bench at SKEW_DEPTH 8 and 12 (DR-8); sign-off runs the build's depth.
 # make test runs each depth as a check of its own.

@@ -295,6 +295,16 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 - The mutant run's survivors are those of release 3.0 (`runs/r22_release_3_0.rst`): the `pclk` scan mux's
   select stuck at 0, `stripe_start` and `reload_done` never reset (the last proved), and two gate enables
   stuck open, which `make gate-edges` covers.
+- The stripe buffer's written-row flag kept through idle (its clear in the idle branch left out) changes no
+  output of sign-off's bench. `make stripe-restart` (in `make test`) finds it at the ports, and
+  `stripe-restart-negative` builds it and fails. The fault shows only after a disable in the prefill with a
+  row written in the prefill's last cycle: after a disable while streaming the writer closes at the edge
+  that begins the end slot, so the flag is already clear, and a disable with the writer held at its limit or
+  in a gap of the source leaves it clear too. The check sees the fault at the top of the read window (25 link
+  words off the model and `UNDERRUNS` 313 against 314); its effect on the bottom of the window and on the
+  writer limit is not exercised. The disabled prefill stripe is judged against the interface's rules, not the
+  model, which has no disable in the prefill; the bench runs without delays, at one phase of `pclk` against
+  `clk_f`.
 - The estimator's error register (r26's worst class) was not taken: its equivalence with release r11's
   estimator did not finish in bounded time (`runs/r27_grade_trials.rst`); the class is closed by timing
   repair instead.
@@ -355,14 +365,17 @@ The test command, which CI runs, is
 
     make test
 
-It runs twelve checks, three at a time (`TEST_JOBS`), each with `THREADS` build jobs, and prints each
+It runs thirteen checks, three at a time (`TEST_JOBS`), each with `THREADS` build jobs, and prints each
 check's output whole when it ends. It checks that the model's test cases and the IR drop feed points regenerate unchanged, checks every clock
 gate's edges against its bank's load condition on the bench (`gate-edges`), runs the reset rule's bench on
 every port but APB (`reset-ports`), runs the four-state
 simulation and the clock alignment simulation in Icarus, runs the top-level bench built at `SKEW_DEPTH` 8 and
 12 (DR-8) and its crossing runs with random capture delay at every synchronizer (four seeds), proves that
 the `reload_done` mutant changes no output and that the estimator equals r11's at every
-output, runs the register file across a core reset with one clear 0.3 ns late (`core-reset-skew`), and runs `signoff` on the lock, the design description, the bench, coverage and the mutants (`function-signoff`). CI
+output, runs the register file across a core reset with one clear 0.3 ns late (`core-reset-skew`), runs a stripe of the
+reference model again without a reset, after a disable in the prefill and after one while streaming, against the
+model in every cycle (`stripe-restart`), and runs `signoff` on the lock, the design description, the bench,
+coverage and the mutants (`function-signoff`). CI
 runs `make ci-flow` beside it: synthesis through placement with the floorplan and scan checks, and
 `signoff --early` on the placed database.
 
@@ -403,6 +416,7 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | Crossing injection | `crossing-injection` | `registers`, `core_reset` and `apb_reset` with each synchronizer's first stage taking a changed bit one edge late at random, bit by bit, seeds 1 to 4 (in `make test`); `crossing-injection-negative` runs `core_reset` on RTL whose commit request `presetn` resets, which must fail |
 | Mutant proofs | `mutant-proofs` | `reload_done` never reset changes no output for any order of the clocks and resets, and of the clock gates' latches (pdr and k-induction), and the same check with a reset of its own on the `pclk` side of the handshake fails. Release 2.0's proof for `header_last` is retired with the hold path it was about |
 | Core reset skew | `core-reset-skew` | the whole top with the core's outputs forced, `rst_n` falling before, after and between `pclk` edges, and the clear of the status and count synchronizers and of the count bases 0.3 ns late: `IRQ_STATUS` stays clear, `irq` low, every read of `UNDERRUNS` and `FRAMES` the value before the reset or 0, and 0 from the third edge (in `make test`); on release 4.1's RTL it fails |
+| Stripe restart | `stripe-restart` | a stripe of the reference model whose `STRIPE_ROWS` ends its rows, so that every group reads up to the last row written and then underruns, enabled again without a reset after a disable in the prefill while a row is written in every cycle and after a disable while streaming with rows offered up to the end slot, and once on a block fresh from reset: every link word, tracking word and `bm_ready` cycle, `STATUS`, `UNDERRUNS` and `FRAMES` against the model (in `make test`); `stripe-restart-negative` runs it on a stripe buffer that keeps its written-row flag through idle, which must fail |
 | Estimator equivalence | `estimator-equivalence` | the estimator of r11 and the current one give the same outputs and register contents in every cycle from reset (in `make test`); the same check against a wrong partner bit fails |
 
 | Folder | Contents |
@@ -410,7 +424,7 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | `rtl/` | SystemVerilog, one module per file, top `judith_bsf` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | word sizing by format fitting, bit-exact reference model, case generator |
-| `tests/` | generated cases, four-state, clock alignment, scan shift and other-depth benches with their shared port wiring and clocks, the crossing injection, the mutant proofs, negative runs of the own checks |
+| `tests/` | generated cases, four-state, clock alignment, scan shift, stripe restart and other-depth benches with their shared port wiring and clocks, the crossing injection, the mutant proofs, the antenna check's layouts, negative runs of the own checks |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, pins, grid, scan, tie-sharing, hold-repair and clock-tree hooks, ECO |
 | `eco/eco1/` | functional ECO 1 (release 3.1, at e7d34fb): its derivation, the plan's generator and the plan, the steps, release 3.0's digest and LEF checksum |
 | `scripts/` | floorplan check, scan shift simulation, clock skew and crossing report, SDF and view writers, IR drop feed points, cells by unit, layout pictures |
