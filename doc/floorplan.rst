@@ -365,7 +365,7 @@ driver. OpenROAD's antenna check and repair do not see the metal and gates
 inside the SRAM. The tree stage's database takes the diodes before its hold
 sessions (``flow/macro_diode_stage.tcl``): each input pin's diode goes into
 the channel just beyond the pin-access row, each gate's beside the gate, and
-the stage fails if legalization leaves a pin without a diode within 20 um.
+the stage fails if legalization leaves a pin without a diode within 40 um.
 Every ECO session adds a diode wherever its own edits left a pin without one,
 and fails in the same way (``flow/macro_diodes.tcl``). The project's own
 check ``antenna-strict`` judges the final GDS, with the SRAMs' gates and

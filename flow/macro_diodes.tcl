@@ -21,7 +21,7 @@
 # name.
 
 set ::macro_diode_master sg13g2_antennanp
-set ::macro_diode_reach 25.0
+set ::macro_diode_reach 40.0
 
 proc ::macro_diode_is_diode {inst} {
   return [expr {[[$inst getMaster] getName] eq $::macro_diode_master}]
