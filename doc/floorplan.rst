@@ -364,10 +364,12 @@ route from a distant driver can climb to Metal4 or Metal5 before it joins the
 driver. OpenROAD's antenna check and repair do not see the metal and gates
 inside the SRAM. The tree stage's database takes the diodes before its hold
 sessions (``flow/macro_diode_stage.tcl``): each input pin's diode goes into
-the channel just beyond the pin-access row, each gate's beside the gate, and
-the stage fails if legalization leaves a pin without a diode within 40 um.
-Every ECO session adds a diode wherever its own edits left a pin without one,
-and fails in the same way (``flow/macro_diodes.tcl``). The project's own
+the channel just beyond the pin-access row, each gate's beside the gate. Each
+pin has a diode of its own on its net within 40 um, pins and diodes paired
+nearest first; a pin that legalization leaves without one gets another,
+legalized with every other cell held, and the stage fails if three such
+rounds leave one. Every ECO session adds a diode wherever its own edits left
+a pin without one, in the same way (``flow/macro_diodes.tcl``). The project's own
 check ``antenna-strict`` judges the final GDS, with the SRAMs' gates and
 wires, by this rule.
 

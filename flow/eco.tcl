@@ -505,10 +505,9 @@ detailed_placement
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
-set unserved [::macro_diodes 0]
-if {[llength $unserved]} {
-  error "eco: [llength $unserved] SRAM pins or gates without a diode within $::macro_diode_reach um: [lrange $unserved 0 9]"
-}
+# A pin that legalization left without a diode of its own within reach gets
+# one more, legalized with every other cell held (up to three rounds)
+lappend changed_cells {*}[::macro_diodes_complete]
 
 # Nets of those cells are routed again
 set changed_nets {}

@@ -5,8 +5,8 @@
 # Runs after the tree is built and before hold repair, so that the hold
 # sessions, global routing and its repairs see the diodes' load. Each ECO
 # session places the diodes that its own edits leave missing
-# (flow/macro_diodes.tcl). The stage fails if a pin is left without a diode
-# within reach once the diodes are legalized.
+# (flow/macro_diodes.tcl). The stage fails if a pin is still left without a
+# diode of its own within reach after three rounds of legalization.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/macro_diodes.tcl
@@ -32,8 +32,8 @@ if {[llength $added]} {
   puts [format "macro_diode_stage: legalization moved the diodes %.2f um on average, %.2f um at most" \
     [expr {$moved / [llength $added]}] $moved_max]
 }
-set unserved [::macro_diodes 0]
-if {[llength $unserved]} {
-  error "macro_diode_stage: [llength $unserved] pins without a diode within $::macro_diode_reach um: [lrange $unserved 0 9]"
-}
+# A pin that legalization left without a diode of its own within reach gets
+# one more, legalized with every other cell held
+set late [::macro_diodes_complete]
+puts "macro_diode_stage: [llength $added] diodes, [llength $late] more after legalization"
 write_db $::env(DIODE_OUTPUT)

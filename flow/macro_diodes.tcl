@@ -12,13 +12,17 @@
 # drives; routing then joins each diode to its pin over a few microns of low
 # metal.
 #
-# ::macro_diodes places the diodes that are missing: each pin takes a diode of
-# its own, on its net within ::macro_diode_reach of it (Manhattan, between the
-# pin's centre and the diode's), and a pin left without one gets a new one. New diodes are placed at their
-# target, unlegalized (status PLACED), named ANTENNA_sram_N; the caller
-# legalizes and routes them. Returns the list of new instances. With add 0 it
-# places none and returns the pins left unserved, as the gate or SRAM pin's
-# name.
+# Each such pin takes a diode of its own, on its net and within
+# ::macro_diode_reach of it (Manhattan, between the pin's centre and the
+# diode's). On each net the pins and diodes are paired nearest first.
+#
+# ::macro_diodes gives every pin left without a diode a new one, placed at its
+# target unlegalized (status PLACED) and named ANTENNA_sram_N, and returns the
+# new instances; the caller legalizes and routes them. With add 0 it places
+# none and returns the pins left without one, by name.
+# ::macro_diodes_complete, on a legal placement, places and legalizes diodes
+# for such pins, every other cell held, for up to three rounds, and returns
+# the new instances; pins still without one are an error.
 
 set ::macro_diode_master sg13g2_antennanp
 set ::macro_diode_reach 40.0
@@ -38,30 +42,8 @@ proc ::macro_diode_pin_xy {iterm} {
   return [list $x $y]
 }
 
-# The nearest diode on the net within reach of the point that serves no other
-# pin yet, which then serves this one; "" when there is none
-proc ::macro_diode_take {net x y reach used_name} {
-  upvar $used_name used
-  set best ""
-  set best_distance 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![::macro_diode_is_diode $inst] || [dict exists $used [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best ne ""} {
-    dict set used [$best getName] 1
-  }
-  return $best
+proc ::macro_diode_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc ::macro_diodes {{add 1}} {
@@ -79,22 +61,13 @@ proc ::macro_diodes {{add 1}} {
   # and a half rows out from the edge
   set out [expr {round(1.5 * $height)}]
 
-  # Next free name
-  set serial 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_sram_([0-9]+)$} [$inst getName] -> n] && $n >= $serial} {
-      set serial [expr {$n + 1}]
-    }
-  }
-
-  set added {}
-  set unserved {}
-  set used [dict create]
-  set farthest 0
+  # Targets by net: the SRAM's own input pin, or every gate that its output
+  # drives, with the point where a new diode goes
+  set targets [dict create]
+  set nets [dict create]
   set macros 0
   set input_pins 0
   set sink_pins 0
-  set served 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -106,8 +79,8 @@ proc ::macro_diodes {{add 1}} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      # Targets: the SRAM's own pin, or every gate that its output drives
-      set targets {}
+      set name [$net getName]
+      dict set nets $name $net
       if {[$iterm isInputSignal]} {
         lassign [::macro_diode_pin_xy $iterm] x y
         # Nearest edge of the SRAM, and out across it
@@ -121,7 +94,7 @@ proc ::macro_diodes {{add 1}} {
           set ty $y
           set tx [expr {$sx < 0 ? [$box xMin] - $out - $width : [$box xMax] + $out}]
         }
-        lappend targets [list $x $y $tx $ty $iterm]
+        dict lappend targets $name [list $x $y $tx $ty $iterm]
         incr input_pins
       } elseif {[$iterm isOutputSignal]} {
         foreach sink [$net getITerms] {
@@ -130,40 +103,87 @@ proc ::macro_diodes {{add 1}} {
             continue
           }
           lassign [::macro_diode_pin_xy $sink] x y
-          lappend targets [list $x $y $x $y $sink]
+          dict lappend targets $name [list $x $y $x $y $sink]
           incr sink_pins
         }
-      }
-      foreach target $targets {
-        lassign $target x y tx ty pin
-        set diode [::macro_diode_take $net $x $y $reach used]
-        if {$diode ne ""} {
-          set box [$diode getBBox]
-          set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-          set farthest [expr {max($farthest, $distance)}]
-          incr served
-          continue
-        }
-        if {!$add} {
-          lappend unserved "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-          continue
-        }
-        set diode [odb::dbInst_create $block $master ANTENNA_sram_$serial]
-        incr serial
-        $diode setLocation [expr {$tx - $width / 2}] $ty
-        $diode setPlacementStatus PLACED
-        foreach diode_iterm [$diode getITerms] {
-          if {[$diode_iterm isInputSignal]} {
-            $diode_iterm connect $net
-          }
-        }
-        dict set used [$diode getName] 1
-        lappend added $diode
       }
     }
   }
   if {$macros == 0} {
     error "macro_diodes: no hardened block in the design"
+  }
+
+  # Next free name
+  set serial 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_sram_([0-9]+)$} [$inst getName] -> n] && $n >= $serial} {
+      set serial [expr {$n + 1}]
+    }
+  }
+
+  set added {}
+  set unserved {}
+  set served 0
+  set farthest 0
+  dict for {name net_targets} $targets {
+    set net [dict get $nets $name]
+    # Diodes on the net, and every pin-diode pair within reach, nearest first
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[::macro_diode_is_diode $inst]} {
+        set box [$inst getBBox]
+        lappend diodes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set pairs {}
+    set nearest [dict create]
+    for {set t 0} {$t < [llength $net_targets]} {incr t} {
+      lassign [lindex $net_targets $t] x y
+      for {set d 0} {$d < [llength $diodes]} {incr d} {
+        lassign [lindex $diodes $d] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {![dict exists $nearest $t] || $distance < [dict get $nearest $t]} {
+          dict set nearest $t $distance
+        }
+        if {$distance <= $reach} {
+          lappend pairs [list $distance $t $d]
+        }
+      }
+    }
+    set pin_taken [dict create]
+    set diode_taken [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance t d
+      if {[dict exists $pin_taken $t] || [dict exists $diode_taken $d]} {
+        continue
+      }
+      dict set pin_taken $t 1
+      dict set diode_taken $d 1
+      set farthest [expr {max($farthest, $distance)}]
+      incr served
+    }
+    for {set t 0} {$t < [llength $net_targets]} {incr t} {
+      if {[dict exists $pin_taken $t]} {
+        continue
+      }
+      lassign [lindex $net_targets $t] x y tx ty pin
+      if {!$add} {
+        set gap [expr {[dict exists $nearest $t] ? [format "%.2f um" [expr {[dict get $nearest $t] / double($dbu)}]] : "none"}]
+        lappend unserved "[::macro_diode_name $pin] (nearest diode on its net: $gap)"
+        continue
+      }
+      set diode [odb::dbInst_create $block $master ANTENNA_sram_$serial]
+      incr serial
+      $diode setLocation [expr {$tx - $width / 2}] $ty
+      $diode setPlacementStatus PLACED
+      foreach diode_iterm [$diode getITerms] {
+        if {[$diode_iterm isInputSignal]} {
+          $diode_iterm connect $net
+        }
+      }
+      lappend added $diode
+    }
   }
   if {!$add} {
     utl::info FLW 9421 [format "macro diodes: %d SRAMs, %d input pins and %d gates they drive, %d with a diode within %.1f um (the farthest %.2f um), %d without" \
@@ -173,5 +193,43 @@ proc ::macro_diodes {{add 1}} {
   global_connect
   utl::info FLW 9420 [format "macro diodes: %d SRAMs, %d input pins and %d gates they drive, %d served already, %d diodes added" \
     $macros $input_pins $sink_pins $served [llength $added]]
+  return $added
+}
+
+# Legalizes the given cells, every other placed cell held where it is
+proc ::macro_diodes_legalize {insts} {
+  set new [dict create]
+  foreach inst $insts {
+    dict set new [$inst getName] 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc ::macro_diodes_complete {} {
+  set added {}
+  for {set round 0} {$round < 3} {incr round} {
+    set unserved [::macro_diodes 0]
+    if {![llength $unserved]} {
+      return $added
+    }
+    puts "macro_diodes: round [expr {$round + 1}], [llength $unserved] pins without a diode of their own: [lrange $unserved 0 9]"
+    set new [::macro_diodes 1]
+    ::macro_diodes_legalize $new
+    lappend added {*}$new
+  }
+  set unserved [::macro_diodes 0]
+  if {[llength $unserved]} {
+    error "macro_diodes: [llength $unserved] pins without a diode within $::macro_diode_reach um after three rounds: [lrange $unserved 0 9]"
+  }
   return $added
 }
