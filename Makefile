@@ -360,17 +360,19 @@ own-checks: crossing-report floorplan-check scan-shift xcheck clock-alignment cl
 
 # The antenna rule on the signed-off GDS, with the gates and wires inside the
 # SRAMs, counting a driver or a diode only from the metal that joins it
-# (scripts/antenna_strict.sh, about half an hour). The bad inputs, made at run
-# time (tests/antenna/antenna_cases.py), a gate under a Metal4 plate with no
-# diode and the same with a diode that only Metal5 joins, must each fail, and
-# the same with the diode joined on Metal1 must pass.
+# (scripts/antenna_strict.sh, about a quarter of an hour). The bad inputs, made at
+# run time (tests/antenna/antenna_cases.py), a gate under a Metal4 plate with
+# no diode and the same with a diode that only Metal5 joins, and the final GDS
+# with every antenna diode taken out (tests/antenna/strip_diodes.py), must each
+# fail, and the small gate with its diode joined on Metal1 must pass.
 ANTENNA_GDS ?= $(SIGNED)/6_final.gds
 antenna-strict:
 	scripts/antenna_strict.sh $(ANTENNA_GDS) judith_bsf build/antenna_strict
 antenna-strict-negative:
 	$(PYTHON) tests/antenna/antenna_cases.py build/negative/antenna_cases
+	$(PYTHON) tests/antenna/strip_diodes.py $(ANTENNA_GDS) judith_bsf build/negative/antenna_cases/judith_bsf.gds
 	status=0; \
-	for case in antenna_bad antenna_late_diode; do \
+	for case in antenna_bad antenna_late_diode judith_bsf; do \
 		if scripts/antenna_strict.sh build/negative/antenna_cases/$$case.gds $$case build/negative/antenna_$$case; then \
 			echo "antenna-strict-negative: $$case DID NOT FAIL"; status=1; \
 		else echo "antenna-strict-negative: $$case fails"; fi; \

@@ -410,6 +410,7 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 | Reset rule on the ports | `reset-ports` | every port but APB under `rst_n`, driven through the reset and at each synchronizer's release edge, accepts nothing in reset; `reset-ports-negative` plants three faults that must each fail |
 | Bench on the routed netlist | `presetn-netlist` | the bench's `presetn_traffic` on the signed-off routed netlist, without delays |
 | `presetn` window | `presetn-window` | how far ahead of a `pclk` edge `presetn` must fall for the edge to see it at the commit's 45 loads, and how soon the APB outputs clear, at both corners against the interface's figures; `presetn-window-negative` must fail |
+| Antennas on the GDS | `antenna-strict` | the antenna rule on the final GDS with the gates and wires inside the SRAMs, a driver or diode counting only from the metal layer that joins it to the gate (Metal 200, vias 20), on a copy of the kit's deck made at run time; any marker fails (about a quarter of an hour). `antenna-strict-negative` runs it on a gate under a Metal4 plate without a diode and with a diode joined only on Metal5 and on the final GDS with every antenna diode taken out, which must all fail (the kit's own deck passes the second), and on the small gate with its diode on Metal1, which must pass |
 | Floorplan | `floorplan-check` | utilization of the scan netlist and SRAMs at 56 +/- 2%, the 3:2 outline, macros, keep-outs, pins, layers, supplies, chain lengths |
 | Scan shift | `scan-shift` | a pattern through every chain of the routed netlist to `scan_out` |
 | Bench at other depths | `skew-depth` | the top-level bench at `SKEW_DEPTH` 8 and 12 |
