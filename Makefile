@@ -299,7 +299,7 @@ pin-positions: start
 		PIN_POSITIONS_SOURCE="release 3.0's final database (make start, commit d75052e), whose ports, pins and outline release 3.1 kept" \
 		openroad -exit -no_init scripts/pin_positions.tcl
 
-# Release 4.2: the full implementation of the current RTL at the 200 MHz
+# Release 4.3: the full implementation of the current RTL at the 200 MHz
 # grade, synthesis to the ECO's routed database, beside the rebuild of
 # release 3.0's final database (make start), whose ports, pins, pin order and
 # outline the frozen check holds; then sign-off of the ECO's database and the

@@ -8,7 +8,8 @@ These notes say what the chip must provide around each copy and how to time
 it. The ports themselves are specified in *Judith-BSF interface*, and the
 clocks and resets inside in *Judith-BSF clocking and resets*.
 
-Figures for release 4.2 come from its release run r36 where they say so (section
+Figures for release 4.3 come from its release run r39 where they say so (section
+Release 4.3 at the boundary), for release 4.2 from its release run r36 (section
 Release 4.2 at the boundary), for release 4.1 from its release run r32
 (section Release 4.1 at the boundary), for release 4.0 from its release run
 r29 (section Release 4.0 at the boundary), and for release 3.1 from its release
@@ -390,6 +391,35 @@ Release 3.1 is release 3.0 with one cell added by a functional ECO
   ``pclk`` period. In the
   shift views ``presetn``'s setup to ``scan_clk`` grows by up to 1.07 ns.
   Every other table moves by 5 ps at most (``runs/r25_liberty_compare.txt``).
+
+
+Release 4.3 at the boundary
+===========================
+
+Release 4.3 is release 4.2's RTL, implemented again with an antenna diode
+beside every SRAM input pin and every gate that an SRAM output drives (run
+r39). For the chip:
+
+* The ports, pins, their order and the outline are release 4.2's: sign-off's
+  frozen check finds no change against release 3.0's database, and
+  ``make lef-compare`` finds the LEF that ``make views`` writes from release
+  4.3's database equal to release 3.1's in outline and all 357 pins.
+* The final GDS passes the antenna rule with the SRAMs' gates and wires,
+  counting a driver or a diode only from the metal that joins it
+  (``make antenna-strict``). The LEF still has no antenna areas (section
+  Views).
+* Every view is written again from release 4.3's database (run r39). Hold
+  slack inside the block is +0.020 ns in shift and +0.022 ns functional at
+  the fast corner; ``clk_f``'s insertion is 2.790 ns at the slow corner
+  (release 4.2: 2.796 ns), ``clk_h`` 3.219 ns (3.282) and ``clk_q``
+  3.231 ns (3.318), so a top balanced to release 4.2's views sees the
+  divided clocks' ports about 0.06 to 0.09 ns earlier. Power on the
+  sign-off workload is 70.55 mW at the typical corner. The same database
+  meets the 176 MHz grade's timing (setup +0.868 ns, hold +0.020 ns at
+  5.682 ns).
+* The ``presetn`` window holds (run r39): 4.270 ns at the slow corner and
+  1.757 ns at the fast corner against the stated 4.8 and 1.9 ns,
+  ``apb_pready`` 2.261 ns against 2.6.
 
 
 Release 4.2 at the boundary

@@ -306,9 +306,9 @@ start a commit, and the snapshot may then hold reset values for some
 registers, since the register file's reset reaches the snapshot's inputs
 sooner. The master or the system's reset control must not let ``presetn``
 fall in that window before the edge at which a ``COMMIT`` write takes effect
-(the end of its first access cycle, or of its wait). Release 4.2 measures
-4.212 ns at the slow corner and 1.738 ns at the fast corner, and
-``apb_pready`` 2.242 ns (run r36, ``make presetn-window``).
+(the end of its first access cycle, or of its wait). Release 4.3 measures
+4.270 ns at the slow corner and 1.757 ns at the fast corner, and
+``apb_pready`` 2.261 ns (run r39, ``make presetn-window``).
 
 The port keeps no state of a transfer that ``presetn`` cuts before its
 ``apb_pready``. A transfer whose first access cycle ended before ``presetn``

@@ -509,3 +509,43 @@ fast corner. Area is standard-cell area without the eight SRAMs.
      - clean
      - 709,008
      - r36 release 4.2 from a clean checkout
+   * - r37 release run of the antenna diodes, 25 um
+     - 40d8cce
+     - stopped in synthesis: trial t9 showed its tree stage would stop (five SRAM pins without a diode within 25 um)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+     - r39 release 4.3, antenna diodes at the SRAMs
+   * - t9 diode stage, routing and final GDS before the ECO (4 threads)
+     - ba126ad
+     - flow's own final GDS: antenna-strict no marker (737 s); with its 2,827 diodes taken out, 222 markers on 56 gates
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - r39 release 4.3, antenna diodes at the SRAMs
+   * - r38 release run of the antenna diodes, 40 um
+     - ba126ad
+     - stopped in the ECO's functional round (two SRAM pins without a diode of their own); its ECO run again with b7e9083's scripts at 4 threads ended, and antenna-strict passed on its GDS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - r39 release 4.3, antenna diodes at the SRAMs
+   * - r39 release run of release 4.3 from a clean checkout
+     - b7e9083
+     - make signoff of b7e9083 to its end: start PASS, SIGNOFF FAIL on record alone (cell area +2.1%, six fewer excepted endpoints), every own check passed with antenna-strict; record renewed (167e404) and the release step SIGNOFF PASS, 31 passed
+     - +0.186
+     - 0
+     - +0.020
+     - 0
+     - clean
+     - 725,842
+     - r39 release 4.3, antenna diodes at the SRAMs

@@ -6,15 +6,16 @@ held in a stripe buffer of eight two-port 512x32 SRAMs. Every eight-column group
 offset, a 32-lane interpolator blends adjacent rows by the stage error that a second-order tracking loop
 estimates from the interferometer, per-column skew FIFOs add the fine delay, and a link packer sends 256-row
 frames with a stamp, header and CRC-32 as 64-bit words on the east edge. The block runs on `clk_f` (200 MHz in
-release 4.2, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
+release 4.3, 176 MHz in release 3.1) with `clk_h` and `clk_q` divided on the block, and has APB3 registers. It is implemented flat in IHP SG13G2
 with OpenROAD-flow-scripts.
 
-![Placed cells by unit](runs/images/r36_floorplan.png)
+![Placed cells by unit](runs/images/r39_floorplan.png)
 
-The picture is the final database of release 4.2 (run r36), drawn by `scripts/floorplan_image.py`
+The picture is the final database of release 4.3 (run r39), drawn by `scripts/floorplan_image.py`
 (`make floorplan-image`): standard cells coloured by unit, without the power grid, beside the eight SRAMs in
 two columns of pairs facing their channels. The input column is on the west, the skew FIFOs, packer and APB
-registers on the east, and the estimator and clock root in the south band. Release 4.2's earlier final databases are
+registers on the east, and the estimator and clock root in the south band. Release 4.2's final database (run r36)
+is `runs/images/r36_floorplan.png`, and its earlier ones are
 `runs/images/r34_floorplan.png` (run r34) and `runs/images/r35_floorplan.png` (run r35). Release 4.1's final database
 (run r32) is `runs/images/r32_floorplan.png`. Release 4.0's final database
 (run r29) is `runs/images/r29_floorplan.png`, with the same placement. Release 3.1's final database
@@ -23,32 +24,54 @@ registers on the east, and the estimator and clock root in the south band. Relea
 
 ## Targets and results
 
-The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.2's run r36
-(`runs/r36_release_4_2.rst`: `make signoff THREADS=8` of commit ef8ab9c from a clean checkout into an
-empty build folder, with the lock beside it). Run r35's figures are beside them in that record.
+The targets are those of *Judith-BSF specification*, Speed grades. The results are release 4.3's run r39
+(`runs/r39_release_4_3.rst`: `make signoff THREADS=8` of commit b7e9083 from a clean checkout into an
+empty build folder, with the lock beside it, and the release step on its database). Release 4.2's figures
+(run r36) are beside them in that record.
 
-| Target | Specification (200 MHz grade) | Release 4.2 (r36) | Where |
+| Target | Specification (200 MHz grade) | Release 4.3 (r39) | Where |
 |---|---|---|---|
 | Period | `clk_f` 5.000 ns | constraints at 5.000 ns; design.json's target 5.000, the bench at 4.950 | `flow/judith_bsf.sdc` |
-| Setup, both modes | 0 ns at every corner | +0.159 ns (functional, slow, `u_buffer/lead_floor[0]` to `read_window[35]`) | sign-off `slack` |
-| Hold, both modes | 0 ns at every corner | +0.021 ns (shift, fast; functional +0.021 ns) | sign-off `slack` |
-| Hold buffers | at most 644 | 318 (tree stage 255, ECO 63), and seven delay cells beside pins (r35: 324 and one) | `make hold-count` |
-| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.796, `clk_h` 3.282, `clk_q` 3.318 ns (slow); skew 0.461 / 0.485 / 0.190 ns (slow), 0.253 / 0.288 / 0.160 ns (fast); the ECO trimmed both `clk_f` branches (routed: 2.862 ns) | own check `crossing-report` |
+| Setup, both modes | 0 ns at every corner | +0.186 ns (functional, slow, port `phase_sync` to `u_clock/phase_sync_sampled`) | sign-off `slack` |
+| Hold, both modes | 0 ns at every corner | +0.020 ns (shift, fast; functional +0.022 ns) | sign-off `slack` |
+| Hold buffers | at most 644 | 400 (tree stage 255, ECO 145), and 31 delay cells beside pins (r36: 318 and seven) | `make hold-count` |
+| Insertion and skew | 2.7 / 3.2 / 3.2 ns within 5%; 0.6 ns | `clk_f` 2.790, `clk_h` 3.219, `clk_q` 3.231 ns (slow); skew 0.504 / 0.479 / 0.268 ns (slow), 0.267 / 0.309 / 0.231 ns (fast); the routed trees placed `clk_f` at 2.790 ns and the ECO trimmed no branch | own check `crossing-report` |
 | Worst crossing pair | within 0.6 ns | 1,725 pairs, none over the limit at either corner | own check `crossing-report` |
 | Ports, pins, order, outline | release 3.1's | 0 changes | sign-off `frozen` |
 | Spare cells | every site within 250 um | 41 clusters, 492 cells, 6,769.5 um2, 249.6 um | `scripts/spare_report.tcl` |
-| Power | at most 77.3 mW | 70.41 mW (workload, typical); idle 37.19 mW enabled, 6.12 mW in reset | sign-off `power`, `make power-idle` |
-| IR drop | at most 3% | 0.242% (2.9 mV) | sign-off `ir` |
-| Clock slew | 150 ps at typical | 131.15 ps (`u_buffer/read_window[31]`) | sign-off `clocks` |
+| Power | at most 77.3 mW | 70.55 mW (workload, typical); idle 37.20 mW enabled, 6.12 mW in reset | sign-off `power`, `make power-idle` |
+| IR drop | at most 3% | 0.240% (2.9 mV) | sign-off `ir` |
+| Clock slew | 150 ps at typical | 137.57 ps (`u_group2/odd_word[29]`) | sign-off `clocks` |
 | Throughput, latency | 257 `clk_h` cycles a frame; 5 `clk_q` cycles | 257; by construction | sign-off `bench` |
 | Antennas, electrical, crossings, equivalence, structure, DRC, LVS | clean | passed | sign-off |
+| Antennas on the GDS, with the SRAMs' gates and wires | clean (Metal 200, vias 20) | no marker (520 s); 2,774 diodes beside the SRAMs' pins and the gates they drive | own check `antenna-strict` |
 
-After sign-off, on r36's database: `make views` wrote and read back every view, `make lef-compare` found the
+After sign-off, on r39's database: `make views` wrote and read back every view, `make lef-compare` found the
 LEF equal to release 3.1's in outline and all 357 pins, and sign-off's timing at the 176 MHz grade
-(`-D clk_f_period=5.682`) passed setup (+0.875 ns) and hold (+0.021 ns), with only `sdc`'s check of the
+(`-D clk_f_period=5.682`) passed setup (+0.868 ns) and hold (+0.020 ns), with only `sdc`'s check of the
 design's 5.000 ns target failing.
 
 ## Releases
+
+**Release 4.3** (the 200 MHz grade, antenna diodes) is commit b7e9083 (run r39), with r39's record in
+commit 167e404. It is release 4.2's RTL, implemented again with an `sg13g2_antennanp` diode of its own
+beside every SRAM input pin and every gate that an SRAM output drives, placed at the tree stage and kept by
+every ECO session (*Judith-BSF floorplan*, Antenna diodes), and the project's own check `antenna-strict`
+judges the final GDS with the SRAMs' gates and wires. `make signoff THREADS=8` of b7e9083 from a clean
+checkout into an empty build folder, with the lock beside it and an empty `HOME` (run r39,
+`runs/r39_release_4_3.rst`), rebuilt release 3.0's database for the frozen check (`start: PASS`), ran the
+whole implementation and printed `SIGNOFF FAIL judith_bsf (not signed off): 30 passed; failed: record`:
+the diodes' 14,980 um2 took the cell area 2.1% above the record (725,842 against 710,784 um2), and the
+excepted endpoints came out six fewer (6,222). Every own check passed, `antenna-strict` with no marker. The
+record was renewed from r39's database (167e404), and the release step on the same database, `signoff run
+signoff/judith_bsf.toml --release` from 167e404, printed
+**`SIGNOFF PASS judith_bsf: 31 passed; not applicable: rebuilt, levels, faults`**, with `lock`, `frozen`
+and `record` included. After r39, `make views` wrote and read back every view, `make lef-compare` found the
+LEF equal to release 3.1's, `make power-idle` gave 37.20 mW enabled and 6.12 mW in reset, and the same
+database meets the 176 MHz grade's timing (setup +0.868 ns). **Release 4.3 is signed off** and replaces
+release 4.2. To build it: `git checkout 167e404`, then `make signoff THREADS=8` and `make views` from an
+empty build folder, with the lock beside the checkout. Runs r37 and r38 of earlier commits stopped in the
+tree stage's and the ECO's diode checks (`runs/r39_release_4_3.rst`).
 
 **Release 4.2** (the 200 MHz grade, functional repairs) is commit ef8ab9c (run r36). It mends three faults
 of release 4.1's RTL (see Status) and is implemented again from the RTL, with an ECO that trims both
@@ -61,8 +84,12 @@ and `record` included, and every own check passed (`crossing-report` with `clk_f
 `presetn-window` at 4.212 and 1.738 ns). After r36, `make views` wrote and read back every view, `make
 lef-compare` found the LEF equal to release 3.1's, the release step (`signoff run signoff/judith_bsf.toml
 --release`) printed the same SIGNOFF PASS line, `make power-idle` gave 37.19 mW enabled and 6.12 mW in
-reset, and the same database meets the 176 MHz grade's timing (setup +0.875 ns). **Release 4.2 is signed
-off** and replaces release 4.1. To build it: `git checkout ef8ab9c`, then `make signoff
+reset, and the same database meets the 176 MHz grade's timing (setup +0.875 ns). **Release 4.2 was signed
+off**, replaced release 4.1 and is replaced by release 4.3: a stricter antenna check of its GDS, made outside
+the project's flow with the SRAMs' gates and wires and a driver counted only from the metal that joins it,
+found one SRAM input net over the limit (`u_group3/u_sram_odd/u_macro/B_ADDR[5]`, 240 on Metal4 against
+200), which neither sign-off's antenna check nor the kit's own deck sees. The project's `antenna-strict`
+was not run on release 4.2's GDS. To build it: `git checkout ef8ab9c`, then `make signoff
 THREADS=8` and `make views` from an empty build folder, with the lock beside the checkout. Its earlier
 runs are r34 (`runs/r34_release_4_2.rst`, `clk_f` on its window's edge) and r35
 (`runs/r35_release_4_2.rst`, stopped in the ECO's last round and finished by hand).
@@ -125,10 +152,11 @@ and the `eco1` targets are not in the current tree: they re-synthesize the curre
 4.0's, so they no longer sign off release 3.1; the patch's scripts stay in `eco/eco1/` as its record.
 
 `signoff lock` against the current lock (the bench locked for release 4.2) gives, for each older release
-checked out in a folder beside the lock (run beside r36):
+checked out in a folder beside the lock (run beside r36; release 4.2's beside r39):
 
 | Release | Commit | `signoff lock` |
 |---|---|---|
+| 4.2 | ef8ab9c | LOCK PASS |
 | 4.1 | da4e519 | LOCK FAIL: `tb/judith_bsf_tb.sv` differs (release 4.2's bench includes `tb/tb_added_tests.svh`, with `frames_restart` and `back_margin_raise`) |
 | 4.0 | 4150c0d | LOCK FAIL: the same file |
 | 3.1 | e7d34fb | LOCK FAIL: the same file |
@@ -187,6 +215,16 @@ release 1.1 commit 15ce892 (run r13, whose `clk_h` skew at the slow corner was 0
 release 1.0 commit 342b0a0 (run r11, whose release step failed `rtl`).
 
 ## Status
+
+**Antenna diodes (release 4.3).** The antenna rule counts a driver or a diode only from the metal layer that
+first joins it to the gate, and the gates and wires inside the SRAMs count too: an SRAM input's own wire
+takes up to 41% of the limit. Sign-off's antenna check does not see the SRAMs' insides, and the kit's deck
+counts a driver on every layer once any layer joins it, so release 4.2's one net over the limit passed both.
+Every SRAM input pin and every gate that an SRAM output drives now has a diode of its own within 40 um
+(2,774 in r39, the farthest 33.05 um from its pin at the tree stage), and `make antenna-strict` runs a copy
+of the kit's deck, made at run time, that counts a layer until a diffusion joins the gate on it or below.
+On the flow's own final GDS of trial t9 (before the ECO) it found no marker, and on the same GDS with every
+antenna diode taken out, 56 gates at ratios from 212 to 967 (`runs/r39_release_4_3.rst`).
 
 **Functional repairs (release 4.2).** Three faults of release 4.1's RTL broke rules of *Judith-BSF
 interface* and *Judith-BSF specification*, and one RTL change (bc75dab) mends them: each slot now carries its
@@ -269,17 +307,19 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 
 ## What is open
 
-- The routed trees still leave `clk_f` outside its insertion window (2.862 ns against 2.835 ns at the slow
-  corner), and the ECO brings it inside by trimming both of its branches (to 2.796 ns in r36); the target
-  of routed trees within 5% without a clock delay ECO is missed for `clk_f`. The tree stage's estimate lay
+- In r39 the routed trees placed `clk_f` at 2.790 ns at the slow corner, inside its window (2.565 to
+  2.835 ns), and the ECO trimmed no branch; in release 4.2 (r36) they left it at 2.862 ns and the ECO's
+  trim brought it inside. No change aimed at the trees: the diode stage's legalization and the stages
+  after it moved them (not traced further), so the target of routed trees within 5% without a clock
+  delay ECO is met in r39 by 0.045 ns but not held by any rule of the flow. The tree stage's estimate lay
   within 0.045 ns of release 4.1's routed trees; the rest arises inside the tree stage after its padding
   passes, where legalization and the hold sessions move cells (`runs/r31_hold_cells.rst`).
 - In r35 one hold endpoint (`u_packer/crc_term_restart` to `captured_first/SCD`, -0.009 ns) stayed below
   zero through every ECO hold session, since `repair_timing` counted it as met once it had taken the wire
   off the net. The hold sessions now put a delay cell beside the pin of every endpoint below zero before
-  the repair (seven in r36). The cause inside `repair_timing` was not found.
-- Hold margin: the ECO repairs hold to 0.02 ns, and sign-off reads +0.021 ns (shift) and +0.021 ns
-  (functional) at the fast corner (r36). The views carry no on-chip variation, so a top that times the block flat
+  the repair (31 in r39). The cause inside `repair_timing` was not found.
+- Hold margin: the ECO repairs hold to 0.02 ns, and sign-off reads +0.020 ns (shift) and +0.022 ns
+  (functional) at the fast corner (r39). The views carry no on-chip variation, so a top that times the block flat
   or with derates of its own may find less hold margin inside the block; the integration notes say so.
 - The core reset's clear of the `pclk` copies is ordered by the design only once it is taken into `pclk`:
   the clock-domain sources (the `clk_h` status and Gray counts) clear at the fall of `rst_n`, and a value
@@ -313,7 +353,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   crossing injection's `apb_reset` run at seed 2 found no `pclk` edge in one sweep window. The bench and
   power run at 4.950 ns (design.json), where everything passes; power then reads about 1% high.
 - `presetn` is asynchronous: a `COMMIT` write that takes effect less than the interface's window
-  (4.8 ns slow, 1.9 ns fast; release 4.2 measures 4.212 and 1.738 ns, run r36) after `presetn` falls may still start
+  (4.8 ns slow, 1.9 ns fast; release 4.3 measures 4.270 and 1.757 ns, run r39) after `presetn` falls may still start
   a commit (review finding EC-1; `make presetn-window`, `runs/r32_release_4_1.rst`). Closing it needs a
   bench change, and the bench is locked. The 200 MHz releases' window is wider than
   release 3.1's (4.8 against 4.1 ns at the slow corner).
@@ -352,6 +392,14 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
   functional session follows it: a hold cell it adds is checked for functional setup only by sign-off. In
   release 4.1 it added two cells, and sign-off's setup passed.
 - CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of 617afd1 with an empty `HOME` passed in 1,051 s beside a four-thread sign-off run (ddcba20's tree took 738 s on an otherwise idle build machine); the test command runs its twelve checks three at a time.
+- Antenna diodes: each SRAM pin's diode lies within 40 um of it, and the router decides on which layer the
+  diode joins the pin's route; the flow does not force it below the layer at which the route leaves, so
+  `antenna-strict` judges the result on the GDS (520 s in r39). Release 4.2's fault (240 on Metal4) was
+  measured outside the project; its build folder was not at hand, and `antenna-strict` was not run on it.
+- Hold cells rose from 318 (r36) to 400 (r39), 127 of them in the ECO's shift round at the fast corner;
+  the cause was not traced. The target is at most 644.
+- The record's excepted endpoints came out six fewer in r39 than in r36 (6,222 against 6,228); which six
+  was not looked into.
 - `signoff/pending` lists the project's own misses with their figures.
 
 ## Using it
@@ -381,8 +429,8 @@ runs `make ci-flow` beside it: synthesis through placement with the floorplan an
 
 | Target | What it does |
 |---|---|
-| `make signoff` | release 4.2 from an empty build folder in one command: the full implementation at 200 MHz (synthesis to the ECO's database) beside `make start`, then the full `signoff run` of `signoff/judith_bsf.toml` and the project's own checks |
-| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`); the frozen check holds release 4.2's ports, pins, pin order and outline to it |
+| `make signoff` | release 4.3 from an empty build folder in one command: the full implementation at 200 MHz (synthesis to the ECO's database) beside `make start`, then the full `signoff run` of `signoff/judith_bsf.toml` and the project's own checks |
+| `make start` | release 3.0's final database rebuilt from commit d75052e's committed files in `build/start`, and its digest checked against r24's (`eco/eco1/start_digest.txt`); the frozen check holds release 4.3's ports, pins, pin order and outline to it |
 | `make views` | hand-off views of the signed-off database, each read back: GDS, LEF, netlists, SPEF for each corner, Liberty for each corner and SDC for each mode |
 | `make lef-compare` | the hand-off LEF's outline and pins against release 3.1's abstract (`tests/cases/release_3_1_lef_abstract.txt`, from `scripts/lef_abstract.py`); `lef-compare-negative` moves one pin and must fail |
 | `make own-checks` | the project's own checks on the signed-off database (below) |
