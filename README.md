@@ -391,7 +391,7 @@ release 2.0's scan netlist (*Judith-BSF floorplan*, Outline).
 - The last round's shift session at the fast corner repairs shift hold after the setup repair, but no
   functional session follows it: a hold cell it adds is checked for functional setup only by sign-off. In
   release 4.1 it added two cells, and sign-off's setup passed.
-- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of 617afd1 with an empty `HOME` passed in 1,051 s beside a four-thread sign-off run (ddcba20's tree took 738 s on an otherwise idle build machine); the test command runs its twelve checks three at a time.
+- CI: `.ci/run` runs the test command and the flow through placement side by side. `.ci/run` in a clean clone of c85e86c with an empty `HOME` passed in 408 s on an otherwise idle build machine (ba126ad's tree took 581 s beside run r38); the test command runs its thirteen checks three at a time.
 - Antenna diodes: each SRAM pin's diode lies within 40 um of it, and the router decides on which layer the
   diode joins the pin's route; the flow does not force it below the layer at which the route leaves, so
   `antenna-strict` judges the result on the GDS (520 s in r39). Release 4.2's fault (240 on Metal4) was
